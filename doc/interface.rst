@@ -1,0 +1,672 @@
+cxl_llr interface
+=================
+
+cxl_llr is the link layer of one x8 CXL port. This document gives what is seen at
+its pins and registers: the flit and beat formats, the retry protocol as the link
+partner sees it, the transaction-layer handshakes, the register map and the
+behaviour around resets. It is written so that a testbench and a reference model
+can be built from it without the RTL. Timing budgets at the pins are in the plan.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. Buses are little endian
+(bit 0 is the least significant).
+
+.. list-table:: PHY receive (rx_clk domain, south edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - rx_clk
+     - in
+     - 1
+     - forwarded receive clock, 1.0 GHz
+   * - rx_valid
+     - in
+     - 1
+     - the lanes carry a beat in this cycle
+   * - rx_lane0 .. rx_lane7
+     - in
+     - 32 each
+     - receive lanes, sampled on the rising edge of rx_clk
+
+.. list-table:: PHY transmit (core_clk domain, south edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - tx_clk
+     - out
+     - 1
+     - forwarded transmit clock, core_clk inverted and delayed
+   * - tx_valid
+     - out
+     - 1
+     - the lanes carry a beat; low in exactly one cycle of every nine
+   * - tx_lane0 .. tx_lane7
+     - out
+     - 32 each
+     - transmit lanes, launched on the rising edge of core_clk
+
+.. list-table:: Transaction layer (core_clk domain, south edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - tl_req_valid
+     - out
+     - 1
+     - a request beat is offered
+   * - tl_req_ready
+     - in
+     - 1
+     - the transaction layer takes the beat
+   * - tl_req_data
+     - out
+     - 256
+     - slot A in [127:0], slot B in [255:128]
+   * - tl_req_slot_valid
+     - out
+     - 2
+     - bit 0 for slot A, bit 1 for slot B
+   * - tl_req_slot_kind
+     - out
+     - 2
+     - per slot: 0 message header, 1 data chunk
+   * - tl_req_slot_index
+     - out
+     - 14
+     - tracker index of a read header, slot A in [6:0], slot B in [13:7]
+   * - tl_req_seq
+     - out
+     - 8
+     - sequence number of the flit that carried the beat
+   * - tl_req_last
+     - out
+     - 1
+     - last request beat of that flit
+   * - tl_verdict_valid
+     - out
+     - 1
+     - a flit verdict (no back-pressure)
+   * - tl_verdict_good
+     - out
+     - 1
+     - 1: the flit is accepted, 0: the flit failed
+   * - tl_verdict_seq
+     - out
+     - 8
+     - sequence number of the judged flit
+   * - tl_rsp_valid
+     - in
+     - 1
+     - a response beat is offered
+   * - tl_rsp_ready
+     - out
+     - 1
+     - the block takes the beat
+   * - tl_rsp_data
+     - in
+     - 256
+     - slot A in [127:0], slot B in [255:128]
+   * - tl_rsp_slot_valid
+     - in
+     - 2
+     - bit 0 for slot A, bit 1 for slot B
+   * - tl_rsp_slot_kind
+     - in
+     - 2
+     - per slot: 0 message header, 1 data chunk
+   * - tl_rsp_index
+     - in
+     - 7
+     - tracker index of the read-data header in this beat
+   * - tl_link_up
+     - out
+     - 1
+     - the link has finished its init exchange and carries protocol flits
+
+.. list-table:: Registers, clocks, resets and test (north edge)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - hclk, hresetn
+     - in
+     - 1
+     - AHB clock (250 MHz) and its active-low reset
+   * - ahb_hsel, ahb_hwrite, ahb_hready
+     - in
+     - 1
+     - AHB-Lite select, write and bus ready
+   * - ahb_haddr
+     - in
+     - 12
+     - byte address in the 4 KB register window
+   * - ahb_htrans
+     - in
+     - 2
+     - AHB transfer type (IDLE, BUSY, NONSEQ, SEQ)
+   * - ahb_hsize
+     - in
+     - 3
+     - transfer size; only 2 (word) is legal
+   * - ahb_hwdata
+     - in
+     - 32
+     - write data, in the data phase
+   * - ahb_hrdata
+     - out
+     - 32
+     - read data
+   * - ahb_hreadyout, ahb_hresp
+     - out
+     - 1
+     - AHB-Lite slave ready and response (0 OKAY, 1 ERROR)
+   * - core_clk, core_rst_n
+     - in
+     - 1
+     - core clock (1.125 GHz) and its reset
+   * - rx_rst_n
+     - in
+     - 1
+     - reset of the rx_clk domain
+   * - scan_clk, scan_mode, scan_en
+     - in
+     - 1
+     - scan shift clock, scan mode (selects scan_clk at every clock root), shift enable
+   * - scan_in, scan_out
+     - in, out
+     - 16
+     - one bit per scan chain; scan_out is 0 in the RTL and the chains are stitched in the layout
+
+Beats and lanes
+---------------
+
+A beat is 32 bytes. Byte ``j`` of a beat travels on lane ``j mod 8`` in byte
+position ``j div 8`` of that lane, so lane ``L`` carries bytes ``L``, ``L+8``,
+``L+16`` and ``L+24`` in its bits [7:0], [15:8], [23:16] and [31:24]. Inside the
+block a beat is the 256-bit vector whose bits ``[8j+7:8j]`` hold byte ``j``.
+
+Flits are sent back to back as a byte stream: byte ``k`` of flit ``n`` is stream
+byte ``68n + k``, and valid beat ``m`` carries stream bytes ``32m`` to
+``32m + 31``. Beats with the valid bit low carry nothing and are skipped, so a
+flit simply continues in the next valid beat. Seventeen beats hold eight flits,
+and a flit starts at one of the eight 4-byte offsets of a beat.
+
+The transmitter drives ``tx_valid`` low in exactly one cycle of every nine, from a
+free-running count that starts when the core domain leaves reset, and drives the
+lanes to zero in that cycle. The receiver accepts any pattern of ``rx_valid``.
+
+Flit format
+-----------
+
+A flit is 68 bytes, held as a 544-bit vector ``F`` whose bits ``[8k+7:8k]`` are
+byte ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - bits of F
+     - field
+   * - 0 to 1
+     - [15:0]
+     - protocol ID: 16'hA5C3 for a protocol flit, 16'h5A3C for a link-control flit
+   * - 2 to 17
+     - [143:16]
+     - slot 0, the flit header
+   * - 18 to 33
+     - [271:144]
+     - slot 1
+   * - 34 to 49
+     - [399:272]
+     - slot 2
+   * - 50 to 65
+     - [527:400]
+     - slot 3
+   * - 66 to 67
+     - [543:528]
+     - CRC-16 over bytes 0 to 65
+
+Every slot is a 128-bit vector ``S`` whose bits ``[8j+7:8j]`` are byte ``j`` of the
+slot. The flit header (slot 0) holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - [7:0]
+     - seq
+     - sequence number (protocol flit), next number to be assigned (idle), 0 (retry request and init)
+   * - [15:8]
+     - ack
+     - the sender's expected sequence number, in every flit
+   * - [17:16]
+     - kind
+     - link-control flits: 0 idle, 1 retry request, 2 init; protocol flits: 0
+   * - [18]
+     - init flag
+     - init flits only: the sender has received an init flit in this exchange
+   * - [23:19]
+     - reserved
+     - 0
+   * - [25:24], [27:26], [29:28]
+     - format of slots 1, 2 and 3
+     - 0 empty, 1 message header, 2 data chunk, 3 reserved
+   * - [127:30]
+     - reserved
+     - 0
+
+A flit is malformed if its protocol ID is neither value, if a link-control flit
+has kind 3 or a slot that is not empty, if a protocol flit has kind other than 0
+or a slot format of 3, or if its slot formats break the line rule below. A
+malformed flit is handled exactly as a flit with a bad CRC. Reserved bits are not
+checked.
+
+CRC
+---
+
+The CRC uses the polynomial x^16 + x^15 + x^14 + x^13 + x^12 + x^6 + x^4 + x + 1
+(0x1F053), a start value of 16'hFFFF, no final inversion, and takes the bytes in
+order from byte 0, each byte from its bit 0. In pseudo-code:
+
+.. code-block:: text
+
+   crc = 16'hFFFF
+   for k in 0 .. 65
+     for b in 0 .. 7
+       feedback = crc[15] ^ byte[k][b]
+       crc = (crc << 1) & 16'hFFFF
+       if feedback: crc = crc ^ 16'hF053
+   byte 66 = crc[7:0], byte 67 = crc[15:8]
+
+Test values: 66 zero bytes give 16'hC942. An idle flit with seq 0 and ack 0 has CRC
+16'hBA8F; seq 5 and ack 8'h21 give 16'hDCC0. A retry request with ack 8'h21 has
+16'h4258, and an init flit with the flag set 16'h72A0. The protocol flit with seq 7,
+ack 3, slot formats (1, 2, 2), slot 1 = 128'h0123456789ABCDEF_FEDCBA9876543210,
+slot 2 all ones and slot 3 = 128'h55 is, as a 544-bit hex number:
+
+.. code-block:: text
+
+   133d00000000000000000000000000000055ffffffffffffffffffffffffffffffff
+   0123456789abcdeffedcba987654321000000000000000000000000029000307a5c3
+
+Messages
+--------
+
+A message header slot ``H`` starts with a 4-bit opcode in ``H[3:0]``, a 16-bit host
+tag in ``H[19:4]`` and four bits of metadata in ``H[23:20]``. The other bits
+(address, and whatever the transaction layer defines) pass through the block
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - direction
+     - message
+     - data chunks that follow
+   * - 1
+     - host to device
+     - MemRd, a 64-byte read; logged in the tracker
+     - 0
+   * - 2
+     - host to device
+     - MemWr, a 64-byte write
+     - 4
+   * - 8
+     - device to host
+     - MemData, the data of a read
+     - 4
+   * - 9
+     - device to host
+     - Cmp, a write completion
+     - 0
+   * - other
+     - either
+     - credit returns and other messages, passed through
+     - 0
+
+Line rule: the four data chunks of a line follow their header directly in slot
+order, in the same flit and the following flits, with no header between them. A
+data chunk with no line open, or a header while chunks are still owed, makes the
+flit malformed. The count of chunks owed is carried from flit to flit and is
+restored, on a failure, to its value after the last accepted flit.
+
+The tracker keeps ``H[63:0]`` of every MemRd. On transmit, the block writes
+``H[23:4]`` of a MemData header (tag and metadata) from the tracker entry that
+``tl_rsp_index`` names, and passes the rest of the header unchanged.
+
+Retry protocol
+--------------
+
+Link state
+^^^^^^^^^^
+
+After the core domain leaves reset the link is in INIT and sends init flits. In
+RUN it sends protocol flits, retry requests and idle flits. ``tl_link_up`` is 1 in
+RUN only.
+
+The init exchange works as follows. In INIT the block sends init flits whose flag
+says whether it has received a good init flit since it entered INIT. It enters RUN
+when it has received a good init flit with the flag set and has sent at least one
+init flit with the flag set, or when it has received a good init flit and then
+receives a good idle or protocol flit (the partner is already in RUN, which it
+reaches only after seeing our flag). In RUN, a good init flit with the flag clear
+means that the partner has restarted, and the block enters INIT again with its
+flag set. A good init flit with the flag set is ignored in RUN, because it only
+repeats an exchange that has finished. On entering RUN both ends number from 0:
+the next transmit number, the expected number and the oldest unacknowledged
+number are all 0.
+
+On entering INIT (after reset or from RUN) the block:
+
+* frees every replay entry,
+* drops every request beat that has not been delivered, and gives a bad verdict
+  to every flit that was presented and not yet judged,
+* cancels every live tracker entry (see below), and
+* while not in RUN, accepts and drops every response beat on ``tl_rsp``.
+
+Sequence numbers and acknowledges
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Protocol flits are numbered modulo 256. The receiver keeps the expected number
+``E``. Comparisons are modulo 256: a number ``s`` is older than ``E`` if
+``(E - s) mod 256`` lies in 1 to 128, and newer if ``(s - E) mod 256`` lies in 1 to
+127.
+
+Every transmitted flit carries ``E`` in its ack field, so an acknowledge is
+cumulative. The ack field of every flit with a good CRC that is not malformed is
+applied in RUN, whatever else happens to that flit (an out-of-order flit, a
+refused flit, a flit received while discarding): the transmitter frees every
+replay entry older than the ack. An ack that names a number outside the range from
+the oldest unacknowledged number to the next transmit number is ignored.
+
+Receiving
+^^^^^^^^^
+
+Each received flit is judged in arrival order, after its CRC. A flit that is
+presented to the transaction layer (below) gets exactly one verdict on the verdict
+port, in arrival order. A protocol flit is accepted when its CRC is good, it is not
+malformed, it was presented, its number equals ``E``, and the link is in RUN;
+``E`` then advances by one and the block leaves the discard state if it was in it.
+In RUN the other cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flit
+     - action
+   * - bad CRC, malformed, or received while the receiver is not aligned
+     - failure
+   * - protocol flit, number older than ``E``
+     - dropped silently (a duplicate of an accepted flit); ack applied
+   * - protocol flit, number equal to ``E`` but not presented (refused)
+     - failure, which does not count towards the link error
+   * - protocol flit, number newer than ``E``
+     - failure
+   * - idle with seq equal to ``E``
+     - ack applied; leaves the discard state
+   * - idle with seq not equal to ``E``
+     - failure
+   * - retry request
+     - ack applied; replay from the ack (below)
+   * - init, flag clear
+     - enter INIT
+   * - init, flag set
+     - ignored
+
+A presented flit that is not accepted gets a bad verdict. On a failure the receiver
+enters the discard state if it is not already in it, and in that case sends one
+retry request whose ack field is ``E``. While discarding, further failures send
+nothing. A retry timer, restarted by each retry request, sends the request again
+when it expires while the receiver is still discarding. Each such repeat counts one
+attempt; when the count reaches RETRY_LIMIT the link-error bit is set (the block
+keeps retrying). The count is cleared when the receiver leaves the discard state,
+and a failure caused by a refusal clears it too.
+
+The slot unpacker forwards requests before the verdict. It keeps a next-arrival
+number ``A``, equal to ``E`` whenever no presented flit is waiting for its verdict.
+A protocol flit is presented when the receiver is aligned, the link is in RUN, the
+flit's sequence field (unchecked at that point) equals ``A``, and its requests can
+be taken; ``A`` then advances by one. On a failure ``A`` returns to ``E``. A flit
+that is not presented sends nothing to the transaction layer. A flit with number
+``A`` whose requests cannot be taken is refused.
+
+Requests can be taken unless the flit holds a MemRd and the tracker has no free
+entry for it, or the request path is stalled (below) and the elastic buffer is
+above its fill threshold. Below the threshold a stalled request path simply stops
+the reading of the elastic buffer, so a short stall of ``tl_req_ready`` costs no
+retry.
+
+Transmitting and replay
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A new protocol flit takes the next transmit number ``T``, is stored in the replay
+buffer at entry ``T mod 64``, and ``T`` advances. At most 64 flits are
+unacknowledged; the packer waits when the buffer is full. When a retry request
+with ack ``R`` is received in RUN, the transmitter frees the entries older than
+``R`` and sends again, in order, every flit from ``R`` to ``T - 1``, each with the
+current ack and a new CRC. New flits wait until the replay has been sent. A retry
+request received during a replay restarts it from its own ack. Idle flits fill
+every flit time that has nothing else to send.
+
+A retry request is sent in place of the next idle flit that has not started, so its
+first beat leaves at most 8 core cycles after the failure is judged, while the
+transmitter is sending idle flits. It takes precedence over protocol flits that
+have not started.
+
+Transaction-layer ports
+-----------------------
+
+Requests
+^^^^^^^^
+
+``tl_req`` is a valid/ready port: a beat transfers in a cycle in which both are 1,
+and once valid is 1 the beat and its sideband stay unchanged until it transfers.
+Each presented flit gives at most two beats: slots 1 and 2 as slots A and B of the
+first beat, and slot 3 as slot A of the second. A beat is sent only if one of its
+slots is valid (a slot is valid when its format is not empty), so a flit with no
+message slots gives no beat, and ``tl_req_last`` marks the last beat of each flit.
+The slot index of a MemRd header names the tracker entry that the response must
+quote in ``tl_rsp_index``.
+
+Requests are speculative until their flit's verdict. The verdict port gives every
+presented flit's verdict in order, never ahead of that flit's last request beat.
+The transaction layer may start reads at once. It must commit a MemWr only after
+the good verdict of the flit that holds the line's last data chunk, and must drop
+every request of a flit with a bad verdict. A bad verdict for flit ``N`` implies
+bad verdicts for every later presented flit until the next good one, because the
+receiver accepts only in order. Beats of a failed flit that have not been
+delivered are never offered.
+
+Responses
+^^^^^^^^^
+
+``tl_rsp`` is a valid/ready port with the same slot layout. The block packs the
+valid slots into flits in arrival order, three to a flit (slot B of a beat may
+start the next flit). A flit is closed when its three slots are full or when no
+beat is offered in the cycle after its last slot, so a lone response does not wait
+for more traffic. A beat holds at most one MemData header, and ``tl_rsp_index``
+names its tracker entry. The four data chunks of a MemData follow its header
+directly.
+
+The tracker decides what happens to a MemData:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry named by tl_rsp_index
+     - outcome
+   * - valid, accepted (its flit had a good verdict)
+     - sent with the entry's tag and metadata; the entry is freed
+   * - valid, still speculative, or its record not yet stored
+     - the beat waits (``tl_rsp_ready`` low) until the verdict
+   * - valid, cancelled
+     - the header and its four data chunks are dropped; the entry is freed
+   * - not valid
+     - the header and its chunks are dropped, and the protocol-error bit is set
+
+Other messages pass without a tracker look-up. ``tl_rsp_ready`` is also low while
+the replay buffer is full or a replay is being sent, and is 1 outside RUN, where
+every beat is dropped.
+
+Tracker entries
+^^^^^^^^^^^^^^^
+
+A MemRd gets a tracker entry when its flit is presented. The entry is speculative
+until the flit's verdict. A good verdict makes it accepted. A bad verdict, or entry
+into INIT, cancels every speculative entry whose read was delivered on ``tl_req``
+and frees every one whose read was not; entry into INIT also cancels every accepted
+entry. A cancelled entry stays allocated until its response arrives, because the
+transaction layer may still answer it, and is then freed with the response dropped.
+The transaction layer must answer every MemRd it received, exactly once.
+
+Concurrent events
+^^^^^^^^^^^^^^^^^
+
+* Two MemRd headers in one request beat get two different entries.
+* A response to an entry arriving in the cycle in which its verdict is judged
+  waits one cycle and is then handled by the new state.
+* A read delivered in the same cycle as its flit's bad verdict counts as
+  delivered: its entry is cancelled, not freed.
+* The order in which the block offers request beats and verdicts of different
+  flits is fixed (arrival order); the order of responses is the transaction
+  layer's.
+
+Registers
+---------
+
+The register port is an AHB-Lite slave for 32-bit accesses. Each access takes one
+wait state or more, because it crosses into the core domain. An access with
+``ahb_hsize`` other than 2, an address not a multiple of 4, an unmapped address,
+or any access while the core domain is in reset, ends with a two-cycle ERROR
+response and has no effect. Writes to read-only bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ID
+     - [31:0]
+     - RO
+     - 0x434C4C52
+     - block identifier
+   * - 0x004
+     - CONTROL
+     - [0]
+     - RW
+     - 0
+     - inject a parity error: the next flit written to the replay buffer gets its ID parity bit inverted; clears itself
+   * - 0x008
+     - STATUS
+     - [0] link_up, [1] discarding, [2] aligned
+     - RO
+     - 0
+     - live link state
+   * -
+     -
+     - [8] link_error, [9] replay_parity_error, [10] protocol_error
+     - W1C
+     - 0
+     - sticky error bits, cleared by writing 1
+   * - 0x00C
+     - RETRY_TIMEOUT
+     - [15:0]
+     - RW
+     - 512
+     - retry timer in core cycles (values under 64 act as 64)
+   * - 0x010
+     - RETRY_LIMIT
+     - [3:0]
+     - RW
+     - 8
+     - repeats of a retry request before link_error is set (0 acts as 1)
+   * - 0x014
+     - EB_THRESHOLD
+     - [5:0]
+     - RW
+     - 40
+     - elastic-buffer fill above which a stalled flit is refused
+   * - 0x018
+     - TRACKER_COUNT
+     - [7:0]
+     - RO
+     - 0
+     - allocated tracker entries
+   * - 0x01C
+     - CRC_ERRORS
+     - [15:0]
+     - RO, write clears
+     - 0
+     - flits with a bad CRC or malformed, saturating
+   * - 0x020
+     - RETRIES_SENT
+     - [15:0]
+     - RO, write clears
+     - 0
+     - retry requests sent, saturating
+   * - 0x024
+     - REPLAYS
+     - [15:0]
+     - RO, write clears
+     - 0
+     - replays started, saturating
+   * - 0x028
+     - SEQ_STATE
+     - [7:0] E, [15:8] T, [23:16] oldest unacknowledged
+     - RO
+     - 0
+     - sequence state
+
+A replay read whose parity does not match sets replay_parity_error; the flit is
+still sent, with a new CRC, so the error is left to the register reader.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+synchronously inside the block. The minimum lengths are 12 ns for core_rst_n and
+hresetn, which reach the hclk side of the register bridge, and 4 ns for rx_rst_n.
+The transaction layer is reset with core_rst_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - rx_rst_n
+     - lane capture and the elastic buffer (both sides) are cleared; the assembler
+       hunts for alignment again, the flits lost meanwhile fail and cost one retry
+       request; nothing else changes
+   * - core_rst_n
+     - all core state, the elastic buffer and the core side of the register bridge
+       are cleared; the link restarts with the init exchange; AHB accesses end
+       with ERROR until the reset has ended
+   * - hresetn
+     - the AHB side and the handshake of the register bridge are cleared; an access
+       in progress is dropped; registers keep their values
+
+While a domain is in reset, no port behind it accepts or offers a transfer:
+``tl_req_valid``, ``tl_verdict_valid``, ``tl_rsp_ready``, ``tl_link_up``,
+``tx_valid`` and the lanes are 0 while core_rst_n is asserted, and ``ahb_hreadyout``
+is 1 with OKAY while hresetn is asserted. An access in the first cycle after a
+reset ends is served normally.

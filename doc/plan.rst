@@ -1,0 +1,492 @@
+cxl_llr plan
+============
+
+cxl_llr is the whole link layer of the single CXL port of our x8 memory-expander
+controller. It receives 68-byte flits from the PHY at 32 GT/s, checks their CRC,
+hands the requests they carry to the transaction layer before the check has
+finished, and cancels them if the flit turns out bad. It packs the transaction
+layer's responses into flits, keeps every flit until the host acknowledges it, and
+replays from any flit that the host asks for again. The block is one flat level in
+ASAP7 at 1.125 GHz, about 50,000 placed cells and eight SRAM macros. There are no
+hardened partitions, so the sign-off timing of the level is its flat timing.
+
+What is seen at the pins and registers (flit format, CRC, protocol rules,
+transaction-layer handshakes, register map, resets) is specified in the interface
+document, *cxl_llr interface*. This plan covers how the block is built.
+
+Rates
+-----
+
+An x8 link at 32 GT/s moves 256 bits per nanosecond, one 32-byte beat per rx_clk
+cycle at 1.0 GHz. That is 0.470 flits per ns, or 418 flits per 1000 core cycles
+(one flit every 2.39 core cycles). The transmitter sends a valid beat in 8 of every
+9 core cycles, which is exactly 256 bits per ns at 1.125 GHz.
+
+The internal datapath (assembler, receive CRC, replay buffer, transmit select and
+CRC) takes a new flit in any core cycle. The transaction ports carry two slots a
+beat, so a flit's three message slots take two cycles; 0.5 flits a cycle is above
+the link's 0.418. The tracker macro takes one write a cycle, which covers 2.4 reads
+a flit at line rate. A stream of flits that are all reads (three a flit, 1.25
+writes a cycle) therefore backs up into the write queue and then the elastic
+buffer, and above the buffer's fill threshold the block refuses flits. That stream
+is a stress case, not the workload.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - lane capture
+     - cxl_llr_lane_capture
+     - rx_clk
+     - registers the eight lanes and rx_valid at the pins and forms 256-bit beats
+   * - elastic buffer
+     - cxl_llr_elastic_buffer
+     - rx_clk, core_clk
+     - four 64x64 two-clock register files, one per lane pair; Gray pointers cross both ways
+   * - flit assembler
+     - cxl_llr_flit_assembler
+     - core_clk
+     - cuts 68-byte flits from beats and hunts for flit alignment
+   * - receive CRC
+     - cxl_llr_rx_crc
+     - core_clk
+     - CRC-16 over 66 bytes in two pipeline stages, and the format checks
+   * - slot unpacker
+     - cxl_llr_slot_unpacker
+     - core_clk
+     - decides whether a flit is presented, decodes slots, allocates tracker entries, keeps the line state
+   * - request port
+     - cxl_llr_request_port
+     - core_clk
+     - request beat queue, verdict ordering and the tl_req and tl_verdict registers
+   * - tracker
+     - cxl_llr_tracker
+     - core_clk
+     - 128x64 record macro, write queue, per-entry valid, speculative, cancel, delivered, stored and sequence
+   * - sequence controller
+     - cxl_llr_seq_controller
+     - core_clk
+     - verdicts, link state, expected number, acknowledges, transmit and replay numbers, retry timer and counter
+   * - packer
+     - cxl_llr_packer
+     - core_clk
+     - packs response slots into flits, looks up and frees tracker entries
+   * - replay buffer
+     - cxl_llr_replay_buffer
+     - core_clk
+     - two 64x256 and one 64x21 single-port macros, parity
+   * - transmit select
+     - cxl_llr_tx_select
+     - core_clk
+     - chooses a replayed or a new flit and writes new flits to the replay buffer
+   * - transmit CRC
+     - cxl_llr_tx_crc
+     - core_clk
+     - fills in the acknowledge and computes the CRC of every flit sent
+   * - gearbox
+     - cxl_llr_tx_gearbox
+     - core_clk
+     - cuts flits into beats, makes idle, retry and init flits, keeps the one-in-nine pattern
+   * - transmit launch
+     - cxl_llr_tx_launch
+     - core_clk
+     - output registers at the lanes and tx_valid
+   * - register bridge
+     - cxl_llr_ahb_slave, cxl_llr_registers
+     - hclk, core_clk
+     - AHB-Lite slave, toggle handshake, control and status registers
+
+Wrappers keep every macro and special cell apart from the logic:
+cxl_llr_eb_ram (fakeregfile_64x64), cxl_llr_tracker_ram (fakeregfile_128x64),
+the replay buffer's cxl_llr_replay_ram (fakeram7_64x256 and fakeram7_64x21),
+cxl_llr_clock_gate (ICG with its test enable on scan_en), cxl_llr_clock_mux (scan
+clock selection at each root), cxl_llr_tx_clock (the tx_clk inverter and delay),
+cxl_llr_sync (two-flop synchronizer) and cxl_llr_reset_sync (asynchronous assertion,
+synchronous release, bypassed by scan_mode).
+
+Receive pipeline
+----------------
+
+Cycle 0 is the elastic-buffer read of a flit's last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - assembler and CRC
+     - unpacker, tracker, port
+   * - 0
+     - read address at the register files
+     -
+   * - 1
+     - beat joins the partial flit; flit register loaded
+     -
+   * - 2
+     - CRC stage 1 (partial sums of the 528 message bits)
+     - header decode, presentation decision, tracker indices chosen
+   * - 3
+     - CRC stage 2, compare, format checks
+     - request beats enter the queue, tracker flops set, records enter the write queue
+   * - 4
+     - verdict: accept or fail, expected number, acknowledge, discard state
+     - beats may leave on tl_req
+   * - 5
+     - verdict register; tracker flops updated (speculative cleared or cancelled)
+     -
+   * - 6
+     - verdict waits behind its flit's last beat
+     - cancel register
+   * - 7
+     - tl_verdict at the port
+     -
+
+That is the budget of 7 core cycles from the read of a flit's last beat to its
+verdict and cancel at the transaction port, while the transaction layer is ready:
+read (1), assemble (1), CRC (2), verdict and tracker update (1), cancel register
+(1), port register (1).
+
+Presentation uses the next-arrival number ``A`` of the interface document. The
+unpacker advances ``A`` as it presents flits and sets it back to ``E`` when the
+sequence controller reports a failure. Flits that were presented after the failing
+one (at most three are in flight between cycle 2 and cycle 4) reach the verdict
+stage with numbers other than ``E`` and fail in turn, so they get bad verdicts and
+their tracker entries are swept again.
+
+The assembler reads the elastic buffer while the unpacker reports room for the
+flits in flight plus one more, or while the buffer holds more than EB_THRESHOLD
+entries. A flit that reaches the unpacker without room is refused. The room counts
+two request beats and three write-queue records for every flit between cycle 0 and
+cycle 3.
+
+Alignment
+^^^^^^^^^
+
+The assembler does not know where flits start after a reset of the receive path. It
+cuts a trial flit at some 4-byte position and waits for its CRC. On a failure it
+moves the next start 4 bytes further, so it reaches the true boundary within 17
+trials (a flit holds 17 four-byte words), about 40 ns at line rate. Two good flits
+in a row lock it, and eight failures in a row while locked start the hunt again.
+Flits cut while hunting are marked unaligned: they are never presented and count
+as failures, which gives the one retry request that a receive-path reset costs.
+
+Tracker
+^^^^^^^
+
+TRACKER_DEPTH (80 to 128) sets the number of entries with flops; the macro stays
+128x64. Each entry has flops for valid, speculative, cancel, delivered (its read has
+left on tl_req), stored (its record is in the macro) and the 8-bit sequence number
+of its flit. The free entries are found by three priority encoders over the valid
+bits, so one flit can allocate three entries in one cycle.
+
+The macro has one write port, so records go through a write queue of flops. The
+assembler's room check reserves three records for every flit in flight, and the
+queue is deep enough for the reads of every flit between the elastic-buffer read and
+the unpacker: four flits, twelve records. A verdict compares all entry sequence
+numbers in parallel: a good one clears the speculative bit of its own flit's
+entries, a bad one cancels every speculative entry that was delivered and frees the
+rest. Because speculation follows the flit and not the time, the 8-bit numbers may
+wrap without harm.
+
+The packer looks an entry up one cycle ahead: it reads the flops and the macro, and
+uses both in the next cycle. It holds a response while the entry is speculative or
+its record is still in the queue.
+
+Transmit pipeline
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - packer 0
+     - response beat registered; tracker look-up issued
+   * - packer 1
+     - tracker state and record back; tag and metadata written into the MemData header
+   * - packer 2
+     - slots packed into the open flit; a full or closed flit is offered
+   * - select
+     - replay read or new flit chosen; a new flit takes number ``T`` and is written to the replay buffer
+   * - CRC 1, CRC 2
+     - acknowledge filled in, CRC computed in two stages
+   * - gearbox
+     - flit queued behind the one on the wire; idle, retry and init flits formed here
+   * - launch
+     - beat registered at the pins
+
+A replay read takes one more cycle (the macro read) than a new flit. The select
+stage issues a flit only when the gearbox has a credit for it, so nothing between
+the select and the gearbox ever stalls.
+
+Retry latency
+^^^^^^^^^^^^^
+
+A retry request has a fixed body, and only its acknowledge byte varies, so its CRC
+is a constant plus an 8-input XOR matrix. It therefore enters at the gearbox in
+place of an idle flit that has not started: schedule (1), gearbox (1), launch (1),
+and up to 3 cycles for the end of a flit already on the wire, 6 cycles in all
+against the budget of 8 from the verdict to the first beat. Idle and init flits are
+formed the same way.
+
+Replay round trip
+^^^^^^^^^^^^^^^^^
+
+With 64 replay entries and one flit every 2.39 cycles, the buffer covers 153 core
+cycles (136 ns) of unacknowledged traffic. Our share of an acknowledge's round trip
+is about 45 cycles for both ends: transmit pipeline 6, wait for a flit boundary 3,
+and pins to verdict 12 including the pointer synchronizers, each way. That leaves
+about 96 ns for the two PHYs and the channel, both ways.
+
+Sequence controller
+-------------------
+
+The sequence loop (expected number ``E``, oldest unacknowledged number ``U``, replay
+pointer ``P``, next transmit number ``T``) updates in one cycle at the verdict
+stage. The controller also runs the INIT and RUN states, the discard state, the
+retry timer and the retry counter of the interface document. The gearbox keeps the
+number that follows the last protocol flit it has put on the wire, and idle flits
+carry that number, so an idle never overtakes a numbered flit still in the
+pipeline.
+
+Interfaces between units
+------------------------
+
+These are the signals that cross between groups of units. All are in core_clk
+unless stated, and active high.
+
+.. list-table:: Elastic buffer to assembler
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - eb_rd_en
+     - assembler
+     - pop the head entry; only while eb_not_empty
+   * - eb_rd_data[255:0]
+     - elastic buffer
+     - the entry popped in the previous cycle
+   * - eb_not_empty, eb_fill[6:0]
+     - elastic buffer
+     - entries readable, from the synchronized write pointer (registered)
+   * - rx_path_reset
+     - reset synchronizer
+     - the core side of the elastic buffer is in reset (either rx_rst_n or core_rst_n); the assembler drops its partial flit and hunts again
+
+.. list-table:: Assembler and CRC to unpacker and sequence controller
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - flit_valid, flit_data[543:0], flit_aligned
+     - assembler (cycle 2)
+     - a flit, and whether it was cut while locked
+   * - rx_room
+     - unpacker
+     - room for every flit in flight plus one
+   * - crc_valid, crc_good, crc_malformed
+     - receive CRC (cycle 4)
+     - CRC result and format checks of the flit that was at cycle 2 two cycles before
+   * - up_valid, up_presented, up_refused, up_line_error
+     - unpacker (cycle 4)
+     - presentation result of the same flit, aligned with crc_valid
+
+.. list-table:: Sequence controller to receive units
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - link_run
+     - the link is in RUN
+   * - rx_expected[7:0]
+     - ``E``
+   * - rx_fail
+     - a failure was judged (cycle 5); ``A`` returns to ``E`` and the line state to its committed value
+   * - rx_accept
+     - a flit was accepted (cycle 5); the unpacker commits that flit's line state
+   * - verdict_valid, verdict_good, verdict_seq[7:0]
+     - the verdict of a presented flit (cycle 5)
+   * - init_enter
+     - the link enters INIT: flush the request queue with bad verdicts, cancel the tracker
+
+.. list-table:: Tracker and packer
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - trk_lookup_valid, trk_lookup_index[6:0]
+     - packer
+     - look an entry up (cycle p)
+   * - trk_entry_valid, trk_entry_spec, trk_entry_cancel, trk_entry_stored, trk_record[63:0]
+     - tracker
+     - state and record of that entry (cycle p+1)
+   * - trk_free_valid, trk_free_index[6:0]
+     - packer
+     - free the entry (its response was sent or dropped)
+
+.. list-table:: Sequence controller and transmit units
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - rx_expected[7:0]
+     - sequence controller
+     - ack field of every flit formed now
+   * - link_run, init_flag
+     - sequence controller
+     - link state, and the flag for our init flits
+   * - init_flag_sent
+     - gearbox
+     - an init flit with the flag set has started on the wire
+   * - retry_pending, retry_sent
+     - controller, gearbox
+     - a retry request is wanted; the gearbox has started one
+   * - tx_next_seq[7:0], tx_new_commit
+     - controller, select
+     - ``T``; a new flit has taken it
+   * - tx_window_full
+     - sequence controller
+     - 64 flits are unacknowledged
+   * - replay_active, replay_seq[7:0], replay_issue
+     - controller, select
+     - a replay is running at ``P``; the select stage has issued entry ``P``
+   * - tx_flush
+     - sequence controller
+     - entering INIT: the packer and the transmit pipeline drop their flits
+   * - replay_parity_error
+     - replay buffer
+     - a replay read failed its parity check (to the registers)
+
+.. list-table:: Registers to the core units
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - cfg_retry_timeout[15:0], cfg_retry_limit[3:0], cfg_eb_threshold[5:0]
+     - register values
+   * - cfg_inject_parity, inject_parity_done
+     - CONTROL bit 0, and the replay buffer's report that it has been used
+   * - status inputs
+     - link_run, discarding, aligned, and one-cycle events for link error, parity error, protocol error, CRC error, retry sent and replay started; tracker count, ``E``, ``T``, ``U``
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - core_clk
+     - SoC PLL, north edge
+     - 0.8889 ns
+     - main clock
+   * - rx_clk
+     - PHY, forwarded, south edge among the lanes
+     - 1.0 ns
+     - asynchronous to core_clk
+   * - tx_clk
+     - output, generated from core_clk, inverted
+     - 0.8889 ns
+     - forwarded with the transmit beats and tx_valid
+   * - hclk
+     - fabric, north edge
+     - 4.0 ns
+     - asynchronous
+   * - scan_clk
+     - tester, north edge
+     - 5.0 ns
+     - scan shift only
+
+Modes are func and shift. In shift, scan_mode selects scan_clk at a clock mux at the
+root of the core, rx and hclk trees, and scan_en shifts every chain. Clock gates have
+their test enable on scan_en. There are 16 chains: chain 0 holds the rx_clk
+registers, chain 1 the hclk registers, chains 2 to 15 the core_clk registers, so no
+chain crosses a domain. Scan flops (SDFH) have no reset, so all logic uses
+synchronous reset. Only the reset synchronizers assert asynchronously; they sit
+outside the chains and scan_mode bypasses them.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+
+   * - synchronized reset
+     - from
+     - clock
+     - clears
+   * - core_reset
+     - core_rst_n
+     - core_clk
+     - every core unit and the registers
+   * - rx_reset
+     - rx_rst_n and core_rst_n
+     - rx_clk
+     - lane capture and the write side of the elastic buffer
+   * - rx_path_reset
+     - rx_rst_n and core_rst_n
+     - core_clk
+     - the read side of the elastic buffer and the assembler's alignment
+   * - ahb_reset
+     - hresetn
+     - hclk
+     - the AHB-Lite state machine
+   * - bridge_hclk_reset, bridge_core_reset
+     - hresetn and core_rst_n
+     - hclk, core_clk
+     - both halves of the bridge handshake, as one unit
+
+The elastic buffer and the bridge handshake are reset as units while either of their
+domains is in reset, with both toggles and all pointers at zero, so a reset of one
+side alone can never make a phantom transfer. While bridge_hclk_reset is asserted
+and ahb_reset is not, the AHB side answers every access with ERROR, which also ends
+an access that was waiting when core_rst_n arrived.
+
+The minimum reset lengths in the interface document come from the slowest clock
+each reset reaches: core_rst_n and hresetn reach the hclk half of the bridge, and
+three hclk cycles (12 ns) let its synchronizer and handshake clear even if the
+assertion lands just after an edge. rx_rst_n reaches rx_clk and core_clk, and four
+rx_clk cycles (4 ns) do the same there.
+
+Crossings are the elastic buffer's Gray pointers (synchronizers), the bridge's
+request and acknowledge toggles with their held address and data, and the resets.
+The elastic buffer's data crosses inside its register files, which are written in
+rx_clk and read in core_clk only after the synchronized pointer says the entry is
+full.
+
+Pin budgets
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget at the pins
+   * - RX lanes and rx_valid
+     - input delay 0.300 to 0.550 ns against rx_clk at its pin
+   * - TX lanes and tx_valid
+     - output delay -0.150 to 0.350 ns against tx_clk at its pin
+   * - tl_*
+     - 0.360 ns input and output delay, core_clk at the mean register arrival
+   * - ahb_*
+     - 2.0 ns input and output delay, hclk
+
+At the RX pins the capture flop keeps 300 ps minus the rx_clk insertion on the hold
+side. With the 150 ps insertion target, 5% OCV on the capture clock and 8 ps of
+uncertainty, about 134 ps of hold remains. At the TX pins, data launched on a rising
+core_clk edge meets tx_clk's rising edge half a period later, 444 ps on. The PHY
+needs 350 ps before that edge and 150 ps after the previous one, so data minus
+clock at the pins must lie between -286 ps and +67 ps. An undelayed inverted clock
+sits near +74 ps at SS, because the data carries a scan flop's clock-to-output
+(91 ps) and the clock only an inverter, so the setup side fails. A delay of about
+180 ps at SS in the tx_clk path puts the edge near -106 ps at SS and -44 ps at FF,
+inside the window at both corners.
