@@ -489,8 +489,11 @@ The transaction layer may start reads at once. It must commit a MemWr only after
 the good verdict of the flit that holds the line's last data chunk, and must drop
 every request of a flit with a bad verdict. A bad verdict for flit ``N`` implies
 bad verdicts for every later presented flit until the next good one, because the
-receiver accepts only in order. Beats of a failed flit that have not been
-delivered are never offered.
+receiver accepts only in order. A beat once offered stays until it transfers,
+so a failure drops only the beats of failed flits that have not yet been offered.
+A read counts as delivered from the cycle its beat is first offered. Such a beat
+can transfer after its flit's bad verdict; the transaction layer then drops its
+writes and still answers its reads, whose responses the block drops.
 
 Responses
 ^^^^^^^^^
@@ -528,8 +531,8 @@ Tracker entries
 
 A MemRd gets a tracker entry when its flit is presented. The entry is speculative
 until the flit's verdict. A good verdict makes it accepted. A bad verdict, or entry
-into INIT, cancels every speculative entry whose read was delivered on ``tl_req``
-and frees every one whose read was not; entry into INIT also cancels every accepted
+into INIT, cancels every speculative entry whose read was delivered (offered) on
+``tl_req`` and frees every one whose read was not; entry into INIT also cancels every accepted
 entry. A cancelled entry stays allocated until its response arrives, because the
 transaction layer may still answer it, and is then freed with the response dropped.
 The transaction layer must answer every MemRd it received, exactly once.
@@ -540,7 +543,7 @@ Concurrent events
 * Two MemRd headers in one request beat get two different entries.
 * A response to an entry arriving in the cycle in which its verdict is judged
   waits one cycle and is then handled by the new state.
-* A read delivered in the same cycle as its flit's bad verdict counts as
+* A read first offered in the same cycle as its flit's bad verdict counts as
   delivered: its entry is cancelled, not freed.
 * The order in which the block offers request beats and verdicts of different
   flits is fixed (arrival order); the order of responses is the transaction

@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements
+and the plan, and who worked concrete cases through it. A second reading of the
+plan added rows 16 to 19, and writing the specification added rows 20 to 22. Each
+row gives the failing case, the fix that went into the specification, and the test
+or run that covers it. Bench runs are named by their plusargs (``test=crc``); the
+protocol models are those of ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - serious
+     - Reads in slots 1 to 3 at line rate need 1.26 tracker writes a cycle, two of
+       them in one beat, but the tracker macro has one write port and the request
+       port carried one tracker index.
+     - A write queue of tracker records in flops in front of the macro, sized for
+       every flit between the elastic-buffer read and the unpacker; the assembler
+       waits while it lacks room for a whole flit; one tracker index per slot on
+       tl_req.
+     - ``test=allread``: no retry until the tracker fills, every read answered once.
+   * - 2
+     - serious
+     - A write whose header is in flit N and last chunks in N+1 could be committed
+       on N's good verdict; N+1 then fails and corrupt data is written.
+     - A write is committed only after the good verdict of the flit that holds its
+       last data chunk.
+     - ``test=duplicates``: the second half of a line in a corrupted flit; the
+       transaction-layer model asserts no early commit.
+   * - 3
+     - serious
+     - tx_valid low one cycle in nine contradicted a rule of no hole inside a flit:
+       16 of every 17 holes fall inside a flit.
+     - Holes fall where the pattern puts them and a flit continues in the next valid
+       beat; the same on receive with rx_valid.
+     - The bench's transmit monitor reassembles flits across holes and asserts the
+       one-in-nine pattern in every run.
+   * - 4
+     - serious
+     - With idle flits back to back, a verdict just after an idle was scheduled
+       waited 3 cycles for the next slot and needed 6 more, 9 cycles against the
+       bound of 8.
+     - The retry request has a precomputed CRC (only its acknowledge byte varies),
+       enters at the gearbox and replaces an idle flit that has not started: 6
+       cycles at most.
+     - ``test=crc``: verdict to first retry beat at most 8 cycles, with failures in
+       every phase of the nine-cycle pattern.
+   * - 5
+     - minor
+     - The transaction ports move a flit every two cycles, and a single cycle of
+       tl_req_ready low failed a flit and cost a 150-cycle replay.
+     - Rates stated per port; a ready stall stops the elastic-buffer read, and only
+       above a fill threshold is a flit refused and retried.
+     - ``test=backpressure``: no retry below the threshold, retries and no loss above it.
+   * - 6
+     - serious
+     - A corrupted idle flit on a quiet link: the retry request names a number the
+       host never sends, the timer repeats it, and the counter declares a link error.
+     - Idle flits carry the next number; a good idle with the expected number ends
+       the discard state.
+     - Message model; ``test=duplicates`` corrupts an idle on a quiet link and checks
+       that no link error is set.
+   * - 7
+     - serious
+     - The unpacker's state was saved at a good verdict that already included the
+       next flit's read; a failure of that flit left the read uncancelled and the
+       host got two responses for one tag.
+     - Speculation follows flits: a line-state snapshot per flit in flight, a
+       speculative bit per tracker entry cleared only by its own flit's verdict, a
+       failure cancels every speculative entry, and the packer holds responses of
+       speculative entries.
+     - Pipeline model; ``test=duplicates`` fails the flit right after a good one
+       with a transaction layer that answers in one cycle.
+   * - 8
+     - serious
+     - A read still queued behind a low tl_req_ready when its flit failed: the entry
+       was cancelled but never delivered, so no response would ever free it.
+     - Entries of failed reads that never reached the port are freed at once; only
+       delivered ones wait for their response.
+     - ``test=backpressure``: ready low and failures together, tracker occupancy
+       back to zero at the end.
+   * - 9
+     - serious
+     - The bridge's request and acknowledge toggles reset to zero in their own
+       domains, so a reset of one side alone made a phantom access or repeated the
+       last one.
+     - Superseded by row 19: the handshake of both sides is reset as one unit.
+     - ``test=resets``: each reset alone during and between AHB accesses, registers
+       checked after.
+   * - 10
+     - serious
+     - rx_rst_n or core_rst_n alone in mid-stream: beats were dropped until a next
+       stream that never comes on a back-to-back link, and after a core reset the
+       sequence numbers disagreed with the host's.
+     - Alignment is found from the CRC; an rx reset costs a realignment and a retry;
+       a core reset is followed by an init exchange that restarts both ends at 0.
+     - ``test=resets``: each reset alone in mid-stream, no request lost or
+       duplicated after an rx reset, init exchange after a core reset.
+   * - 11
+     - minor
+     - The acknowledge round trip assumed a 5-stage transmit pipeline; with 6 stages
+       and the waits for a flit boundary ours is about 45 cycles, not 42.
+     - About 96 ns are left for both PHYs and the channel.
+     - Derivation in the plan (Replay round trip); ``test=workload`` prints the
+       acknowledge latency with a zero-delay partner.
+   * - 12
+     - minor
+     - RVT clock cells give about 183 ps of rx_clk and 380 ps of core_clk insertion
+       at SS, over both targets; the RX hold margin with OCV is 134 ps, not 140.
+     - LVT clock cells; the rx_clk scan mux sits at the pin.
+     - The clock-tree run and the project's skew and insertion report.
+   * - 13
+     - minor
+     - An undelayed inverted tx_clk sits at +74 ps (scan flop clock-to-output
+       91 ps), past the +67 ps setup edge.
+     - About 180 ps of delay at SS in the tx_clk path: -106 ps at SS, -44 ps at FF.
+     - Sign-off timing of the TX ports at SS and FF, and the TX pin-spread report.
+   * - 14
+     - minor
+     - The 64x21 faced the pinless side of a 64x256 or the tracker's pins, and could
+       cover about 70 of the tracker's pins.
+     - The 64x21 at the channel's south mouth facing into it; a clear routing gap
+       along the tracker's pin edge.
+     - The floorplan check in CI (macro orientation and pin edge).
+   * - 15
+     - minor
+     - Sign-off holds port registers within 44 ps of their clock's mean, while the
+       plan bounded the 800 south-strip registers only by the 80 ps global skew.
+     - The port registers get their own budget of 40 ps around their mean.
+     - The project's skew report and sign-off's clocks check.
+   * - 16
+     - serious
+     - A needless retry (a corrupted idle) leads the host to replay flits that were
+       already accepted; their requests were forwarded before the verdict, and no
+       verdict was defined for a good flit with an old number.
+     - The unpacker presents only the flit whose number equals the next-arrival
+       number, which returns to the expected number on a failure. Older numbers
+       are dropped with no verdict, cancel or retry request.
+     - Message model; ``test=duplicates``: the host replays accepted flits and no
+       request reaches the transaction layer twice.
+   * - 17
+     - serious
+     - Reads outstanding across an init exchange (or a core reset) answered new
+       requests that reused the host tag or the tracker index with old data.
+     - Entering INIT cancels every live tracker entry, which is freed only by its
+       response; responses are dropped outside RUN; tl_link_up tells the
+       transaction layer; the transaction layer is reset with core_rst_n.
+     - ``test=init``: the host restarts with reads outstanding and reuses their tags.
+   * - 18
+     - serious
+     - With the replay buffer and tracker full, a refused flit that carried the
+       acknowledge needed to make room was treated as a CRC failure and its ack
+       ignored, so the link stalled into a link error; two discarding ends could
+       also drop each other's retry requests.
+     - The ack and retry fields of every flit with a good CRC are applied, refused
+       and discarded flits included; refusals do not count towards the link error.
+     - Message model; ``test=allread`` with the replay buffer full.
+   * - 19
+     - serious
+     - With both bridge domains in reset, each toggle loaded the other's
+       synchronized value, a ring with no constant that could circulate a 1 and
+       make accesses when the core side left reset first.
+     - Both halves of the handshake are reset to zero as one unit while either
+       domain is in reset; the AHB side answers ERROR meanwhile.
+     - ``test=resets``: resets together from a random start state.
+   * - 20
+     - serious
+     - An idle formed at the gearbox with the next transmit number could overtake a
+       numbered flit still in the CRC stages; the partner then judged the idle as a
+       number mismatch and retried.
+     - An idle carries the number that follows the last protocol flit put on the
+       wire.
+     - ``test=workload`` (mixed traffic with idle gaps, no retry expected).
+   * - 21
+     - minor
+     - The plan tried eight 4-byte offsets to find flit alignment, but relative to
+       the stream a flit can start at 17 four-byte positions.
+     - The hunt moves the trial start 4 bytes further after each failure and
+       reaches the boundary within 17 trials.
+     - ``test=resets``: rx_rst_n alone at many phases of the stream.
+   * - 22
+     - minor
+     - A tl_req beat offered and then withdrawn when its flit failed would break the
+       valid/ready rule.
+     - A beat once offered stays until it transfers; only beats not yet offered are
+       dropped on a failure.
+     - The transaction-layer model asserts the valid/ready rule in every run.
