@@ -35,9 +35,10 @@ package cxl_llr_pkg;
   localparam logic [15:0] CRC_POLY = 16'hF053;
   localparam logic [15:0] CRC_INIT = 16'hFFFF;
 
-  // Because the CRC is linear, crc(M) = crc_of_zeros ^ crc_linear(M). The
-  // linear part of disjoint bit sets can be computed apart and XORed later,
-  // which is how both CRC units split their trees over two stages.
+  // Because the CRC is linear, crc(M) = CRC_OF_ZEROS ^ crc_linear(M), and the
+  // linear parts of disjoint bit sets can be computed apart and XORed later.
+  // crc_linear is the bit-serial reference; it is only for constants, because
+  // on live data synthesis keeps its 528-step chain and misses the clock.
   function automatic logic [15:0] crc_linear(input logic [MSG_BITS-1:0] message);
     logic [15:0] crc;
     logic feedback;
@@ -50,11 +51,33 @@ package cxl_llr_pkg;
     return crc;
   endfunction
 
+  // Row b masks the message bits that feed CRC bit b, so on live data each CRC
+  // bit is a balanced XOR tree. Column i is the CRC of a lone one at bit i,
+  // which is one more zero step for each bit that follows it.
+  function automatic logic [15:0][MSG_BITS-1:0] crc_rows();
+    logic [15:0][MSG_BITS-1:0] rows;
+    logic [15:0] column;
+    column = CRC_POLY;
+    for (int i = MSG_BITS - 1; i >= 0; i--) begin
+      for (int b = 0; b < 16; b++) begin
+        rows[b][i] = column[b];
+      end
+      column = column[15] ? {column[14:0], 1'b0} ^ CRC_POLY : {column[14:0], 1'b0};
+    end
+    return rows;
+  endfunction
+
+  localparam logic [15:0][MSG_BITS-1:0] CRC_ROWS = crc_rows();
+
   // CRC of 66 zero bytes from the start value
   localparam logic [15:0] CRC_OF_ZEROS = 16'hC942;
 
   function automatic logic [15:0] crc_flit(input logic [MSG_BITS-1:0] message);
-    return CRC_OF_ZEROS ^ crc_linear(message);
+    logic [15:0] crc;
+    for (int b = 0; b < 16; b++) begin
+      crc[b] = CRC_OF_ZEROS[b] ^ (^(message & CRC_ROWS[b]));
+    end
+    return crc;
   endfunction
 
   // slot 0 fields
