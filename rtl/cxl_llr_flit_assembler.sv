@@ -1,0 +1,196 @@
+// Flit assembler and alignment hunt
+//
+// We keep up to sixteen 4-byte words of the next flit in a partial register
+// and lay each new beat directly behind them, so every word of the flit and
+// partial registers is a one-hot choice among the partial word and the eight
+// beat words, with selects decoded from registered state only. Until we are
+// locked we cut trial flits and watch their CRC results. A failure drops the
+// head word of the partial flit, which moves the next cut 4 bytes further on.
+
+module cxl_llr_flit_assembler
+  import cxl_llr_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 rx_path_reset,
+
+  // elastic buffer
+  output logic                 eb_rd_en,
+  input  logic [BEAT_BITS-1:0] eb_rd_data,
+  input  logic                 eb_not_empty,
+  input  logic [6:0]           eb_fill,
+
+  // read control
+  input  logic                 rx_room,
+  input  logic [5:0]           cfg_eb_threshold,
+
+  // flit out (cycle 2)
+  output logic                 flit_valid,
+  output logic [FLIT_BITS-1:0] flit_data,
+  output logic                 flit_aligned,
+
+  // CRC result of the flit cut two cycles earlier (cycle 4)
+  input  logic                 crc_valid,
+  input  logic                 crc_good,
+
+  // status
+  output logic                 aligned
+);
+
+  localparam int WORD_BITS = 32;
+  localparam int FLIT_WORDS = FLIT_BITS / WORD_BITS;
+  localparam int BEAT_WORDS = BEAT_BITS / WORD_BITS;
+  localparam int PARTIAL_WORDS = FLIT_WORDS - 1;
+  localparam int STREAM_WORDS = PARTIAL_WORDS + BEAT_WORDS;
+
+  // elastic-buffer read
+  logic beat_valid;
+
+  assign eb_rd_en = eb_not_empty && (rx_room || eb_fill > {1'b0, cfg_eb_threshold});
+
+  always_ff @(posedge core_clk) begin
+    if (rx_path_reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= eb_rd_en;
+    end
+  end
+
+  // beat words
+  logic [BEAT_WORDS-1:0][WORD_BITS-1:0] beat;
+
+  assign beat = eb_rd_data;
+
+  // partial flit and skip
+  logic [PARTIAL_WORDS-1:0][WORD_BITS-1:0] partial;
+  logic [4:0] fill;
+  logic       skip_pending;
+  logic       apply_skip;
+
+  assign apply_skip = skip_pending && (fill != 5'd0 || beat_valid);
+
+  logic [PARTIAL_WORDS-1:0][WORD_BITS-1:0] head;
+
+  always_comb begin
+    for (int j = 0; j < PARTIAL_WORDS - 1; j++) begin
+      head[j] = apply_skip ? partial[j + 1] : partial[j];
+    end
+    head[PARTIAL_WORDS-1] = partial[PARTIAL_WORDS-1];
+  end
+
+  // The beat lands at stream word landing - 1. Landing runs from 0 (a skip
+  // with an empty partial flit, which drops the first beat word) up to 17.
+  logic [4:0] landing;
+  logic       complete;
+
+  assign landing = fill + 5'd1 - {4'd0, apply_skip};
+  assign complete = beat_valid && landing > 5'(FLIT_WORDS - BEAT_WORDS);
+
+  logic [PARTIAL_WORDS+1:0] beat_at;
+  logic [PARTIAL_WORDS-1:0] keep;
+
+  always_comb begin
+    for (int v = 0; v < PARTIAL_WORDS + 2; v++) begin
+      beat_at[v] = beat_valid && landing == 5'(v);
+    end
+    for (int w = 0; w < PARTIAL_WORDS; w++) begin
+      keep[w] = landing > 5'(w + 1);
+    end
+  end
+
+  // stream of up to 24 words
+  logic [STREAM_WORDS-1:0][WORD_BITS-1:0] stream;
+
+  always_comb begin
+    for (int w = 0; w < STREAM_WORDS; w++) begin
+      stream[w] = '0;
+      if (w < PARTIAL_WORDS) begin
+        stream[w] = {WORD_BITS{keep[w]}} & head[w];
+      end
+      for (int k = 0; k < BEAT_WORDS; k++) begin
+        if (w - k >= -1 && w - k <= PARTIAL_WORDS) begin
+          stream[w] = stream[w] | ({WORD_BITS{beat_at[w - k + 1]}} & beat[k]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < PARTIAL_WORDS; j++) begin
+      if (complete && j < STREAM_WORDS - FLIT_WORDS) begin
+        partial[j] <= stream[j + FLIT_WORDS];
+      end else if (!complete && (beat_valid || apply_skip)) begin
+        partial[j] <= stream[j];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (complete) begin
+      flit_data <= stream[FLIT_WORDS-1:0];
+    end
+  end
+
+  // alignment hunt
+  logic       good_seen;
+  logic [2:0] fail_count;
+  logic       counted_flit;
+  logic       counted_stage;
+  logic       counted_result;
+  logic       result_good;
+  logic       result_bad;
+  logic       drop;
+
+  assign result_good = crc_valid && counted_result && crc_good;
+  assign result_bad = crc_valid && counted_result && !crc_good;
+  assign drop = result_bad && (!aligned || fail_count == 3'd7);
+
+  always_ff @(posedge core_clk) begin
+    if (rx_path_reset) begin
+      fill <= 5'd0;
+      skip_pending <= 1'b0;
+      flit_valid <= 1'b0;
+      counted_flit <= 1'b0;
+      counted_stage <= 1'b0;
+      counted_result <= 1'b0;
+      aligned <= 1'b0;
+      good_seen <= 1'b0;
+      fail_count <= 3'd0;
+    end else begin
+      fill <= landing - 5'd1 + (beat_valid ? 5'd8 : 5'd0) - (complete ? 5'd17 : 5'd0);
+      skip_pending <= (skip_pending && !apply_skip) || drop;
+      flit_valid <= complete;
+
+      // Results of flits cut before a skip are stale and never counted.
+      counted_flit <= complete && !drop;
+      counted_stage <= counted_flit && !drop;
+      counted_result <= counted_stage && !drop;
+
+      if (!aligned) begin
+        if (result_good && good_seen) begin
+          aligned <= 1'b1;
+          good_seen <= 1'b0;
+        end else if (result_good) begin
+          good_seen <= 1'b1;
+        end else if (result_bad) begin
+          good_seen <= 1'b0;
+        end
+      end else begin
+        if (drop) begin
+          aligned <= 1'b0;
+        end
+        if (result_good) begin
+          fail_count <= 3'd0;
+        end else if (result_bad) begin
+          fail_count <= fail_count + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (complete) begin
+      flit_aligned <= aligned;
+    end
+  end
+
+endmodule

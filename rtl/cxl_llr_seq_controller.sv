@@ -1,0 +1,297 @@
+// Sequence controller
+//
+// We judge every flit at cycle 4 from its CRC result and the unpacker's
+// presentation result, and update the expected, oldest unacknowledged, replay
+// and next transmit numbers in that one cycle. The controller also runs the
+// INIT and RUN states, the discard state with its retry request, and the retry
+// timer and counter.
+
+module cxl_llr_seq_controller
+  import cxl_llr_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_reset,
+
+  // receive CRC (cycle 4)
+  input  logic        crc_valid,
+  input  logic        crc_good,
+  input  logic        crc_malformed,
+  input  logic        crc_aligned,
+  input  logic        crc_protocol,     // 1 protocol flit, 0 link-control flit
+  input  logic [7:0]  crc_seq,
+  input  logic [7:0]  crc_ack,
+  input  logic [1:0]  crc_kind,
+  input  logic        crc_init_flag,
+
+  // unpacker (cycle 4)
+  input  logic        up_valid,
+  input  logic        up_presented,
+  input  logic        up_refused,
+  input  logic        up_line_error,
+
+  // registers
+  input  logic [15:0] cfg_retry_timeout,
+  input  logic [3:0]  cfg_retry_limit,
+
+  // to the receive units (cycle 5)
+  output logic        rx_accept,
+  output logic        rx_fail,
+  output logic        verdict_valid,
+  output logic        verdict_good,
+  output logic [7:0]  verdict_seq,
+
+  // link state
+  output logic        link_run,
+  output logic        init_enter,       // one cycle, entering INIT from RUN
+  output logic        init_flag,
+  input  logic        init_flag_sent,
+
+  // sequence numbers
+  output logic [7:0]  rx_expected,      // E
+  output logic [7:0]  tx_next_seq,      // T
+  output logic [7:0]  tx_oldest_seq,    // U
+  input  logic        tx_new_commit,
+  output logic        tx_window_full,
+  output logic        tx_flush,
+
+  // retry request
+  output logic        retry_pending,
+  input  logic        retry_sent,
+
+  // replay
+  output logic        replay_active,
+  output logic [7:0]  replay_seq,       // P
+  input  logic        replay_issue,
+
+  // status
+  output logic        discarding,
+
+  // events, one cycle each
+  output logic        link_error,
+  output logic        crc_error,
+  output logic        replay_started
+);
+
+  localparam logic [15:0] MIN_TIMEOUT = 16'd64;
+
+  // flit classes
+  logic presented;
+  logic line_error;
+  logic intact;
+  logic good;
+  logic bad;
+  logic is_idle;
+  logic is_retry;
+  logic is_init;
+
+  assign presented = crc_valid && up_valid && up_presented;
+  assign line_error = up_valid && up_line_error;
+  assign intact = crc_aligned && crc_good && !crc_malformed && !line_error;
+  assign good = crc_valid && intact;
+  assign bad = crc_valid && !intact;
+  assign is_idle = !crc_protocol && crc_kind == KIND_IDLE;
+  assign is_retry = !crc_protocol && crc_kind == KIND_RETRY;
+  assign is_init = !crc_protocol && crc_kind == KIND_INIT;
+
+  // sequence compare, modulo 256
+  logic [7:0] seq_offset;
+  logic       seq_equal;
+  logic       seq_older;
+
+  assign seq_offset = crc_seq - rx_expected;
+  assign seq_equal = seq_offset == 8'd0;
+  assign seq_older = seq_offset[7];
+
+  // verdict in RUN
+  logic accept;
+  logic refusal;
+  logic failure;
+  logic idle_match;
+  logic restart;
+
+  assign accept = link_run && good && crc_protocol && seq_equal && presented;
+  assign refusal = link_run && good && crc_protocol && seq_equal && !presented && up_valid && up_refused;
+  assign idle_match = link_run && good && is_idle && seq_equal;
+  assign restart = link_run && good && is_init && !crc_init_flag;
+  assign failure = link_run && (bad
+                                || (good && crc_protocol && !seq_older && !accept)
+                                || (good && is_idle && !seq_equal));
+
+  // acknowledge window [U, T]
+  logic [7:0] outstanding;
+  logic [7:0] ack_offset;
+  logic [7:0] after_ack;
+  logic       ack_apply;
+  logic       replay_start;
+
+  assign outstanding = tx_next_seq - tx_oldest_seq;
+  assign ack_offset = crc_ack - tx_oldest_seq;
+  assign after_ack = tx_next_seq - crc_ack;
+  assign ack_apply = link_run && good && !is_init && ack_offset <= outstanding;
+  assign replay_start = ack_apply && is_retry;
+
+  // init exchange
+  logic partner_flag;
+  logic flag_sent;
+  logic got_init;
+  logic enter_run;
+
+  assign got_init = !link_run && good && is_init;
+  assign enter_run = !link_run && (((partner_flag || (got_init && crc_init_flag)) && (flag_sent || init_flag_sent))
+                                   || (init_flag && good && (crc_protocol || is_idle)));
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || restart) begin
+      link_run <= 1'b0;
+      init_flag <= restart;
+      partner_flag <= 1'b0;
+      flag_sent <= 1'b0;
+    end else if (enter_run) begin
+      link_run <= 1'b1;
+      init_flag <= 1'b0;
+      partner_flag <= 1'b0;
+      flag_sent <= 1'b0;
+    end else if (!link_run) begin
+      if (got_init) begin
+        init_flag <= 1'b1;
+      end
+      if (got_init && crc_init_flag) begin
+        partner_flag <= 1'b1;
+      end
+      if (init_flag_sent) begin
+        flag_sent <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      init_enter <= 1'b0;
+      tx_flush <= 1'b0;
+    end else begin
+      init_enter <= restart;
+      tx_flush <= restart;
+    end
+  end
+
+  // sequence loop
+  logic commit;
+  logic [7:0] next_seq_next;
+  logic [7:0] replay_seq_next;
+  logic [7:0] remaining;
+
+  assign commit = link_run && tx_new_commit;
+  assign next_seq_next = commit ? tx_next_seq + 8'd1 : tx_next_seq;
+
+  always_comb begin
+    if (replay_start) begin
+      replay_seq_next = crc_ack;
+    end else if (replay_active ? replay_issue : commit) begin
+      replay_seq_next = replay_seq + 8'd1;
+    end else begin
+      replay_seq_next = replay_seq;
+    end
+  end
+
+  // T - U after this cycle, for the window-full flag
+  assign remaining = ack_apply ? after_ack : outstanding;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || restart) begin
+      rx_expected <= 8'd0;
+      tx_next_seq <= 8'd0;
+      tx_oldest_seq <= 8'd0;
+      replay_seq <= 8'd0;
+      replay_active <= 1'b0;
+      tx_window_full <= 1'b0;
+    end else begin
+      if (accept) begin
+        rx_expected <= rx_expected + 8'd1;
+      end
+      if (ack_apply) begin
+        tx_oldest_seq <= crc_ack;
+      end
+      tx_next_seq <= next_seq_next;
+      replay_seq <= replay_seq_next;
+      replay_active <= replay_seq_next != next_seq_next;
+      tx_window_full <= commit ? remaining == 8'd63 : remaining == 8'd64;
+    end
+  end
+
+  // discard state and retry request
+  logic [15:0] timeout;
+  logic [3:0]  limit;
+  logic [15:0] retry_timer;
+  logic [3:0]  retry_count;
+  logic        expire;
+  logic        leave_discard;
+
+  assign timeout = cfg_retry_timeout < MIN_TIMEOUT ? MIN_TIMEOUT : cfg_retry_timeout;
+  assign limit = cfg_retry_limit == 4'd0 ? 4'd1 : cfg_retry_limit;
+  assign expire = discarding && !retry_pending && retry_timer == 16'd0;
+  assign leave_discard = accept || idle_match;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || restart) begin
+      discarding <= 1'b0;
+      retry_pending <= 1'b0;
+      retry_count <= 4'd0;
+    end else begin
+      if (failure) begin
+        discarding <= 1'b1;
+      end else if (leave_discard) begin
+        discarding <= 1'b0;
+      end
+
+      if ((failure && !discarding) || expire) begin
+        retry_pending <= 1'b1;
+      end else if (retry_sent) begin
+        retry_pending <= 1'b0;
+      end
+
+      if (leave_discard || refusal) begin
+        retry_count <= 4'd0;
+      end else if (expire && retry_count != 4'd15) begin
+        retry_count <= retry_count + 4'd1;
+      end
+    end
+  end
+
+  // The timer is loaded when the request actually starts on the wire, so the
+  // gearbox's wait for a free flit slot is not taken from the timeout.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      retry_timer <= 16'd0;
+    end else if (retry_sent) begin
+      retry_timer <= timeout - 16'd1;
+    end else if (retry_timer != 16'd0) begin
+      retry_timer <= retry_timer - 16'd1;
+    end
+  end
+
+  // verdict and events (cycle 5)
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      rx_accept <= 1'b0;
+      rx_fail <= 1'b0;
+      verdict_valid <= 1'b0;
+      verdict_good <= 1'b0;
+      link_error <= 1'b0;
+      crc_error <= 1'b0;
+      replay_started <= 1'b0;
+    end else begin
+      rx_accept <= accept;
+      rx_fail <= failure || (presented && !accept);
+      verdict_valid <= presented;
+      verdict_good <= accept;
+      link_error <= expire && retry_count >= limit - 4'd1;
+      crc_error <= crc_valid && crc_aligned && !intact;
+      replay_started <= replay_start && crc_ack != next_seq_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    verdict_seq <= crc_seq;
+  end
+
+endmodule
