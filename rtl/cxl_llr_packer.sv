@@ -1,0 +1,324 @@
+// Response packer
+//
+// We register response beats at the port in a two-place buffer and look up
+// the tracker entry of a MemData header while its beat waits at the head.
+// In the next stage the tracker's answer decides whether the header takes
+// the entry's tag and metadata, waits for its verdict, or is dropped with
+// its four data chunks. The slots that survive are packed three to a flit
+// in arrival order, and a flit is offered when it is full or when no slot
+// followed its last one.
+
+module cxl_llr_packer
+  import cxl_llr_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 core_reset,
+
+  // response port
+  input  logic                 tl_rsp_valid,
+  output logic                 tl_rsp_ready,
+  input  logic [BEAT_BITS-1:0] tl_rsp_data,
+  input  logic [1:0]           tl_rsp_slot_valid,
+  input  logic [1:0]           tl_rsp_slot_kind,
+  input  logic [6:0]           tl_rsp_index,
+
+  // tracker look-up (state and record one cycle later) and free
+  output logic                 trk_lookup_valid,
+  output logic [6:0]           trk_lookup_index,
+  input  logic                 trk_entry_valid,
+  input  logic                 trk_entry_spec,
+  input  logic                 trk_entry_cancel,
+  input  logic                 trk_entry_stored,
+  input  logic [63:0]          trk_record,
+  output logic                 trk_free_valid,
+  output logic [6:0]           trk_free_index,
+
+  // sequence controller
+  input  logic                 link_run,
+  input  logic                 replay_active,
+  input  logic                 tx_window_full,
+  input  logic                 tx_flush,
+
+  // packed flit to the transmit select
+  output logic                 pack_valid,
+  output logic [383:0]         pack_slots,      // slot 1 in [127:0]
+  output logic [5:0]           pack_formats,    // slot 1 in [1:0]
+  input  logic                 pack_take,
+
+  // event: MemData to an entry that is not valid
+  output logic                 protocol_error
+);
+
+  typedef struct packed {
+    logic [BEAT_BITS-1:0] data;
+    logic [1:0]           slot_valid;
+    logic [1:0]           slot_kind;
+    logic [6:0]           index;
+    logic [1:0]           mem_data;
+  } beat_t;
+
+  function automatic logic [1:0] mem_data_slots(input logic [BEAT_BITS-1:0] data,
+                                                 input logic [1:0] slot_valid,
+                                                 input logic [1:0] slot_kind);
+    logic [1:0] slots;
+    for (int slot = 0; slot < 2; slot++) begin
+      slots[slot] = slot_valid[slot] && !slot_kind[slot]
+                    && data[SLOT_BITS * slot +: 4] == OPCODE_MEM_DATA;
+    end
+    return slots;
+  endfunction
+
+  logic flush;
+
+  assign flush = tx_flush || !link_run;
+
+  // port buffer
+  beat_t [1:0] buffer;
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  buffer_count;
+  logic [1:0]  buffer_count_next;
+  logic        push;
+  logic        pop;
+  beat_t       head;
+  logic        head_valid;
+
+  assign push = tl_rsp_valid && tl_rsp_ready;
+  assign head = buffer[read_pointer];
+  assign head_valid = buffer_count != 2'd0;
+  assign buffer_count_next = buffer_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge core_clk) begin
+    if (push) begin
+      buffer[write_pointer] <= '{
+        data: tl_rsp_data,
+        slot_valid: tl_rsp_slot_valid,
+        slot_kind: tl_rsp_slot_kind,
+        index: tl_rsp_index,
+        mem_data: mem_data_slots(tl_rsp_data, tl_rsp_slot_valid, tl_rsp_slot_kind)
+      };
+    end
+  end
+
+  // The ready flop looks one cycle ahead: with at most one beat left in the
+  // buffer, a beat taken in the next cycle always has a place.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      buffer_count <= '0;
+      tl_rsp_ready <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+      buffer_count <= buffer_count_next;
+      tl_rsp_ready <= !link_run
+                      || (buffer_count_next != 2'd2 && !replay_active && !tx_window_full);
+    end
+  end
+
+  // look-up stage
+  logic       lookup_valid;
+  beat_t      lookup_beat;
+  logic       lookup_result;
+  logic       lookup_needed;
+  logic       lookup_advance;
+  logic       lookup_waits;
+
+  // The look-up normally comes from the head, so its answer arrives with the
+  // beat. A beat that had to wait re-issues its own look-up and is judged a
+  // cycle later.
+  assign lookup_needed = lookup_valid && |lookup_beat.mem_data && !lookup_result;
+  assign trk_lookup_valid = lookup_needed || (head_valid && |head.mem_data);
+  assign trk_lookup_index = lookup_needed ? lookup_beat.index : head.index;
+
+  // outcome of a MemData header
+  logic accepted;
+  logic dropped;
+  logic waits_for_tracker;
+
+  always_comb begin
+    accepted = 1'b0;
+    dropped = 1'b0;
+    waits_for_tracker = 1'b0;
+    if (|lookup_beat.mem_data) begin
+      if (!lookup_result) begin
+        waits_for_tracker = 1'b1;
+      end else if (!link_run || !trk_entry_valid || trk_entry_cancel) begin
+        dropped = 1'b1;
+      end else if (trk_entry_spec || !trk_entry_stored) begin
+        waits_for_tracker = 1'b1;
+      end else begin
+        accepted = 1'b1;
+      end
+    end
+  end
+
+  // slots kept, with the data chunks of a dropped line
+  logic [2:0]                chunks_to_drop;
+  logic [2:0]                chunks_to_drop_next;
+  logic [1:0]                keep;
+  logic [1:0][SLOT_BITS-1:0] slots;
+
+  always_comb begin
+    chunks_to_drop_next = chunks_to_drop;
+    keep = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (lookup_beat.slot_valid[slot]) begin
+        if (lookup_beat.mem_data[slot] && dropped) begin
+          chunks_to_drop_next = 3'(LINE_CHUNKS);
+        end else if (lookup_beat.slot_kind[slot] && chunks_to_drop_next != 3'd0) begin
+          chunks_to_drop_next = chunks_to_drop_next - 3'd1;
+        end else begin
+          keep[slot] = link_run;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    slots = lookup_beat.data;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (lookup_beat.mem_data[slot]) begin
+        slots[slot][23:4] = trk_record[23:4];
+      end
+    end
+  end
+
+  // pack stage
+  logic                      pack_stage_valid;
+  logic                      pack_stage_ready;
+  logic [1:0][SLOT_BITS-1:0] pack_stage_slots;
+  logic [1:0][1:0]           pack_stage_formats;
+  logic                      pack_stage_two;
+
+  assign lookup_waits = waits_for_tracker || (|keep && !pack_stage_ready);
+  assign lookup_advance = lookup_valid && !lookup_waits;
+  assign pop = head_valid && (!lookup_valid || lookup_advance);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      lookup_valid <= 1'b0;
+      lookup_result <= 1'b0;
+      chunks_to_drop <= '0;
+      trk_free_valid <= 1'b0;
+      protocol_error <= 1'b0;
+    end else begin
+      if (pop) begin
+        lookup_valid <= 1'b1;
+        lookup_result <= 1'b1;
+      end else begin
+        lookup_valid <= lookup_valid && !lookup_advance;
+        lookup_result <= lookup_needed;
+      end
+      if (lookup_advance) begin
+        chunks_to_drop <= chunks_to_drop_next;
+      end
+      trk_free_valid <= lookup_advance && (accepted || (dropped && trk_entry_valid));
+      protocol_error <= lookup_advance && dropped && !trk_entry_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pop) begin
+      lookup_beat <= head;
+    end
+    trk_free_index <= lookup_beat.index;
+  end
+
+  // Kept slots move to the pack stage in order, slot A first.
+  always_ff @(posedge core_clk) begin
+    if (core_reset || flush) begin
+      pack_stage_valid <= 1'b0;
+    end else if (pack_stage_ready) begin
+      pack_stage_valid <= lookup_advance && |keep;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pack_stage_ready) begin
+      pack_stage_slots[0] <= keep[0] ? slots[0] : slots[1];
+      pack_stage_slots[1] <= slots[1];
+      pack_stage_formats[0] <= (keep[0] ? lookup_beat.slot_kind[0] : lookup_beat.slot_kind[1])
+                               ? FORMAT_DATA : FORMAT_HEADER;
+      pack_stage_formats[1] <= lookup_beat.slot_kind[1] ? FORMAT_DATA : FORMAT_HEADER;
+      pack_stage_two <= &keep;
+    end
+  end
+
+  // open flit and the offered flit
+  logic [1:0][SLOT_BITS-1:0] open_slots;
+  logic [1:0][1:0]           open_formats;
+  logic [1:0]                open_count;
+  logic [2:0]                total;
+  logic                      output_free;
+  logic                      close_full;
+  logic                      close_idle;
+
+  assign total = 3'(open_count) + (pack_stage_two ? 3'd2 : 3'd1);
+  assign output_free = !pack_valid || pack_take;
+  assign close_full = pack_stage_valid && total >= 3'd3 && output_free;
+  assign close_idle = !pack_stage_valid && open_count != 2'd0 && output_free;
+  assign pack_stage_ready = !pack_stage_valid || total < 3'd3 || output_free;
+
+  // all slots in arrival order: open ones first, then the pack stage
+  logic [3:0][SLOT_BITS-1:0] line_slots;
+  logic [3:0][1:0]           line_formats;
+  logic                      source;
+
+  always_comb begin
+    line_slots = '0;
+    line_formats = '0;
+    source = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      source = 1'(2'(slot) - open_count);
+      if (slot < 2 && 2'(slot) < open_count) begin
+        line_slots[slot] = open_slots[slot];
+        line_formats[slot] = open_formats[slot];
+      end else if (pack_stage_valid && 3'(slot) < total) begin
+        line_slots[slot] = pack_stage_slots[source];
+        line_formats[slot] = pack_stage_formats[source];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || flush) begin
+      open_count <= '0;
+    end else if (close_full) begin
+      open_count <= 2'(total - 3'd3);
+    end else if (close_idle) begin
+      open_count <= '0;
+    end else if (pack_stage_valid && pack_stage_ready) begin
+      open_count <= 2'(total);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (close_full) begin
+      open_slots[0] <= line_slots[3];
+      open_formats[0] <= line_formats[3];
+    end else if (pack_stage_valid && pack_stage_ready) begin
+      open_slots <= line_slots[1:0];
+      open_formats <= line_formats[1:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || flush) begin
+      pack_valid <= 1'b0;
+    end else if (close_full || close_idle) begin
+      pack_valid <= 1'b1;
+    end else if (pack_take) begin
+      pack_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (close_full || close_idle) begin
+      pack_slots <= {line_slots[2], line_slots[1], line_slots[0]};
+      pack_formats <= {line_formats[2], line_formats[1], line_formats[0]};
+    end
+  end
+
+endmodule
