@@ -249,7 +249,7 @@ slot. The flit header (slot 0) holds:
      - values
    * - [7:0]
      - seq
-     - sequence number (protocol flit), next number to be assigned (idle), 0 (retry request and init)
+     - sequence number (protocol flit), number that follows the last protocol flit sent, 0 after INIT (idle), 0 (retry request and init)
    * - [15:8]
      - ack
      - the sender's expected sequence number, in every flit
@@ -379,6 +379,10 @@ On entering INIT (after reset or from RUN) the block:
 * cancels every live tracker entry (see below), and
 * while not in RUN, accepts and drops every response beat on ``tl_rsp``.
 
+When ``tl_link_up`` falls, the transaction layer must drop every request it holds
+that is not committed, whatever verdicts it has seen, because the block drops the
+request beats it has not yet offered.
+
 Sequence numbers and acknowledges
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -441,9 +445,13 @@ The slot unpacker forwards requests before the verdict. It keeps a next-arrival
 number ``A``, equal to ``E`` whenever no presented flit is waiting for its verdict.
 A protocol flit is presented when the receiver is aligned, the link is in RUN, the
 flit's sequence field (unchecked at that point) equals ``A``, and its requests can
-be taken; ``A`` then advances by one. On a failure ``A`` returns to ``E``. A flit
-that is not presented sends nothing to the transaction layer. A flit with number
-``A`` whose requests cannot be taken is refused.
+be taken; ``A`` then advances by one. On the bad verdict of a presented flit,
+``A`` returns to ``E``, and no flit is presented until every flit presented before
+that verdict has had its own. The failure of a flit that was not presented leaves
+``A`` alone, because ``A`` never moved past it (a corrupted idle followed at once by
+flit ``E`` must not cost flit ``E+1``). A flit that is not presented sends nothing
+to the transaction layer. A flit with number ``A`` whose requests cannot be taken
+is refused.
 
 Requests can be taken unless the flit holds a MemRd and the tracker has no free
 entry for it, or the request path is stalled (below) and the elastic buffer is
@@ -461,7 +469,9 @@ with ack ``R`` is received in RUN, the transmitter frees the entries older than
 ``R`` and sends again, in order, every flit from ``R`` to ``T - 1``, each with the
 current ack and a new CRC. New flits wait until the replay has been sent. A retry
 request received during a replay restarts it from its own ack. Idle flits fill
-every flit time that has nothing else to send.
+every flit time that has nothing else to send. An idle carries the number that
+follows the last protocol flit put on the wire (a replayed one included), so it
+never names a flit that is still on its way.
 
 A retry request is sent in place of the next idle flit that has not started, so its
 first beat leaves at most 8 core cycles after the failure is judged, while the
