@@ -307,12 +307,10 @@ unless stated, and active high.
      - the link is in RUN
    * - rx_expected[7:0]
      - ``E``
-   * - rx_fail
-     - a failure was judged (cycle 5); ``A`` returns to ``E`` and the line state to its committed value
-   * - rx_accept
-     - a flit was accepted (cycle 5); the unpacker commits that flit's line state
    * - verdict_valid, verdict_good, verdict_seq[7:0]
-     - the verdict of a presented flit (cycle 5)
+     - the verdict of a presented flit (cycle 5); a good one commits that flit's
+       line state, a bad one returns ``A`` to ``E`` and the line state to its
+       committed value
    * - init_enter
      - the link enters INIT: flush the request queue with bad verdicts, cancel the tracker
 

@@ -24,16 +24,13 @@ package cxl_llr_pkg;
   localparam logic [3:0] OPCODE_MEM_RD = 4'd1;
   localparam logic [3:0] OPCODE_MEM_WR = 4'd2;
   localparam logic [3:0] OPCODE_MEM_DATA = 4'd8;
-  localparam logic [3:0] OPCODE_CMP = 4'd9;
   localparam int LINE_CHUNKS = 4;
 
   // tracker
   localparam int TRACKER_INDEX_BITS = 7;
-  localparam int TRACKER_RECORD_BITS = 64;
 
   // CRC-16, polynomial 0x1F053, bytes in order, bit 0 of each byte first
   localparam logic [15:0] CRC_POLY = 16'hF053;
-  localparam logic [15:0] CRC_INIT = 16'hFFFF;
 
   // Because the CRC is linear, crc(M) = CRC_OF_ZEROS ^ crc_linear(M), and the
   // linear parts of disjoint bit sets can be computed apart and XORed later.

@@ -34,8 +34,6 @@ module cxl_llr_seq_controller
   input  logic [3:0]  cfg_retry_limit,
 
   // to the receive units (cycle 5)
-  output logic        rx_accept,
-  output logic        rx_fail,
   output logic        verdict_valid,
   output logic        verdict_good,
   output logic [7:0]  verdict_seq,
@@ -272,16 +270,12 @@ module cxl_llr_seq_controller
   // verdict and events (cycle 5)
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      rx_accept <= 1'b0;
-      rx_fail <= 1'b0;
       verdict_valid <= 1'b0;
       verdict_good <= 1'b0;
       link_error <= 1'b0;
       crc_error <= 1'b0;
       replay_started <= 1'b0;
     end else begin
-      rx_accept <= accept;
-      rx_fail <= failure || (presented && !accept);
       verdict_valid <= presented;
       verdict_good <= accept;
       link_error <= expire && retry_count >= limit - 4'd1;
