@@ -24,6 +24,7 @@ package cxl_llr_pkg;
   localparam logic [3:0] OPCODE_MEM_RD = 4'd1;
   localparam logic [3:0] OPCODE_MEM_WR = 4'd2;
   localparam logic [3:0] OPCODE_MEM_DATA = 4'd8;
+  localparam logic [3:0] OPCODE_CMP = 4'd9;
   localparam int LINE_CHUNKS = 4;
 
   // tracker
