@@ -213,6 +213,7 @@ module cxl_llr
 
   cxl_llr_flit_assembler flit_assembler (
     .core_clk         (core_root_clock),
+    .scan_en          (scan_en),
     .rx_path_reset    (rx_path_reset),
     .eb_rd_en         (eb_rd_en),
     .eb_rd_data       (eb_rd_data),
@@ -385,6 +386,7 @@ module cxl_llr
 
   cxl_llr_request_port request_port (
     .core_clk          (core_root_clock),
+    .scan_en           (scan_en),
     .core_reset        (core_reset),
     .push_flit         (push_flit),
     .push_seq          (push_seq),
@@ -496,6 +498,7 @@ module cxl_llr
 
   cxl_llr_tx_select tx_select (
     .core_clk         (core_root_clock),
+    .scan_en          (scan_en),
     .core_reset       (core_reset),
     .pack_valid       (pack_valid),
     .pack_slots       (pack_slots),
@@ -534,6 +537,7 @@ module cxl_llr
 
   cxl_llr_tx_crc tx_crc (
     .core_clk      (core_root_clock),
+    .scan_en       (scan_en),
     .core_reset    (core_reset),
     .link_run      (link_run),
     .tx_flush      (tx_flush),
@@ -546,6 +550,7 @@ module cxl_llr
 
   cxl_llr_tx_gearbox tx_gearbox (
     .core_clk       (core_root_clock),
+    .scan_en        (scan_en),
     .core_reset     (core_reset),
     .link_run       (link_run),
     .tx_flush       (tx_flush),

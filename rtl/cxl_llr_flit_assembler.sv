@@ -11,6 +11,7 @@ module cxl_llr_flit_assembler
   import cxl_llr_pkg::*;
 (
   input  logic                 core_clk,
+  input  logic                 scan_en,
   input  logic                 rx_path_reset,
 
   // elastic buffer
@@ -114,20 +115,36 @@ module cxl_llr_flit_assembler
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // partial and flit registers on gated clocks
+  logic partial_clock;
+  logic flit_clock;
+
+  cxl_llr_clock_gate partial_gate (
+    .clock       (core_clk),
+    .enable      (complete || beat_valid || apply_skip),
+    .scan_en     (scan_en),
+    .gated_clock (partial_clock)
+  );
+
+  cxl_llr_clock_gate flit_gate (
+    .clock       (core_clk),
+    .enable      (complete),
+    .scan_en     (scan_en),
+    .gated_clock (flit_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
     for (int j = 0; j < PARTIAL_WORDS; j++) begin
       if (complete && j < STREAM_WORDS - FLIT_WORDS) begin
         partial[j] <= stream[j + FLIT_WORDS];
-      end else if (!complete && (beat_valid || apply_skip)) begin
+      end else if (!complete) begin
         partial[j] <= stream[j];
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (complete) begin
-      flit_data <= stream[FLIT_WORDS-1:0];
-    end
+  always_ff @(posedge flit_clock) begin
+    flit_data <= stream[FLIT_WORDS-1:0];
   end
 
   // alignment hunt

@@ -10,6 +10,7 @@
 module cxl_llr_request_port (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         scan_en,
 
   // presented flit from the unpacker (cycle 2)
   input  logic         push_flit,
@@ -197,17 +198,49 @@ module cxl_llr_request_port (
     end
   end
 
+  // entry payloads, each on its own gated clock
+  for (genvar entry = 0; entry < BEATS; entry++) begin : entry_store
+    logic         entry_clock;
+    logic [255:0] data;
+    logic [1:0]   slot_valid;
+    logic [1:0]   slot_kind;
+    logic [1:0]   slot_read;
+    logic [13:0]  slot_index;
+    logic [7:0]   seq;
+    logic [2:0]   tag;
+    logic         last;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (write_first[entry] || write_second[entry]),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= write_second[entry] ? second_data : first_data;
+      slot_valid <= write_second[entry] ? second_slot_valid : pushed_valid[1:0];
+      slot_kind <= write_second[entry] ? second_slot_kind : pushed_kind[1:0];
+      slot_read <= write_second[entry] ? second_slot_read : pushed_read[1:0];
+      slot_index <= write_second[entry] ? second_slot_index : pushed_index[13:0];
+      seq <= pushed_seq;
+      tag <= pushed_tag;
+      last <= write_second[entry] || !second_beat;
+    end
+
+    assign beat_data[entry] = data;
+    assign beat_slot_valid[entry] = slot_valid;
+    assign beat_slot_kind[entry] = slot_kind;
+    assign beat_slot_read[entry] = slot_read;
+    assign beat_slot_index[entry] = slot_index;
+    assign beat_seq[entry] = seq;
+    assign beat_tag[entry] = tag;
+    assign beat_last[entry] = last;
+  end
+
   always_ff @(posedge core_clk) begin
     for (int entry = 0; entry < BEATS; entry++) begin
       if (write_first[entry] || write_second[entry]) begin
-        beat_data[entry] <= write_second[entry] ? second_data : first_data;
-        beat_slot_valid[entry] <= write_second[entry] ? second_slot_valid : pushed_valid[1:0];
-        beat_slot_kind[entry] <= write_second[entry] ? second_slot_kind : pushed_kind[1:0];
-        beat_slot_read[entry] <= write_second[entry] ? second_slot_read : pushed_read[1:0];
-        beat_slot_index[entry] <= write_second[entry] ? second_slot_index : pushed_index[13:0];
-        beat_seq[entry] <= pushed_seq;
-        beat_tag[entry] <= pushed_tag;
-        beat_last[entry] <= write_second[entry] || !second_beat;
         beat_judged[entry] <= 1'b0;
       end else if (good_verdict && beat_tag[entry] == verdict_tag) begin
         beat_judged[entry] <= 1'b1;

@@ -4,6 +4,7 @@ module cxl_llr_tx_crc
   import cxl_llr_pkg::*;
 (
   input  logic                 core_clk,
+  input  logic                 scan_en,
   input  logic                 core_reset,
 
   input  logic                 link_run,
@@ -50,7 +51,16 @@ module cxl_llr_tx_crc
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic stage_clock;
+
+  cxl_llr_clock_gate stage_gate (
+    .clock       (core_clk),
+    .enable      (sel_valid),
+    .scan_en     (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     stage_message <= sel_message;
     stage_low_sum <= low_sum;
     stage_high_sum <= high_sum;

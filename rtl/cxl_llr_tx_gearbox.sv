@@ -12,6 +12,7 @@ module cxl_llr_tx_gearbox
 (
   input  logic                 core_clk,
   input  logic                 core_reset,
+  input  logic                 scan_en,
 
   // sequence controller
   input  logic                 link_run,
@@ -142,13 +143,24 @@ module cxl_llr_tx_gearbox
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int place = 0; place < PLACES; place++) begin
-      if (push && 2'(place) == queue_count - 2'(pop)) begin
-        queue[place] <= tx_flit;
-      end else if (pop && place < PLACES - 1) begin
-        queue[place] <= queue[place + 1];
-      end
+  // queue places, each on its own gated clock
+  for (genvar place = 0; place < PLACES; place++) begin : queue_store
+    logic load_new;
+    logic load_next;
+    logic place_clock;
+
+    assign load_new = push && 2'(place) == queue_count - 2'(pop);
+    assign load_next = pop && place < PLACES - 1;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (load_new || load_next),
+      .scan_en     (scan_en),
+      .gated_clock (place_clock)
+    );
+
+    always_ff @(posedge place_clock) begin
+      queue[place] <= load_new ? tx_flit : queue[(place + 1) % PLACES];
     end
   end
 

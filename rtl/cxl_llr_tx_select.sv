@@ -4,6 +4,7 @@ module cxl_llr_tx_select
   import cxl_llr_pkg::*;
 (
   input  logic                core_clk,
+  input  logic                scan_en,
   input  logic                core_reset,
 
   // packer
@@ -101,7 +102,16 @@ module cxl_llr_tx_select
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic message_clock;
+
+  cxl_llr_clock_gate message_gate (
+    .clock       (core_clk),
+    .enable      (tx_new_commit || read_pending),
+    .scan_en     (scan_en),
+    .gated_clock (message_clock)
+  );
+
+  always_ff @(posedge message_clock) begin
     sel_message <= read_pending ? rb_read_message : rb_write_message;
   end
 
