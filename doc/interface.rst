@@ -566,7 +566,9 @@ The register port is an AHB-Lite slave for 32-bit accesses. Each access takes on
 wait state or more, because it crosses into the core domain. An access with
 ``ahb_hsize`` other than 2, an address not a multiple of 4, an unmapped address,
 or any access while the core domain is in reset, ends with a two-cycle ERROR
-response and has no effect. Writes to read-only bits are ignored.
+response and has no effect. The core domain counts as in reset until the release
+of core_rst_n has passed the bridge's synchronizer, which is up to three hclk
+cycles after core_rst_n rises. Writes to read-only bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -681,5 +683,8 @@ The transaction layer is reset with core_rst_n.
 While a domain is in reset, no port behind it accepts or offers a transfer:
 ``tl_req_valid``, ``tl_verdict_valid``, ``tl_rsp_ready``, ``tl_link_up``,
 ``tx_valid`` and the lanes are 0 while core_rst_n is asserted, and ``ahb_hreadyout``
-is 1 with OKAY while hresetn is asserted. An access in the first cycle after a
-reset ends is served normally.
+is 1 with OKAY from the first hclk edge of an hresetn assertion while the master
+drives IDLE, as AHB-Lite requires of a master in reset. An access in the first
+cycle after hresetn rises is held until the block's own release and then served.
+An access in the first cycle after core_rst_n or rx_rst_n rises is served as the
+rules above say (ERROR within three hclk cycles of core_rst_n rising).

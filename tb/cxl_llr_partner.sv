@@ -1,0 +1,620 @@
+// Host link partner: sends flits to the block on rx_clk and takes its flits on core_clk
+module cxl_llr_partner
+  import cxl_llr_tb_pkg::*;
+  import cxl_llr_ref::*;
+(
+  input  logic   rx_clk,
+  input  logic   core_clk,
+  input  logic   core_in_reset,
+  output logic   rx_valid,
+  output lanes_t rx_lanes,
+  input  logic   tx_valid,
+  input  lanes_t tx_lanes
+);
+
+  link_reference model;
+
+  // knobs set by the test
+  bit send_enable = 0;
+  realtime rx_half_period = 0.5;
+  int hole_percent = 0;
+  int read_percent = 50;
+  int other_percent = 0;
+  bit all_reads = 0;
+  int request_budget = 0;
+  int flit_slot_limit = 3;
+  int empty_flit_percent = 0;
+  int host_retry_timeout = 400;
+  bit ignore_retry = 0;
+  bit restart_request = 0;
+  bit stray_init = 0;
+  int window_limit = 64;
+  bit debug = 0;
+  int reset_grace = 4;
+
+  // damage on the way to the block
+  int inject_count[5];
+  damage_t inject_damage = DAMAGE_CRC;
+  bit inject_line_end = 0;
+  bit inject_with_read = 0;
+  int inject_min_seq = -1;
+
+  // damage seen by our own receiver
+  int receive_inject[5];
+  int receive_inject_seq = -1;
+
+  // acknowledges held back, to fill the block's replay buffer
+  bit freeze_ack = 0;
+  logic [7:0] frozen_ack = 0;
+
+  // link state
+  bit in_run = 0;
+  bit got_init = 0;
+  bit sent_flag = 0;
+  bit partner_flag_seen = 0;
+
+  // transmit side
+  byte unsigned stream[$];
+  longint bytes_pushed = 0;
+  longint bytes_popped = 0;
+  logic [7:0] next_seq = 0;
+  logic [7:0] oldest = 0;
+  logic [7:0] replay_pointer = 0;
+  bit replaying = 0;
+  bit needless_replay = 0;
+  bit retry_pending = 0;
+  flit_t replay_flits[256];
+  slot_t pending_slots[$];
+  logic [1:0] pending_formats[$];
+  logic [15:0] next_tag = 16'h0100;
+  logic [15:0] reuse_tags[$];
+  bit mix_bag[$];
+
+  typedef struct {
+    longint last_byte;
+    int flit_class;
+    logic [7:0] seq;
+    bit first_send;
+    bit damaged;
+    realtime pin_time;
+  } sent_record_t;
+
+  sent_record_t in_stream[$];
+  sent_record_t at_pins[$];
+
+  // receive side
+  logic [7:0] expected = 0;
+  bit discarding = 0;
+  int retry_timer = 0;
+  int receive_owed = 0;
+  int send_owed = 0;
+  byte unsigned received[$];
+  longint received_bytes = 0;
+  longint flit_start_cycle[$];
+  logic [7:0] highest_next = 0;
+
+  // tx_valid pattern
+  bit pattern_started = 0;
+  longint last_hole_cycle = -1;
+  int highs_before_hole = 0;
+  int reset_cycles = 0;
+
+  // counters and measurements
+  longint core_cycle = 0;
+  int errors = 0;
+  int retry_flits_seen = 0;
+  int stale_acks = 0;
+  int retries_sent = 0;
+  int retries_sent_good = 0;
+  int retries_with_replay = 0;
+  int damaged_at_pins = 0;
+  int first_sends = 0;
+  int init_entries = 0;
+  int protocol_sent = 0;
+  longint sent_pin_cycle[256];
+  longint window_start = 0;
+  longint window_end = 0;
+  int window_first_sends = 0;
+  longint ack_latency_sum = 0;
+  int ack_latency_count = 0;
+  int ack_latency_max = 0;
+  longint failure_pin_cycle[$];
+  longint retry_latency_pins[$];
+  longint retry_failure_cycle[$];
+  longint last_retry_cycle = 0;
+  longint retry_gaps[$];
+
+  initial begin
+    for (int index = 0; index < 5; index++) begin
+      inject_count[index] = 0;
+      receive_inject[index] = 0;
+    end
+    for (int seq = 0; seq < 256; seq++) begin
+      sent_pin_cycle[seq] = 0;
+      replay_flits[seq] = '0;
+    end
+  end
+
+  function void error(string text);
+    errors++;
+    if (errors <= 20) $display("BENCH ERROR %0.3f ns: partner: %s", $realtime, text);
+  endfunction
+
+  // link state changes
+
+  function void enter_run();
+    in_run = 1;
+    next_seq = 0;
+    oldest = 0;
+    expected = 0;
+    replay_pointer = 0;
+    replaying = 0;
+    retry_pending = 0;
+    discarding = 0;
+    receive_owed = 0;
+    highest_next = 0;
+  endfunction
+
+  function void enter_init(bit flag);
+    in_run = 0;
+    init_entries++;
+    got_init = flag;
+    sent_flag = 0;
+    partner_flag_seen = 0;
+    replaying = 0;
+    retry_pending = 0;
+    discarding = 0;
+    expected = 0;
+    pending_slots.delete();
+    pending_formats.delete();
+    send_owed = 0;
+    model.host_restarted();
+  endfunction
+
+  // requests
+
+  function logic [15:0] free_tag();
+    logic [15:0] value;
+    if (reuse_tags.size() > 0) return reuse_tags.pop_front();
+    value = next_tag;
+    while (model.tag_busy(value)) value++;
+    next_tag = value + 16'd1;
+    return value;
+  endfunction
+
+  // Reads and writes come in shuffled groups of ten, so the mix holds over short windows.
+  function bit next_is_read();
+    if (mix_bag.size() == 0) begin
+      for (int index = 0; index < 10; index++) mix_bag.push_back(index < read_percent / 10);
+      mix_bag.shuffle();
+    end
+    return mix_bag.pop_front();
+  endfunction
+
+  function void make_transaction();
+    transaction item;
+    slot_t header;
+    logic [3:0] code;
+    item = new();
+    if (all_reads) code = OPCODE_MEM_RD;
+    else if ($urandom_range(99) < other_percent) code = OPCODE_CREDIT;
+    else if (next_is_read()) code = OPCODE_MEM_RD;
+    else code = OPCODE_MEM_WR;
+    header = {$urandom(), $urandom(), $urandom(), $urandom()};
+    header[3:0] = code;
+    header[19:4] = free_tag();
+    item.header = header;
+    item.is_read = code == OPCODE_MEM_RD;
+    item.is_write = code == OPCODE_MEM_WR;
+    pending_slots.push_back(header);
+    pending_formats.push_back(FORMAT_HEADER);
+    if (item.is_write) begin
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        item.data[chunk] = {$urandom(), $urandom(), $urandom(), $urandom()};
+        pending_slots.push_back(item.data[chunk]);
+        pending_formats.push_back(FORMAT_DATA);
+      end
+    end
+    model.add_transaction(item);
+    if (request_budget > 0) request_budget--;
+  endfunction
+
+  function void refill();
+    while (pending_slots.size() < 6 && request_budget != 0) make_transaction();
+  endfunction
+
+  // transmit
+
+  function flit_t damage(flit_t flit, flit_class_t flit_class);
+    int bit_index;
+    case (inject_damage)
+      DAMAGE_CRC: bit_index = 528 + $urandom_range(15);
+      DAMAGE_HEADER: bit_index = $urandom_range(143);
+      DAMAGE_PAYLOAD: bit_index = 144 + $urandom_range(383);
+      default: bit_index = -1;
+    endcase
+    if (bit_index >= 0) begin
+      flit[bit_index] = !flit[bit_index];
+      return flit;
+    end
+    // Malformed with a good CRC: an unknown ID, a reserved format, a protocol flit with a
+    // control kind, a slot in a control flit, or a slot changed between header and data,
+    // which breaks the line rule.
+    case ($urandom_range(3))
+      0: flit[15:0] = 16'hA5A5;
+      1: begin
+        if (flit_class == FLIT_PROTOCOL) flit[40 + 2 * $urandom_range(2) +: 2] = 2'd3;
+        else flit[33:32] = 2'd3;
+      end
+      2: begin
+        if (flit_class == FLIT_PROTOCOL) flit[32] = 1'b1;
+        else flit[40 + 2 * $urandom_range(2) +: 2] = FORMAT_HEADER;
+      end
+      default: begin
+        int slot;
+        slot = $urandom_range(2);
+        if (flit_class == FLIT_PROTOCOL && flit[40 + 2 * slot +: 2] != FORMAT_EMPTY) flit[40 + 2 * slot +: 2] = ~flit[40 + 2 * slot +: 2];
+        else if (flit_class == FLIT_PROTOCOL) flit[40 + 2 * slot +: 2] = 2'd3;
+        else flit[33:32] = 2'd3;
+      end
+    endcase
+    return seal(flit);
+  endfunction
+
+  function bit wants_damage(flit_class_t flit_class, flit_t flit, bit first_send);
+    bit starts_with_data;
+    bit has_read;
+    if (inject_count[flit_class] == 0) return 0;
+    if (flit_class != FLIT_PROTOCOL) return 1;
+    if (!first_send) return 0;
+    if (inject_min_seq >= 0 && flit_seq(flit) < inject_min_seq[7:0]) return 0;
+    starts_with_data = slot_format(flit, 1) == FORMAT_DATA;
+    has_read = 0;
+    for (int slot = 1; slot <= 3; slot++)
+      if (slot_format(flit, slot) == FORMAT_HEADER && opcode(flit_slot(flit, slot)) == OPCODE_MEM_RD) has_read = 1;
+    if (inject_line_end && !(starts_with_data && send_owed == 0)) return 0;
+    if (inject_with_read && !has_read) return 0;
+    return 1;
+  endfunction
+
+  function flit_t new_protocol_flit();
+    logic [1:0] formats[3];
+    slot_t slots[3];
+    flit_t flit;
+    int owed;
+    int slot_limit;
+    slot_limit = $urandom_range(99) < empty_flit_percent ? 0 : flit_slot_limit;
+    for (int slot = 0; slot < 3; slot++) begin
+      formats[slot] = FORMAT_EMPTY;
+      slots[slot] = '0;
+      if (slot < slot_limit && pending_slots.size() > 0) begin
+        formats[slot] = pending_formats.pop_front();
+        slots[slot] = pending_slots.pop_front();
+      end
+    end
+    flit = protocol_flit(next_seq, formats, slots);
+    owed = send_owed;
+    void'(breaks_line_rule(flit, OPCODE_MEM_WR, owed));
+    send_owed = owed;
+    return flit;
+  endfunction
+
+  function void push_flit(flit_t flit, flit_class_t flit_class, bit first_send, bit damaged);
+    sent_record_t record;
+    for (int index = 0; index < 68; index++) stream.push_back(flit[8 * index +: 8]);
+    record.last_byte = bytes_pushed + 67;
+    record.flit_class = flit_class;
+    record.seq = flit_seq(flit);
+    record.first_send = first_send;
+    record.damaged = damaged;
+    record.pin_time = 0;
+    in_stream.push_back(record);
+    bytes_pushed += 68;
+  endfunction
+
+  function logic [7:0] ack_to_send();
+    return freeze_ack ? frozen_ack : expected;
+  endfunction
+
+  // Send accepted flits again from count flits back, as a host that replays needlessly.
+  function void replay_accepted(int count);
+    replay_pointer = next_seq - 8'(count);
+    replaying = 1;
+    needless_replay = 1;
+  endfunction
+
+  task automatic send_next_flit();
+    flit_t flit;
+    flit_class_t flit_class;
+    bit first_send;
+    bit damaged;
+    bit run_after;
+    logic [7:0] in_flight;
+    first_send = 0;
+    run_after = 0;
+    if (restart_request) begin
+      restart_request = 0;
+      enter_init(0);
+    end
+    if (!in_run) begin
+      flit = control_flit(KIND_INIT, 8'd0, 8'd0, got_init);
+      flit_class = FLIT_INIT;
+      if (got_init) begin
+        sent_flag = 1;
+        run_after = partner_flag_seen;
+      end
+    end else if (stray_init) begin
+      flit = control_flit(KIND_INIT, 8'd0, ack_to_send(), 1'b1);
+      flit_class = FLIT_INIT;
+      stray_init = 0;
+    end else if (retry_pending) begin
+      flit = control_flit(KIND_RETRY, 8'd0, ack_to_send(), 1'b0);
+      flit_class = FLIT_RETRY;
+      retry_pending = 0;
+      retries_sent++;
+      retry_timer = host_retry_timeout;
+    end else if (replaying) begin
+      flit = seal(set_ack(replay_flits[replay_pointer], ack_to_send()));
+      flit_class = FLIT_PROTOCOL;
+      replay_pointer++;
+      if (replay_pointer == next_seq) begin
+        replaying = 0;
+        needless_replay = 0;
+      end
+    end else begin
+      refill();
+      in_flight = next_seq - oldest;
+      if (pending_slots.size() > 0 || request_budget != 0 && $urandom_range(99) < empty_flit_percent) begin
+        if (int'(in_flight) < window_limit) begin
+          flit = new_protocol_flit();
+          replay_flits[next_seq] = flit;
+          model.host_flit_sent(next_seq, flit);
+          next_seq++;
+          protocol_sent++;
+          flit = seal(set_ack(flit, ack_to_send()));
+          flit_class = FLIT_PROTOCOL;
+          first_send = 1;
+        end else begin
+          flit = control_flit(KIND_IDLE, next_seq, ack_to_send(), 1'b0);
+          flit_class = FLIT_IDLE;
+        end
+      end else begin
+        flit = control_flit(KIND_IDLE, next_seq, ack_to_send(), 1'b0);
+        flit_class = FLIT_IDLE;
+      end
+    end
+    damaged = wants_damage(flit_class, flit, first_send);
+    if (damaged) begin
+      inject_count[flit_class]--;
+      flit = damage(flit, flit_class);
+    end
+    if (flit_class == FLIT_RETRY && !damaged) begin
+      retries_sent_good++;
+      if (flit_ack(flit) != highest_next) retries_with_replay++;
+    end
+    if (debug) $display("DEBUG %0t host sends class %0d seq %0d ack %0d%s", $realtime, flit_class, flit_seq(flit), flit_ack(flit), damaged ? " damaged" : "");
+    push_flit(flit, flit_class, first_send, damaged);
+    if (run_after) enter_run();
+  endtask
+
+  always @(negedge rx_clk) begin
+    beat_t beat;
+    if (!send_enable) begin
+      rx_valid <= 1'b0;
+      rx_lanes <= '0;
+    end else if (hole_percent > 0 && $urandom_range(99) < hole_percent) begin
+      rx_valid <= 1'b0;
+      rx_lanes <= {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    end else begin
+      while (stream.size() < 32) send_next_flit();
+      for (int j = 0; j < 32; j++) beat[8 * j +: 8] = stream.pop_front();
+      bytes_popped += 32;
+      while (in_stream.size() > 0 && in_stream[0].last_byte < bytes_popped) begin
+        sent_record_t record;
+        record = in_stream.pop_front();
+        record.pin_time = $realtime + rx_half_period;
+        at_pins.push_back(record);
+      end
+      rx_lanes <= beat_to_lanes(beat);
+      rx_valid <= 1'b1;
+    end
+  end
+
+  // receive
+
+  function void apply_ack(logic [7:0] ack, longint start_cycle);
+    // A retry request overtakes flits whose ack was filled in earlier, so an older ack can
+    // follow a newer one. Such an ack is ignored.
+    if (is_older(ack, oldest)) begin
+      stale_acks++;
+      return;
+    end
+    if (!in_window(ack, oldest, next_seq)) begin
+      error($sformatf("ack %0d beyond the next number %0d", ack, next_seq));
+      return;
+    end
+    for (logic [7:0] seq = oldest; seq != ack; seq++) begin
+      if (sent_pin_cycle[seq] >= window_start && sent_pin_cycle[seq] > 0 && start_cycle < window_end) begin
+        int latency;
+        latency = int'(start_cycle - sent_pin_cycle[seq]);
+        ack_latency_sum += latency;
+        ack_latency_count++;
+        if (latency > ack_latency_max) ack_latency_max = latency;
+      end
+      sent_pin_cycle[seq] = 0;
+    end
+    oldest = ack;
+    if (replaying && !needless_replay && !in_window(replay_pointer, oldest, next_seq)) begin
+      replay_pointer = oldest;
+      replaying = oldest != next_seq;
+    end
+  endfunction
+
+  function void start_replay(logic [7:0] ack);
+    if (!in_window(ack, oldest, next_seq)) return;
+    needless_replay = 0;
+    replay_pointer = ack;
+    replaying = ack != next_seq;
+  endfunction
+
+  function void receive_failure();
+    if (!discarding) begin
+      discarding = 1;
+      retry_pending = 1;
+    end
+  endfunction
+
+  function void leave_discard();
+    discarding = 0;
+  endfunction
+
+  function void receive_flit(flit_t flit, longint start_cycle);
+    flit_class_t flit_class;
+    bit damaged;
+    int owed;
+    flit_class = classify(flit);
+    if (debug) $display("DEBUG %0t cycle %0d block flit class %0d seq %0d ack %0d, host E %0d oldest %0d next %0d%s", $realtime, start_cycle,
+                        flit_class, flit_seq(flit), flit_ack(flit), expected, oldest, next_seq, discarding ? " discarding" : "");
+    if (!crc_good(flit)) error($sformatf("block sent a flit with a bad CRC: %h", flit));
+    else if (malformed_alone(flit)) error($sformatf("block sent a malformed flit: %h", flit));
+    if (flit_class == FLIT_RETRY && crc_good(flit)) retry_flits_seen++;
+    damaged = 0;
+    if (receive_inject[flit_class] > 0 && (flit_class != FLIT_PROTOCOL || receive_inject_seq < 0 || flit_seq(flit) == receive_inject_seq[7:0])) begin
+      receive_inject[flit_class]--;
+      damaged = 1;
+    end
+    if (!in_run) begin
+      if (damaged || !crc_good(flit) || malformed_alone(flit)) return;
+      if (flit_class == FLIT_INIT) begin
+        got_init = 1;
+        if (flit_flag(flit)) begin
+          partner_flag_seen = 1;
+          if (sent_flag) enter_run();
+        end
+        return;
+      end
+      if (!((flit_class == FLIT_IDLE || flit_class == FLIT_PROTOCOL) && got_init)) return;
+      enter_run();
+    end
+    if (flit_class == FLIT_PROTOCOL && flit_seq(flit) == highest_next) begin
+      if (freeze_ack && int'(8'(flit_seq(flit) - frozen_ack)) >= 64) error($sformatf("block sent flit %0d with %0d acknowledged", flit_seq(flit), frozen_ack));
+      highest_next++;
+      first_sends++;
+      if (start_cycle >= window_start && start_cycle < window_end) window_first_sends++;
+    end
+    if (damaged || !crc_good(flit) || malformed_alone(flit)) begin
+      receive_failure();
+      return;
+    end
+    case (flit_class)
+      FLIT_PROTOCOL: begin
+        apply_ack(flit_ack(flit), start_cycle);
+        if (flit_seq(flit) == expected) begin
+          owed = receive_owed;
+          if (breaks_line_rule(flit, OPCODE_MEM_DATA, owed)) begin
+            error($sformatf("block flit %0d breaks the line rule", flit_seq(flit)));
+            receive_failure();
+            return;
+          end
+          receive_owed = owed;
+          expected++;
+          leave_discard();
+          for (int slot = 1; slot <= 3; slot++) begin
+            if (slot_format(flit, slot) != FORMAT_EMPTY) model.host_slot(slot_format(flit, slot), flit_slot(flit, slot));
+            else if (slot < 3 && slot_format(flit, slot + 1) != FORMAT_EMPTY) error($sformatf("block flit %0d has an empty slot before a full one", flit_seq(flit)));
+          end
+        end else if (!is_older(flit_seq(flit), expected)) begin
+          if (!discarding) error($sformatf("block sent flit %0d while %0d is expected", flit_seq(flit), expected));
+          receive_failure();
+        end
+      end
+      FLIT_IDLE: begin
+        apply_ack(flit_ack(flit), start_cycle);
+        if (flit_seq(flit) == expected) leave_discard();
+        else begin
+          // an idle after a needless replay names an older number, which is a plain failure
+          if (!discarding && is_newer(flit_seq(flit), expected)) error($sformatf("block idle carries %0d while %0d is expected", flit_seq(flit), expected));
+          receive_failure();
+        end
+      end
+      FLIT_RETRY: begin
+        apply_ack(flit_ack(flit), start_cycle);
+        if (failure_pin_cycle.size() > 0) begin
+          retry_latency_pins.push_back(start_cycle - failure_pin_cycle[0]);
+          retry_failure_cycle.push_back(failure_pin_cycle[0]);
+          failure_pin_cycle.delete();
+        end
+        if (last_retry_cycle > 0) retry_gaps.push_back(start_cycle - last_retry_cycle);
+        last_retry_cycle = start_cycle;
+        if (!ignore_retry) start_replay(flit_ack(flit));
+      end
+      FLIT_INIT: begin
+        if (!flit_flag(flit)) enter_init(1);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    beat_t beat;
+    core_cycle++;
+    while (at_pins.size() > 0 && at_pins[0].pin_time <= $realtime) begin
+      sent_record_t record;
+      record = at_pins.pop_front();
+      if (record.first_send) sent_pin_cycle[record.seq] = core_cycle;
+      if (record.damaged) begin
+        damaged_at_pins++;
+        failure_pin_cycle.push_back(core_cycle);
+      end
+    end
+    if (core_in_reset) begin
+      reset_cycles++;
+      received.delete();
+      flit_start_cycle.delete();
+      received_bytes = 0;
+      pattern_started = 0;
+      highs_before_hole = 0;
+      if (reset_cycles > reset_grace && (tx_valid !== 1'b0 || tx_lanes !== '0)) error("tx_valid or lanes active in core reset");
+    end else begin
+      reset_cycles = 0;
+      if (!pattern_started && tx_valid === 1'b1) begin
+        pattern_started = 1;
+        last_hole_cycle = -1;
+        highs_before_hole = 0;
+      end
+      if (pattern_started) begin
+        if (tx_valid === 1'b0) begin
+          if (last_hole_cycle >= 0 && core_cycle - last_hole_cycle != 9) error($sformatf("tx_valid low %0d cycles after the last hole", core_cycle - last_hole_cycle));
+          last_hole_cycle = core_cycle;
+          if (tx_lanes !== '0) error("lanes not zero while tx_valid is low");
+        end else if (tx_valid === 1'b1) begin
+          if (last_hole_cycle >= 0 && core_cycle - last_hole_cycle >= 9) error("tx_valid high in the hole cycle");
+          if (last_hole_cycle < 0) begin
+            highs_before_hole++;
+            if (highs_before_hole > 8) error("no tx_valid hole in the first nine cycles");
+          end
+        end else error("tx_valid unknown");
+      end
+      if (tx_valid === 1'b1) begin
+        beat = lanes_to_beat(tx_lanes);
+        for (int j = 0; j < 32; j++) begin
+          if ((received_bytes + j) % 68 == 0) flit_start_cycle.push_back(core_cycle);
+          received.push_back(beat[8 * j +: 8]);
+        end
+        received_bytes += 32;
+        while (received.size() >= 68) begin
+          flit_t flit;
+          for (int index = 0; index < 68; index++) flit[8 * index +: 8] = received.pop_front();
+          receive_flit(flit, flit_start_cycle.pop_front());
+        end
+      end
+      if (in_run && discarding && !retry_pending) begin
+        retry_timer--;
+        if (retry_timer <= 0) begin
+          retry_pending = 1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1139 @@
+// Self-checking top-level testbench of cxl_llr
+module cxl_llr_tb;
+  import cxl_llr_tb_pkg::*;
+  import cxl_llr_ref::*;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic rx_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // PHY
+  logic rx_valid;
+  lanes_t rx_lanes;
+  logic tx_clk;
+  logic tx_valid;
+  lanes_t tx_lanes;
+
+  // transaction layer
+  logic tl_req_valid;
+  logic tl_req_ready;
+  logic [255:0] tl_req_data;
+  logic [1:0] tl_req_slot_valid;
+  logic [1:0] tl_req_slot_kind;
+  logic [13:0] tl_req_slot_index;
+  logic [7:0] tl_req_seq;
+  logic tl_req_last;
+  logic tl_verdict_valid;
+  logic tl_verdict_good;
+  logic [7:0] tl_verdict_seq;
+  logic tl_rsp_valid;
+  logic tl_rsp_ready;
+  logic [255:0] tl_rsp_data;
+  logic [1:0] tl_rsp_slot_valid;
+  logic [1:0] tl_rsp_slot_kind;
+  logic [6:0] tl_rsp_index;
+  logic tl_link_up;
+
+  // registers and test
+  logic ahb_hsel;
+  logic ahb_hwrite;
+  logic ahb_hready;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  cxl_llr dut (
+    .rx_clk            (rx_clk),
+    .rx_valid          (rx_valid),
+    .rx_lane0          (rx_lanes[0]),
+    .rx_lane1          (rx_lanes[1]),
+    .rx_lane2          (rx_lanes[2]),
+    .rx_lane3          (rx_lanes[3]),
+    .rx_lane4          (rx_lanes[4]),
+    .rx_lane5          (rx_lanes[5]),
+    .rx_lane6          (rx_lanes[6]),
+    .rx_lane7          (rx_lanes[7]),
+    .tx_clk            (tx_clk),
+    .tx_valid          (tx_valid),
+    .tx_lane0          (tx_lanes[0]),
+    .tx_lane1          (tx_lanes[1]),
+    .tx_lane2          (tx_lanes[2]),
+    .tx_lane3          (tx_lanes[3]),
+    .tx_lane4          (tx_lanes[4]),
+    .tx_lane5          (tx_lanes[5]),
+    .tx_lane6          (tx_lanes[6]),
+    .tx_lane7          (tx_lanes[7]),
+    .tl_req_valid      (tl_req_valid),
+    .tl_req_ready      (tl_req_ready),
+    .tl_req_data       (tl_req_data),
+    .tl_req_slot_valid (tl_req_slot_valid),
+    .tl_req_slot_kind  (tl_req_slot_kind),
+    .tl_req_slot_index (tl_req_slot_index),
+    .tl_req_seq        (tl_req_seq),
+    .tl_req_last       (tl_req_last),
+    .tl_verdict_valid  (tl_verdict_valid),
+    .tl_verdict_good   (tl_verdict_good),
+    .tl_verdict_seq    (tl_verdict_seq),
+    .tl_rsp_valid      (tl_rsp_valid),
+    .tl_rsp_ready      (tl_rsp_ready),
+    .tl_rsp_data       (tl_rsp_data),
+    .tl_rsp_slot_valid (tl_rsp_slot_valid),
+    .tl_rsp_slot_kind  (tl_rsp_slot_kind),
+    .tl_rsp_index      (tl_rsp_index),
+    .tl_link_up        (tl_link_up),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hready        (ahb_hready),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .rx_rst_n          (rx_rst_n),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  cxl_llr_partner partner (
+    .rx_clk        (rx_clk),
+    .core_clk      (core_clk),
+    .core_in_reset (!core_rst_n),
+    .rx_valid      (rx_valid),
+    .rx_lanes      (rx_lanes),
+    .tx_valid      (tx_valid),
+    .tx_lanes      (tx_lanes)
+  );
+
+  cxl_llr_tl_model tl (
+    .core_clk          (core_clk),
+    .core_in_reset     (!core_rst_n),
+    .tl_req_valid      (tl_req_valid),
+    .tl_req_ready      (tl_req_ready),
+    .tl_req_data       (tl_req_data),
+    .tl_req_slot_valid (tl_req_slot_valid),
+    .tl_req_slot_kind  (tl_req_slot_kind),
+    .tl_req_slot_index (tl_req_slot_index),
+    .tl_req_seq        (tl_req_seq),
+    .tl_req_last       (tl_req_last),
+    .tl_verdict_valid  (tl_verdict_valid),
+    .tl_verdict_good   (tl_verdict_good),
+    .tl_verdict_seq    (tl_verdict_seq),
+    .tl_rsp_valid      (tl_rsp_valid),
+    .tl_rsp_ready      (tl_rsp_ready),
+    .tl_rsp_data       (tl_rsp_data),
+    .tl_rsp_slot_valid (tl_rsp_slot_valid),
+    .tl_rsp_slot_kind  (tl_rsp_slot_kind),
+    .tl_rsp_index      (tl_rsp_index),
+    .tl_link_up        (tl_link_up)
+  );
+
+  cxl_llr_ahb_master ahb (
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  link_reference model;
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 0.8889;
+  int core_high_ps;
+  int core_low_ps;
+  longint core_cycle = 0;
+  int bench_errors = 0;
+  bit finished = 0;
+
+  // counter bases at the last core reset or clear
+  int base_retry_flits = 0;
+  int base_retries_sent_good = 0;
+  int base_retries_with_replay = 0;
+  int base_damaged_at_pins = 0;
+  logic [11:0] stored_addresses[4] = '{REG_ID, REG_RETRY_TIMEOUT, REG_RETRY_LIMIT, REG_EB_THRESHOLD};
+
+  function void error(string text);
+    bench_errors++;
+    if (bench_errors <= 20) $display("BENCH ERROR %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function int total_errors();
+    return bench_errors + model.errors + partner.errors + tl.errors + ahb.errors;
+  endfunction
+
+  // Every random choice comes from the seeded generator, the clock phases included.
+  initial begin
+    realtime core_start;
+    realtime rx_start;
+    realtime hclk_start;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8889;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($urandom(seed));
+    core_high_ps = int'(core_period * 500.0);
+    core_low_ps = int'(core_period * 1000.0) - core_high_ps;
+    core_start = 0.001 * $urandom_range(900, 100);
+    rx_start = 0.001 * $urandom_range(950, 50);
+    hclk_start = 0.001 * $urandom_range(3950, 50);
+    model = new();
+    partner.debug = $test$plusargs("debug");
+    tl.debug = $test$plusargs("debug");
+    partner.model = model;
+    tl.model = model;
+    fork
+      begin
+        #(core_start);
+        forever begin
+          core_clk = 1'b1;
+          #(0.001 * core_high_ps);
+          core_clk = 1'b0;
+          #(0.001 * core_low_ps);
+        end
+      end
+      begin
+        #(rx_start);
+        forever begin
+          rx_clk = 1'b1;
+          #0.5;
+          rx_clk = 1'b0;
+          #0.5;
+        end
+      end
+      begin
+        #(hclk_start);
+        forever begin
+          hclk = 1'b1;
+          #2.0;
+          hclk = 1'b0;
+          #2.0;
+        end
+      end
+      run_test();
+      watchdog();
+    join_none
+  end
+
+  always @(posedge core_clk) core_cycle++;
+
+  // tx_clk is core_clk inverted, and its delay is well under a quarter period
+  always @(core_clk) begin
+    #(0.00025 * core_high_ps);
+    if (tx_clk !== !core_clk) error("tx_clk is not the inverse of core_clk");
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit failed;
+    ahb.transfer(1'b0, address, 3'd2, 32'd0, value, failed);
+    if (failed) error($sformatf("read of %h ended with ERROR", address));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] read_back;
+    bit failed;
+    ahb.transfer(1'b1, address, 3'd2, value, read_back, failed);
+    if (failed) error($sformatf("write of %h ended with ERROR", address));
+    else model.register_written(address, value);
+  endtask
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) error($sformatf("%s: register %h reads %h, %h expected (mask %h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size, string what);
+    logic [31:0] value;
+    bit failed;
+    ahb.transfer(write, address, size, 32'hFFFF_FFFF, value, failed);
+    if (!failed) error($sformatf("%s: access to %h size %0d ended OKAY, ERROR expected", what, address, size));
+  endtask
+
+  task automatic wait_link_up(int limit);
+    int waited;
+    waited = 0;
+    while (!(tl_link_up === 1'b1 && partner.in_run) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) error("link did not come up");
+  endtask
+
+  // Stop new requests and wait until every request is answered and acknowledged.
+  task automatic quiesce(int limit);
+    int waited;
+    partner.request_budget = 0;
+    partner.hole_percent = 0;
+    tl.ready_low_cycles = 0;
+    tl.ready_percent = 100;
+    tl.hold_answers = 0;
+    waited = 0;
+    while (waited < limit) begin
+      cycles(16);
+      waited += 16;
+      if (partner.pending_slots.size() == 0 && !partner.replaying && partner.oldest == partner.next_seq && !partner.discarding
+          && model.outstanding() == 0 && tl.answers.size() == 0 && tl.out_slots.size() == 0 && !tl.offered
+          && model.expected_slots.size() == 0 && model.expected_verdict == partner.next_seq && tl.groups.size() == 0) break;
+    end
+    if (tl.groups.size() != 0) error($sformatf("request beats of flit %0d never got a verdict", tl.groups[0].seq));
+    if (waited >= limit)
+      error($sformatf("traffic did not drain: %0d outstanding, %0d answers, %0d slots, host %0d of %0d acknowledged, verdicts up to %0d",
+                      model.outstanding(), tl.answers.size(), model.expected_slots.size(), partner.oldest, partner.next_seq, model.expected_verdict));
+    cycles(64);
+  endtask
+
+  // Live state on a quiet link, and the counters against what the bench saw.
+  // Flits that follow a failure can break the line rule against the restored line state, so
+  // they may add to CRC_ERRORS. With failures only outside lines the count is exact.
+  task automatic check_quiet_state(string what, bit exact_counters, bit exact_crc = 1);
+    logic [31:0] value;
+    expect_reg(REG_TRACKER_COUNT, 32'd0, 32'hFFFF_FFFF, {what, ": tracker count"});
+    expect_reg(REG_STATUS, 32'h5, 32'h707, {what, ": status"});
+    expect_reg(REG_SEQ_STATE, {8'd0, partner.expected, partner.expected, partner.next_seq}, 32'hFFFF_FFFF, {what, ": sequence state"});
+    if (!exact_counters) return;
+    expect_reg(REG_RETRIES_SENT, partner.retry_flits_seen - base_retry_flits, 32'hFFFF_FFFF, {what, ": retries sent"});
+
+    // A retry request that names the next transmit number has nothing to replay, and whether
+    // it counts as a replay started is left open, so those may count or not.
+    reg_read(REG_REPLAYS, value);
+    if (value < partner.retries_with_replay - base_retries_with_replay || value > partner.retries_sent_good - base_retries_sent_good)
+      error($sformatf("%s: REPLAYS reads %0d, %0d to %0d expected", what, value, partner.retries_with_replay - base_retries_with_replay,
+                      partner.retries_sent_good - base_retries_sent_good));
+    reg_read(REG_CRC_ERRORS, value);
+    if (exact_crc ? value != partner.damaged_at_pins - base_damaged_at_pins : value < partner.damaged_at_pins - base_damaged_at_pins)
+      error($sformatf("%s: CRC_ERRORS reads %0d, %0d damaged flits sent", what, value, partner.damaged_at_pins - base_damaged_at_pins));
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_RETRIES_SENT, 32'h0);
+    reg_write(REG_REPLAYS, 32'h0);
+    reg_write(REG_CRC_ERRORS, 32'h0);
+    base_retry_flits = partner.retry_flits_seen;
+    base_retries_sent_good = partner.retries_sent_good;
+    base_retries_with_replay = partner.retries_with_replay;
+    base_damaged_at_pins = partner.damaged_at_pins;
+  endtask
+
+  // Release the resets in a random order, each at a random phase.
+  task automatic power_on();
+    partner.send_enable = 1;
+    #(20.0 + 0.001 * $urandom_range(8000));
+    fork
+      begin
+        #(0.001 * $urandom_range(6000));
+        rx_rst_n = 1'b1;
+      end
+      begin
+        #(0.001 * $urandom_range(6000));
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(0.001 * $urandom_range(6000));
+        hresetn = 1'b1;
+      end
+    join
+    cycles(8);
+    partner.reset_grace = 1;
+    tl.reset_grace = 1;
+    ahb.reset_grace = 1;
+    wait_link_up(3000);
+  endtask
+
+  task automatic send_requests(int count);
+    partner.request_budget = count;
+    for (int waited = 0; waited < 20000 && (partner.request_budget != 0 || partner.pending_slots.size() != 0); waited++) cycles(1);
+  endtask
+
+  task automatic traffic(int read_percent);
+    partner.all_reads = 0;
+    partner.read_percent = read_percent;
+    partner.request_budget = -1;
+  endtask
+
+  task automatic finish();
+    int errors;
+    if (finished) return;
+    finished = 1;
+    errors = total_errors();
+    $display("bench: test %s seed %0d ended at %0.1f ns, %0d core cycles, %0d errors", test_name, seed, $realtime, core_cycle, errors);
+    $display("bench: host sent %0d protocol flits, block accepted %0d (%0d bad verdicts), block sent %0d, retries %0d from the block, %0d from the host, %0d stale acks",
+             partner.protocol_sent, tl.good_count, tl.bad_count, partner.first_sends, partner.retry_flits_seen, partner.retries_sent, partner.stale_acks);
+    $display("bench: %0d reads and %0d writes committed, %0d MemData and %0d Cmp received, %0d response slots matched, %0d reads live",
+             model.reads_accepted, model.writes_committed, model.memdata_received, model.cmp_received, model.slots_matched, model.reads_live());
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic watchdog();
+    realtime limit;
+    limit = 40000.0;
+    #(limit);
+    error($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
+    finish();
+  endtask
+
+  // Our CRC against the values in the specification, and the design's package against ours
+  function void check_crc();
+    flit_t flit;
+    logic [1:0] formats[3];
+    slot_t slots[3];
+    if (flit_crc('0) !== 16'hC942) error("CRC of 66 zero bytes");
+    if (control_flit(KIND_IDLE, 8'd0, 8'd0, 1'b0)[543:528] !== 16'hBA8F) error("CRC of idle 0, 0");
+    if (control_flit(KIND_IDLE, 8'd5, 8'h21, 1'b0)[543:528] !== 16'hDCC0) error("CRC of idle 5, 21");
+    if (control_flit(KIND_RETRY, 8'd0, 8'h21, 1'b0)[543:528] !== 16'h4258) error("CRC of retry 21");
+    if (control_flit(KIND_INIT, 8'd0, 8'd0, 1'b1)[543:528] !== 16'h72A0) error("CRC of init with flag");
+    formats = '{FORMAT_HEADER, FORMAT_DATA, FORMAT_DATA};
+    slots = '{128'h0123456789ABCDEF_FEDCBA9876543210, '1, 128'h55};
+    flit = seal(set_ack(protocol_flit(8'd7, formats, slots), 8'd3));
+    if (flit !== 544'h133d00000000000000000000000000000055ffffffffffffffffffffffffffffffff_0123456789abcdeffedcba987654321000000000000000000000000029000307a5c3)
+      error($sformatf("protocol flit example is %h", flit));
+    for (int round = 0; round < 20; round++) begin
+      for (int word = 0; word < 17; word++) flit[32 * word +: 32] = $urandom();
+      if (cxl_llr_pkg::crc_flit(flit[527:0]) !== flit_crc(flit)) error("the design's CRC function differs from the bench's");
+    end
+    if (cxl_llr_pkg::ID_PROTOCOL !== PROTOCOL_ID || cxl_llr_pkg::ID_CONTROL !== CONTROL_ID || cxl_llr_pkg::KIND_RETRY !== KIND_RETRY
+        || cxl_llr_pkg::KIND_INIT !== KIND_INIT || cxl_llr_pkg::OPCODE_MEM_RD !== OPCODE_MEM_RD || cxl_llr_pkg::OPCODE_MEM_WR !== OPCODE_MEM_WR
+        || cxl_llr_pkg::OPCODE_MEM_DATA !== OPCODE_MEM_DATA || cxl_llr_pkg::OPCODE_CMP !== OPCODE_CMP || cxl_llr_pkg::FORMAT_DATA !== FORMAT_DATA)
+      error("the design's package disagrees with the specification");
+  endfunction
+
+  task automatic run_test();
+    check_crc();
+    cycles(2);
+    case (test_name)
+      "workload": test_workload();
+      "crc": test_crc();
+      "backpressure": test_backpressure();
+      "allread": test_allread();
+      "duplicates": test_duplicates();
+      "registers": test_registers();
+      "resets": test_resets();
+      "init": test_init();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  endtask
+
+  task automatic wait_retry_from_block(int base, int limit, string what);
+    int waited;
+    waited = 0;
+    while (partner.retry_flits_seen <= base && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) error($sformatf("%s: no retry request from the block", what));
+  endtask
+
+  // Both directions at line rate, half reads and half writes, answers after 100 ns.
+  task automatic test_workload();
+    int window;
+    tl.latency_min = 113;
+    tl.latency_max = 113;
+    tl.credit_percent = 2;
+    partner.other_percent = 2;
+    power_on();
+    traffic(50);
+    cycles(1500);
+    window = 8000;
+    partner.window_start = partner.core_cycle;
+    partner.window_end = partner.core_cycle + window;
+    tl.window_start = tl.core_cycle;
+    tl.window_end = tl.core_cycle + window;
+    cycles(window);
+    quiesce(4000);
+    $display("FIGURE rx_flits_per_kcycle %0.1f", 1000.0 * tl.window_good / window);
+    $display("FIGURE tx_flits_per_kcycle %0.1f", 1000.0 * partner.window_first_sends / window);
+    if (partner.ack_latency_count > 0) begin
+      $display("FIGURE ack_latency_cycles %0.1f", real'(partner.ack_latency_sum) / partner.ack_latency_count);
+      $display("bench: acknowledge latency at most %0d core cycles over %0d flits", partner.ack_latency_max, partner.ack_latency_count);
+    end else error("no acknowledge latency measured");
+    if (partner.retry_flits_seen != 0 || partner.retries_sent != 0 || tl.bad_count != 0)
+      error($sformatf("workload: %0d retries from the block, %0d from the host, %0d bad verdicts", partner.retry_flits_seen, partner.retries_sent, tl.bad_count));
+    check_quiet_state("workload", 1);
+  endtask
+
+  // Failures of every flit kind in both directions, retry latency, and replays across the
+  // wraps of the replay buffer (64) and of the numbers (256).
+  task automatic test_crc();
+    bit [8:0] phases;
+    int base;
+    int latency;
+    int latency_max;
+    int pins_to_judged;
+    logic [7:0] damaged_seq;
+    longint failure_cycle;
+    tl.latency_min = 20;
+    tl.latency_max = 200;
+    tl.gap_percent = 10;
+    tl.credit_percent = 5;
+    tl.single_slot_percent = 10;
+    partner.host_retry_timeout = 150;
+    power_on();
+    reg_write(REG_RETRY_TIMEOUT, 32'd64);
+    clear_counters();
+
+    // Lone protocol flits with a damaged payload on a quiet link. Each is presented, so its bad
+    // verdict at the port marks the failure: the verdict is judged three cycles before it
+    // reaches the port (cycle 4 against cycle 7 of the receive pipeline).
+    partner.all_reads = 1;
+    latency_max = 0;
+    pins_to_judged = 0;
+    for (int round = 0; round < 6; round++) begin
+      cycles($urandom_range(40, 20));
+      base = partner.retry_flits_seen;
+      partner.inject_damage = DAMAGE_PAYLOAD;
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      damaged_seq = partner.next_seq;
+      partner.request_budget = 1;
+      wait_retry_from_block(base, 400, "damaged protocol flit");
+      cycles(150);
+      failure_cycle = partner.retry_failure_cycle[$];
+      if (tl.debug) $display("DEBUG damaged %0d pins %0d retry %0d", damaged_seq, failure_cycle, partner.retry_latency_pins[$]);
+      if (tl.bad_verdict_cycle[damaged_seq] <= failure_cycle) begin
+        error($sformatf("damaged flit %0d got no bad verdict", damaged_seq));
+        continue;
+      end
+      latency = int'(failure_cycle + partner.retry_latency_pins[$] - (tl.bad_verdict_cycle[damaged_seq] - 3));
+      if (int'(tl.bad_verdict_cycle[damaged_seq] - 3 - failure_cycle) > pins_to_judged) pins_to_judged = int'(tl.bad_verdict_cycle[damaged_seq] - 3 - failure_cycle);
+      if (latency > latency_max) latency_max = latency;
+      if (latency > 8) error($sformatf("retry request %0d cycles after the verdict of flit %0d", latency, damaged_seq));
+    end
+    $display("bench: pins to judged verdict %0d core cycles", pins_to_judged);
+
+    // Damaged idle flits on a quiet link, until the failures have met every phase of the
+    // nine-cycle transmit pattern. The reference point of each failure is the first core_clk
+    // edge at which the damaged flit's last beat is in the lane capture registers, plus the
+    // pins-to-judged delay measured above.
+    phases = '0;
+    for (int round = 0; round < 60 && phases != 9'h1FF; round++) begin
+      cycles($urandom_range(40, 20));
+      base = partner.retry_flits_seen;
+      partner.inject_damage = damage_t'(round % 4);
+      partner.inject_count[FLIT_IDLE] = 1;
+      wait_retry_from_block(base, 400, "damaged idle flit");
+      cycles(30);
+      failure_cycle = partner.retry_failure_cycle[$] + pins_to_judged;
+      phases[((failure_cycle - partner.last_hole_cycle) % 9 + 9) % 9] = 1'b1;
+      latency = int'(partner.retry_latency_pins[$]) - pins_to_judged;
+      if (latency > latency_max) latency_max = latency;
+      if (latency > 8) error($sformatf("retry request %0d cycles after a damaged idle was judged", latency));
+    end
+    if (phases != 9'h1FF) error($sformatf("failures met only phases %b of the transmit pattern", phases));
+    expect_reg(REG_CRC_ERRORS, partner.damaged_at_pins - base_damaged_at_pins, 32'hFFFF_FFFF, "CRC_ERRORS on a quiet link");
+    $display("FIGURE retry_latency_cycles %0d", latency_max);
+
+    // our retry requests damaged on the way: the block retries, and our timer repeats ours
+    for (int round = 0; round < 3; round++) begin
+      cycles($urandom_range(40, 20));
+      base = partner.retry_flits_seen;
+      partner.inject_damage = damage_t'(round);
+      partner.inject_count[FLIT_RETRY] = 1;
+      partner.receive_inject[FLIT_IDLE] = 1;
+      wait_retry_from_block(base, 400, "damaged retry request");
+      cycles(400);
+      if (partner.discarding) error("host still discarding after a damaged retry request");
+    end
+
+    // protocol flits with every kind of damage under traffic
+    traffic(50);
+    for (int round = 0; round < 12; round++) begin
+      partner.inject_damage = damage_t'(round % 4);
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      cycles($urandom_range(250, 150));
+    end
+
+    // block flits judged bad by the host
+    for (int round = 0; round < 6; round++) begin
+      cycles($urandom_range(300, 100));
+      partner.receive_inject[FLIT_PROTOCOL] = 1;
+    end
+    partner.request_budget = 0;
+    cycles(300);
+    for (int round = 0; round < 3; round++) begin
+      cycles($urandom_range(60, 20));
+      partner.receive_inject[FLIT_IDLE] = 1;
+    end
+    partner.all_reads = 1;
+    for (int round = 0; round < 2; round++) begin
+      cycles($urandom_range(60, 20));
+      base = partner.retry_flits_seen;
+      partner.inject_damage = DAMAGE_CRC;
+      partner.receive_inject[FLIT_RETRY] = 1;
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      partner.request_budget = 1;
+      wait_retry_from_block(base, 400, "block retry lost");
+      wait_retry_from_block(base + 1, 400, "block retry repeated");
+      cycles(100);
+    end
+    partner.all_reads = 0;
+
+    // init flits damaged both ways while the host restarts the link
+    cycles(100);
+    partner.inject_damage = DAMAGE_HEADER;
+    partner.inject_count[FLIT_INIT] = 2;
+    partner.receive_inject[FLIT_INIT] = 1;
+    partner.restart_request = 1;
+    cycles(20);
+    wait_link_up(3000);
+
+    // replays across entry 63 to 0 and number 255 to 0, both ways
+    partner.inject_damage = DAMAGE_PAYLOAD;
+    partner.inject_min_seq = 60;
+    partner.inject_count[FLIT_PROTOCOL] = 1;
+    partner.receive_inject_seq = 62;
+    partner.receive_inject[FLIT_PROTOCOL] = 1;
+    traffic(50);
+    while (partner.protocol_sent < 200) cycles(50);
+    partner.inject_min_seq = 250;
+    partner.inject_count[FLIT_PROTOCOL] = 1;
+    partner.receive_inject_seq = 253;
+    partner.receive_inject[FLIT_PROTOCOL] = 1;
+    cycles(1200);
+    if (partner.inject_count[FLIT_PROTOCOL] != 0 || partner.receive_inject[FLIT_PROTOCOL] != 0) error("wrap failures were not placed");
+    partner.inject_min_seq = -1;
+    partner.receive_inject_seq = -1;
+    quiesce(4000);
+    check_quiet_state("crc", 1, 0);
+  endtask
+
+  // Random tl_req_ready: short stalls cost nothing, long ones refuse flits, failures meet
+  // reads still queued behind a low ready.
+  task automatic test_backpressure();
+    int base;
+    tl.latency_min = 30;
+    tl.latency_max = 150;
+    tl.gap_percent = 20;
+    tl.single_slot_percent = 20;
+    tl.slot_b_only_percent = 10;
+    tl.credit_percent = 5;
+    power_on();
+    clear_counters();
+    base = partner.retry_flits_seen;
+    traffic(50);
+    for (int round = 0; round < 12; round++) begin
+      cycles(200);
+      tl.ready_low_cycles = 16;
+    end
+    partner.hole_percent = 20;
+    partner.flit_slot_limit = 2;
+    partner.empty_flit_percent = 5;
+    tl.ready_percent = 80;
+    cycles(2000);
+    partner.flit_slot_limit = 3;
+    if (partner.retry_flits_seen != base) error($sformatf("%0d retries below the fill threshold", partner.retry_flits_seen - base));
+
+    partner.hole_percent = 0;
+    tl.ready_percent = 100;
+    tl.ready_low_cycles = 400;
+    cycles(1200);
+    if (partner.retry_flits_seen == base) error("no refusal while tl_req_ready stayed low");
+
+    // Below the threshold the damaged flit is presented, and its reads often wait behind a
+    // low ready when the verdict comes.
+    partner.inject_damage = DAMAGE_PAYLOAD;
+    partner.inject_with_read = 1;
+    partner.hole_percent = 30;
+    tl.ready_percent = 70;
+    for (int round = 0; round < 10; round++) begin
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      cycles($urandom_range(250, 120));
+    end
+    partner.hole_percent = 0;
+    tl.ready_percent = 40;
+    for (int round = 0; round < 8; round++) begin
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      cycles($urandom_range(300, 150));
+      if ($urandom_range(1) == 1) tl.ready_low_cycles = 60;
+    end
+    partner.inject_with_read = 0;
+    quiesce(5000);
+    check_quiet_state("backpressure", 1, 0);
+  endtask
+
+  // All-read flits at line rate: no refusal before the tracker fills, every read answered once.
+  task automatic test_allread();
+    int live;
+    logic [31:0] depth;
+    tl.hold_answers = 1;
+    tl.latency_min = 113;
+    tl.latency_max = 113;
+    power_on();
+    clear_counters();
+    partner.all_reads = 1;
+    partner.request_budget = -1;
+    wait_retry_from_block(partner.retry_flits_seen, 3000, "all reads with a full tracker");
+    live = tl.live_indexes();
+    reg_read(REG_TRACKER_COUNT, depth);
+    $display("bench: first refusal with %0d reads at the transaction layer, tracker holds %0d", live, depth);
+    if (depth < 80 || depth > 128) error($sformatf("tracker count %0d with the tracker full", depth));
+    if (live < 64) error($sformatf("refusal with only %0d reads outstanding", live));
+    tl.hold_answers = 0;
+    cycles(3000);
+
+    // Acknowledges held back fill the block's replay buffer and then the tracker. The refused
+    // flits must still deliver the acknowledge when it moves again.
+    partner.frozen_ack = partner.expected;
+    partner.freeze_ack = 1;
+    cycles(1500);
+    partner.freeze_ack = 0;
+    cycles(2000);
+    quiesce(6000);
+    expect_reg(REG_STATUS, 32'h5, 32'h707, "allread: status");
+    check_quiet_state("allread", 1);
+  endtask
+
+  // Needless retries and duplicates, a line split over a damaged flit, and a failure right
+  // after a good flit with a transaction layer that answers in one cycle.
+  task automatic test_duplicates();
+    int base;
+    int good;
+    int bad;
+    int beats;
+    power_on();
+    reg_write(REG_RETRY_TIMEOUT, 32'd64);
+    reg_write(REG_RETRY_LIMIT, 32'd2);
+    clear_counters();
+
+    // damaged idle on a quiet link
+    cycles(50);
+    base = partner.retry_flits_seen;
+    partner.inject_damage = DAMAGE_CRC;
+    partner.inject_count[FLIT_IDLE] = 1;
+    cycles(600);
+    if (partner.retry_flits_seen != base + 1) error($sformatf("damaged idle gave %0d retry requests", partner.retry_flits_seen - base));
+    expect_reg(REG_STATUS, 32'h5, 32'h707, "damaged idle: status");
+
+    // an init flit with the flag set in RUN repeats a finished exchange and is ignored
+    base = partner.retry_flits_seen;
+    good = tl.link_down_count;
+    partner.stray_init = 1;
+    cycles(200);
+    if (partner.retry_flits_seen != base || tl.link_down_count != good) error("init flit with the flag set disturbed the link in RUN");
+
+    // the host sends accepted flits again
+    partner.all_reads = 1;
+    send_requests(30);
+    quiesce(2000);
+    good = tl.good_count;
+    bad = tl.bad_count;
+    beats = tl.beats_taken;
+    base = partner.retry_flits_seen;
+    partner.replay_accepted(8);
+    cycles(300);
+    if (tl.good_count != good || tl.bad_count != bad || tl.beats_taken != beats || partner.retry_flits_seen != base)
+      error("duplicates reached the transaction layer or caused a retry");
+
+    // the last chunks of a write in a damaged flit
+    partner.all_reads = 0;
+    traffic(50);
+    partner.inject_damage = DAMAGE_PAYLOAD;
+    partner.inject_line_end = 1;
+    for (int round = 0; round < 4; round++) begin
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      cycles(300);
+      if (partner.inject_count[FLIT_PROTOCOL] != 0) error("no split line was damaged");
+    end
+    partner.inject_line_end = 0;
+
+    // failure right after a good flit, answers in one cycle
+    tl.latency_min = 1;
+    tl.latency_max = 1;
+    partner.all_reads = 1;
+    partner.inject_with_read = 1;
+    for (int round = 0; round < 6; round++) begin
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      cycles(250);
+    end
+    partner.inject_with_read = 0;
+    quiesce(3000);
+    expect_reg(REG_STATUS, 32'h5, 32'h707, "duplicates: status");
+    check_quiet_state("duplicates", 1, 0);
+  endtask
+
+  // Every register: reset values, masks, write-clear and W1C bits, ERROR responses.
+  task automatic test_registers();
+    logic [31:0] value;
+    int base;
+    #(20.0 + 0.001 * $urandom_range(4000));
+    rx_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+
+    // reset values, with no flits on the lanes yet
+    cycles(20);
+    partner.reset_grace = 1;
+    tl.reset_grace = 1;
+    ahb.reset_grace = 1;
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_reg(REG_CONTROL, 32'd0, 32'hFFFF_FFFF, "CONTROL");
+    expect_reg(REG_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS");
+    expect_reg(REG_RETRY_TIMEOUT, 32'd512, 32'hFFFF_FFFF, "RETRY_TIMEOUT");
+    expect_reg(REG_RETRY_LIMIT, 32'd8, 32'hFFFF_FFFF, "RETRY_LIMIT");
+    expect_reg(REG_EB_THRESHOLD, 32'd40, 32'hFFFF_FFFF, "EB_THRESHOLD");
+    expect_reg(REG_TRACKER_COUNT, 32'd0, 32'hFFFF_FFFF, "TRACKER_COUNT");
+    expect_reg(REG_CRC_ERRORS, 32'd0, 32'hFFFF_FFFF, "CRC_ERRORS");
+    expect_reg(REG_RETRIES_SENT, 32'd0, 32'hFFFF_FFFF, "RETRIES_SENT");
+    expect_reg(REG_REPLAYS, 32'd0, 32'hFFFF_FFFF, "REPLAYS");
+    expect_reg(REG_SEQ_STATE, 32'd0, 32'hFFFF_FFFF, "SEQ_STATE");
+
+    // read-write fields and their widths
+    reg_write(REG_RETRY_TIMEOUT, 32'hFFFF_FFFF);
+    expect_reg(REG_RETRY_TIMEOUT, 32'h0000_FFFF, 32'hFFFF_FFFF, "RETRY_TIMEOUT ones");
+    reg_write(REG_RETRY_TIMEOUT, 32'h1234_0A5C);
+    expect_reg(REG_RETRY_TIMEOUT, 32'h0000_0A5C, 32'hFFFF_FFFF, "RETRY_TIMEOUT pattern");
+    reg_write(REG_RETRY_LIMIT, 32'hFFFF_FFFF);
+    expect_reg(REG_RETRY_LIMIT, 32'h0000_000F, 32'hFFFF_FFFF, "RETRY_LIMIT ones");
+    reg_write(REG_RETRY_LIMIT, 32'h0000_0005);
+    expect_reg(REG_RETRY_LIMIT, 32'h0000_0005, 32'hFFFF_FFFF, "RETRY_LIMIT pattern");
+    reg_write(REG_EB_THRESHOLD, 32'hFFFF_FFFF);
+    expect_reg(REG_EB_THRESHOLD, 32'h0000_003F, 32'hFFFF_FFFF, "EB_THRESHOLD ones");
+    reg_write(REG_EB_THRESHOLD, 32'h0000_0015);
+    expect_reg(REG_EB_THRESHOLD, 32'h0000_0015, 32'hFFFF_FFFF, "EB_THRESHOLD pattern");
+    reg_write(REG_EB_THRESHOLD, 32'd40);
+    reg_write(REG_RETRY_LIMIT, 32'd8);
+    reg_write(REG_RETRY_TIMEOUT, 32'd512);
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+    reg_write(REG_TRACKER_COUNT, 32'hFF);
+    reg_write(REG_SEQ_STATE, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'h0000_0007);
+    expect_reg(REG_TRACKER_COUNT, 32'd0, 32'hFFFF_FFFF, "TRACKER_COUNT after write");
+    expect_reg(REG_SEQ_STATE, 32'd0, 32'hFFFF_FFFF, "SEQ_STATE after write");
+    expect_reg(REG_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after write");
+
+    // ERROR responses have no effect
+    reg_write(REG_RETRY_LIMIT, 32'd3);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      expect_error(1'b1, REG_RETRY_LIMIT, 3'(size), "bad size");
+      expect_error(1'b0, REG_ID, 3'(size), "bad size");
+    end
+    expect_error(1'b1, REG_RETRY_LIMIT + 12'd1, 3'd2, "unaligned");
+    expect_error(1'b1, REG_RETRY_LIMIT + 12'd2, 3'd2, "unaligned");
+    expect_error(1'b0, REG_ID + 12'd3, 3'd2, "unaligned");
+    expect_error(1'b1, 12'h02C, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h030, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h100, 3'd2, "unmapped");
+    expect_error(1'b1, 12'hFFC, 3'd2, "unmapped");
+    expect_reg(REG_RETRY_LIMIT, 32'd3, 32'hFFFF_FFFF, "RETRY_LIMIT after ERROR writes");
+    reg_write(REG_RETRY_LIMIT, 32'd8);
+
+    // bring the link up
+    partner.send_enable = 1;
+    wait_link_up(3000);
+    expect_reg(REG_STATUS, 32'h5, 32'hFFFF_FFFF, "STATUS in RUN");
+    clear_counters();
+
+    // counters cleared by any write
+    for (int round = 0; round < 3; round++) begin
+      base = partner.retry_flits_seen;
+      partner.inject_count[FLIT_IDLE] = 1;
+      wait_retry_from_block(base, 400, "counter test");
+      cycles(60);
+    end
+    expect_reg(REG_CRC_ERRORS, 32'd3, 32'hFFFF_FFFF, "CRC_ERRORS after three failures");
+    expect_reg(REG_RETRIES_SENT, 32'd3, 32'hFFFF_FFFF, "RETRIES_SENT after three failures");
+    partner.all_reads = 1;
+    partner.receive_inject[FLIT_PROTOCOL] = 1;
+    send_requests(1);
+    cycles(300);
+    expect_reg(REG_REPLAYS, 32'd1, 32'hFFFF_FFFF, "REPLAYS after one request");
+    reg_write(REG_CRC_ERRORS, 32'h1234_5678);
+    reg_write(REG_RETRIES_SENT, 32'h0);
+    reg_write(REG_REPLAYS, 32'hFFFF_FFFF);
+    expect_reg(REG_CRC_ERRORS, 32'd0, 32'hFFFF_FFFF, "CRC_ERRORS cleared");
+    expect_reg(REG_RETRIES_SENT, 32'd0, 32'hFFFF_FFFF, "RETRIES_SENT cleared");
+    expect_reg(REG_REPLAYS, 32'd0, 32'hFFFF_FFFF, "REPLAYS cleared");
+    base_retry_flits = partner.retry_flits_seen;
+    base_retries_sent_good = partner.retries_sent_good;
+    base_retries_with_replay = partner.retries_with_replay;
+    base_damaged_at_pins = partner.damaged_at_pins;
+
+    // Link error: the host ignores the block's retry requests, so the timer repeats them. With
+    // RETRY_LIMIT 2 the bit is set at the second repeat. A timeout of 10 acts as 64.
+    reg_write(REG_RETRY_TIMEOUT, 32'd10);
+    reg_write(REG_RETRY_LIMIT, 32'd2);
+    partner.ignore_retry = 1;
+    partner.all_reads = 1;
+    partner.retry_gaps.delete();
+    partner.last_retry_cycle = 0;
+    base = partner.retry_flits_seen;
+    partner.inject_damage = DAMAGE_PAYLOAD;
+    partner.inject_count[FLIT_PROTOCOL] = 1;
+    partner.request_budget = 1;
+    wait_retry_from_block(base, 400, "link error");
+    wait_retry_from_block(base + 1, 400, "first repeat");
+    expect_reg(REG_STATUS, 32'h002, 32'h702, "one repeat");
+    wait_retry_from_block(base + 2, 400, "second repeat");
+    cycles(8);
+    expect_reg(REG_STATUS, 32'h102, 32'h702, "two repeats");
+    foreach (partner.retry_gaps[index])
+      if (partner.retry_gaps[index] < 64 || partner.retry_gaps[index] > 80) error($sformatf("retry timer of 10 repeated after %0d cycles", partner.retry_gaps[index]));
+    partner.ignore_retry = 0;
+    cycles(200);
+    expect_reg(REG_STATUS, 32'h105, 32'h707, "link error stays after recovery");
+    reg_write(REG_STATUS, 32'h0);
+    expect_reg(REG_STATUS, 32'h105, 32'h707, "link error after writing 0");
+    reg_write(REG_STATUS, 32'h100);
+    expect_reg(REG_STATUS, 32'h005, 32'h707, "link error cleared");
+
+    // a limit of 0 acts as 1
+    reg_write(REG_RETRY_LIMIT, 32'd0);
+    reg_write(REG_RETRY_TIMEOUT, 32'd200);
+    partner.ignore_retry = 1;
+    base = partner.retry_flits_seen;
+    partner.inject_count[FLIT_PROTOCOL] = 1;
+    partner.request_budget = 1;
+    wait_retry_from_block(base, 400, "limit 0");
+    expect_reg(REG_STATUS, 32'h002, 32'h702, "limit 0 before the repeat");
+    wait_retry_from_block(base + 1, 400, "limit 0 repeat");
+    cycles(8);
+    expect_reg(REG_STATUS, 32'h102, 32'h702, "limit 0 after one repeat");
+    partner.ignore_retry = 0;
+    cycles(300);
+    reg_write(REG_STATUS, 32'h100);
+    reg_write(REG_RETRY_LIMIT, 32'd8);
+    reg_write(REG_RETRY_TIMEOUT, 32'd512);
+
+    // parity error on a replayed flit, which is still sent with a good CRC
+    reg_write(REG_CONTROL, 32'h1);
+    expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL before use");
+    tl.latency_min = 20;
+    tl.latency_max = 20;
+    partner.receive_inject[FLIT_PROTOCOL] = 1;
+    partner.request_budget = 1;
+    cycles(400);
+    expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after use");
+    expect_reg(REG_STATUS, 32'h205, 32'h707, "parity error");
+    reg_write(REG_STATUS, 32'h200);
+    expect_reg(REG_STATUS, 32'h005, 32'h707, "parity error cleared");
+
+    // a MemData naming an entry that holds no read
+    tl.invalid_index_requests = 1;
+    cycles(100);
+    expect_reg(REG_STATUS, 32'h405, 32'h707, "protocol error");
+    reg_write(REG_STATUS, 32'h400);
+    expect_reg(REG_STATUS, 32'h005, 32'h707, "protocol error cleared");
+
+    // accesses while the core domain is in reset
+    quiesce(2000);
+    reg_write(REG_EB_THRESHOLD, 32'd33);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(4);
+    expect_error(1'b0, REG_ID, 3'd2, "core in reset");
+    expect_error(1'b1, REG_EB_THRESHOLD, 3'd2, "core in reset");
+    core_rst_n = 1'b1;
+    model.registers_reset();
+    check_stored_registers("first access after core reset");
+    wait_link_up(3000);
+    traffic(50);
+    cycles(500);
+    quiesce(3000);
+    check_quiet_state("registers", 0);
+  endtask
+
+  task automatic check_stored_registers(string what);
+    foreach (stored_addresses[index])
+      expect_reg(stored_addresses[index], 32'(model.stored_register(stored_addresses[index])), 32'hFFFF_FFFF, what);
+  endtask
+
+  // A write in flight when hresetn or core_rst_n hits it either happened or not; nothing
+  // happens later on its own.
+  task automatic reset_during_write(bit core_side, int phase);
+    logic [31:0] previous;
+    logic [31:0] after;
+    logic [31:0] value;
+    bit failed;
+    previous = model.retry_timeout;
+    $display("bench: %s reset at cycle %0d of a register write, %0.3f ns", core_side ? "core" : "AHB", phase, $realtime);
+    value = 32'd600 + 32'($urandom_range(1000));
+    fork
+      ahb.transfer(1'b1, REG_RETRY_TIMEOUT, 3'd2, value, after, failed);
+      begin
+        repeat (phase) @(posedge hclk);
+        #(0.001 * $urandom_range(3999));
+        if (core_side) core_rst_n = 1'b0;
+        else hresetn = 1'b0;
+        #(phase % 2 == 0 ? 12.0 : 12.0 + 0.001 * $urandom_range(2000));
+        if (core_side) core_rst_n = 1'b1;
+        else hresetn = 1'b1;
+      end
+    join
+    if (!ahb.aborted && ahb.busy) error("transfer still busy");
+
+    // first hclk cycle after the reset ends
+    @(negedge hclk);
+    begin
+      logic [31:0] id;
+      bit id_failed;
+      ahb.transfer(1'b0, REG_ID, 3'd2, 32'd0, id, id_failed);
+      if (id_failed || id !== ID_VALUE) error($sformatf("access right after %s reset: %s, %h", core_side ? "core" : "AHB", id_failed ? "ERROR" : "OKAY", id));
+    end
+    if (core_side) model.registers_reset();
+    else begin
+      reg_read(REG_RETRY_TIMEOUT, after);
+      if (after != previous && after != value) error($sformatf("RETRY_TIMEOUT %0d after an AHB reset, %0d or %0d expected", after, previous, value));
+      model.register_written(REG_RETRY_TIMEOUT, after);
+    end
+    cycles(40);
+    check_stored_registers(core_side ? "after core reset" : "after AHB reset");
+  endtask
+
+  // Each reset alone in mid-traffic and during AHB accesses, and all of them together at their
+  // minimum lengths from random states.
+  task automatic test_resets();
+    int base;
+    int restarts;
+    int timer_repeats;
+    timer_repeats = 0;
+    tl.latency_min = 30;
+    tl.latency_max = 150;
+    tl.gap_percent = 10;
+    power_on();
+    traffic(50);
+    partner.hole_percent = 5;
+    cycles(300);
+
+    // rx_rst_n alone: one realignment, one retry request, nothing lost. Our replay can reach
+    // the block while it still hunts for alignment, and then only the retry timer repeats the
+    // request, some 512 cycles later.
+    reg_write(REG_RETRY_TIMEOUT, 32'd512);
+    for (int round = 0; round < 6; round++) begin
+      cycles($urandom_range(300, 100));
+      base = partner.retry_flits_seen;
+      restarts = tl.link_down_count;
+      #(0.001 * $urandom_range(999));
+      rx_rst_n = 1'b0;
+      #(round % 2 == 0 ? 4.0 : 4.0 + 0.001 * $urandom_range(2000));
+      rx_rst_n = 1'b1;
+      @(negedge hclk);
+      check_stored_registers("first access after rx reset");
+      cycles(300);
+      if (partner.retry_flits_seen != base + 1) error($sformatf("rx reset cost %0d retry requests before the retry timer", partner.retry_flits_seen - base));
+      cycles(500);
+      if (partner.retry_flits_seen > base + 2) error($sformatf("rx reset cost %0d retry requests", partner.retry_flits_seen - base));
+      if (partner.retry_flits_seen == base + 2) timer_repeats++;
+      if (tl.link_down_count != restarts) error("rx reset took the link down");
+    end
+
+    $display("bench: %0d of 6 rx resets needed the retry timer", timer_repeats);
+
+    // hresetn alone, at each cycle of a register write
+    reg_write(REG_RETRY_LIMIT, 32'd6);
+    for (int phase = 0; phase < 8; phase++) reset_during_write(0, phase);
+    if (tl.link_down_count != restarts) error("AHB reset took the link down");
+
+    // core_rst_n alone, at each cycle of a register write, with traffic
+    for (int phase = 0; phase < 6; phase++) begin
+      restarts = partner.init_entries;
+      reset_during_write(1, phase);
+      wait_link_up(3000);
+      if (partner.init_entries == restarts) error("no init exchange after a core reset");
+      traffic(50);
+      cycles($urandom_range(400, 200));
+    end
+
+    // all three together at their minimum lengths, from random states
+    for (int round = 0; round < 4; round++) begin
+      realtime start_core;
+      realtime start_rx;
+      realtime start_ahb;
+      cycles($urandom_range(500, 100));
+      start_core = 0.001 * $urandom_range(8000);
+      start_rx = 0.001 * $urandom_range(8000);
+      start_ahb = 0.001 * $urandom_range(8000);
+      fork
+        begin
+          #(start_core);
+          core_rst_n = 1'b0;
+          #12.0;
+          core_rst_n = 1'b1;
+        end
+        begin
+          #(start_rx);
+          rx_rst_n = 1'b0;
+          #4.0;
+          rx_rst_n = 1'b1;
+        end
+        begin
+          #(start_ahb);
+          hresetn = 1'b0;
+          #12.0;
+          hresetn = 1'b1;
+        end
+      join
+      model.registers_reset();
+      @(negedge hclk);
+      check_stored_registers("after all resets");
+      wait_link_up(3000);
+      traffic(50);
+    end
+    cycles(500);
+    quiesce(4000);
+    check_quiet_state("resets", 0);
+  endtask
+
+  // The host restarts its link layer with reads outstanding and reuses their tags.
+  task automatic test_init();
+    int restarts;
+    tl.latency_min = 300;
+    tl.latency_max = 500;
+    power_on();
+    for (int round = 0; round < 3; round++) begin
+      traffic(70);
+      cycles($urandom_range(900, 600));
+      restarts = tl.link_down_count;
+      partner.restart_request = 1;
+      cycles(10);
+      for (int waited = 0; waited < 500 && tl_link_up === 1'b1; waited++) cycles(1);
+      foreach (model.by_tag[key])
+        if (model.by_tag[key].lost && model.by_tag[key].is_read && partner.reuse_tags.size() < 64) partner.reuse_tags.push_back(key[15:0]);
+      wait_link_up(3000);
+      if (tl.link_down_count == restarts) error("host restart did not take the link down");
+      if (round == 2) begin
+        tl.latency_min = 20;
+        tl.latency_max = 60;
+      end
+    end
+    traffic(70);
+    cycles(1500);
+    quiesce(4000);
+    check_quiet_state("init", 0);
+  endtask
+endmodule
