@@ -66,20 +66,30 @@ module cxl_llr_ahb_slave (
               && ahb_haddr[11:6] == 6'd0
               && ahb_haddr[5:2] <= LAST_INDEX;
 
+  // accesses of the two cycles before
+  logic accept_previous;
+  logic accept_before;
+
+  always_ff @(posedge hclk) begin
+    accept_previous <= accept;
+    accept_before <= accept_previous;
+  end
+
   always_ff @(posedge hclk) begin
     // An access in the first cycle after hresetn rises arrives while our own
     // synchronized reset is still asserted for up to three edges. We hold it
-    // that long instead of dropping it. The hold must also run out, because a
-    // power-up state of HELD would otherwise survive the reset.
+    // that long instead of dropping it. The hold state under reset comes from
+    // the recent accesses alone, never from the state itself, so a power-up
+    // state can neither survive the reset nor stay unknown through it.
     if (ahb_reset) begin
       if (accept) begin
         state <= HELD;
+      end else if (accept_previous) begin
+        state <= HELD_SECOND;
+      end else if (accept_before) begin
+        state <= HELD_THIRD;
       end else begin
-        case (state)
-          HELD: state <= HELD_SECOND;
-          HELD_SECOND: state <= HELD_THIRD;
-          default: state <= IDLE;
-        endcase
+        state <= IDLE;
       end
     end else begin
       case (state)
