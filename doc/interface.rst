@@ -539,7 +539,8 @@ every beat is dropped.
 Tracker entries
 ^^^^^^^^^^^^^^^
 
-A MemRd gets a tracker entry when its flit is presented. The entry is speculative
+The tracker has 80 entries, indices 0 to 79. A MemRd gets a tracker entry when its
+flit is presented. The entry is speculative
 until the flit's verdict. A good verdict makes it accepted. A bad verdict, or entry
 into INIT, cancels every speculative entry whose read was delivered (offered) on
 ``tl_req`` and frees every one whose read was not; entry into INIT also cancels every accepted

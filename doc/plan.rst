@@ -179,7 +179,16 @@ Tracker
 ^^^^^^^
 
 TRACKER_DEPTH (80 to 128) sets the number of entries with flops; the macro stays
-128x64. Each entry has flops for valid, speculative, cancel, delivered (its read has
+128x64. It is 80 in this implementation. The first synthesis at 128 gave 48,660
+cells, and the placed design about 60,000 with taps, port buffers and repair; at
+80 synthesis gives 43,363, the nearest to the planned 50,000 placed cells. Eighty
+entries still cover line-rate reads at 100 ns of memory latency, because the read
+rate is set by the data that goes back. Each read returns five slots, and the link
+carries 1.25 slots a cycle, so at most 0.25 reads a cycle are sustained. At 100 ns
+(113 cycles) that is 28 reads in flight, plus about 20 cycles in our own pipelines
+on either side, so about 35 entries are live.
+
+Each entry has flops for valid, speculative, cancel, delivered (its read has
 left on tl_req), stored (its record is in the macro) and the 8-bit sequence number
 of its flit. The free entries are found by three priority encoders over the valid
 bits, so one flit can allocate three entries in one cycle.

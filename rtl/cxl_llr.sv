@@ -6,7 +6,7 @@
 module cxl_llr
   import cxl_llr_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 128
+  parameter int TRACKER_DEPTH = 80
 ) (
   // PHY receive
   input  logic         rx_clk,
