@@ -1,0 +1,32 @@
+# Tool commands for the build. Include from the project root.
+
+TOOL_THREADS ?= 4
+
+# synthesis
+SYNTH_TOOL     := gatesyn
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_DIR      ?= build/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/cxl_llr.v
+SYNTH          = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) design.json $(SYNTH_DIR)
+
+# place and route, as OPENROAD_EXE for the flow
+PNR_EXE        := $(shell command -v laypnr)
+
+# simulation
+SIM            := poppy sim
+SIM_VERILATE   := poppy verilate
+
+# equivalence: $(EQUIV) NETLIST WORK_FOLDER
+EQUIV_TOOL     := eqcheck
+EQUIV          = EQ_THREADS=$(TOOL_THREADS) tclsh tools/equiv.tcl
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/cxl_llr_func.sdc $(SYNTH_SCRIPT) tools/libraries.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1
+
+build/eq/synth.done: $(SYNTH_NETLIST) tools/equiv.tcl tools/equiv_job.yaml
+	mkdir -p build/eq
+	$(EQUIV) $(SYNTH_NETLIST) build/eq/synth design.json $(SYNTH_DIR)/stages > build/eq/synth.log 2>&1
+	touch $@
