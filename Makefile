@@ -1,0 +1,338 @@
+# cxl_llr build: synthesis, layout and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+OPEN_ROAD ?= $(shell command -v openroad)
+
+FLOW_DIR := build/flow
+FLOW_VARIANT ?= base
+RESULTS := $(FLOW_DIR)/results/asap7/cxl_llr/$(FLOW_VARIANT)
+REPORTS := $(FLOW_DIR)/reports/asap7/cxl_llr/$(FLOW_VARIANT)
+LOGS := $(FLOW_DIR)/logs/asap7/cxl_llr/$(FLOW_VARIANT)
+OBJECTS := $(FLOW_DIR)/objects/asap7/cxl_llr/$(FLOW_VARIANT)
+STAMPS := $(FLOW_DIR)/stamps/$(FLOW_VARIANT)
+FLOW_SDC := constraints/cxl_llr_func.sdc
+OUTLINE := $(FLOW_DIR)/outline.mk
+FLOW_CONFIG ?= flow/config.mk
+STAMP := scripts/stamp
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
+  OUTLINE_FILE=$(CURDIR)/$(OUTLINE)
+
+# The flow's settings as shell variables, for our own scripts
+FLOW_VARS := $(OBJECTS)/vars.sh
+IN_FLOW = source $(FLOW_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts &&
+ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+VIEWER = QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) -exit -no_init -threads $(THREADS)
+
+.PHONY: all synth outline floorplan place cts route finish gds check-floorplan \
+  check-floorplan-selftest check-place equiv-place early bench model test signoff clean FORCE
+
+all: place
+
+# Synthesis
+
+SYNTH_STAMP := $(STAMPS)/synth.hash
+$(SYNTH_STAMP): FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl tools/tools.mk
+
+$(SYNTH_DIR)/synth.done: $(SYNTH_STAMP)
+	rm -f $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(SYNTH_NETLIST)
+	touch $@
+
+synth: $(SYNTH_DIR)/synth.done
+
+# Outline
+
+$(STAMPS)/outline.hash: $(SYNTH_DIR)/synth.done FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) scripts/outline.py
+
+OUTLINE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_64x256.lef fakeram7_64x21.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+$(OUTLINE): $(STAMPS)/outline.hash
+	mkdir -p $(@D)
+	python3 scripts/outline.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(OUTLINE_LEFS)) -o $@
+
+outline: $(OUTLINE)
+
+# Flow stages. Each stage has a stamp of its own inputs and depends on the
+# stage before it, so a change starts the flow again where it matters.
+
+$(STAMPS)/1_synth.hash: $(SYNTH_DIR)/synth.done FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) flow/config.mk
+
+$(FLOW_VARS): $(STAMPS)/1_synth.hash $(OUTLINE)
+	$(FLOW) vars
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.hash $(OUTLINE)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+$(STAMPS)/2_1_floorplan.hash: $(OUTLINE) FORCE
+	@$(STAMP) $@ $(OUTLINE) flow/keep_cells.tcl flow/scan_swap.tcl flow/pins.tcl flow/pins/south.txt flow/pins/north.txt
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.hash $(RESULTS)/1_synth.odb
+	$(FLOW) do-2_1_floorplan
+
+$(STAMPS)/2_2_floorplan_macro.hash: FORCE
+	@$(STAMP) $@ flow/macros.tcl flow/port_registers.tcl
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/2_2_floorplan_macro.hash $(RESULTS)/2_1_floorplan.odb
+	$(FLOW) do-2_2_floorplan_macro
+
+$(STAMPS)/2_3_floorplan_tapcell.hash: FORCE
+	@$(STAMP) $@ flow/taps.tcl
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/2_3_floorplan_tapcell.hash $(RESULTS)/2_2_floorplan_macro.odb
+	$(FLOW) do-2_3_floorplan_tapcell
+
+$(STAMPS)/2_4_floorplan_pdn.hash: FORCE
+	@$(STAMP) $@ flow/pdn.tcl
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/2_4_floorplan_pdn.hash $(RESULTS)/2_3_floorplan_tapcell.odb
+	$(FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(STAMPS)/3_1_place_gp_skip_io.hash: FORCE
+	@$(STAMP) $@ flow/scan_stitch.tcl
+
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/3_1_place_gp_skip_io.hash $(RESULTS)/2_floorplan.odb
+	$(FLOW) do-3_1_place_gp_skip_io
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(FLOW) do-3_2_place_iop do-3_3_place_gp
+
+$(STAMPS)/3_5_place_dp.hash: FORCE
+	@$(STAMP) $@ flow/legalize.tcl flow/port_registers.tcl
+
+$(RESULTS)/3_place.odb: $(STAMPS)/3_5_place_dp.hash $(RESULTS)/3_3_place_gp.odb
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# DEF and netlist of each saved stage, which the open tools read
+$(RESULTS)/%.def: $(RESULTS)/%.odb $(FLOW_VARS) flow/write_views.tcl
+	$(IN_FLOW) VIEW_STAGE=$* $(ROUTER) flow/write_views.tcl > $(LOGS)/$*_views.log 2>&1
+
+$(REPORTS)/3_place_timing.txt: $(RESULTS)/3_place.odb $(FLOW_VARS) flow/place_report.tcl
+	$(IN_FLOW) $(ROUTER) flow/place_report.tcl > $(LOGS)/3_place_report.log 2>&1
+	tail -n 8 $@
+
+$(REPORTS)/3_place.png: $(RESULTS)/3_place.def $(FLOW_VARS) flow/picture.tcl
+	$(IN_FLOW) VIEW_STAGE=3_place $(VIEWER) flow/picture.tcl > $(LOGS)/3_picture.log 2>&1
+
+floorplan: $(RESULTS)/2_floorplan.def
+
+place: $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(REPORTS)/3_place_timing.txt $(REPORTS)/3_place.png
+
+# Clock tree, routing and the final layout
+
+$(STAMPS)/4_cts.hash: FORCE
+	@$(STAMP) $@ flow/clock_prepare.tcl flow/clock_finish.tcl flow/modes.tcl flow/parasitics.tcl flow/port_registers.tcl
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.hash $(RESULTS)/3_place.odb
+	$(FLOW) do-4_1_cts do-4_cts
+
+$(STAMPS)/5_1_grt.hash: FORCE
+	@$(STAMP) $@ flow/route_prepare.tcl
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash $(RESULTS)/4_cts.odb
+	$(FLOW) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(STAMPS)/6_final.hash: FORCE
+	@$(STAMP) $@ flow/final_prepare.tcl
+
+$(RESULTS)/6_final.def: $(STAMPS)/6_final.hash $(RESULTS)/5_route.odb
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+# Timing of a stage in both modes at both corners, and its clock figures
+REPORT_STAGE_SESSION = $(IN_FLOW) REPORT_STAGE=$* \
+  REPORT_PARASITICS=$(if $(filter 4_cts,$*),placement,$(if $(filter 5_1_grt,$*),global_routing,extraction))
+
+$(REPORTS)/%_timing.txt: $(RESULTS)/%.odb $(FLOW_VARS) flow/timing_report.tcl flow/report_session.tcl
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(REPORT_STAGE_SESSION) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	      REPORT_SDC=$(CURDIR)/constraints/cxl_llr_$$mode.sdc $(ROUTER) flow/timing_report.tcl \
+	      > $(LOGS)/$*_timing_$${mode}_$$corner.log 2>&1; \
+	  done; \
+	done
+	cat $(REPORTS)/$*_timing_{func,shift}_{slow,fast}.txt > $@
+	cat $@
+
+$(REPORTS)/%_clocks.txt: $(RESULTS)/%.odb $(FLOW_VARS) flow/clock_report.tcl flow/report_session.tcl
+	for corner in slow fast; do \
+	  $(REPORT_STAGE_SESSION) REPORT_MODE=func REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/$(FLOW_SDC) \
+	    $(ROUTER) flow/clock_report.tcl > $(LOGS)/$*_clocks_$$corner.log 2>&1; \
+	done
+	cat $(REPORTS)/$*_clocks_{slow,fast}.txt > $@
+	cat $@
+
+$(REPORTS)/6_final.png: $(RESULTS)/6_final.def $(FLOW_VARS) flow/picture.tcl
+	$(IN_FLOW) VIEW_STAGE=6_final $(VIEWER) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
+
+cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_timing.txt $(REPORTS)/4_cts_clocks.txt
+
+route: $(RESULTS)/5_route.odb $(REPORTS)/5_1_grt_timing.txt
+
+finish: $(RESULTS)/6_final.def $(REPORTS)/6_final_timing.txt $(REPORTS)/6_final_clocks.txt $(REPORTS)/6_final.png
+
+gds: $(RESULTS)/6_final.gds
+
+# Checks of the placed design
+
+check-place: $(RESULTS)/3_place.odb $(FLOW_VARS)
+	$(IN_FLOW) $(ROUTER) scripts/check_place.tcl > $(LOGS)/check_place.log 2>&1
+	python3 scripts/check_place_log.py $(LOGS)/check_place.log $(wildcard $(LOGS)/[123]_*.log)
+
+CHECK_FLOORPLAN = GUIDE_DEF=$(RESULTS)/3_3_place_gp.def $(VIEWER) scripts/check_floorplan.tcl
+
+# Placement blockages steer global placement only, so the check reads them
+# from that stage and everything else from the legalized placement.
+check-floorplan: $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(FLOW_VARS)
+	$(IN_FLOW) CHECK_DEF=$(RESULTS)/3_place.def $(CHECK_FLOORPLAN) 2>&1 \
+	  | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|check_floorplan)' 
+
+# The floorplan check must reject a layout whose tracker is rotated, and
+# settings that let signals onto the supply layers.
+SELFTEST := $(FLOW_DIR)/selftest
+check-floorplan-selftest: $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(FLOW_VARS)
+	mkdir -p $(SELFTEST)
+	sed -E '/ fakeregfile_128x64 /s/ (N|FN|S|FS) ;/ E ;/' $(RESULTS)/3_place.def > $(SELFTEST)/rotated.def
+	! ($(IN_FLOW) CHECK_DEF=$(SELFTEST)/rotated.def $(CHECK_FLOORPLAN)) > $(SELFTEST)/rotated.log 2>&1
+	grep -q 'FAIL macro orientation' $(SELFTEST)/rotated.log
+	! ($(IN_FLOW) MAX_ROUTING_LAYER=M8 CHECK_DEF=$(RESULTS)/3_place.def $(CHECK_FLOORPLAN)) > $(SELFTEST)/layers.log 2>&1
+	grep -q 'FAIL routing layers' $(SELFTEST)/layers.log
+	@echo "check-floorplan-selftest: both bad inputs rejected"
+
+EQUIV_DIR := $(FLOW_DIR)/equiv
+equiv-place: $(RESULTS)/3_place.def
+	$(EQUIV) $(RESULTS)/3_place.v $(EQUIV_DIR) design.json $(SYNTH_DIR)/stages > $(LOGS)/equiv_place.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/equiv_place.log; exit 1; }
+	tail -n 1 $(LOGS)/equiv_place.log
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/cxl_llr.toml --early $(RESULTS)/3_place.def
+
+bench:
+	signoff run signoff/cxl_llr.toml --only lock,design,bench
+
+# Everything that CI runs
+TEST_STEPS := bench place check-place equiv-place early check-floorplan check-floorplan-selftest
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "test: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model:
+	$(MAKE) --no-print-directory -C model
+
+signoff: gds
+	signoff run signoff/cxl_llr.toml -D variant=$(FLOW_VARIANT)
+
+clean:
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
+
+FORCE:
+
+# Our own measurements: clock tree and lanes, utilization and Vt share, scan
+# shift and unknown outputs after reset
+
+CHECKS := build/checks
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+FIGURES_DB ?= $(RESULTS)/3_place.odb
+CHECK_NETLIST ?= $(RESULTS)/3_place.v
+CHAIN_LOG := $(LOGS)/3_1_place_gp_skip_io.log
+CELL_MODELS := $(CHECKS)/models/cells.f
+MACRO_MODELS := $(wildcard tb/macros/*.sv)
+
+.PHONY: clock-report design-figures scan-shift xcheck checks-selftest
+
+# One session for each corner, and both run before the target fails
+clock-report: $(CLOCK_DB) $(FLOW_VARS)
+	mkdir -p $(CHECKS)
+	failed=0; \
+	for corner in SS FF; do \
+	  ($(IN_FLOW) CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS) \
+	    $(ROUTER) scripts/clock_report.tcl) > $(CHECKS)/clock_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|clock_report)' $(CHECKS)/clock_$$corner.log || tail -n 5 $(CHECKS)/clock_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
+design-figures: $(FIGURES_DB)
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(FIGURES_DB) $(ROUTER) scripts/design_figures.tcl > $(CHECKS)/design_figures.log 2>&1 \
+	  || { grep '^FAIL' $(CHECKS)/design_figures.log || tail -n 5 $(CHECKS)/design_figures.log; exit 1; }
+	sed -n '/^design_figures:/,$$p' $(CHECKS)/design_figures.log
+
+# Gate-level runs take the kit's RVT cell models, our LVT and SLVT copies of
+# them, and the macro models of the testbench.
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $(@D)
+
+SCAN_SHIFT = chains=$$(python3 scripts/scan_chains.py $(CHAIN_LOG)) && \
+  $(SIM) tests/scan_shift_tb.sv -f $(CELL_MODELS) $(MACRO_MODELS) --top scan_shift_tb $$chains
+
+scan-shift: $(RESULTS)/3_place.def $(CELL_MODELS)
+	mkdir -p $(CHECKS)
+	$(SCAN_SHIFT) $(CHECK_NETLIST) > $(CHECKS)/scan_shift.log 2>&1 || { tail -n 24 $(CHECKS)/scan_shift.log; exit 1; }
+	grep '^scan_shift:' $(CHECKS)/scan_shift.log
+
+XCHECK = $(SIM) tests/xcheck_tb.sv -f $(CELL_MODELS) $(MACRO_MODELS) --top xcheck_tb
+
+xcheck: $(RESULTS)/3_place.def $(CELL_MODELS)
+	mkdir -p $(CHECKS)
+	failed=0; \
+	$(XCHECK) $(RTL_FILES) > $(CHECKS)/xcheck_rtl.log 2>&1 || failed=1; \
+	$(XCHECK) $(CHECK_NETLIST) > $(CHECKS)/xcheck_netlist.log 2>&1 || failed=1; \
+	for run in rtl netlist; do \
+	  echo "xcheck $$run:"; grep '^xcheck:' $(CHECKS)/xcheck_$$run.log || tail -n 5 $(CHECKS)/xcheck_$$run.log; \
+	done; \
+	test $$failed -eq 0
+
+# Every check must reject a bad input: a database before the clock tree, a
+# copy with every RVT cell on SLVT, a chain report with a garbled line, a
+# netlist with one chain cut and one whose tl_link_up floats.
+CHECKS_SELFTEST := $(CHECKS)/selftest
+checks-selftest: $(RESULTS)/3_place.def $(FLOW_VARS) $(CELL_MODELS)
+	mkdir -p $(CHECKS_SELFTEST)
+	! ($(IN_FLOW) CHECK_DB=$(RESULTS)/3_place.odb CHECK_CORNER=SS CHECK_REPORTS=$(CHECKS_SELFTEST) \
+	  $(ROUTER) scripts/clock_report.tcl) > $(CHECKS_SELFTEST)/clock.log 2>&1
+	grep -q 'FAIL clock_report: no clock tree' $(CHECKS_SELFTEST)/clock.log
+	SWAP_FROM=$(RESULTS)/3_place.odb SWAP_TO=$(CHECKS_SELFTEST)/slvt.odb \
+	  $(ROUTER) tests/cases/slvt_swap.tcl > $(CHECKS_SELFTEST)/slvt_swap.log 2>&1
+	! CHECK_DB=$(CHECKS_SELFTEST)/slvt.odb $(ROUTER) scripts/design_figures.tcl > $(CHECKS_SELFTEST)/figures.log 2>&1
+	grep -q 'FAIL SLVT share' $(CHECKS_SELFTEST)/figures.log
+	sed 's/^\(scan: chain 7 has [0-9]*\) flops,/\1 flop,/' $(CHAIN_LOG) > $(CHECKS_SELFTEST)/chains.log
+	! python3 scripts/scan_chains.py $(CHECKS_SELFTEST)/chains.log 2> $(CHECKS_SELFTEST)/chains.err
+	grep -q 'cannot parse' $(CHECKS_SELFTEST)/chains.err
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECKS_SELFTEST)/cut_chain.v
+	! ($(SCAN_SHIFT) $(CHECKS_SELFTEST)/cut_chain.v) > $(CHECKS_SELFTEST)/scan_shift.log 2>&1
+	grep -q 'chains failed' $(CHECKS_SELFTEST)/scan_shift.log
+	sed 's/\.Y(tl_link_up)/.Y()/' $(CHECK_NETLIST) > $(CHECKS_SELFTEST)/floating.v
+	! $(XCHECK) $(CHECKS_SELFTEST)/floating.v > $(CHECKS_SELFTEST)/xcheck.log 2>&1
+	grep -q 'tl_link_up unknown' $(CHECKS_SELFTEST)/xcheck.log
+	@echo "checks-selftest: every bad input rejected"
