@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements
 and the plan, and who worked concrete cases through it. A second reading of the
-plan added rows 16 to 19, and writing the specification added rows 20 to 22. Each
+plan added rows 16 to 19, writing the specification added rows 20 to 22, and the
+protocol models added rows 23 to 27. Each
 row gives the failing case, the fix that went into the specification, and the test
 or run that covers it. Bench runs are named by their plusargs (``test=crc``); the
 protocol models are those of ``make model``.
@@ -193,3 +194,47 @@ protocol models are those of ``make model``.
      - A beat once offered stays until it transfers; only beats not yet offered are
        dropped on a failure.
      - The transaction-layer model asserts the valid/ready rule in every run.
+   * - 23
+     - serious
+     - An idle sent during a replay carried the next transmit number, or the number
+       after the last flit on the wire; after a replay of flits that the receiver
+       had already accepted, either reads as a mismatch and costs a second, needless
+       retry request.
+     - An idle carries the number after the last protocol flit sent, and an idle
+       older than the expected number only applies its ack.
+     - Message model (link and link_two_corruptions); ``test=crc`` replays with
+       idle gaps.
+   * - 24
+     - serious
+     - A core reset of one end while init flits of the finished exchange were on
+       the wire: a stale init with its flag set told the reset end that the partner
+       had seen its new exchange, so it entered RUN numbering from 0 while the
+       partner stayed in its old numbering, and acks freed flits never delivered.
+       Dropping everything in flight after the reset does not help, because the
+       partner's next init still refers to the old exchange.
+     - Init flits carry the sender's exchange number and echo the partner's; only
+       an echo of our current number confirms the exchange. The number has no
+       reset, so an exchange never reuses the one before.
+     - Message model with one reset of either end; ``test=init`` with a stale
+       init held back across a core reset.
+   * - 25
+     - minor
+     - With a replay window of half the sequence modulus or more, an idle a whole
+       window ahead reads as older, is ignored, and the link stops.
+     - The window (64) stays below half the modulus (128); stated in the interface.
+     - Message model run at modulus 4 and window 2 (the failing case).
+   * - 26
+     - serious
+     - With tl_req_ready low, flits with no message slots were still presented,
+       and their verdicts queued without bound behind a beat that could not leave.
+     - Presentation also needs a free place in the verdict queue (eight flits).
+     - Pipeline model; ``test=backpressure`` with empty protocol flits behind a stall.
+   * - 27
+     - minor
+     - Open cases of the init exchange (flits in INIT, the flit that completes the
+       exchange, the ack of an init flit, discard state on entry to RUN) had no
+       stated outcome.
+     - Stated in the interface: all are ignored, the completing flit is dropped,
+       init acks are never applied, and entry to RUN clears the discard state and
+       any pending retry request.
+     - Message model; ``test=init``.

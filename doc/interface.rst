@@ -249,16 +249,16 @@ slot. The flit header (slot 0) holds:
      - values
    * - [7:0]
      - seq
-     - sequence number (protocol flit), number that follows the last protocol flit sent, 0 after INIT (idle), 0 (retry request and init)
+     - sequence number (protocol flit), number that follows the last protocol flit sent, 0 after INIT (idle), 0 (retry request), the sender's exchange number (init)
    * - [15:8]
      - ack
-     - the sender's expected sequence number, in every flit
+     - the sender's expected sequence number (protocol, idle, retry request); the partner's exchange number if the flag is set, else 0 (init)
    * - [17:16]
      - kind
      - link-control flits: 0 idle, 1 retry request, 2 init; protocol flits: 0
    * - [18]
      - init flag
-     - init flits only: the sender has received an init flit in this exchange
+     - init flits only: the sender has received an init flit in this exchange, whose number is in ack
    * - [23:19]
      - reserved
      - 0
@@ -294,7 +294,7 @@ order from byte 0, each byte from its bit 0. In pseudo-code:
 
 Test values: 66 zero bytes give 16'hC942. An idle flit with seq 0 and ack 0 has CRC
 16'hBA8F; seq 5 and ack 8'h21 give 16'hDCC0. A retry request with ack 8'h21 has
-16'h4258, and an init flit with the flag set 16'h72A0. The protocol flit with seq 7,
+16'h4258, and an init flit with exchange number 0, the flag set and ack 0 16'h72A0. The protocol flit with seq 7,
 ack 3, slot formats (1, 2, 2), slot 1 = 128'h0123456789ABCDEF_FEDCBA9876543210,
 slot 2 all ones and slot 3 = 128'h55 is, as a 544-bit hex number:
 
@@ -359,17 +359,33 @@ After the core domain leaves reset the link is in INIT and sends init flits. In
 RUN it sends protocol flits, retry requests and idle flits. ``tl_link_up`` is 1 in
 RUN only.
 
-The init exchange works as follows. In INIT the block sends init flits whose flag
-says whether it has received a good init flit since it entered INIT. It enters RUN
-when it has received a good init flit with the flag set and has sent at least one
-init flit with the flag set, or when it has received a good init flit and then
-receives a good idle or protocol flit (the partner is already in RUN, which it
-reaches only after seeing our flag). In RUN, a good init flit with the flag clear
-means that the partner has restarted, and the block enters INIT again with its
-flag set. A good init flit with the flag set is ignored in RUN, because it only
-repeats an exchange that has finished. On entering RUN both ends number from 0:
-the next transmit number, the expected number and the oldest unacknowledged
-number are all 0.
+The init exchange works as follows. Each end has an 8-bit exchange number ``X``
+that it advances every time it enters INIT, after a reset included; the register
+has no reset, so an exchange never reuses the number of the one before. In INIT the
+block sends init flits with seq = ``X``. Once it has received a good init flit, it
+keeps the partner's number from it as ``Y`` and sends its init flits with the flag
+set and ack = ``Y``; before that, the flag is clear and ack is 0. An init flit with
+the flag set and ack equal to our ``X`` confirms the exchange: the partner has seen
+this exchange, not an older one. The block enters RUN when the exchange is confirmed
+and an init flit with the flag set and ack equal to the current ``Y`` has started on
+the wire, or when the exchange is confirmed and a good idle or protocol flit
+arrives (the partner is already in RUN, which it reaches only after seeing our
+echo). That idle or protocol flit is dropped, not judged. In INIT every other flit
+(bad CRC, malformed, retry request, idle or protocol flit before confirmation) is
+ignored, and no ack is applied.
+
+In RUN, a good init flit whose seq differs from ``Y`` means that the partner has
+started a new exchange: the block enters INIT, takes that seq as ``Y`` and answers
+with the flag set. A good init flit whose seq equals ``Y`` repeats the exchange that
+has finished and is ignored. The ack of an init flit is never applied. On entering
+RUN both ends number from 0: the next transmit number, the expected number and the
+oldest unacknowledged number are all 0, and the discard state and any pending retry
+request are cleared.
+
+The exchange numbers matter when a core reset of one end meets init flits still on
+the wire from the exchange before. Without them, such a flit with its flag set made
+the reset end believe that the partner had seen its new exchange, so it entered RUN
+numbering from 0 while the partner stayed in its old numbering.
 
 On entering INIT (after reset or from RUN) the block:
 
@@ -386,7 +402,9 @@ request beats it has not yet offered.
 Sequence numbers and acknowledges
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Protocol flits are numbered modulo 256. The receiver keeps the expected number
+Protocol flits are numbered modulo 256. The 64 unacknowledged flits that a
+transmitter may hold are below half the modulus, so an idle up to a whole window
+ahead of ``E`` still reads as newer. The receiver keeps the expected number
 ``E``. Comparisons are modulo 256: a number ``s`` is older than ``E`` if
 ``(E - s) mod 256`` lies in 1 to 128, and newer if ``(s - E) mod 256`` lies in 1 to
 127.
@@ -423,7 +441,10 @@ In RUN the other cases are:
      - failure
    * - idle with seq equal to ``E``
      - ack applied; leaves the discard state
-   * - idle with seq not equal to ``E``
+   * - idle with seq older than ``E``
+     - ack applied; nothing else (an idle sent during a replay, behind flits
+       that we had already accepted)
+   * - idle with seq newer than ``E``
      - failure
    * - retry request
      - ack applied; replay from the ack (below)

@@ -158,6 +158,11 @@ one (at most three are in flight between cycle 2 and cycle 4) reach the verdict
 stage with numbers other than ``E`` and fail in turn, so they get bad verdicts and
 their tracker entries are swept again.
 
+A flit is presented only if the request port also has a free place for its
+verdict. The port holds the verdicts of eight flits between presentation and the
+pins, and flits with no message slots would otherwise pile up verdicts without
+bound behind a stalled transaction layer.
+
 The assembler reads the elastic buffer while the unpacker reports room for the
 flits in flight plus one more, or while the buffer holds more than EB_THRESHOLD
 entries. A flit that reaches the unpacker without room is refused. The room counts
