@@ -1,0 +1,77 @@
+# Murphi models of the retry protocol and the receive pipeline
+
+BUILD ?= ../build/model
+THREADS ?= 2
+RUMUR ?= rumur
+CC ?= cc
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --pack-state off
+CFLAGS := -O2 -mcx16
+
+# Each run is a model and the constants it overrides.
+checks := link link_two_corruptions pipeline
+
+link.model := retry_link.m
+link.set :=
+
+link_two_corruptions.model := retry_link.m
+link_two_corruptions.set := WINDOW=2 MAX_CORRUPTIONS=2 REPLAY_BUBBLES=false
+
+pipeline.model := rx_pipeline.m
+pipeline.set :=
+
+# These must fail with the message given.
+counterexamples := idle_next_number idle_wire_number reset reset_drain small_modulus verdict_queue
+
+idle_next_number.model := retry_link.m
+idle_next_number.set := IDLE_SEQ_FROM_WIRE=false IDLE_OLDER_IGNORED=false
+idle_next_number.expect := retry request without a corruption
+
+idle_wire_number.model := retry_link.m
+idle_wire_number.set := IDLE_OLDER_IGNORED=false
+idle_wire_number.expect := retry request without a corruption
+
+reset.model := retry_link.m
+reset.set := MAX_RESETS=1
+reset.expect := acknowledge frees a flit that was never delivered
+
+reset_drain.model := retry_link.m
+reset_drain.set := MAX_RESETS=1 DRAIN_AFTER_RESET=true
+reset_drain.expect := acknowledge frees a flit that was never delivered
+
+small_modulus.model := retry_link.m
+small_modulus.set := SEQ_MOD=4 WINDOW=2 MAX_CORRUPTIONS=2
+small_modulus.expect := liveness property
+
+verdict_queue.model := rx_pipeline.m
+verdict_queue.set := VERDICT_ROOM=false MAX_FLITS=5 VERDICT_DEPTH=2
+verdict_queue.expect := verdict queue overflow
+
+.PHONY: all counterexamples clean $(checks) $(counterexamples)
+
+all: $(checks)
+
+counterexamples: $(counterexamples)
+
+# model with its constants overridden, then the verifier
+define verifier
+	@mkdir -p $(BUILD)
+	cp $($(1).model) $(BUILD)/$(1).m
+	$(foreach setting,$($(1).set),sed -i 's/^  $(word 1,$(subst =, ,$(setting))): .*;/  $(subst =,: ,$(setting));/' $(BUILD)/$(1).m &&) true
+	$(RUMUR) $(RUMUR_FLAGS) -o $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+endef
+
+$(checks):
+	$(call verifier,$@)
+	cd $(BUILD) && /usr/bin/time -f "$@: %e s, %M KB" ./$@ > $@.log 2>&1 || { tail -40 $@.log; exit 1; }
+	@grep -A2 "^State Space Explored" $(BUILD)/$@.log | tail -1
+	@tail -1 $(BUILD)/$@.log
+
+$(counterexamples):
+	$(call verifier,$@)
+	cd $(BUILD) && ! ./$@ > $@.log 2>&1
+	@grep -q "$($@.expect)" $(BUILD)/$@.log || { echo "$@: expected '$($@.expect)'"; exit 1; }
+	@echo "$@: failed as expected, trace in $(BUILD)/$@.log"
+
+clean:
+	rm -rf $(BUILD)
