@@ -66,21 +66,23 @@ module cxl_llr_ahb_slave (
               && ahb_haddr[11:6] == 6'd0
               && ahb_haddr[5:2] <= LAST_INDEX;
 
-  // accesses of the two cycles before
+  // accesses made in reset in the two cycles before
   logic accept_previous;
   logic accept_before;
 
   always_ff @(posedge hclk) begin
-    accept_previous <= accept;
-    accept_before <= accept_previous;
+    accept_previous <= accept && ahb_reset;
+    accept_before <= accept_previous && ahb_reset;
   end
 
   always_ff @(posedge hclk) begin
     // An access in the first cycle after hresetn rises arrives while our own
     // synchronized reset is still asserted for up to three edges. We hold it
-    // that long instead of dropping it. The hold state under reset comes from
-    // the recent accesses alone, never from the state itself, so a power-up
-    // state can neither survive the reset nor stay unknown through it.
+    // that long instead of dropping it. A master in reset drives IDLE, so only
+    // accesses made in reset count, and one accepted just before the reset is
+    // dropped. The hold state comes from those accesses alone, never from the
+    // state itself, so a power-up state can neither survive the reset nor stay
+    // unknown through it.
     if (ahb_reset) begin
       if (accept) begin
         state <= HELD;

@@ -22,17 +22,23 @@ module cxl_llr_ahb_master (
   bit aborted = 0;
   bit busy = 0;
   int data_phase_cycle = 0;
-  int reset_cycles = 0;
-  int reset_grace = 4;
+  int reset_edges = 0;
+  bit powered_up = 0;
+
+  // address phase as the transfer task wants it
+  logic       select = 1'b0;
+  logic [1:0] transfer_type = HTRANS_IDLE;
 
   // single slave on the bus, so the bus ready is the slave's own
   assign ahb_hready = ahb_hreadyout;
 
+  // A master in reset drives IDLE, from the moment hresetn falls
+  assign ahb_hsel = hresetn && select;
+  assign ahb_htrans = hresetn ? transfer_type : HTRANS_IDLE;
+
   initial begin
-    ahb_hsel = 1'b0;
     ahb_hwrite = 1'b0;
     ahb_haddr = '0;
-    ahb_htrans = HTRANS_IDLE;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
   end
@@ -42,14 +48,21 @@ module cxl_llr_ahb_master (
     if (errors <= 20) $display("BENCH ERROR %0.3f ns: ahb: %s", $realtime, text);
   endfunction
 
-  // The first edge of a reset may still show the response it cut short. At power-on the
-  // synchronizer needs a few edges, because hresetn is low from the start.
+  // Ready and OKAY are due from the first edge of an assertion, so they are checked after
+  // that edge. The power-on reset is let off four edges, because hresetn is low from time 0
+  // and there is no falling edge for the synchronizer to see.
   always @(posedge hclk) begin
-    if (!hresetn) begin
-      reset_cycles++;
-      if (reset_cycles > reset_grace && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) error($sformatf("hreadyout %b hresp %b in reset cycle %0d", ahb_hreadyout, ahb_hresp, reset_cycles));
-    end else reset_cycles = 0;
+    if (!hresetn) reset_edges++;
+    else begin
+      reset_edges = 0;
+      powered_up = 1;
+    end
     if (busy) data_phase_cycle++;
+  end
+
+  always @(negedge hclk) begin
+    if (!hresetn && reset_edges > (powered_up ? 0 : 4) && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      error($sformatf("hreadyout %b hresp %b after edge %0d of an hresetn assertion", ahb_hreadyout, ahb_hresp, reset_edges));
   end
 
   // A reset of the bus drops the transfer in progress. Returns with aborted set.
@@ -60,8 +73,8 @@ module cxl_llr_ahb_master (
     failed = 0;
     read_data = '0;
     @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = HTRANS_NONSEQ;
+    select = 1'b1;
+    transfer_type = HTRANS_NONSEQ;
     ahb_haddr = address;
     ahb_hwrite = write;
     ahb_hsize = size;
@@ -78,8 +91,8 @@ module cxl_llr_ahb_master (
     end while (ahb_hreadyout !== 1'b1 && waited < wait_limit);
 
     @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = HTRANS_IDLE;
+    select = 1'b0;
+    transfer_type = HTRANS_IDLE;
     ahb_hwdata = write_data;
     busy = 1;
     data_phase_cycle = 0;
@@ -122,8 +135,8 @@ module cxl_llr_ahb_master (
   task automatic abort();
     aborted = 1;
     busy = 0;
-    ahb_hsel = 1'b0;
-    ahb_htrans = HTRANS_IDLE;
+    select = 1'b0;
+    transfer_type = HTRANS_IDLE;
   endtask
 
 endmodule

@@ -24,6 +24,7 @@ module cxl_llr_partner
   int request_budget = 0;
   int flit_slot_limit = 3;
   int empty_flit_percent = 0;
+  int slot_hole_percent = 0;
   int host_retry_timeout = 400;
   bit ignore_retry = 0;
   bit restart_request = 0;
@@ -287,7 +288,7 @@ module cxl_llr_partner
     for (int slot = 0; slot < 3; slot++) begin
       formats[slot] = FORMAT_EMPTY;
       slots[slot] = '0;
-      if (slot < slot_limit && pending_slots.size() > 0) begin
+      if (slot < slot_limit && pending_slots.size() > 0 && !(slot_hole_percent > 0 && $urandom_range(99) < slot_hole_percent)) begin
         formats[slot] = pending_formats.pop_front();
         slots[slot] = pending_slots.pop_front();
       end

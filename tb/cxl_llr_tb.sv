@@ -367,7 +367,6 @@ module cxl_llr_tb;
     cycles(8);
     partner.reset_grace = 1;
     tl.reset_grace = 1;
-    ahb.reset_grace = 1;
     wait_link_up(3000);
   endtask
 
@@ -639,6 +638,7 @@ module cxl_llr_tb;
     tl.single_slot_percent = 20;
     tl.slot_b_only_percent = 10;
     tl.credit_percent = 5;
+    partner.slot_hole_percent = 15;
     power_on();
     clear_counters();
     base = partner.retry_flits_seen;
@@ -698,7 +698,8 @@ module cxl_llr_tb;
     live = tl.live_indexes();
     reg_read(REG_TRACKER_COUNT, depth);
     $display("bench: first refusal with %0d reads at the transaction layer, tracker holds %0d", live, depth);
-    if (depth < 80 || depth > 128) error($sformatf("tracker count %0d with the tracker full", depth));
+    // The refused flit may need three entries, so two can still be free.
+    if (depth < 78 || depth > 128) error($sformatf("tracker count %0d with the tracker full", depth));
     if (live < 64) error($sformatf("refusal with only %0d reads outstanding", live));
     tl.hold_answers = 0;
     cycles(3000);
@@ -710,6 +711,7 @@ module cxl_llr_tb;
     cycles(1500);
     partner.freeze_ack = 0;
     cycles(2000);
+
     quiesce(6000);
     expect_reg(REG_STATUS, 32'h5, 32'h707, "allread: status");
     check_quiet_state("allread", 1);
@@ -722,6 +724,7 @@ module cxl_llr_tb;
     int good;
     int bad;
     int beats;
+    partner.slot_hole_percent = 10;
     power_on();
     reg_write(REG_RETRY_TIMEOUT, 32'd64);
     reg_write(REG_RETRY_LIMIT, 32'd2);
@@ -796,7 +799,6 @@ module cxl_llr_tb;
     cycles(20);
     partner.reset_grace = 1;
     tl.reset_grace = 1;
-    ahb.reset_grace = 1;
     expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     expect_reg(REG_CONTROL, 32'd0, 32'hFFFF_FFFF, "CONTROL");
     expect_reg(REG_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS");
@@ -859,6 +861,18 @@ module cxl_llr_tb;
     expect_reg(REG_STATUS, 32'h5, 32'hFFFF_FFFF, "STATUS in RUN");
     clear_counters();
 
+    // allocated entries in small steps, answers held back
+    tl.hold_answers = 1;
+    partner.all_reads = 1;
+    while (tl.live_indexes() < 70) begin
+      send_requests($urandom_range(5, 1));
+      cycles(40);
+      expect_reg(REG_TRACKER_COUNT, 32'(tl.live_indexes()), 32'hFFFF_FFFF, "TRACKER_COUNT with answers held");
+    end
+    tl.hold_answers = 0;
+    quiesce(3000);
+    expect_reg(REG_TRACKER_COUNT, 32'd0, 32'hFFFF_FFFF, "TRACKER_COUNT after the answers");
+
     // counters cleared by any write
     for (int round = 0; round < 3; round++) begin
       base = partner.retry_flits_seen;
@@ -909,6 +923,13 @@ module cxl_llr_tb;
     expect_reg(REG_STATUS, 32'h105, 32'h707, "link error stays after recovery");
     reg_write(REG_STATUS, 32'h0);
     expect_reg(REG_STATUS, 32'h105, 32'h707, "link error after writing 0");
+
+    // ones in bits 8 to 10 of a write elsewhere clear nothing
+    reg_write(REG_ID, 32'h0000_0700);
+    reg_write(REG_RETRY_LIMIT, 32'h0000_0702);
+    reg_write(REG_CRC_ERRORS, 32'h0000_0700);
+    reg_write(REG_SEQ_STATE, 32'h0000_0700);
+    expect_reg(REG_STATUS, 32'h105, 32'h707, "link error after writes to other registers");
     reg_write(REG_STATUS, 32'h100);
     expect_reg(REG_STATUS, 32'h005, 32'h707, "link error cleared");
 
@@ -960,7 +981,10 @@ module cxl_llr_tb;
     expect_error(1'b1, REG_EB_THRESHOLD, 3'd2, "core in reset");
     core_rst_n = 1'b1;
     model.registers_reset();
-    check_stored_registers("first access after core reset");
+    @(posedge hclk);
+    access_after_release(1, 1);
+    repeat (4) @(posedge hclk);
+    check_stored_registers("after core reset");
     wait_link_up(3000);
     traffic(50);
     cycles(500);
@@ -973,46 +997,62 @@ module cxl_llr_tb;
       expect_reg(stored_addresses[index], 32'(model.stored_register(stored_addresses[index])), 32'hFFFF_FFFF, what);
   endtask
 
-  // A write in flight when hresetn or core_rst_n hits it either happened or not; nothing
-  // happens later on its own.
+  // A write in flight when hresetn or core_rst_n hits it either happened or not, and nothing
+  // happens later on its own. The reset is held until the write has ended, so that the next
+  // access lands in the first hclk cycle after the release.
   task automatic reset_during_write(bit core_side, int phase);
     logic [31:0] previous;
     logic [31:0] after;
     logic [31:0] value;
     bit failed;
+    bit write_done;
     previous = model.retry_timeout;
     $display("bench: %s reset at cycle %0d of a register write, %0.3f ns", core_side ? "core" : "AHB", phase, $realtime);
     value = 32'd600 + 32'($urandom_range(1000));
+    write_done = 0;
     fork
-      ahb.transfer(1'b1, REG_RETRY_TIMEOUT, 3'd2, value, after, failed);
+      begin
+        ahb.transfer(1'b1, REG_RETRY_TIMEOUT, 3'd2, value, after, failed);
+        write_done = 1;
+      end
       begin
         repeat (phase) @(posedge hclk);
         #(0.001 * $urandom_range(3999));
         if (core_side) core_rst_n = 1'b0;
         else hresetn = 1'b0;
         #(phase % 2 == 0 ? 12.0 : 12.0 + 0.001 * $urandom_range(2000));
+        wait (write_done);
         if (core_side) core_rst_n = 1'b1;
         else hresetn = 1'b1;
+        @(posedge hclk);
       end
     join
     if (!ahb.aborted && ahb.busy) error("transfer still busy");
-
-    // first hclk cycle after the reset ends
-    @(negedge hclk);
-    begin
-      logic [31:0] id;
-      bit id_failed;
-      ahb.transfer(1'b0, REG_ID, 3'd2, 32'd0, id, id_failed);
-      if (id_failed || id !== ID_VALUE) error($sformatf("access right after %s reset: %s, %h", core_side ? "core" : "AHB", id_failed ? "ERROR" : "OKAY", id));
-    end
     if (core_side) model.registers_reset();
-    else begin
+    access_after_release(core_side, phase % 2 == 1);
+    if (!core_side) begin
       reg_read(REG_RETRY_TIMEOUT, after);
       if (after != previous && after != value) error($sformatf("RETRY_TIMEOUT %0d after an AHB reset, %0d or %0d expected", after, previous, value));
       model.register_written(REG_RETRY_TIMEOUT, after);
     end
-    cycles(40);
+    repeat (4) @(posedge hclk);
     check_stored_registers(core_side ? "after core reset" : "after AHB reset");
+  endtask
+
+  // An access in the first hclk cycle after a reset ends. After hresetn it is held and then
+  // served, after core_rst_n it ends with ERROR and has no effect.
+  task automatic access_after_release(bit core_side, bit write);
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit failed;
+    value = 32'($urandom_range(63));
+    if (write) ahb.transfer(1'b1, REG_EB_THRESHOLD, 3'd2, value, read_data, failed);
+    else ahb.transfer(1'b0, REG_ID, 3'd2, 32'd0, read_data, failed);
+    if (ahb.aborted) error("access after a reset was aborted");
+    else if (core_side && !failed) error($sformatf("%s in the first cycle after core reset ended OKAY, ERROR expected", write ? "write" : "read"));
+    else if (!core_side && failed) error($sformatf("%s in the first cycle after AHB reset ended with ERROR", write ? "write" : "read"));
+    else if (!core_side && !write && read_data !== ID_VALUE) error($sformatf("ID read %h in the first cycle after AHB reset", read_data));
+    if (!core_side && write) model.register_written(REG_EB_THRESHOLD, value);
   endtask
 
   // Each reset alone in mid-traffic and during AHB accesses, and all of them together at their
@@ -1099,7 +1139,7 @@ module cxl_llr_tb;
         end
       join
       model.registers_reset();
-      @(negedge hclk);
+      repeat (4) @(posedge hclk);
       check_stored_registers("after all resets");
       wait_link_up(3000);
       traffic(50);

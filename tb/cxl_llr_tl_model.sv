@@ -271,8 +271,10 @@ module cxl_llr_tl_model
       model.bad_verdict(seq);
 
       // The beat on the port may still transfer, and is dropped then. A beat of the flit that
-      // was not yet offered must never come.
-      if (waiting && waiting_beat.seq == seq) begin
+      // was not yet offered must never come. After a first beat that was not the last, the
+      // waiting beat can only be this flit's if it is the last one, because a replay of the
+      // same number may already be offering its own first beat.
+      if (waiting && waiting_beat.seq == seq && (group == null || group.complete || waiting_beat.last)) begin
         late_beat = 1;
         late_seq = seq;
         cut_short[seq] = !waiting_beat.last;
