@@ -151,7 +151,10 @@ $(STAMPS)/5_1_grt.hash: FORCE
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash $(RESULTS)/4_cts.odb
 	$(FLOW) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(STAMPS)/5_2_route.hash: FORCE
+	@$(STAMP) $@ flow/route_check.tcl
+
+$(RESULTS)/5_route.odb: $(STAMPS)/5_2_route.hash $(RESULTS)/5_1_grt.odb
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(STAMPS)/6_final.hash: FORCE

@@ -22,6 +22,13 @@ export ADDITIONAL_LEFS = $(foreach ram,$(RAMS),$(RAM_LEF_DIR)/$(ram).lef)
 export ADDITIONAL_LIBS = $(foreach ram,$(RAMS),$(RAM_LIB_DIR)/$(ram).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
+# Timing at both corners. The macros have typical views only, which stand in
+# at either.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)parasitics.tcl
+
 # The platform sets this list with a plain assignment after ours. SDF* is
 # left out of it so that repair may size the scan flops.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -53,3 +60,27 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow drops SDC_FILE before the tree, and the port budgets need the
+# constraints read again once the tree is built.
+export CLOCK_TREE_SDC_FILE := $(SDC_FILE)
+export SHIFT_SDC_FILE := $(dir $(SDC_FILE))cxl_llr_shift.sdc
+
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 50 -no_gate_clones
+
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
+
+# Routing
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_prepare.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_check.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_prepare.tcl

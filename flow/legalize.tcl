@@ -11,3 +11,41 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 puts "legalize: $removed density caps removed"
+
+# South strip
+
+# Port buffering came after the floorplan, so its buffers join the strip
+# here. The lane registers and their repeaters are then put right above
+# their own pins, which evens out the wires to the PHY pins within a lane.
+# Legalization takes them to the nearest free sites.
+source [file join [file dirname [info script]] port_registers.tcl]
+set block [ord::get_db_block]
+set region [$block findRegion south_strip]
+set joined 0
+foreach inst [south_strip_cells] {
+  if { [$inst getRegion] == "NULL" } {
+    $region addInst $inst
+    incr joined
+  }
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip_bottom [[$block getCoreArea] yMin]
+set moved 0
+set index 0
+foreach entry [south_port_cells] {
+  lassign $entry port registers repeaters
+  if { ![regexp {^(rx|tx)_(lane\d|valid)} $port] } {
+    continue
+  }
+  set box [[$block findBTerm $port] getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set offsets [concat [lmap inst $repeaters { expr { $index % 2 } }] [lmap inst $registers { expr { 2 + $index % 6 } }]]
+  foreach inst [concat $repeaters $registers] offset $offsets {
+    $inst setLocation [expr { $pin_x - [[$inst getMaster] getWidth] / 2 }] \
+      [expr { $strip_bottom + $offset * $row_height }]
+    incr moved
+  }
+  incr index
+}
+puts "legalize: $joined port buffers joined the south strip, $moved lane cells put above their pins"

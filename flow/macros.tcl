@@ -36,13 +36,44 @@ proc snap { value origin step } {
   return [expr { $origin + floor(($value - $origin) / $step + 1e-6) * $step }]
 }
 
+# Distance in um from the middle of a macro's pin column to the nearest M5
+# track. The M4 pins are 0.024 um wide at the M4 pitch, and where an M5 track
+# crosses them the router reaches for them from above and breaks the M4
+# end-of-line rules against the neighbouring pins.
+proc pin_track_distance { name x orientation } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[$block findInst $name] getMaster]
+  set width [expr { double([$master getWidth]) / $units }]
+  set pin_x [expr { $orientation == "MY" ? $x + $width - 0.012 : $x + 0.012 }]
+  set tracks [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridX]
+  set origin [expr { double([lindex $tracks 0]) / $units }]
+  set pitch [expr { double([lindex $tracks 1] - [lindex $tracks 0]) / $units }]
+  set phase [expr { fmod($pin_x - $origin, $pitch) }]
+  return [expr { min($phase, $pitch - $phase) }]
+}
+
 proc put_macro { name x y orientation } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set site [[lindex [$block getRows] 0] getSite]
-  set x [snap $x [expr { double([$core xMin]) / $units }] [expr { double([$site getWidth]) / $units }]]
-  set y [snap $y [expr { double([$core yMin]) / $units }] [expr { double([$site getHeight]) / $units }]]
+  set site_width [expr { double([$site getWidth]) / $units }]
+  set x [snap $x [expr { double([$core xMin]) / $units }] $site_width]
+
+  # Step by whole sites, inwards from the core edge, until the pins lie
+  # halfway between M5 tracks or near it.
+  set width [expr { double([[[$block findInst $name] getMaster] getWidth]) / $units }]
+  set direction [expr { $x + $width + 8 * $site_width > double([$core xMax]) / $units ? -1 : 1 }]
+  for { set step 0 } { $step < 8 } { incr step } {
+    if { [pin_track_distance $name $x $orientation] >= 0.018 } {
+      break
+    }
+    set x [expr { $x + $direction * $site_width }]
+  }
+  # Every eighth row (2.16 um) also lies on the M4 track grid (0.048 um),
+  # where the macros' M4 pins must sit to be reached by the router.
+  set y [snap $y [expr { double([$core yMin]) / $units }] [expr { 8 * double([$site getHeight]) / $units }]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus FIRM
@@ -154,3 +185,15 @@ foreach name [concat $eb_rams $replay_rams $replay_side $tracker] {
 set strip_density 60
 create_blockage -region [list $core_x0 $core_y0 $core_x1 [expr { $core_y0 + $south_strip }]] \
   -max_density $strip_density
+
+# The port registers and their repeaters are kept in the strip, where the
+# placer draws each to its own pin.
+source [file join [file dirname [info script]] port_registers.tcl]
+set strip_cells [south_strip_cells]
+set strip_region [odb::dbRegion_create $block south_strip]
+odb::dbBox_create $strip_region [$core xMin] [$core yMin] [$core xMax] \
+  [expr { [$core yMin] + round($south_strip * $units) }]
+foreach inst $strip_cells {
+  $strip_region addInst $inst
+}
+puts "macros: [llength $strip_cells] port registers and repeaters kept in the south strip"

@@ -15,9 +15,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # The grid builder wants a vertical strap layer right above the rails, and
-# fails to close the rows between M8 straps without one. Thin M5 straps at
-# the mesh pitch collect the rails and take about 3% of the M5 tracks.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $mesh_pitch -offset 1.35
+# fails to close the rows between M8 straps without one. Thin M5 straps
+# collect the rails. They stand at half the mesh pitch, because a macro's
+# keep-out cuts the straps that cross it, and the row pieces beside the
+# macro are then fed from one end. At the mesh pitch the rails beside the
+# 64x21 dropped 49 mV. The straps take about 6% of the M5 tracks.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch [expr { $mesh_pitch / 2 }] -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.7
 
