@@ -448,9 +448,9 @@ In RUN the other cases are:
      - failure
    * - retry request
      - ack applied; replay from the ack (below)
-   * - init, flag clear
-     - enter INIT
-   * - init, flag set
+   * - init, seq not equal to ``Y``
+     - enter INIT (the partner has started a new exchange)
+   * - init, seq equal to ``Y``
      - ignored
 
 A presented flit that is not accepted gets a bad verdict. On a failure the receiver

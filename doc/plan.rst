@@ -353,12 +353,16 @@ unless stated, and active high.
    * - rx_expected[7:0]
      - sequence controller
      - ack field of every flit formed now
-   * - link_run, init_flag
+   * - link_run
      - sequence controller
-     - link state, and the flag for our init flits
-   * - init_flag_sent
+     - link state
+   * - exchange_number[7:0], partner_number[7:0], init_flag
+     - sequence controller
+     - seq (``X``), ack (``Y``) and flag of our init flits
+   * - init_flag_sent, init_sent_ack[7:0]
      - gearbox
-     - an init flit with the flag set has started on the wire
+     - an init flit with the flag set has started on the wire, and the ack it carried,
+       which counts as our echo only while it equals ``Y``
    * - retry_pending, retry_sent
      - controller, gearbox
      - a retry request is wanted; the gearbox has started one

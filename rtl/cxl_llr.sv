@@ -258,8 +258,11 @@ module cxl_llr
   logic [7:0]  verdict_seq;
   logic        link_run;
   logic        init_enter;
+  logic [7:0]  exchange_number;
+  logic [7:0]  partner_number;
   logic        init_flag;
   logic        init_flag_sent;
+  logic [7:0]  init_sent_ack;
   logic [7:0]  rx_expected;
   logic [7:0]  tx_next_seq;
   logic [7:0]  tx_oldest_seq;
@@ -299,8 +302,11 @@ module cxl_llr
     .verdict_seq       (verdict_seq),
     .link_run          (link_run),
     .init_enter        (init_enter),
+    .exchange_number   (exchange_number),
+    .partner_number    (partner_number),
     .init_flag         (init_flag),
     .init_flag_sent    (init_flag_sent),
+    .init_sent_ack     (init_sent_ack),
     .rx_expected       (rx_expected),
     .tx_next_seq       (tx_next_seq),
     .tx_oldest_seq     (tx_oldest_seq),
@@ -549,21 +555,24 @@ module cxl_llr
   );
 
   cxl_llr_tx_gearbox tx_gearbox (
-    .core_clk       (core_root_clock),
-    .scan_en        (scan_en),
-    .core_reset     (core_reset),
-    .link_run       (link_run),
-    .tx_flush       (tx_flush),
-    .init_flag      (init_flag),
-    .init_flag_sent (init_flag_sent),
-    .rx_expected    (rx_expected),
-    .retry_pending  (retry_pending),
-    .retry_sent     (retry_sent),
-    .tx_flit_valid  (tx_flit_valid),
-    .tx_flit        (tx_flit),
-    .gear_credit    (gear_credit),
-    .beat_valid     (gear_beat_valid),
-    .beat_data      (gear_beat_data)
+    .core_clk        (core_root_clock),
+    .scan_en         (scan_en),
+    .core_reset      (core_reset),
+    .link_run        (link_run),
+    .tx_flush        (tx_flush),
+    .exchange_number (exchange_number),
+    .partner_number  (partner_number),
+    .init_flag       (init_flag),
+    .init_flag_sent  (init_flag_sent),
+    .init_sent_ack   (init_sent_ack),
+    .rx_expected     (rx_expected),
+    .retry_pending   (retry_pending),
+    .retry_sent      (retry_sent),
+    .tx_flit_valid   (tx_flit_valid),
+    .tx_flit         (tx_flit),
+    .gear_credit     (gear_credit),
+    .beat_valid      (gear_beat_valid),
+    .beat_data       (gear_beat_data)
   );
 
   cxl_llr_tx_launch tx_launch (

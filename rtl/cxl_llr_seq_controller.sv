@@ -41,8 +41,11 @@ module cxl_llr_seq_controller
   // link state
   output logic        link_run,
   output logic        init_enter,       // one cycle, entering INIT from RUN
+  output logic [7:0]  exchange_number,  // X
+  output logic [7:0]  partner_number,   // Y
   output logic        init_flag,
   input  logic        init_flag_sent,
+  input  logic [7:0]  init_sent_ack,
 
   // sequence numbers
   output logic [7:0]  rx_expected,      // E
@@ -110,10 +113,10 @@ module cxl_llr_seq_controller
   assign accept = link_run && good && crc_protocol && seq_equal && presented;
   assign refusal = link_run && good && crc_protocol && seq_equal && !presented && up_valid && up_refused;
   assign idle_match = link_run && good && is_idle && seq_equal;
-  assign restart = link_run && good && is_init && !crc_init_flag;
+  assign restart = link_run && good && is_init && crc_seq != partner_number;
   assign failure = link_run && (bad
                                 || (good && crc_protocol && !seq_older && !accept)
-                                || (good && is_idle && !seq_equal));
+                                || (good && is_idle && !seq_older && !seq_equal));
 
   // acknowledge window [U, T]
   logic [7:0] outstanding;
@@ -129,36 +132,73 @@ module cxl_llr_seq_controller
   assign replay_start = ack_apply && is_retry;
 
   // init exchange
-  logic partner_flag;
-  logic flag_sent;
   logic got_init;
+  logic confirm;
+  logic confirmed;
+  logic partner_change;
+  logic echo;
+  logic echo_sent;
   logic enter_run;
 
   assign got_init = !link_run && good && is_init;
-  assign enter_run = !link_run && (((partner_flag || (got_init && crc_init_flag)) && (flag_sent || init_flag_sent))
-                                   || (init_flag && good && (crc_protocol || is_idle)));
+  assign confirm = got_init && crc_init_flag && crc_ack == exchange_number;
+  assign partner_change = got_init && crc_seq != partner_number;
+  assign echo = init_flag_sent && init_sent_ack == partner_number;
+
+  // An echo only counts for the partner number it carried, so a change of
+  // that number in the same cycle cancels it and we wait for the next one.
+  assign enter_run = !link_run && (((confirmed || confirm) && (echo_sent || echo) && !partner_change)
+                                   || (confirmed && good && (crc_protocol || is_idle)));
 
   always_ff @(posedge core_clk) begin
     if (core_reset || restart) begin
       link_run <= 1'b0;
       init_flag <= restart;
-      partner_flag <= 1'b0;
-      flag_sent <= 1'b0;
+      confirmed <= 1'b0;
+      echo_sent <= 1'b0;
     end else if (enter_run) begin
       link_run <= 1'b1;
       init_flag <= 1'b0;
-      partner_flag <= 1'b0;
-      flag_sent <= 1'b0;
+      confirmed <= 1'b0;
+      echo_sent <= 1'b0;
     end else if (!link_run) begin
       if (got_init) begin
         init_flag <= 1'b1;
       end
-      if (got_init && crc_init_flag) begin
-        partner_flag <= 1'b1;
+      if (confirm) begin
+        confirmed <= 1'b1;
       end
-      if (init_flag_sent) begin
-        flag_sent <= 1'b1;
+      if (partner_change) begin
+        echo_sent <= 1'b0;
+      end else if (echo) begin
+        echo_sent <= 1'b1;
       end
+    end
+  end
+
+  // Partner number, rewritten by every good init. Its reset value is the ack 0
+  // of our init flits before the first one, and in RUN it changes only on a
+  // restart, because a repeat of the finished exchange carries the same number.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      partner_number <= 8'd0;
+    end else if (good && is_init) begin
+      partner_number <= crc_seq;
+    end
+  end
+
+  // The exchange number has no reset, so the exchange after a core reset
+  // never reuses the number of the one before. It advances once, in the
+  // first cycle of the reset, to be settled before the first init flit.
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    reset_seen <= core_reset;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if ((core_reset && !reset_seen) || restart) begin
+      exchange_number <= exchange_number + 8'd1;
     end
   end
 

@@ -17,8 +17,11 @@ module cxl_llr_tx_gearbox
   // sequence controller
   input  logic                 link_run,
   input  logic                 tx_flush,
+  input  logic [7:0]           exchange_number,
+  input  logic [7:0]           partner_number,
   input  logic                 init_flag,
   output logic                 init_flag_sent,
+  output logic [7:0]           init_sent_ack,
   input  logic [7:0]           rx_expected,
   input  logic                 retry_pending,
   output logic                 retry_sent,
@@ -72,8 +75,6 @@ module cxl_llr_tx_gearbox
     end
     return crc;
   endfunction
-
-  localparam control_fields_t INIT_FIELDS = '{init_flag: 1'b0, kind: KIND_INIT, ack: 8'd0, seq: 8'd0};
 
   logic flush;
 
@@ -181,7 +182,7 @@ module cxl_llr_tx_gearbox
     if (retry_wanted) begin
       fields_next = '{init_flag: 1'b0, kind: KIND_RETRY, ack: rx_expected, seq: 8'd0};
     end else if (!link_run) begin
-      fields_next = '{init_flag: init_flag, kind: KIND_INIT, ack: 8'd0, seq: 8'd0};
+      fields_next = '{init_flag: init_flag, kind: KIND_INIT, ack: partner_number, seq: exchange_number};
     end else begin
       fields_next = '{init_flag: 1'b0, kind: KIND_IDLE, ack: rx_expected, seq: wire_next_seq};
     end
@@ -190,13 +191,16 @@ module cxl_llr_tx_gearbox
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       use_protocol <= 1'b0;
-      control_fields <= INIT_FIELDS;
-      control_fields_crc <= control_crc(INIT_FIELDS);
     end else begin
       use_protocol <= !retry_wanted && queue_count_next != 2'd0;
-      control_fields <= fields_next;
-      control_fields_crc <= control_crc(fields_next);
     end
+  end
+
+  // The fields load in reset too, so the first flit after reset is an init
+  // flit with the new exchange number.
+  always_ff @(posedge core_clk) begin
+    control_fields <= fields_next;
+    control_fields_crc <= control_crc(fields_next);
   end
 
   // next flit
@@ -236,6 +240,10 @@ module cxl_llr_tx_gearbox
       retry_sent <= control_start && control_fields.kind == KIND_RETRY;
       init_flag_sent <= control_start && control_fields.kind == KIND_INIT && control_fields.init_flag;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    init_sent_ack <= control_fields.ack;
   end
 
   // current flit
