@@ -236,7 +236,7 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/cxl_llr.toml --early $(RESULTS)/3_place.def
 
 bench:
-	signoff run signoff/cxl_llr.toml --only lock,design,bench
+	signoff run signoff/cxl_llr.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 # Everything that CI runs
 TEST_STEPS := bench place check-place equiv-place early check-floorplan check-floorplan-selftest
