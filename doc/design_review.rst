@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements
 and the plan, and who worked concrete cases through it. A second reading of the
 plan added rows 16 to 19, writing the specification added rows 20 to 22, and the
-protocol models added rows 23 to 27. Each
+protocol models added rows 23 to 28. Each
 row gives the failing case, the fix that went into the specification, and the test
 or run that covers it. Bench runs are named by their plusargs (``test=crc``); the
 protocol models are those of ``make model``.
@@ -238,3 +238,13 @@ protocol models are those of ``make model``.
        init acks are never applied, and entry to RUN clears the discard state and
        any pending retry request.
      - Message model; ``test=init``.
+   * - 28
+     - serious
+     - With exchange numbers, an end that received the partner's echo before
+       sending its own sent one echo and entered RUN; when that echo was
+       corrupted, the partner stayed in INIT ignoring our idles, and we ignored its
+       repeated inits, so the link never came up.
+     - Until the partner's first good idle, protocol flit or retry request in this
+       RUN, each repeated init is answered with one echo in place of an idle.
+     - Message model (run lost_echo fails without the answer); ``test=init`` with
+       the block's echo dropped.

@@ -377,7 +377,12 @@ ignored, and no ack is applied.
 In RUN, a good init flit whose seq differs from ``Y`` means that the partner has
 started a new exchange: the block enters INIT, takes that seq as ``Y`` and answers
 with the flag set. A good init flit whose seq equals ``Y`` repeats the exchange that
-has finished and is ignored. The ack of an init flit is never applied. On entering
+has finished. Until the first good idle, protocol flit or retry request from the
+partner has arrived in this RUN, the block answers each such repeat with one init
+flit (seq ``X``, flag set, ack ``Y``) in place of its next idle flit, because the
+partner may still be in INIT after losing our echo; after that first flit, repeats
+are ignored. Without the answer, one corrupted echo leaves the partner in INIT for
+good, since it must ignore our idle flits until it is confirmed. The ack of an init flit is never applied. On entering
 RUN both ends number from 0: the next transmit number, the expected number and the
 oldest unacknowledged number are all 0, and the discard state and any pending retry
 request are cleared.
@@ -493,6 +498,9 @@ request received during a replay restarts it from its own ack. Idle flits fill
 every flit time that has nothing else to send. An idle carries the number that
 follows the last protocol flit put on the wire (a replayed one included), so it
 never names a flit that is still on its way.
+
+An answer to a repeated init flit (see Link state) also takes the place of an idle
+flit, after any pending retry request.
 
 A retry request is sent in place of the next idle flit that has not started, so its
 first beat leaves at most 8 core cycles after the failure is judged, while the

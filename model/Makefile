@@ -8,7 +8,7 @@ RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --pack-state off
 CFLAGS := -O2 -mcx16
 
 # Each run is a model and the constants it overrides.
-checks := link link_two_corruptions pipeline
+checks := link link_two_corruptions reset reset_corruption pipeline
 
 link.model := retry_link.m
 link.set :=
@@ -16,11 +16,19 @@ link.set :=
 link_two_corruptions.model := retry_link.m
 link_two_corruptions.set := WINDOW=2 MAX_CORRUPTIONS=2 REPLAY_BUBBLES=false
 
+reset.model := retry_link.m
+reset.set := MAX_RESETS=1 MAX_CORRUPTIONS=0
+
+# window of 3 takes about eight minutes
+reset_corruption.model := retry_link.m
+reset_corruption.set := MAX_RESETS=1 WINDOW=2
+
 pipeline.model := rx_pipeline.m
 pipeline.set :=
 
 # These must fail with the message given.
-counterexamples := idle_next_number idle_wire_number reset reset_drain small_modulus verdict_queue
+counterexamples := idle_next_number idle_wire_number reset_without_numbers reset_drain_without_numbers \
+	exchange_reused lost_echo small_modulus verdict_queue
 
 idle_next_number.model := retry_link.m
 idle_next_number.set := IDLE_SEQ_FROM_WIRE=false IDLE_OLDER_IGNORED=false
@@ -30,13 +38,21 @@ idle_wire_number.model := retry_link.m
 idle_wire_number.set := IDLE_OLDER_IGNORED=false
 idle_wire_number.expect := retry request without a corruption
 
-reset.model := retry_link.m
-reset.set := MAX_RESETS=1
-reset.expect := acknowledge frees a flit that was never delivered
+reset_without_numbers.model := retry_link.m
+reset_without_numbers.set := MAX_RESETS=1 MAX_CORRUPTIONS=0 EXCHANGE_NUMBERS=false
+reset_without_numbers.expect := acknowledge frees a flit that was never delivered
 
-reset_drain.model := retry_link.m
-reset_drain.set := MAX_RESETS=1 DRAIN_AFTER_RESET=true
-reset_drain.expect := acknowledge frees a flit that was never delivered
+reset_drain_without_numbers.model := retry_link.m
+reset_drain_without_numbers.set := MAX_RESETS=1 MAX_CORRUPTIONS=0 EXCHANGE_NUMBERS=false DRAIN_AFTER_RESET=true
+reset_drain_without_numbers.expect := acknowledge frees a flit that was never delivered
+
+exchange_reused.model := retry_link.m
+exchange_reused.set := MAX_RESETS=1 MAX_CORRUPTIONS=0 EXCHANGE_MOD=1
+exchange_reused.expect := acknowledge frees a flit that was never delivered
+
+lost_echo.model := retry_link.m
+lost_echo.set := ANSWER_REPEATED_INIT=false
+lost_echo.expect := liveness property
 
 small_modulus.model := retry_link.m
 small_modulus.set := SEQ_MOD=4 WINDOW=2 MAX_CORRUPTIONS=2

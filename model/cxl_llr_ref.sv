@@ -66,6 +66,11 @@ package cxl_llr_ref;
     read_state_t read_state[int];
     bit speculative[int];
     bit live[int];
+
+    // Reads whose data reached the host while their good verdict still waited at the port
+    // behind request beats. The tracker acts on the verdict when the flit is judged, so this
+    // is allowed as long as the verdict turns out good.
+    bit sent_early[int];
     int next_read_id;
 
     // response slots on their way to the host
@@ -160,6 +165,7 @@ package cxl_llr_ref;
       foreach (live[id]) read_state[id] = READ_CANCELLED;
       live.delete();
       speculative.delete();
+      sent_early.delete();
       expected_slots.delete();
       link_up();
     endfunction
@@ -218,6 +224,7 @@ package cxl_llr_ref;
             if (read_state[beat.read_id[position]] == READ_SPECULATIVE) begin
               read_state[beat.read_id[position]] = READ_ACCEPTED;
               speculative.delete(beat.read_id[position]);
+              sent_early.delete(beat.read_id[position]);
             end
             reads_accepted++;
           end
@@ -228,7 +235,10 @@ package cxl_llr_ref;
     // A bad verdict cancels every speculative read that reached the transaction layer.
     function void bad_verdict(logic [7:0] seq);
       check_verdict_order(seq, 0);
-      foreach (speculative[id]) read_state[id] = READ_CANCELLED;
+      foreach (speculative[id]) begin
+        if (sent_early.exists(id)) error($sformatf("read data for %h reached the host, and its flit then failed", read_header[id]));
+        read_state[id] = READ_CANCELLED;
+      end
       speculative.delete();
     endfunction
 
@@ -236,6 +246,7 @@ package cxl_llr_ref;
     function void link_down();
       foreach (live[id]) read_state[id] = READ_CANCELLED;
       speculative.delete();
+      sent_early.delete();
       expected_slots.delete();
     endfunction
 
@@ -290,6 +301,15 @@ package cxl_llr_ref;
       return read_state[item.read_id] == READ_CANCELLED;
     endfunction
 
+    // Response slots still to reach the host. The slots of a cancelled read stay queued until a
+    // later slot reaches the host, so they are skipped here.
+    function int slots_owed();
+      int count;
+      count = 0;
+      foreach (expected_slots[index]) if (!slot_is_dropped(expected_slots[index])) count++;
+      return count;
+    endfunction
+
     // The host accepted a protocol flit from the block: its slots must be the next ones taken.
     function void host_slot(logic [1:0] format, slot_t content);
       response_slot item;
@@ -302,7 +322,7 @@ package cxl_llr_ref;
       item = expected_slots.pop_front();
       expected = item.content;
       if (item.read_id >= 0) begin
-        if (read_state[item.read_id] == READ_SPECULATIVE) error($sformatf("read data for %h sent before its verdict", read_header[item.read_id]));
+        if (read_state[item.read_id] == READ_SPECULATIVE) sent_early[item.read_id] = 1;
         if (item.is_header) expected[23:4] = read_header[item.read_id][23:4];
       end
       if ((format == FORMAT_HEADER) != item.is_header || content !== expected)

@@ -1,22 +1,34 @@
 -- Message-level model of the cxl_llr retry protocol
 --
 -- Two link ends, each with a transmitter, a replay buffer, a receiver with its
--- discard state and retry timer, and the INIT/RUN link state, are joined by two
--- in-order channels. The channels can turn any flit into a bad-CRC flit, and
--- either end can take a core reset at any time (MAX_RESETS) and restart with
--- INIT. We check that protocol flits are delivered exactly once and in order
--- within a session, that the link can always settle again, and that a single
--- corruption never costs a second retry request or a link error.
+-- discard state and retry timer, and the INIT/RUN link state with its exchange
+-- numbers, are joined by two in-order channels. The channels can turn any flit
+-- into a bad-CRC flit, and either end can take a core reset at any time
+-- (MAX_RESETS). We check that protocol flits are delivered exactly once and in
+-- order within a session, that no acknowledge frees a flit the partner has not
+-- delivered, that the link can always settle again, and that without resets a
+-- single corruption never costs a second retry request or a link error.
+--
+-- Exchange numbers are kept modulo EXCHANGE_MOD instead of 256. A new exchange
+-- must differ from the one before, because the partner can still hold or echo
+-- the number before. With one reset every end enters INIT at most once after the
+-- start (its own reset, or the partner's new number seen in RUN), so no end ever
+-- uses a number twice and a modulus of 2 behaves exactly as 256 does. Both ends
+-- start from the same number, which loses nothing because a number is only ever
+-- compared with numbers of the same end.
 --
 -- Left out: refusals and the next-arrival number A (the pipeline model covers
--- them), malformed flits (they behave as bad CRC), rx-path resets and alignment,
--- and every timing figure. The passing runs have no core reset, because a
--- single reset already breaks the init exchange while flits of the previous
--- exchange are still on the wire (make counterexamples shows it). The retry timer is a nondeterministic timeout that
--- can only expire once the round trip of its last retry request is over (our
--- request has been taken or lost, the partner's answer has arrived and its
--- replay has finished), because RETRY_TIMEOUT (at least 64 cycles) is longer
--- than the round trip of a window this small.
+-- them), malformed flits (they behave as bad CRC), corruptions that still pass
+-- the CRC, rx-path resets and alignment, what INIT entry does to the tracker and
+-- the request beats, and every timing figure. The bounds are small: a window of 3
+-- in a sequence space of 8 (2 with a reset and a corruption together), two flits
+-- in flight each way, one retry attempt before the link error, and one reset of
+-- either end. Two resets, or a reset of both ends, are not checked. Liveness means
+-- that the link can settle from every state, not that it must. The retry timer
+-- is a nondeterministic timeout that can only expire once the round trip of its
+-- last retry request is over (our request has been taken or lost, the partner's
+-- answer has arrived and its replay has finished), because RETRY_TIMEOUT (at
+-- least 64 cycles) is longer than the round trip of a window this small.
 
 const
   SEQ_MOD: 8;
@@ -26,10 +38,23 @@ const
   MAX_RESETS: 0;
   MAX_SESSIONS: 4;
   RETRY_LIMIT: 1;
+  EXCHANGE_MOD: 2;
 
-  -- idle numbering and checking, false for both as the interface is written
+  -- Idle numbering and checking. False for both gives the first rule, where an
+  -- idle carried the next transmit number and had to equal E.
   IDLE_SEQ_FROM_WIRE: true;
   IDLE_OLDER_IGNORED: true;
+
+  -- False restores the first init rule, where any init with the flag set
+  -- confirmed the exchange and only a clear flag started a new one in RUN.
+  EXCHANGE_NUMBERS: true;
+
+  -- In RUN, answer an init of the finished exchange with one init flit in place
+  -- of an idle, until the partner's first idle, protocol flit or retry request
+  -- arrives. Without it a lost echo leaves the partner in INIT for good, because
+  -- its inits repeat our current number and are ignored. The limit stops two
+  -- ends in RUN from answering each other's answers.
+  ANSWER_REPEATED_INIT: true;
 
   -- idles between replayed flits, not only before the first one
   REPLAY_BUBBLES: true;
@@ -41,12 +66,14 @@ const
 type
   EndId: scalarset(2);
   Seq: 0..SEQ_MOD-1;
+  Exchange: 0..EXCHANGE_MOD-1;
   Session: 0..MAX_SESSIONS;
   Kind: enum { PROTOCOL, IDLE, RETRY, INIT, BAD };
   LinkState: enum { LINK_INIT, LINK_RUN };
 
   -- A protocol flit is named by its sender's session and its sequence number,
-  -- which is unique within the window. The session is for the checks only.
+  -- which is unique within the window. The session is for the checks only. An
+  -- init flit carries exchange numbers in seq and ack.
   Flit: record
     kind: Kind;
     seq: Seq;
@@ -64,9 +91,13 @@ type
     link: LinkState;
 
     -- init exchange
+    exchange: Exchange;
+    partner: Exchange;
     receivedInit: boolean;
-    receivedFlag: boolean;
+    confirmed: boolean;
     sentFlag: boolean;
+    answerInit: boolean;
+    partnerInRun: boolean;
 
     -- receiver
     expected: Seq;
@@ -118,6 +149,11 @@ end;
 function increment(s: Seq): Seq;
 begin
   return (s + 1) % SEQ_MOD;
+end;
+
+function nextExchange(x: Exchange): Exchange;
+begin
+  return (x + 1) % EXCHANGE_MOD;
 end;
 
 -- channels
@@ -173,8 +209,10 @@ begin
   alias e: ends[i] do
     e.link := LINK_RUN;
     undefine e.receivedInit;
-    undefine e.receivedFlag;
+    undefine e.confirmed;
     undefine e.sentFlag;
+    e.answerInit := false;
+    e.partnerInRun := false;
 
     e.expected := 0;
     e.discarding := false;
@@ -195,14 +233,18 @@ begin
   end;
 end;
 
--- partner restarted: our flag is set at once
-procedure enterInitFromRun(i: EndId);
+-- partner started a new exchange: our flag is set at once
+procedure enterInitFromRun(i: EndId; partner: Exchange);
 begin
   alias e: ends[i] do
     e.link := LINK_INIT;
+    e.exchange := nextExchange(e.exchange);
+    e.partner := partner;
     e.receivedInit := true;
-    e.receivedFlag := false;
+    e.confirmed := false;
     e.sentFlag := false;
+    undefine e.answerInit;
+    undefine e.partnerInRun;
     clearReceiver(e);
   end;
 end;
@@ -211,9 +253,13 @@ procedure coreReset(i: EndId);
 begin
   alias e: ends[i] do
     e.link := LINK_INIT;
+    e.exchange := nextExchange(e.exchange);
+    undefine e.partner;
     e.receivedInit := false;
-    e.receivedFlag := false;
+    e.confirmed := false;
     e.sentFlag := false;
+    undefine e.answerInit;
+    undefine e.partnerInRun;
     e.linkError := false;
     clearReceiver(e);
   end;
@@ -313,6 +359,24 @@ begin
   end;
 end;
 
+-- init flit received in INIT
+procedure takeInit(i: EndId; flit: Flit);
+begin
+  alias e: ends[i] do
+    if !e.receivedInit | e.partner != flit.seq then
+      e.partner := flit.seq;
+      e.sentFlag := false;
+    end;
+    e.receivedInit := true;
+    if flit.flag & (!EXCHANGE_NUMBERS | flit.ack = e.exchange) then
+      e.confirmed := true;
+    end;
+    if e.confirmed & e.sentFlag then
+      enterRun(i);
+    end;
+  end;
+end;
+
 procedure receive(i: EndId; flit: Flit);
 begin
   alias e: ends[i] do
@@ -321,18 +385,11 @@ begin
     case LINK_INIT:
       switch flit.kind
       case INIT:
-        e.receivedInit := true;
-        if flit.flag then
-          e.receivedFlag := true;
-          if e.sentFlag then
-            enterRun(i);
-          end;
-        end;
+        takeInit(i, flit);
       case IDLE, PROTOCOL:
-        if e.receivedInit then
+        -- The partner is in RUN already. The flit itself is dropped.
+        if e.confirmed | (!EXCHANGE_NUMBERS & e.receivedInit) then
           enterRun(i);
-        else
-          -- left over from the partner's last session
         end;
       case BAD, RETRY:
         -- failures and retries belong to RUN, and the init flits repeat anyway
@@ -341,6 +398,11 @@ begin
       endswitch;
 
     case LINK_RUN:
+      if flit.kind = PROTOCOL | flit.kind = IDLE | flit.kind = RETRY then
+        e.partnerInRun := true;
+        e.answerInit := false;
+      end;
+
       switch flit.kind
       case BAD:
         failure(i);
@@ -370,8 +432,12 @@ begin
         applyAck(i, flit.ack);
         startReplay(i, flit.ack);
       case INIT:
-        if !flit.flag then
-          enterInitFromRun(i);
+        if EXCHANGE_NUMBERS & flit.seq != e.partner then
+          enterInitFromRun(i, flit.seq);
+        elsif !EXCHANGE_NUMBERS & !flit.flag then
+          enterInitFromRun(i, flit.seq);
+        elsif EXCHANGE_NUMBERS & ANSWER_REPEATED_INIT & !e.partnerInRun then
+          e.answerInit := true;
         end;
       else
         error "unexpected flit in RUN";
@@ -397,15 +463,45 @@ ruleset i: EndId do
   var
     flit: Flit;
   begin
-    undefine flit;
-    flit.kind := INIT;
-    flit.flag := ends[i].receivedInit;
-    push(i, flit);
-    if flit.flag then
-      ends[i].sentFlag := true;
-      if ends[i].receivedFlag then
-        enterRun(i);
+    alias e: ends[i] do
+      undefine flit;
+      flit.kind := INIT;
+      flit.flag := e.receivedInit;
+      flit.seq := 0;
+      flit.ack := 0;
+      if EXCHANGE_NUMBERS then
+        flit.seq := e.exchange;
       end;
+      if flit.flag then
+        flit.ack := e.partner;
+      end;
+      push(i, flit);
+      if flit.flag then
+        e.sentFlag := true;
+        if e.confirmed then
+          enterRun(i);
+        end;
+      end;
+    end;
+  end;
+
+  -- takes the place of an idle
+  rule "answer a repeated init"
+    ends[i].link = LINK_RUN & channel[i].count < CHANNEL_DEPTH
+    & ends[i].answerInit & !ends[i].retryPending
+    & (!ends[i].replaying | !ends[i].replayStarted | REPLAY_BUBBLES)
+  ==>
+  var
+    flit: Flit;
+  begin
+    alias e: ends[i] do
+      undefine flit;
+      flit.kind := INIT;
+      flit.flag := true;
+      flit.seq := e.exchange;
+      flit.ack := e.partner;
+      push(i, flit);
+      e.answerInit := false;
     end;
   end;
 
@@ -469,7 +565,7 @@ ruleset i: EndId do
 
   rule "send idle"
     ends[i].link = LINK_RUN & channel[i].count < CHANNEL_DEPTH
-    & !ends[i].retryPending
+    & !ends[i].retryPending & !ends[i].answerInit
     & (!ends[i].replaying | !ends[i].replayStarted | REPLAY_BUBBLES)
   ==>
   var
@@ -556,6 +652,7 @@ begin
   undefine ends;
   undefine channel;
   for i: EndId do
+    ends[i].exchange := 0;
     ends[i].session := 0;
     undefine ends[i].rxSession;
     ends[i].rxFresh := true;

@@ -24,7 +24,7 @@ const
   SERIAL_MOD: 8;
   MAX_FLITS: 4;
 
-  -- false: as the interface and plan are written
+  -- false: presented without a free place in the verdict queue
   VERDICT_ROOM: true;
 
 type
