@@ -456,7 +456,9 @@ In RUN the other cases are:
    * - init, seq not equal to ``Y``
      - enter INIT (the partner has started a new exchange)
    * - init, seq equal to ``Y``
-     - ignored
+     - answered with one init flit until the partner's first good idle, protocol
+       flit or retry request in this RUN (repeats that arrive before the answer
+       has started share it), ignored after that
 
 A presented flit that is not accepted gets a bad verdict. On a failure the receiver
 enters the discard state if it is not already in it, and in that case sends one

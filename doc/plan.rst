@@ -362,10 +362,15 @@ unless stated, and active high.
    * - init_flag_sent, init_sent_ack[7:0]
      - gearbox
      - an init flit with the flag set has started on the wire, and the ack it carried,
-       which counts as our echo only while it equals ``Y``
+       which counts as our echo only while it equals ``Y``; in RUN it is the answer
+       to a repeated init
    * - retry_pending, retry_sent
      - controller, gearbox
      - a retry request is wanted; the gearbox has started one
+   * - answer_pending
+     - sequence controller
+     - a repeated init is to be answered with an init flit in place of the next idle,
+       until init_flag_sent
    * - tx_next_seq[7:0], tx_new_commit
      - controller, select
      - ``T``; a new flit has taken it

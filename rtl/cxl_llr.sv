@@ -271,6 +271,7 @@ module cxl_llr
   logic        tx_flush;
   logic        retry_pending;
   logic        retry_sent;
+  logic        answer_pending;
   logic        replay_active;
   logic [7:0]  replay_seq;
   logic        replay_issue;
@@ -315,6 +316,7 @@ module cxl_llr
     .tx_flush          (tx_flush),
     .retry_pending     (retry_pending),
     .retry_sent        (retry_sent),
+    .answer_pending    (answer_pending),
     .replay_active     (replay_active),
     .replay_seq        (replay_seq),
     .replay_issue      (replay_issue),
@@ -568,6 +570,7 @@ module cxl_llr
     .rx_expected     (rx_expected),
     .retry_pending   (retry_pending),
     .retry_sent      (retry_sent),
+    .answer_pending  (answer_pending),
     .tx_flit_valid   (tx_flit_valid),
     .tx_flit         (tx_flit),
     .gear_credit     (gear_credit),

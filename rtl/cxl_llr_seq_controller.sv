@@ -59,6 +59,9 @@ module cxl_llr_seq_controller
   output logic        retry_pending,
   input  logic        retry_sent,
 
+  // answer to a repeated init
+  output logic        answer_pending,
+
   // replay
   output logic        replay_active,
   output logic [7:0]  replay_seq,       // P
@@ -109,11 +112,15 @@ module cxl_llr_seq_controller
   logic failure;
   logic idle_match;
   logic restart;
+  logic repeated;
+  logic heard;
 
   assign accept = link_run && good && crc_protocol && seq_equal && presented;
   assign refusal = link_run && good && crc_protocol && seq_equal && !presented && up_valid && up_refused;
   assign idle_match = link_run && good && is_idle && seq_equal;
   assign restart = link_run && good && is_init && crc_seq != partner_number;
+  assign repeated = link_run && good && is_init && crc_seq == partner_number;
+  assign heard = link_run && good && !is_init;
   assign failure = link_run && (bad
                                 || (good && crc_protocol && !seq_older && !accept)
                                 || (good && is_idle && !seq_older && !seq_equal));
@@ -199,6 +206,26 @@ module cxl_llr_seq_controller
   always_ff @(posedge core_clk) begin
     if ((core_reset && !reset_seen) || restart) begin
       exchange_number <= exchange_number + 8'd1;
+    end
+  end
+
+  // The partner may have lost our echo and still be in INIT, so we answer its
+  // repeats until its first idle, protocol flit or retry request shows that it
+  // runs too. The gearbox reports the answer on init_flag_sent, and a repeat in
+  // that same cycle keeps the request for one more answer.
+  logic partner_heard;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || restart) begin
+      partner_heard <= 1'b0;
+      answer_pending <= 1'b0;
+    end else if (heard) begin
+      partner_heard <= 1'b1;
+      answer_pending <= 1'b0;
+    end else if (repeated && !partner_heard) begin
+      answer_pending <= 1'b1;
+    end else if (init_flag_sent) begin
+      answer_pending <= 1'b0;
     end
   end
 

@@ -25,6 +25,7 @@ module cxl_llr_tx_gearbox
   input  logic [7:0]           rx_expected,
   input  logic                 retry_pending,
   output logic                 retry_sent,
+  input  logic                 answer_pending,
 
   // from the transmit CRC
   input  logic                 tx_flit_valid,
@@ -167,6 +168,7 @@ module cxl_llr_tx_gearbox
 
   // schedule: the next flit to start, chosen a cycle ahead
   logic                  retry_wanted;
+  logic                  answer_wanted;
   logic                  use_protocol;
   control_fields_t       control_fields;
   logic [15:0]           control_fields_crc;
@@ -178,9 +180,15 @@ module cxl_llr_tx_gearbox
   // in the same cycle keeps it high and gets its own request.
   assign retry_wanted = retry_pending && !retry_sent && link_run;
 
+  // The answer is cleared the same way, on init_flag_sent. It waits behind
+  // protocol flits, because it only takes the place of an idle.
+  assign answer_wanted = answer_pending && !init_flag_sent && link_run;
+
   always_comb begin
     if (retry_wanted) begin
       fields_next = '{init_flag: 1'b0, kind: KIND_RETRY, ack: rx_expected, seq: 8'd0};
+    end else if (answer_wanted) begin
+      fields_next = '{init_flag: 1'b1, kind: KIND_INIT, ack: partner_number, seq: exchange_number};
     end else if (!link_run) begin
       fields_next = '{init_flag: init_flag, kind: KIND_INIT, ack: partner_number, seq: exchange_number};
     end else begin
