@@ -557,7 +557,9 @@ The tracker decides what happens to a MemData:
    * - valid, accepted (its flit had a good verdict)
      - sent with the entry's tag and metadata; the entry is freed
    * - valid, still speculative, or its record not yet stored
-     - the beat waits (``tl_rsp_ready`` low) until the verdict
+     - the beat waits (``tl_rsp_ready`` low) until the verdict is judged inside
+       the block (cycle 5 of the plan's receive pipeline), which can be before
+       ``tl_verdict`` shows it while the flit's request beats are stalled
    * - valid, cancelled
      - the header and its four data chunks are dropped; the entry is freed
    * - not valid

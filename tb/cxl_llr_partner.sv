@@ -6,6 +6,7 @@ module cxl_llr_partner
   input  logic   rx_clk,
   input  logic   core_clk,
   input  logic   core_in_reset,
+  input  logic   block_link_up,
   output logic   rx_valid,
   output lanes_t rx_lanes,
   input  logic   tx_valid,
@@ -25,10 +26,18 @@ module cxl_llr_partner
   int flit_slot_limit = 3;
   int empty_flit_percent = 0;
   int slot_hole_percent = 0;
+  bit empty_middle_slot = 0;
   int host_retry_timeout = 400;
   bit ignore_retry = 0;
   bit restart_request = 0;
   bit stray_init = 0;
+  int replay_idle_percent = 0;
+  int replay_delay = 0;
+  bit hold_stale_init = 0;
+  int stale_init_copies = 24;
+  // echoes sent after the exchange is confirmed, before we enter RUN
+  int run_delay_flits = 0;
+  bit drop_block_echoes = 0;
   int window_limit = 64;
   bit debug = 0;
   int reset_grace = 4;
@@ -43,16 +52,44 @@ module cxl_llr_partner
   // damage seen by our own receiver
   int receive_inject[5];
   int receive_inject_seq = -1;
+  bit receive_inject_replay = 0;
 
   // acknowledges held back, to fill the block's replay buffer
   bit freeze_ack = 0;
   logic [7:0] frozen_ack = 0;
 
-  // link state
+  // link state and init exchange
   bit in_run = 0;
   bit got_init = 0;
-  bit sent_flag = 0;
-  bit partner_flag_seen = 0;
+  bit confirmed = 0;
+  bit sent_echo = 0;
+  int run_countdown = -1;
+  bit mark_first_run_flit = 0;
+  bit block_heard = 0;
+  bit answer_pending = 0;
+  logic [7:0] exchange = 0;
+  logic [7:0] block_number = 0;
+  // our last few exchange numbers, which the block may still echo
+  logic [7:0] own_numbers[$];
+
+  // the init flit of a finished exchange, held back across a core reset of the block
+  flit_t stale_init;
+  int stale_pending = 0;
+  int stale_at_pins = 0;
+
+  // what the block's init flits have shown
+  bit block_new_exchange = 1;
+  bit block_exchange_known = 0;
+  bit block_flag_required = 0;
+  bit block_flag_seen = 0;
+  bit block_was_up = 0;
+  bit block_in_run = 0;
+  int block_answers = 0;
+  longint link_rise_cycle = 0;
+  logic [7:0] block_exchange = 0;
+  int block_exchanges = 0;
+  logic [7:0] echoes_at_pins[$];
+  bit link_was_up = 0;
 
   // transmit side
   byte unsigned stream[$];
@@ -61,6 +98,8 @@ module cxl_llr_partner
   logic [7:0] next_seq = 0;
   logic [7:0] oldest = 0;
   logic [7:0] replay_pointer = 0;
+  logic [7:0] wire_next = 0;
+  longint replay_hold_until = 0;
   bit replaying = 0;
   bit needless_replay = 0;
   bit retry_pending = 0;
@@ -75,6 +114,10 @@ module cxl_llr_partner
     longint last_byte;
     int flit_class;
     logic [7:0] seq;
+    logic [7:0] ack;
+    bit flag;
+    bit stale;
+    bit first_after_delay;
     bit first_send;
     bit damaged;
     realtime pin_time;
@@ -93,6 +136,7 @@ module cxl_llr_partner
   longint received_bytes = 0;
   longint flit_start_cycle[$];
   logic [7:0] highest_next = 0;
+  logic [7:0] block_wire_next = 0;
 
   // tx_valid pattern
   bit pattern_started = 0;
@@ -124,6 +168,8 @@ module cxl_llr_partner
   longint retry_failure_cycle[$];
   longint last_retry_cycle = 0;
   longint retry_gaps[$];
+  logic [7:0] retry_acks[$];
+  longint retry_cycles[$];
 
   initial begin
     for (int index = 0; index < 5; index++) begin
@@ -134,6 +180,7 @@ module cxl_llr_partner
       sent_pin_cycle[seq] = 0;
       replay_flits[seq] = '0;
     end
+    stale_init = '0;
   end
 
   function void error(string text);
@@ -149,19 +196,36 @@ module cxl_llr_partner
     oldest = 0;
     expected = 0;
     replay_pointer = 0;
+    wire_next = 0;
     replaying = 0;
     retry_pending = 0;
     discarding = 0;
     receive_owed = 0;
     highest_next = 0;
+    block_wire_next = 0;
+    block_heard = 0;
+    answer_pending = 0;
   endfunction
 
-  function void enter_init(bit flag);
+  // The exchange number has no reset, so the first one comes from the seed.
+  function void first_exchange(logic [7:0] number);
+    exchange = number;
+    own_numbers.delete();
+    own_numbers.push_back(number);
+  endfunction
+
+  // A new exchange. From RUN the block's number is known at once and our flag is set.
+  function void enter_init(bit known, logic [7:0] number);
     in_run = 0;
     init_entries++;
-    got_init = flag;
-    sent_flag = 0;
-    partner_flag_seen = 0;
+    exchange++;
+    own_numbers.push_back(exchange);
+    if (own_numbers.size() > 4) void'(own_numbers.pop_front());
+    got_init = known;
+    block_number = number;
+    confirmed = 0;
+    sent_echo = 0;
+    run_countdown = -1;
     replaying = 0;
     retry_pending = 0;
     discarding = 0;
@@ -238,6 +302,18 @@ module cxl_llr_partner
       flit[bit_index] = !flit[bit_index];
       return flit;
     end
+
+    // A header slot turned into data or the other way round always breaks the line rule.
+    if (inject_damage == DAMAGE_LINE && flit_class == FLIT_PROTOCOL) begin
+      int slots[$];
+      for (int slot = 0; slot < 3; slot++) if (flit[40 + 2 * slot +: 2] != FORMAT_EMPTY) slots.push_back(slot);
+      if (slots.size() > 0) begin
+        slots.shuffle();
+        flit[40 + 2 * slots[0] +: 2] = ~flit[40 + 2 * slots[0] +: 2];
+        return seal(flit);
+      end
+    end
+
     // Malformed with a good CRC: an unknown ID, a reserved format, a protocol flit with a
     // control kind, a slot in a control flit, or a slot changed between header and data,
     // which breaks the line rule.
@@ -288,7 +364,8 @@ module cxl_llr_partner
     for (int slot = 0; slot < 3; slot++) begin
       formats[slot] = FORMAT_EMPTY;
       slots[slot] = '0;
-      if (slot < slot_limit && pending_slots.size() > 0 && !(slot_hole_percent > 0 && $urandom_range(99) < slot_hole_percent)) begin
+      if (slot < slot_limit && pending_slots.size() > 0 && !(slot_hole_percent > 0 && $urandom_range(99) < slot_hole_percent)
+          && !(empty_middle_slot && slot == 1)) begin
         formats[slot] = pending_formats.pop_front();
         slots[slot] = pending_slots.pop_front();
       end
@@ -300,12 +377,17 @@ module cxl_llr_partner
     return flit;
   endfunction
 
-  function void push_flit(flit_t flit, flit_class_t flit_class, bit first_send, bit damaged);
+  function void push_flit(flit_t flit, flit_class_t flit_class, bit first_send, bit damaged, bit stale);
     sent_record_t record;
     for (int index = 0; index < 68; index++) stream.push_back(flit[8 * index +: 8]);
     record.last_byte = bytes_pushed + 67;
     record.flit_class = flit_class;
     record.seq = flit_seq(flit);
+    record.ack = flit_ack(flit);
+    record.flag = flit_flag(flit);
+    record.stale = stale;
+    record.first_after_delay = mark_first_run_flit && flit_class != FLIT_INIT;
+    if (record.first_after_delay) mark_first_run_flit = 0;
     record.first_send = first_send;
     record.damaged = damaged;
     record.pin_time = 0;
@@ -330,22 +412,31 @@ module cxl_llr_partner
     bit first_send;
     bit damaged;
     bit run_after;
+    bit stale;
     logic [7:0] in_flight;
     first_send = 0;
     run_after = 0;
+    stale = 0;
     if (restart_request) begin
       restart_request = 0;
-      enter_init(0);
+      enter_init(0, 8'd0);
     end
-    if (!in_run) begin
-      flit = control_flit(KIND_INIT, 8'd0, 8'd0, got_init);
+    if (stale_pending > 0) begin
+      flit = stale_init;
+      flit_class = FLIT_INIT;
+      stale = 1;
+      stale_pending--;
+    end else if (!in_run) begin
+      flit = control_flit(KIND_INIT, exchange, got_init ? block_number : 8'd0, got_init);
       flit_class = FLIT_INIT;
       if (got_init) begin
-        sent_flag = 1;
-        run_after = partner_flag_seen;
+        sent_echo = 1;
+        if (confirmed && run_countdown < 0) run_countdown = run_delay_flits;
+        if (run_countdown == 0) run_after = 1;
+        else if (run_countdown > 0) run_countdown--;
       end
     end else if (stray_init) begin
-      flit = control_flit(KIND_INIT, 8'd0, ack_to_send(), 1'b1);
+      flit = control_flit(KIND_INIT, exchange, block_number, 1'b1);
       flit_class = FLIT_INIT;
       stray_init = 0;
     end else if (retry_pending) begin
@@ -354,10 +445,18 @@ module cxl_llr_partner
       retry_pending = 0;
       retries_sent++;
       retry_timer = host_retry_timeout;
+    end else if (answer_pending) begin
+      flit = control_flit(KIND_INIT, exchange, block_number, 1'b1);
+      flit_class = FLIT_INIT;
+      answer_pending = 0;
+    end else if (replaying && (core_cycle < replay_hold_until || $urandom_range(99) < replay_idle_percent)) begin
+      flit = control_flit(KIND_IDLE, wire_next, ack_to_send(), 1'b0);
+      flit_class = FLIT_IDLE;
     end else if (replaying) begin
       flit = seal(set_ack(replay_flits[replay_pointer], ack_to_send()));
       flit_class = FLIT_PROTOCOL;
       replay_pointer++;
+      wire_next = replay_pointer;
       if (replay_pointer == next_seq) begin
         replaying = 0;
         needless_replay = 0;
@@ -371,16 +470,17 @@ module cxl_llr_partner
           replay_flits[next_seq] = flit;
           model.host_flit_sent(next_seq, flit);
           next_seq++;
+          wire_next = next_seq;
           protocol_sent++;
           flit = seal(set_ack(flit, ack_to_send()));
           flit_class = FLIT_PROTOCOL;
           first_send = 1;
         end else begin
-          flit = control_flit(KIND_IDLE, next_seq, ack_to_send(), 1'b0);
+          flit = control_flit(KIND_IDLE, wire_next, ack_to_send(), 1'b0);
           flit_class = FLIT_IDLE;
         end
       end else begin
-        flit = control_flit(KIND_IDLE, next_seq, ack_to_send(), 1'b0);
+        flit = control_flit(KIND_IDLE, wire_next, ack_to_send(), 1'b0);
         flit_class = FLIT_IDLE;
       end
     end
@@ -394,8 +494,11 @@ module cxl_llr_partner
       if (flit_ack(flit) != highest_next) retries_with_replay++;
     end
     if (debug) $display("DEBUG %0t host sends class %0d seq %0d ack %0d%s", $realtime, flit_class, flit_seq(flit), flit_ack(flit), damaged ? " damaged" : "");
-    push_flit(flit, flit_class, first_send, damaged);
-    if (run_after) enter_run();
+    push_flit(flit, flit_class, first_send, damaged, stale);
+    if (run_after) begin
+      enter_run();
+      mark_first_run_flit = run_delay_flits > 0;
+    end
   endtask
 
   always @(negedge rx_clk) begin
@@ -451,8 +554,10 @@ module cxl_llr_partner
     end
   endfunction
 
+  // A slow host holds a new replay back, but a retry request during a replay restarts it at once.
   function void start_replay(logic [7:0] ack);
     if (!in_window(ack, oldest, next_seq)) return;
+    if (!replaying) replay_hold_until = core_cycle + replay_delay;
     needless_replay = 0;
     replay_pointer = ack;
     replaying = ack != next_seq;
@@ -469,6 +574,66 @@ module cxl_llr_partner
     discarding = 0;
   endfunction
 
+  // Hold back our init flit of the finished exchange, for delivery right after the block's
+  // core reset ends.
+  function void hold_stale();
+    stale_init = control_flit(KIND_INIT, exchange, block_number, 1'b1);
+    hold_stale_init = 1;
+  endfunction
+
+  // A good init flit from the block while we are in INIT
+  function void take_init(flit_t flit);
+    if (!got_init || block_number != flit_seq(flit)) begin
+      block_number = flit_seq(flit);
+      sent_echo = 0;
+      run_countdown = -1;
+    end
+    got_init = 1;
+    if (flit_flag(flit) && flit_ack(flit) == exchange) confirmed = 1;
+    if (confirmed && sent_echo && run_delay_flits == 0) enter_run();
+  endfunction
+
+  // The block keeps one exchange number through each of its INIT periods and takes a new one
+  // for the next. Its flag never falls within a period, and is set from the start of a period
+  // that follows RUN. In RUN the block may answer our repeated init with its own, which keeps
+  // the number. A stay in RUN can be too short for any flit, so tl_link_up also counts as RUN,
+  // once the init flits that started before it have arrived.
+  function void check_block_flit(flit_t flit, flit_class_t flit_class, longint start_cycle);
+    bit known;
+    bit after_run;
+    if (flit_class != FLIT_INIT) begin
+      block_in_run = 1;
+      return;
+    end
+    after_run = block_in_run || (block_was_up && start_cycle > link_rise_cycle + 6);
+    known = 0;
+    foreach (own_numbers[index]) if (own_numbers[index] == flit_ack(flit)) known = 1;
+    if (block_exchange_known && !block_new_exchange && after_run && flit_seq(flit) == block_exchange) begin
+      block_answers++;
+      if (!flit_flag(flit) || !known) error($sformatf("block answer to a repeated init has flag %0b and ack %0d", flit_flag(flit), flit_ack(flit)));
+      return;
+    end
+    if (block_new_exchange || ((block_in_run || block_was_up) && flit_seq(flit) != block_exchange)) begin
+      if (block_exchange_known && flit_seq(flit) == block_exchange) error($sformatf("block init flits reuse exchange number %0d", block_exchange));
+      block_flag_required = !block_new_exchange;
+      block_in_run = 0;
+      block_was_up = 0;
+      block_exchange = flit_seq(flit);
+      block_exchange_known = 1;
+      block_new_exchange = 0;
+      block_flag_seen = 0;
+      block_exchanges++;
+    end else if (flit_seq(flit) != block_exchange) error($sformatf("block exchange number changed from %0d to %0d within an exchange", block_exchange, flit_seq(flit)));
+    if (flit_flag(flit)) begin
+      block_flag_seen = 1;
+      if (!known) error($sformatf("block init flit echoes %0d, which we never sent", flit_ack(flit)));
+    end else begin
+      if (flit_ack(flit) != 8'd0) error($sformatf("block init flit with the flag clear has ack %0d", flit_ack(flit)));
+      if (block_flag_seen) error("block init flag fell within an exchange");
+      else if (block_flag_required) error("block init flag clear after it left RUN on our init flit");
+    end
+  endfunction
+
   function void receive_flit(flit_t flit, longint start_cycle);
     flit_class_t flit_class;
     bit damaged;
@@ -480,22 +645,25 @@ module cxl_llr_partner
     else if (malformed_alone(flit)) error($sformatf("block sent a malformed flit: %h", flit));
     if (flit_class == FLIT_RETRY && crc_good(flit)) retry_flits_seen++;
     damaged = 0;
-    if (receive_inject[flit_class] > 0 && (flit_class != FLIT_PROTOCOL || receive_inject_seq < 0 || flit_seq(flit) == receive_inject_seq[7:0])) begin
+    if (receive_inject[flit_class] > 0 && (flit_class != FLIT_PROTOCOL || receive_inject_seq < 0 || flit_seq(flit) == receive_inject_seq[7:0])
+        && !(receive_inject_replay && flit_class == FLIT_PROTOCOL && flit_seq(flit) == highest_next)) begin
       receive_inject[flit_class]--;
       damaged = 1;
     end
+
+    // Every echo of the block's INIT period is lost, so only its answers in RUN can confirm us.
+    if (drop_block_echoes && flit_class == FLIT_INIT && flit_flag(flit) && (!link_was_up || start_cycle <= link_rise_cycle + 6)) damaged = 1;
+    if (crc_good(flit) && !malformed_alone(flit)) check_block_flit(flit, flit_class, start_cycle);
     if (!in_run) begin
       if (damaged || !crc_good(flit) || malformed_alone(flit)) return;
-      if (flit_class == FLIT_INIT) begin
-        got_init = 1;
-        if (flit_flag(flit)) begin
-          partner_flag_seen = 1;
-          if (sent_flag) enter_run();
-        end
-        return;
-      end
-      if (!((flit_class == FLIT_IDLE || flit_class == FLIT_PROTOCOL) && got_init)) return;
-      enter_run();
+      if (flit_class == FLIT_INIT) take_init(flit);
+      else if ((flit_class == FLIT_IDLE || flit_class == FLIT_PROTOCOL) && confirmed) enter_run();
+      return;
+    end
+    if (crc_good(flit) && !malformed_alone(flit)) begin
+      if (flit_class == FLIT_IDLE && flit_seq(flit) != block_wire_next)
+        error($sformatf("block idle carries %0d, the flit after the last one on the wire is %0d", flit_seq(flit), block_wire_next));
+      if (flit_class == FLIT_PROTOCOL) block_wire_next = flit_seq(flit) + 8'd1;
     end
     if (flit_class == FLIT_PROTOCOL && flit_seq(flit) == highest_next) begin
       if (freeze_ack && int'(8'(flit_seq(flit) - frozen_ack)) >= 64) error($sformatf("block sent flit %0d with %0d acknowledged", flit_seq(flit), frozen_ack));
@@ -507,6 +675,7 @@ module cxl_llr_partner
       receive_failure();
       return;
     end
+    if (flit_class != FLIT_INIT) block_heard = 1;
     case (flit_class)
       FLIT_PROTOCOL: begin
         apply_ack(flit_ack(flit), start_cycle);
@@ -532,9 +701,8 @@ module cxl_llr_partner
       FLIT_IDLE: begin
         apply_ack(flit_ack(flit), start_cycle);
         if (flit_seq(flit) == expected) leave_discard();
-        else begin
-          // an idle after a needless replay names an older number, which is a plain failure
-          if (!discarding && is_newer(flit_seq(flit), expected)) error($sformatf("block idle carries %0d while %0d is expected", flit_seq(flit), expected));
+        else if (!is_older(flit_seq(flit), expected)) begin
+          if (!discarding) error($sformatf("block idle carries %0d while %0d is expected", flit_seq(flit), expected));
           receive_failure();
         end
       end
@@ -547,10 +715,15 @@ module cxl_llr_partner
         end
         if (last_retry_cycle > 0) retry_gaps.push_back(start_cycle - last_retry_cycle);
         last_retry_cycle = start_cycle;
+        retry_acks.push_back(flit_ack(flit));
+        retry_cycles.push_back(start_cycle);
         if (!ignore_retry) start_replay(flit_ack(flit));
       end
+      // The ack of an init flit is never applied. Until the block is heard in this RUN, a
+      // repeat of the exchange gets one echo, because the block may have lost ours.
       FLIT_INIT: begin
-        if (!flit_flag(flit)) enter_init(1);
+        if (flit_seq(flit) != block_number) enter_init(1, flit_seq(flit));
+        else if (!block_heard) answer_pending = 1;
       end
       default: ;
     endcase
@@ -563,6 +736,9 @@ module cxl_llr_partner
       sent_record_t record;
       record = at_pins.pop_front();
       if (record.first_send) sent_pin_cycle[record.seq] = core_cycle;
+      if (record.flit_class == FLIT_INIT && record.flag && !record.damaged) echoes_at_pins.push_back(record.ack);
+      if (record.stale && !record.damaged) stale_at_pins++;
+      if (record.first_after_delay && block_link_up !== 1'b1) error("block still in INIT when our first flit after RUN reached it, long after the exchange was confirmed");
       if (record.damaged) begin
         damaged_at_pins++;
         failure_pin_cycle.push_back(core_cycle);
@@ -570,6 +746,11 @@ module cxl_llr_partner
     end
     if (core_in_reset) begin
       reset_cycles++;
+      echoes_at_pins.delete();
+      link_was_up = 0;
+      block_new_exchange = 1;
+      block_flag_required = 0;
+      block_was_up = 0;
       received.delete();
       flit_start_cycle.delete();
       received_bytes = 0;
@@ -577,7 +758,24 @@ module cxl_llr_partner
       highs_before_hole = 0;
       if (reset_cycles > reset_grace && (tx_valid !== 1'b0 || tx_lanes !== '0)) error("tx_valid or lanes active in core reset");
     end else begin
+      if (reset_cycles > 0 && hold_stale_init) begin
+        stale_pending = stale_init_copies;
+        hold_stale_init = 0;
+      end
       reset_cycles = 0;
+
+      // RUN only after an init flit that echoes the block's current exchange number
+      if (block_link_up === 1'b1 && !link_was_up) begin
+        bit echoed;
+        link_rise_cycle = core_cycle;
+        echoed = 0;
+        foreach (echoes_at_pins[index]) if (block_exchange_known && echoes_at_pins[index] == block_exchange) echoed = 1;
+        if (!echoed) error($sformatf("block entered RUN before an init flit echoing its exchange number %0d reached it", block_exchange));
+      end
+      if (block_link_up !== 1'b1 && link_was_up) echoes_at_pins.delete();
+      link_was_up = block_link_up === 1'b1;
+      if (link_was_up) block_was_up = 1;
+
       if (!pattern_started && tx_valid === 1'b1) begin
         pattern_started = 1;
         last_hole_cycle = -1;

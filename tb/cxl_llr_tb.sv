@@ -120,6 +120,7 @@ module cxl_llr_tb;
     .rx_clk        (rx_clk),
     .core_clk      (core_clk),
     .core_in_reset (!core_rst_n),
+    .block_link_up (tl_link_up),
     .rx_valid      (rx_valid),
     .rx_lanes      (rx_lanes),
     .tx_valid      (tx_valid),
@@ -208,6 +209,7 @@ module cxl_llr_tb;
     partner.debug = $test$plusargs("debug");
     tl.debug = $test$plusargs("debug");
     partner.model = model;
+    partner.first_exchange(8'($urandom()));
     tl.model = model;
     fork
       begin
@@ -305,12 +307,12 @@ module cxl_llr_tb;
       waited += 16;
       if (partner.pending_slots.size() == 0 && !partner.replaying && partner.oldest == partner.next_seq && !partner.discarding
           && model.outstanding() == 0 && tl.answers.size() == 0 && tl.out_slots.size() == 0 && !tl.offered
-          && model.expected_slots.size() == 0 && model.expected_verdict == partner.next_seq && tl.groups.size() == 0) break;
+          && model.slots_owed() == 0 && model.expected_verdict == partner.next_seq && tl.groups.size() == 0) break;
     end
     if (tl.groups.size() != 0) error($sformatf("request beats of flit %0d never got a verdict", tl.groups[0].seq));
     if (waited >= limit)
       error($sformatf("traffic did not drain: %0d outstanding, %0d answers, %0d slots, host %0d of %0d acknowledged, verdicts up to %0d",
-                      model.outstanding(), tl.answers.size(), model.expected_slots.size(), partner.oldest, partner.next_seq, model.expected_verdict));
+                      model.outstanding(), tl.answers.size(), model.slots_owed(), partner.oldest, partner.next_seq, model.expected_verdict));
     cycles(64);
   endtask
 
@@ -365,8 +367,11 @@ module cxl_llr_tb;
       end
     join
     cycles(8);
-    partner.reset_grace = 1;
-    tl.reset_grace = 1;
+
+    // The outputs are registers, so they clear at the first edge in reset. A reset that falls
+    // on an edge may miss that one, so two edges are allowed.
+    partner.reset_grace = 2;
+    tl.reset_grace = 2;
     wait_link_up(3000);
   endtask
 
@@ -484,14 +489,16 @@ module cxl_llr_tb;
     check_quiet_state("workload", 1);
   endtask
 
-  // Failures of every flit kind in both directions, retry latency, and replays across the
-  // wraps of the replay buffer (64) and of the numbers (256).
+  // Failures of every flit kind in both directions, retry latency, replays across the wraps of
+  // the replay buffer (64) and of the numbers (256), and replays that start late or restart.
   task automatic test_crc();
     bit [8:0] phases;
     int base;
     int latency;
     int latency_max;
     int pins_to_judged;
+    int first;
+    int repeats;
     logic [7:0] damaged_seq;
     longint failure_cycle;
     tl.latency_min = 20;
@@ -500,6 +507,7 @@ module cxl_llr_tb;
     tl.credit_percent = 5;
     tl.single_slot_percent = 10;
     partner.host_retry_timeout = 150;
+    partner.replay_idle_percent = 30;
     power_on();
     reg_write(REG_RETRY_TIMEOUT, 32'd64);
     clear_counters();
@@ -568,8 +576,8 @@ module cxl_llr_tb;
 
     // protocol flits with every kind of damage under traffic
     traffic(50);
-    for (int round = 0; round < 12; round++) begin
-      partner.inject_damage = damage_t'(round % 4);
+    for (int round = 0; round < 15; round++) begin
+      partner.inject_damage = damage_t'(round % 5);
       partner.inject_count[FLIT_PROTOCOL] = 1;
       cycles($urandom_range(250, 150));
     end
@@ -624,14 +632,56 @@ module cxl_llr_tb;
     if (partner.inject_count[FLIT_PROTOCOL] != 0 || partner.receive_inject[FLIT_PROTOCOL] != 0) error("wrap failures were not placed");
     partner.inject_min_seq = -1;
     partner.receive_inject_seq = -1;
+
+    // Our replay starts late, so the block's retry timer repeats its request while the replay
+    // is on its way. The repeat restarts our replay behind flits that the block has already
+    // accepted, with idles between them that it must ignore. Every further request from the
+    // block must therefore be a timer repeat, 64 cycles or more after the one before. A repeat
+    // may carry a newer ack than the first, when the timer expires as the replay arrives.
+    for (int delay = 30; delay <= 60; delay += 10) begin
+      cycles($urandom_range(200, 100));
+      first = partner.retry_acks.size();
+      partner.replay_delay = delay;
+      partner.inject_damage = DAMAGE_PAYLOAD;
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      cycles(500);
+      if (partner.retry_acks.size() == first) error($sformatf("no retry request with our replay %0d cycles late", delay));
+      if (partner.retry_acks.size() > first + 1) repeats++;
+      for (int index = first + 1; index < partner.retry_acks.size(); index++)
+        if (partner.retry_cycles[index] - partner.retry_cycles[index - 1] < 64)
+          error($sformatf("needless retry request for %0d, %0d cycles after one for %0d, our replay %0d cycles late", partner.retry_acks[index],
+                          partner.retry_cycles[index] - partner.retry_cycles[index - 1], partner.retry_acks[index - 1], delay));
+    end
+    partner.replay_delay = 0;
+    $display("bench: %0d of 4 late replays met a repeated retry request", repeats);
+
+    // A second retry request from us restarts the block's replay. The first replayed flit is
+    // accepted and the replayed copy of the next one is damaged.
+    for (int round = 0; round < 3; round++) begin
+      cycles($urandom_range(200, 100));
+      base = partner.retries_sent;
+      partner.receive_inject[FLIT_PROTOCOL] = 1;
+      for (int waited = 0; waited < 400 && partner.retries_sent == base; waited++) cycles(1);
+      partner.receive_inject_replay = 1;
+      partner.receive_inject_seq = partner.expected + 8'd1;
+      partner.receive_inject[FLIT_PROTOCOL] = 1;
+      cycles(300);
+      if (partner.receive_inject[FLIT_PROTOCOL] != 0) error("no replayed flit was damaged");
+      else if (partner.retries_sent != base + 2) error($sformatf("%0d retry requests from us for two failures", partner.retries_sent - base));
+      partner.receive_inject[FLIT_PROTOCOL] = 0;
+      partner.receive_inject_replay = 0;
+      partner.receive_inject_seq = -1;
+    end
+
     quiesce(4000);
     check_quiet_state("crc", 1, 0);
   endtask
 
   // Random tl_req_ready: short stalls cost nothing, long ones refuse flits, failures meet
-  // reads still queued behind a low ready.
+  // reads still queued behind a low ready, and empty flits queue their verdicts behind a stall.
   task automatic test_backpressure();
     int base;
+    int verdicts;
     tl.latency_min = 30;
     tl.latency_max = 150;
     tl.gap_percent = 20;
@@ -679,19 +729,70 @@ module cxl_llr_tb;
       if ($urandom_range(1) == 1) tl.ready_low_cycles = 60;
     end
     partner.inject_with_read = 0;
+
+    // Empty protocol flits behind a request beat that cannot leave. No verdict may pass that
+    // beat, so the port holds the verdicts of the flits presented behind it, the rest back up
+    // and are refused, and every flit still gets one verdict in order.
+    tl.ready_percent = 100;
+    partner.all_reads = 0;
+    partner.request_budget = 0;
+    cycles(200);
+    tl.ready_low_cycles = 700;
+    partner.request_budget = 1;
+    for (int waited = 0; waited < 200 && tl_req_valid !== 1'b1; waited++) cycles(1);
+    if (tl_req_valid !== 1'b1) error("no request beat behind the stall");
+    partner.empty_flit_percent = 100;
+    partner.request_budget = -1;
+    cycles(20);
+    verdicts = tl.good_count + tl.bad_count;
+    while (tl.ready_low_cycles > 1) begin
+      cycles(1);
+      if (tl.good_count + tl.bad_count != verdicts) begin
+        error("a verdict passed a request beat that had not left");
+        break;
+      end
+    end
+    partner.empty_flit_percent = 0;
+
+    // Flits with an empty middle slot still take two beats. Long stalls above the fill
+    // threshold meet them with every count of free places in the request queue.
+    partner.empty_middle_slot = 1;
+    partner.slot_hole_percent = 30;
+    traffic(50);
+    for (int round = 0; round < 8; round++) begin
+      cycles($urandom_range(150, 60));
+      tl.ready_low_cycles = $urandom_range(300, 150);
+      cycles(300);
+    end
+    partner.empty_middle_slot = 0;
+    partner.request_budget = 0;
     quiesce(5000);
     check_quiet_state("backpressure", 1, 0);
   endtask
 
-  // All-read flits at line rate: no refusal before the tracker fills, every read answered once.
+  // All-read flits at line rate: no refusal before the tracker fills, every read answered once,
+  // and every cancelled read's answer dropped.
   task automatic test_allread();
     int live;
     logic [31:0] depth;
+    tl.latency_min = 20;
+    tl.latency_max = 60;
+    power_on();
+    clear_counters();
+
+    // Two reads a flit at line rate are within the tracker's write rate, and with the tracker
+    // far from full no flit is refused.
+    partner.all_reads = 1;
+    partner.flit_slot_limit = 2;
+    send_requests(60);
+    cycles(200);
+    if (partner.retry_flits_seen != 0) error($sformatf("%0d retry requests for reads in pairs", partner.retry_flits_seen));
+    partner.flit_slot_limit = 3;
+    quiesce(3000);
+
     tl.hold_answers = 1;
     tl.latency_min = 113;
     tl.latency_max = 113;
-    power_on();
-    clear_counters();
     partner.all_reads = 1;
     partner.request_budget = -1;
     wait_retry_from_block(partner.retry_flits_seen, 3000, "all reads with a full tracker");
@@ -711,16 +812,43 @@ module cxl_llr_tb;
     cycles(1500);
     partner.freeze_ack = 0;
     cycles(2000);
+    quiesce(6000);
+
+    // Failures of flits whose reads were offered before the verdict. The answers are held, so
+    // the cancelled entries stay allocated and later reads take other entries, and a ready
+    // that is sometimes low makes the beats pass through every place of the request queue.
+    // No answer to a cancelled read may reach the host or set the protocol-error bit.
+    tl.latency_min = 20;
+    tl.latency_max = 60;
+    partner.all_reads = 1;
+    partner.inject_damage = DAMAGE_PAYLOAD;
+    partner.inject_with_read = 1;
+    for (int round = 0; round < 12; round++) begin
+      tl.hold_answers = 1;
+      tl.ready_percent = round % 3 == 0 ? 100 : $urandom_range(90, 50);
+      for (int sent = 0; sent < 60 && tl.live_indexes() < 77; sent++) begin
+        partner.inject_count[FLIT_PROTOCOL] = $urandom_range(3) != 0;
+        send_requests($urandom_range(3, 2));
+        cycles($urandom_range(40, 10));
+      end
+      tl.hold_answers = 0;
+      cycles(400);
+    end
+    tl.ready_percent = 100;
+    $display("bench: cancelled reads met %0d tracker entries in slot A and %0d in slot B", tl.cancelled_entries(0), tl.cancelled_entries(1));
+    partner.inject_with_read = 0;
+    partner.inject_count[FLIT_PROTOCOL] = 0;
 
     quiesce(6000);
     expect_reg(REG_STATUS, 32'h5, 32'h707, "allread: status");
-    check_quiet_state("allread", 1);
+    check_quiet_state("allread", 1, 0);
   endtask
 
   // Needless retries and duplicates, a line split over a damaged flit, and a failure right
   // after a good flit with a transaction layer that answers in one cycle.
   task automatic test_duplicates();
     int base;
+    int answers;
     int good;
     int bad;
     int beats;
@@ -739,14 +867,18 @@ module cxl_llr_tb;
     if (partner.retry_flits_seen != base + 1) error($sformatf("damaged idle gave %0d retry requests", partner.retry_flits_seen - base));
     expect_reg(REG_STATUS, 32'h5, 32'h707, "damaged idle: status");
 
-    // an init flit with the flag set in RUN repeats a finished exchange and is ignored
+    // An init flit with the flag set in RUN repeats a finished exchange. The block has heard
+    // us in this RUN long ago, so it ignores the flit and sends no answer.
     base = partner.retry_flits_seen;
     good = tl.link_down_count;
+    answers = partner.block_answers;
     partner.stray_init = 1;
     cycles(200);
     if (partner.retry_flits_seen != base || tl.link_down_count != good) error("init flit with the flag set disturbed the link in RUN");
+    if (partner.block_answers != answers) error("block answered a repeated init after it had heard us in RUN");
 
-    // the host sends accepted flits again
+    // The host sends accepted flits again, with idles between them. Each idle names the flit
+    // after the duplicate before it, older than the expected number, so it only acks.
     partner.all_reads = 1;
     send_requests(30);
     quiesce(2000);
@@ -754,8 +886,10 @@ module cxl_llr_tb;
     bad = tl.bad_count;
     beats = tl.beats_taken;
     base = partner.retry_flits_seen;
+    partner.replay_idle_percent = 50;
     partner.replay_accepted(8);
     cycles(300);
+    partner.replay_idle_percent = 0;
     if (tl.good_count != good || tl.bad_count != bad || tl.beats_taken != beats || partner.retry_flits_seen != base)
       error("duplicates reached the transaction layer or caused a retry");
 
@@ -797,8 +931,8 @@ module cxl_llr_tb;
 
     // reset values, with no flits on the lanes yet
     cycles(20);
-    partner.reset_grace = 1;
-    tl.reset_grace = 1;
+    partner.reset_grace = 2;
+    tl.reset_grace = 2;
     expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     expect_reg(REG_CONTROL, 32'd0, 32'hFFFF_FFFF, "CONTROL");
     expect_reg(REG_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS");
@@ -1149,11 +1283,29 @@ module cxl_llr_tb;
     check_quiet_state("resets", 0);
   endtask
 
-  // The host restarts its link layer with reads outstanding and reuses their tags.
+  // A core reset of the block in traffic, at least 12 ns long at a random phase
+  task automatic core_reset_pulse();
+    @(negedge core_clk);
+    #(0.001 * $urandom_range(800));
+    core_rst_n = 1'b0;
+    #(12.0 + 0.001 * $urandom_range(6000));
+    core_rst_n = 1'b1;
+    model.registers_reset();
+  endtask
+
+  // The host restarts its link layer with reads outstanding and reuses their tags, and again
+  // while the block is still in INIT. An init flit of the finished exchange, held back across
+  // a core reset of the block, must not bring the link up.
   task automatic test_init();
     int restarts;
+    int stale;
+    int exchanges;
+    int in_init;
+    int answers;
+    longint released;
     tl.latency_min = 300;
     tl.latency_max = 500;
+    partner.run_delay_flits = 12;
     power_on();
     for (int round = 0; round < 3; round++) begin
       traffic(70);
@@ -1171,6 +1323,53 @@ module cxl_llr_tb;
         tl.latency_max = 60;
       end
     end
+
+    // Our init flit with the flag set reaches the block right after its reset. It echoes the
+    // block's exchange before the reset, so the link waits for our answer to the new one.
+    for (int round = 0; round < 3; round++) begin
+      traffic(70);
+      cycles($urandom_range(600, 300));
+      restarts = partner.init_entries;
+      exchanges = partner.block_exchanges;
+      stale = partner.stale_at_pins;
+      partner.hold_stale();
+      core_reset_pulse();
+      released = core_cycle;
+      wait_link_up(3000);
+      $display("bench: link up %0d cycles after a core reset, %0d stale init flits delivered", core_cycle - released, partner.stale_at_pins - stale);
+      if (partner.stale_at_pins - stale != partner.stale_init_copies) error("the stale init flits did not reach the block");
+      if (partner.init_entries != restarts + 1 || partner.block_exchanges != exchanges + 1)
+        error($sformatf("%0d host and %0d block exchanges after one core reset", partner.init_entries - restarts, partner.block_exchanges - exchanges));
+    end
+
+    // Every echo of the block's INIT period is lost after its core reset. The block enters RUN
+    // all the same, and its answers to our repeated init flits must bring us up too.
+    for (int round = 0; round < 2; round++) begin
+      traffic(70);
+      cycles($urandom_range(600, 300));
+      answers = partner.block_answers;
+      partner.drop_block_echoes = 1;
+      core_reset_pulse();
+      wait_link_up(3000);
+      partner.drop_block_echoes = 0;
+      if (partner.block_answers == answers) error("no answer from the block to our repeated init flits");
+    end
+
+    // the host restarts while the block is in INIT after its own reset
+    in_init = 0;
+    for (int round = 0; round < 4; round++) begin
+      traffic(70);
+      cycles($urandom_range(600, 300));
+      core_reset_pulse();
+      cycles($urandom_range(20 + 15 * round, 2));
+      if (tl_link_up !== 1'b1) in_init++;
+      partner.restart_request = 1;
+      cycles(10);
+      wait_link_up(3000);
+    end
+    $display("bench: %0d of 4 host restarts met the block in INIT", in_init);
+    if (in_init == 0) error("no host restart met the block in INIT");
+
     traffic(70);
     cycles(1500);
     quiesce(4000);

@@ -36,7 +36,8 @@ package cxl_llr_tb_pkg;
     DAMAGE_CRC = 0,
     DAMAGE_HEADER = 1,
     DAMAGE_PAYLOAD = 2,
-    DAMAGE_FORMAT = 3
+    DAMAGE_FORMAT = 3,
+    DAMAGE_LINE = 4
   } damage_t;
 
   // register offsets

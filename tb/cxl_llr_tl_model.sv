@@ -69,6 +69,8 @@ module cxl_llr_tl_model
   request_group groups[$];
   int index_read_id[128];
   slot_t index_header[128];
+  int index_position[128];
+  bit cancelled_seen[2][128];
   bit waiting = 0;
   request_beat waiting_beat;
   bit late_beat = 0;
@@ -99,6 +101,9 @@ module cxl_llr_tl_model
     for (int index = 0; index < 128; index++) begin
       index_read_id[index] = -1;
       index_header[index] = '0;
+      index_position[index] = 0;
+      cancelled_seen[0][index] = 0;
+      cancelled_seen[1][index] = 0;
     end
     for (int seq = 0; seq < 256; seq++) begin
       bad_verdict_cycle[seq] = 0;
@@ -131,6 +136,14 @@ module cxl_llr_tl_model
     waiting = 0;
     late_beat = 0;
     owed = 0;
+  endfunction
+
+  // tracker entries whose read, offered in beat position 0 or 1, was cancelled by a bad verdict
+  function int cancelled_entries(int position);
+    int count;
+    count = 0;
+    for (int index = 0; index < 128; index++) if (cancelled_seen[position][index]) count++;
+    return count;
   endfunction
 
   function int live_indexes();
@@ -185,6 +198,8 @@ module cxl_llr_tl_model
       beat.read_id[position] = model.read_delivered(beat.slots[position], after_bad_verdict);
       index_read_id[beat.index[position]] = beat.read_id[position];
       index_header[beat.index[position]] = beat.slots[position];
+      index_position[beat.index[position]] = position;
+      if (after_bad_verdict) cancelled_seen[position][beat.index[position]] = 1;
       item.due = core_cycle + latency();
       item.is_read = 1;
       item.index = beat.index[position];
@@ -268,6 +283,8 @@ module cxl_llr_tl_model
       commit(group);
     end else begin
       bad_count++;
+      for (int index = 0; index < 128; index++)
+        if (index_read_id[index] >= 0 && model.read_state[index_read_id[index]] == READ_SPECULATIVE) cancelled_seen[index_position[index]][index] = 1;
       model.bad_verdict(seq);
 
       // The beat on the port may still transfer, and is dropped then. A beat of the flit that
