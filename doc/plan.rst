@@ -511,3 +511,46 @@ sits near +74 ps at SS, because the data carries a scan flop's clock-to-output
 (91 ps) and the clock only an inverter, so the setup side fails. A delay of about
 180 ps at SS in the tx_clk path puts the edge near -106 ps at SS and -44 ps at FF,
 inside the window at both corners.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long edge south, sized at 52% utilization (standard
+cells, taps and macros over the core, measured by our own check after placement).
+The derivation of the core from the synthesized area, the pin pitches, the macro
+places and keep-outs, the taps and the power grid are in the document
+*Floorplan and placement*, which the flow keeps beside its scripts.
+
+.. code-block:: text
+
+   north: ahb_*, hclk, hresetn, core_clk, core_rst_n, rx_rst_n, scan_*
+   +----------------------------------------------------------------------------+
+   | bridge | 64x256 (MY) | channel: select, CRC | 64x256 |  packer     |       |
+   |        |             |        64x21         |        |  tracker    | 128x64|
+   | EB0 EB1 EB2 EB3   assembler, RX CRC, unpacker, request port         |       |
+   | lane capture and TX launch strip    | tl_req regs | verdict | tl_rsp regs   |
+   +----------------------------------------------------------------------------+
+   south: lanes 0-3, rx_clk, rx_valid, tx_clk, tx_valid, lanes 4-7, tl_req, tl_verdict, tl_link_up, tl_rsp
+
+Received data runs west to east through the southern half and transmitted data
+east to west through the northern half. Each elastic-buffer register file sits
+right behind the lane pair it stores, with its pins toward the lanes. The two
+64x256 RAMs face each other across a channel that holds the transmit select and
+CRC, and the 64x21 sits at the channel's south mouth. The tracker stands on the
+east edge between the unpacker and the packer, with a clear routing gap along its
+pin edge. Every macro keeps its pins (all on one edge, M4) toward the logic it
+serves, macros are flipped but never rotated, and each keeps room for about five
+hold buffers per input. The south strip holds the port registers and their
+repeaters, placed above their own pins.
+
+Clock trees
+-----------
+
+core_clk enters at the north through its scan mux and is built with LVT buffers,
+a skew bound, and M5 clock wiring, with the macros' clock pins on the register
+tree. rx_clk has its own tree: the scan mux at the pin, a trunk along the lane
+strip, and one leaf buffer for each lane's capture registers, which keeps the
+spread within a lane to a few picoseconds. The transmit launch registers and the
+tx_clk inverter and delay share one subtree of core_clk that branches late, so
+the forwarded clock and the lanes see nearly the same insertion. The measured
+figures of each run are in the run records.
