@@ -35,8 +35,9 @@ IN_FLOW = source $(FLOW_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts &&
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 VIEWER = QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth outline floorplan place cts route finish gds check-floorplan \
-  check-floorplan-selftest check-place equiv-place early bench model test signoff clean FORCE
+.PHONY: all synth outline floorplan place cts route finish gds layout-picture \
+  check-floorplan check-floorplan-selftest check-place equiv-place early bench model test \
+  signoff own-checks clean FORCE
 
 all: place
 
@@ -192,6 +193,11 @@ $(REPORTS)/%_clocks.txt: $(RESULTS)/%.odb $(FLOW_VARS) flow/clock_report.tcl flo
 $(REPORTS)/6_final.png: $(RESULTS)/6_final.def $(FLOW_VARS) flow/picture.tcl
 	$(IN_FLOW) VIEW_STAGE=6_final $(VIEWER) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 
+# The routed layout at 0.25 um a pixel, for the documents
+layout-picture: $(RESULTS)/6_final.def $(FLOW_VARS) flow/picture.tcl
+	$(IN_FLOW) VIEW_STAGE=6_final PICTURE_FILE=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.25 \
+	  $(VIEWER) flow/picture.tcl > $(LOGS)/6_layout_picture.log 2>&1
+
 cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_timing.txt $(REPORTS)/4_cts_clocks.txt
 
 route: $(RESULTS)/5_route.odb $(REPORTS)/5_1_grt_timing.txt
@@ -236,7 +242,7 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/cxl_llr.toml --early $(RESULTS)/3_place.def
 
 bench:
-	signoff run signoff/cxl_llr.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/cxl_llr.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Everything that CI runs
 TEST_STEPS := bench place check-place equiv-place early check-floorplan check-floorplan-selftest
@@ -253,8 +259,25 @@ test:
 model:
 	$(MAKE) --no-print-directory -C model
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: gds
-	signoff run signoff/cxl_llr.toml -D variant=$(FLOW_VARIANT)
+	@failed=0; \
+	signoff run signoff/cxl_llr.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	test $$failed -eq 0
+
+# Our own checks of the routed layout, for what sign-off does not measure
+FINAL_CHECKS = CLOCK_DB=$(RESULTS)/6_final.odb FIGURES_DB=$(RESULTS)/6_final.odb CHECK_NETLIST=$(RESULTS)/6_final.v
+
+own-checks: $(RESULTS)/6_final.def
+	@passed=0; failed=0; \
+	for check in clock-report design-figures scan-shift xcheck; do \
+	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECKS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)

@@ -73,7 +73,7 @@ dict for {inst_name iterms} $pins_by_macro {
   set leaf [[[$best getNet] getFirstOutput] getInst]
   set parent [input_net_of $leaf]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] macro_clock_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
+  set net [odb::dbNet_create $block macro_clock_${index}_out]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net

@@ -34,7 +34,7 @@ proc centre_of { iterms } {
 proc add_clock_buffer { master_name name input_net loads location } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -57,13 +57,14 @@ proc port_location { name } {
 
 # The scan muxes stay single LVT cells at the roots. Placement repair may
 # have made them SLVT, and the tree builder would copy them. Their output
-# nets take the names of the RTL, which the tree builder is given.
+# nets take the names of the RTL.
 foreach root {core ahb rx} {
   set mux [$block findInst ${root}_clock_mux.mux]
   $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
   $mux setDoNotTouch 1
   [output_net_of ${root}_clock_mux.mux] rename ${root}_root_clock
 }
+
 # The clock gates are instantiated as RVT x1, and each drives a subtree of
 # several hundred flops. LVT x4 takes about a tree level's delay off the
 # gated branches, which set the insertion of the whole tree.
@@ -134,7 +135,7 @@ if { [dict size $capture] != 8 || [dict size $launch] != 8 || $tx_valid_pin == {
 
 # The scan mux stands at the rx_clk pin, and one trunk buffer beside it drives
 # a leaf buffer per lane along the strip, with the rx_valid register on lane
-# 0. The pointer logic and reset synchronizer get a leaf of their own. The
+# 0. The pointer logic and the reset synchronizer get leaves of their own. The
 # write clock of each elastic-buffer register file has a buffer of its own
 # behind the leaf of the even lane of its pair, since a macro clock pin
 # loads as much as 40 flops.
@@ -175,9 +176,15 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
       [list $iterm] [list [$box xMax] [$box yMin]]
   }
 }
-add_clock_buffer BUFx12f_ASAP7_75t_L rx_clock_control $rx_trunk_net $rx_control [centre_of $rx_control]
 
-puts "clocks: rx_clk tree of one trunk, 8 lane leaves, 4 buffer leaves and a control leaf for [llength $rx_control] registers"
+# The reset synchronizer and the pointer logic get a leaf each, because one
+# leaf for both missed the 60 ps slew limit at the far end.
+set rx_reset [lmap iterm $rx_control { expr { [string match rx_reset_sync* [plain_name [$iterm getInst]]] ? $iterm : [continue] } }]
+set rx_pointers [lmap iterm $rx_control { expr { [lsearch -exact $rx_reset $iterm] < 0 ? $iterm : [continue] } }]
+add_clock_buffer BUFx12f_ASAP7_75t_L rx_clock_control $rx_trunk_net $rx_pointers [centre_of $rx_pointers]
+add_clock_buffer BUFx4_ASAP7_75t_L rx_clock_reset $rx_trunk_net $rx_reset [centre_of $rx_reset]
+
+puts "clocks: rx_clk tree of one trunk, 8 lane leaves, 4 buffer leaves, and leaves for [llength $rx_pointers] pointer and [llength $rx_reset] reset registers"
 
 # TX subtree of core_clk
 
@@ -234,7 +241,7 @@ foreach entry [south_port_cells] {
       { expr { [$iterm isInputSignal] && [lsearch -exact $repeaters [$iterm getInst]] < 0 ? $iterm : [continue] } }]
     if { [llength $chain_loads] } {
       set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] tx_launch_scan_buffer$scan_buffers]
-      set net [odb::dbNet_create $block tx_launch_scan_buffer$scan_buffers]
+      set net [odb::dbNet_create $block tx_launch_scan_buffer${scan_buffers}_out]
       foreach iterm $chain_loads {
         $iterm disconnect
         $iterm connect $net
@@ -249,12 +256,21 @@ foreach entry [south_port_cells] {
   }
   lappend kept_launch_cells {*}$registers {*}$repeaters
 }
+# Their nets are kept too. In shift mode the pins are timed against the
+# mean arrival of scan_clk, and hold repair would otherwise pad some of
+# them with a buffer that the other pins of the lane lack.
 foreach inst $kept_launch_cells {
   $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
 }
 puts "clocks: $launch_cells TX launch cells in LVT and kept, $scan_buffers scan loads behind buffers"
 
-# Our clock cells join the port registers in the south strip
+# Our clock cells join their registers in the south strip. The buffers of
+# the register files stay outside, next to the macros.
 set strip [$block findRegion south_strip]
 foreach inst [concat $::own_clock_buffers [list [$block findInst rx_clock_mux.mux] [$block findInst rx_clock_mux.select_inverter]]] {
   if { ![string match rx_clock_buffer* [$inst getName]] } {

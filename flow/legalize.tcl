@@ -49,3 +49,29 @@ foreach entry [south_port_cells] {
   incr index
 }
 puts "legalize: $joined port buffers joined the south strip, $moved lane cells put above their pins"
+
+# The scan_en leaves were placed at their loads before global placement, and
+# the lane registers have just moved. Each leaf and trunk goes back to the
+# middle of its loads, or the far enables miss the slew limit.
+proc load_centre { inst } {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+  }
+  return [list [expr { $x / $count }] [expr { $y / $count }]]
+}
+
+foreach pattern {scan_enable_leaf_* scan_enable_trunk_*} {
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      $inst setLocation {*}[load_centre $inst]
+    }
+  }
+}

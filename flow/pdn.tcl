@@ -28,8 +28,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Cut pitches wider than the builder's own, which break the V6 and V8
-# spacing rules of the kit's deck
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# spacing rules of the kit's deck. A stack from M5 to M8 would span the
+# whole 1.2 um of the M8 strap, and its M6 pad would break the deck's
+# 0.64 um limit on M6 width (M6.W.2), so six rows of cuts at most.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid: M5 straps join the M4 supply pins of every macro to the M8 mesh
@@ -44,4 +46,4 @@ define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

@@ -8,6 +8,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/$::env(VIEW_STAGE).def
 
 set image $::env(REPORTS_DIR)/$::env(VIEW_STAGE).png
+set resolution 0.1
+if { [info exists ::env(PICTURE_FILE)] } {
+  set image $::env(PICTURE_FILE)
+  set resolution $::env(PICTURE_RESOLUTION)
+}
 # the supply nets would hide the cells at this scale
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
 puts "picture: $image"

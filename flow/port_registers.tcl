@@ -67,17 +67,23 @@ proc south_port_registers { } {
   return [dict values $registers]
 }
 
-# Everything that the south strip holds. The register of rx_valid has a
-# reset gate in front of it, so the tracing misses it and it is named here.
+# Everything that the south strip holds: the port cells and every register
+# of rx_clk. The rx_clk registers beyond the lanes (rx_valid's, the write
+# pointer, the pointer synchronizer and the reset synchronizer) all time
+# against the pins too, and in the strip their clock leaf stays near the
+# rx_clk pin.
 proc south_strip_cells { } {
+  set block [ord::get_db_block]
   set cells [dict create]
   foreach entry [south_port_cells] {
     foreach inst [concat [lindex $entry 1] [lindex $entry 2]] {
       dict set cells [$inst getName] $inst
     }
   }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match lane_capture.beat_valid* [$inst getName]] } {
+  set rx_root [[[$block findInst rx_clock_mux.mux] findITerm Y] getNet]
+  foreach iterm [$rx_root getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![[$inst getMaster] isBlock] } {
       dict set cells [$inst getName] $inst
     }
   }

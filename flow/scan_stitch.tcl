@@ -251,11 +251,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
 set gates {}
 foreach iterm [$root_net getITerms] {
   if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-    lappend gates [list {*}[[$iterm getInst] getLocation] $iterm]
+    lappend gates $iterm
   }
-}
-foreach gate [lsort -integer -index 0 $gates] {
-  lappend enables [lindex $gate 2]
 }
 
 proc add_buffer { master name loads input_net } {
@@ -283,6 +280,12 @@ for { set index 0 } { $index < [llength $enables] } { incr index $leaf_size } {
   set loads [lrange $enables $index [expr { $index + $leaf_size - 1 }]]
   lappend leaves [[add_buffer $leaf_master "scan_enable_leaf_[llength $leaves]" $loads $root_net] findITerm A]
 }
+
+# The clock gates lie far apart and their test enables load more than a
+# flop's, so each gate gets a leaf of its own.
+foreach gate $gates {
+  lappend leaves [[add_buffer $leaf_master "scan_enable_leaf_[llength $leaves]" [list $gate] $root_net] findITerm A]
+}
 set trunks {}
 for { set index 0 } { $index < [llength $leaves] } { incr index $trunk_size } {
   set loads [lrange $leaves $index [expr { $index + $trunk_size - 1 }]]
@@ -295,4 +298,4 @@ foreach buffer [concat $trunks [lmap leaf $leaves { $leaf getInst }]] {
   [[$buffer findITerm Y] getNet] setDoNotTouch 1
 }
 global_connect
-puts "scan: scan_en drives [llength $trunks] trunk buffers, [llength $leaves] leaf buffers and [llength $enables] enables"
+puts "scan: scan_en drives [llength $trunks] trunk buffers, [llength $leaves] leaf buffers, [llength $enables] flop enables and [llength $gates] clock gates"

@@ -4,3 +4,17 @@ floorplan-2,power grid (failed),49803,228.96 x 114.48,,,,,,,,,,pdn_channels.rst
 place-1,global placement,49803,228.96 x 114.48,51.6,36.7,299.5,673.4,108.0,0,,13 / 13,,
 place-2,legalization (failed),49803,228.96 x 114.48,51.7,,,,,,,,,legalize_blockages.rst
 place-3,legalized placement,53527,232.74 x 116.37,51.6,34.0,264.4,693.9,108.4,0,25.7,62 / 66,,first_placement.rst
+cts-1,clock tree,59547,228.42 x 114.21,51.6,21.9,310.4,668.7,95.7,0,-90.4,,,clock_trees.rst
+cts-2,clock tree,61642,228.42 x 114.21,,-7.4,152.3,660.7,89.1,-7.4,15.0,,,clock_trees.rst
+cts-3,clock tree,60599,228.42 x 114.21,,17.5,152.5,627.4,135.3,0,12.8,,,clock_trees.rst
+grt-1,global route (failed: pin access),60599,228.42 x 114.21,,,,,,,,,,macro_pin_access.rst
+grt-2,global route,62019,228.42 x 114.21,,24.9,176.0,516.1,129.6,0,0.1,70 / 73,,global_route_overflow.rst
+grt-3,global route,62019,228.42 x 114.21,,24.3,175.9,512.4,130.1,0,1.5,27 / 27,,global_route_overflow.rst
+route-1,final layout,57295,228.42 x 114.21,,75.6,143.7,679.9,109.6,0,2.3,29 / 29,0,supply_beside_macros.rst
+route-2,detailed route (failed),,223.56 x 111.78,,,,,,,,25 / 25,282,macro_pin_access.rst
+route-3,final layout,62312,223.56 x 111.78,,62.2,138.3,,132.4,0,10.8,21 / 21,0,supply_beside_macros.rst
+signoff-1,sign-off (failed),,223.56 x 111.78,,,,,,,-0.7,,197,first_signoff.rst
+signoff-2,sign-off (failed),61166,223.56 x 111.78,55.8,22.8,270.4,673.7,131.8,0,19.6,15 / 15,0,first_signoff.rst
+signoff-3,sign-off (passed),61843,223.56 x 111.78,56.0,29.3,185.9,647.8,129.2,0,17.8,13 / 13,0,first_signoff.rst
+route-4,final layout (TX lane 3 over),62238,223.56 x 111.78,,25.1,143.9,684.0,103.4,0,6.4,16 / 16,0,first_signoff.rst
+signoff-4,sign-off (passed),62202,223.56 x 111.78,56.2,25.1,143.6,683.7,124.7,0,7.9,16 / 16,0,first_signoff.rst
