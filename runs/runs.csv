@@ -1,4 +1,6 @@
 run,stage reached,cells,core (um),utilization (%),core_clk wns (ps),rx_clk wns (ps),hclk wns (ps),tx_clk wns (ps),tns (ps),hold (ps),overflow (gcell edges / tracks),drc,record
+synth-1,synthesis (TRACKER_DEPTH 128),48660,,,-206.3 (estimate),,,,,,,,tracker_depth.rst
+synth-2,synthesis (TRACKER_DEPTH 80),43363,,,,,,,,,,,tracker_depth.rst
 floorplan-1,macro placement,49803,228.96 x 114.48,,,,,,,,,,
 floorplan-2,power grid (failed),49803,228.96 x 114.48,,,,,,,,,,pdn_channels.rst
 place-1,global placement,49803,228.96 x 114.48,51.6,36.7,299.5,673.4,108.0,0,,13 / 13,,
