@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-THREADS ?= 4
+THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 OPEN_ROAD ?= $(shell command -v openroad)
 
