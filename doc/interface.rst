@@ -382,8 +382,9 @@ partner has arrived in this RUN, the block answers each such repeat with one ini
 flit (seq ``X``, flag set, ack ``Y``) in place of its next idle flit, because the
 partner may still be in INIT after losing our echo; after that first flit, repeats
 are ignored. Without the answer, one corrupted echo leaves the partner in INIT for
-good, since it must ignore our idle flits until it is confirmed. The ack of an init flit is never applied. On entering
-RUN both ends number from 0: the next transmit number, the expected number and the
+good, since it must ignore our idle flits until it is confirmed.
+
+The ack of an init flit is never applied. On entering RUN both ends number from 0: the next transmit number, the expected number and the
 oldest unacknowledged number are all 0, and the discard state and any pending retry
 request are cleared.
 
@@ -395,7 +396,7 @@ numbering from 0 while the partner stayed in its old numbering.
 On entering INIT (after reset or from RUN) the block:
 
 * frees every replay entry,
-* drops every request beat that has not been delivered, and gives a bad verdict
+* drops every request beat that has not been offered, and gives a bad verdict
   to every flit that was presented and not yet judged,
 * cancels every live tracker entry (see below), and
 * while not in RUN, accepts and drops every response beat on ``tl_rsp``.
