@@ -141,7 +141,7 @@ place: $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(REPORTS)/3_place_tim
 # Clock tree, routing and the final layout
 
 $(STAMPS)/4_cts.hash: FORCE
-	@$(STAMP) $@ flow/clock_prepare.tcl flow/clock_finish.tcl flow/modes.tcl flow/parasitics.tcl flow/port_registers.tcl
+	@$(STAMP) $@ flow/clock_prepare.tcl flow/scan_reorder.tcl flow/clock_finish.tcl flow/modes.tcl flow/parasitics.tcl flow/port_registers.tcl
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.hash $(RESULTS)/3_place.odb
 	$(FLOW) do-4_1_cts do-4_cts

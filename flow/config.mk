@@ -63,8 +63,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 
+# The chains are stitched again along the built tree before repair, so that
+# consecutive flops share a leaf; the hook goes on into clock_finish.tcl.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)clock_prepare.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_finish.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)scan_reorder.tcl
+
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The flow drops SDC_FILE before the tree, and the port budgets need the

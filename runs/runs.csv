@@ -20,3 +20,6 @@ signoff-2,sign-off (failed),61166,223.56 x 111.78,55.8,22.8,270.4,673.7,131.8,0,
 signoff-3,sign-off (passed),61843,223.56 x 111.78,56.0,29.3,185.9,647.8,129.2,0,17.8,13 / 13,0,first_signoff.rst
 route-4,final layout (TX lane 3 over),62238,223.56 x 111.78,,25.1,143.9,684.0,103.4,0,6.4,16 / 16,0,first_signoff.rst
 signoff-4,sign-off (passed),62202,223.56 x 111.78,56.2,25.1,143.6,683.7,124.7,0,7.9,16 / 16,0,first_signoff.rst
+reorder-1,sign-off (failed: functional loads moved with the scan_out end),58925,223.56 x 111.78,55.1,,,,,,,,,scan_reorder.rst
+reorder-2,sign-off (passed all but the record),59011,223.56 x 111.78,55.3,46.1,141.8,610.3,124.6,0,10.0,23 / 23,0,scan_reorder.rst
+signoff-5,sign-off (passed; the reorder in the base flow),59011,223.56 x 111.78,55.3,52.0,141.8,610.3,124.6,0,12.3,23 / 23,0,scan_reorder.rst
