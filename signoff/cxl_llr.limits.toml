@@ -93,3 +93,9 @@ min = 410
 [[goal]]
 figure = "bench_tx_flits_per_kcycle"
 min = 410
+
+# outline at RTL freeze: 2:1 with the long edge south, the core sized at 52% utilization
+# (core 223.56 x 111.78 um, die 227.88 x 116.10 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26460
