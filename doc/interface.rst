@@ -723,3 +723,36 @@ drives IDLE, as AHB-Lite requires of a master in reset. An access in the first
 cycle after hresetn rises is held until the block's own release and then served.
 An access in the first cycle after core_rst_n or rx_rst_n rises is served as the
 rules above say (ERROR within three hclk cycles of core_rst_n rising).
+
+Scan mode
+---------
+
+Scan mode is for the tester. With scan_mode at 1, the clock mux at the root of
+each of the three clock trees (core_clk, rx_clk and hclk) selects scan_clk, so
+every flop, register file and clock gate of the block runs on the rising edge of
+scan_clk. tx_clk then follows scan_clk inverted and delayed, as it follows core_clk
+in normal operation, and the rx lanes are sampled on the rising edge of scan_clk.
+core_clk, rx_clk and hclk are ignored in scan mode, and scan_clk is ignored with
+scan_mode at 0. The muxes are not glitch free, so scan_mode is changed only while
+the clocks are stopped low and the resets are asserted.
+
+scan_en selects between shift and capture. With scan_en at 1 the flops shift along
+16 chains from scan_in to scan_out and every clock gate is held open. Chain 0
+holds the rx_clk registers, chain 1 the hclk registers and chains 2 to 15 the
+core_clk registers. The chains are stitched in the layout, so in the RTL scan_in
+has no load, scan_en reaches only the test enables of the clock gates, and
+scan_out is 0. With scan_en at 0 the block works as in normal operation, with
+its three domains on one clock: register accesses, link traffic and the
+transaction ports behave as the sections above describe.
+
+The reset synchronizers are bypassed in scan mode, because the tester drives the
+resets as data. Each internal reset follows its pins at once. A domain is reset
+at every rising edge of scan_clk at which one of the pins that reach it (see
+Resets) is low, and the first edge with those pins high is its first edge out of
+reset. That is two scan_clk cycles sooner than in normal operation, where a
+release passes the two flops of a synchronizer. For example, an AHB access in the
+first cycle after hresetn or core_rst_n rises is served like any other, and an
+rx beat at the first edge after rx_rst_n rises is taken. The minimum lengths of
+Resets count three or four cycles of the slowest clock that each reset reaches,
+so in scan mode every reset pin is held low for at least four rising edges of
+scan_clk.

@@ -21,6 +21,14 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "fakeram7_64x21"
 model = ["tb/macros/fakeram7_64x21.sv"]
 
+# scan mode: every domain on scan_clk, resets driven as data
+[[extra_bench]]
+top = "cxl_llr_scan_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tb/cxl_llr_scan_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cxl_llr_func.sdc"]

@@ -38,6 +38,10 @@ module cxl_llr_partner
   // echoes sent after the exchange is confirmed, before we enter RUN
   int run_delay_flits = 0;
   bit drop_block_echoes = 0;
+  // the oldest unacknowledged flit, damaged and at once again whole
+  bit damaged_pair = 0;
+  // the next new protocol flit starts a beat
+  bit align_next = 0;
   int window_limit = 64;
   bit debug = 0;
   int reset_grace = 4;
@@ -449,6 +453,17 @@ module cxl_llr_partner
       flit = control_flit(KIND_INIT, exchange, block_number, 1'b1);
       flit_class = FLIT_INIT;
       answer_pending = 0;
+
+    // The damaged copy starts 28 bytes into a beat, so the whole one ends three beats after it.
+    end else if (damaged_pair && bytes_pushed % 32 != 28) begin
+      flit = control_flit(KIND_IDLE, wire_next, ack_to_send(), 1'b0);
+      flit_class = FLIT_IDLE;
+    end else if (damaged_pair) begin
+      flit = seal(set_ack(replay_flits[oldest], ack_to_send()));
+      flit_class = FLIT_PROTOCOL;
+      inject_damage = DAMAGE_PAYLOAD;
+      push_flit(damage(flit, flit_class), flit_class, 0, 1, 0);
+      damaged_pair = 0;
     end else if (replaying && (core_cycle < replay_hold_until || $urandom_range(99) < replay_idle_percent)) begin
       flit = control_flit(KIND_IDLE, wire_next, ack_to_send(), 1'b0);
       flit_class = FLIT_IDLE;
@@ -465,7 +480,8 @@ module cxl_llr_partner
       refill();
       in_flight = next_seq - oldest;
       if (pending_slots.size() > 0 || request_budget != 0 && $urandom_range(99) < empty_flit_percent) begin
-        if (int'(in_flight) < window_limit) begin
+        if (int'(in_flight) < window_limit && !(align_next && bytes_pushed % 32 != 0)) begin
+          align_next = 0;
           flit = new_protocol_flit();
           replay_flits[next_seq] = flit;
           model.host_flit_sent(next_seq, flit);

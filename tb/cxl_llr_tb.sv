@@ -246,6 +246,11 @@ module cxl_llr_tb;
 
   always @(posedge core_clk) core_cycle++;
 
+  // cycles of the verdicts at the port
+  longint verdict_cycles[$];
+
+  always @(negedge core_clk) if (tl_verdict_valid === 1'b1) verdict_cycles.push_back(core_cycle);
+
   // tx_clk is core_clk inverted, and its delay is well under a quarter period
   always @(core_clk) begin
     #(0.00025 * core_high_ps);
@@ -924,6 +929,8 @@ module cxl_llr_tb;
   task automatic test_registers();
     logic [31:0] value;
     int base;
+    int refused;
+    int close_pairs;
     #(20.0 + 0.001 * $urandom_range(4000));
     rx_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -1007,6 +1014,58 @@ module cxl_llr_tb;
     quiesce(3000);
     expect_reg(REG_TRACKER_COUNT, 32'd0, 32'hFFFF_FFFF, "TRACKER_COUNT after the answers");
 
+    // All 80 entries are taken before a read is refused. The last three reads come in one flit,
+    // which must be taken with exactly three entries free.
+    tl.hold_answers = 1;
+    base = partner.retry_flits_seen;
+    while (tl.live_indexes() < 77) begin
+      send_requests(77 - tl.live_indexes() < 3 ? 77 - tl.live_indexes() : 3);
+      cycles(30);
+    end
+    send_requests(3);
+    cycles(60);
+    if (partner.retry_flits_seen != base) error($sformatf("reads refused with %0d tracker entries taken", tl.live_indexes()));
+    expect_reg(REG_TRACKER_COUNT, 32'd80, 32'hFFFF_FFFF, "TRACKER_COUNT with every entry taken");
+
+    // From a full tracker we answer three reads, which go on offer, and then the reads of
+    // entries e - 1, e and e + 1, and send two flits of three reads back to back. The offers
+    // take e - 1 and e + 1 in the cycle of the first flit's take and e in the next, so e must
+    // be on offer when the second flit reaches the unpacker two cycles after the first. Their
+    // verdicts leave as far apart as they arrived, and the pair is sent again until it was
+    // that close. Every entry but the first and the last takes the place of e.
+    close_pairs = 0;
+    for (int entry = 1; entry < 79 && partner.retry_flits_seen == base; entry++) begin
+      for (int attempt = 0; attempt < 4 && partner.retry_flits_seen == base; attempt++) begin
+        tl.answer_entry(7'((entry + 20) % 80));
+        tl.answer_entry(7'((entry + 40) % 80));
+        tl.answer_entry(7'((entry + 60) % 80));
+        tl.answer_entry(7'(entry - 1));
+        tl.answer_entry(7'(entry));
+        tl.answer_entry(7'(entry + 1));
+        for (int waited = 0; waited < 200 && tl.live_indexes() > 74; waited++) cycles(1);
+        cycles(10);
+        verdict_cycles.delete();
+        partner.align_next = 1;
+        send_requests(6);
+        for (int waited = 0; waited < 200 && tl.live_indexes() < 80 && partner.retry_flits_seen == base; waited++) cycles(1);
+        cycles(12);
+        if (partner.retry_flits_seen != base) error($sformatf("flit of three reads refused with entries %0d to %0d free", entry - 1, entry + 1));
+        else if (verdict_cycles.size() != 2) error($sformatf("%0d verdicts for two flits", verdict_cycles.size()));
+        else if (verdict_cycles[1] - verdict_cycles[0] == 2) begin
+          close_pairs++;
+          break;
+        end
+      end
+    end
+    $display("bench: %0d of 78 tracker entries met a flit two cycles behind a take of three", close_pairs);
+    if (close_pairs != 78) error($sformatf("only %0d of 78 tracker entries met a flit two cycles behind a take of three", close_pairs));
+    send_requests(1);
+    wait_retry_from_block(base, 400, "read with every tracker entry taken");
+    expect_reg(REG_TRACKER_COUNT, 32'd80, 32'hFFFF_FFFF, "TRACKER_COUNT after a refusal");
+    tl.hold_answers = 0;
+    quiesce(3000);
+    clear_counters();
+
     // counters cleared by any write
     for (int round = 0; round < 3; round++) begin
       base = partner.retry_flits_seen;
@@ -1082,6 +1141,39 @@ module cxl_llr_tb;
     partner.ignore_retry = 0;
     cycles(300);
     reg_write(REG_STATUS, 32'h100);
+
+    // A flit numbered E that meets the bad verdict of the flit before it is refused, and a
+    // refusal starts the repeat count again. We send flit E damaged and at once again whole,
+    // the good copy ending three beats after the damaged one, so it reaches the unpacker
+    // three cycles or more later: in the cycle of the bad verdict, where it is refused, or
+    // after it, where it is accepted. Either way the next timer repeat, with RETRY_LIMIT 2,
+    // must not set link_error.
+    reg_write(REG_RETRY_LIMIT, 32'd2);
+    reg_write(REG_RETRY_TIMEOUT, 32'd64);
+    refused = 0;
+    for (int round = 0; round < 6; round++) begin
+      int good;
+      partner.ignore_retry = 1;
+      base = partner.retry_flits_seen;
+      partner.inject_damage = DAMAGE_PAYLOAD;
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      partner.request_budget = 1;
+      wait_retry_from_block(base, 400, "flit sent twice");
+      wait_retry_from_block(base + 1, 400, "flit sent twice, first repeat");
+      good = tl.good_count;
+      partner.damaged_pair = 1;
+      for (int waited = 0; waited < 200 && partner.retry_flits_seen < base + 3 && tl.good_count == good; waited++) cycles(1);
+      if (partner.retry_flits_seen >= base + 3) begin
+        refused++;
+        partner.start_replay(partner.retry_acks[$]);
+      end else if (tl.good_count == good) error("flit sent twice: neither accepted nor repeated");
+      partner.ignore_retry = 0;
+      cycles(150);
+      expect_reg(REG_STATUS, 32'h005, 32'h707, "flit sent twice");
+      reg_write(REG_STATUS, 32'h100);
+    end
+    $display("bench: %0d of 6 flits sent twice met the bad verdict of their damaged copy", refused);
+    if (refused == 0) error("no flit sent twice met the bad verdict of its damaged copy");
     reg_write(REG_RETRY_LIMIT, 32'd8);
     reg_write(REG_RETRY_TIMEOUT, 32'd512);
 

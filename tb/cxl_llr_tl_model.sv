@@ -302,44 +302,56 @@ module cxl_llr_tl_model
   // responses
 
   function void release_answers();
-    while (!hold_answers && answers.size() > 0 && answers[0].due <= core_cycle) begin
-      answer_t item;
-      slot_t header;
-      item = answers.pop_front();
-      if (item.is_read) begin
-        header = item.header;
-        header[3:0] = OPCODE_MEM_DATA;
-        header[23:4] = $urandom();
-        out_slots.push_back(header);
-        out_is_header.push_back(1);
-        out_index.push_back(int'(item.index));
+    while (!hold_answers && answers.size() > 0 && answers[0].due <= core_cycle) queue_answer(answers.pop_front());
+  endfunction
+
+  // The held read of one tracker entry, answered now
+  function void answer_entry(logic [6:0] index);
+    foreach (answers[position]) begin
+      if (answers[position].is_read && answers[position].index == index) begin
+        queue_answer(answers[position]);
+        answers.delete(position);
+        return;
+      end
+    end
+    error($sformatf("no read held for tracker entry %0d", index));
+  endfunction
+
+  function void queue_answer(answer_t item);
+    slot_t header;
+    if (item.is_read) begin
+      header = item.header;
+      header[3:0] = OPCODE_MEM_DATA;
+      header[23:4] = $urandom();
+      out_slots.push_back(header);
+      out_is_header.push_back(1);
+      out_index.push_back(int'(item.index));
+      out_read_id.push_back(item.read_id);
+      out_invalid.push_back(0);
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        out_slots.push_back(read_chunk(item.header, chunk));
+        out_is_header.push_back(0);
+        out_index.push_back(-1);
         out_read_id.push_back(item.read_id);
         out_invalid.push_back(0);
-        for (int chunk = 0; chunk < 4; chunk++) begin
-          out_slots.push_back(read_chunk(item.header, chunk));
-          out_is_header.push_back(0);
-          out_index.push_back(-1);
-          out_read_id.push_back(item.read_id);
-          out_invalid.push_back(0);
-        end
-      end else begin
-        header = item.header;
-        header[3:0] = OPCODE_CMP;
-        out_slots.push_back(header);
-        out_is_header.push_back(1);
-        out_index.push_back(-1);
-        out_read_id.push_back(-1);
-        out_invalid.push_back(0);
       end
-      if ($urandom_range(99) < credit_percent) begin
-        header = {$urandom(), $urandom(), $urandom(), $urandom()};
-        header[3:0] = OPCODE_CREDIT;
-        out_slots.push_back(header);
-        out_is_header.push_back(1);
-        out_index.push_back(-1);
-        out_read_id.push_back(-1);
-        out_invalid.push_back(0);
-      end
+    end else begin
+      header = item.header;
+      header[3:0] = OPCODE_CMP;
+      out_slots.push_back(header);
+      out_is_header.push_back(1);
+      out_index.push_back(-1);
+      out_read_id.push_back(-1);
+      out_invalid.push_back(0);
+    end
+    if ($urandom_range(99) < credit_percent) begin
+      header = {$urandom(), $urandom(), $urandom(), $urandom()};
+      header[3:0] = OPCODE_CREDIT;
+      out_slots.push_back(header);
+      out_is_header.push_back(1);
+      out_index.push_back(-1);
+      out_read_id.push_back(-1);
+      out_invalid.push_back(0);
     end
   endfunction
 
