@@ -295,7 +295,7 @@ CHAIN_LOG := $(LOGS)/3_1_place_gp_skip_io.log
 CELL_MODELS := $(CHECKS)/models/cells.f
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 
-.PHONY: clock-report design-figures scan-shift xcheck checks-selftest
+.PHONY: clock-report design-figures scan-shift xcheck
 
 # One session for each corner, and both run before the target fails
 clock-report: $(CLOCK_DB) $(FLOW_VARS)
@@ -339,26 +339,89 @@ xcheck: $(RESULTS)/3_place.def $(CELL_MODELS)
 	done; \
 	test $$failed -eq 0
 
-# Every check must reject a bad input: a database before the clock tree, a
-# copy with every RVT cell on SLVT, a chain report with a garbled line, a
-# netlist with one chain cut and one whose tl_link_up floats.
-CHECKS_SELFTEST := $(CHECKS)/selftest
-checks-selftest: $(RESULTS)/3_place.def $(FLOW_VARS) $(CELL_MODELS)
-	mkdir -p $(CHECKS_SELFTEST)
-	! ($(IN_FLOW) CHECK_DB=$(RESULTS)/3_place.odb CHECK_CORNER=SS CHECK_REPORTS=$(CHECKS_SELFTEST) \
-	  $(ROUTER) scripts/clock_report.tcl) > $(CHECKS_SELFTEST)/clock.log 2>&1
-	grep -q 'FAIL clock_report: no clock tree' $(CHECKS_SELFTEST)/clock.log
-	SWAP_FROM=$(RESULTS)/3_place.odb SWAP_TO=$(CHECKS_SELFTEST)/slvt.odb \
-	  $(ROUTER) tests/cases/slvt_swap.tcl > $(CHECKS_SELFTEST)/slvt_swap.log 2>&1
-	! CHECK_DB=$(CHECKS_SELFTEST)/slvt.odb $(ROUTER) scripts/design_figures.tcl > $(CHECKS_SELFTEST)/figures.log 2>&1
-	grep -q 'FAIL SLVT share' $(CHECKS_SELFTEST)/figures.log
-	sed 's/^\(scan: chain 7 has [0-9]*\) flops,/\1 flop,/' $(CHAIN_LOG) > $(CHECKS_SELFTEST)/chains.log
-	! python3 scripts/scan_chains.py $(CHECKS_SELFTEST)/chains.log 2> $(CHECKS_SELFTEST)/chains.err
-	grep -q 'cannot parse' $(CHECKS_SELFTEST)/chains.err
-	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECKS_SELFTEST)/cut_chain.v
-	! ($(SCAN_SHIFT) $(CHECKS_SELFTEST)/cut_chain.v) > $(CHECKS_SELFTEST)/scan_shift.log 2>&1
-	grep -q 'chains failed' $(CHECKS_SELFTEST)/scan_shift.log
-	sed 's/\.Y(tl_link_up)/.Y()/' $(CHECK_NETLIST) > $(CHECKS_SELFTEST)/floating.v
-	! $(XCHECK) $(CHECKS_SELFTEST)/floating.v > $(CHECKS_SELFTEST)/xcheck.log 2>&1
-	grep -q 'tl_link_up unknown' $(CHECKS_SELFTEST)/xcheck.log
-	@echo "checks-selftest: every bad input rejected"
+# Own checks for the fault entries of the sign-off configuration. Each own-*
+# target runs one check on plain paths, never as prerequisites, so it cannot
+# start the flow, and prints the lines that tell a pass from a failure. Each
+# fault-* target plants a bad input in place of the good one. They write over
+# built files, so they refuse to run where build is our link: sign-off runs
+# them in its copy of the project, where build is a folder of its own.
+
+OWN_DIR := build/checks/own
+OWN_CLOCK_DB ?= $(RESULTS)/4_cts.odb
+OWN_FIGURES_DB ?= $(RESULTS)/3_place.odb
+OWN_NETLIST ?= $(RESULTS)/3_place.v
+OWN_PLACE_DEF ?= $(RESULTS)/3_place.def
+
+.PHONY: own-clock own-figures own-chains own-scan-shift own-xcheck own-floorplan \
+  fault-before-clock-tree fault-slvt fault-garbled-chain fault-cut-chain fault-floating-link-up \
+  fault-rotated-tracker fault-supply-layers
+
+own-clock:
+	mkdir -p $(OWN_DIR)
+	($(IN_FLOW) CHECK_DB=$(OWN_CLOCK_DB) CHECK_CORNER=SS CHECK_REPORTS=$(OWN_DIR) \
+	  $(ROUTER) scripts/clock_report.tcl) > $(OWN_DIR)/clock.log 2>&1 \
+	  || { grep '^FAIL' $(OWN_DIR)/clock.log || tail -n 5 $(OWN_DIR)/clock.log; exit 1; }
+	grep '^clock_report:' $(OWN_DIR)/clock.log
+
+own-figures:
+	mkdir -p $(OWN_DIR)
+	CHECK_DB=$(OWN_FIGURES_DB) $(ROUTER) scripts/design_figures.tcl > $(OWN_DIR)/figures.log 2>&1 \
+	  || { grep '^FAIL' $(OWN_DIR)/figures.log || tail -n 5 $(OWN_DIR)/figures.log; exit 1; }
+	grep '^PASS' $(OWN_DIR)/figures.log
+
+own-chains:
+	python3 scripts/scan_chains.py $(CHAIN_LOG) 2>&1
+
+own-scan-shift:
+	mkdir -p $(OWN_DIR)
+	$(SCAN_SHIFT) $(OWN_NETLIST) > $(OWN_DIR)/scan_shift.log 2>&1 || { tail -n 24 $(OWN_DIR)/scan_shift.log; exit 1; }
+	grep 'all 16 chains passed' $(OWN_DIR)/scan_shift.log
+
+own-xcheck:
+	mkdir -p $(OWN_DIR)
+	$(XCHECK) $(OWN_NETLIST) > $(OWN_DIR)/xcheck.log 2>&1 || { tail -n 5 $(OWN_DIR)/xcheck.log; exit 1; }
+	grep '^xcheck:' $(OWN_DIR)/xcheck.log
+
+own-floorplan:
+	mkdir -p $(OWN_DIR)
+	($(IN_FLOW) CHECK_DEF=$(OWN_PLACE_DEF) $(CHECK_FLOORPLAN)) > $(OWN_DIR)/floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|check_floorplan)' $(OWN_DIR)/floorplan.log || tail -n 5 $(OWN_DIR)/floorplan.log; exit 1; }
+	grep '^check_floorplan' $(OWN_DIR)/floorplan.log
+
+FAULT_GUARD = test ! -L build || { echo "$@ writes over built files, so it runs only in sign-off's copy"; exit 1; }
+
+# a database from before the clock tree
+fault-before-clock-tree:
+	@$(FAULT_GUARD)
+	cp $(RESULTS)/3_place.odb $(OWN_CLOCK_DB)
+
+# every RVT cell on its SLVT twin
+fault-slvt:
+	@$(FAULT_GUARD)
+	SWAP_FROM=$(OWN_FIGURES_DB) SWAP_TO=$(OWN_FIGURES_DB) $(ROUTER) tests/cases/slvt_swap.tcl
+
+# a chain report that reads 'flop' for 'flops'
+fault-garbled-chain:
+	@$(FAULT_GUARD)
+	sed -i 's/^\(scan: chain 7 has [0-9]*\) flops,/\1 flop,/' $(CHAIN_LOG)
+
+# the first chain cut at its first scan input
+fault-cut-chain:
+	@$(FAULT_GUARD)
+	sed -i '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(OWN_NETLIST)
+
+# tl_link_up left without a driver
+fault-floating-link-up:
+	@$(FAULT_GUARD)
+	sed -i 's/\.Y(tl_link_up)/.Y()/' $(OWN_NETLIST)
+
+# the tracker macro turned by 90 degrees
+fault-rotated-tracker:
+	@$(FAULT_GUARD)
+	sed -i -E '/ fakeregfile_128x64 /s/ (N|FN|S|FS) ;/ E ;/' $(OWN_PLACE_DEF)
+
+# signal routing allowed onto the supply layer M8
+fault-supply-layers:
+	@$(FAULT_GUARD)
+	sed -i 's/^export MAX_ROUTING_LAYER="M7"$$/export MAX_ROUTING_LAYER="M8"/' $(FLOW_VARS)
+	grep -q '^export MAX_ROUTING_LAYER="M8"$$' $(FLOW_VARS)
