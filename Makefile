@@ -261,7 +261,7 @@ model:
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff: gds views
 	@failed=0; \
 	signoff run signoff/cxl_llr.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
@@ -425,3 +425,93 @@ fault-supply-layers:
 	@$(FAULT_GUARD)
 	sed -i 's/^export MAX_ROUTING_LAYER="M7"$$/export MAX_ROUTING_LAYER="M8"/' $(FLOW_VARS)
 	grep -q '^export MAX_ROUTING_LAYER="M8"$$' $(FLOW_VARS)
+
+# Hand-off views of the final layout, for the chip's integration. The views
+# of each flow variant are built in a folder of their own. The abstract and
+# the two timing models are committed under views/ only by views-commit, so
+# that sign-off can hold the committed copies to a fresh build.
+
+VIEWS := build/views/$(FLOW_VARIANT)
+VIEWS_LOGS := $(VIEWS)/logs
+VIEWS_SESSION = $(IN_FLOW) VIEWS_DB=$(CURDIR)/$(RESULTS)/6_final.odb VIEWS_DIR=$(CURDIR)/$(VIEWS)
+VIEWS_BUILT := $(addprefix $(VIEWS)/cxl_llr,.gds .lef .v _physical.v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+VIEWS_COMMITTED := views/cxl_llr.lef views/cxl_llr_SS.lib views/cxl_llr_FF.lib
+
+.PHONY: views views-commit views-check views-check-selftest
+
+views: $(VIEWS_BUILT)
+
+$(VIEWS_LOGS):
+	mkdir -p $@
+
+$(VIEWS)/cxl_llr.gds: $(RESULTS)/6_final.gds | $(VIEWS_LOGS)
+	cp $< $@
+
+$(VIEWS)/cxl_llr_func.sdc: $(RESULTS)/6_final.def | $(VIEWS_LOGS)
+	cp $(RESULTS)/6_final.sdc $@
+
+$(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr.v $(VIEWS)/cxl_llr_physical.v &: \
+    $(RESULTS)/6_final.def $(FLOW_VARS) flow/views_layout.tcl | $(VIEWS_LOGS)
+	$(VIEWS_SESSION) $(ROUTER) flow/views_layout.tcl > $(VIEWS_LOGS)/layout.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_LOGS)/layout.log; exit 1; }
+
+# write_timing_model counts the driving cell of the clock ports into every
+# arc, so the models are written from a copy of the constraints without it.
+$(VIEWS)/cxl_llr_func_model.sdc: $(FLOW_SDC) | $(VIEWS_LOGS)
+	grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
+
+$(VIEWS)/cxl_llr_%.lib $(VIEWS)/cxl_llr_%.spef: $(RESULTS)/6_final.def $(FLOW_VARS) \
+    $(VIEWS)/cxl_llr_func_model.sdc flow/views_timing.tcl | $(VIEWS_LOGS)
+	$(VIEWS_SESSION) VIEWS_CORNER=$* VIEWS_SDC=$(CURDIR)/$(VIEWS)/cxl_llr_func_model.sdc \
+	  $(ROUTER) flow/views_timing.tcl > $(VIEWS_LOGS)/timing_$*.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_LOGS)/timing_$*.log; exit 1; }
+
+$(VIEWS)/cxl_llr_shift.sdc: $(VIEWS)/cxl_llr_SS.spef $(VIEWS)/cxl_llr_FF.spef \
+    constraints/cxl_llr_shift.sdc flow/views_sdc.tcl
+	$(VIEWS_SESSION) VIEWS_MODE=shift VIEWS_MODE_SDC=$(CURDIR)/constraints/cxl_llr_shift.sdc \
+	  $(ROUTER) flow/views_sdc.tcl > $(VIEWS_LOGS)/sdc_shift.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_LOGS)/sdc_shift.log; exit 1; }
+
+views-commit: $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib
+	mkdir -p views
+	cp $^ views/
+
+# Read-back of the committed views, one fresh session for each corner, against
+# the ports of the final netlist
+VIEWS_CHECK := build/views_check
+VIEWS_NETLIST ?= $(RESULTS)/6_final.v
+READ_VIEWS = VIEWS_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  VIEWS_NETLIST=$(VIEWS_NETLIST) $(ROUTER) scripts/read_views.tcl
+
+views-check: $(VIEWS_COMMITTED) $(VIEWS_NETLIST)
+	mkdir -p $(VIEWS_CHECK)
+	failed=0; \
+	for corner in SS FF; do \
+	  VIEWS_CHECK_DIR=$(VIEWS_CHECK) VIEWS_CORNER=$$corner VIEWS_LEF=views/cxl_llr.lef \
+	    VIEWS_LIB=views/cxl_llr_$$corner.lib $(READ_VIEWS) > $(VIEWS_CHECK)/read_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|read_views)' $(VIEWS_CHECK)/read_$$corner.log || tail -n 5 $(VIEWS_CHECK)/read_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+	{ echo "# written by make views-check (scripts/read_views.tcl)"; \
+	  grep -h '^read_views' $(VIEWS_CHECK)/read_{SS,FF}.log; } > views/readback.txt
+
+# The read-back must reject a truncated abstract, an abstract short of one
+# pin and a truncated timing model.
+VIEWS_SELFTEST := $(VIEWS_CHECK)/selftest
+READ_SELFTEST = VIEWS_CHECK_DIR=$(VIEWS_SELFTEST) VIEWS_CORNER=SS $(READ_VIEWS)
+
+views-check-selftest: $(VIEWS_COMMITTED) $(VIEWS_NETLIST)
+	mkdir -p $(VIEWS_SELFTEST)
+	head -c 100000 views/cxl_llr.lef > $(VIEWS_SELFTEST)/truncated.lef
+	! VIEWS_LEF=$(VIEWS_SELFTEST)/truncated.lef VIEWS_LIB=views/cxl_llr_SS.lib $(READ_SELFTEST) \
+	  > $(VIEWS_SELFTEST)/truncated_lef.log 2>&1
+	grep -q '^FAIL .*truncated.lef does not load' $(VIEWS_SELFTEST)/truncated_lef.log
+	sed '/^  PIN tx_valid$$/,/^  END tx_valid$$/d' views/cxl_llr.lef > $(VIEWS_SELFTEST)/short.lef
+	! VIEWS_LEF=$(VIEWS_SELFTEST)/short.lef VIEWS_LIB=views/cxl_llr_SS.lib $(READ_SELFTEST) \
+	  > $(VIEWS_SELFTEST)/short_lef.log 2>&1
+	grep -q '^FAIL .*short.lef has 1206 signal pins, the design 1207 ports' $(VIEWS_SELFTEST)/short_lef.log
+	head -n 20000 views/cxl_llr_SS.lib > $(VIEWS_SELFTEST)/truncated.lib
+	! VIEWS_LEF=views/cxl_llr.lef VIEWS_LIB=$(VIEWS_SELFTEST)/truncated.lib $(READ_SELFTEST) \
+	  > $(VIEWS_SELFTEST)/truncated_lib.log 2>&1
+	grep -q '^FAIL .*truncated.lib does not load' $(VIEWS_SELFTEST)/truncated_lib.log
+	@echo "views-check-selftest: every bad input rejected"

@@ -106,6 +106,15 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# hand-off views, copied from the build by make views-commit
+[[rebuilt]]
+committed = "views/cxl_llr.lef"
+built = "build/views/$variant/cxl_llr.lef"
+
+[[rebuilt]]
+committed = "views/cxl_llr_*.lib"
+built = "build/views/$variant/cxl_llr_*.lib"
+
 [files]
 synth = "build/synth/cxl_llr.v"
 def = "build/flow/results/asap7/cxl_llr/$variant/6_final.def"
