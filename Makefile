@@ -515,3 +515,63 @@ views-check-selftest: $(VIEWS_COMMITTED) $(VIEWS_NETLIST)
 	  > $(VIEWS_SELFTEST)/truncated_lib.log 2>&1
 	grep -q '^FAIL .*truncated.lib does not load' $(VIEWS_SELFTEST)/truncated_lib.log
 	@echo "views-check-selftest: every bad input rejected"
+
+# Hand-off reports of the routed block: the pin order of both edges and the
+# lane tables. Both read the final layout as it stands and never start the
+# flow, so a stale layout must be rebuilt with make gds first.
+
+HANDOFF_DEF ?= $(RESULTS)/6_final.def
+PINS_DIR := build/pins
+PIN_TABLE = python3 scripts/pin_table.py --south flow/pins/south.txt --north flow/pins/north.txt
+
+.PHONY: pin-table pin-table-selftest lane-report
+
+pin-table:
+	mkdir -p $(PINS_DIR)
+	$(PIN_TABLE) $(HANDOFF_DEF) -o $(PINS_DIR)/pin_table.rst
+
+# The pin table must reject a DEF without pins, a pin it cannot read, a pin
+# off the north and south edges, and two pins swapped against the order files.
+PINS_SELFTEST := $(PINS_DIR)/selftest
+pin-table-selftest:
+	mkdir -p $(PINS_SELFTEST)
+	sed -n '/^UNITS /p; /^DIEAREA /p; /^PINS /,/^END PINS/p' $(HANDOFF_DEF) > $(PINS_SELFTEST)/pins.def
+	$(PIN_TABLE) $(PINS_SELFTEST)/pins.def -o $(PINS_SELFTEST)/pins.rst
+	sed '/^PINS /,/^END PINS/d' $(PINS_SELFTEST)/pins.def > $(PINS_SELFTEST)/no_pins.def
+	! $(PIN_TABLE) $(PINS_SELFTEST)/no_pins.def -o $(PINS_SELFTEST)/out.rst 2> $(PINS_SELFTEST)/no_pins.err
+	grep -q 'has no PINS section' $(PINS_SELFTEST)/no_pins.err
+	sed '/^ *- rx_clk /,/;/s/ ) N ;/ ) ;/' $(PINS_SELFTEST)/pins.def > $(PINS_SELFTEST)/garbled.def
+	! $(PIN_TABLE) $(PINS_SELFTEST)/garbled.def -o $(PINS_SELFTEST)/out.rst 2> $(PINS_SELFTEST)/garbled.err
+	grep -q 'cannot parse pin - rx_clk' $(PINS_SELFTEST)/garbled.err
+	sed '/^ *- rx_clk /,/;/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 58050 )/' $(PINS_SELFTEST)/pins.def > $(PINS_SELFTEST)/off_edge.def
+	! $(PIN_TABLE) $(PINS_SELFTEST)/off_edge.def -o $(PINS_SELFTEST)/out.rst 2> $(PINS_SELFTEST)/off_edge.err
+	grep -q 'rx_clk is not on the north or south edge' $(PINS_SELFTEST)/off_edge.err
+	sed -e 's/^\( *- \)tx_lane2\[3\] + NET tx_lane2\[3\] /\1swap + NET swap /' \
+	  -e 's/^\( *- \)tx_lane2\[4\] + NET tx_lane2\[4\] /\1tx_lane2[3] + NET tx_lane2[3] /' \
+	  -e 's/^\( *- \)swap + NET swap /\1tx_lane2[4] + NET tx_lane2[4] /' $(PINS_SELFTEST)/pins.def > $(PINS_SELFTEST)/swapped.def
+	! $(PIN_TABLE) $(PINS_SELFTEST)/swapped.def -o $(PINS_SELFTEST)/out.rst 2> $(PINS_SELFTEST)/swapped.err
+	grep -q 'is tx_lane2\[4\], flow/pins/south.txt puts tx_lane2\[3\] there' $(PINS_SELFTEST)/swapped.err
+	@echo "pin-table-selftest: every bad input rejected"
+
+# The clock report on the final database writes the lane tables as it checks
+# them. It reads the extracted parasitics of the final layout, because the
+# placement estimates that it falls back on (LANE_SPEF empty) are several
+# picoseconds off on a routed layout.
+LANES_DIR := build/lanes
+LANE_DB ?= $(RESULTS)/6_final.odb
+LANE_SPEF ?= $(RESULTS)/6_final.spef
+
+lane-report:
+	mkdir -p $(LANES_DIR)
+	failed=0; \
+	for corner in SS FF; do \
+	  rm -f $(LANES_DIR)/clock_$${corner}_{rx,tx}_lanes.txt $(LANES_DIR)/{rx,tx}_lanes_$$corner.txt; \
+	  ($(IN_FLOW) CHECK_DB=$(LANE_DB) CHECK_SPEF=$(LANE_SPEF) CHECK_CORNER=$$corner CHECK_REPORTS=$(LANES_DIR) \
+	    $(ROUTER) scripts/clock_report.tcl) > $(LANES_DIR)/lanes_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(FAIL|clock_report)' $(LANES_DIR)/lanes_$$corner.log || tail -n 5 $(LANES_DIR)/lanes_$$corner.log; \
+	  for side in rx tx; do \
+	    mv $(LANES_DIR)/clock_$${corner}_$${side}_lanes.txt $(LANES_DIR)/$${side}_lanes_$$corner.txt || failed=1; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+	@echo "lane-report: $(LANES_DIR)/{rx,tx}_lanes_{SS,FF}.txt"
