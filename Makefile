@@ -575,3 +575,31 @@ lane-report:
 	done; \
 	test $$failed -eq 0
 	@echo "lane-report: $(LANES_DIR)/{rx,tx}_lanes_{SS,FF}.txt"
+
+# Hold endpoints and hold buffers by class, and the hold slack that each
+# class loses between an estimate stage and the extracted layout, at FF in
+# both modes. It reads saved databases only and never starts the flow.
+# HOLD_DB is a routed database with its SPEF beside it, and HOLD_STAGE the
+# stage of the same variant to compare it with (5_1_grt on the global
+# routes, 4_cts on placement).
+
+HOLD_DIR ?= build/hold_classes
+HOLD_DB ?= $(RESULTS)/6_final.odb
+HOLD_STAGE ?= 5_1_grt
+HOLD_SESSIONS := estimate:func:FF final:func:FF estimate:shift:FF final:shift:FF final:func:SS
+HOLD_SESSION = $(IN_FLOW) HOLD_DIR=$(HOLD_DIR) HOLD_DB=$(HOLD_DB) HOLD_STAGE=$(HOLD_STAGE)
+HOLD_SCRIPT = $(ROUTER) scripts/hold_classes.tcl
+
+.PHONY: hold-classes
+
+hold-classes:
+	mkdir -p $(HOLD_DIR)
+	for session in $(HOLD_SESSIONS); do \
+	  IFS=: read -r step mode corner <<< "$$session"; \
+	  log=$(HOLD_DIR)/$${step}_$${mode}_$$corner.log; \
+	  $(HOLD_SESSION) HOLD_STEP=$$step HOLD_MODE=$$mode HOLD_CORNER=$$corner $(HOLD_SCRIPT) > $$log 2>&1 \
+	    || { tail -n 5 $$log; exit 1; }; \
+	  grep '^hold_classes:' $$log; \
+	done
+	$(HOLD_SESSION) HOLD_STEP=tables $(HOLD_SCRIPT) > $(HOLD_DIR)/tables.log 2>&1 || { tail -n 5 $(HOLD_DIR)/tables.log; exit 1; }
+	cat $(HOLD_DIR)/hold_classes.txt
