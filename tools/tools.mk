@@ -9,8 +9,10 @@ SYNTH_DIR      ?= build/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/cxl_llr.v
 SYNTH          = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) design.json $(SYNTH_DIR)
 
-# place and route, as OPENROAD_EXE for the flow
+# place and route, as OPENROAD_EXE for the flow, and its own repair of a
+# routed layout for flow/eco.tcl
 PNR_EXE        := $(shell command -v laypnr)
+ROUTED_REPAIR_SCRIPT := tools/routed_repair.tcl
 
 # simulation
 SIM            := poppy sim
