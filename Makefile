@@ -155,8 +155,18 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash $(RESULTS)/4_cts.odb
 $(STAMPS)/5_2_route.hash: FORCE
 	@$(STAMP) $@ flow/route_check.tcl
 
-$(RESULTS)/5_route.odb: $(STAMPS)/5_2_route.hash $(RESULTS)/5_1_grt.odb
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_2_route.hash $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell
+
+# Repair on extracted wires, with incremental routing, before the final report
+$(STAMPS)/5_4_eco.hash: FORCE
+	@$(STAMP) $@ flow/eco.tcl $(ROUTED_REPAIR_SCRIPT) flow/modes.tcl flow/parasitics.tcl
+
+$(RESULTS)/5_route.odb: $(STAMPS)/5_4_eco.hash $(RESULTS)/5_3_fillcell.odb $(FLOW_VARS)
+	$(IN_FLOW) ROUTED_REPAIR_SCRIPT=$(CURDIR)/$(ROUTED_REPAIR_SCRIPT) $(ROUTER) flow/eco.tcl \
+	  > $(LOGS)/5_4_eco.log 2>&1 || { tail -n 20 $(LOGS)/5_4_eco.log; exit 1; }
+	grep '^eco' $(LOGS)/5_4_eco.log
+	$(FLOW) do-5_route.sdc
 
 $(STAMPS)/6_final.hash: FORCE
 	@$(STAMP) $@ flow/final_prepare.tcl

@@ -82,6 +82,10 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 25
 
+# Repair of the routed layout on extracted wires (flow/eco.tcl)
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 3
+
 # Routing
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_prepare.tcl
