@@ -278,7 +278,8 @@ signoff: gds views
 	test $$failed -eq 0
 
 # Our own checks of the routed layout, for what sign-off does not measure
-FINAL_CHECKS = CLOCK_DB=$(RESULTS)/6_final.odb FIGURES_DB=$(RESULTS)/6_final.odb CHECK_NETLIST=$(RESULTS)/6_final.v
+FINAL_CHECKS = CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
+  FIGURES_DB=$(RESULTS)/6_final.odb CHECK_NETLIST=$(RESULTS)/6_final.v
 
 own-checks: $(RESULTS)/6_final.def
 	@passed=0; failed=0; \
@@ -299,6 +300,7 @@ FORCE:
 
 CHECKS := build/checks
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
 FIGURES_DB ?= $(RESULTS)/3_place.odb
 CHECK_NETLIST ?= $(RESULTS)/3_place.v
 CHAIN_LOG := $(LOGS)/3_1_place_gp_skip_io.log
@@ -312,7 +314,7 @@ clock-report: $(CLOCK_DB) $(FLOW_VARS)
 	mkdir -p $(CHECKS)
 	failed=0; \
 	for corner in SS FF; do \
-	  ($(IN_FLOW) CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS) \
+	  ($(IN_FLOW) CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS) \
 	    $(ROUTER) scripts/clock_report.tcl) > $(CHECKS)/clock_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|clock_report)' $(CHECKS)/clock_$$corner.log || tail -n 5 $(CHECKS)/clock_$$corner.log; \
 	done; \
@@ -358,6 +360,7 @@ xcheck: $(RESULTS)/3_place.def $(CELL_MODELS)
 
 OWN_DIR := build/checks/own
 OWN_CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
 OWN_FIGURES_DB ?= $(RESULTS)/3_place.odb
 OWN_NETLIST ?= $(RESULTS)/3_place.v
 OWN_PLACE_DEF ?= $(RESULTS)/3_place.def

@@ -547,10 +547,64 @@ Clock trees
 -----------
 
 core_clk enters at the north through its scan mux and is built with LVT buffers,
-a skew bound, and M5 clock wiring, with the macros' clock pins on the register
-tree. rx_clk has its own tree: the scan mux at the pin, a trunk along the lane
-strip, and one leaf buffer for each lane's capture registers, which keeps the
-spread within a lane to a few picoseconds. The transmit launch registers and the
-tx_clk inverter and delay share one subtree of core_clk that branches late, so
-the forwarded clock and the lanes see nearly the same insertion. The measured
-figures of each run are in the run records.
+a skew bound, and M5 clock wiring. rx_clk has its own tree: the scan mux at the
+pin, a trunk along the lane strip, and one leaf buffer for each lane's capture
+registers, which keeps the spread within a lane to a few picoseconds. The transmit
+launch registers and the tx_clk inverter and delay share one subtree of core_clk
+that branches late, so the forwarded clock and the lanes see nearly the same
+insertion. The measured figures of each run are in the run records.
+
+The macros are taken off core_clk before the tree is built, because the tree
+builder would give them a tree of their own, clocked well before the registers.
+Afterwards each macro gets a buffer of its own, hung a set number of levels above
+the leaf of the nearest flop. One level clocks a macro with the registers around it,
+and each further level brings it about 38 ps (SS) earlier. An early macro clock
+gives the macro's outputs that much more setup time and its inputs that much less,
+and each picosecond of it is hold margin at the inputs, where every macro asks for
+50 ps of hold at every corner. The levels share each macro's setup slack between
+its inputs and outputs. The slack figures below are those of the layout before the
+offsets (signoff-5, SS, extracted).
+
+.. list-table:: Designed macro clock arrival
+   :header-rows: 1
+
+   * - macro
+     - input / output setup slack at the same arrival as the registers
+     - levels
+     - intended offset from the mean register arrival (SS)
+   * - replay RAMs (two 64x256)
+     - 196 ps / 49 ps
+     - 3
+     - about -60 ps
+   * - elastic-buffer register files, read clock
+     - 320 ps / 130 ps
+     - 3
+     - about -60 ps
+   * - tracker 128x64
+     - 120 ps / 318 ps
+     - 2
+     - about -25 ps
+   * - 64x21 beside the replay RAMs
+     - 75 ps / 123 ps
+     - 1
+     - 0 ps
+
+The buffer stands beside the driver of its level and drives the long wire to the
+macro itself, so the registers below that level see one more input pin and no more
+wire. Our clock report prints each macro's measured offset.
+
+The write clocks of the elastic-buffer register files stay on rx_clk behind the
+leaf of the even lane of each pair, about 55 ps (SS) after the capture registers.
+The register files sit 40 um above the lane strip, and a clock from the trunk
+itself arrived only 8 ps sooner over that distance, so their write inputs keep
+their hold buffers.
+
+In shift mode every root passes scan_clk. The scan_clk pin is at the north edge
+and the rx_clk root at the south. The rx_clk root gets scan_clk through two clock
+buffers of its own, since the repeaters that placement gave that input stand where
+the mux was before it moved to the pin. The hclk and rx_clk trees are much shorter
+than the core_clk tree, and the crossings between the domains, false paths in func,
+become paths of one clock in shift. A short chain of buffers in front of the
+scan_clk input of each of the two short roots brings their registers level with
+the core_clk registers in shift mode, so that hold repair does not pad every
+crossing for the difference. The functional clocks do not pass through it.

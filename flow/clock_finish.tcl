@@ -44,12 +44,28 @@ proc input_net_of { inst } {
   error "clocks: [$inst getName] has no input"
 }
 
+# Constraints with the built tree
+
+# The port budgets follow the registers' mean clock arrival, which exists
+# only now, so the constraints are read again.
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+
 # Macro clock pins onto the register tree
 
-# Each macro that clock_prepare.tcl took off gets a buffer of its own,
-# driven by the net above the leaf buffer of the nearest flop. It is then
-# clocked with the flops around it. A clock pin of a macro loads as much as
-# 40 flops, so it never hangs on a leaf itself.
+# Each macro that clock_prepare.tcl took off gets a buffer of its own, hung
+# this many levels of the register tree above the leaf of the nearest flop. One level clocks a macro with the flops around it,
+# and each further level takes it about 38 ps at SS ahead of them. The
+# levels share each macro's setup slack between its inputs and its outputs,
+# and every ps ahead is hold margin at the macro's inputs.
+set macro_clock_levels {
+  replay_buffer.ram.high_slots 3
+  replay_buffer.ram.low_slots 3
+  replay_buffer.ram.id_parity 1
+  tracker.records.regfile 2
+  elastic_buffer.* 3
+}
+
 set core_root [[[$block findInst core_clock_mux.mux] findITerm Y] getNet]
 set register_pins [tree_register_pins $core_root]
 set pins_by_macro [dict create]
@@ -59,6 +75,17 @@ foreach entry $::macro_clock_pins {
 }
 set index 0
 dict for {inst_name iterms} $pins_by_macro {
+  set levels {}
+  foreach {pattern value} $macro_clock_levels {
+    if { [string match $pattern [string map {\\ {}} $inst_name]] } {
+      set levels $value
+      break
+    }
+  }
+  if { $levels == {} } {
+    error "clocks: no tree level given for $inst_name"
+  }
+
   lassign [pin_centre [lindex $iterms 0]] x y
   set best {}
   set best_distance {}
@@ -70,30 +97,37 @@ dict for {inst_name iterms} $pins_by_macro {
       set best_distance $distance
     }
   }
-  set leaf [[[$best getNet] getFirstOutput] getInst]
-  set parent [input_net_of $leaf]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] macro_clock_$index]
+
+  # Up through the tree's buffers, never onto the root net itself
+  set source [$best getNet]
+  for { set level 0 } { $level < $levels } { incr level } {
+    set driver [[$source getFirstOutput] getInst]
+    set above [input_net_of $driver]
+    if { $above == $core_root || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set source $above
+  }
+
+  # The buffer stands beside the driver of its level and takes the long
+  # wire to the macro on its own output, so that the registers below that
+  # level see only one more input pin.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] macro_clock_$index]
   set net [odb::dbNet_create $block macro_clock_${index}_out]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[[[$source getFirstOutput] getInst] getLocation]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
-  puts "clocks: $inst_name on macro_clock_$index, beside leaf [$leaf getName]"
+  puts "clocks: $inst_name on macro_clock_$index, $level levels above the leaf of the nearest flop ([$source getName])"
   incr index
 }
 detailed_placement
-
-# Constraints with the built tree
-
-# The port budgets follow the registers' mean clock arrival, which exists
-# only now, so the constraints are read again.
-source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
 report_clock_skew -digits 1
@@ -101,9 +135,82 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
+# scan_clk at the hclk and rx_clk roots
+
+# In shift mode every root passes scan_clk, and the hclk and rx_clk trees are
+# far shorter than the core_clk tree. The crossings between the domains,
+# false paths in func, become paths of one clock, and hold repair padded
+# them for the whole difference. Buffers in front of the scan_clk input of
+# the two short roots bring their registers level with the core_clk
+# registers in shift mode. The functional clocks do not pass them.
+set_mode func
+set domain_pins [dict create]
+foreach clock {core_clk hclk rx_clk} {
+  dict set domain_pins $clock [get_pins -quiet [all_registers -clock $clock -clock_pins] -filter "is_clock"]
+  set flops {}
+  foreach pin [dict get $domain_pins $clock] {
+    if { ![string match fake* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend flops $pin
+    }
+  }
+  dict set domain_pins $clock $flops
+}
+proc shift_mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+set_mode shift
+set scan_delays {}
+foreach {clock root} {hclk ahb_clock_mux.mux rx_clk rx_clock_mux.mux} {
+  set mux [$block findInst $root]
+  set scan_pin [$mux findITerm B1]
+  $mux setDoNotTouch 0
+  set count 0
+  while { 1 } {
+    estimate_parasitics -placement
+    set core_mean [shift_mean_arrival [dict get $domain_pins core_clk]]
+    set mean [shift_mean_arrival [dict get $domain_pins $clock]]
+    if { $core_mean - $mean < 15.0 || $count == 16 } {
+      break
+    }
+    set above [$scan_pin getNet]
+    set kept [$above isDoNotTouch]
+    $above setDoNotTouch 0
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${clock}_scan_delay$count]
+    set net [odb::dbNet_create $block ${clock}_scan_delay${count}_out]
+    $net setSigType CLOCK
+    $scan_pin disconnect
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $net
+    $scan_pin connect $net
+    $above setDoNotTouch $kept
+    $buffer setLocation {*}[$mux getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend scan_delays $buffer
+    incr count
+  }
+  $mux setDoNotTouch 1
+  puts [format "clocks: %d buffers ahead of the scan_clk input of %s, %s registers %.1f ps from core_clk's in shift mode" \
+    $count $root $clock [expr { $mean - $core_mean }]]
+}
+foreach buffer $scan_delays {
+  $buffer setDoNotTouch 1
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+}
+set_mode func
+detailed_placement
+estimate_parasitics -placement
+
 # Timing repair
 
-repair_timing_helper
+# Setup only. Hold is repaired on the global routes, whose estimate comes
+# within a few ps of extraction, where placement estimates of the long clock
+# wires to the macros and the scan_clk roots padded inputs for delays that
+# the routed clocks do not have.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -147,6 +147,37 @@ foreach name {rx_clock_mux.mux rx_clock_mux.select_inverter} offset {0 1} {
     [expr { [[$block getCoreArea] yMin] + $offset * $row_height }]
   $inst setPlacementStatus PLACED
 }
+
+# scan_clk to the rx_clk root
+
+# The mux has just moved to the south edge, and the repeaters that placement
+# repair gave its scan_clk input still stand where it was, with a long weak
+# wire behind them. In shift mode that clocked every receive register late,
+# and hold repair padded the receive inputs for it. Two clock buffers from
+# the scan_clk input buffer take their place.
+set scan_source [[[$block findInst core_clock_mux.mux] findITerm B1] getNet]
+set rx_mux [$block findInst rx_clock_mux.mux]
+set scan_load [$rx_mux findITerm B1]
+set net [$scan_load getNet]
+$rx_mux setDoNotTouch 0
+$scan_load disconnect
+while { $net != $scan_source } {
+  set repeater [[$net getFirstOutput] getInst]
+  if { [llength [$net getITerms]] != 1 || ![regexp {^(BUF|INV)} [[$repeater getMaster] getName]] } {
+    error "clocks: scan_clk reaches the rx_clk root through [$repeater getName], which is no lone repeater"
+  }
+  set above [[$repeater findITerm A] getNet]
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $net
+  set net $above
+}
+set scan_start [$scan_source getFirstOutput]
+lassign [[$scan_start getInst] getLocation] start_x start_y
+set scan_buffer [add_clock_buffer BUFx12f_ASAP7_75t_L scan_clock_rx0 $scan_source {} [list $start_x $start_y]]
+set middle [list [expr { ($start_x + [lindex $rx_pin 0]) / 2 }] [expr { ($start_y + [[$block getCoreArea] yMin]) / 2 }]]
+add_clock_buffer BUFx12f_ASAP7_75t_L scan_clock_rx1 [[$scan_buffer findITerm Y] getNet] [list $scan_load] $middle
+$rx_mux setDoNotTouch 1
+
 set rx_trunk [add_clock_buffer BUFx16f_ASAP7_75t_L rx_clock_trunk $rx_root {} \
   [list [lindex $rx_pin 0] [expr { [[$block getCoreArea] yMin] + 2 * $row_height }]]]
 set rx_trunk_net [[$rx_trunk findITerm Y] getNet]
@@ -270,10 +301,11 @@ foreach inst $kept_launch_cells {
 puts "clocks: $launch_cells TX launch cells in LVT and kept, $scan_buffers scan loads behind buffers"
 
 # Our clock cells join their registers in the south strip. The buffers of
-# the register files stay outside, next to the macros.
+# the register files stay outside, next to the macros, as does the scan_clk
+# feed of the rx_clk root.
 set strip [$block findRegion south_strip]
 foreach inst [concat $::own_clock_buffers [list [$block findInst rx_clock_mux.mux] [$block findInst rx_clock_mux.select_inverter]]] {
-  if { ![string match rx_clock_buffer* [$inst getName]] } {
+  if { ![regexp {^(rx_clock_buffer|scan_clock_rx)} [$inst getName]] } {
     $strip addInst $inst
   }
 }

@@ -53,10 +53,11 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
   estimate_parasitics -placement
 }
 
+# The database escapes the brackets of a name, the timer does not.
 set macro_names [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    dict set macro_names [$inst getName] 1
+    dict set macro_names [string map {\\ ""} [$inst getName]] 1
   }
 }
 
