@@ -180,6 +180,18 @@ foreach name [concat $eb_rams $replay_rams $replay_side $tracker] {
     [expr { max($gap_edge, $zone_edge) }] $y1] -max_density $zone_density
 }
 
+# The flit assembler gathers the read data of all four register files east
+# of the row. Cells that the placer puts in the gap west of the last one,
+# beyond the pin zone of the third, send their nets back and forth over it,
+# where M6 is the only horizontal layer. The gap is capped low.
+set gap_density 20
+set third [[$block findInst [lindex $eb_rams 2]] getBBox]
+set last [[$block findInst [lindex $eb_rams 3]] getBBox]
+create_blockage -region [list \
+  [expr { double([$third xMax]) / $units + $row_keepout + $zone_width }] [expr { double([$last yMin]) / $units }] \
+  [expr { double([$last xMin]) / $units - $row_keepout }] [expr { double([$last yMax]) / $units }]] \
+  -max_density $gap_density
+
 # The lane and transaction buses all converge on the south strip, so its cell
 # density is capped to leave room for their wires.
 set strip_density 60
