@@ -35,7 +35,7 @@ IN_FLOW = source $(FLOW_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts &&
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 VIEWER = QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth outline floorplan place cts route finish gds layout-picture \
+.PHONY: all synth outline floorplan place cts route finish gds layout-picture readme-picture \
   check-floorplan check-floorplan-selftest check-place equiv-place early bench model test \
   signoff own-checks clean FORCE
 
@@ -207,6 +207,17 @@ $(REPORTS)/6_final.png: $(RESULTS)/6_final.def $(FLOW_VARS) flow/picture.tcl
 layout-picture: $(RESULTS)/6_final.def $(FLOW_VARS) flow/picture.tcl
 	$(IN_FLOW) VIEW_STAGE=6_final PICTURE_FILE=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.25 \
 	  $(VIEWER) flow/picture.tcl > $(LOGS)/6_layout_picture.log 2>&1
+
+# The same layout with the macros labelled by function, for the README. It
+# needs a Python with the klayout module, which PYTHON_EXE names.
+PYTHON_EXE ?= python3
+MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+  fakeram7_64x256.lef fakeram7_64x21.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+readme-picture: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(RESULTS)/6_final.gds --def $(RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -o doc/layout_macros.png
 
 cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_timing.txt $(REPORTS)/4_cts_clocks.txt
 

@@ -23,3 +23,16 @@ signoff-4,sign-off (passed),62202,223.56 x 111.78,56.2,25.1,143.6,683.7,124.7,0,
 reorder-1,sign-off (failed: functional loads moved with the scan_out end),58925,223.56 x 111.78,55.1,,,,,,,,,scan_reorder.rst
 reorder-2,sign-off (passed all but the record),59011,223.56 x 111.78,55.3,46.1,141.8,610.3,124.6,0,10.0,23 / 23,0,scan_reorder.rst
 signoff-5,sign-off (passed; the reorder in the base flow),59011,223.56 x 111.78,55.3,52.0,141.8,610.3,124.6,0,12.3,23 / 23,0,scan_reorder.rst
+hold-1,final layout (hold margin 10 ps and the routed repair stage),54741,223.56 x 111.78,53.8,37.2 (flow extraction; all clocks),,,,0,4.6,15 / 15,0,hold_closure.rst
+hold-2,final layout (macros clocked from upper tree levels),54409,223.56 x 111.78,53.8,26.8 (flow extraction; all clocks),,,,0,10.0,,0,hold_closure.rst
+hold-3,final layout (scan_clk feed of the rx_clk root),52489,223.56 x 111.78,53.1,33.7 (flow extraction; all clocks),,,,0,6.6,14 / 14,0,hold_closure.rst
+hold-4,final layout (macro buffers beside their level; shift-mode balance),52898,223.56 x 111.78,53.2,32.6 (flow extraction; all clocks),,,,0,7.3,16 / 16,0,hold_closure.rst
+hold-5,detailed route (failed: 3 violations at the east replay RAM corner),,223.56 x 111.78,,,,,,,,17 / 17,3,hold_closure.rst
+grt-4,final layout (stacks of three cut rows),52499,223.56 x 111.78,53.0,28.3 (flow extraction; all clocks),,,,0,4.6,12 / 12,0,hold_closure.rst
+grt-5,final layout (macro straps at 4.32 um),,223.56 x 111.78,,,,,,,,14 / 14,0,hold_closure.rst
+grt-6,final layout (gap west of the fourth register file capped),52184,223.56 x 111.78,53.0,73.2 (flow extraction; all clocks),,,,0,5.5,7 / 7,0,hold_closure.rst
+grt-7,sign-off (failed: static drop 9.39% and the record),52305,223.56 x 111.78,53.0,29.9,,,,0,5.6,3 / 3,0,hold_closure.rst
+grt-8,global route (replay pin zones at 45%; reverted),,223.56 x 111.78,,,,,,,,9 / 9,,hold_closure.rst
+grt-9,drop only (failed: 5.08% at the 64x21),,223.56 x 111.78,,39.8 (flow extraction; all clocks),,,,0,8.3,7 / 7,0,hold_closure.rst
+grt-10,final layout (grid and 64x21 as before; drop 2.29%),52427,223.56 x 111.78,53.0,27.1 (flow extraction; all clocks),,,,0,9.2,13 / 13,0,hold_closure.rst
+signoff-6,sign-off (failed: stale committed views and the fault entries' inputs),52427,223.56 x 111.78,53.0,34.8,,,,0,9.0,13 / 13,0,hold_closure.rst
