@@ -280,9 +280,12 @@ test:
 model:
 	$(MAKE) --no-print-directory -C model
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. The placed DEFs and netlist
+# and the cell models are the inputs of our fault entries.
 SIGNOFF_ARGS ?=
-signoff: gds views
+SIGNOFF_INPUTS = $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(CELL_MODELS)
+
+signoff: gds views $(SIGNOFF_INPUTS)
 	@failed=0; \
 	signoff run signoff/cxl_llr.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
@@ -370,8 +373,8 @@ xcheck: $(RESULTS)/3_place.def $(CELL_MODELS)
 # them in its copy of the project, where build is a folder of its own.
 
 OWN_DIR := build/checks/own
-OWN_CLOCK_DB ?= $(RESULTS)/4_cts.odb
-CLOCK_SPEF ?=
+OWN_CLOCK_DB ?= $(RESULTS)/6_final.odb
+OWN_CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 OWN_FIGURES_DB ?= $(RESULTS)/3_place.odb
 OWN_NETLIST ?= $(RESULTS)/3_place.v
 OWN_PLACE_DEF ?= $(RESULTS)/3_place.def
@@ -382,7 +385,7 @@ OWN_PLACE_DEF ?= $(RESULTS)/3_place.def
 
 own-clock:
 	mkdir -p $(OWN_DIR)
-	($(IN_FLOW) CHECK_DB=$(OWN_CLOCK_DB) CHECK_CORNER=SS CHECK_REPORTS=$(OWN_DIR) \
+	($(IN_FLOW) CHECK_DB=$(OWN_CLOCK_DB) CHECK_SPEF=$(OWN_CLOCK_SPEF) CHECK_CORNER=SS CHECK_REPORTS=$(OWN_DIR) \
 	  $(ROUTER) scripts/clock_report.tcl) > $(OWN_DIR)/clock.log 2>&1 \
 	  || { grep '^FAIL' $(OWN_DIR)/clock.log || tail -n 5 $(OWN_DIR)/clock.log; exit 1; }
 	grep '^clock_report:' $(OWN_DIR)/clock.log
@@ -414,7 +417,7 @@ own-floorplan:
 
 FAULT_GUARD = test ! -L build || { echo "$@ writes over built files, so it runs only in sign-off's copy"; exit 1; }
 
-# a database from before the clock tree
+# the placed database in place of the final one
 fault-before-clock-tree:
 	@$(FAULT_GUARD)
 	cp $(RESULTS)/3_place.odb $(OWN_CLOCK_DB)

@@ -128,8 +128,8 @@ name = "clock_report_before_clock_tree"
 build = "make --no-print-directory fault-before-clock-tree"
 command = "make --no-print-directory THREADS=4 own-clock"
 says = "FAIL clock_report: no clock tree"
-needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.odb", "build/flow/results/asap7/cxl_llr/$variant/4_cts.odb",
-         "build/flow/objects/asap7/cxl_llr/$variant/vars.sh"]
+needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.odb", "build/flow/results/asap7/cxl_llr/$variant/6_final.odb",
+         "build/flow/results/asap7/cxl_llr/$variant/6_final.spef", "build/flow/objects/asap7/cxl_llr/$variant/vars.sh"]
 
 [[fault]]
 name = "design_figures_all_slvt"
