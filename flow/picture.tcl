@@ -13,6 +13,8 @@ if { [info exists ::env(PICTURE_FILE)] } {
   set image $::env(PICTURE_FILE)
   set resolution $::env(PICTURE_RESOLUTION)
 }
-# the supply nets would hide the cells at this scale
-save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+# the supply nets would hide the cells at this scale, and the macro names run
+# off the picture
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $image
 puts "picture: $image"

@@ -65,10 +65,23 @@ def main():
     view.set_config("text-visible", "true")
     view.set_config("default-text-size", "4")
     view.set_config("text-font", "0")
+    view.set_config("inst-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     index = view.load_layout(args.gds)
     layout = view.cellview(index).layout()
     top = layout.top_cell()
     view.load_layer_props(args.lyp)
+
+    # Only the routing layers below the supply straps are drawn, and the
+    # names that the layout carries would cover the labels.
+    for layer_index in layout.layer_indexes():
+        layout.clear_layer(layer_index, db.Shapes.STexts)
+    shown = {(number, 0) for number in (20, 30, 40, 50, 60, 70)}
+    props_iter = view.begin_layers()
+    while not props_iter.at_end():
+        node = props_iter.current()
+        node.visible = (node.source_layer, node.source_datatype) in shown
+        props_iter.next()
 
     # The labels and the macro outlines go on a layer of their own
     mark = layout.layer(db.LayerInfo(255, 0, "labels"))
