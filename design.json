@@ -45,8 +45,8 @@
                       "tb/cxl_llr_ahb_master.sv", "tb/cxl_llr_tb.sv"],
             "inc": [], "data": [], "seconds": 5, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=crc", "+test=crc +seed=2", "+test=backpressure", "+test=backpressure +seed=3",
-                         "+test=allread", "+test=duplicates", "+test=duplicates +seed=4", "+test=registers", "+test=resets",
-                         "+test=resets +seed=5", "+test=init"]},
+                         "+test=allread", "+test=duplicates", "+test=registers", "+test=resets", "+test=resets +seed=5",
+                         "+test=init", "+test=overflow"]},
   "spec": "doc/plan.rst",
   "model": "model/cxl_llr_ref.sv",
   "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_64x256", "fakeram7_64x21"],

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements
 and the plan, and who worked concrete cases through it. A second reading of the
-plan added rows 16 to 19, writing the specification added rows 20 to 22, and the
-protocol models added rows 23 to 28. Each
+plan added rows 16 to 19, writing the specification added rows 20 to 22, the
+protocol models added rows 23 to 28, and the mutant check added row 29. Each
 row gives the failing case, the fix that went into the specification, and the test
 or run that covers it. Bench runs are named by their plusargs (``test=crc``); the
 protocol models are those of ``make model``.
@@ -248,3 +248,12 @@ protocol models are those of ``make model``.
        RUN, each repeated init is answered with one echo in place of an idle.
      - Message model (run lost_echo fails without the answer); ``test=init`` with
        the block's echo dropped.
+   * - 29
+     - minor
+     - No bench run filled the elastic buffer, so a full detection that let the
+       write side overwrite unread beats went unseen.
+     - None in the specification, which drops a beat that finds the buffer full.
+       The reference model now predicts which flit of an overfilling burst fails.
+     - ``test=overflow``: 67 beats into a stalled receiver with EB_THRESHOLD at 63,
+       and the retry request names the first flit past the 64 kept beats. It
+       passes, and fails with the overwriting buffer.

@@ -45,6 +45,8 @@ package cxl_llr_ref;
   endclass
 
   class link_reference;
+    localparam int EB_DEPTH = 64;
+
     int errors;
     int error_limit = 20;
 
@@ -365,6 +367,18 @@ package cxl_llr_ref;
         end
         default: credit_received++;
       endcase
+    endfunction
+
+    // receive buffer
+
+    // A receiver stalled with no room keeps the first EB_DEPTH beats of a burst and drops
+    // every later beat that finds its elastic buffer full. The burst's flits that end inside
+    // the kept beats arrive whole, and the first one that does not fails, so the retry
+    // request names it.
+    function logic [7:0] overflow_retry_ack(logic [7:0] first_seq, logic [7:0] next_seq, longint burst_byte, longint last_byte[256]);
+      logic [7:0] seq;
+      for (seq = first_seq; seq != next_seq; seq++) if (last_byte[seq] >= burst_byte + 32 * EB_DEPTH) break;
+      return seq;
     endfunction
 
     // registers

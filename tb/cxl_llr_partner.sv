@@ -17,6 +17,10 @@ module cxl_llr_partner
 
   // knobs set by the test
   bit send_enable = 0;
+  // beats still to send before rx_valid stays low, or -1 for no limit
+  int beats_left = -1;
+  // slot limits of the next flits, -1 for an idle flit
+  int planned[$];
   realtime rx_half_period = 0.5;
   int hole_percent = 0;
   int read_percent = 50;
@@ -108,6 +112,8 @@ module cxl_llr_partner
   bit needless_replay = 0;
   bit retry_pending = 0;
   flit_t replay_flits[256];
+  // stream position of the last byte of each number's first send
+  longint first_last_byte[256];
   slot_t pending_slots[$];
   logic [1:0] pending_formats[$];
   logic [15:0] next_tag = 16'h0100;
@@ -358,13 +364,11 @@ module cxl_llr_partner
     return 1;
   endfunction
 
-  function flit_t new_protocol_flit();
+  function flit_t new_protocol_flit(int slot_limit);
     logic [1:0] formats[3];
     slot_t slots[3];
     flit_t flit;
     int owed;
-    int slot_limit;
-    slot_limit = $urandom_range(99) < empty_flit_percent ? 0 : flit_slot_limit;
     for (int slot = 0; slot < 3; slot++) begin
       formats[slot] = FORMAT_EMPTY;
       slots[slot] = '0;
@@ -379,6 +383,19 @@ module cxl_llr_partner
     void'(breaks_line_rule(flit, OPCODE_MEM_WR, owed));
     send_owed = owed;
     return flit;
+  endfunction
+
+  // A new protocol flit takes the next number and goes into the replay buffer.
+  function flit_t first_send_flit(int slot_limit);
+    flit_t flit;
+    flit = new_protocol_flit(slot_limit);
+    replay_flits[next_seq] = flit;
+    model.host_flit_sent(next_seq, flit);
+    first_last_byte[next_seq] = bytes_pushed + 67;
+    next_seq++;
+    wire_next = next_seq;
+    protocol_sent++;
+    return seal(set_ack(flit, ack_to_send()));
   endfunction
 
   function void push_flit(flit_t flit, flit_class_t flit_class, bit first_send, bit damaged, bit stale);
@@ -476,19 +493,22 @@ module cxl_llr_partner
         replaying = 0;
         needless_replay = 0;
       end
+    end else if (planned.size() > 0 && planned[0] < 0) begin
+      void'(planned.pop_front());
+      flit = control_flit(KIND_IDLE, wire_next, ack_to_send(), 1'b0);
+      flit_class = FLIT_IDLE;
+    end else if (planned.size() > 0) begin
+      refill();
+      flit = first_send_flit(planned.pop_front());
+      flit_class = FLIT_PROTOCOL;
+      first_send = 1;
     end else begin
       refill();
       in_flight = next_seq - oldest;
       if (pending_slots.size() > 0 || request_budget != 0 && $urandom_range(99) < empty_flit_percent) begin
         if (int'(in_flight) < window_limit && !(align_next && bytes_pushed % 32 != 0)) begin
           align_next = 0;
-          flit = new_protocol_flit();
-          replay_flits[next_seq] = flit;
-          model.host_flit_sent(next_seq, flit);
-          next_seq++;
-          wire_next = next_seq;
-          protocol_sent++;
-          flit = seal(set_ack(flit, ack_to_send()));
+          flit = first_send_flit($urandom_range(99) < empty_flit_percent ? 0 : flit_slot_limit);
           flit_class = FLIT_PROTOCOL;
           first_send = 1;
         end else begin
@@ -519,7 +539,7 @@ module cxl_llr_partner
 
   always @(negedge rx_clk) begin
     beat_t beat;
-    if (!send_enable) begin
+    if (!send_enable || beats_left == 0) begin
       rx_valid <= 1'b0;
       rx_lanes <= '0;
     end else if (hole_percent > 0 && $urandom_range(99) < hole_percent) begin
@@ -537,6 +557,7 @@ module cxl_llr_partner
       end
       rx_lanes <= beat_to_lanes(beat);
       rx_valid <= 1'b1;
+      if (beats_left > 0) beats_left--;
     end
   end
 

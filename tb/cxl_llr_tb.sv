@@ -246,6 +246,11 @@ module cxl_llr_tb;
 
   always @(posedge core_clk) core_cycle++;
 
+  // stream position at which both sides of the elastic buffer leave reset
+  longint rx_start_byte = 0;
+
+  always @(posedge core_rst_n or posedge rx_rst_n) if (core_rst_n && rx_rst_n) rx_start_byte = partner.bytes_popped;
+
   // cycles of the verdicts at the port
   longint verdict_cycles[$];
 
@@ -451,6 +456,7 @@ module cxl_llr_tb;
       "registers": test_registers();
       "resets": test_resets();
       "init": test_init();
+      "overflow": test_overflow();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -1373,6 +1379,84 @@ module cxl_llr_tb;
     cycles(500);
     quiesce(4000);
     check_quiet_state("resets", 0);
+  endtask
+
+  // A burst into a stalled receiver overfills the elastic buffer, which must keep the first
+  // 64 beats and drop the rest. The flits in the kept beats are then accepted in order, and
+  // the retry request names the first flit that lost a beat. A buffer that wrote over
+  // unread beats would break the first flits of the burst instead. The read pointer stands
+  // in the lower half of its range at the first burst and in the upper half at the second.
+  task automatic test_overflow();
+    int overflow_beats;
+    int captured_beats;
+    int window_low;
+    longint pause_byte;
+    longint burst_byte;
+    logic [7:0] first_seq;
+    logic [7:0] predicted;
+    int base;
+    overflow_beats = 3;
+    tl.latency_min = 30;
+    tl.latency_max = 60;
+    power_on();
+    reg_write(REG_EB_THRESHOLD, 32'd63);
+    clear_counters();
+    traffic(50);
+    cycles(400);
+
+    for (int round = 0; round < 2; round++) begin
+      quiesce(3000);
+
+      // Pause at a beat that ends a flit, 17 beats before the burst. About two beats are
+      // lost at the reset release, and the window leaves six beats of margin either way.
+      window_low = round == 0 ? 10 : 42;
+      @(posedge rx_clk);
+      pause_byte = (partner.bytes_popped / 544 + 2) * 544;
+      forever begin
+        captured_beats = int'((pause_byte - rx_start_byte) / 32) + 17 - 2 - round * overflow_beats;
+        if (captured_beats % 64 >= window_low && captured_beats % 64 <= window_low + 12) break;
+        pause_byte += 544;
+      end
+      partner.beats_left = int'((pause_byte - partner.bytes_popped) / 32);
+      while (partner.beats_left != 0) cycles(1);
+      cycles(40);
+
+      // The message beat waits at the port, and the verdicts of it and six empty flits
+      // hold seven of the eight verdict places, so the unpacker has no room.
+      tl.ready_low_cycles = 1000000;
+      partner.other_percent = 100;
+      partner.flit_slot_limit = 1;
+      partner.request_budget = 1;
+      partner.planned = '{-1, 1, 0, 0, 0, 0, 0, 0};
+      partner.beats_left = 17;
+      while (partner.beats_left != 0) cycles(1);
+      cycles(60);
+      partner.other_percent = 0;
+      partner.flit_slot_limit = 3;
+
+      // the burst, 64 beats and a few more
+      burst_byte = partner.bytes_popped;
+      if (partner.stream.size() != 0 || burst_byte % 68 != 0) error("the burst does not start with a flit");
+      $display("bench: burst %0d with about %0d beats through the elastic buffer", round, captured_beats);
+      first_seq = partner.next_seq;
+      base = partner.retry_acks.size();
+      traffic(50);
+      partner.beats_left = 64 + overflow_beats;
+      while (partner.beats_left != 0) cycles(1);
+      cycles(200);
+      predicted = model.overflow_retry_ack(first_seq, partner.next_seq, burst_byte, partner.first_last_byte);
+
+      tl.ready_low_cycles = 0;
+      partner.beats_left = -1;
+      for (int waited = 0; waited < 2000 && partner.retry_acks.size() == base; waited++) cycles(1);
+      if (partner.retry_acks.size() == base) error($sformatf("burst %0d: no retry request for the dropped beats", round));
+      else if (partner.retry_acks[base] != predicted)
+        error($sformatf("burst %0d from flit %0d: retry request for %0d, %0d expected after the first 64 beats", round, first_seq,
+                        partner.retry_acks[base], predicted));
+      cycles(600);
+    end
+    quiesce(4000);
+    check_quiet_state("overflow", 1, 0);
   endtask
 
   // A core reset of the block in traffic, at least 12 ns long at a random phase
