@@ -20,6 +20,8 @@ OBJECTS := $(FLOW_DIR)/objects/asap7/cxl_llr/$(FLOW_VARIANT)
 STAMPS := $(FLOW_DIR)/stamps/$(FLOW_VARIANT)
 FLOW_SDC := constraints/cxl_llr_func.sdc
 OUTLINE := $(FLOW_DIR)/outline.mk
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/models/cells.f
 FLOW_CONFIG ?= flow/config.mk
 STAMP := scripts/stamp
 
@@ -312,13 +314,11 @@ FORCE:
 # Our own measurements: clock tree and lanes, utilization and Vt share, scan
 # shift and unknown outputs after reset
 
-CHECKS := build/checks
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 FIGURES_DB ?= $(RESULTS)/3_place.odb
 CHECK_NETLIST ?= $(RESULTS)/3_place.v
 CHAIN_LOG := $(LOGS)/3_1_place_gp_skip_io.log
-CELL_MODELS := $(CHECKS)/models/cells.f
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 
 .PHONY: clock-report design-figures scan-shift xcheck
