@@ -26,7 +26,7 @@ clipped GDS.
      - 56
      - 0
      - 28,932
-     - 616
+     - 426
    * - seed 1
      - 56
      - 0
