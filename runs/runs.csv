@@ -36,3 +36,5 @@ grt-8,global route (replay pin zones at 45%; reverted),,223.56 x 111.78,,,,,,,,9
 grt-9,drop only (failed: 5.08% at the 64x21),,223.56 x 111.78,,39.8 (flow extraction; all clocks),,,,0,8.3,7 / 7,0,hold_closure.rst
 grt-10,final layout (grid and 64x21 as before; drop 2.29%),52427,223.56 x 111.78,53.0,27.1 (flow extraction; all clocks),,,,0,9.2,13 / 13,0,hold_closure.rst
 signoff-6,sign-off (failed: stale committed views and the fault entries' inputs),52427,223.56 x 111.78,53.0,34.8,,,,0,9.0,13 / 13,0,hold_closure.rst
+release-1,sign-off passed (commit 8c9a772; --release passed),52427,223.56 x 111.78,53.0,34.8,,,,0,9.0,13 / 13,0,release_1_0.rst
+drc-draws-1,deck on seeds 1 to 8 of the release layout (187 of 276 windows with the default draw),,,,,,,,,,,0,drc_windows.rst
