@@ -17,7 +17,8 @@ checks on the final layout (the run took 18 minutes in all). The renewed
 ``runs/signoff.csv`` equals the committed one, figure for figure.
 
 The tag v1.0 stands on the commit that adds this record. It differs from 8c9a772
-only in documents, run records and the two pictures, none of which the flow or
+only in documents, run records, the two pictures and the script that maps the
+deck's windows, none of which the flow or
 sign-off reads.
 
 Verdicts
