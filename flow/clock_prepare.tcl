@@ -135,10 +135,15 @@ if { [dict size $capture] != 8 || [dict size $launch] != 8 || $tx_valid_pin == {
 
 # The scan mux stands at the rx_clk pin, and one trunk buffer beside it drives
 # a leaf buffer per lane along the strip, with the rx_valid register on lane
-# 0. The pointer logic and the reset synchronizer get leaves of their own. The
-# write clock of each elastic-buffer register file has a buffer of its own
-# behind the leaf of the even lane of its pair, since a macro clock pin
-# loads as much as 40 flops.
+# 0. The pointer logic and the reset synchronizer get leaves of their own.
+#
+# The write clock of each elastic-buffer register file has a buffer of its
+# own beside the trunk, fed from the root. The files stand about 40 um behind
+# the lane strip, and a buffer behind the lane leaf clocked them some 55 ps
+# after the capture registers at SS, so that every write input needed hold
+# buffers. One buffer level ahead of the leaves, the long wire to the file
+# is still driven by a strong cell and the file is clocked with or ahead of
+# the registers that launch its data.
 set rx_pin [port_location rx_clk]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach name {rx_clock_mux.mux rx_clock_mux.select_inverter} offset {0 1} {
@@ -199,13 +204,12 @@ foreach iterm $rx_others {
 }
 for { set lane 0 } { $lane < 8 } { incr lane } {
   set loads [dict get $capture $lane]
-  set leaf [add_clock_buffer BUFx12f_ASAP7_75t_L rx_clock_lane$lane $rx_trunk_net $loads [centre_of $loads]]
-  if { [dict exists $eb_write_clock $lane] } {
-    set iterm [dict get $eb_write_clock $lane]
-    set box [$iterm getBBox]
-    add_clock_buffer BUFx8_ASAP7_75t_L rx_clock_buffer[expr { $lane / 2 }] [[$leaf findITerm Y] getNet] \
-      [list $iterm] [list [$box xMax] [$box yMin]]
-  }
+  add_clock_buffer BUFx12f_ASAP7_75t_L rx_clock_lane$lane $rx_trunk_net $loads [centre_of $loads]
+}
+set trunk_location [$rx_trunk getLocation]
+dict for {lane iterm} $eb_write_clock {
+  add_clock_buffer BUFx12f_ASAP7_75t_L rx_clock_buffer[expr { $lane / 2 }] $rx_root [list $iterm] \
+    [list [lindex $trunk_location 0] [expr { [lindex $trunk_location 1] + $row_height }]]
 }
 
 # The reset synchronizer and the pointer logic get a leaf each, because one
@@ -300,12 +304,11 @@ foreach inst $kept_launch_cells {
 }
 puts "clocks: $launch_cells TX launch cells in LVT and kept, $scan_buffers scan loads behind buffers"
 
-# Our clock cells join their registers in the south strip. The buffers of
-# the register files stay outside, next to the macros, as does the scan_clk
-# feed of the rx_clk root.
+# Our clock cells join their registers in the south strip. The scan_clk feed
+# of the rx_clk root stays outside.
 set strip [$block findRegion south_strip]
 foreach inst [concat $::own_clock_buffers [list [$block findInst rx_clock_mux.mux] [$block findInst rx_clock_mux.select_inverter]]] {
-  if { ![regexp {^(rx_clock_buffer|scan_clock_rx)} [$inst getName]] } {
+  if { ![string match scan_clock_rx* [$inst getName]] } {
     $strip addInst $inst
   }
 }

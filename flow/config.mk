@@ -30,8 +30,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)parasitics.tcl
 
 # The platform sets this list with a plain assignment after ours. SDF* is
-# left out of it so that repair may size the scan flops.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# left out of it so that repair may size the scan flops. The platform's bar
+# on the weak xp cells is kept, all but the RVT delay cells HB1 to HB4, which
+# give hold repair about twice the delay of BUFx2 for the area.
+XP_CELLS = A*xp* HAxp5* I*xp* M*xp* N*xp* O*xp* X*xp*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) \
+  HB*_ASAP7_75t_L HB*_ASAP7_75t_SL ICG* DFFHQx4*
 
 # Floorplan
 
