@@ -141,8 +141,16 @@ report_worst_slack -min -digits 1
 # far shorter than the core_clk tree. The crossings between the domains,
 # false paths in func, become paths of one clock, and hold repair padded
 # them for the whole difference. Buffers in front of the scan_clk input of
-# the two short roots bring their registers level with the core_clk
-# registers in shift mode. The functional clocks do not pass them.
+# the hclk root bring its registers level with the core_clk registers in
+# shift mode. The functional clocks do not pass them.
+#
+# The rx_clk root gets none. Its scan_clk feed from the north edge is about
+# as long as the core_clk tree already, and the lane capture registers came
+# out 28 ps behind the mean of scan_clk at FF with the delay in place, so
+# that hold repair put three or four buffers on each of the 257 receive
+# inputs, whose tester budget counts from that mean. Without it only the
+# few pointer and reset crossings between rx_clk and core_clk registers
+# need padding.
 set_mode func
 set domain_pins [dict create]
 foreach clock {core_clk hclk rx_clk} {
@@ -164,7 +172,7 @@ proc shift_mean_arrival { pins } {
 }
 set_mode shift
 set scan_delays {}
-foreach {clock root} {hclk ahb_clock_mux.mux rx_clk rx_clock_mux.mux} {
+foreach {clock root} {hclk ahb_clock_mux.mux} {
   set mux [$block findInst $root]
   set scan_pin [$mux findITerm B1]
   $mux setDoNotTouch 0
