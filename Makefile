@@ -453,6 +453,17 @@ fault-supply-layers:
 	sed -i 's/^export MAX_ROUTING_LAYER="M7"$$/export MAX_ROUTING_LAYER="M8"/' $(FLOW_VARS)
 	grep -q '^export MAX_ROUTING_LAYER="M8"$$' $(FLOW_VARS)
 
+# The start of the frozen-interface check: outline, rows, macros and pins of
+# the release 1.0 layout. FROZEN_FROM names the final DEF of a build of
+# commit 8c9a772; the result is committed.
+FROZEN_FROM ?= $(RESULTS)/6_final.def
+FROZEN_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_64x21
+
+.PHONY: frozen-start
+frozen-start:
+	python3 scripts/frozen_start.py $(FROZEN_FROM) --commit 8c9a772 $(addprefix --macro ,$(FROZEN_MACROS)) \
+	  -o signoff/cxl_llr_1_0_start.def
+
 # Hand-off views of the final layout, for the chip's integration. The views
 # of each flow variant are built in a folder of their own. The abstract and
 # the two timing models are committed under views/ only by views-commit, so

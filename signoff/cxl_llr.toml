@@ -5,6 +5,13 @@ design = "design.json"
 [vars]
 variant = "base"
 
+# logic power on the sustained workload at TT, the macros' typical figures
+# taken out (release 1.0: 30.5 mW)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.5
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
@@ -175,3 +182,12 @@ command = "make --no-print-directory THREADS=4 own-floorplan"
 says = "FAIL routing layers"
 needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.def", "build/flow/results/asap7/cxl_llr/$variant/3_3_place_gp.def",
          "build/flow/objects/asap7/cxl_llr/$variant/vars.sh"]
+
+# The interface of release 1.0 stays as it was, so that integration can take
+# the new layout in its place. The start holds that layout's outline, rows,
+# macros and pins (make frozen-start); the check reads it as a netlist and
+# refuses one without cells, so the macros come along.
+[frozen]
+start = "signoff/cxl_llr_1_0_start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "drop-in replacement for release 1.0: same die, core, ports, pin shapes and pin order"
