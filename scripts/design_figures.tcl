@@ -72,17 +72,18 @@ foreach vt {LVT RVT SLVT} {
   puts [format "%-8s %10d %8.1f" $vt $count [expr { 100.0 * $count / $cell_count }]]
 }
 
-# Utilization holds to the outline's band of 52% +- 2 at every stage, so the
-# clock tree and repair must fit in what placement left.
+# Utilization is at most the specification's 52% at every stage, so the
+# clock tree and repair must fit in what placement left. The outline is
+# frozen since release 1.0, so there is no lower bound.
 
 set failures 0
 set utilization [expr { 100.0 * ([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area }]
 set slvt_share [expr { 100.0 * [dict get $vt_count SLVT] / $cell_count }]
 
-if { abs($utilization - 52.0) <= 2.0 } {
-  puts [format "PASS utilization: %.1f%% (cells, taps and macros over the core), target 52 +- 2" $utilization]
+if { $utilization <= 52.0 } {
+  puts [format "PASS utilization: %.1f%% (cells, taps and macros over the core), limit 52.0" $utilization]
 } else {
-  puts [format "FAIL utilization: %.1f%% (cells, taps and macros over the core), target 52 +- 2" $utilization]
+  puts [format "FAIL utilization: %.1f%% (cells, taps and macros over the core), limit 52.0" $utilization]
   incr failures
 }
 if { $slvt_share <= 28.0 } {
