@@ -429,6 +429,7 @@ module cxl_llr
   ) tracker (
     .core_clk         (core_root_clock),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .alloc_index      (alloc_index),
     .alloc_ready      (alloc_ready),
     .record_space     (record_space),

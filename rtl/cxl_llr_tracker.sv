@@ -13,6 +13,7 @@ module cxl_llr_tracker #(
 ) (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         scan_en,
 
   // allocation by the unpacker (cycle 2)
   output logic [20:0]  alloc_index,
@@ -307,13 +308,40 @@ module cxl_llr_tracker #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (taking[k]) begin
-        queue_index[queue_step(queue_tail, 2'(k))] <= taking_index[k];
-        queue_record[queue_step(queue_tail, 2'(k))] <= taking_record[64 * k +: 64];
+  // queue slots, each on its own gated clock
+  // The three takes of a cycle land in three different slots, so a slot picks
+  // at most one of them.
+  logic [2:0]             slot_take [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] slot_write;
+
+  always_comb begin
+    for (int place = 0; place < QUEUE_DEPTH; place++) begin
+      for (int k = 0; k < 3; k++) begin
+        slot_take[place][k] = taking[k] && queue_step(queue_tail, 2'(k)) == 4'(place);
       end
+      slot_write[place] = slot_take[place] != 3'b000;
     end
+  end
+
+  for (genvar place = 0; place < QUEUE_DEPTH; place++) begin : queue_store
+    logic        slot_clock;
+    logic [6:0]  index;
+    logic [63:0] record;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (slot_write[place]),
+      .scan_en     (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      index <= slot_take[place][2] ? taking_index[2] : slot_take[place][1] ? taking_index[1] : taking_index[0];
+      record <= slot_take[place][2] ? taking_record[191:128] : slot_take[place][1] ? taking_record[127:64] : taking_record[63:0];
+    end
+
+    assign queue_index[place] = index;
+    assign queue_record[place] = record;
   end
 
   cxl_llr_tracker_ram records (
