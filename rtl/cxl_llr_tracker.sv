@@ -230,11 +230,25 @@ module cxl_llr_tracker #(
     entry_spec <= claimed | (entry_spec & ~swept & ~seq_match);
     entry_cancel <= ~claimed & (entry_cancel | (swept & delivered));
     entry_delivered <= ~claimed & delivered;
-    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
-      if (claimed[entry]) begin
-        entry_seq[entry] <= taking_seq;
-      end
+  end
+
+  // sequence numbers, one gated clock per entry
+  for (genvar entry = 0; entry < TRACKER_DEPTH; entry++) begin : seq_store
+    logic       seq_clock;
+    logic [7:0] seq;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (claimed[entry]),
+      .scan_en     (scan_en),
+      .gated_clock (seq_clock)
+    );
+
+    always_ff @(posedge seq_clock) begin
+      seq <= taking_seq;
     end
+
+    assign entry_seq[entry] = seq;
   end
 
   // free-entry search
