@@ -143,10 +143,36 @@ module cxl_llr_tracker #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    taking_index <= offer_index;
+  // take payload, one gated clock per take
+  // Takes are prefixes, but the first gate opens on any take, so taking_seq
+  // still follows a take of another shape.
+  logic [2:0] take_load;
+  logic [2:0] take_clock;
+
+  assign take_load = {alloc_take[2], alloc_take[1], alloc_take != 3'b000};
+
+  for (genvar k = 0; k < 3; k++) begin : take_store
+    logic [6:0]  index;
+    logic [63:0] record;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (take_load[k]),
+      .scan_en     (scan_en),
+      .gated_clock (take_clock[k])
+    );
+
+    always_ff @(posedge take_clock[k]) begin
+      index <= offer_index[k];
+      record <= alloc_record[64 * k +: 64];
+    end
+
+    assign taking_index[k] = index;
+    assign taking_record[64 * k +: 64] = record;
+  end
+
+  always_ff @(posedge take_clock[0]) begin
     taking_seq <= alloc_seq;
-    taking_record <= alloc_record;
   end
 
   // record queue
