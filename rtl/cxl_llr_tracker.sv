@@ -13,6 +13,7 @@ module cxl_llr_tracker #(
 ) (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         scan_en,
 
   // allocation by the unpacker (cycle 2)
   output logic [20:0]  alloc_index,
@@ -142,10 +143,36 @@ module cxl_llr_tracker #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    taking_index <= offer_index;
+  // take payload, one gated clock per take
+  // Takes are prefixes, but the first gate opens on any take, so taking_seq
+  // still follows a take of another shape.
+  logic [2:0] take_load;
+  logic [2:0] take_clock;
+
+  assign take_load = {alloc_take[2], alloc_take[1], alloc_take != 3'b000};
+
+  for (genvar k = 0; k < 3; k++) begin : take_store
+    logic [6:0]  index;
+    logic [63:0] record;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (take_load[k]),
+      .scan_en     (scan_en),
+      .gated_clock (take_clock[k])
+    );
+
+    always_ff @(posedge take_clock[k]) begin
+      index <= offer_index[k];
+      record <= alloc_record[64 * k +: 64];
+    end
+
+    assign taking_index[k] = index;
+    assign taking_record[64 * k +: 64] = record;
+  end
+
+  always_ff @(posedge take_clock[0]) begin
     taking_seq <= alloc_seq;
-    taking_record <= alloc_record;
   end
 
   // record queue
@@ -229,11 +256,25 @@ module cxl_llr_tracker #(
     entry_spec <= claimed | (entry_spec & ~swept & ~seq_match);
     entry_cancel <= ~claimed & (entry_cancel | (swept & delivered));
     entry_delivered <= ~claimed & delivered;
-    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
-      if (claimed[entry]) begin
-        entry_seq[entry] <= taking_seq;
-      end
+  end
+
+  // sequence numbers, one gated clock per entry
+  for (genvar entry = 0; entry < TRACKER_DEPTH; entry++) begin : seq_store
+    logic       seq_clock;
+    logic [7:0] seq;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (claimed[entry]),
+      .scan_en     (scan_en),
+      .gated_clock (seq_clock)
+    );
+
+    always_ff @(posedge seq_clock) begin
+      seq <= taking_seq;
     end
+
+    assign entry_seq[entry] = seq;
   end
 
   // free-entry search
@@ -307,13 +348,40 @@ module cxl_llr_tracker #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (taking[k]) begin
-        queue_index[queue_step(queue_tail, 2'(k))] <= taking_index[k];
-        queue_record[queue_step(queue_tail, 2'(k))] <= taking_record[64 * k +: 64];
+  // queue slots, each on its own gated clock
+  // The three takes of a cycle land in three different slots, so a slot picks
+  // at most one of them.
+  logic [2:0]             slot_take [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] slot_write;
+
+  always_comb begin
+    for (int place = 0; place < QUEUE_DEPTH; place++) begin
+      for (int k = 0; k < 3; k++) begin
+        slot_take[place][k] = taking[k] && queue_step(queue_tail, 2'(k)) == 4'(place);
       end
+      slot_write[place] = slot_take[place] != 3'b000;
     end
+  end
+
+  for (genvar place = 0; place < QUEUE_DEPTH; place++) begin : queue_store
+    logic        slot_clock;
+    logic [6:0]  index;
+    logic [63:0] record;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (slot_write[place]),
+      .scan_en     (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      index <= slot_take[place][2] ? taking_index[2] : slot_take[place][1] ? taking_index[1] : taking_index[0];
+      record <= slot_take[place][2] ? taking_record[191:128] : slot_take[place][1] ? taking_record[127:64] : taking_record[63:0];
+    end
+
+    assign queue_index[place] = index;
+    assign queue_record[place] = record;
   end
 
   cxl_llr_tracker_ram records (
