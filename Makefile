@@ -19,7 +19,7 @@ LOGS := $(FLOW_DIR)/logs/asap7/cxl_llr/$(FLOW_VARIANT)
 OBJECTS := $(FLOW_DIR)/objects/asap7/cxl_llr/$(FLOW_VARIANT)
 STAMPS := $(FLOW_DIR)/stamps/$(FLOW_VARIANT)
 FLOW_SDC := constraints/cxl_llr_func.sdc
-OUTLINE := $(FLOW_DIR)/outline.mk
+OUTLINE := flow/outline.mk
 CHECKS := build/checks
 CELL_MODELS := $(CHECKS)/models/cells.f
 FLOW_CONFIG ?= flow/config.mk
@@ -37,7 +37,7 @@ IN_FLOW = source $(FLOW_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts &&
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 VIEWER = QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth outline floorplan place cts route finish gds layout-picture readme-picture \
+.PHONY: all synth outline-estimate floorplan place cts route finish gds layout-picture readme-picture \
   check-floorplan check-floorplan-selftest check-place equiv-place early bench model test \
   signoff own-checks clean FORCE
 
@@ -58,18 +58,17 @@ synth: $(SYNTH_DIR)/synth.done
 
 # Outline
 
-$(STAMPS)/outline.hash: $(SYNTH_DIR)/synth.done FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) scripts/outline.py
-
+# The die and core are those of release 1.0 (flow/outline.mk). The estimate
+# for the present netlist is written beside the build, for comparison.
 OUTLINE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_64x256.lef fakeram7_64x21.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
-$(OUTLINE): $(STAMPS)/outline.hash
-	mkdir -p $(@D)
-	python3 scripts/outline.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(OUTLINE_LEFS)) -o $@
-
-outline: $(OUTLINE)
+outline-estimate: $(SYNTH_DIR)/synth.done
+	mkdir -p $(FLOW_DIR)
+	python3 scripts/outline.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(OUTLINE_LEFS)) \
+	  -o $(FLOW_DIR)/outline_estimate.mk
+	cat $(FLOW_DIR)/outline_estimate.mk
 
 # Flow stages. Each stage has a stamp of its own inputs and depends on the
 # stage before it, so a change starts the flow again where it matters.
