@@ -630,3 +630,84 @@ hold-classes:
 	done
 	$(HOLD_SESSION) HOLD_STEP=tables $(HOLD_SCRIPT) > $(HOLD_DIR)/tables.log 2>&1 || { tail -n 5 $(HOLD_DIR)/tables.log; exit 1; }
 	cat $(HOLD_DIR)/hold_classes.txt
+
+# Power and area measurements of a build: clock gates and the duty of every
+# enable on the workload run, power by unit and cell class, and the repair
+# and hold buffers by the net they serve. They read the netlists and the
+# sign-off power table named below and never start the flow, so another
+# build is measured by setting these variables, for example
+# MEASURE_BUILD=/path/to/build.
+
+MEASURE_BUILD ?= build
+MEASURE_SYNTH ?= $(MEASURE_BUILD)/synth/cxl_llr.v
+MEASURE_FINAL ?= $(MEASURE_BUILD)/flow/results/asap7/cxl_llr/$(FLOW_VARIANT)/6_final.v
+MEASURE_POWER ?= $(MEASURE_BUILD)/signoff/cxl_llr/power/instances.tsv
+MEASURE_DIR ?= build/power
+MEASURE_DESIGN = $(shell python3 -c 'import json; print($(1)(json.load(open("design.json"))$(2)))')
+MEASURE_MACROS := $(call MEASURE_DESIGN," ".join,["macros"])
+MEASURE_LIBS := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,L R SL, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)VT_TT_*))) \
+  $(patsubst %,$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib,$(MEASURE_MACROS))
+MEASURE_VIEWS = $(addprefix --lib ,$(MEASURE_LIBS))
+
+# The bench's workload run with the period of the first clock
+MEASURE_BENCH_FILES := $(call MEASURE_DESIGN," ".join,["bench"]["files"])
+MEASURE_PERIOD := $(call MEASURE_DESIGN,,["clocks"][0]["period_ns"])
+GATING_PLUSARGS ?= +test=workload +period_ns=$(MEASURE_PERIOD)
+GATING_DIR := $(MEASURE_DIR)/gating
+GATING_TABLE = python3 scripts/gating_table.py
+
+.PHONY: gating-table power-table repair-nets measure-selftest
+
+gating-table: $(CELL_MODELS)
+	mkdir -p $(GATING_DIR)
+	$(GATING_TABLE) probe --netlist $(MEASURE_SYNTH) $(MEASURE_VIEWS) --design design.json --out $(GATING_DIR)
+	$(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(TOOL_THREADS) --Mdir $(GATING_DIR)/model --top-module power_probe_tb \
+	  -f $(CELL_MODELS) $(MACRO_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) $(MEASURE_SYNTH) $(MEASURE_BENCH_FILES) \
+	  $(GATING_DIR)/power_monitor.sv tests/power_probe_tb.sv > $(GATING_DIR)/model.log 2>&1 \
+	  || { tail -n 20 $(GATING_DIR)/model.log; exit 1; }
+	$(GATING_DIR)/model/Vpower_probe_tb $(GATING_PLUSARGS) > $(GATING_DIR)/run.log 2>&1 \
+	  || { grep -v '^power_monitor' $(GATING_DIR)/run.log | tail -n 20; exit 1; }
+	$(GATING_TABLE) table --banks $(GATING_DIR)/banks.json --run $(GATING_DIR)/run.log \
+	  $(if $(wildcard $(MEASURE_POWER)),--power $(MEASURE_POWER)) \
+	  --out $(GATING_DIR)/gating_table.rst --csv $(GATING_DIR)/banks.csv
+
+power-table:
+	python3 scripts/power_table.py --netlist $(MEASURE_FINAL) --power $(MEASURE_POWER) $(MEASURE_VIEWS) \
+	  $(addprefix --lef ,$(OUTLINE_LEFS)) --design design.json --out $(MEASURE_DIR)/power_table.rst
+
+repair-nets:
+	python3 scripts/repair_nets.py --netlist $(MEASURE_FINAL) --power $(MEASURE_POWER) $(MEASURE_VIEWS) \
+	  $(addprefix --lef ,$(OUTLINE_LEFS)) --out $(MEASURE_DIR)/repair_nets.rst
+
+# Each script must refuse a power table cut off in the middle of a line, one
+# with its header alone, a netlist cut short, a missing file, and a bench log
+# without the monitor's counts: a non-zero exit and a FAIL line that names
+# the fault. It cuts its bench log from the one of make gating-table.
+# EXPECT_FAIL LOG,PATTERN,COMMAND
+MEASURE_SELFTEST := $(MEASURE_DIR)/selftest
+EXPECT_FAIL = ! $(3) > $(MEASURE_SELFTEST)/$(1) 2>&1 && grep -E '^FAIL [a-z_]+: .*($(2))' $(MEASURE_SELFTEST)/$(1)
+POWER_TABLE_ON = python3 scripts/power_table.py --netlist $(1) --power $(2) $(MEASURE_VIEWS) \
+  $(addprefix --lef ,$(OUTLINE_LEFS)) --design design.json --out $(MEASURE_SELFTEST)/power_table.rst
+REPAIR_NETS_ON = python3 scripts/repair_nets.py --netlist $(1) --power $(2) $(MEASURE_VIEWS) \
+  $(addprefix --lef ,$(OUTLINE_LEFS)) --out $(MEASURE_SELFTEST)/repair_nets.rst
+
+measure-selftest:
+	test -f $(GATING_DIR)/run.log || { echo "measure-selftest: no $(GATING_DIR)/run.log, run make gating-table"; exit 1; }
+	mkdir -p $(MEASURE_SELFTEST)
+	head -c 4000000 $(MEASURE_POWER) > $(MEASURE_SELFTEST)/cut.tsv
+	head -n 1 $(MEASURE_POWER) > $(MEASURE_SELFTEST)/header.tsv
+	head -n 150000 $(MEASURE_FINAL) > $(MEASURE_SELFTEST)/cut.v
+	head -n 20 $(GATING_DIR)/run.log > $(MEASURE_SELFTEST)/run.log
+	$(call EXPECT_FAIL,power_cut.log,columns| cannot parse,$(call POWER_TABLE_ON,$(MEASURE_FINAL),$(MEASURE_SELFTEST)/cut.tsv))
+	$(call EXPECT_FAIL,power_header.log,lists no instance,$(call POWER_TABLE_ON,$(MEASURE_FINAL),$(MEASURE_SELFTEST)/header.tsv))
+	$(call EXPECT_FAIL,repair_cut.log,columns| cannot parse,$(call REPAIR_NETS_ON,$(MEASURE_FINAL),$(MEASURE_SELFTEST)/cut.tsv))
+	$(call EXPECT_FAIL,repair_netlist.log,cut short,$(call REPAIR_NETS_ON,$(MEASURE_SELFTEST)/cut.v,$(MEASURE_POWER)))
+	$(call EXPECT_FAIL,probe_missing.log,no file,$(GATING_TABLE) probe --netlist $(MEASURE_SELFTEST)/missing.v \
+	  $(MEASURE_VIEWS) --design design.json --out $(MEASURE_SELFTEST))
+	$(call EXPECT_FAIL,gating_run.log,counted. the monitor has,$(GATING_TABLE) table --banks $(GATING_DIR)/banks.json \
+	  --run $(MEASURE_SELFTEST)/run.log --out $(MEASURE_SELFTEST)/gating_table.rst)
+	$(call EXPECT_FAIL,gating_cut.log,columns| cannot parse,$(GATING_TABLE) table --banks $(GATING_DIR)/banks.json \
+	  --run $(GATING_DIR)/run.log --power $(MEASURE_SELFTEST)/cut.tsv --out $(MEASURE_SELFTEST)/gating_table.rst)
+	@echo "measure-selftest: every bad input rejected"
