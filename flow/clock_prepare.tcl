@@ -138,12 +138,13 @@ if { [dict size $capture] != 8 || [dict size $launch] != 8 || $tx_valid_pin == {
 # 0. The pointer logic and the reset synchronizer get leaves of their own.
 #
 # The write clock of each elastic-buffer register file has a buffer of its
-# own beside the trunk, fed from the root. The files stand about 40 um behind
-# the lane strip, and a buffer behind the lane leaf clocked them some 55 ps
-# after the capture registers at SS, so that every write input needed hold
-# buffers. One buffer level ahead of the leaves, the long wire to the file
-# is still driven by a strong cell and the file is clocked with or ahead of
-# the registers that launch its data.
+# own beside the trunk. The files stand about 40 um behind the lane strip,
+# and a buffer behind the lane leaf clocked them some 55 ps after the
+# capture registers at SS, so that every write input needed hold buffers.
+# Beside the trunk, the buffer is at the depth of the lane leaves and drives
+# the long wire to its file itself. Fed from the root instead, the four
+# loaded the root mux so that the whole tree came 30 ps later, and one
+# buffer for all four left 180 ps edges at the files.
 set rx_pin [port_location rx_clk]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach name {rx_clock_mux.mux rx_clock_mux.select_inverter} offset {0 1} {
@@ -208,7 +209,7 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
 }
 set trunk_location [$rx_trunk getLocation]
 dict for {lane iterm} $eb_write_clock {
-  add_clock_buffer BUFx12f_ASAP7_75t_L rx_clock_buffer[expr { $lane / 2 }] $rx_root [list $iterm] \
+  add_clock_buffer BUFx16f_ASAP7_75t_L rx_clock_buffer[expr { $lane / 2 }] $rx_trunk_net [list $iterm] \
     [list [lindex $trunk_location 0] [expr { [lindex $trunk_location 1] + $row_height }]]
 }
 
@@ -219,7 +220,7 @@ set rx_pointers [lmap iterm $rx_control { expr { [lsearch -exact $rx_reset $iter
 add_clock_buffer BUFx12f_ASAP7_75t_L rx_clock_control $rx_trunk_net $rx_pointers [centre_of $rx_pointers]
 add_clock_buffer BUFx4_ASAP7_75t_L rx_clock_reset $rx_trunk_net $rx_reset [centre_of $rx_reset]
 
-puts "clocks: rx_clk tree of one trunk, 8 lane leaves, 4 buffer leaves, and leaves for [llength $rx_pointers] pointer and [llength $rx_reset] reset registers"
+puts "clocks: rx_clk tree of one trunk, 8 lane leaves, 4 register-file buffers, and leaves for [llength $rx_pointers] pointer and [llength $rx_reset] reset registers"
 
 # TX subtree of core_clk
 
