@@ -81,7 +81,7 @@ export SHIFT_SDC_FILE := $(dir $(SDC_FILE))cxl_llr_shift.sdc
 
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
-  -max_skew 50 -no_gate_clones
+  -max_skew 25 -no_gate_clones
 
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
