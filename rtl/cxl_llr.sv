@@ -477,6 +477,7 @@ module cxl_llr
 
   cxl_llr_packer packer (
     .core_clk          (core_root_clock),
+    .scan_en           (scan_en),
     .core_reset        (core_reset),
     .tl_rsp_valid      (tl_rsp_valid),
     .tl_rsp_ready      (tl_rsp_ready),

@@ -12,6 +12,7 @@ module cxl_llr_packer
   import cxl_llr_pkg::*;
 (
   input  logic                 core_clk,
+  input  logic                 scan_en,
   input  logic                 core_reset,
 
   // response port
@@ -88,9 +89,24 @@ module cxl_llr_packer
   assign head_valid = buffer_count != 2'd0;
   assign buffer_count_next = buffer_count + 2'(push) - 2'(pop);
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      buffer[write_pointer] <= '{
+  // buffer entries, each on its own gated clock
+  logic [1:0] buffer_write;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : buffer_entry
+    logic  entry_clock;
+    beat_t beat;
+
+    assign buffer_write[entry] = push && write_pointer == 1'(entry);
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (buffer_write[entry]),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      beat <= '{
         data: tl_rsp_data,
         slot_valid: tl_rsp_slot_valid,
         slot_kind: tl_rsp_slot_kind,
@@ -98,6 +114,8 @@ module cxl_llr_packer
         mem_data: mem_data_slots(tl_rsp_data, tl_rsp_slot_valid, tl_rsp_slot_kind)
       };
     end
+
+    assign buffer[entry] = beat;
   end
 
   // The ready flop looks one cycle ahead: with at most one beat left in the
