@@ -237,10 +237,21 @@ module cxl_llr_packer
     end
   end
 
+  // look-up beat on a clock gated by pop
+  logic lookup_clock;
+
+  cxl_llr_clock_gate lookup_gate (
+    .clock       (core_clk),
+    .enable      (pop),
+    .scan_en     (scan_en),
+    .gated_clock (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
+    lookup_beat <= head;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (pop) begin
-      lookup_beat <= head;
-    end
     trk_free_index <= lookup_beat.index;
   end
 
