@@ -264,15 +264,23 @@ module cxl_llr_packer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (pack_stage_ready) begin
-      pack_stage_slots[0] <= keep[0] ? slots[0] : slots[1];
-      pack_stage_slots[1] <= slots[1];
-      pack_stage_formats[0] <= (keep[0] ? lookup_beat.slot_kind[0] : lookup_beat.slot_kind[1])
-                               ? FORMAT_DATA : FORMAT_HEADER;
-      pack_stage_formats[1] <= lookup_beat.slot_kind[1] ? FORMAT_DATA : FORMAT_HEADER;
-      pack_stage_two <= &keep;
-    end
+  // pack stage on a clock gated by pack_stage_ready
+  logic stage_clock;
+
+  cxl_llr_clock_gate stage_gate (
+    .clock       (core_clk),
+    .enable      (pack_stage_ready),
+    .scan_en     (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    pack_stage_slots[0] <= keep[0] ? slots[0] : slots[1];
+    pack_stage_slots[1] <= slots[1];
+    pack_stage_formats[0] <= (keep[0] ? lookup_beat.slot_kind[0] : lookup_beat.slot_kind[1])
+                             ? FORMAT_DATA : FORMAT_HEADER;
+    pack_stage_formats[1] <= lookup_beat.slot_kind[1] ? FORMAT_DATA : FORMAT_HEADER;
+    pack_stage_two <= &keep;
   end
 
   // open flit and the offered flit
