@@ -331,15 +331,53 @@ module cxl_llr_packer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (close_full) begin
-      open_slots[0] <= line_slots[3];
-      open_formats[0] <= line_formats[3];
-    end else if (pack_stage_valid && pack_stage_ready) begin
-      open_slots <= line_slots[1:0];
-      open_formats <= line_formats[1:0];
+  // open slots, each on its own gated clock
+  logic                 open_load_first;
+  logic                 open_load_second;
+  logic                 open_first_clock;
+  logic                 open_second_clock;
+  logic [SLOT_BITS-1:0] open_first_slot;
+  logic [SLOT_BITS-1:0] open_second_slot;
+  logic [1:0]           open_first_format;
+  logic [1:0]           open_second_format;
+
+  // A stage move without a close leaves at most one slot open. The first
+  // slot would then reload its own value, so its gate stays shut, and the
+  // second slot always takes its data from the stage.
+  assign open_load_first = close_full || (pack_stage_valid && pack_stage_ready && open_count == 2'd0);
+  assign open_load_second = !close_full && pack_stage_valid && pack_stage_ready;
+
+  cxl_llr_clock_gate open_first_gate (
+    .clock       (core_clk),
+    .enable      (open_load_first),
+    .scan_en     (scan_en),
+    .gated_clock (open_first_clock)
+  );
+
+  cxl_llr_clock_gate open_second_gate (
+    .clock       (core_clk),
+    .enable      (open_load_second),
+    .scan_en     (scan_en),
+    .gated_clock (open_second_clock)
+  );
+
+  always_ff @(posedge open_first_clock) begin
+    open_first_slot <= close_full ? line_slots[3] : pack_stage_slots[0];
+    open_first_format <= close_full ? line_formats[3] : pack_stage_formats[0];
+  end
+
+  always_ff @(posedge open_second_clock) begin
+    if (open_count[0]) begin
+      open_second_slot <= pack_stage_slots[0];
+      open_second_format <= pack_stage_formats[0];
+    end else begin
+      open_second_slot <= pack_stage_two ? pack_stage_slots[1] : '0;
+      open_second_format <= pack_stage_two ? pack_stage_formats[1] : '0;
     end
   end
+
+  assign open_slots = {open_second_slot, open_first_slot};
+  assign open_formats = {open_second_format, open_first_format};
 
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
