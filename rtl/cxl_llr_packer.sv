@@ -389,11 +389,30 @@ module cxl_llr_packer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (close_full || close_idle) begin
-      pack_slots <= {line_slots[2], line_slots[1], line_slots[0]};
-      pack_formats <= {line_formats[2], line_formats[1], line_formats[0]};
+  // offered slots, one gated clock per slot
+  logic pack_load;
+
+  assign pack_load = close_full || close_idle;
+
+  for (genvar slot = 0; slot < 3; slot++) begin : pack_slot
+    logic                 slot_clock;
+    logic [SLOT_BITS-1:0] data;
+    logic [1:0]           format;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (pack_load),
+      .scan_en     (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data <= line_slots[slot];
+      format <= line_formats[slot];
     end
+
+    assign pack_slots[SLOT_BITS * slot +: SLOT_BITS] = data;
+    assign pack_formats[2 * slot +: 2] = format;
   end
 
 endmodule
