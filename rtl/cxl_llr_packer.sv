@@ -12,6 +12,7 @@ module cxl_llr_packer
   import cxl_llr_pkg::*;
 (
   input  logic                 core_clk,
+  input  logic                 scan_en,
   input  logic                 core_reset,
 
   // response port
@@ -88,9 +89,24 @@ module cxl_llr_packer
   assign head_valid = buffer_count != 2'd0;
   assign buffer_count_next = buffer_count + 2'(push) - 2'(pop);
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      buffer[write_pointer] <= '{
+  // buffer entries, each on its own gated clock
+  logic [1:0] buffer_write;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : buffer_entry
+    logic  entry_clock;
+    beat_t beat;
+
+    assign buffer_write[entry] = push && write_pointer == 1'(entry);
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (buffer_write[entry]),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      beat <= '{
         data: tl_rsp_data,
         slot_valid: tl_rsp_slot_valid,
         slot_kind: tl_rsp_slot_kind,
@@ -98,6 +114,8 @@ module cxl_llr_packer
         mem_data: mem_data_slots(tl_rsp_data, tl_rsp_slot_valid, tl_rsp_slot_kind)
       };
     end
+
+    assign buffer[entry] = beat;
   end
 
   // The ready flop looks one cycle ahead: with at most one beat left in the
@@ -219,10 +237,21 @@ module cxl_llr_packer
     end
   end
 
+  // look-up beat on a clock gated by pop
+  logic lookup_clock;
+
+  cxl_llr_clock_gate lookup_gate (
+    .clock       (core_clk),
+    .enable      (pop),
+    .scan_en     (scan_en),
+    .gated_clock (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
+    lookup_beat <= head;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (pop) begin
-      lookup_beat <= head;
-    end
     trk_free_index <= lookup_beat.index;
   end
 
@@ -235,15 +264,23 @@ module cxl_llr_packer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (pack_stage_ready) begin
-      pack_stage_slots[0] <= keep[0] ? slots[0] : slots[1];
-      pack_stage_slots[1] <= slots[1];
-      pack_stage_formats[0] <= (keep[0] ? lookup_beat.slot_kind[0] : lookup_beat.slot_kind[1])
-                               ? FORMAT_DATA : FORMAT_HEADER;
-      pack_stage_formats[1] <= lookup_beat.slot_kind[1] ? FORMAT_DATA : FORMAT_HEADER;
-      pack_stage_two <= &keep;
-    end
+  // pack stage on a clock gated by pack_stage_ready
+  logic stage_clock;
+
+  cxl_llr_clock_gate stage_gate (
+    .clock       (core_clk),
+    .enable      (pack_stage_ready),
+    .scan_en     (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    pack_stage_slots[0] <= keep[0] ? slots[0] : slots[1];
+    pack_stage_slots[1] <= slots[1];
+    pack_stage_formats[0] <= (keep[0] ? lookup_beat.slot_kind[0] : lookup_beat.slot_kind[1])
+                             ? FORMAT_DATA : FORMAT_HEADER;
+    pack_stage_formats[1] <= lookup_beat.slot_kind[1] ? FORMAT_DATA : FORMAT_HEADER;
+    pack_stage_two <= &keep;
   end
 
   // open flit and the offered flit
@@ -294,15 +331,53 @@ module cxl_llr_packer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (close_full) begin
-      open_slots[0] <= line_slots[3];
-      open_formats[0] <= line_formats[3];
-    end else if (pack_stage_valid && pack_stage_ready) begin
-      open_slots <= line_slots[1:0];
-      open_formats <= line_formats[1:0];
+  // open slots, each on its own gated clock
+  logic                 open_load_first;
+  logic                 open_load_second;
+  logic                 open_first_clock;
+  logic                 open_second_clock;
+  logic [SLOT_BITS-1:0] open_first_slot;
+  logic [SLOT_BITS-1:0] open_second_slot;
+  logic [1:0]           open_first_format;
+  logic [1:0]           open_second_format;
+
+  // A stage move without a close leaves at most one slot open. The first
+  // slot would then reload its own value, so its gate stays shut, and the
+  // second slot always takes its data from the stage.
+  assign open_load_first = close_full || (pack_stage_valid && pack_stage_ready && open_count == 2'd0);
+  assign open_load_second = !close_full && pack_stage_valid && pack_stage_ready;
+
+  cxl_llr_clock_gate open_first_gate (
+    .clock       (core_clk),
+    .enable      (open_load_first),
+    .scan_en     (scan_en),
+    .gated_clock (open_first_clock)
+  );
+
+  cxl_llr_clock_gate open_second_gate (
+    .clock       (core_clk),
+    .enable      (open_load_second),
+    .scan_en     (scan_en),
+    .gated_clock (open_second_clock)
+  );
+
+  always_ff @(posedge open_first_clock) begin
+    open_first_slot <= close_full ? line_slots[3] : pack_stage_slots[0];
+    open_first_format <= close_full ? line_formats[3] : pack_stage_formats[0];
+  end
+
+  always_ff @(posedge open_second_clock) begin
+    if (open_count[0]) begin
+      open_second_slot <= pack_stage_slots[0];
+      open_second_format <= pack_stage_formats[0];
+    end else begin
+      open_second_slot <= pack_stage_two ? pack_stage_slots[1] : '0;
+      open_second_format <= pack_stage_two ? pack_stage_formats[1] : '0;
     end
   end
+
+  assign open_slots = {open_second_slot, open_first_slot};
+  assign open_formats = {open_second_format, open_first_format};
 
   always_ff @(posedge core_clk) begin
     if (core_reset || flush) begin
@@ -314,11 +389,30 @@ module cxl_llr_packer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (close_full || close_idle) begin
-      pack_slots <= {line_slots[2], line_slots[1], line_slots[0]};
-      pack_formats <= {line_formats[2], line_formats[1], line_formats[0]};
+  // offered slots, one gated clock per slot
+  logic pack_load;
+
+  assign pack_load = close_full || close_idle;
+
+  for (genvar slot = 0; slot < 3; slot++) begin : pack_slot
+    logic                 slot_clock;
+    logic [SLOT_BITS-1:0] data;
+    logic [1:0]           format;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (pack_load),
+      .scan_en     (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data <= line_slots[slot];
+      format <= line_formats[slot];
     end
+
+    assign pack_slots[SLOT_BITS * slot +: SLOT_BITS] = data;
+    assign pack_formats[2 * slot +: 2] = format;
   end
 
 endmodule
