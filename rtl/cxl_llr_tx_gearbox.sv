@@ -254,14 +254,40 @@ module cxl_llr_tx_gearbox
     init_sent_ack <= control_fields.ack;
   end
 
-  // current flit
-  logic [FLIT_BITS-1:0] current_flit;
+  // current flit, in two banks on gated clocks
+  // Word 0 leaves with the start beat and is never read back, so the lower
+  // bank ends at word 8 and each bank keeps 256 flops.
+  localparam int LOW_BITS = 32 * 9;
 
-  always_ff @(posedge core_clk) begin
-    if (start) begin
-      current_flit <= next_flit;
-    end
+  logic [FLIT_BITS-1:0]          current_flit;
+  logic [LOW_BITS-1:0]           current_low;
+  logic [FLIT_BITS-LOW_BITS-1:0] current_high;
+  logic                          current_low_clock;
+  logic                          current_high_clock;
+
+  cxl_llr_clock_gate current_low_gate (
+    .clock       (core_clk),
+    .enable      (start),
+    .scan_en     (scan_en),
+    .gated_clock (current_low_clock)
+  );
+
+  cxl_llr_clock_gate current_high_gate (
+    .clock       (core_clk),
+    .enable      (start),
+    .scan_en     (scan_en),
+    .gated_clock (current_high_clock)
+  );
+
+  always_ff @(posedge current_low_clock) begin
+    current_low <= next_flit[LOW_BITS-1:0];
   end
+
+  always_ff @(posedge current_high_clock) begin
+    current_high <= next_flit[FLIT_BITS-1:LOW_BITS];
+  end
+
+  assign current_flit = {current_high, current_low};
 
   // beat: the rest of the current flit, then the head of the next
   logic [BEAT_BITS-1:0] beat;
