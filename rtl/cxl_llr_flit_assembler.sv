@@ -116,14 +116,34 @@ module cxl_llr_flit_assembler
   end
 
   // partial and flit registers on gated clocks
+  // A completed flit leaves at most seven words behind, which land in the low
+  // words. The high words only load from a beat or skip without a completed
+  // flit, so they get a gate of their own instead of a hold mux.
+  localparam int LOW_WORDS = STREAM_WORDS - FLIT_WORDS;
+
+  logic [LOW_WORDS-1:0][WORD_BITS-1:0]               partial_low;
+  logic [PARTIAL_WORDS-LOW_WORDS-1:0][WORD_BITS-1:0] partial_high;
+  logic partial_load;
+  logic partial_high_load;
   logic partial_clock;
+  logic partial_high_clock;
   logic flit_clock;
+
+  assign partial_load = complete || beat_valid || apply_skip;
+  assign partial_high_load = partial_load && !complete;
 
   cxl_llr_clock_gate partial_gate (
     .clock       (core_clk),
-    .enable      (complete || beat_valid || apply_skip),
+    .enable      (partial_load),
     .scan_en     (scan_en),
     .gated_clock (partial_clock)
+  );
+
+  cxl_llr_clock_gate partial_high_gate (
+    .clock       (core_clk),
+    .enable      (partial_high_load),
+    .scan_en     (scan_en),
+    .gated_clock (partial_high_clock)
   );
 
   cxl_llr_clock_gate flit_gate (
@@ -134,14 +154,14 @@ module cxl_llr_flit_assembler
   );
 
   always_ff @(posedge partial_clock) begin
-    for (int j = 0; j < PARTIAL_WORDS; j++) begin
-      if (complete && j < STREAM_WORDS - FLIT_WORDS) begin
-        partial[j] <= stream[j + FLIT_WORDS];
-      end else if (!complete) begin
-        partial[j] <= stream[j];
-      end
-    end
+    partial_low <= complete ? stream[STREAM_WORDS-1:FLIT_WORDS] : stream[LOW_WORDS-1:0];
   end
+
+  always_ff @(posedge partial_high_clock) begin
+    partial_high <= stream[PARTIAL_WORDS-1:LOW_WORDS];
+  end
+
+  assign partial = {partial_high, partial_low};
 
   always_ff @(posedge flit_clock) begin
     flit_data <= stream[FLIT_WORDS-1:0];
