@@ -249,9 +249,12 @@ module cxl_llr_request_port (
   end
 
   // port register
-  logic [1:0] offered_read;
-  logic [2:0] offered_tag;
-  logic       offered_new;
+  logic [1:0]   offered_read;
+  logic [2:0]   offered_tag;
+  logic         offered_new;
+  logic         queue_occupied;
+  logic [255:0] next_data;
+  logic         side_clock;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -264,10 +267,39 @@ module cxl_llr_request_port (
   end
 
   // The data follow whatever is next whenever the port is free, and only the
-  // valid flop knows whether that beat may go.
-  always_ff @(posedge core_clk) begin
-    if (port_free && beat_count != 4'd0) begin
-      tl_req_data <= beat_data[beat_head];
+  // valid flop knows whether that beat may go. The port registers load on
+  // clocks gated by port_free, so tl_req_ready reaches five gate enables
+  // rather than a hold mux on every bit.
+  assign queue_occupied = beat_count != 4'd0;
+  assign next_data = queue_occupied ? beat_data[beat_head] : first_beat ? first_data : second_data;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : tl_req_bank
+    logic        bank_clock;
+    logic [63:0] data;
+
+    cxl_llr_clock_gate gate (
+      .clock       (core_clk),
+      .enable      (port_free),
+      .scan_en     (scan_en),
+      .gated_clock (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      data <= next_data[64*bank +: 64];
+    end
+
+    assign tl_req_data[64*bank +: 64] = data;
+  end
+
+  cxl_llr_clock_gate side_gate (
+    .clock       (core_clk),
+    .enable      (port_free),
+    .scan_en     (scan_en),
+    .gated_clock (side_clock)
+  );
+
+  always_ff @(posedge side_clock) begin
+    if (queue_occupied) begin
       tl_req_slot_valid <= beat_slot_valid[beat_head];
       tl_req_slot_kind <= beat_slot_kind[beat_head];
       tl_req_slot_index <= beat_slot_index[beat_head];
@@ -275,8 +307,7 @@ module cxl_llr_request_port (
       tl_req_last <= beat_last[beat_head];
       offered_read <= beat_slot_read[beat_head];
       offered_tag <= beat_tag[beat_head];
-    end else if (port_free) begin
-      tl_req_data <= first_beat ? first_data : second_data;
+    end else begin
       tl_req_slot_valid <= first_beat ? pushed_valid[1:0] : second_slot_valid;
       tl_req_slot_kind <= first_beat ? pushed_kind[1:0] : second_slot_kind;
       tl_req_slot_index <= first_beat ? pushed_index[13:0] : second_slot_index;
