@@ -361,11 +361,24 @@ module cxl_llr_request_port (
     end
   end
 
+  // verdict queue on a clock gated by verdict_valid
+  // One gate serves all eight entries, because an entry alone is only nine
+  // flops. The entry select stays as a hold mux inside.
+  logic verdict_clock;
+
+  cxl_llr_clock_gate verdict_gate (
+    .clock       (core_clk),
+    .enable      (verdict_valid),
+    .scan_en     (scan_en),
+    .gated_clock (verdict_clock)
+  );
+
+  always_ff @(posedge verdict_clock) begin
+    verdict_queue_good[verdict_tag] <= verdict_good;
+    verdict_queue_seq[verdict_tag] <= verdict_seq;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (verdict_valid) begin
-      verdict_queue_good[verdict_tag] <= verdict_good;
-      verdict_queue_seq[verdict_tag] <= verdict_seq;
-    end
     if (verdict_release) begin
       tl_verdict_good <= verdict_queue_good[release_tag];
       tl_verdict_seq <= verdict_queue_seq[release_tag];
