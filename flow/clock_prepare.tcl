@@ -167,10 +167,11 @@ set scan_load [$rx_mux findITerm B1]
 set net [$scan_load getNet]
 $rx_mux setDoNotTouch 0
 $scan_load disconnect
-while { $net != $scan_source } {
+# A repeater that still drives other loads stays for them.
+while { $net != $scan_source && [llength [$net getITerms]] == 1 } {
   set repeater [[$net getFirstOutput] getInst]
-  if { [llength [$net getITerms]] != 1 || ![regexp {^(BUF|INV)} [[$repeater getMaster] getName]] } {
-    error "clocks: scan_clk reaches the rx_clk root through [$repeater getName], which is no lone repeater"
+  if { ![regexp {^(BUF|INV)} [[$repeater getMaster] getName]] } {
+    error "clocks: scan_clk reaches the rx_clk root through [$repeater getName], which is no repeater"
   }
   set above [[$repeater findITerm A] getNet]
   odb::dbInst_destroy $repeater
