@@ -94,7 +94,7 @@ puts $report "port registers    clock      count  worst offset from the mean"
 foreach {clock pattern} {core_clk tx_launch.* core_clk request_port.tl_* rx_clk lane_capture.*} {
   set worst 0
   set count 0
-  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock == 1"] {
+  foreach pin [get_pins -of_objects [get_cells $pattern -filter "ref_name !~ ICG*"] -filter "is_clock == 1"] {
     set offset [expr { [mid_arrival $pin] - [dict get $means $clock] }]
     if { abs($offset) > abs($worst) } {
       set worst $offset

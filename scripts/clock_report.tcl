@@ -193,10 +193,16 @@ foreach pin [by_name $macro_pins] {
 # Receive lanes. The capture registers of lane L are those fed by rx_lane L,
 # and lane 0 also holds the rx_valid register.
 
+# Clock gates whose enable comes from a port are endpoints too, but they sit
+# upstream of their registers on purpose and are no port registers.
+proc is_clock_gate { cell } {
+  return [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]
+}
+
 proc registers_from { ports } {
   set cells {}
   foreach cell [get_fanout -from $ports -endpoints_only -only_cells] {
-    if { [get_full_name $cell] != "" && ![is_macro $cell] } {
+    if { [get_full_name $cell] != "" && ![is_macro $cell] && ![is_clock_gate $cell] } {
       lappend cells $cell
     }
   }
