@@ -151,7 +151,7 @@ $(STAMPS)/5_1_grt.hash: FORCE
 	@$(STAMP) $@ flow/route_prepare.tcl
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash $(RESULTS)/4_cts.odb
-	$(FLOW) do-5_1_grt
+	$(FLOW) HOLD_DELAY_CELLS=1 do-5_1_grt
 
 $(STAMPS)/5_2_route.hash: FORCE
 	@$(STAMP) $@ flow/route_check.tcl

@@ -31,11 +31,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)parasitics.tcl
 
 # The platform sets this list with a plain assignment after ours. SDF* is
 # left out of it so that repair may size the scan flops. The platform's bar
-# on the weak xp cells is kept, all but the RVT delay cells HB1 to HB4, which
-# give hold repair about twice the delay of BUFx2 for the area.
+# on the weak xp cells is kept. Hold repair, from global routing on, may also
+# take the RVT delay cells HB1 to HB4 (HOLD_DELAY_CELLS=1, set by our
+# Makefile for that stage), which give about twice the delay of BUFx2 for the
+# area. Earlier stages must not, or the port buffers come out as delay cells.
 XP_CELLS = A*xp* HAxp5* I*xp* M*xp* N*xp* O*xp* X*xp*
-override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) \
-  HB*_ASAP7_75t_L HB*_ASAP7_75t_SL ICG* DFFHQx4*
+DELAY_CELLS = HB*_ASAP7_75t_L HB*_ASAP7_75t_SL $(if $(filter 1,$(HOLD_DELAY_CELLS)),,HB*_ASAP7_75t_R)
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) $(DELAY_CELLS) \
+  ICG* DFFHQx4*
 
 # Floorplan
 

@@ -5,6 +5,9 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] modes.tcl]
 set_propagated_clock [all_clocks]
 
+# Hold repair may take the RVT delay cells, as on the global routes.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
 # Fillers give way to the new buffers and are laid again at the end.
 remove_fillers
 
