@@ -87,7 +87,7 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 25 -no_gate_clones
 
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0
 
 # Repair of the routed layout on extracted wires (flow/eco.tcl)
 export ECO_SETUP_MARGIN = 5
