@@ -593,18 +593,63 @@ The buffer stands beside the driver of its level and drives the long wire to the
 macro itself, so the registers below that level see one more input pin and no more
 wire. Our clock report prints each macro's measured offset.
 
-The write clocks of the elastic-buffer register files stay on rx_clk behind the
-leaf of the even lane of each pair, about 55 ps (SS) after the capture registers.
-The register files sit 40 um above the lane strip, and a clock from the trunk
-itself arrived only 8 ps sooner over that distance, so their write inputs keep
-their hold buffers.
+Each elastic-buffer register file takes its write clock from a buffer of its
+own that stands beside the rx_clk trunk and hangs on the trunk net, at the depth
+of the lane leaves. The buffer drives the 40 um wire to its file itself. Behind
+the lane leaf, as in release 1.0, the files were clocked about 55 ps (SS) after
+the capture registers and every write input carried hold buffers. Fed from the
+root, the four buffers loaded the root mux so that the whole rx_clk tree came
+30 ps later, over its insertion target.
 
 In shift mode every root passes scan_clk. The scan_clk pin is at the north edge
 and the rx_clk root at the south. The rx_clk root gets scan_clk through two clock
 buffers of its own, since the repeaters that placement gave that input stand where
-the mux was before it moved to the pin. The hclk and rx_clk trees are much shorter
-than the core_clk tree, and the crossings between the domains, false paths in func,
-become paths of one clock in shift. A short chain of buffers in front of the
-scan_clk input of each of the two short roots brings their registers level with
-the core_clk registers in shift mode, so that hold repair does not pad every
-crossing for the difference. The functional clocks do not pass through it.
+the mux was before it moved to the pin. The hclk tree is much shorter than the
+core_clk tree, and the crossings between the domains, false paths in func, become
+paths of one clock in shift. A short chain of buffers in front of the scan_clk
+input of the hclk root brings its registers level with the core_clk registers in
+shift mode, so that hold repair does not pad every crossing for the difference.
+The rx_clk root gets no such chain: its scan_clk feed from the north edge is
+already about as long as the core_clk tree, and with the chain in place the lane
+capture registers came out behind the mean of scan_clk, from which the tester's
+input budget counts, so that every receive input needed hold buffers. The
+functional clocks do not pass through either.
+
+Clock gating
+------------
+
+Register banks that hold their value in most cycles sit behind clock gates
+(cxl_llr_clock_gate), each opened by the enable that the logic already computes,
+so that their registers lose the hold multiplexer in front of each bit and stop
+toggling their clock pins while the bank is idle. scan_en opens every gate in
+shift mode. A bank whose registers have a synchronous reset stays on the free
+clock. The gates are swapped to LVT x4 before the tree is built, and the tree
+builder balances the gated branches against the free ones within 25 ps.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - banks behind them
+   * - tracker
+     - 95
+     - record queue (one gate per slot), sequence numbers (one per entry), the registered take (one per take)
+   * - packer
+     - 9
+     - response buffer (one per entry), look-up beat, pack stage, open slots, offered slots
+   * - request port
+     - 14
+     - beat store (one per entry, from release 1.0), port registers (five), verdict queue
+   * - transmit gearbox
+     - 4
+     - replay queue (from release 1.0), current flit (two)
+   * - flit assembler
+     - 3
+     - flit and partial words (from release 1.0), high partial words
+   * - transmit select, transmit CRC
+     - 2
+     - message registers (from release 1.0)
+
+The measured share of cycles that each enable is high on the sustained workload,
+and the power of each bank, are in the run record *Power and area recovery*.
