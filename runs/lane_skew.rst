@@ -2,20 +2,21 @@ Per-lane skew of the signed layout
 ==================================
 
 These tables are the hand-off report of the lane timing for both directions, made
-by ``make lane-report`` on the routed layout of run release-1 (commit 8c9a772)
-with its extracted parasitics, one corner loaded per session. The receive tables
-give the arrival of rx_clk at each lane's capture registers (lane 0 includes
-rx_valid), and the transmit tables give, for each lane's pins, the data arrival
-minus the tx_clk arrival at its own pin. The PHY's window for the latter is -286
-to +67 ps. The limits of our clock report are 15 ps within a receive lane and 40 ps
-across the lane means, and 30 and 60 ps for the transmit lanes. Every lane is
-within them at both corners.
+by ``make lane-report`` on the routed layout of run release-11 (commit 9973d99,
+release 1.1) with its extracted parasitics, one corner loaded per session. The
+receive tables give the arrival of rx_clk at each lane's capture registers (lane 0
+includes rx_valid), and the transmit tables give, for each lane's pins, the data
+arrival minus the tx_clk arrival at its own pin. The PHY's window for the latter
+is -286 to +67 ps. The limits of our clock report are 15 ps within a receive lane
+and 40 ps across the lane means, and 30 and 60 ps for the transmit lanes. Every
+lane is within them at both corners.
 
-Lane 0's capture spread fell from 12.3 ps in the tables of run signoff-5 to 6.0 ps
-here. Those tables were made with placement estimates, where these read the
-extracted wires. The transmit lanes sit about 10 ps earlier against tx_clk than
-they did then, and the spread within a lane grew from 10.6 to 15.7 ps at most, half
-the limit.
+Against release 1.0 (run release-1) the capture spread of lane 0 fell from 6.0 to
+4.2 ps at SS and the transmit spread within a lane from 15.7 to 9.4 ps at most.
+The transmit lanes sit about 7 ps later against tx_clk at SS than they did, and
+tx_clk itself reaches its pin 26 ps later, since the TX branch hangs on a core_clk
+tree whose insertion rose from 270.5 to 310.1 ps at SS with the clock gates of
+release 1.1.
 
 Slow corner
 -----------
@@ -25,31 +26,31 @@ Slow corner
    rx_clk at the lane capture registers, SS corner (ps)
 
    lane   registers      min      max     mean   spread
-   0             33    103.2    109.2    104.8      6.0
-   1             32     98.9     99.7     99.2      0.8
-   2             32     99.2    100.5    100.2      1.3
-   3             32     96.0     96.8     96.4      0.8
-   4             32     96.8     99.6     97.8      2.8
-   5             32     97.9     99.0     98.5      1.1
-   6             32    101.8    102.7    102.5      0.9
-   7             32    101.1    102.5    101.6      1.4
+   0             33    105.6    109.8    106.4      4.2
+   1             32    102.1    102.8    102.5      0.7
+   2             32    100.9    101.9    101.3      1.0
+   3             32     99.4    100.0     99.7      0.6
+   4             32     97.7     98.4     98.2      0.7
+   5             32     99.7    100.5    100.3      0.8
+   6             32    101.4    102.4    101.9      0.9
+   7             32    102.3    102.9    102.6      0.5
 
-   lane means 96.4 to 104.8, spread 8.4
+   lane means 98.2 to 106.4, spread 8.2
 
    tx lanes, data arrival minus tx_clk arrival at the pins, SS corner (ps)
-   tx_clk at its pin 508.9 ps after its rising edge
+   tx_clk at its pin 535.3 ps after its rising edge
 
    lane        pins      min      max     mean   spread
-   0             33   -138.8   -123.1   -131.5     15.7
-   1             32   -138.1   -129.0   -134.2      9.1
-   2             32   -139.7   -129.2   -134.6     10.5
-   3             32   -141.2   -131.2   -137.0     10.0
-   4             32   -137.5   -125.5   -133.3     11.9
-   5             32   -138.4   -128.9   -134.2      9.5
-   6             32   -138.4   -124.5   -132.4     13.9
-   7             32   -138.1   -131.0   -134.1      7.2
+   0             33   -132.9   -123.5   -126.9      9.4
+   1             32   -129.9   -123.3   -126.7      6.7
+   2             32   -131.3   -123.9   -127.9      7.4
+   3             32   -132.5   -125.9   -129.3      6.5
+   4             32   -132.0   -125.5   -129.0      6.5
+   5             32   -131.3   -122.9   -127.8      8.4
+   6             32   -128.9   -122.1   -125.4      6.8
+   7             32   -129.9   -123.5   -126.6      6.4
 
-   lane means -137.0 to -131.5, spread 5.5
+   lane means -129.3 to -125.4, spread 3.9
 
 Fast corner
 -----------
@@ -59,28 +60,28 @@ Fast corner
    rx_clk at the lane capture registers, FF corner (ps)
 
    lane   registers      min      max     mean   spread
-   0             33     60.3     66.0     62.1      5.7
-   1             32     58.5     59.4     58.9      0.9
-   2             32     57.8     59.3     58.9      1.5
-   3             32     55.5     56.4     56.0      0.8
-   4             32     55.1     58.0     56.2      2.9
-   5             32     57.4     58.7     58.0      1.2
-   6             32     60.4     61.3     61.1      1.0
-   7             32     60.6     62.2     61.2      1.5
+   0             33     63.2     67.2     64.1      4.0
+   1             32     61.3     62.0     61.8      0.8
+   2             32     60.0     61.1     60.5      1.1
+   3             32     58.4     59.2     58.8      0.7
+   4             32     56.3     57.1     56.8      0.8
+   5             32     58.6     59.6     59.3      1.0
+   6             32     60.6     61.7     61.1      1.1
+   7             32     61.5     62.1     61.8      0.6
 
-   lane means 56.0 to 62.1, spread 6.2
+   lane means 56.8 to 64.1, spread 7.3
 
    tx lanes, data arrival minus tx_clk arrival at the pins, FF corner (ps)
-   tx_clk at its pin 276.5 ps after its rising edge
+   tx_clk at its pin 288.5 ps after its rising edge
 
    lane        pins      min      max     mean   spread
-   0             33    -58.7    -49.8    -53.8      8.9
-   1             32    -56.8    -53.0    -55.1      3.8
-   2             32    -58.1    -53.4    -56.0      4.7
-   3             32    -59.9    -55.6    -58.2      4.3
-   4             32    -57.8    -52.6    -56.1      5.2
-   5             32    -57.3    -52.9    -55.5      4.4
-   6             32    -56.7    -50.2    -54.0      6.5
-   7             32    -55.8    -52.9    -54.3      2.9
+   0             33    -55.2    -49.7    -51.1      5.5
+   1             32    -52.7    -49.8    -51.2      2.8
+   2             32    -53.8    -50.6    -52.4      3.3
+   3             32    -55.4    -52.4    -54.1      3.0
+   4             32    -55.5    -52.2    -54.0      3.3
+   5             32    -54.3    -50.0    -52.2      4.3
+   6             32    -51.7    -49.0    -50.5      2.7
+   7             32    -52.2    -49.2    -50.7      3.0
 
-   lane means -58.2 to -53.8, spread 4.4
+   lane means -54.1 to -50.5, spread 3.5

@@ -38,3 +38,16 @@ grt-10,final layout (grid and 64x21 as before; drop 2.29%),52427,223.56 x 111.78
 signoff-6,sign-off (failed: stale committed views and the fault entries' inputs),52427,223.56 x 111.78,53.0,34.8,,,,0,9.0,13 / 13,0,hold_closure.rst
 release-1,sign-off passed (commit 8c9a772; --release passed),52427,223.56 x 111.78,53.0,34.8,,,,0,9.0,13 / 13,0,release_1_0.rst
 drc-draws-1,deck on seeds 1 to 8 of the release layout (187 of 276 windows with the default draw),,,,,,,,,,,0,drc_windows.rst
+hold-11,final layout (1.0 netlist; file clocks from the root; delay cells),,223.56 x 111.78,52.5,72.7 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+hold-12,final layout (1.0 netlist; no scan_clk delay at the rx_clk root),,223.56 x 111.78,52.4,36.7 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+hold-13,final layout (tracker gated; outline of 1.0),,223.56 x 111.78,51.6,47.2 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+hold-14,final layout (one shared register-file buffer),,223.56 x 111.78,51.7,,,,,0,,,,hold_buffers_1_1.rst
+hold-15,final layout (register-file buffers beside the trunk),,223.56 x 111.78,51.5,46.0 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+hold-16,final layout (skew bound 25 ps),,223.56 x 111.78,51.6,34.6 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+hold-17,final layout (all gated; early tl clock nodes),,223.56 x 111.78,50.7,27.4 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+hold-18,final layout (tree repair after the tree; undone),,223.56 x 111.78,50.8,68.1 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+hold-19,final layout (hold margin 0 ps on the global routes),45879,223.56 x 111.78,50.7,68.2 (flow extraction),,,,0,8.0 (flow extraction),5 / 5,,hold_buffers_1_1.rst
+hold-20,final layout (response-buffer gates one level up),,223.56 x 111.78,50.8,65.3 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+hold-21,final layout (response-buffer gates two levels up; port registers 62 ps from the mean),,223.56 x 111.78,50.7,49.6 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
+signoff-7,sign-off (failed: floorplan check's utilization band on the frozen outline),45879,223.56 x 111.78,50.7,72.3,,,,0,7.0,5 / 5,0,power_recovery_1_1.rst
+release-11,sign-off passed (commit 9973d99; --release passed),45879,223.56 x 111.78,50.7,72.3,,,,0,7.0,5 / 5,0,release_1_1.rst
