@@ -33,10 +33,11 @@ Verdicts
    check_floorplan: 0 failed
    SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels      (--release)
 
-The tag v1.1 stands on the documents commit that follows 9973d99 with this
-record; ``signoff run signoff/cxl_llr.toml --release`` on that tree, with the same
-build, gave SIGNOFF PASS again (32 passed), and CI's test command passed 7 of 7
-on a clean clone of it in about 10 minutes.
+The tag v1.1 stands on a documents commit after 9973d99. ``signoff run
+signoff/cxl_llr.toml --release`` on the tree of 3f36174, which differs from v1.1
+only in the README and this record, gave SIGNOFF PASS again with the same build
+(32 passed), and CI's test command passed 7 of 7 on a clean clone of 3f36174 in
+about 10 minutes.
 
 The checks that did not apply: the kit has no antenna rules, no macro is a
 hardened block, and a recording run writes its figures without comparing them.
