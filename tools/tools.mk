@@ -6,8 +6,9 @@ TOOL_THREADS ?= 4
 SYNTH_TOOL     := gatesyn
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_DIR      ?= build/synth
+SYNTH_DESIGN   ?= design.json
 SYNTH_NETLIST  := $(SYNTH_DIR)/cxl_llr.v
-SYNTH          = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) design.json $(SYNTH_DIR)
+SYNTH          = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DESIGN) $(SYNTH_DIR)
 
 # place and route, as OPENROAD_EXE for the flow, and its own repair of a
 # routed layout for flow/eco.tcl
@@ -24,7 +25,7 @@ EQUIV          = EQ_THREADS=$(TOOL_THREADS) tclsh tools/equiv.tcl
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/cxl_llr_func.sdc $(SYNTH_SCRIPT) tools/libraries.tcl
+$(SYNTH_NETLIST): $(SYNTH_DESIGN) $(RTL_FILES) constraints/cxl_llr_func.sdc $(SYNTH_SCRIPT) tools/libraries.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1
 
