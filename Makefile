@@ -721,3 +721,34 @@ measure-selftest:
 	$(call EXPECT_FAIL,gating_cut.log,columns| cannot parse,$(GATING_TABLE) table --banks $(GATING_DIR)/banks.json \
 	  --run $(GATING_DIR)/run.log --power $(MEASURE_SELFTEST)/cut.tsv --out $(MEASURE_SELFTEST)/gating_table.rst)
 	@echo "measure-selftest: every bad input rejected"
+
+# Release 1.2.1: the register change, as patches on a copy of the sources.
+# rtl/, model/ and tb/ stay those of release 1.2; the patched copy has a
+# design description of its own whose paths point into the copy.
+
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: design.json $(RTL_FILES) $(wildcard model/*) $(wildcard tb/*.sv tb/macros/*.sv) $(ECO_PATCHES) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -F 0 --no-backup-if-mismatch < $$patch; \
+	done
+	python3 scripts/eco_design.py design.json --prefix $(ECO_SRC) -o $@
+
+# the patched copy synthesized with the script and settings of release 1.2
+ECO_SYNTH_DIR := build/eco/synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/cxl_llr.v
+
+$(ECO_SYNTH_DIR)/cxl_llr.v: SYNTH_DESIGN = $(ECO_SRC)/design.json
+$(ECO_SYNTH_DIR)/cxl_llr.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/cxl_llr.v: $(ECO_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }

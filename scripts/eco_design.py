@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+"""Design description of the patched copy: every path of design.json moved under a prefix."""
+import argparse
+import json
+import os
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("design")
+parser.add_argument("--prefix", required=True)
+parser.add_argument("-o", "--output", required=True)
+args = parser.parse_args()
+
+with open(args.design) as handle:
+    design = json.load(handle)
+
+
+def moved(path):
+    target = os.path.join(args.prefix, path)
+    if not os.path.exists(target):
+        sys.exit(f"eco_design: {target} is missing in the patched copy")
+    return target
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+bench = design["bench"]
+bench["files"] = [moved(path) for path in bench["files"]]
+bench["inc"] = [moved(path) for path in bench["inc"]]
+bench["data"] = [moved(path) for path in bench["data"]]
+design["model"] = moved(design["model"])
+
+with open(args.output, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
