@@ -638,6 +638,13 @@ cycles after core_rst_n rises. Writes to read-only bits are ignored.
      - W1C
      - 0
      - sticky error bits, cleared by writing 1
+   * -
+     -
+     - [11] crc_error
+     - W1C
+     - 0
+     - sticky error bit, set by every flit that CRC_ERRORS counts, even at
+       saturation, and cleared by writing 1 (from release 1.2.1)
    * - 0x00C
      - RETRY_TIMEOUT
      - [15:0]
@@ -648,7 +655,7 @@ cycles after core_rst_n rises. Writes to read-only bits are ignored.
      - RETRY_LIMIT
      - [3:0]
      - RW
-     - 8
+     - 4 from release 1.2.1, 8 up to release 1.2
      - repeats of a retry request before link_error is set (0 acts as 1)
    * - 0x014
      - EB_THRESHOLD
@@ -686,6 +693,9 @@ cycles after core_rst_n rises. Writes to read-only bits are ignored.
      - RO
      - 0
      - sequence state
+
+An error in the same cycle as a write of 1 to its sticky bit leaves the bit set,
+so no error is lost to a clear.
 
 A replay read whose parity does not match sets replay_parity_error; the flit is
 still sent, with a new CRC, so the error is left to the register reader.
