@@ -110,7 +110,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/2_4_floorplan_pdn.hash $(RESULTS)/2_3_floo
 	$(FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(STAMPS)/3_1_place_gp_skip_io.hash: FORCE
-	@$(STAMP) $@ flow/scan_stitch.tcl
+	@$(STAMP) $@ flow/scan_stitch.tcl flow/spares.tcl
 
 $(RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/3_1_place_gp_skip_io.hash $(RESULTS)/2_floorplan.odb
 	$(FLOW) do-3_1_place_gp_skip_io
@@ -752,3 +752,18 @@ $(ECO_SYNTH_DIR)/cxl_llr.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_DIR)/cxl_llr.v: $(ECO_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+# Table of the spare cells of the final layout (eco/spare_cells.csv); the
+# check holds the committed table to the layout as make rebuilds it.
+SPARE_TABLE := eco/spare_cells.csv
+
+.PHONY: spare-table spare-table-check
+spare-table: $(RESULTS)/6_final.def scripts/spare_table.py
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.2 (make spare-table)" \
+	  -o $(SPARE_TABLE)
+
+spare-table-check: $(RESULTS)/6_final.def scripts/spare_table.py
+	mkdir -p build/eco
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.2 (make spare-table)" \
+	  -o build/eco/spare_cells.csv
+	diff -q $(SPARE_TABLE) build/eco/spare_cells.csv

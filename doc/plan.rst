@@ -653,3 +653,95 @@ builder balances the gated branches against the free ones within 25 ps.
 
 The measured share of cycles that each enable is high on the sustained workload,
 and the power of each bank, are in the run record *Power and area recovery*.
+
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a small fix can be
+made on the metal layers alone, on wafers held before metal. Spares come in
+clusters. A control cluster holds the cells that a few registers and their
+next-state and read logic need, and a datapath cluster about half of that.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - cell
+     - control cluster
+     - datapath cluster
+   * - SDFHx1 scan flop, on the core clock
+     - 2
+     - 1
+   * - NAND2x1, NOR2x1
+     - 4 each
+     - 2 each
+   * - AOI21x1, OAI21x1
+     - 2 each
+     - 1 each
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - none
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - XOR2x1 only
+   * - INVx1
+     - 4
+     - 2
+   * - BUFx2
+     - 2
+     - 1
+   * - HB1xp67, HB2xp67 hold delay cells
+     - 1 each
+     - HB1xp67 only
+   * - TIELOx1 tie cells, one for every ten inputs
+     - 5
+     - 3
+
+All spare cells are RVT. Most clusters sit where control logic and the registers
+that software sees are placed, and fewer in the wide datapaths:
+
+.. list-table:: Clusters by unit
+   :header-rows: 1
+
+   * - unit
+     - clusters
+     - kind
+   * - register file (registers), register bridge (ahb_slave)
+     - 4 and 1
+     - control
+   * - sequence controller
+     - 3
+     - control
+   * - tracker control (without the record file)
+     - 3
+     - control
+   * - request port, packer
+     - 3 each
+     - control
+   * - replay buffer control
+     - 1
+     - control
+   * - flit assembler, transmit gearbox
+     - 2 each
+     - datapath
+   * - RX CRC, TX CRC, elastic buffer, lane capture, slot unpacker, transmit select, TX launch
+     - 1 each
+     - datapath
+
+That is 18 control and 11 datapath clusters, 600 spare cells and 123 tie cells
+with 73.9 um2 together, about 0.9% of the standard-cell area of release 1.1
+(8,157 um2).
+
+The clusters are placed by flow/spares.tcl after the first rough placement and
+before the scan chains are stitched. A unit's flops are cut into shares of equal
+count from west to east, one share for each cluster, and each cluster takes the
+free sites nearest to the median flop of its share, outside the south strip, the
+macros' keep-outs and the blockages. Spare cells are fixed there (FIRM), so later
+steps place, legalize and repair around them.
+
+Spare flops are scan flops on the core clock ahead of every clock gate, so the
+tree builder gives them a leaf and the chains take them in, and a metal-only fix
+that uses one needs no change of the clock tree and keeps full scan. Their D
+input is tied low. Every input of a spare gate is tied low, and the gates and tie
+cells are marked do-not-touch so that repair neither sizes nor removes them.
+eco/spare_cells.csv lists every spare with its cell and place, written from the
+final layout by scripts/spare_table.py (make spare-table).

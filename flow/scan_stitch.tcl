@@ -20,6 +20,9 @@ if { $placed < $cells / 2 } {
   global_placement -skip_io -density $::env(PLACE_DENSITY) -overflow 0.3
 }
 
+# Spare flops are in place before stitching, so that they join the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 # Clock domains. A flop's clock is traced back through buffers, inverters and
 # clock gates to the scan clock mux at the root, or to a port, and named
 # after the functional clock port that feeds it.
@@ -215,10 +218,11 @@ if { [dict size $chains] != 16 } {
   error "scan: [dict size $chains] chains stitched, 16 expected"
 }
 
-# Tie cells and buffers that the old scan_out ties left with no load
+# Tie cells and buffers that the old scan_out ties left with no load. Spare
+# buffers have none either, and stay.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { ![string match TIE* $master] && ![string match BUF* $master] } {
+  if { ![string match TIE* $master] && ![string match BUF* $master] || [string match spare_* [$inst getName]] } {
     continue
   }
   set loads 0
