@@ -10,10 +10,12 @@ SYNTH_DESIGN   ?= design.json
 SYNTH_NETLIST  := $(SYNTH_DIR)/cxl_llr.v
 SYNTH          = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DESIGN) $(SYNTH_DIR)
 
-# place and route, as OPENROAD_EXE for the flow, and its own repair of a
-# routed layout for flow/eco.tcl
+# place and route, as OPENROAD_EXE for the flow, its own repair of a
+# routed layout for flow/eco.tcl, and its detailed routing of the nets that
+# a metal-only ECO touches, for flow/eco_route.tcl
 PNR_EXE        := $(shell command -v laypnr)
 ROUTED_REPAIR_SCRIPT := tools/routed_repair.tcl
+HELD_ROUTE_SCRIPT := tools/held_route.tcl
 
 # simulation
 SIM            := poppy sim
