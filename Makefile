@@ -767,3 +767,98 @@ spare-table-check: $(RESULTS)/6_final.def scripts/spare_table.py
 	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.2 (make spare-table)" \
 	  -o build/eco/spare_cells.csv
 	diff -q $(SPARE_TABLE) build/eco/spare_cells.csv
+
+# Metal-only ECO on the final layout of the base variant: the edit file's
+# connections, with the touched nets routed among the held wiring of all
+# others, as the final layout of a variant of its own. The edit file holds
+# lines 'net NAME', 'connect INST PIN NET' and 'disconnect INST PIN', with
+# the names of the DEF. The stage reads the start's flow settings and never
+# starts the base variant's flow.
+
+ECO_EDITS ?= eco/registers_metal.eco
+ECO_VARIANT := eco
+ECO_START_DIR := $(FLOW_DIR)/results/asap7/cxl_llr/base
+ECO_START := $(ECO_START_DIR)/6_final.odb
+ECO_START_VARS := $(FLOW_DIR)/objects/asap7/cxl_llr/base/vars.sh
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/cxl_llr/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_DIR)/logs/asap7/cxl_llr/$(ECO_VARIANT)
+ECO_WORK := $(FLOW_DIR)/objects/asap7/cxl_llr/$(ECO_VARIANT)/held_routing
+ECO_TOUCHED := $(ECO_WORK)/touched.txt
+ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+
+IN_ECO = test -f $(ECO_START_VARS) || { echo "eco: no $(ECO_START_VARS)"; exit 1; }; \
+  source $(ECO_START_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts ECO_DIR=$(CURDIR)/$(ECO_WORK) \
+  ECO_TOUCHED=$(CURDIR)/$(ECO_TOUCHED) &&
+
+.PHONY: eco-layout eco-wires-check eco-selftest
+
+$(FLOW_DIR)/stamps/$(ECO_VARIANT)/eco_layout.hash: FORCE
+	@$(STAMP) $@ $(ECO_EDITS) flow/eco_apply.tcl flow/eco_route.tcl flow/eco_finish.tcl $(HELD_ROUTE_SCRIPT) \
+	  scripts/eco_def.py flow/final_prepare.tcl
+
+# Edits, held wiring, routing of the touched nets and the splice
+$(ECO_WORK)/spliced.def: $(FLOW_DIR)/stamps/$(ECO_VARIANT)/eco_layout.hash $(ECO_START)
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK) $(ECO_LOGS)
+	$(IN_ECO) ECO_START_DB=$(CURDIR)/$(ECO_START) ECO_EDITS=$(CURDIR)/$(ECO_EDITS) \
+	  ECO_PATCHED_DEF=$(CURDIR)/$(ECO_WORK)/patched.def $(ROUTER) flow/eco_apply.tcl \
+	  > $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 5 $(ECO_LOGS)/eco_apply.log; exit 1; }
+	grep '^eco_apply' $(ECO_LOGS)/eco_apply.log
+	$(IN_ECO) python3 scripts/eco_def.py hold $(ECO_WORK)/patched.def $(ECO_TOUCHED) --lef $$TECH_LEF \
+	  -o $(ECO_WORK)/hold.def
+	$(IN_ECO) ECO_HOLD_DEF=$(CURDIR)/$(ECO_WORK)/hold.def ECO_ROUTED_DEF=$(CURDIR)/$(ECO_WORK)/routed.def \
+	  HELD_ROUTE_SCRIPT=$(CURDIR)/$(HELD_ROUTE_SCRIPT) $(ROUTER) flow/eco_route.tcl \
+	  > $(ECO_LOGS)/eco_route.log 2>&1 || { tail -n 5 $(ECO_LOGS)/eco_route.log; exit 1; }
+	grep '^eco_route' $(ECO_LOGS)/eco_route.log
+	python3 scripts/eco_def.py splice $(ECO_WORK)/patched.def $(ECO_WORK)/routed.def $(ECO_TOUCHED) -o $@
+
+# The filled database of the variant and the start's constraints; the
+# flow's final report and GDS read nothing else.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/spliced.def
+	mkdir -p $(ECO_RESULTS)
+	$(IN_ECO) ECO_SPLICED_DEF=$(CURDIR)/$< ECO_FILL_DB=$(CURDIR)/$@ $(ROUTER) flow/eco_finish.tcl \
+	  > $(ECO_LOGS)/eco_finish.log 2>&1 || { tail -n 5 $(ECO_LOGS)/eco_finish.log; exit 1; }
+	grep '^eco_finish' $(ECO_LOGS)/eco_finish.log
+	cp $(ECO_START_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory eco-wires-check
+
+# Every net outside the touched list keeps its wiring and connections, and
+# the cells, ports and supply nets stay as they were.
+ECO_WIRES_CHECK = python3 scripts/eco_def.py compare $(ECO_START_DIR)/6_final.def
+
+eco-wires-check:
+	$(ECO_WIRES_CHECK) $(ECO_RESULTS)/6_final.def $(ECO_TOUCHED)
+
+# The check must reject a result with one segment of an untouched net moved,
+# and the stage must stop on an edit file that names a verb, instance, pin or
+# net that does not exist. The instance and net come from the start.
+ECO_SELFTEST := $(ECO_WORK)/selftest
+ECO_SELFTEST_INST = $(shell awk '/^COMPONENTS / { found = 1 } found && $$3 ~ /^INVx1_/ { print $$2; exit }' $(ECO_START_DIR)/6_final.def)
+ECO_SELFTEST_NET = $(shell awk '/^NETS / { found = 1; next } found { print $$2; exit }' $(ECO_START_DIR)/6_final.def)
+ECO_APPLY_ON = $(IN_ECO) ECO_START_DB=$(CURDIR)/$(ECO_START) ECO_EDITS=$(CURDIR)/$(ECO_SELFTEST)/$(1).eco \
+  ECO_PATCHED_DEF=$(CURDIR)/$(ECO_SELFTEST)/$(1).def ECO_TOUCHED=$(CURDIR)/$(ECO_SELFTEST)/$(1).txt \
+  $(ROUTER) flow/eco_apply.tcl > $(ECO_SELFTEST)/$(1).log 2>&1
+EXPECT_ECO_ERROR = printf '%s\n' '$(2)' > $(ECO_SELFTEST)/$(1).eco && ! ($(call ECO_APPLY_ON,$(1))) && \
+  grep 'eco_apply: .*line 1: .*$(3)' $(ECO_SELFTEST)/$(1).log
+
+eco-selftest:
+	mkdir -p $(ECO_SELFTEST)
+	awk 'FNR == NR { touched[$$1] = 1; next } /^    - / { net = $$2 } \
+	  !moved && !touched[net] && /^      NEW M2 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/ { $$5 += 54; moved = 1; print "      " $$0; next } \
+	  { print }' $(ECO_TOUCHED) $(ECO_RESULTS)/6_final.def > $(ECO_SELFTEST)/moved.def
+	! $(ECO_WIRES_CHECK) $(ECO_SELFTEST)/moved.def $(ECO_TOUCHED) > $(ECO_SELFTEST)/moved.log 2>&1
+	grep 'FAIL .*wiring changed, and it is not a touched net' $(ECO_SELFTEST)/moved.log
+	$(call EXPECT_ECO_ERROR,verb,move $(ECO_SELFTEST_INST) A $(ECO_SELFTEST_NET),cannot parse)
+	$(call EXPECT_ECO_ERROR,inst,connect no_such_cell A $(ECO_SELFTEST_NET),no instance no_such_cell)
+	$(call EXPECT_ECO_ERROR,pin,connect $(ECO_SELFTEST_INST) Q $(ECO_SELFTEST_NET),has no pin Q)
+	$(call EXPECT_ECO_ERROR,net,connect $(ECO_SELFTEST_INST) A no_such_net,no net no_such_net)
+	@echo "eco-selftest: every bad input rejected"
