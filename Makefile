@@ -800,7 +800,7 @@ $(FLOW_DIR)/stamps/$(ECO_VARIANT)/eco_layout.hash: FORCE
 $(ECO_WORK)/spliced.def: $(FLOW_DIR)/stamps/$(ECO_VARIANT)/eco_layout.hash $(ECO_START)
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK) $(ECO_LOGS)
-	$(IN_ECO) ECO_START_DB=$(CURDIR)/$(ECO_START) ECO_EDITS=$(CURDIR)/$(ECO_EDITS) \
+	$(IN_ECO) ECO_START_DB=$(CURDIR)/$(ECO_START) ECO_EDITS=$(abspath $(ECO_EDITS)) \
 	  ECO_PATCHED_DEF=$(CURDIR)/$(ECO_WORK)/patched.def $(ROUTER) flow/eco_apply.tcl \
 	  > $(ECO_LOGS)/eco_apply.log 2>&1 || { tail -n 5 $(ECO_LOGS)/eco_apply.log; exit 1; }
 	grep '^eco_apply' $(ECO_LOGS)/eco_apply.log
