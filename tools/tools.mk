@@ -21,6 +21,11 @@ HELD_ROUTE_SCRIPT := tools/held_route.tcl
 SIM            := poppy sim
 SIM_VERILATE   := poppy verilate
 
+# Verilator itself, which sign-off builds the bench with. poppy verilate ends
+# the registers run of release 1.2 with BENCH FAIL where Verilator passes it,
+# so runs whose verdict must match sign-off's take this one.
+SIM_SIGNOFF    := verilator
+
 # equivalence: $(EQUIV) NETLIST WORK_FOLDER
 EQUIV_TOOL     := eqcheck
 EQUIV          = EQ_THREADS=$(TOOL_THREADS) tclsh tools/equiv.tcl
