@@ -741,6 +741,33 @@ $(ECO_SRC)/design.json: design.json $(RTL_FILES) $(wildcard model/*) $(wildcard 
 	done
 	python3 scripts/eco_design.py design.json --prefix $(ECO_SRC) -o $@
 
+# Hand-written mutants of the register change, each applied to a copy of the
+# patched sources and run through the bench runs that reach it. Every mutant
+# must fail a run or hang, and the copy without one must pass them all.
+ECO_MUTANTS_DIR := build/eco/mutants
+ECO_MUTANT_RUNS := cxl_llr_tb:+test=registers cxl_llr_tb:+test=resets cxl_llr_tb:+test=crc cxl_llr_tb:+test=workload \
+  cxl_llr_tb:+test=backpressure cxl_llr_scan_tb:+seed=1
+ECO_MUTANT_CASES ?= tests/cases/eco_mutants.txt
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/design.json $(CELL_MODELS)
+	python3 scripts/eco_mutants.py --source $(ECO_SRC) --config signoff/cxl_llr_eco.toml --cases $(ECO_MUTANT_CASES) \
+	  --work $(ECO_MUTANTS_DIR) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
+	  $(addprefix --run ,$(ECO_MUTANT_RUNS))
+
+# The mutant check must refuse a mutant whose expression matches nothing and
+# one that leaves the function alone.
+ECO_MUTANTS_SELFTEST := build/eco/mutants_selftest
+
+.PHONY: eco-mutants-selftest
+eco-mutants-selftest: $(ECO_SRC)/design.json $(CELL_MODELS)
+	! python3 scripts/eco_mutants.py --source $(ECO_SRC) --config signoff/cxl_llr_eco.toml --cases tests/cases/eco_mutants_bad.txt \
+	  --work $(ECO_MUTANTS_SELFTEST) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
+	  --run cxl_llr_tb:+test=registers > $(ECO_MUTANTS_SELFTEST).log 2>&1
+	grep -q '^FAIL eco_mutants: mutant no_match error: the expression matches nothing' $(ECO_MUTANTS_SELFTEST).log
+	grep -q '^FAIL eco_mutants: mutant spacing_only survived' $(ECO_MUTANTS_SELFTEST).log
+	@echo "eco-mutants-selftest: both bad mutants rejected"
+
 # the patched copy synthesized with the script and settings of release 1.2
 ECO_SYNTH_DIR := build/eco/synth
 

@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Hand-written mutants of the register change, each run against the patched bench."""
+import argparse
+import concurrent.futures
+import json
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+import tomllib
+
+WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--source", required=True, help="patched copy with its design.json")
+parser.add_argument("--config", required=True, help="sign-off configuration, for its extra benches")
+parser.add_argument("--cases", required=True)
+parser.add_argument("--target", default="rtl/cxl_llr_registers.sv")
+parser.add_argument("--work", required=True)
+parser.add_argument("--verilate", required=True, help="simulator command that takes Verilator's options")
+parser.add_argument("--cells", required=True, help="file list of the kit's cell models")
+parser.add_argument("--macros", default="tb/macros", help="folder of the macro models in the copy")
+parser.add_argument("--run", action="append", default=[], help="TOP:PLUSARGS of a run to use, in order")
+parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--timeout", type=int, default=120)
+args = parser.parse_args()
+
+
+def fail(text):
+    print(f"FAIL eco_mutants: {text}")
+    sys.exit(1)
+
+
+# mutants: a name and a sed expression
+mutants = []
+if not os.path.isfile(args.cases):
+    fail(f"no file {args.cases}")
+with open(args.cases) as handle:
+    for number, line in enumerate(handle, 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        name, _, expression = line.partition(" ")
+        if not expression.strip():
+            fail(f"{args.cases}:{number} has a name and no sed expression")
+        mutants.append((name, expression.strip()))
+if not mutants:
+    fail(f"{args.cases} lists no mutant")
+if len({name for name, _ in mutants}) != len(mutants):
+    fail(f"{args.cases} repeats a name")
+
+# benches of the patched copy
+design_path = os.path.join(args.source, "design.json")
+if not os.path.isfile(design_path):
+    fail(f"no {design_path}, run make eco-source")
+with open(design_path) as handle:
+    design = json.load(handle)
+with open(args.config, "rb") as handle:
+    config = tomllib.load(handle)
+
+benches = {design["bench"]["top"]: design["bench"]}
+for extra in config.get("extra_bench", []):
+    benches[extra["top"]] = extra
+period = design["clocks"][0]["period_ns"]
+
+runs = []
+for spec in args.run:
+    top, _, plusargs = spec.partition(":")
+    if top not in benches:
+        fail(f"no bench {top} in the design or its configuration")
+    if plusargs not in benches[top]["plusargs"]:
+        fail(f"{top} has no run {plusargs}")
+    runs.append((top, plusargs))
+if not runs:
+    fail("no run given")
+if not os.path.isfile(args.cells):
+    fail(f"no cell model list {args.cells}")
+tops = sorted({top for top, _ in runs})
+
+
+def relocate(path, root):
+    # design.json names files under the copy; the mutant's copy mirrors it
+    relative = os.path.relpath(path, args.source)
+    if relative.startswith(".."):
+        return path
+    return os.path.join(root, relative)
+
+
+def prepare(name, expression):
+    root = os.path.join(args.work, name)
+    shutil.rmtree(root, ignore_errors=True)
+    os.makedirs(root)
+    for folder in ("rtl", "model", "tb"):
+        shutil.copytree(os.path.join(args.source, folder), os.path.join(root, folder))
+    if expression is None:
+        return root, None
+    target = os.path.join(root, args.target)
+    with open(target) as handle:
+        before = handle.read()
+    result = subprocess.run(["sed", "-e", expression, target], capture_output=True, text=True)
+    if result.returncode != 0:
+        return root, f"sed refused the expression: {result.stderr.strip()}"
+    if result.stdout == before:
+        return root, "the expression matches nothing"
+    with open(target, "w") as handle:
+        handle.write(result.stdout)
+    return root, None
+
+
+def build(root, top):
+    bench = benches[top]
+    macros = sorted(os.path.join(root, args.macros, name) for name in os.listdir(os.path.join(root, args.macros)) if name.endswith(".sv"))
+    files = ["-f", args.cells] + macros + [relocate(path, root) for path in design["files"]]
+    files += [relocate(path, root) for path in bench["files"]]
+    objects = os.path.join(root, "obj", top)
+    os.makedirs(objects, exist_ok=True)
+    command = shlex.split(args.verilate) + ["--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps")] + WARNINGS
+    command += ["--x-initial", "unique", "--x-assign", "unique", "--build-jobs", "1", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
+    command += ["--Mdir", objects, "--top-module", top, "-o", "sim"]
+    command += ["-I" + os.path.join(root, folder) for folder in ("rtl", "model", "tb")] + files
+    with open(os.path.join(root, f"build_{top}.log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    return os.path.join(objects, "sim") if result.returncode == 0 else None
+
+
+def run(root, binary, top, plusargs):
+    # as sign-off runs it: from the project's root, the first clock's period last
+    label = (top + "_" + plusargs.replace("+", "").replace(" ", "_")).replace("=", "")
+    command = [binary, "+verilator+seed+1"] + plusargs.split() + [f"+period_ns={period}"]
+    log_path = os.path.join(root, f"run_{label}.log")
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        return "hang"
+    with open(log_path, errors="replace") as log:
+        # the simulator's own report after $finish starts with "- "
+        lines = [line.rstrip() for line in log if line.strip() and not line.startswith("- ")]
+    failed = result.returncode != 0 or not lines or lines[-1] != "BENCH PASS"
+    failed = failed or any("BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line for line in lines)
+    return "fail" if failed else "pass"
+
+
+def judge(name, expression):
+    root, problem = prepare(name, expression)
+    if problem:
+        return name, "error", problem
+    binaries = {}
+    for top in tops:
+        binaries[top] = build(root, top)
+        if binaries[top] is None:
+            # a mutant that does not build is no test of the bench
+            return name, "error", f"build of {top} failed, see {root}/build_{top}.log"
+    outcomes = []
+    for top, plusargs in runs:
+        outcome = run(root, binaries[top], top, plusargs)
+        outcomes.append(f"{top} {plusargs}: {outcome}")
+        if outcome != "pass" and expression is not None:
+            return name, "caught", f"{top} {plusargs} {outcome}s"
+    if expression is None:
+        failing = [text for text in outcomes if not text.endswith("pass")]
+        return name, ("pass" if not failing else "fail"), "; ".join(failing) or f"{len(outcomes)} runs pass"
+    return name, "survived", f"all {len(outcomes)} runs pass"
+
+
+os.makedirs(args.work, exist_ok=True)
+jobs = [("unmutated", None)] + mutants
+with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+    verdicts = list(pool.map(lambda job: judge(*job), jobs))
+
+width = max(len(name) for name, _, _ in verdicts)
+table = [f"{'mutant'.ljust(width)}  verdict   detail"]
+table += [f"{name.ljust(width)}  {verdict.ljust(8)}  {detail}" for name, verdict, detail in verdicts]
+with open(os.path.join(args.work, "table.txt"), "w") as handle:
+    handle.write("\n".join(table) + "\n")
+print("\n".join(table))
+
+problems = []
+baseline = verdicts[0]
+if baseline[1] != "pass":
+    problems.append(f"the unmutated copy does not pass ({baseline[2]})")
+for name, verdict, detail in verdicts[1:]:
+    if verdict != "caught":
+        problems.append(f"mutant {name} {verdict}: {detail}")
+if problems:
+    for problem in problems:
+        print(f"FAIL eco_mutants: {problem}")
+    sys.exit(1)
+print(f"eco_mutants: {len(mutants)} of {len(mutants)} mutants caught, the unmutated copy passes")
