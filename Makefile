@@ -39,13 +39,14 @@ VIEWER = QT_QPA_PLATFORM=offscreen $(OPEN_ROAD) -exit -no_init -threads $(THREAD
 
 .PHONY: all synth outline-estimate floorplan place cts route finish gds layout-picture readme-picture \
   check-floorplan check-floorplan-selftest check-place equiv-place early bench model test \
-  signoff own-checks clean FORCE
+  signoff own-checks own-checks-eco clean FORCE
 
 all: place
 
 # Synthesis
 
-SYNTH_STAMP := $(STAMPS)/synth.hash
+# one synthesis serves every variant
+SYNTH_STAMP := $(FLOW_DIR)/stamps/synth.hash
 $(SYNTH_STAMP): FORCE
 	@$(STAMP) $@ design.json $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl tools/tools.mk
 
@@ -286,10 +287,12 @@ model:
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS = $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(CELL_MODELS)
 
-signoff: gds views $(SIGNOFF_INPUTS)
+signoff: gds $(addprefix build/views/base/cxl_llr,.lef _SS.lib _FF.lib) views $(SIGNOFF_INPUTS) eco-signoff-inputs
 	@failed=0; \
 	signoff run signoff/cxl_llr.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	signoff run signoff/cxl_llr_eco.toml $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
 	test $$failed -eq 0
 
 # Our own checks of the routed layout, for what sign-off does not measure
@@ -301,6 +304,20 @@ own-checks: $(RESULTS)/6_final.def
 	for check in clock-report design-figures scan-shift xcheck; do \
 	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECKS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The same checks on the layout of the metal-only change. The chains are
+# those that the base variant stitched, which the change keeps.
+ECO_FINAL_CHECKS = FLOW_VARIANT=eco CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+  FIGURES_DB=$(ECO_RESULTS)/6_final.odb OWN_NETLIST=$(ECO_RESULTS)/6_final.v CHAIN_LOG=$(CHAIN_LOG)
+
+own-checks-eco: eco-signoff-inputs
+	@passed=0; failed=0; \
+	for check in clock-report design-figures own-scan-shift own-xcheck; do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_FINAL_CHECKS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks-eco: $$check failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -417,9 +434,11 @@ own-floorplan:
 FAULT_GUARD = test ! -L build || { echo "$@ writes over built files, so it runs only in sign-off's copy"; exit 1; }
 
 # the placed database in place of the final one
+FAULT_PLACED_DB ?= $(RESULTS)/3_place.odb
+
 fault-before-clock-tree:
 	@$(FAULT_GUARD)
-	cp $(RESULTS)/3_place.odb $(OWN_CLOCK_DB)
+	cp $(FAULT_PLACED_DB) $(OWN_CLOCK_DB)
 
 # every RVT cell on its SLVT twin
 fault-slvt:
@@ -468,9 +487,13 @@ frozen-start:
 # the two timing models are committed under views/ only by views-commit, so
 # that sign-off can hold the committed copies to a fresh build.
 
-VIEWS := build/views/$(FLOW_VARIANT)
-VIEWS_LOGS := $(VIEWS)/logs
-VIEWS_SESSION = $(IN_FLOW) VIEWS_DB=$(CURDIR)/$(RESULTS)/6_final.odb VIEWS_DIR=$(CURDIR)/$(VIEWS)
+# VIEWS_VARIANT picks the layout: base, or eco for the metal-only change.
+VIEWS_VARIANT ?= eco
+VIEWS := build/views/$(VIEWS_VARIANT)
+VIEW_RESULTS = $(FLOW_DIR)/results/asap7/cxl_llr/$*
+VIEW_VARS = $(FLOW_DIR)/objects/asap7/cxl_llr/$*/vars.sh
+VIEWS_SESSION = source $(VIEW_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+  VIEWS_DB=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb VIEWS_DIR=$(CURDIR)/build/views/$*
 VIEWS_BUILT := $(addprefix $(VIEWS)/cxl_llr,.gds .lef .v _physical.v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
 VIEWS_COMMITTED := views/cxl_llr.lef views/cxl_llr_SS.lib views/cxl_llr_FF.lib
 
@@ -478,36 +501,45 @@ VIEWS_COMMITTED := views/cxl_llr.lef views/cxl_llr_SS.lib views/cxl_llr_FF.lib
 
 views: $(VIEWS_BUILT)
 
-$(VIEWS_LOGS):
+.PRECIOUS: build/views/%/logs build/views/%/cxl_llr_func_model.sdc
+
+build/views/%/logs:
 	mkdir -p $@
 
-$(VIEWS)/cxl_llr.gds: $(RESULTS)/6_final.gds | $(VIEWS_LOGS)
+build/views/%/cxl_llr.gds: $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.gds | build/views/%/logs
 	cp $< $@
 
-$(VIEWS)/cxl_llr_func.sdc: $(RESULTS)/6_final.def | $(VIEWS_LOGS)
-	cp $(RESULTS)/6_final.sdc $@
+build/views/%/cxl_llr_func.sdc: $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.def | build/views/%/logs
+	cp $(VIEW_RESULTS)/6_final.sdc $@
 
-$(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr.v $(VIEWS)/cxl_llr_physical.v &: \
-    $(RESULTS)/6_final.def $(FLOW_VARS) flow/views_layout.tcl | $(VIEWS_LOGS)
-	$(VIEWS_SESSION) $(ROUTER) flow/views_layout.tcl > $(VIEWS_LOGS)/layout.log 2>&1 \
-	  || { tail -n 5 $(VIEWS_LOGS)/layout.log; exit 1; }
+build/views/%/cxl_llr.lef build/views/%/cxl_llr.v build/views/%/cxl_llr_physical.v: \
+    $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.def $(FLOW_DIR)/objects/asap7/cxl_llr/%/vars.sh \
+    flow/views_layout.tcl | build/views/%/logs
+	$(VIEWS_SESSION) $(ROUTER) flow/views_layout.tcl > build/views/$*/logs/layout.log 2>&1 \
+	  || { tail -n 5 build/views/$*/logs/layout.log; exit 1; }
 
 # write_timing_model counts the driving cell of the clock ports into every
 # arc, so the models are written from a copy of the constraints without it.
-$(VIEWS)/cxl_llr_func_model.sdc: $(FLOW_SDC) | $(VIEWS_LOGS)
+build/views/%/cxl_llr_func_model.sdc: $(FLOW_SDC) | build/views/%/logs
 	grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS)/cxl_llr_%.lib $(VIEWS)/cxl_llr_%.spef: $(RESULTS)/6_final.def $(FLOW_VARS) \
-    $(VIEWS)/cxl_llr_func_model.sdc flow/views_timing.tcl | $(VIEWS_LOGS)
-	$(VIEWS_SESSION) VIEWS_CORNER=$* VIEWS_SDC=$(CURDIR)/$(VIEWS)/cxl_llr_func_model.sdc \
-	  $(ROUTER) flow/views_timing.tcl > $(VIEWS_LOGS)/timing_$*.log 2>&1 \
-	  || { tail -n 5 $(VIEWS_LOGS)/timing_$*.log; exit 1; }
+VIEWS_TIMING = $(VIEWS_SESSION) VIEWS_CORNER=$(1) VIEWS_SDC=$(CURDIR)/build/views/$*/cxl_llr_func_model.sdc \
+  $(ROUTER) flow/views_timing.tcl > build/views/$*/logs/timing_$(1).log 2>&1 \
+  || { tail -n 5 build/views/$*/logs/timing_$(1).log; exit 1; }
 
-$(VIEWS)/cxl_llr_shift.sdc: $(VIEWS)/cxl_llr_SS.spef $(VIEWS)/cxl_llr_FF.spef \
+build/views/%/cxl_llr_SS.lib build/views/%/cxl_llr_SS.spef: $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.def \
+    $(FLOW_DIR)/objects/asap7/cxl_llr/%/vars.sh build/views/%/cxl_llr_func_model.sdc flow/views_timing.tcl
+	$(call VIEWS_TIMING,SS)
+
+build/views/%/cxl_llr_FF.lib build/views/%/cxl_llr_FF.spef: $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.def \
+    $(FLOW_DIR)/objects/asap7/cxl_llr/%/vars.sh build/views/%/cxl_llr_func_model.sdc flow/views_timing.tcl
+	$(call VIEWS_TIMING,FF)
+
+build/views/%/cxl_llr_shift.sdc: build/views/%/cxl_llr_SS.spef build/views/%/cxl_llr_FF.spef \
     constraints/cxl_llr_shift.sdc flow/views_sdc.tcl
 	$(VIEWS_SESSION) VIEWS_MODE=shift VIEWS_MODE_SDC=$(CURDIR)/constraints/cxl_llr_shift.sdc \
-	  $(ROUTER) flow/views_sdc.tcl > $(VIEWS_LOGS)/sdc_shift.log 2>&1 \
-	  || { tail -n 5 $(VIEWS_LOGS)/sdc_shift.log; exit 1; }
+	  $(ROUTER) flow/views_sdc.tcl > build/views/$*/logs/sdc_shift.log 2>&1 \
+	  || { tail -n 5 build/views/$*/logs/sdc_shift.log; exit 1; }
 
 views-commit: $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib
 	mkdir -p views
@@ -855,8 +887,20 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW) do-gds
 
-eco-layout: $(ECO_RESULTS)/6_final.gds
+# The variant's flow settings, for the reports and our own checks; they are
+# those of the base variant with the variant's own folders.
+ECO_VARS := $(FLOW_DIR)/objects/asap7/cxl_llr/$(ECO_VARIANT)/vars.sh
+
+$(ECO_VARS): $(ECO_START_VARS) $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) vars
+
+eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_VARS)
 	$(MAKE) --no-print-directory eco-wires-check
+
+# What the change's sign-off configuration reads
+.PHONY: eco-signoff-inputs
+eco-signoff-inputs: eco-layout $(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/cxl_llr.v \
+    $(addprefix build/views/eco/cxl_llr,.lef _SS.lib _FF.lib) $(CELL_MODELS)
 
 # Every net outside the touched list keeps its wiring and connections, and
 # the cells, ports and supply nets stay as they were.

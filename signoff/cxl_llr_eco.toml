@@ -128,61 +128,62 @@ synth = "build/eco/synth/cxl_llr.v"
 def = "build/flow/results/asap7/cxl_llr/$variant/6_final.def"
 gds = "build/flow/results/asap7/cxl_llr/$variant/6_final.gds"
 
-# Each of our own checks must reject a bad input. The own-* targets of the
-# Makefile run one check on the built files, and the fault-* targets plant
-# the bad input.
+# Each of our own checks must reject a bad input. They read the layout of
+# the change, FLOW_VARIANT=eco. The scan chains and the placement are those
+# of the base layers, which the frozen check holds unchanged, so the chain
+# report and the floorplan check read the base variant's placement.
 [[fault]]
 name = "clock_report_before_clock_tree"
-build = "make --no-print-directory fault-before-clock-tree"
-command = "make --no-print-directory THREADS=4 own-clock"
+build = "make --no-print-directory FLOW_VARIANT=eco FAULT_PLACED_DB=build/flow/results/asap7/cxl_llr/base/3_place.odb fault-before-clock-tree"
+command = "make --no-print-directory THREADS=4 FLOW_VARIANT=eco own-clock"
 says = "FAIL clock_report: no clock tree"
-needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.odb", "build/flow/results/asap7/cxl_llr/$variant/6_final.odb",
-         "build/flow/results/asap7/cxl_llr/$variant/6_final.spef", "build/flow/objects/asap7/cxl_llr/$variant/vars.sh"]
+needs = ["build/flow/results/asap7/cxl_llr/base/3_place.odb", "build/flow/results/asap7/cxl_llr/eco/6_final.odb",
+         "build/flow/results/asap7/cxl_llr/eco/6_final.spef", "build/flow/objects/asap7/cxl_llr/eco/vars.sh"]
 
 [[fault]]
 name = "design_figures_all_slvt"
-build = "make --no-print-directory THREADS=4 fault-slvt"
-command = "make --no-print-directory THREADS=4 own-figures"
+build = "make --no-print-directory THREADS=4 FLOW_VARIANT=eco OWN_FIGURES_DB=build/flow/results/asap7/cxl_llr/eco/6_final.odb fault-slvt"
+command = "make --no-print-directory THREADS=4 FLOW_VARIANT=eco OWN_FIGURES_DB=build/flow/results/asap7/cxl_llr/eco/6_final.odb own-figures"
 says = "FAIL SLVT share"
-needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.odb"]
+needs = ["build/flow/results/asap7/cxl_llr/eco/6_final.odb"]
 
 [[fault]]
 name = "scan_chains_garbled_report"
 build = "make --no-print-directory fault-garbled-chain"
 command = "make --no-print-directory own-chains"
 says = "cannot parse 'scan: chain 7 has"
-needs = ["build/flow/logs/asap7/cxl_llr/$variant/3_1_place_gp_skip_io.log"]
+needs = ["build/flow/logs/asap7/cxl_llr/base/3_1_place_gp_skip_io.log"]
 
 [[fault]]
 name = "scan_shift_cut_chain"
-build = "make --no-print-directory fault-cut-chain"
-command = "make --no-print-directory own-scan-shift"
+build = "make --no-print-directory FLOW_VARIANT=eco OWN_NETLIST=build/flow/results/asap7/cxl_llr/eco/6_final.v fault-cut-chain"
+command = "make --no-print-directory FLOW_VARIANT=eco OWN_NETLIST=build/flow/results/asap7/cxl_llr/eco/6_final.v CHAIN_LOG=build/flow/logs/asap7/cxl_llr/base/3_1_place_gp_skip_io.log own-scan-shift"
 says = "chains failed"
-needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.v", "build/flow/logs/asap7/cxl_llr/$variant/3_1_place_gp_skip_io.log",
+needs = ["build/flow/results/asap7/cxl_llr/eco/6_final.v", "build/flow/logs/asap7/cxl_llr/base/3_1_place_gp_skip_io.log",
          "build/checks/models/*"]
 
 [[fault]]
 name = "xcheck_floating_link_up"
-build = "make --no-print-directory fault-floating-link-up"
-command = "make --no-print-directory own-xcheck"
+build = "make --no-print-directory FLOW_VARIANT=eco OWN_NETLIST=build/flow/results/asap7/cxl_llr/eco/6_final.v fault-floating-link-up"
+command = "make --no-print-directory FLOW_VARIANT=eco OWN_NETLIST=build/flow/results/asap7/cxl_llr/eco/6_final.v own-xcheck"
 says = "tl_link_up unknown"
-needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.v", "build/checks/models/*"]
+needs = ["build/flow/results/asap7/cxl_llr/eco/6_final.v", "build/checks/models/*"]
 
 [[fault]]
 name = "floorplan_rotated_tracker"
 build = "make --no-print-directory fault-rotated-tracker"
 command = "make --no-print-directory THREADS=4 own-floorplan"
 says = "FAIL macro orientation"
-needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.def", "build/flow/results/asap7/cxl_llr/$variant/3_3_place_gp.def",
-         "build/flow/objects/asap7/cxl_llr/$variant/vars.sh"]
+needs = ["build/flow/results/asap7/cxl_llr/base/3_place.def", "build/flow/results/asap7/cxl_llr/base/3_3_place_gp.def",
+         "build/flow/objects/asap7/cxl_llr/base/vars.sh"]
 
 [[fault]]
 name = "floorplan_signals_on_supply_layer"
 build = "make --no-print-directory fault-supply-layers"
 command = "make --no-print-directory THREADS=4 own-floorplan"
 says = "FAIL routing layers"
-needs = ["build/flow/results/asap7/cxl_llr/$variant/3_place.def", "build/flow/results/asap7/cxl_llr/$variant/3_3_place_gp.def",
-         "build/flow/objects/asap7/cxl_llr/$variant/vars.sh"]
+needs = ["build/flow/results/asap7/cxl_llr/base/3_place.def", "build/flow/results/asap7/cxl_llr/base/3_3_place_gp.def",
+         "build/flow/objects/asap7/cxl_llr/base/vars.sh"]
 
 # Metal only on the layout of release 1.2: the same cells in the same
 # places, fill included, and the same clock tree
