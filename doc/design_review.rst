@@ -257,3 +257,67 @@ protocol models are those of ``make model``.
      - ``test=overflow``: 67 beats into a stalled receiver with EB_THRESHOLD at 63,
        and the retry request names the first flit past the 64 kept beats. It
        passes, and fails with the overwriting buffer.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan of releases 1.2 (spare cells in the base layers) and 1.2.1 (the register
+change on metal only) was reviewed against the requirements, the released project
+and the sign-off command's notes, for steps, checks and tools that cannot all hold
+at once. It added rows 30 to 34, and the plan was changed as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 30
+     - serious
+     - Editing rtl/, the model and the bench in place for the register change would
+       leave make unable to rebuild the base layout of 1.2 except from a committed
+       netlist.
+     - The base keeps the released RTL, bench and model. The change is a set of
+       patches in eco/ that make applies to a copy (make eco-source), with its own
+       sign-off configuration, cxl_llr_eco, which holds the same limits, a frozen
+       table and its own goals.
+     - The clean-checkout ``make signoff`` of release 1.2.1, which rebuilds the base
+       and then the change; sign-off's lock check with tb/ and model/ unchanged.
+   * - 31
+     - serious
+     - Signing off the base variant, whose final layout is also the frozen start,
+       compares a layout with itself, and switching the variant alone would place
+       and route anew.
+     - The change is judged by its own configuration on its own variant (eco),
+       whose files come only from the ECO stage on the base database. Its fault
+       entries, clock report and lane report read that variant.
+     - The cxl_llr_eco sign-off of run release-121: the frozen figures and the nets
+       that the patch touched.
+   * - 32
+     - serious
+     - Done asks for SIGNOFF PASS and a passing ``--release`` while rows may stay
+       open, which cannot both hold.
+     - A run with any open row is not signed off, and the README says so.
+     - The release records, which quote the verdict lines.
+   * - 33
+     - serious
+     - Spare flops added after the chains are stitched either fail the floorplan
+       check (scan flops in no chain) or change the chain lengths under the shift
+       test, and plain flops would keep the new status bit out of scan.
+     - Spare flops are scan flops, placed before the chains are stitched, so they
+       sit in the chains. The change rewires their D input only.
+     - Scan-shift simulation and the floorplan check on both layouts.
+   * - 34
+     - serious
+     - Incremental routing also moves neighbouring wires and the clock trunks, so
+       the untouched nets, clocks included, would not keep their wires and the
+       clock and lane figures could move.
+     - Every untouched net is held as special wiring while the touched nets are
+       routed in a scratch session, and their wiring is spliced into the patched
+       layout. The frozen check's nets_rerouted is quoted, and the clock and lane
+       figures are measured again.
+     - Frozen figures of the cxl_llr_eco run, ``make eco-wires-check``, and the clock
+       and lane reports on the patched layout.
