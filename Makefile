@@ -301,7 +301,7 @@ FINAL_CHECKS = CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spe
 
 own-checks: $(RESULTS)/6_final.def
 	@passed=0; failed=0; \
-	for check in clock-report design-figures scan-shift xcheck; do \
+	for check in clock-report design-figures scan-shift xcheck spare-table-check; do \
 	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECKS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
 	done; \
@@ -816,7 +816,7 @@ $(ECO_SYNTH_DIR)/cxl_llr.v: $(ECO_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCRIPT) t
 # check holds the committed table to the layout as make rebuilds it.
 SPARE_TABLE := eco/spare_cells.csv
 
-.PHONY: spare-table spare-table-check
+.PHONY: spare-table spare-table-check spare-table-selftest
 spare-table: $(RESULTS)/6_final.def scripts/spare_table.py
 	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.2 (make spare-table)" \
 	  -o $(SPARE_TABLE)
@@ -826,6 +826,17 @@ spare-table-check: $(RESULTS)/6_final.def scripts/spare_table.py
 	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.2 (make spare-table)" \
 	  -o build/eco/spare_cells.csv
 	diff -q $(SPARE_TABLE) build/eco/spare_cells.csv
+	@echo "spare-table-check: $(SPARE_TABLE) matches the layout"
+
+# The check must reject a table with one spare moved by a site
+spare-table-selftest: $(RESULTS)/6_final.def
+	mkdir -p build/eco/selftest
+	awk -F, -v OFS=, '/^spare_registers_0_nand2_0,/ { $$3 = sprintf("%.3f", $$3 + 0.054) } { print }' \
+	  $(SPARE_TABLE) > build/eco/selftest/spare_cells.csv
+	! $(MAKE) --no-print-directory spare-table-check SPARE_TABLE=build/eco/selftest/spare_cells.csv \
+	  > build/eco/selftest/spare_table.log 2>&1
+	grep -q 'differ' build/eco/selftest/spare_table.log
+	@echo "spare-table-selftest: a moved spare is rejected"
 
 # Metal-only ECO on the final layout of the base variant: the edit file's
 # connections, with the touched nets routed among the held wiring of all
