@@ -51,3 +51,5 @@ hold-20,final layout (response-buffer gates one level up),,223.56 x 111.78,50.8,
 hold-21,final layout (response-buffer gates two levels up; port registers 62 ps from the mean),,223.56 x 111.78,50.7,49.6 (flow extraction),,,,0,,,,hold_buffers_1_1.rst
 signoff-7,sign-off (failed: floorplan check's utilization band on the frozen outline),45879,223.56 x 111.78,50.7,72.3,,,,0,7.0,5 / 5,0,power_recovery_1_1.rst
 release-11,sign-off passed (commit 9973d99; --release passed),45879,223.56 x 111.78,50.7,72.3,,,,0,7.0,5 / 5,0,release_1_1.rst
+signoff-8,sign-off (failed: rebuilt; Liberty views of release 1.1 committed),46745,223.56 x 111.78,51.0,68.5,,,,0,5.1,4 / 4,0,release_1_2.rst
+release-12,sign-off passed (commit 562e85d; --release passed),46745,223.56 x 111.78,51.0,68.5,,,,0,5.1,4 / 4,0,release_1_2.rst
