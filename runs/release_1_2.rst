@@ -31,6 +31,12 @@ Verdicts
    check_floorplan: 0 failed
    SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels      (--release)
 
+The tag v1.2 stands on a documents commit after 562e85d. ``signoff run
+signoff/cxl_llr.toml --release`` on the tree of aafad60, which differs from v1.2
+only in the integration notes and this record, gave SIGNOFF PASS again with the
+same build (32 passed), and CI's test command passed 7 of 7 on a clean clone of
+the development tree (63cd6aa), which holds the same layout scripts.
+
 ``frozen`` found no change in the ports, pin shapes, pin order and outline against
 the start cut from the final layout of release 1.0. ``rebuilt`` found the
 committed LEF and both Liberty views equal to those of the build, and all seven
