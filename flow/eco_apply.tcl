@@ -22,6 +22,31 @@ proc find_iterm { line_number inst_name pin_name } {
   return $iterm
 }
 
+# Spare cells and their tie nets are marked do-not-touch so that repair keeps
+# them. The mark is lifted for each edit and set again after it.
+proc rewire { iterm net } {
+  set objects [list [$iterm getInst]]
+  if { [$iterm getNet] != "NULL" } {
+    lappend objects [$iterm getNet]
+  }
+  if { $net != "NULL" } {
+    lappend objects $net
+  }
+  set marked [lmap object $objects { expr { [$object isDoNotTouch] ? $object : [continue] } }]
+  foreach object $marked {
+    $object setDoNotTouch 0
+  }
+  if { [$iterm getNet] != "NULL" } {
+    $iterm disconnect
+  }
+  if { $net != "NULL" } {
+    $iterm connect $net
+  }
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
+}
+
 # Edits
 set touched [dict create]
 set edits [open $::env(ECO_EDITS) r]
@@ -58,9 +83,8 @@ while { [gets $edits line] >= 0 } {
       set old_net [$iterm getNet]
       if { $old_net != "NULL" } {
         dict set touched [$old_net getName] 1
-        $iterm disconnect
       }
-      $iterm connect $net
+      rewire $iterm $net
       dict set touched $net_name 1
     }
     disconnect {
@@ -71,7 +95,7 @@ while { [gets $edits line] >= 0 } {
         edit_error $line_number "$inst_name/$pin_name is not connected"
       }
       dict set touched [$old_net getName] 1
-      $iterm disconnect
+      rewire $iterm NULL
     }
   }
 }
