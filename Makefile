@@ -944,3 +944,68 @@ eco-selftest:
 	$(call EXPECT_ECO_ERROR,pin,connect $(ECO_SELFTEST_INST) Q $(ECO_SELFTEST_NET),has no pin Q)
 	$(call EXPECT_ECO_ERROR,net,connect $(ECO_SELFTEST_INST) A no_such_net,no net no_such_net)
 	@echo "eco-selftest: every bad input rejected"
+
+# Release 1.2.1 on metal only: the cones that change between the release
+# synthesis and that of the patched copy, mapped onto the spare cells of the
+# release 1.2 layout. eco-edits fails where the committed edit file is not
+# the one that the present inputs give. They read the layout as it stands
+# and never start the flow.
+
+ECO_LAYOUT ?= $(RESULTS)
+ECO_SPARES ?= eco/spare_cells.csv
+ECO_BUILD := build/eco
+ECO_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS := $(foreach family,AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RVT_TT_nldm_211120.lib.gz \
+  SEQ_RVT_TT_nldm_220123.lib SIMPLE_RVT_TT_nldm_211120.lib.gz,$(ECO_NLDM)/asap7sc7p5t_$(family)) \
+  $(patsubst %,$(ECO_NLDM)/%.lib,$(MEASURE_MACROS))
+ECO_APPLY = python3 scripts/eco_apply.py --netlist $(ECO_LAYOUT)/6_final.v $(addprefix --lib ,$(ECO_LIBS))
+
+ECO_LAYOUT_FILES = test -f $(ECO_LAYOUT)/6_final.v && test -f $(ECO_LAYOUT)/6_final.def \
+  || { echo "eco: no routed layout in $(ECO_LAYOUT)"; exit 1; }
+
+.PHONY: eco-edits eco-netlist eco-equiv eco-edits-selftest
+
+$(ECO_BUILD)/registers_metal.eco: $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES) scripts/eco_cones.py scripts/netlist.py FORCE
+	$(ECO_LAYOUT_FILES)
+	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/cxl_llr.v \
+	  --layout $(ECO_LAYOUT)/6_final.v --def $(ECO_LAYOUT)/6_final.def --spares $(ECO_SPARES) \
+	  $(addprefix --lib ,$(ECO_LIBS)) -o $@
+
+eco-edits: $(ECO_BUILD)/registers_metal.eco
+	diff -u $(ECO_EDITS) $< > $(ECO_BUILD)/edits.diff \
+	  || { head -n 20 $(ECO_BUILD)/edits.diff; echo "eco-edits: $(ECO_EDITS) is not the file that the present inputs give"; exit 1; }
+	@echo "eco-edits: $(ECO_EDITS) is up to date"
+
+# The patched layout netlist, and a copy for the proof in which each spare
+# flop carries the name of the register that it took over, because the
+# equivalence checker pairs registers by name.
+ECO_NETLIST := $(ECO_BUILD)/cxl_llr_metal.v
+ECO_PROOF_NETLIST := $(ECO_BUILD)/proof/cxl_llr_metal.v
+
+eco-netlist: $(ECO_EDITS) scripts/eco_apply.py
+	$(ECO_LAYOUT_FILES)
+	mkdir -p $(ECO_BUILD)
+	$(ECO_APPLY) --edits $(ECO_EDITS) -o $(ECO_NETLIST)
+
+eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/cxl_llr.v
+	$(ECO_LAYOUT_FILES)
+	mkdir -p $(dir $(ECO_PROOF_NETLIST))
+	$(ECO_APPLY) --edits $(ECO_EDITS) --register-names -o $(ECO_PROOF_NETLIST)
+	$(EQUIV) $(ECO_PROOF_NETLIST) $(ECO_BUILD)/equiv $(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/stages \
+	  > $(ECO_BUILD)/equiv.log 2>&1 || { grep -v -e SV-265 -e 'at work' $(ECO_BUILD)/equiv.log | tail -n 8; exit 1; }
+	tail -n 1 $(ECO_BUILD)/equiv.log
+
+# Both checks must reject a bad input: a committed edit file that has gone
+# stale (one edit moved to another pin), and edits with one connection dropped.
+ECO_SELFTEST := $(ECO_BUILD)/selftest
+
+eco-edits-selftest: $(ECO_BUILD)/registers_metal.eco
+	mkdir -p $(ECO_SELFTEST)
+	sed '0,/^connect \(\S*\) D /s//connect \1 SI /' $(ECO_EDITS) > $(ECO_SELFTEST)/stale.eco
+	! $(MAKE) --no-print-directory eco-edits ECO_EDITS=$(ECO_SELFTEST)/stale.eco > $(ECO_SELFTEST)/stale.log 2>&1
+	grep -q 'is not the file that the present inputs give' $(ECO_SELFTEST)/stale.log
+	awk '/^connect / && !done { done = 1; next } { print }' $(ECO_EDITS) > $(ECO_SELFTEST)/dropped.eco
+	! EQ_BUDGET_S=1800 $(MAKE) --no-print-directory eco-equiv ECO_EDITS=$(ECO_SELFTEST)/dropped.eco ECO_BUILD=$(ECO_SELFTEST) \
+	  > $(ECO_SELFTEST)/dropped.log 2>&1
+	grep -E 'equivalence of .*: exit [1-9]' $(ECO_SELFTEST)/dropped.log
+	@echo "eco-edits-selftest: both bad inputs rejected"
