@@ -315,7 +315,7 @@ ECO_FINAL_CHECKS = FLOW_VARIANT=eco CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SP
 
 own-checks-eco: eco-signoff-inputs
 	@passed=0; failed=0; \
-	for check in clock-report design-figures own-scan-shift own-xcheck; do \
+	for check in clock-report design-figures own-scan-shift own-xcheck eco-edits eco-wires-check; do \
 	  if $(MAKE) --no-print-directory $$check $(ECO_FINAL_CHECKS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own-checks-eco: $$check failed"; fi; \
 	done; \
@@ -541,9 +541,12 @@ build/views/%/cxl_llr_shift.sdc: build/views/%/cxl_llr_SS.spef build/views/%/cxl
 	  $(ROUTER) flow/views_sdc.tcl > build/views/$*/logs/sdc_shift.log 2>&1 \
 	  || { tail -n 5 build/views/$*/logs/sdc_shift.log; exit 1; }
 
+# The change's views are the hand-off (views/); the base's timing models go
+# to views/base/, and its abstract must equal the change's.
 views-commit: $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib
-	mkdir -p views
-	cp $^ views/
+	mkdir -p views/$(if $(filter base,$(VIEWS_VARIANT)),base)
+	$(if $(filter base,$(VIEWS_VARIANT)),cmp $(VIEWS)/cxl_llr.lef views/cxl_llr.lef,cp $(VIEWS)/cxl_llr.lef views/)
+	cp $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib views/$(if $(filter base,$(VIEWS_VARIANT)),base)
 
 # Read-back of the committed views, one fresh session for each corner, against
 # the ports of the final netlist
@@ -951,7 +954,7 @@ eco-selftest:
 # the one that the present inputs give. They read the layout as it stands
 # and never start the flow.
 
-ECO_LAYOUT ?= $(RESULTS)
+ECO_LAYOUT ?= $(ECO_START_DIR)
 ECO_SPARES ?= eco/spare_cells.csv
 ECO_BUILD := build/eco
 ECO_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -113,13 +113,15 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# hand-off views, copied from the build by make views-commit
+# Views of the base layout. The metal-only change keeps the abstract, so the
+# hand-off LEF in views/ is also that of the base; its timing models stand in
+# views/base/ (make views-commit VIEWS_VARIANT=base).
 [[rebuilt]]
 committed = "views/cxl_llr.lef"
 built = "build/views/$variant/cxl_llr.lef"
 
 [[rebuilt]]
-committed = "views/cxl_llr_*.lib"
+committed = "views/base/cxl_llr_*.lib"
 built = "build/views/$variant/cxl_llr_*.lib"
 
 [files]
