@@ -205,19 +205,26 @@ $(REPORTS)/%_clocks.txt: $(RESULTS)/%.odb $(FLOW_VARS) flow/clock_report.tcl flo
 $(REPORTS)/6_final.png: $(RESULTS)/6_final.def $(FLOW_VARS) flow/picture.tcl
 	$(IN_FLOW) VIEW_STAGE=6_final $(VIEWER) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 
-# The routed layout at 0.25 um a pixel, for the documents
-layout-picture: $(RESULTS)/6_final.def $(FLOW_VARS) flow/picture.tcl
-	$(IN_FLOW) VIEW_STAGE=6_final PICTURE_FILE=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.25 \
-	  $(VIEWER) flow/picture.tcl > $(LOGS)/6_layout_picture.log 2>&1
+# The routed layout at 0.25 um a pixel, for the documents, and the same
+# layout with the macros labelled by function, for the README. They show the
+# hand-off layout, that of the metal-only change, unless PICTURE_VARIANT says
+# otherwise. The second needs a Python with the klayout module, which
+# PYTHON_EXE names.
+PICTURE_VARIANT ?= eco
+PICTURE_RESULTS := $(FLOW_DIR)/results/asap7/cxl_llr/$(PICTURE_VARIANT)
+PICTURE_VARS := $(FLOW_DIR)/objects/asap7/cxl_llr/$(PICTURE_VARIANT)/vars.sh
 
-# The same layout with the macros labelled by function, for the README. It
-# needs a Python with the klayout module, which PYTHON_EXE names.
+layout-picture: $(PICTURE_RESULTS)/6_final.def $(PICTURE_VARS) flow/picture.tcl
+	source $(PICTURE_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+	  VIEW_STAGE=6_final PICTURE_FILE=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.25 \
+	  $(VIEWER) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+
 PYTHON_EXE ?= python3
 MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
   fakeram7_64x256.lef fakeram7_64x21.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
-readme-picture: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $(RESULTS)/6_final.gds --def $(RESULTS)/6_final.def \
+readme-picture: $(PICTURE_RESULTS)/6_final.gds $(PICTURE_RESULTS)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PICTURE_RESULTS)/6_final.gds --def $(PICTURE_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(MACRO_LEFS)) --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -o doc/layout_macros.png
 
