@@ -1006,16 +1006,20 @@ eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_SRC)/design.json $(ECO_SYNTH_
 	tail -n 1 $(ECO_BUILD)/equiv.log
 
 # Both checks must reject a bad input: a committed edit file that has gone
-# stale (one edit moved to another pin), and edits with one connection dropped.
-ECO_SELFTEST := $(ECO_BUILD)/selftest
+# stale (one edit moved to another pin), and edits with one connection dropped,
+# the first gate input of the RETRY_LIMIT[3] cone, whose reset value shows
+# from the first cycle on.
+ECO_EDITS_SELFTEST := $(ECO_BUILD)/selftest
 
 eco-edits-selftest: $(ECO_BUILD)/registers_metal.eco
-	mkdir -p $(ECO_SELFTEST)
-	sed '0,/^connect \(\S*\) D /s//connect \1 SI /' $(ECO_EDITS) > $(ECO_SELFTEST)/stale.eco
-	! $(MAKE) --no-print-directory eco-edits ECO_EDITS=$(ECO_SELFTEST)/stale.eco > $(ECO_SELFTEST)/stale.log 2>&1
-	grep -q 'is not the file that the present inputs give' $(ECO_SELFTEST)/stale.log
-	awk '/^connect / && !done { done = 1; next } { print }' $(ECO_EDITS) > $(ECO_SELFTEST)/dropped.eco
-	! EQ_BUDGET_S=1800 $(MAKE) --no-print-directory eco-equiv ECO_EDITS=$(ECO_SELFTEST)/dropped.eco ECO_BUILD=$(ECO_SELFTEST) \
-	  > $(ECO_SELFTEST)/dropped.log 2>&1
-	grep -E 'equivalence of .*: exit [1-9]' $(ECO_SELFTEST)/dropped.log
+	mkdir -p $(ECO_EDITS_SELFTEST)
+	sed '0,/^connect \(\S*\) D /s//connect \1 SI /' $(ECO_EDITS) > $(ECO_EDITS_SELFTEST)/stale.eco
+	! $(MAKE) --no-print-directory eco-edits ECO_EDITS=$(ECO_EDITS_SELFTEST)/stale.eco > $(ECO_EDITS_SELFTEST)/stale.log 2>&1
+	grep -q 'is not the file that the present inputs give' $(ECO_EDITS_SELFTEST)/stale.log
+	awk '/^# registers\.cfg_retry_limit\[3\]:/ { found = 1 } found && /^connect / && !done { done = 1; next } { print }' $(ECO_EDITS) \
+	  > $(ECO_EDITS_SELFTEST)/dropped.eco
+	! cmp -s $(ECO_EDITS) $(ECO_EDITS_SELFTEST)/dropped.eco
+	! EQ_BUDGET_S=1800 $(MAKE) --no-print-directory eco-equiv ECO_EDITS=$(ECO_EDITS_SELFTEST)/dropped.eco ECO_BUILD=$(ECO_EDITS_SELFTEST) \
+	  > $(ECO_EDITS_SELFTEST)/dropped.log 2>&1
+	grep -E 'equivalence of .*: exit [1-9]' $(ECO_EDITS_SELFTEST)/dropped.log
 	@echo "eco-edits-selftest: both bad inputs rejected"
