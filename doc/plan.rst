@@ -745,3 +745,8 @@ input is tied low. Every input of a spare gate is tied low, and the gates and ti
 cells are marked do-not-touch so that repair neither sizes nor removes them.
 eco/spare_cells.csv lists every spare with its cell and place, written from the
 final layout by scripts/spare_table.py (make spare-table).
+
+Release 1.2.1 made its register change from 16 spare gates and one spare flop
+of the register-file and replay clusters. The edit file ``eco/registers_metal.eco``
+names each spare, pin and net, and the release record of 1.2.1 lists the spares
+that are left.

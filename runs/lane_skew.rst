@@ -2,8 +2,8 @@ Per-lane skew of the signed layout
 ==================================
 
 These tables are the hand-off report of the lane timing for both directions, made
-by ``make lane-report`` on the routed layout of run release-12 (commit 562e85d,
-release 1.2) with its extracted parasitics, one corner loaded per session. The
+by ``make lane-report`` on the routed layout of run release-121 (commit 43907ee,
+release 1.2.1) with its extracted parasitics, one corner loaded per session. The
 receive tables give the arrival of rx_clk at each lane's capture registers (lane 0
 includes rx_valid), and the transmit tables give, for each lane's pins, the data
 arrival minus the tx_clk arrival at its own pin. The PHY's window for the latter
@@ -11,12 +11,15 @@ is -286 to +67 ps. The limits of our clock report are 15 ps within a receive lan
 and 40 ps across the lane means, and 30 and 60 ps for the transmit lanes. Every
 lane is within them at both corners.
 
-Against release 1.1 (run release-11) the spare cells moved the lane figures by a
-few picoseconds only. The capture spread of lane 0 fell from 4.2 to 3.9 ps at SS
-and the spread across the receive lane means rose from 8.2 to 8.4 ps. The transmit
-spread within a lane fell from 9.4 to 8.3 ps at most, and tx_clk reaches its pin
-23.8 ps earlier (511.5 against 535.3 ps at SS), since core_clk insertion at SS
-fell from 310.1 to 277.0 ps in the tree built for the new placement.
+The tables were measured again on the patched layout of release 1.2.1 and are
+equal, figure for figure, to those of release 1.2 (run release-12), since the
+metal-only change held the clock nets and every lane's wires. Against release 1.1
+(run release-11) the spare cells of release 1.2 had moved them by a few
+picoseconds only: the capture spread of lane 0 fell from 4.2 to 3.9 ps at SS, the
+spread across the receive lane means rose from 8.2 to 8.4 ps, the transmit spread
+within a lane fell from 9.4 to 8.3 ps at most, and tx_clk reaches its pin 23.8 ps
+earlier (511.5 against 535.3 ps at SS), since core_clk insertion at SS fell from
+310.1 to 277.0 ps in the tree built for the new placement.
 
 Slow corner
 -----------

@@ -53,3 +53,5 @@ signoff-7,sign-off (failed: floorplan check's utilization band on the frozen out
 release-11,sign-off passed (commit 9973d99; --release passed),45879,223.56 x 111.78,50.7,72.3,,,,0,7.0,5 / 5,0,release_1_1.rst
 signoff-8,sign-off (failed: rebuilt; Liberty views of release 1.1 committed),46745,223.56 x 111.78,51.0,68.5,,,,0,5.1,4 / 4,0,release_1_2.rst
 release-12,sign-off passed (commit 562e85d; --release passed),46745,223.56 x 111.78,51.0,68.5,,,,0,5.1,4 / 4,0,release_1_2.rst
+eco-1,metal-only change on the layout of release 1.2 (sign-off of cxl_llr_eco failed: rebuilt and record; views and figures not yet committed),46745,223.56 x 111.78,51.0,67.1,,,,0,5.3,,0,release_1_2_1.rst
+release-121,sign-off passed for cxl_llr and cxl_llr_eco (commit 43907ee; --release passed on both),46745,223.56 x 111.78,51.0,67.1,,,,0,5.3,4 / 4,0,release_1_2_1.rst

@@ -17,3 +17,21 @@ cxl_llr,setup_slack_ns,0.068509
 cxl_llr,synth_cells,38793
 cxl_llr,timed_endpoints,51833
 cxl_llr,wire_length_um,493375
+cxl_llr_eco,bench_ack_latency_cycles,14.5
+cxl_llr_eco,bench_retry_latency_cycles,6
+cxl_llr_eco,bench_rx_flits_per_kcycle,418.4
+cxl_llr_eco,bench_tx_flits_per_kcycle,418.2
+cxl_llr_eco,cell_area_um2,8254.67
+cxl_llr_eco,core_area_um2,24989.5
+cxl_llr_eco,die_area_um2,26456.9
+cxl_llr_eco,excepted_endpoints,364
+cxl_llr_eco,exceptions,14
+cxl_llr_eco,hold_slack_ns,0.005313
+cxl_llr_eco,logic_power_mw,24.1874
+cxl_llr_eco,max_delays_ns,0.8889
+cxl_llr_eco,period_ns,0.8889
+cxl_llr_eco,power_mw,79.3928
+cxl_llr_eco,setup_slack_ns,0.067092
+cxl_llr_eco,synth_cells,38667
+cxl_llr_eco,timed_endpoints,51835
+cxl_llr_eco,wire_length_um,493493
