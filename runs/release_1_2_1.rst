@@ -39,6 +39,12 @@ Verdicts
    SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels          (--release)
    SIGNOFF PASS cxl_llr_eco: 32 passed; not applicable: antenna, levels      (--release)
 
+The tag v1.2.1 stands on a documents commit after 43907ee, which also holds two
+make changes that leave both layouts alone (the pictures' variant and the edit
+file's self-test). ``--release`` on both configurations on the tree of cc89661,
+with the same build, gave SIGNOFF PASS again (32 passed each), and CI's test
+command passed 7 of 7 on a clean clone of cc89661.
+
 The change's configuration includes the locked limits for it, reads the patched
 copy's design and bench (the twelve runs of release 1.1, with the new checks in
 them), the netlist synthesized from the patched copy, and the final DEF and GDS
@@ -192,9 +198,10 @@ Power, drop and layout
    mutants        30 of 30, 20 of 20 on the patched copy
    coverage       lines 99.6%, branches 99.2% on the patched copy
 
-``make eco-mutants`` caught all 18 hand-written mutants of the changed register
-logic with the patched bench, and ``make eco-equiv`` proved the patched layout
-netlist equal to the patched RTL (exit 0) on a build of the same commit. The
+On the development build, with the same patches and edit file (commits d59cebc
+and cc89661), ``make eco-mutants`` caught all 18 hand-written mutants of the
+changed register logic with the patched bench, and ``make eco-equiv`` proved the
+patched layout netlist equal to the patched RTL (exit 0). The
 abstract (views/cxl_llr.lef) is byte for byte that of release 1.2. The Liberty
 views were written again from the patched layout; most of their tables moved in
 the last digit, and sign-off's rebuilt check, with its tolerance, finds two SS
