@@ -21,9 +21,9 @@ HELD_ROUTE_SCRIPT := tools/held_route.tcl
 SIM            := poppy sim
 SIM_VERILATE   := poppy verilate
 
-# Verilator itself, which sign-off builds the bench with. poppy verilate ends
-# the registers run of release 1.2 with BENCH FAIL where Verilator passes it,
-# so runs whose verdict must match sign-off's take this one.
+# Verilator itself, which sign-off builds the bench with. Runs whose verdict
+# must match sign-off's take it, because a bench race (core_rst_n released on
+# an hclk edge, runs/reset_race.rst) resolves the other way in poppy verilate.
 SIM_SIGNOFF    := verilator
 
 # equivalence: $(EQUIV) NETLIST WORK_FOLDER
