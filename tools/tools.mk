@@ -26,6 +26,10 @@ SIM_VERILATE   := poppy verilate
 # an hclk edge, runs/reset_race.rst) resolves the other way in poppy verilate.
 SIM_SIGNOFF    := verilator
 
+# the two simulators of make bench-both, as NAME=COMMAND, both with
+# Verilator's options
+BENCH_SIMULATORS := --simulator verilator='$(SIM_SIGNOFF)' --simulator poppy='$(SIM_VERILATE)'
+
 # equivalence: $(EQUIV) NETLIST WORK_FOLDER
 EQUIV_TOOL     := eqcheck
 EQUIV          = EQ_THREADS=$(TOOL_THREADS) tclsh tools/equiv.tcl
