@@ -274,6 +274,40 @@ early: $(RESULTS)/3_place.def
 bench:
 	signoff run signoff/cxl_llr.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
+# Every run of the bench and of the configuration's extra benches, built and
+# run as sign-off does in Verilator and again in the team's simulator. Fails
+# where a run fails in either or the two verdicts differ.
+BENCH_DESIGN ?= design.json
+BENCH_CONFIG ?= signoff/cxl_llr.toml
+BENCH_JOBS ?= 4
+BENCH_BOTH_DIR = build/bench_both/$(basename $(notdir $(BENCH_CONFIG)))
+BENCH_BOTH = python3 scripts/bench_both.py --cells $(CELL_MODELS) $(BENCH_SIMULATORS) --jobs $(BENCH_JOBS)
+
+.PHONY: bench-both bench-both-selftest
+bench-both: $(CELL_MODELS)
+	$(BENCH_BOTH) --design $(BENCH_DESIGN) --config $(BENCH_CONFIG) --work $(BENCH_BOTH_DIR)
+
+# The check must name a run that one simulator fails and the other passes (the
+# first run, with tests/cases/bench_both_split.sv bound into the bench), and a
+# run of a test that the bench does not have.
+BENCH_BOTH_SELFTEST := build/bench_both/selftest
+
+bench-both-selftest: $(CELL_MODELS)
+	rm -rf $(BENCH_BOTH_SELFTEST)
+	mkdir -p $(BENCH_BOTH_SELFTEST)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	  bench["files"].append(sys.argv[2]); bench["plusargs"] = bench["plusargs"][:1] + ["+test=no_such_test"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(BENCH_DESIGN) tests/cases/bench_both_split.sv $(BENCH_BOTH_SELFTEST)/design.json
+	sed 's#^design = .*#design = "$(BENCH_BOTH_SELFTEST)/design.json"#' $(BENCH_CONFIG) > $(BENCH_BOTH_SELFTEST)/config.toml
+	! $(BENCH_BOTH) --design $(BENCH_BOTH_SELFTEST)/design.json --config $(BENCH_BOTH_SELFTEST)/config.toml \
+	  --bench $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)) \
+	  --work $(BENCH_BOTH_SELFTEST)/work > $(BENCH_BOTH_SELFTEST)/check.log 2>&1
+	cat $(BENCH_BOTH_SELFTEST)/check.log
+	grep -q '^FAIL bench_both: verdicts differ in 1 run: ' $(BENCH_BOTH_SELFTEST)/check.log
+	grep -q '^FAIL bench_both: 2 runs failed .*test=no_such_test' $(BENCH_BOTH_SELFTEST)/check.log
+	@echo "bench-both-selftest: the split run and the missing test rejected"
+
 # Everything that CI runs
 TEST_STEPS := bench place check-place equiv-place early check-floorplan check-floorplan-selftest
 
