@@ -203,9 +203,54 @@ byte ``68n + k``, and valid beat ``m`` carries stream bytes ``32m`` to
 flit simply continues in the next valid beat. Seventeen beats hold eight flits,
 and a flit starts at one of the eight 4-byte offsets of a beat.
 
-The transmitter drives ``tx_valid`` low in exactly one cycle of every nine, from a
-free-running count that starts when the core domain leaves reset, and drives the
-lanes to zero in that cycle. The receiver accepts any pattern of ``rx_valid``.
+The receiver accepts any pattern of ``rx_valid``. The transmitter sends beats at
+the cadence that TX_CADENCE sets (see Transmit cadence).
+
+Transmit cadence
+^^^^^^^^^^^^^^^^
+
+The PHY takes one beat per nanosecond, which is 8 beats in 9 cycles of a
+1.125 GHz core clock and 4 in 5 at 1.25 GHz. TX_CADENCE holds the number of beats
+M and the window N, and the transmitter sends exactly M beats in every N core
+cycles. It keeps a phase P, with 0 <= P < N. In each core cycle ``tx_valid`` is high
+when P + M >= N, and P becomes P + M - N. Otherwise ``tx_valid`` is low, the
+lanes are zero and P becomes P + M. P starts at 0, so the low cycles lead and the
+beats are spread as evenly as the ratio allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M of N
+     - cycles 0 to N - 1 of a window (L low, H beat)
+   * - 8 of 9
+     - L H H H H H H H H
+   * - 4 of 5
+     - L H H H H
+   * - 5 of 9
+     - L H L H L H L H H
+   * - N of N
+     - H in every cycle
+
+Any L consecutive cycles then hold at most ceil(L x M / N) beats. A flit continues
+in the next beat after a low cycle, as on receive.
+
+In every cycle in which P is 0 the pattern starts again, with the M and N that
+TX_CADENCE holds in that cycle. A new value therefore takes effect at the next
+start of the pattern, at most N cycles after it is written, and a window is never
+cut short. Because every window begins with its low cycles, the beat rate across
+a change never exceeds the higher of the two cadences. With TX_CADENCE at 0 the
+transmitter is stopped: ``tx_valid`` and the lanes stay low, no flit, retry request
+or init flit leaves, and the register is looked at again in every cycle, so a
+write of a legal value starts the pattern (a low cycle first, as always) within a
+few core cycles of the write reaching the core domain. The link layer's timers
+keep running while the transmitter is stopped.
+
+After core_rst_n the pattern starts with P = 0 in the first core cycle out of
+reset. TX_CADENCE itself is reset by hresetn alone and keeps its value through
+core_rst_n, because the bridge can write nothing while the core domain is in reset
+and the transmitter starts sending init flits as soon as that reset ends. After
+hresetn it reads 0, so no beat leaves the block until software has written the
+cadence of the grade.
 
 Flit format
 -----------
@@ -507,8 +552,8 @@ flit, after any pending retry request.
 
 A retry request is sent in place of the next idle flit that has not started, so its
 first beat leaves at most 8 core cycles after the failure is judged, while the
-transmitter is sending idle flits. It takes precedence over protocol flits that
-have not started.
+transmitter is sending idle flits at a cadence of 8 of 9 or 4 of 5. It takes
+precedence over protocol flits that have not started.
 
 Transaction-layer ports
 -----------------------
@@ -599,11 +644,14 @@ Registers
 
 The register port is an AHB-Lite slave for 32-bit accesses. Each access takes one
 wait state or more, because it crosses into the core domain. An access with
-``ahb_hsize`` other than 2, an address not a multiple of 4, an unmapped address,
+``ahb_hsize`` other than 2, an address not a multiple of 4, an unmapped address
+(0x030 and above),
 or any access while the core domain is in reset, ends with a two-cycle ERROR
 response and has no effect. The core domain counts as in reset until the release
-of core_rst_n has passed the bridge's synchronizer, which is up to three hclk
-cycles after core_rst_n rises. Writes to read-only bits are ignored.
+of core_rst_n has passed the bridge's synchronizer. Counting the rising edges of
+hclk after core_rst_n rises from 1, an access whose address phase is sampled at
+edge 1 or 2 ends with ERROR, and one sampled at edge 3 or later is served. Writes
+to read-only bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -693,6 +741,15 @@ cycles after core_rst_n rises. Writes to read-only bits are ignored.
      - RO
      - 0
      - sequence state
+   * - 0x02C
+     - TX_CADENCE
+     - [7:0] M, [15:8] N
+     - RW
+     - 0, by hresetn only (from release 1.3)
+     - transmit cadence: M beats in every N core cycles (see Transmit cadence);
+       0 stops the transmitter. Legal values are 0 and 1 <= M <= N. A write of any
+       other value is ignored and ends OKAY. Up to release 1.2.1 the address was
+       unmapped and the cadence was fixed at 8 of 9
 
 An error in the same cycle as a write of 1 to its sticky bit leaves the bit set,
 so no error is lost to a clear.
@@ -718,12 +775,20 @@ The transaction layer is reset with core_rst_n.
        hunts for alignment again, the flits lost meanwhile fail and cost one retry
        request; nothing else changes
    * - core_rst_n
-     - all core state, the elastic buffer and the core side of the register bridge
-       are cleared; the link restarts with the init exchange; AHB accesses end
+     - all core state but TX_CADENCE, the elastic buffer and the core side of the
+       register bridge are cleared; the link restarts with the init exchange; AHB accesses end
        with ERROR until the reset has ended
    * - hresetn
      - the AHB side and the handshake of the register bridge are cleared; an access
-       in progress is dropped; registers keep their values
+       in progress is dropped; TX_CADENCE returns to 0, so the transmitter stops at
+       the next start of its pattern until software writes the cadence again; the
+       other registers keep their values
+
+The first cycle after a reset ends is the cycle that begins at the first rising
+edge of the domain's clock after the reset pin rises, and the rules below count
+edges from there. They hold when the pin rises between edges, as the minimum
+lengths assume; a rise within a synchronizer's setup and hold window of an edge may
+be counted from the next edge.
 
 While a domain is in reset, no port behind it accepts or offers a transfer:
 ``tl_req_valid``, ``tl_verdict_valid``, ``tl_rsp_ready``, ``tl_link_up``,
@@ -732,7 +797,8 @@ is 1 with OKAY from the first hclk edge of an hresetn assertion while the master
 drives IDLE, as AHB-Lite requires of a master in reset. An access in the first
 cycle after hresetn rises is held until the block's own release and then served.
 An access in the first cycle after core_rst_n or rx_rst_n rises is served as the
-rules above say (ERROR within three hclk cycles of core_rst_n rising).
+rules above say: after core_rst_n, accesses sampled at the first and second hclk
+edges end with ERROR (see Registers).
 
 Scan mode
 ---------
