@@ -121,6 +121,7 @@ module cxl_llr
   logic ahb_reset;
   logic bridge_hclk_reset;
   logic bridge_core_reset;
+  logic cadence_reset;
 
   cxl_llr_reset_sync core_reset_sync (
     .clock      (core_root_clock),
@@ -162,6 +163,14 @@ module cxl_llr
     .reset_in_n ({hresetn, core_rst_n}),
     .scan_mode  (scan_mode),
     .reset_out  (bridge_core_reset)
+  );
+
+  // TX_CADENCE lives in the core domain but follows hresetn alone
+  cxl_llr_reset_sync cadence_reset_sync (
+    .clock      (core_root_clock),
+    .reset_in_n (hresetn),
+    .scan_mode  (scan_mode),
+    .reset_out  (cadence_reset)
   );
 
   // receive lanes and elastic buffer
@@ -558,10 +567,15 @@ module cxl_llr
     .tx_flit       (tx_flit)
   );
 
+  logic [7:0] cfg_tx_beats;
+  logic [7:0] cfg_tx_window;
+
   cxl_llr_tx_gearbox tx_gearbox (
     .core_clk        (core_root_clock),
     .scan_en         (scan_en),
     .core_reset      (core_reset),
+    .cfg_tx_beats    (cfg_tx_beats),
+    .cfg_tx_window   (cfg_tx_window),
     .link_run        (link_run),
     .tx_flush        (tx_flush),
     .exchange_number (exchange_number),
@@ -630,6 +644,7 @@ module cxl_llr
     .core_clk            (core_root_clock),
     .core_reset          (core_reset),
     .bridge_core_reset   (bridge_core_reset),
+    .cadence_reset       (cadence_reset),
     .request_toggle      (request_toggle),
     .acknowledge_toggle  (acknowledge_toggle),
     .access_index        (access_index),
@@ -640,6 +655,8 @@ module cxl_llr
     .cfg_retry_limit     (cfg_retry_limit),
     .cfg_eb_threshold    (cfg_eb_threshold),
     .cfg_inject_parity   (cfg_inject_parity),
+    .cfg_tx_beats        (cfg_tx_beats),
+    .cfg_tx_window       (cfg_tx_window),
     .inject_parity_done  (inject_parity_done),
     .link_run            (link_run),
     .discarding          (discarding),

@@ -32,8 +32,8 @@ module cxl_llr_ahb_slave (
   input  logic [31:0] access_read_data
 );
 
-  // highest mapped word, SEQ_STATE at 0x028
-  localparam logic [3:0] LAST_INDEX = 4'd10;
+  // highest mapped word, TX_CADENCE at 0x02C
+  localparam logic [3:0] LAST_INDEX = 4'd11;
 
   typedef enum logic [2:0] {
     IDLE,

@@ -1,12 +1,14 @@
 // We serve one register access each time the request toggle from the AHB side
 // changes, then flip the acknowledge toggle to match. Sticky status bits clear
 // on a write of 1, and the counters saturate and clear on any write. An event
-// in the same cycle as a clear is kept, so none is lost.
+// in the same cycle as a clear is kept, so none is lost. TX_CADENCE alone is
+// reset from hresetn, so that it survives a core reset.
 
 module cxl_llr_registers (
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        bridge_core_reset,
+  input  logic        cadence_reset,
 
   // bridge
   input  logic        request_toggle,
@@ -21,6 +23,8 @@ module cxl_llr_registers (
   output logic [3:0]  cfg_retry_limit,
   output logic [5:0]  cfg_eb_threshold,
   output logic        cfg_inject_parity,
+  output logic [7:0]  cfg_tx_beats,
+  output logic [7:0]  cfg_tx_window,
   input  logic        inject_parity_done,
 
   // live state
@@ -55,6 +59,7 @@ module cxl_llr_registers (
   localparam logic [3:0] INDEX_RETRIES_SENT = 4'd8;
   localparam logic [3:0] INDEX_REPLAYS = 4'd9;
   localparam logic [3:0] INDEX_SEQ_STATE = 4'd10;
+  localparam logic [3:0] INDEX_TX_CADENCE = 4'd11;
 
   // handshake
   logic request_synced;
@@ -84,7 +89,7 @@ module cxl_llr_registers (
     if (core_reset) begin
       cfg_inject_parity <= 1'b0;
       cfg_retry_timeout <= 16'd512;
-      cfg_retry_limit <= 4'd8;
+      cfg_retry_limit <= 4'd4;
       cfg_eb_threshold <= 6'd40;
     end else begin
       // The report of use wins over a write in the same cycle. The replay
@@ -107,10 +112,29 @@ module cxl_llr_registers (
     end
   end
 
+  // transmit cadence
+  logic cadence_write;
+  logic cadence_legal;
+
+  assign cadence_write = write_strobe && access_index == INDEX_TX_CADENCE;
+  assign cadence_legal = access_write_data == 16'd0
+                      || (access_write_data[7:0] != 8'd0 && access_write_data[7:0] <= access_write_data[15:8]);
+
+  always_ff @(posedge core_clk) begin
+    if (cadence_reset) begin
+      cfg_tx_beats <= 8'd0;
+      cfg_tx_window <= 8'd0;
+    end else if (cadence_write && cadence_legal) begin
+      cfg_tx_beats <= access_write_data[7:0];
+      cfg_tx_window <= access_write_data[15:8];
+    end
+  end
+
   // sticky errors
   logic link_error_seen;
   logic parity_error_seen;
   logic protocol_error_seen;
+  logic crc_error_seen;
   logic status_write;
 
   assign status_write = write_strobe && access_index == INDEX_STATUS;
@@ -120,10 +144,12 @@ module cxl_llr_registers (
       link_error_seen <= 1'b0;
       parity_error_seen <= 1'b0;
       protocol_error_seen <= 1'b0;
+      crc_error_seen <= 1'b0;
     end else begin
       link_error_seen <= link_error || (link_error_seen && !(status_write && access_write_data[8]));
       parity_error_seen <= replay_parity_error || (parity_error_seen && !(status_write && access_write_data[9]));
       protocol_error_seen <= protocol_error || (protocol_error_seen && !(status_write && access_write_data[10]));
+      crc_error_seen <= crc_error || (crc_error_seen && !(status_write && access_write_data[11]));
     end
   end
 
@@ -164,7 +190,7 @@ module cxl_llr_registers (
     case (access_index)
       INDEX_ID: read_value = BLOCK_ID;
       INDEX_CONTROL: read_value = {31'd0, cfg_inject_parity};
-      INDEX_STATUS: read_value = {21'd0, protocol_error_seen, parity_error_seen, link_error_seen, 5'd0, aligned, discarding, link_run};
+      INDEX_STATUS: read_value = {20'd0, crc_error_seen, protocol_error_seen, parity_error_seen, link_error_seen, 5'd0, aligned, discarding, link_run};
       INDEX_RETRY_TIMEOUT: read_value = {16'd0, cfg_retry_timeout};
       INDEX_RETRY_LIMIT: read_value = {28'd0, cfg_retry_limit};
       INDEX_EB_THRESHOLD: read_value = {26'd0, cfg_eb_threshold};
@@ -173,6 +199,7 @@ module cxl_llr_registers (
       INDEX_RETRIES_SENT: read_value = {16'd0, retries};
       INDEX_REPLAYS: read_value = {16'd0, replays};
       INDEX_SEQ_STATE: read_value = {8'd0, tx_oldest_seq, tx_next_seq, rx_expected};
+      INDEX_TX_CADENCE: read_value = {16'd0, cfg_tx_window, cfg_tx_beats};
       default: read_value = '0;
     endcase
   end

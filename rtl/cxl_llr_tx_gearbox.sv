@@ -1,7 +1,7 @@
 // Transmit gearbox
 //
-// We cut whole flits into 256-bit beats and send eight beats in every nine
-// cycles. Protocol flits wait in a two-place queue behind the flit on the
+// We cut whole flits into 256-bit beats and send M beats in every N cycles,
+// as TX_CADENCE sets them (8 of 9 at 1.125 GHz). Protocol flits wait in a two-place queue behind the flit on the
 // wire, and every flit time without a protocol flit gets an idle, retry or
 // init flit formed here. Because only a few header bits of those vary, their
 // CRC is a constant plus a small XOR matrix, so a retry request can be
@@ -13,6 +13,10 @@ module cxl_llr_tx_gearbox
   input  logic                 core_clk,
   input  logic                 core_reset,
   input  logic                 scan_en,
+
+  // TX_CADENCE, M beats in every N cycles, 0 when stopped
+  input  logic [7:0]           cfg_tx_beats,
+  input  logic [7:0]           cfg_tx_window,
 
   // sequence controller
   input  logic                 link_run,
@@ -52,7 +56,6 @@ module cxl_llr_tx_gearbox
     logic [7:0] ack;
     logic [7:0] seq;
   } control_fields_t;
-  localparam logic [3:0] LAST_CYCLE = 4'd8;
 
   // control flit CRC
   function automatic logic [FIELD_BITS-1:0][15:0] control_columns();
@@ -81,23 +84,35 @@ module cxl_llr_tx_gearbox
 
   assign flush = tx_flush || !link_run;
 
-  // nine-cycle pattern
-  logic [3:0] cycle_count;
+  // Transmit cadence. A cycle carries a beat when the phase P is at least
+  // the gap N - M; P then drops by the gap, and otherwise it rises by M.
+  // The pattern takes a new M and N only when P returns to 0, so a write
+  // never cuts a window short. Stopped, or after reset, M and the gap are 0,
+  // P stays 0 and the register is looked at in every cycle.
+  logic [7:0] cadence_beats;
+  logic [7:0] cadence_gap;
+  logic [7:0] phase;
+  logic [7:0] phase_next;
+  logic       restart;
   logic       hole;
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset || hole) begin
-      cycle_count <= '0;
-    end else begin
-      cycle_count <= cycle_count + 4'd1;
-    end
-  end
+  assign phase_next = hole ? phase + cadence_beats : phase - cadence_gap;
+  assign restart = phase_next == 8'd0;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      hole <= 1'b0;
+      cadence_beats <= '0;
+      cadence_gap <= '0;
+      phase <= '0;
+      hole <= 1'b1;
+    end else if (restart) begin
+      cadence_beats <= cfg_tx_beats;
+      cadence_gap <= cfg_tx_window - cfg_tx_beats;
+      phase <= '0;
+      hole <= cfg_tx_window == 8'd0 || cfg_tx_beats != cfg_tx_window;
     end else begin
-      hole <= cycle_count == LAST_CYCLE - 4'd1;
+      phase <= phase_next;
+      hole <= phase_next < cadence_gap;
     end
   end
 
@@ -315,7 +330,7 @@ module cxl_llr_tx_gearbox
     end
   end
 
-  // lanes are zero in the hole and in reset
+  // lanes are zero in a low cycle and in reset
   always_ff @(posedge core_clk) begin
     beat_data <= (hole || core_reset) ? '0 : beat;
   end
