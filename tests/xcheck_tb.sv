@@ -11,6 +11,8 @@ module xcheck_tb;
   localparam realtime RX_RESET = 4ns;
   localparam int SETTLE_CYCLES = 4;
   localparam realtime RUN_TIME = 1500ns;
+  localparam logic [11:0] TX_CADENCE = 12'h02C;
+  localparam logic [31:0] CADENCE_8_OF_9 = 32'h0908;
 
   logic core_clk = 1'b0;
   logic rx_clk = 1'b0;
@@ -25,6 +27,11 @@ module xcheck_tb;
   logic tl_verdict_valid;
   logic tl_rsp_ready;
   logic tl_link_up;
+  logic ahb_hsel = 1'b0;
+  logic ahb_hwrite = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic [31:0] ahb_hwdata = '0;
   logic ahb_hreadyout;
   logic ahb_hresp;
 
@@ -34,7 +41,8 @@ module xcheck_tb;
   always #SCAN_HALF scan_clk = ~scan_clk;
 
   // Every input is held at a known value, with the lanes idle, the
-  // transaction layer ready and the AHB bus idle.
+  // transaction layer ready and the AHB bus idle but for the writes of
+  // TX_CADENCE.
   cxl_llr dut (
     .rx_clk            (rx_clk),
     .rx_valid          (1'b0),
@@ -76,13 +84,13 @@ module xcheck_tb;
     .tl_link_up        (tl_link_up),
     .hclk              (hclk),
     .hresetn           (hresetn),
-    .ahb_hsel          (1'b0),
-    .ahb_hwrite        (1'b0),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_hwrite        (ahb_hwrite),
     .ahb_hready        (1'b1),
-    .ahb_haddr         ('0),
-    .ahb_htrans        ('0),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
     .ahb_hsize         (3'd2),
-    .ahb_hwdata        ('0),
+    .ahb_hwdata        (ahb_hwdata),
     .ahb_hrdata        (),
     .ahb_hreadyout     (ahb_hreadyout),
     .ahb_hresp         (ahb_hresp),
@@ -102,6 +110,7 @@ module xcheck_tb;
   logic hclk_armed = 1'b0;
   int core_samples = 0;
   int hclk_samples = 0;
+  int tx_beats = 0;
   int unknown [string];
 
   function automatic void sample(string name, logic value);
@@ -123,6 +132,7 @@ module xcheck_tb;
       sample("tl_verdict_valid", tl_verdict_valid);
       sample("tl_rsp_ready", tl_rsp_ready);
       sample("tl_link_up", tl_link_up);
+      tx_beats += tx_valid === 1'b1;
     end
   end
 
@@ -144,11 +154,39 @@ module xcheck_tb;
     hclk_armed = 1'b1;
   endtask
 
+  // One AHB write, ending OKAY
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    int waited;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = address;
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      waited++;
+    end while (ahb_hreadyout !== 1'b1 && waited < 400);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = value;
+    do begin
+      @(posedge hclk);
+      waited++;
+    end while (ahb_hreadyout !== 1'b1 && waited < 400);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      $fatal(1, "xcheck: write of %h to %h did not end OKAY", value, address);
+    end
+  endtask
+
   // Resets
 
   // The first reset starts from unknown state and holds each reset for its
   // minimum length. Each later one comes alone, and the outputs must stay
-  // known through it.
+  // known through it. TX_CADENCE is written after the first reset and again
+  // after hresetn, which clears it, so that the transmitter runs and tx_valid
+  // is not held low by the stop.
   initial begin
     core_rst_n = 1'b0;
     rx_rst_n = 1'b0;
@@ -166,6 +204,7 @@ module xcheck_tb;
         arm_hclk();
       end
     join
+    reg_write(TX_CADENCE, CADENCE_8_OF_9);
 
     #RUN_TIME;
     rx_rst_n = 1'b0;
@@ -174,6 +213,7 @@ module xcheck_tb;
     #RUN_TIME;
     hresetn = 1'b0;
     #HCLK_RESET hresetn = 1'b1;
+    reg_write(TX_CADENCE, CADENCE_8_OF_9);
 
     #RUN_TIME;
     core_rst_n = 1'b0;
@@ -183,12 +223,15 @@ module xcheck_tb;
     if (!core_armed || !hclk_armed || core_samples == 0 || hclk_samples == 0) begin
       $fatal(1, "xcheck: outputs were never sampled");
     end
-    $display("xcheck: %0d core_clk and %0d hclk samples after reset", core_samples, hclk_samples);
+    $display("xcheck: %0d core_clk and %0d hclk samples after reset, %0d with tx_valid high", core_samples, hclk_samples, tx_beats);
     foreach (unknown[name]) begin
       $display("xcheck: %s unknown in %0d samples", name, unknown[name]);
     end
     if (unknown.size() > 0) begin
       $fatal(1, "xcheck: %0d control outputs were unknown after reset", unknown.size());
+    end
+    if (tx_beats == 0) begin
+      $fatal(1, "xcheck: no beat left the block");
     end
     $display("xcheck: no control output unknown after reset");
     $finish;
