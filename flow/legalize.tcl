@@ -50,6 +50,19 @@ foreach entry [south_port_cells] {
 }
 puts "legalize: $joined port buffers joined the south strip, $moved lane cells put above their pins"
 
+# Reset port buffers
+# Timing repair after the tree may take a reset port's own buffer out, and the
+# pin then meets a synchronizer's gate directly, which sign-off refuses. The
+# cells that the reset pins drive here are their port buffers, kept as they are.
+set kept 0
+foreach port {core_rst_n rx_rst_n hresetn} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "legalize: $kept reset port buffers kept"
+
 # The scan_en leaves were placed at their loads before global placement, and
 # the lane registers have just moved. Each leaf and trunk goes back to the
 # middle of its loads, or the far enables miss the slew limit.
