@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of the patched copy: every path of design.json moved under a prefix."""
+"""Design description of a patched copy of the RTL: the RTL paths of design.json moved under a prefix."""
 import argparse
 import json
 import os
@@ -22,13 +22,9 @@ def moved(path):
     return target
 
 
+# the bench and model stay those of the trunk
 design["files"] = [moved(path) for path in design["files"]]
 design["inc"] = [moved(path) for path in design["inc"]]
-bench = design["bench"]
-bench["files"] = [moved(path) for path in bench["files"]]
-bench["inc"] = [moved(path) for path in bench["inc"]]
-bench["data"] = [moved(path) for path in bench["data"]]
-design["model"] = moved(design["model"])
 
 with open(args.output, "w") as handle:
     json.dump(design, handle, indent=2)
