@@ -816,8 +816,8 @@ ECO_EXPECTED := tests/cases/eco_cadence.eco
 ECO_EDITS ?= $(ECO_EXPECTED)
 ECO_START_DIR := $(FLOW_DIR)/results/asap7/cxl_llr/base
 ECO_LAYOUT ?= $(ECO_START_DIR)
-ECO_SPARES ?= eco/spare_cells.csv
 ECO_BUILD := build/eco/case
+ECO_SPARES := $(ECO_BUILD)/spare_cells.csv
 ECO_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBS := $(foreach family,AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RVT_TT_nldm_211120.lib.gz \
   SEQ_RVT_TT_nldm_220123.lib SIMPLE_RVT_TT_nldm_211120.lib.gz,$(ECO_NLDM)/asap7sc7p5t_$(family)) \
@@ -828,6 +828,13 @@ ECO_LAYOUT_FILES = test -f $(ECO_LAYOUT)/6_final.v && test -f $(ECO_LAYOUT)/6_fi
   || { echo "eco: no routed layout in $(ECO_LAYOUT)"; exit 1; }
 
 .PHONY: eco-edits eco-netlist eco-equiv
+
+# The spares as the layout places them, because the committed table
+# follows the release layout and may lag a rebuilt one
+$(ECO_SPARES): scripts/spare_table.py FORCE
+	$(ECO_LAYOUT_FILES)
+	mkdir -p $(ECO_BUILD)
+	python3 scripts/spare_table.py $(ECO_LAYOUT)/6_final.def --source "the layout in $(ECO_LAYOUT) (make eco-edits)" -o $@
 
 $(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_CASE_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES) scripts/eco_cones.py scripts/netlist.py FORCE
 	$(ECO_LAYOUT_FILES)
