@@ -849,10 +849,12 @@ eco-edits: $(ECO_BUILD)/edits.eco
 
 # The patched layout netlist, and a copy for the proof in which each spare
 # flop carries the name of the register that it took over, because the
-# equivalence checker pairs registers by name.
+# equivalence checker pairs registers by name. The proof of the planted
+# change takes under half a minute and a refutation under two, so the budget
+# of five minutes leaves room on a loaded machine.
 ECO_NETLIST := $(ECO_BUILD)/cxl_llr_metal.v
 ECO_PROOF_DIR ?= $(ECO_BUILD)/proof
-ECO_EQUIV_BUDGET ?= 600
+ECO_EQUIV_BUDGET ?= 300
 
 eco-netlist: $(ECO_EDITS) scripts/eco_apply.py
 	$(ECO_LAYOUT_FILES)
@@ -949,7 +951,7 @@ eco-wires-check:
 # that does not exist, eco-edits an expected file gone stale, and the proof
 # an edit file with one connection dropped.
 
-.PHONY: eco-selftest eco-edits-selftest eco-checks
+.PHONY: eco-selftest eco-edits-selftest eco-equiv-selftest eco-checks
 
 # the instance and net come from the start
 ECO_SELFTEST := $(ECO_WORK)/selftest
@@ -985,8 +987,23 @@ eco-edits-selftest: $(ECO_BUILD)/edits.eco
 	grep -q 'is not the file that the present inputs give' $(ECO_EDITS_SELFTEST)/stale.log
 	@echo "eco-edits-selftest: a stale edit file is rejected"
 
+# The dropped connection is the hold term of TX_CADENCE beats[3], so the
+# register clears in the first cycle after reset and the transmitter stops,
+# which the lanes show within a few cycles. Only a counterexample (exit 1)
+# passes: a proof that ends without an answer (exit 2) proves nothing about
+# the check.
+eco-equiv-selftest: $(ECO_CASE_SRC)/design.json $(ECO_CASE_SYNTH_DIR)/cxl_llr.v
+	mkdir -p $(ECO_EDITS_SELFTEST)
+	awk '/^# registers\.cfg_tx_beats\[3\]:/ { found = 1 } found && /^connect / && !done { done = 1; next } { print }' \
+	  $(ECO_EXPECTED) > $(ECO_EDITS_SELFTEST)/dropped.eco
+	! cmp -s $(ECO_EXPECTED) $(ECO_EDITS_SELFTEST)/dropped.eco
+	! $(MAKE) --no-print-directory eco-equiv ECO_EDITS=$(ECO_EDITS_SELFTEST)/dropped.eco \
+	  ECO_PROOF_DIR=$(ECO_EDITS_SELFTEST)/dropped > $(ECO_EDITS_SELFTEST)/dropped.log 2>&1
+	grep -E 'equivalence of .*: exit 1$$' $(ECO_EDITS_SELFTEST)/dropped.log
+	@echo "eco-equiv-selftest: an edit file with a dropped connection is refuted"
+
 # The metal-only flow's checks on the base layout, for make signoff
-ECO_CHECKS := eco-edits eco-equiv eco-layout eco-selftest eco-edits-selftest
+ECO_CHECKS := eco-edits eco-equiv eco-layout eco-selftest eco-edits-selftest eco-equiv-selftest
 
 eco-checks:
 	@passed=0; failed=0; \
