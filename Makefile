@@ -867,7 +867,7 @@ eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_CASE_SRC)/design.json $(ECO_C
 	$(ECO_APPLY) --edits $(ECO_EDITS) --register-names -o $(ECO_PROOF_DIR)/cxl_llr_metal.v
 	EQ_BUDGET_S=$(ECO_EQUIV_BUDGET) $(EQUIV) $(ECO_PROOF_DIR)/cxl_llr_metal.v $(ECO_PROOF_DIR)/equiv \
 	  $(ECO_CASE_SRC)/design.json $(ECO_CASE_SYNTH_DIR)/stages > $(ECO_PROOF_DIR)/equiv.log 2>&1 \
-	  || { grep -v -e SV-265 -e 'at work' $(ECO_PROOF_DIR)/equiv.log | tail -n 8; exit 1; }
+	  || { tail -n 8 $(ECO_PROOF_DIR)/equiv.log; exit 1; }
 	tail -n 1 $(ECO_PROOF_DIR)/equiv.log
 
 # Metal-only ECO on the final layout of the base variant: the edit file's
