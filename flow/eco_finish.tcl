@@ -7,7 +7,7 @@ read_def $::env(ECO_SPLICED_DEF)
 
 # The DEF reader makes the supply ports ahead of the signal ports. They are
 # made again behind them, as in the start, so that the abstract lists the
-# ports in the order of release 1.2.
+# ports in the start's order.
 set block [ord::get_db_block]
 foreach name {VDD VSS} {
   set bterm [$block findBTerm $name]
