@@ -207,10 +207,9 @@ $(REPORTS)/6_final.png: $(RESULTS)/6_final.def $(FLOW_VARS) flow/picture.tcl
 
 # The routed layout at 0.25 um a pixel, for the documents, and the same
 # layout with the macros labelled by function, for the README. They show the
-# hand-off layout, that of the metal-only change, unless PICTURE_VARIANT says
-# otherwise. The second needs a Python with the klayout module, which
-# PYTHON_EXE names.
-PICTURE_VARIANT ?= eco
+# base layout unless PICTURE_VARIANT says otherwise. The second needs a Python
+# with the klayout module, which PYTHON_EXE names.
+PICTURE_VARIANT ?= base
 PICTURE_RESULTS := $(FLOW_DIR)/results/asap7/cxl_llr/$(PICTURE_VARIANT)
 PICTURE_VARS := $(FLOW_DIR)/objects/asap7/cxl_llr/$(PICTURE_VARIANT)/vars.sh
 
@@ -479,8 +478,8 @@ frozen-start:
 # the two timing models are committed under views/ only by views-commit, so
 # that sign-off can hold the committed copies to a fresh build.
 
-# VIEWS_VARIANT picks the layout: base, or eco for the metal-only change.
-VIEWS_VARIANT ?= eco
+# VIEWS_VARIANT picks the layout, the base one unless told otherwise.
+VIEWS_VARIANT ?= base
 VIEWS := build/views/$(VIEWS_VARIANT)
 VIEW_RESULTS = $(FLOW_DIR)/results/asap7/cxl_llr/$*
 VIEW_VARS = $(FLOW_DIR)/objects/asap7/cxl_llr/$*/vars.sh
@@ -533,12 +532,8 @@ build/views/%/cxl_llr_shift.sdc: build/views/%/cxl_llr_SS.spef build/views/%/cxl
 	  $(ROUTER) flow/views_sdc.tcl > build/views/$*/logs/sdc_shift.log 2>&1 \
 	  || { tail -n 5 build/views/$*/logs/sdc_shift.log; exit 1; }
 
-# The change's views are the hand-off (views/); the base's timing models go
-# to views/base/, and its abstract must equal the change's.
 views-commit: $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib
-	mkdir -p views/$(if $(filter base,$(VIEWS_VARIANT)),base)
-	$(if $(filter base,$(VIEWS_VARIANT)),cmp $(VIEWS)/cxl_llr.lef views/cxl_llr.lef,cp $(VIEWS)/cxl_llr.lef views/)
-	cp $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib views/$(if $(filter base,$(VIEWS_VARIANT)),base)
+	cp $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib views/
 
 # Read-back of the committed views, one fresh session for each corner, against
 # the ports of the final netlist
