@@ -7,12 +7,22 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clocks
-create_clock -name core_clk -period 888.9 [get_ports core_clk]
+
+# The core_clk period of the grade, 888.9 ps unless CORE_CLK_PERIOD in the
+# environment gives another (800 for the 1.25 GHz grade). The setup
+# uncertainty of core_clk and tx_clk and the crossing bounds follow it.
+set core_period 888.9
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_period $::env(CORE_CLK_PERIOD)
+}
+set core_setup_uncertainty [expr {round(0.03 * $core_period)}]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk -period 1000 [get_ports rx_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 1 -invert [get_ports tx_clk]
 
-set_clock_uncertainty -setup 27 [get_clocks {core_clk tx_clk}]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks {core_clk tx_clk}]
 set_clock_uncertainty -setup 30 [get_clocks rx_clk]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -82,16 +92,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # crossings
 # The elastic-buffer Gray pointers cross both ways between rx_clk and core_clk
 # into two-flop synchronizers. Bound each to one core period and drop hold.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # The register bridge crosses hclk and core_clk with request and acknowledge
 # toggles into synchronizers, and address and data held until the toggle has
 # crossed. Bound each to one core period and drop hold.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
@@ -99,5 +109,5 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # which assert at once and release on their own clock. Bound them to one core
 # period and drop the removal check.
 set raw_resets [get_ports {core_rst_n rx_rst_n hresetn}]
-set_max_delay 888.9 -ignore_clock_latency -from $raw_resets
+set_max_delay $core_period -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
