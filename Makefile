@@ -1042,53 +1042,61 @@ grade-trial:
 grade-survey:
 	$(GRADE_FLOW) grade-activity grade-report
 
-# Setup endpoints by unit and path class, hold, the TX pin window and power
-# of a saved stage of FLOW_VARIANT at SS, FF and TT, with the core_clk period
-# that CORE_CLK_PERIOD gives the constraints. Power takes the activity of the
-# workload run on the stage's netlist at that period. Neither target starts
-# the flow, so the base layout is measured at either grade with GRADE_STAGE=6_final.
+# Setup endpoints by unit and path class, hold, the TX pin window, power and
+# utilization of a saved stage of FLOW_VARIANT at SS, FF and TT, with the
+# core_clk period that CORE_CLK_PERIOD gives the constraints. The endpoints
+# are the failing ones, or those under GRADE_SLACK_MAX ps. Power takes the
+# activity of the workload run on the stage's netlist at that period. Neither
+# target starts the flow, so the base layout is measured at either grade with
+# GRADE_STAGE=6_final.
 GRADE_STAGE ?= 5_1_grt
 GRADE_AT = $(or $(CORE_CLK_PERIOD),888.9)
-GRADE_DIR = build/grade/$(FLOW_VARIANT)_$(GRADE_AT)
+GRADE_ACTIVITY = build/grade/$(FLOW_VARIANT)_$(GRADE_AT)/activity
+GRADE_DIR = build/grade/$(FLOW_VARIANT)_$(GRADE_AT)$(if $(GRADE_SLACK_MAX),_under$(GRADE_SLACK_MAX))
 GRADE_NETLIST = $(RESULTS)/$(GRADE_STAGE).v
 GRADE_PARASITICS = $(if $(filter 5_1_grt,$(GRADE_STAGE)),global_routing,$(if $(filter 6_final,$(GRADE_STAGE)),extraction,placement))
 GRADE_PERIOD_NS = $(shell awk 'BEGIN { print $(GRADE_AT) / 1000 }')
 GRADE_BENCH_FILES := $(call MEASURE_DESIGN," ".join,["bench"]["files"])
-GRADE_SAIF = $(GRADE_DIR)/activity/workload_$(GRADE_STAGE).saif
+GRADE_SAIF = $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).saif
 GRADE_TABLE = python3 scripts/grade_table.py $(GRADE_DIR) --stage $(GRADE_STAGE)
 
 grade-activity: $(CELL_MODELS)
 	test -f $(GRADE_NETLIST) || { echo "grade-activity: no netlist $(GRADE_NETLIST)"; exit 1; }
-	mkdir -p $(GRADE_DIR)/activity
+	mkdir -p $(GRADE_ACTIVITY)
 	$(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --trace-saif \
-	  --x-initial unique --x-assign unique -j $(TOOL_THREADS) --Mdir $(GRADE_DIR)/activity/model \
+	  --x-initial unique --x-assign unique -j $(TOOL_THREADS) --Mdir $(GRADE_ACTIVITY)/model \
 	  --top-module grade_activity_tb -f $(CELL_MODELS) $(MACRO_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
-	  $(GRADE_NETLIST) $(GRADE_BENCH_FILES) tests/grade_activity_tb.sv > $(GRADE_DIR)/activity/model.log 2>&1 \
-	  || { tail -n 20 $(GRADE_DIR)/activity/model.log; exit 1; }
-	$(GRADE_DIR)/activity/model/Vgrade_activity_tb +test=workload +period_ns=$(GRADE_PERIOD_NS) +saif=$(GRADE_SAIF) \
-	  > $(GRADE_DIR)/activity/workload_$(GRADE_STAGE).log 2>&1 || { tail -n 20 $(GRADE_DIR)/activity/workload_$(GRADE_STAGE).log; exit 1; }
-	tail -n 1 $(GRADE_DIR)/activity/workload_$(GRADE_STAGE).log | grep -x 'BENCH PASS'
+	  $(GRADE_NETLIST) $(GRADE_BENCH_FILES) tests/grade_activity_tb.sv > $(GRADE_ACTIVITY)/model.log 2>&1 \
+	  || { tail -n 20 $(GRADE_ACTIVITY)/model.log; exit 1; }
+	$(GRADE_ACTIVITY)/model/Vgrade_activity_tb +test=workload +period_ns=$(GRADE_PERIOD_NS) +saif=$(GRADE_SAIF) \
+	  > $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log 2>&1 || { tail -n 20 $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log; exit 1; }
+	tail -n 1 $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log | grep -x 'BENCH PASS'
 
 grade-report:
 	mkdir -p $(GRADE_DIR)
 	for corner in slow fast typical; do \
-	  saif=$$([ $$corner = typical ] && echo $(GRADE_SAIF) || true); \
+	  saif=$$([ $$corner = typical ] && [ -f $(GRADE_SAIF) ] && echo $(GRADE_SAIF) || true); \
 	  $(IN_FLOW) TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" GRADE_DIR=$(GRADE_DIR) \
 	    GRADE_SAIF=$$saif GRADE_SAIF_SCOPE=grade_activity_tb/bench/dut REPORT_STAGE=$(GRADE_STAGE) REPORT_MODE=func \
 	    REPORT_CORNER=$$corner REPORT_PARASITICS=$(GRADE_PARASITICS) REPORT_SDC=$(CURDIR)/$(FLOW_SDC) \
 	    $(ROUTER) scripts/grade_paths.tcl > $(GRADE_DIR)/$(GRADE_STAGE)_$$corner.log 2>&1 \
 	    || { tail -n 20 $(GRADE_DIR)/$(GRADE_STAGE)_$$corner.log; exit 1; }; \
 	done
+	test -f $(GRADE_SAIF) || echo "grade-report: no $(GRADE_SAIF) from make grade-activity, so no power"
+	CHECK_DB=$(RESULTS)/$(GRADE_STAGE).odb $(ROUTER) scripts/design_figures.tcl > $(GRADE_DIR)/figures_$(GRADE_STAGE).log 2>&1 || true
+	grep -E '^(PASS|FAIL)' $(GRADE_DIR)/figures_$(GRADE_STAGE).log
 	$(GRADE_TABLE) --run $(FLOW_VARIANT)-$(GRADE_AT)-$(GRADE_STAGE) > $(GRADE_DIR)/tables_$(GRADE_STAGE).rst
-	cat $(GRADE_DIR)/summary_$(GRADE_STAGE)_{slow,fast,typical}.txt
+	cat $(GRADE_DIR)/tables_$(GRADE_STAGE).rst
 
-# The tables must refuse an endpoint list cut short and one that is missing.
+# The tables must refuse an endpoint list shorter than its summary says, and
+# a missing one.
 grade-selftest:
 	mkdir -p $(GRADE_DIR)/selftest
-	cp $(GRADE_DIR)/summary_$(GRADE_STAGE)_slow.txt $(GRADE_DIR)/selftest/
-	head -n -1 $(GRADE_DIR)/setup_$(GRADE_STAGE)_slow.tsv > $(GRADE_DIR)/selftest/setup_$(GRADE_STAGE)_slow.tsv
-	! python3 scripts/grade_table.py $(GRADE_DIR)/selftest --stage $(GRADE_STAGE) --run selftest > $(GRADE_DIR)/selftest/cut.log
-	grep -q '^FAIL grade_table: .* endpoints, the summary' $(GRADE_DIR)/selftest/cut.log
+	sed 's/^setup_listed [0-9]*/setup_listed 999999/' $(GRADE_DIR)/summary_$(GRADE_STAGE)_slow.txt \
+	  > $(GRADE_DIR)/selftest/summary_$(GRADE_STAGE)_slow.txt
+	cp $(GRADE_DIR)/setup_$(GRADE_STAGE)_slow.tsv $(GRADE_DIR)/selftest/
+	! python3 scripts/grade_table.py $(GRADE_DIR)/selftest --stage $(GRADE_STAGE) --run selftest > $(GRADE_DIR)/selftest/short.log
+	grep -q '^FAIL grade_table: .* endpoints, the summary 999999' $(GRADE_DIR)/selftest/short.log
 	rm $(GRADE_DIR)/selftest/setup_$(GRADE_STAGE)_slow.tsv
 	! python3 scripts/grade_table.py $(GRADE_DIR)/selftest --stage $(GRADE_STAGE) --run selftest > $(GRADE_DIR)/selftest/missing.log
 	grep -q '^FAIL grade_table: no file' $(GRADE_DIR)/selftest/missing.log

@@ -78,16 +78,18 @@ proc clock_name { clock } {
   return [expr { $clock == "" ? "none" : [get_name $clock] }]
 }
 
-# Failing setup endpoints
+# Setup endpoints under GRADE_SLACK_MAX (ps, 0 for the failing ones alone)
 
+set slack_max [expr { [info exists ::env(GRADE_SLACK_MAX)] ? $::env(GRADE_SLACK_MAX) : 0 }]
 set table [open $out_dir/setup_$tag.tsv w]
 puts $table "endpoint\tstartpoint\tlaunch\tcapture\tclass\tunit\tdepth\tslack_ps"
 set worst_by_unit [dict create]
+set listed 0
 set failing 0
 set total 0.0
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max] {
   set slack [get_property $path slack]
-  if { $slack >= 0 } {
+  if { $slack >= $slack_max } {
     continue
   }
   set start [get_property $path startpoint]
@@ -103,8 +105,11 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
   puts $table [join [list [get_full_name $end] [get_full_name $start] \
     [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]] \
     $class $unit [logic_depth $path] [format %.1f $slack]] \t]
-  incr failing
-  set total [expr { $total + $slack }]
+  incr listed
+  if { $slack < 0 } {
+    incr failing
+    set total [expr { $total + $slack }]
+  }
   if { ![dict exists $worst_by_unit $unit] || $slack < [lindex [dict get $worst_by_unit $unit] 1] } {
     dict set worst_by_unit $unit [list $end $slack]
   }
@@ -116,8 +121,9 @@ puts $summary [format "period %.1f" $period]
 puts $summary [format "setup_wns %.1f" [worst_slack max]]
 puts $summary [format "setup_tns %.1f" $total]
 puts $summary "setup_failing $failing"
+puts $summary "setup_listed $listed under $slack_max"
 
-# The worst path of each failing unit, in full
+# The worst path of each listed unit, in full
 
 set paths_file $out_dir/worst_paths_$tag.txt
 set channel [open $paths_file w]
