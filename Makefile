@@ -1070,7 +1070,7 @@ grade-activity: $(CELL_MODELS)
 	  || { tail -n 20 $(GRADE_ACTIVITY)/model.log; exit 1; }
 	$(GRADE_ACTIVITY)/model/Vgrade_activity_tb +test=workload +period_ns=$(GRADE_PERIOD_NS) +saif=$(GRADE_SAIF) \
 	  > $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log 2>&1 || { tail -n 20 $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log; exit 1; }
-	tail -n 1 $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log | grep -x 'BENCH PASS'
+	grep -x 'BENCH PASS' $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log && ! grep -q 'BENCH FAIL' $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log
 
 grade-report:
 	mkdir -p $(GRADE_DIR)
