@@ -93,15 +93,13 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Views of the base layout. The metal-only change keeps the abstract, so the
-# hand-off LEF in views/ is also that of the base; its timing models stand in
-# views/base/ (make views-commit VIEWS_VARIANT=base).
+# Hand-off views of the base layout (make views-commit)
 [[rebuilt]]
 committed = "views/cxl_llr.lef"
 built = "build/views/$variant/cxl_llr.lef"
 
 [[rebuilt]]
-committed = "views/base/cxl_llr_*.lib"
+committed = "views/cxl_llr_*.lib"
 built = "build/views/$variant/cxl_llr_*.lib"
 
 [files]
