@@ -92,6 +92,11 @@ package cxl_llr_ref;
     logic [3:0] retry_limit;
     logic [5:0] eb_threshold;
 
+    // STATUS[11], set by every flit that CRC_ERRORS counts. The bench reports a damaged
+    // flit when it reaches the pins, so the bit is compared only once no such flit is
+    // still on its way and no clear meets one.
+    bit crc_error_seen;
+
     function new();
       errors = 0;
       registers_reset();
@@ -385,17 +390,27 @@ package cxl_llr_ref;
 
     function void registers_reset();
       retry_timeout = 16'd512;
-      retry_limit = 4'd8;
+      retry_limit = 4'd4;
       eb_threshold = 6'd40;
+      crc_error_seen = 0;
     endfunction
 
     function void register_written(logic [11:0] address, logic [31:0] value);
       case (address)
+        REG_STATUS: if (value[11]) crc_error_seen = 0;
         REG_RETRY_TIMEOUT: retry_timeout = value[15:0];
         REG_RETRY_LIMIT: retry_limit = value[3:0];
         REG_EB_THRESHOLD: eb_threshold = value[5:0];
         default: ;
       endcase
+    endfunction
+
+    function void flit_failed();
+      crc_error_seen = 1;
+    endfunction
+
+    function logic [31:0] status_crc_error();
+      return {20'd0, crc_error_seen, 11'd0};
     endfunction
 
     // value of a register that holds no live state, or -1

@@ -744,6 +744,7 @@ module cxl_llr_scan_tb;
     #(PERIOD / 4);
     hresetn = 1'b1;
     expect_reg(REG_CRC_ERRORS, 32'(partner.damaged_at_pins - base), 32'hFFFF_FFFF, "CRC_ERRORS after an hresetn pulse");
+    expect_reg(REG_STATUS, 32'h800, 32'h800, "crc_error after an hresetn pulse");
 
     // core_rst_n: the core outputs clear at the first edge in reset and tl_rsp_ready rises at
     // the first edge out of it
@@ -763,7 +764,8 @@ module cxl_llr_scan_tb;
     if (tl_rsp_ready !== 1'b1) error("tl_rsp_ready low after the first edge out of a core reset");
     wait_link_up(1000);
     if (partner.init_entries == restarts) error("no init exchange after a core reset");
-    expect_reg(REG_RETRY_LIMIT, 32'd8, 32'hFFFF_FFFF, "after a core reset");
+    expect_reg(REG_RETRY_LIMIT, 32'd4, 32'hFFFF_FFFF, "after a core reset");
+    expect_reg(REG_STATUS, 32'h0, 32'h800, "crc_error after a core reset");
     traffic(50);
     edges(600);
     quiesce(3000);
@@ -773,12 +775,56 @@ module cxl_llr_scan_tb;
     if (tl.good_count == 0 || partner.first_sends == 0) error("no traffic in scan mode");
   endtask
 
+  // A write of 1 to STATUS[11] served in the cycle in which a bad flit sets it. On one clock
+  // the cycle that serves an access and the one that counts a flit lie a fixed number of
+  // edges after the access starts and after the flit reaches the pins. A read started at
+  // some edge sees every flit counted before it, so a write started at the same edge must
+  // keep every flit that the read missed, or that flit is lost. Over the sweep one of the
+  // two must see each flit, and the sweep must cross from one to the other.
+  task automatic test_clear_race();
+    logic [31:0] value;
+    int base;
+    bit read_saw[int];
+    bit write_kept[int];
+    bit crossed_read;
+    bit crossed_write;
+    for (int delay = 0; delay < 20; delay++) begin
+      for (int write = 0; write < 2; write++) begin
+        reg_write(REG_STATUS, 32'h800);
+        expect_reg(REG_STATUS, 32'h0, 32'h800, "crc_error before a trial");
+        base = partner.damaged_at_pins;
+        partner.inject_damage = DAMAGE_CRC;
+        partner.inject_count[FLIT_IDLE] = 1;
+        while (partner.damaged_at_pins == base) edges(1);
+        edges(delay);
+        if (write) reg_write(REG_STATUS, 32'h800);
+        else begin
+          reg_read(REG_STATUS, value);
+          read_saw[delay] = value[11];
+        end
+        edges(80);
+        reg_read(REG_STATUS, value);
+        if (write) write_kept[delay] = value[11];
+        else if (!value[11]) error($sformatf("trial %0d: bad flit did not set crc_error", delay));
+      end
+      if (tl.debug) $display("DEBUG trial %0d: read saw %0b, write kept %0b", delay, read_saw[delay], write_kept[delay]);
+      if (read_saw[delay] == write_kept[delay])
+        error($sformatf("a bad flit %0d edges before the access: read saw %0b and a write of 1 kept %0b", delay, read_saw[delay], write_kept[delay]));
+      if (read_saw[delay]) crossed_read = 1;
+      if (write_kept[delay]) crossed_write = 1;
+    end
+    if (!crossed_read || !crossed_write) error("the sweep did not cross the cycle in which the access is served");
+    reg_write(REG_STATUS, 32'h900);
+    expect_reg(REG_STATUS, 32'h5, 32'hFFFF_FFFF, "after the race trials");
+  endtask
+
   task automatic run_test();
     test_normal_mode();
     set_mode(1);
     test_release_at_once();
     test_receive_release();
     test_traffic();
+    test_clear_race();
     finish();
   endtask
 
