@@ -97,9 +97,13 @@ package cxl_llr_ref;
     // still on its way and no clear meets one.
     bit crc_error_seen;
 
+    // TX_CADENCE, {N, M}, which only hresetn resets
+    logic [15:0] tx_cadence;
+
     function new();
       errors = 0;
       registers_reset();
+      ahb_reset();
       next_read_id = 0;
       reset_link();
     endfunction
@@ -401,8 +405,49 @@ package cxl_llr_ref;
         REG_RETRY_TIMEOUT: retry_timeout = value[15:0];
         REG_RETRY_LIMIT: retry_limit = value[3:0];
         REG_EB_THRESHOLD: eb_threshold = value[5:0];
+        REG_TX_CADENCE: if (cadence_legal(value)) tx_cadence = value[15:0];
         default: ;
       endcase
+    endfunction
+
+    function void ahb_reset();
+      tx_cadence = 16'd0;
+    endfunction
+
+    // 0 stops the transmitter, otherwise 1 <= M <= N. Bits above 15 are not part of the value.
+    function bit cadence_legal(logic [31:0] value);
+      return value[15:0] == 16'd0 || (value[7:0] != 8'd0 && value[7:0] <= value[15:8]);
+    endfunction
+
+    // One core cycle of the transmit pattern: whether it carries a beat, and the next phase.
+    // Stopped (N = 0), the phase stays 0 and no beat leaves.
+    function bit cadence_step(int beats, int window, inout int phase);
+      if (window == 0) return 0;
+      if (phase + beats >= window) begin
+        phase = phase + beats - window;
+        return 1;
+      end
+      phase = phase + beats;
+      return 0;
+    endfunction
+
+    // The PHY takes one beat per nanosecond: the highest M of N not above that rate, the
+    // shortest window first.
+    function logic [15:0] phy_cadence(int period_ps);
+      int best_beats;
+      int best_window;
+      int beats;
+      best_beats = 0;
+      best_window = 1;
+      for (int window = 1; window < 256; window++) begin
+        beats = window * period_ps / 1000;
+        if (beats > window) beats = window;
+        if (beats * best_window > best_beats * window) begin
+          best_beats = beats;
+          best_window = window;
+        end
+      end
+      return {8'(best_window), 8'(best_beats)};
     endfunction
 
     function void flit_failed();
@@ -420,6 +465,7 @@ package cxl_llr_ref;
         REG_RETRY_TIMEOUT: return longint'(retry_timeout);
         REG_RETRY_LIMIT: return longint'(retry_limit);
         REG_EB_THRESHOLD: return longint'(eb_threshold);
+        REG_TX_CADENCE: return longint'(tx_cadence);
         default: return -1;
       endcase
     endfunction

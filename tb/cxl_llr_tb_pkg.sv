@@ -52,6 +52,7 @@ package cxl_llr_tb_pkg;
   localparam logic [11:0] REG_RETRIES_SENT = 12'h020;
   localparam logic [11:0] REG_REPLAYS = 12'h024;
   localparam logic [11:0] REG_SEQ_STATE = 12'h028;
+  localparam logic [11:0] REG_TX_CADENCE = 12'h02C;
 
   localparam logic [31:0] ID_VALUE = 32'h434C4C52;
 
