@@ -148,11 +148,60 @@ module cxl_llr_partner
   logic [7:0] highest_next = 0;
   logic [7:0] block_wire_next = 0;
 
-  // tx_valid pattern
-  bit pattern_started = 0;
-  longint last_hole_cycle = -1;
-  int highs_before_hole = 0;
   int reset_cycles = 0;
+
+  // Transmit cadence. The bench logs every legal value that it writes to TX_CADENCE with the
+  // times at which the write started and ended, and each hresetn assertion as a 0 that holds
+  // at once. The register takes a written value in some cycle between those two times.
+  typedef struct {
+    int beats;
+    int window;
+    realtime start;
+    realtime done;
+    bit cancelled;
+    bit over_rate;
+    bit from_reset;
+    realtime quiet_after;
+  } cadence_entry_t;
+
+  // One course of the transmitter that agrees with every cycle seen so far: its phase, the
+  // cadence in force and the log entry it came from. After a core reset wait_cycles counts
+  // the cycles before the pattern starts, and is -1 once it has.
+  typedef struct {
+    int phase;
+    int beats;
+    int window;
+    int entry;
+    int wait_cycles;
+    longint started;
+  } cadence_state_t;
+
+  // A written value must be in force at the first start of the pattern that comes this many
+  // cycles after its write ended. The pattern starts within START_LIMIT cycles of the core
+  // domain's release.
+  localparam int CADENCE_SLACK = 4;
+  localparam int START_LIMIT = 8;
+  localparam int HISTORY = 512;
+
+  cadence_entry_t cadence_log[$];
+  cadence_state_t cadence_states[$];
+  bit cadence_check = 1;
+  bit over_rate_allowed = 0;
+  int period_ps = 889;
+  longint beats_seen = 0;
+  // the cycle in which the pattern last started, while only one course remains
+  longint pattern_start_cycle = -1;
+  int pattern_window = 0;
+
+  // beats and the highest cadence that may be in force, over the last HISTORY cycles
+  bit beat_history[HISTORY];
+  int ratio_beats[HISTORY];
+  int ratio_window[HISTORY];
+  bit over_rate_history[HISTORY];
+  int history_position = 0;
+  longint history_length = 0;
+  int span = 20;
+  longint span_cycle = 0;
 
   // counters and measurements
   longint core_cycle = 0;
@@ -191,6 +240,14 @@ module cxl_llr_partner
       replay_flits[seq] = '0;
     end
     stale_init = '0;
+    cadence_log.push_back('{0, 0, 0.0, 0.0, 0, 0, 1, 0.0});
+    cadence_states.push_back('{0, 0, 0, 0, 0, -1});
+    for (int index = 0; index < HISTORY; index++) begin
+      beat_history[index] = 0;
+      ratio_beats[index] = 0;
+      ratio_window[index] = 1;
+      over_rate_history[index] = 0;
+    end
   end
 
   function void error(string text);
@@ -561,6 +618,233 @@ module cxl_llr_partner
     end
   end
 
+  // transmit cadence
+
+  // Checks from now on, with no history from the time they were off
+  function automatic void start_cadence_check();
+    cadence_check = 1;
+    history_length = 0;
+  endfunction
+
+  // Start of a write of TX_CADENCE. Returns its log entry, or -1 for a value the register ignores.
+  function automatic int cadence_write_start(logic [31:0] value);
+    cadence_entry_t entry;
+    if (!model.cadence_legal(value)) return -1;
+    entry.beats = value[7:0];
+    entry.window = value[15:8];
+    entry.start = $realtime;
+    entry.done = -1.0;
+    entry.cancelled = 0;
+    entry.over_rate = entry.beats * 1000 > entry.window * period_ps;
+    entry.from_reset = 0;
+    entry.quiet_after = 0.0;
+    if (entry.over_rate && !over_rate_allowed) error($sformatf("the bench writes %0d of %0d, above the PHY's rate", entry.beats, entry.window));
+    cadence_log.push_back(entry);
+    return cadence_log.size() - 1;
+  endfunction
+
+  // The longest window that may still be running, in cycles
+  function automatic int longest_window();
+    int longest;
+    longest = 0;
+    foreach (cadence_states[index]) if (cadence_states[index].window > longest) longest = cadence_states[index].window;
+    foreach (cadence_log[index])
+      if (cadence_log[index].done < 0 && !cadence_log[index].cancelled && cadence_log[index].window > longest) longest = cadence_log[index].window;
+    return longest;
+  endfunction
+
+  function automatic realtime quiet_time();
+    return $realtime + 0.001 * period_ps * (longest_window() + CADENCE_SLACK + 2);
+  endfunction
+
+  // End of that write. One that ended with ERROR never happened.
+  function automatic void cadence_write_end(int index, bit failed);
+    if (index < 0) return;
+    if (failed) cadence_log[index].cancelled = 1;
+    else begin
+      cadence_log[index].done = $realtime;
+      cadence_log[index].quiet_after = quiet_time();
+    end
+  endfunction
+
+  // hresetn: the register holds 0 from now on
+  function automatic void cadence_cleared();
+    cadence_entry_t entry;
+    entry.beats = 0;
+    entry.window = 0;
+    entry.start = $realtime;
+    entry.done = $realtime;
+    entry.cancelled = 0;
+    entry.over_rate = 0;
+    entry.from_reset = 1;
+    entry.quiet_after = quiet_time();
+    cadence_log.push_back(entry);
+  endfunction
+
+  // newest entry that the register must hold by now, and the newest it may hold
+  function automatic int cadence_must();
+    for (int index = cadence_log.size() - 1; index > 0; index--)
+      if (!cadence_log[index].cancelled && cadence_log[index].done >= 0 && cadence_log[index].done + 0.001 * period_ps * CADENCE_SLACK <= $realtime)
+        return index;
+    return 0;
+  endfunction
+
+  function automatic int cadence_newest();
+    for (int index = cadence_log.size() - 1; index > 0; index--) if (!cadence_log[index].cancelled) return index;
+    return 0;
+  endfunction
+
+  function automatic void add_state(ref cadence_state_t states[$], input cadence_state_t state);
+    foreach (states[index])
+      if (states[index].phase == state.phase && states[index].beats == state.beats && states[index].window == state.window
+          && states[index].entry == state.entry && states[index].wait_cycles == state.wait_cycles) return;
+    states.push_back(state);
+  endfunction
+
+  // One cycle of a course: it survives if it gives the beat that was seen.
+  function automatic void try_state(ref cadence_state_t states[$], input cadence_state_t state, input bit valid);
+    if (state.phase == 0) state.started = core_cycle;
+    if (model.cadence_step(state.beats, state.window, state.phase) == valid) add_state(states, state);
+  endfunction
+
+  // At each start of the pattern a course takes any value that the register may hold.
+  function automatic void cadence_cycle(bit valid);
+    cadence_state_t next[$];
+    cadence_state_t state;
+    cadence_state_t held;
+    int must;
+    int newest;
+    int last;
+    must = cadence_must();
+    newest = cadence_newest();
+    foreach (cadence_states[index]) begin
+      state = cadence_states[index];
+      if (cadence_log[state.entry].cancelled) continue;
+      if (state.wait_cycles >= 0) begin
+        if (state.wait_cycles < START_LIMIT && !valid) begin
+          held = state;
+          held.wait_cycles++;
+          add_state(next, held);
+        end
+        state.wait_cycles = -1;
+        state.phase = 0;
+      end
+      if (state.phase != 0) try_state(next, state, valid);
+      else begin
+        for (int entry = state.entry > must ? state.entry : must; entry <= newest; entry++) begin
+          if (cadence_log[entry].cancelled) continue;
+          state.beats = cadence_log[entry].beats;
+          state.window = cadence_log[entry].window;
+          state.entry = entry;
+          try_state(next, state, valid);
+        end
+      end
+    end
+    if (next.size() == 0) begin
+      error($sformatf("tx_valid %0b breaks every transmit pattern that TX_CADENCE allows (%0d courses before, first %0d of %0d at phase %0d)",
+                      valid, cadence_states.size(), cadence_states[0].beats, cadence_states[0].window, cadence_states[0].phase));
+      for (int entry = must; entry <= newest; entry++) begin
+        if (cadence_log[entry].cancelled) continue;
+        for (int phase = 0; phase < cadence_log[entry].window || phase == 0; phase++)
+          add_state(next, '{phase, cadence_log[entry].beats, cadence_log[entry].window, entry, -1, core_cycle});
+      end
+    end
+    cadence_states = next;
+    if (cadence_states.size() == 1 && cadence_states[0].wait_cycles < 0) begin
+      pattern_start_cycle = cadence_states[0].started;
+      pattern_window = cadence_states[0].window;
+    end
+
+    // no beat at all once a 0 has had time to take effect
+    last = cadence_newest();
+    if (cadence_log[last].window == 0 && cadence_log[last].done >= 0 && $realtime >= cadence_log[last].quiet_after && (valid || tx_lanes !== '0))
+      error(cadence_log[last].from_reset ? "beat before TX_CADENCE was written after hresetn" : "beat while TX_CADENCE is 0");
+
+    record_cycle(valid);
+  endfunction
+
+  // Cycles in core reset: no pattern runs, and the courses wait for the release.
+  function automatic void cadence_in_reset(bit valid);
+    int entry;
+    int previous;
+    entry = cadence_must();
+    foreach (cadence_states[index])
+      if (!cadence_log[cadence_states[index].entry].cancelled && cadence_states[index].entry < entry) entry = cadence_states[index].entry;
+    cadence_states.delete();
+    cadence_states.push_back('{0, 0, 0, entry, 0, -1});
+    record_cycle(valid);
+
+    // A beat in the first cycles of a reset is bounded by the cadence before it, and by none
+    // when the checks have just started.
+    previous = (history_position + HISTORY - 1) % HISTORY;
+    ratio_beats[history_position] = history_length > 1 ? ratio_beats[previous] : 1;
+    ratio_window[history_position] = history_length > 1 ? ratio_window[previous] : 1;
+    over_rate_history[history_position] = history_length > 1 ? over_rate_history[previous] : 1'b1;
+  endfunction
+
+  function automatic void record_cycle(bit valid);
+    int top_beats;
+    int top_window;
+    int longest;
+    bit over_rate;
+    top_beats = 0;
+    top_window = 1;
+    longest = 0;
+    over_rate = 0;
+    foreach (cadence_states[index]) begin
+      cadence_state_t state;
+      state = cadence_states[index];
+      if (state.window > longest) longest = state.window;
+      if (state.wait_cycles >= 0 || state.window == 0) continue;
+      if (state.beats * top_window > top_beats * state.window) begin
+        top_beats = state.beats;
+        top_window = state.window;
+      end
+      if (cadence_log[state.entry].over_rate) over_rate = 1;
+    end
+    history_position = (history_position + 1) % HISTORY;
+    history_length++;
+    beat_history[history_position] = valid;
+    ratio_beats[history_position] = top_beats;
+    ratio_window[history_position] = top_window;
+    over_rate_history[history_position] = over_rate;
+    if (2 * longest + 2 >= span) begin
+      span = 2 * longest + 2 < HISTORY ? 2 * longest + 2 : HISTORY;
+      span_cycle = core_cycle;
+    end else if (core_cycle - span_cycle > HISTORY) span = 2 * longest + 2 > 20 ? 2 * longest + 2 : 20;
+  endfunction
+
+  // Any L cycles hold at most ceil(L x M / N) beats, M of N the highest cadence in force over
+  // them, and never more than the PHY takes in their time, one beat a nanosecond.
+  function automatic void check_rate();
+    int count;
+    int top_beats;
+    int top_window;
+    int position;
+    bit waived;
+    count = 0;
+    top_beats = 0;
+    top_window = 1;
+    waived = 0;
+    for (int length = 1; length <= span && length <= history_length; length++) begin
+      position = (history_position - length + 1 + HISTORY) % HISTORY;
+      count += beat_history[position];
+      if (ratio_beats[position] * top_window > top_beats * ratio_window[position]) begin
+        top_beats = ratio_beats[position];
+        top_window = ratio_window[position];
+      end
+      waived |= over_rate_history[position];
+      if ((count - 1) * top_window >= length * top_beats) begin
+        error($sformatf("%0d beats in %0d cycles, above %0d of %0d", count, length, top_beats, top_window));
+        return;
+      end
+      if (!waived && (count - 1) * 1000 >= length * period_ps) begin
+        error($sformatf("%0d beats in %0d cycles of %0d ps, faster than the PHY takes them", count, length, period_ps));
+        return;
+      end
+    end
+  endfunction
+
   // receive
 
   function void apply_ack(logic [7:0] ack, longint start_cycle);
@@ -791,8 +1075,8 @@ module cxl_llr_partner
       received.delete();
       flit_start_cycle.delete();
       received_bytes = 0;
-      pattern_started = 0;
-      highs_before_hole = 0;
+      cadence_in_reset(tx_valid === 1'b1);
+      if (cadence_check) check_rate();
       if (reset_cycles > reset_grace && (tx_valid !== 1'b0 || tx_lanes !== '0)) error("tx_valid or lanes active in core reset");
     end else begin
       if (reset_cycles > 0 && hold_stale_init) begin
@@ -813,23 +1097,12 @@ module cxl_llr_partner
       link_was_up = block_link_up === 1'b1;
       if (link_was_up) block_was_up = 1;
 
-      if (!pattern_started && tx_valid === 1'b1) begin
-        pattern_started = 1;
-        last_hole_cycle = -1;
-        highs_before_hole = 0;
-      end
-      if (pattern_started) begin
-        if (tx_valid === 1'b0) begin
-          if (last_hole_cycle >= 0 && core_cycle - last_hole_cycle != 9) error($sformatf("tx_valid low %0d cycles after the last hole", core_cycle - last_hole_cycle));
-          last_hole_cycle = core_cycle;
-          if (tx_lanes !== '0) error("lanes not zero while tx_valid is low");
-        end else if (tx_valid === 1'b1) begin
-          if (last_hole_cycle >= 0 && core_cycle - last_hole_cycle >= 9) error("tx_valid high in the hole cycle");
-          if (last_hole_cycle < 0) begin
-            highs_before_hole++;
-            if (highs_before_hole > 8) error("no tx_valid hole in the first nine cycles");
-          end
-        end else error("tx_valid unknown");
+      if (tx_valid === 1'b1) beats_seen++;
+      if (cadence_check) begin
+        if (tx_valid !== 1'b0 && tx_valid !== 1'b1) error("tx_valid unknown");
+        else if (tx_valid === 1'b0 && tx_lanes !== '0) error("lanes not zero while tx_valid is low");
+        cadence_cycle(tx_valid === 1'b1);
+        check_rate();
       end
       if (tx_valid === 1'b1) begin
         beat = lanes_to_beat(tx_lanes);
