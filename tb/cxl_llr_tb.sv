@@ -180,7 +180,19 @@ module cxl_llr_tb;
   int base_retries_sent_good = 0;
   int base_retries_with_replay = 0;
   int base_damaged_at_pins = 0;
-  logic [11:0] stored_addresses[4] = '{REG_ID, REG_RETRY_TIMEOUT, REG_RETRY_LIMIT, REG_EB_THRESHOLD};
+  logic [11:0] stored_addresses[5] = '{REG_ID, REG_RETRY_TIMEOUT, REG_RETRY_LIMIT, REG_EB_THRESHOLD, REG_TX_CADENCE};
+
+  // TX_CADENCE of the grade that the core period gives
+  logic [15:0] grade_cadence;
+
+  // first rising edges and periods of the clocks, in ps
+  longint core_start_ps;
+  longint rx_start_ps;
+  longint hclk_start_ps;
+  longint core_period_ps;
+  localparam longint RX_PERIOD_PS = 1000;
+  localparam longint HCLK_PERIOD_PS = 4000;
+  localparam longint EDGE_MARGIN_PS = 60;
 
   function void error(string text);
     bench_errors++;
@@ -202,13 +214,20 @@ module cxl_llr_tb;
     void'($urandom(seed));
     core_high_ps = int'(core_period * 500.0);
     core_low_ps = int'(core_period * 1000.0) - core_high_ps;
-    core_start = 0.001 * $urandom_range(900, 100);
-    rx_start = 0.001 * $urandom_range(950, 50);
-    hclk_start = 0.001 * $urandom_range(3950, 50);
+    core_start_ps = $urandom_range(900, 100);
+    rx_start_ps = $urandom_range(950, 50);
+    hclk_start_ps = $urandom_range(3950, 50);
+    core_period_ps = core_high_ps + core_low_ps;
+    core_start = 0.001 * core_start_ps;
+    rx_start = 0.001 * rx_start_ps;
+    hclk_start = 0.001 * hclk_start_ps;
     model = new();
+    grade_cadence = model.phy_cadence(int'(core_period_ps));
+    $display("bench: core period %0d ps, TX_CADENCE %h (%0d of %0d)", core_period_ps, grade_cadence, grade_cadence[7:0], grade_cadence[15:8]);
     partner.debug = $test$plusargs("debug");
     tl.debug = $test$plusargs("debug");
     partner.model = model;
+    partner.period_ps = int'(core_period_ps);
     partner.first_exchange(8'($urandom()));
     tl.model = model;
     fork
@@ -245,6 +264,56 @@ module cxl_llr_tb;
   end
 
   always @(posedge core_clk) core_cycle++;
+
+  // hresetn clears TX_CADENCE, and the transmitter stops at the end of its window
+  always @(negedge hresetn) begin
+    if (model != null) model.ahb_reset();
+    partner.cadence_cleared();
+  end
+
+  function automatic longint edge_distance(longint time_ps, longint start_ps, longint period_ps);
+    longint offset;
+    if (time_ps < start_ps) return start_ps - time_ps;
+    offset = (time_ps - start_ps) % period_ps;
+    return offset < period_ps - offset ? offset : period_ps - offset;
+  endfunction
+
+  // Every asynchronous input the bench drives changes at least EDGE_MARGIN_PS away from the
+  // rising edges of all three clocks, because each reset reaches more than one domain. A
+  // change in the time step of an edge would leave the order to the simulator.
+  task automatic clear_of_edges();
+    longint now_ps;
+    longint later_ps;
+    now_ps = longint'($realtime * 1000.0);
+    later_ps = now_ps;
+    while (edge_distance(later_ps, core_start_ps, core_period_ps) < EDGE_MARGIN_PS || edge_distance(later_ps, rx_start_ps, RX_PERIOD_PS) < EDGE_MARGIN_PS
+           || edge_distance(later_ps, hclk_start_ps, HCLK_PERIOD_PS) < EDGE_MARGIN_PS)
+      later_ps++;
+    if (later_ps > now_ps) #(0.001 * (later_ps - now_ps));
+  endtask
+
+  task automatic set_core_reset(logic value);
+    clear_of_edges();
+    core_rst_n = value;
+  endtask
+
+  task automatic set_rx_reset(logic value);
+    clear_of_edges();
+    rx_rst_n = value;
+  endtask
+
+  task automatic set_ahb_reset(logic value);
+    clear_of_edges();
+    hresetn = value;
+  endtask
+
+  // A random point in the first half of an hclk cycle, clear of every edge, so that an access
+  // started there has its address phase sampled at the next rising edge of hclk.
+  task automatic early_in_hclk_cycle();
+    @(posedge hclk);
+    #(0.001 * $urandom_range(1400, 200));
+    clear_of_edges();
+  endtask
 
   // stream position at which both sides of the elastic buffer leave reset
   longint rx_start_byte = 0;
@@ -284,9 +353,16 @@ module cxl_llr_tb;
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
     logic [31:0] read_back;
     bit failed;
+    int entry;
+    entry = address == REG_TX_CADENCE ? partner.cadence_write_start(value) : -1;
     ahb.transfer(1'b1, address, 3'd2, value, read_back, failed);
+    partner.cadence_write_end(entry, failed || ahb.aborted);
     if (failed) error($sformatf("write of %h ended with ERROR", address));
     else model.register_written(address, value);
+  endtask
+
+  task automatic write_grade_cadence();
+    reg_write(REG_TX_CADENCE, {16'd0, grade_cadence});
   endtask
 
   task automatic expect_reg(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
@@ -372,22 +448,27 @@ module cxl_llr_tb;
     base_damaged_at_pins = partner.damaged_at_pins;
   endtask
 
-  // Release the resets in a random order, each at a random phase.
+  // Boot: hresetn, then core_rst_n, each at a random phase with rx_rst_n anywhere among
+  // them, then TX_CADENCE as soon as the bridge serves the core domain, then traffic.
   task automatic power_on();
+    realtime ahb_release;
+    realtime core_release;
     partner.send_enable = 1;
     #(20.0 + 0.001 * $urandom_range(8000));
+    ahb_release = 0.001 * $urandom_range(6000);
+    core_release = ahb_release + 0.001 * $urandom_range(6000);
     fork
       begin
-        #(0.001 * $urandom_range(6000));
-        rx_rst_n = 1'b1;
+        #(0.001 * $urandom_range(12000));
+        set_rx_reset(1'b1);
       end
       begin
-        #(0.001 * $urandom_range(6000));
-        core_rst_n = 1'b1;
-      end
-      begin
-        #(0.001 * $urandom_range(6000));
-        hresetn = 1'b1;
+        #(ahb_release);
+        set_ahb_reset(1'b1);
+        #(core_release - ahb_release);
+        set_core_reset(1'b1);
+        repeat (2) @(posedge hclk);
+        write_grade_cadence();
       end
     join
     cycles(8);
@@ -517,7 +598,10 @@ module cxl_llr_tb;
   // Failures of every flit kind in both directions, retry latency, replays across the wraps of
   // the replay buffer (64) and of the numbers (256), and replays that start late or restart.
   task automatic test_crc();
-    bit [8:0] phases;
+    bit [255:0] phases;
+    int phases_met;
+    int window;
+    int phase;
     int base;
     int latency;
     int latency_max;
@@ -568,11 +652,18 @@ module cxl_llr_tb;
     $display("bench: pins to judged verdict %0d core cycles", pins_to_judged);
 
     // Damaged idle flits on a quiet link, until the failures have met every phase of the
-    // nine-cycle transmit pattern. The reference point of each failure is the first core_clk
+    // N-cycle transmit pattern. The reference point of each failure is the first core_clk
     // edge at which the damaged flit's last beat is in the lane capture registers, plus the
-    // pins-to-judged delay measured above.
+    // pins-to-judged delay measured above. At 0.8 ns four rx edges fall in every five core
+    // cycles at fixed places, so a failure can meet only four phases of a fixed 4 of 5
+    // pattern. After a round that met no new phase we therefore run M of N + 1 for a while,
+    // which moves the pattern against the clocks.
     phases = '0;
-    for (int round = 0; round < 60 && phases != 9'h1FF; round++) begin
+    phases_met = 0;
+    window = partner.pattern_window;
+    if (window != int'(grade_cadence[15:8]) || partner.pattern_start_cycle < 0)
+      error($sformatf("transmit pattern of %0d cycles, %0d written", window, grade_cadence[15:8]));
+    for (int round = 0; round < 60 && phases_met < window; round++) begin
       cycles($urandom_range(40, 20));
       base = partner.retry_flits_seen;
       partner.inject_damage = damage_t'(round % 4);
@@ -580,13 +671,21 @@ module cxl_llr_tb;
       wait_retry_from_block(base, 400, "damaged idle flit");
       cycles(30);
       failure_cycle = partner.retry_failure_cycle[$] + pins_to_judged;
-      phases[((failure_cycle - partner.last_hole_cycle) % 9 + 9) % 9] = 1'b1;
+      phase = int'(((failure_cycle - partner.pattern_start_cycle) % window + window) % window);
       latency = int'(partner.retry_latency_pins[$]) - pins_to_judged;
       if (latency > latency_max) latency_max = latency;
       if (latency > 8) error($sformatf("retry request %0d cycles after a damaged idle was judged", latency));
+      if (!phases[phase]) phases_met++;
+      else begin
+        reg_write(REG_TX_CADENCE, {16'd0, grade_cadence[15:8] + 8'd1, grade_cadence[7:0]});
+        cycles($urandom_range(3 * window, 1));
+        write_grade_cadence();
+      end
+      phases[phase] = 1'b1;
     end
-    if (phases != 9'h1FF) error($sformatf("failures met only phases %b of the transmit pattern", phases));
+    if (phases_met < window) error($sformatf("failures met only %0d of the %0d phases of the transmit pattern", phases_met, window));
     expect_reg(REG_CRC_ERRORS, partner.damaged_at_pins - base_damaged_at_pins, 32'hFFFF_FFFF, "CRC_ERRORS on a quiet link");
+    $display("bench: verdict to retry request at most %0d core cycles, %0d of %0d at %0d ps", latency_max, grade_cadence[7:0], window, core_period_ps);
     $display("FIGURE retry_latency_cycles %0d", latency_max);
 
     // crc_error from a bad CRC field, a flipped header or payload bit, and a malformed flit
@@ -1022,13 +1121,18 @@ module cxl_llr_tb;
     logic [31:0] value;
     int base;
     int refused;
+    int rounds;
     int close_pairs;
+    longint beats;
+    logic [31:0] legal[8];
+    logic [31:0] illegal[7];
     #(20.0 + 0.001 * $urandom_range(4000));
-    rx_rst_n = 1'b1;
-    core_rst_n = 1'b1;
-    hresetn = 1'b1;
+    set_ahb_reset(1'b1);
+    #(0.001 * $urandom_range(3000));
+    set_rx_reset(1'b1);
+    set_core_reset(1'b1);
 
-    // reset values, with no flits on the lanes yet
+    // reset values, with no flits on the lanes yet and none from the block
     cycles(20);
     partner.reset_grace = 2;
     tl.reset_grace = 2;
@@ -1043,6 +1147,27 @@ module cxl_llr_tb;
     expect_reg(REG_RETRIES_SENT, 32'd0, 32'hFFFF_FFFF, "RETRIES_SENT");
     expect_reg(REG_REPLAYS, 32'd0, 32'hFFFF_FFFF, "REPLAYS");
     expect_reg(REG_SEQ_STATE, 32'd0, 32'hFFFF_FFFF, "SEQ_STATE");
+    expect_reg(REG_TX_CADENCE, 32'd0, 32'hFFFF_FFFF, "TX_CADENCE");
+
+    // TX_CADENCE takes 0 and every M of N with 1 <= M <= N, and ignores any other value with
+    // an OKAY response. The transmitter runs at each value that is taken, some of them above
+    // the PHY's rate, which the partner is told to expect.
+    partner.over_rate_allowed = 1;
+    legal = '{32'h0000_0101, 32'h0000_FF01, 32'h0000_FFFF, 32'h0000_0000, 32'h0000_0201, 32'h0000_8040, 32'h0000_0905, 32'h0000_0302};
+    foreach (legal[index]) begin
+      reg_write(REG_TX_CADENCE, legal[index]);
+      expect_reg(REG_TX_CADENCE, legal[index], 32'hFFFF_FFFF, $sformatf("TX_CADENCE legal %h", legal[index]));
+    end
+    partner.over_rate_allowed = 0;
+    illegal = '{32'h0000_0500, 32'h0000_0005, 32'h0000_0809, 32'h0000_FEFF, 32'h0000_00FF, 32'h0000_0100, 32'h0000_0304};
+    foreach (illegal[index]) begin
+      reg_write(REG_TX_CADENCE, illegal[index]);
+      expect_reg(REG_TX_CADENCE, 32'h0000_0302, 32'hFFFF_FFFF, $sformatf("TX_CADENCE after the illegal %h", illegal[index]));
+    end
+    reg_write(REG_TX_CADENCE, {16'hA5A5, grade_cadence});
+    expect_reg(REG_TX_CADENCE, {16'd0, grade_cadence}, 32'hFFFF_FFFF, "TX_CADENCE bits above 15");
+    reg_write(REG_TX_CADENCE, 32'hFFFF_0000);
+    expect_reg(REG_TX_CADENCE, 32'd0, 32'hFFFF_FFFF, "TX_CADENCE stopped, bits above 15");
 
     // read-write fields and their widths
     reg_write(REG_RETRY_TIMEOUT, 32'hFFFF_FFFF);
@@ -1081,17 +1206,51 @@ module cxl_llr_tb;
     expect_error(1'b1, REG_RETRY_LIMIT + 12'd1, 3'd2, "unaligned");
     expect_error(1'b1, REG_RETRY_LIMIT + 12'd2, 3'd2, "unaligned");
     expect_error(1'b0, REG_ID + 12'd3, 3'd2, "unaligned");
-    expect_error(1'b1, 12'h02C, 3'd2, "unmapped");
+    expect_error(1'b1, REG_TX_CADENCE, 3'd1, "bad size");
+    expect_error(1'b1, REG_TX_CADENCE + 12'd2, 3'd2, "unaligned");
+
+    // Unmapped words from 0x030 on, among them those that share the low bits of TX_CADENCE's
+    // index. Each write is of all ones, which TX_CADENCE would take.
+    expect_error(1'b1, 12'h030, 3'd2, "unmapped");
     expect_error(1'b0, 12'h030, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h03C, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h06C, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h0AC, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h42C, 3'd2, "unmapped");
     expect_error(1'b0, 12'h100, 3'd2, "unmapped");
     expect_error(1'b1, 12'hFFC, 3'd2, "unmapped");
     expect_reg(REG_RETRY_LIMIT, 32'd3, 32'hFFFF_FFFF, "RETRY_LIMIT after ERROR writes");
+    expect_reg(REG_TX_CADENCE, 32'd0, 32'hFFFF_FFFF, "TX_CADENCE after ERROR writes");
     reg_write(REG_RETRY_LIMIT, 32'd8);
 
     // bring the link up
+    write_grade_cadence();
     partner.send_enable = 1;
     wait_link_up(3000);
     expect_reg(REG_STATUS, 32'h5, 32'hFFFF_FFFF, "STATUS in RUN");
+
+    // Cadence changes in traffic take effect at the next start of the pattern, which the
+    // partner checks, and cost no flit. At 0 the transmitter stops after its window.
+    traffic(50);
+    cycles($urandom_range(400, 200));
+    reg_write(REG_TX_CADENCE, 32'h0000_0905);
+    cycles($urandom_range(400, 200));
+    write_grade_cadence();
+    cycles($urandom_range(300, 100));
+    reg_write(REG_TX_CADENCE, 32'h0000_0000);
+    cycles(int'(grade_cadence[15:8]) + 16);
+    beats = partner.beats_seen;
+    cycles($urandom_range(300, 100));
+    if (partner.beats_seen != beats) error($sformatf("%0d beats with TX_CADENCE at 0", partner.beats_seen - beats));
+    write_grade_cadence();
+    cycles($urandom_range(300, 100));
+    reg_write(REG_TX_CADENCE, 32'h0000_0302);
+    cycles($urandom_range(300, 100));
+    reg_write(REG_TX_CADENCE, 32'h0000_0701);
+    write_grade_cadence();
+    cycles($urandom_range(300, 100));
+    quiesce(4000);
+    check_quiet_state("cadence changes", 0);
     clear_counters();
 
     // allocated entries in small steps, answers held back
@@ -1254,12 +1413,17 @@ module cxl_llr_tb;
     // the good copy ending three beats after the damaged one, so it reaches the unpacker
     // three cycles or more later: in the cycle of the bad verdict, where it is refused, or
     // after it, where it is accepted. Either way the next timer repeat, with RETRY_LIMIT 2,
-    // must not set link_error.
+    // must not set link_error. At 0.8 ns the clocks repeat every 5 core cycles, so each round
+    // starts after a random wait, or every pair would meet the core clock at the same phase,
+    // and the rounds go on past six until one pair has been refused.
     reg_write(REG_RETRY_LIMIT, 32'd2);
     reg_write(REG_RETRY_TIMEOUT, 32'd64);
     refused = 0;
-    for (int round = 0; round < 6; round++) begin
+    rounds = 0;
+    for (int round = 0; round < 16 && (round < 6 || refused == 0); round++) begin
       int good;
+      rounds++;
+      cycles($urandom_range(80));
       partner.ignore_retry = 1;
       base = partner.retry_flits_seen;
       partner.inject_damage = DAMAGE_PAYLOAD;
@@ -1279,7 +1443,7 @@ module cxl_llr_tb;
       expect_reg(REG_STATUS, 32'h005, 32'h707, "flit sent twice");
       reg_write(REG_STATUS, 32'h100);
     end
-    $display("bench: %0d of 6 flits sent twice met the bad verdict of their damaged copy", refused);
+    $display("bench: %0d of %0d flits sent twice met the bad verdict of their damaged copy", refused, rounds);
     if (refused == 0) error("no flit sent twice met the bad verdict of its damaged copy");
     reg_write(REG_RETRY_LIMIT, 32'd8);
     reg_write(REG_RETRY_TIMEOUT, 32'd512);
@@ -1304,26 +1468,30 @@ module cxl_llr_tb;
     reg_write(REG_STATUS, 32'h400);
     expect_reg(REG_STATUS, 32'h005, 32'h707, "protocol error cleared");
 
-    // accesses while the core domain is in reset
+    // Accesses while the core domain is in reset, and right after it at each edge of the
+    // ERROR window. TX_CADENCE is kept, so the link comes back without a new write.
     quiesce(2000);
     reg_write(REG_EB_THRESHOLD, 32'd33);
     expect_reg(REG_STATUS, 32'h800, 32'h800, "crc_error before the core reset");
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    cycles(4);
-    expect_error(1'b0, REG_ID, 3'd2, "core in reset");
-    expect_error(1'b1, REG_EB_THRESHOLD, 3'd2, "core in reset");
-    core_rst_n = 1'b1;
-    model.registers_reset();
-    @(posedge hclk);
-    access_after_release(1, 1);
-    repeat (4) @(posedge hclk);
-    check_stored_registers("after core reset");
-    expect_reg(REG_RETRY_LIMIT, 32'd4, 32'hFFFF_FFFF, "RETRY_LIMIT after core reset");
-    expect_reg(REG_STATUS, 32'h0, 32'h800, "crc_error after core reset");
-    wait_link_up(3000);
-    traffic(50);
-    cycles(500);
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      cycles($urandom_range(20, 1));
+      #(0.001 * $urandom_range(800));
+      set_core_reset(1'b0);
+      cycles(4);
+      expect_error(1'b0, REG_ID, 3'd2, "core in reset");
+      expect_error(1'b1, REG_EB_THRESHOLD, 3'd2, "core in reset");
+      early_in_hclk_cycle();
+      set_core_reset(1'b1);
+      model.registers_reset();
+      access_after_release(1, edge_number != 2, edge_number);
+      repeat (4) @(posedge hclk);
+      check_stored_registers("after core reset");
+      expect_reg(REG_RETRY_LIMIT, 32'd4, 32'hFFFF_FFFF, "RETRY_LIMIT after core reset");
+      expect_reg(REG_STATUS, 32'h0, 32'h800, "crc_error after core reset");
+      wait_link_up(3000);
+      traffic(50);
+      cycles(300);
+    end
     quiesce(3000);
     check_quiet_state("registers", 0);
   endtask
@@ -1334,14 +1502,16 @@ module cxl_llr_tb;
   endtask
 
   // A write in flight when hresetn or core_rst_n hits it either happened or not, and nothing
-  // happens later on its own. The reset is held until the write has ended, so that the next
-  // access lands in the first hclk cycle after the release.
-  task automatic reset_during_write(bit core_side, int phase);
+  // happens later on its own. The reset is held until the write has ended and released early
+  // in an hclk cycle, and the next access is sampled at the given edge after the release.
+  // After hresetn the transmitter stays stopped until we write TX_CADENCE again.
+  task automatic reset_during_write(bit core_side, int phase, int edge_number);
     logic [31:0] previous;
     logic [31:0] after;
     logic [31:0] value;
     bit failed;
     bit write_done;
+    longint beats;
     previous = model.retry_timeout;
     $display("bench: %s reset at cycle %0d of a register write, %0.3f ns", core_side ? "core" : "AHB", phase, $realtime);
     value = 32'd600 + 32'($urandom_range(1000));
@@ -1354,18 +1524,18 @@ module cxl_llr_tb;
       begin
         repeat (phase) @(posedge hclk);
         #(0.001 * $urandom_range(3999));
-        if (core_side) core_rst_n = 1'b0;
-        else hresetn = 1'b0;
+        if (core_side) set_core_reset(1'b0);
+        else set_ahb_reset(1'b0);
         #(phase % 2 == 0 ? 12.0 : 12.0 + 0.001 * $urandom_range(2000));
         wait (write_done);
-        if (core_side) core_rst_n = 1'b1;
-        else hresetn = 1'b1;
-        @(posedge hclk);
+        early_in_hclk_cycle();
+        if (core_side) set_core_reset(1'b1);
+        else set_ahb_reset(1'b1);
       end
     join
     if (!ahb.aborted && ahb.busy) error("transfer still busy");
     if (core_side) model.registers_reset();
-    access_after_release(core_side, phase % 2 == 1);
+    access_after_release(core_side, phase % 2 == 1, edge_number);
     if (!core_side) begin
       reg_read(REG_RETRY_TIMEOUT, after);
       if (after != previous && after != value) error($sformatf("RETRY_TIMEOUT %0d after an AHB reset, %0d or %0d expected", after, previous, value));
@@ -1373,22 +1543,36 @@ module cxl_llr_tb;
     end
     repeat (4) @(posedge hclk);
     check_stored_registers(core_side ? "after core reset" : "after AHB reset");
+    if (!core_side) begin
+      cycles(int'(grade_cadence[15:8]) + 16);
+      beats = partner.beats_seen;
+      cycles($urandom_range(200, 50));
+      if (partner.beats_seen != beats) error($sformatf("%0d beats after hresetn before TX_CADENCE was written again", partner.beats_seen - beats));
+      write_grade_cadence();
+    end
   endtask
 
-  // An access in the first hclk cycle after a reset ends. After hresetn it is held and then
-  // served, after core_rst_n it ends with ERROR and has no effect.
-  task automatic access_after_release(bit core_side, bit write);
+  // An access whose address phase is sampled at the given rising edge of hclk after a reset
+  // pin rises, started early in the hclk cycle of the release. After hresetn it is held and
+  // then served. After core_rst_n it ends with ERROR and has no effect at the first and second
+  // edge, and is served from the third.
+  task automatic access_after_release(bit core_side, bit write, int edge_number);
     logic [31:0] value;
     logic [31:0] read_data;
     bit failed;
+    bit served;
+    string what;
+    served = !core_side || edge_number >= 3;
+    what = $sformatf("%s sampled at hclk edge %0d after %s reset", write ? "write" : "read", edge_number, core_side ? "core" : "AHB");
     value = 32'($urandom_range(63));
+    repeat (edge_number - 1) @(posedge hclk);
     if (write) ahb.transfer(1'b1, REG_EB_THRESHOLD, 3'd2, value, read_data, failed);
     else ahb.transfer(1'b0, REG_ID, 3'd2, 32'd0, read_data, failed);
-    if (ahb.aborted) error("access after a reset was aborted");
-    else if (core_side && !failed) error($sformatf("%s in the first cycle after core reset ended OKAY, ERROR expected", write ? "write" : "read"));
-    else if (!core_side && failed) error($sformatf("%s in the first cycle after AHB reset ended with ERROR", write ? "write" : "read"));
-    else if (!core_side && !write && read_data !== ID_VALUE) error($sformatf("ID read %h in the first cycle after AHB reset", read_data));
-    if (!core_side && write) model.register_written(REG_EB_THRESHOLD, value);
+    if (ahb.aborted) error({what, " was aborted"});
+    else if (!served && !failed) error({what, " ended OKAY, ERROR expected"});
+    else if (served && failed) error({what, " ended with ERROR"});
+    else if (served && !write && read_data !== ID_VALUE) error($sformatf("%s read ID %h", what, read_data));
+    if (served && write && !failed) model.register_written(REG_EB_THRESHOLD, value);
   endtask
 
   // One damaged flit of a class, judged before we go on
@@ -1425,9 +1609,9 @@ module cxl_llr_tb;
       base = partner.retry_flits_seen;
       restarts = tl.link_down_count;
       #(0.001 * $urandom_range(999));
-      rx_rst_n = 1'b0;
+      set_rx_reset(1'b0);
       #(round % 2 == 0 ? 4.0 : 4.0 + 0.001 * $urandom_range(2000));
-      rx_rst_n = 1'b1;
+      set_rx_reset(1'b1);
       @(negedge hclk);
       check_stored_registers("first access after rx reset");
       cycles(300);
@@ -1440,24 +1624,26 @@ module cxl_llr_tb;
 
     $display("bench: %0d of 6 rx resets needed the retry timer", timer_repeats);
 
-    // hresetn alone, at each cycle of a register write. crc_error is set first and must stay.
+    // hresetn alone in traffic, at each cycle of a register write. crc_error is set first and
+    // must stay, and TX_CADENCE is cleared.
     reg_write(REG_RETRY_LIMIT, 32'd6);
     damage_one_flit(FLIT_PROTOCOL);
     expect_reg(REG_STATUS, 32'h800, 32'h800, "crc_error before the AHB resets");
     for (int phase = 0; phase < 8; phase++) begin
-      reset_during_write(0, phase);
+      reset_during_write(0, phase, 1);
       expect_reg(REG_STATUS, 32'h800, 32'h800, $sformatf("crc_error after an AHB reset at cycle %0d", phase));
     end
     if (tl.link_down_count != restarts) error("AHB reset took the link down");
 
     // core_rst_n alone, at each cycle of a register write, with traffic. Each reset meets
-    // crc_error set and RETRY_LIMIT written, and must leave both at their reset values.
+    // crc_error set and RETRY_LIMIT written, and must leave both at their reset values, and
+    // TX_CADENCE as it was. The access after the release meets every edge of the ERROR window.
     for (int phase = 0; phase < 6; phase++) begin
       restarts = partner.init_entries;
       if (phase > 0) damage_one_flit(FLIT_PROTOCOL);
       expect_reg(REG_STATUS, 32'h800, 32'h800, "crc_error before a core reset");
       expect_reg(REG_RETRY_LIMIT, 32'd6, 32'hFFFF_FFFF, "RETRY_LIMIT before a core reset");
-      reset_during_write(1, phase);
+      reset_during_write(1, phase, phase % 3 + 1);
       expect_reg(REG_STATUS, 32'h0, 32'h800, $sformatf("crc_error after a core reset at cycle %0d", phase));
       expect_reg(REG_RETRY_LIMIT, 32'd4, 32'hFFFF_FFFF, $sformatf("RETRY_LIMIT after a core reset at cycle %0d", phase));
       reg_write(REG_RETRY_LIMIT, 32'd6);
@@ -1479,26 +1665,27 @@ module cxl_llr_tb;
       fork
         begin
           #(start_core);
-          core_rst_n = 1'b0;
+          set_core_reset(1'b0);
           #12.0;
-          core_rst_n = 1'b1;
+          set_core_reset(1'b1);
         end
         begin
           #(start_rx);
-          rx_rst_n = 1'b0;
+          set_rx_reset(1'b0);
           #4.0;
-          rx_rst_n = 1'b1;
+          set_rx_reset(1'b1);
         end
         begin
           #(start_ahb);
-          hresetn = 1'b0;
+          set_ahb_reset(1'b0);
           #12.0;
-          hresetn = 1'b1;
+          set_ahb_reset(1'b1);
         end
       join
       model.registers_reset();
       repeat (4) @(posedge hclk);
       check_stored_registers("after all resets");
+      write_grade_cadence();
       wait_link_up(3000);
       traffic(50);
     end
@@ -1589,9 +1776,9 @@ module cxl_llr_tb;
   task automatic core_reset_pulse();
     @(negedge core_clk);
     #(0.001 * $urandom_range(800));
-    core_rst_n = 1'b0;
+    set_core_reset(1'b0);
     #(12.0 + 0.001 * $urandom_range(6000));
-    core_rst_n = 1'b1;
+    set_core_reset(1'b1);
     model.registers_reset();
   endtask
 
