@@ -4,6 +4,8 @@ module cxl_llr_scan_tb;
   import cxl_llr_ref::*;
 
   localparam realtime PERIOD = 5.0;
+  // TX_CADENCE as the 1.125 GHz grade has it, 8 of 9
+  localparam logic [31:0] CADENCE = 32'h0000_0908;
   // shortest reset in scan mode, in edges
   localparam int RESET_EDGES = 4;
 
@@ -226,6 +228,8 @@ module cxl_llr_scan_tb;
     partner.model = model;
     partner.first_exchange(8'($urandom()));
     partner.rx_half_period = PERIOD / 2;
+    partner.period_ps = int'(PERIOD * 1000.0);
+    partner.cadence_check = 0;
     tl.model = model;
     fork
       forever begin
@@ -281,6 +285,11 @@ module cxl_llr_scan_tb;
 
   always @(posedge bench_clock) edge_count++;
 
+  always @(negedge hresetn) begin
+    if (model != null) model.ahb_reset();
+    partner.cadence_cleared();
+  end
+
   always @(negedge window) begin
     noise_valid = $urandom_range(1);
     noise_lanes = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
@@ -329,9 +338,18 @@ module cxl_llr_scan_tb;
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
     logic [31:0] read_back;
     bit failed;
+    int entry;
+    entry = address == REG_TX_CADENCE ? partner.cadence_write_start(value) : -1;
     ahb.transfer(1'b1, address, 3'd2, value, read_back, failed);
+    partner.cadence_write_end(entry, failed || ahb.aborted);
     if (failed) error($sformatf("write of %h ended with ERROR", address));
     else model.register_written(address, value);
+  endtask
+
+  // after every hresetn, before the block is to send
+  task automatic write_cadence();
+    expect_reg(REG_TX_CADENCE, 32'd0, 32'hFFFF_FFFF, "TX_CADENCE after hresetn");
+    reg_write(REG_TX_CADENCE, CADENCE);
   endtask
 
   task automatic expect_reg(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
@@ -399,6 +417,25 @@ module cxl_llr_scan_tb;
     join
   endtask
 
+  // core_rst_n alone, with an ID read whose address phase is sampled at the given edge after
+  // the release
+  task automatic core_release_read(int edge_number, output int length, output bit failed);
+    after_edge();
+    core_rst_n = 1'b0;
+    edges(RESET_EDGES);
+    #(PERIOD / 4);
+    fork
+      begin
+        core_rst_n = 1'b1;
+        model.registers_reset();
+      end
+      begin
+        edges(edge_number - 1);
+        timed_id_read(length, failed);
+      end
+    join
+  endtask
+
   // Normal operation with scan_clk toggling: the reference for the release delay
   int normal_ready_edges;
 
@@ -415,9 +452,11 @@ module cxl_llr_scan_tb;
     if (normal_ready_edges >= 20) error("normal mode: tl_rsp_ready never rose after the reset");
     timed_id_read(length, failed);
     if (failed) error("normal mode: ID read ended with ERROR");
+    write_cadence();
 
-    // an access in the first cycle after hresetn rises is held and served, one after
-    // core_rst_n rises ends with ERROR
+    // An access in the first cycle after hresetn rises is held and served. After core_rst_n
+    // rises, one sampled at the first or second edge ends with ERROR and one at the third is
+    // served.
     after_edge();
     hresetn = 1'b0;
     edges(RESET_EDGES);
@@ -427,18 +466,13 @@ module cxl_llr_scan_tb;
       timed_id_read(length, failed);
     join
     if (failed) error("normal mode: access in the first cycle after hresetn rises ended with ERROR");
-    after_edge();
-    core_rst_n = 1'b0;
-    edges(RESET_EDGES);
-    #(PERIOD / 4);
-    fork
-      begin
-        core_rst_n = 1'b1;
-        model.registers_reset();
-      end
-      timed_id_read(length, failed);
-    join
-    if (!failed) error("normal mode: access in the first cycle after core_rst_n rises ended OKAY, ERROR expected");
+    write_cadence();
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      core_release_read(edge_number, length, failed);
+      if (failed != (edge_number < 3))
+        error($sformatf("normal mode: access sampled at edge %0d after core_rst_n rises ended %s", edge_number, failed ? "with ERROR" : "OKAY"));
+    end
+    expect_reg(REG_TX_CADENCE, CADENCE, 32'hFFFF_FFFF, "normal mode: TX_CADENCE after core resets");
 
     // the receive path takes its first beat two edges after the one where rx_rst_n rises
     build_host_stream(8'($urandom()));
@@ -466,23 +500,18 @@ module cxl_llr_scan_tb;
       if (failed) error("ID read ended with ERROR");
       if (first_length != later_length)
         error($sformatf("access in the first cycle after the release took %0d edges, a later one %0d", first_length, later_length));
+      write_cadence();
     end
     $display("bench: scan mode, tl_rsp_ready %0d edges after the release, ID read %0d edges", ready_edges, later_length);
 
-    // core_rst_n alone
-    after_edge();
-    core_rst_n = 1'b0;
-    edges(RESET_EDGES);
-    #(PERIOD / 4);
-    fork
-      begin
-        core_rst_n = 1'b1;
-        model.registers_reset();
-      end
-      timed_id_read(first_length, failed);
-    join
-    if (failed) error("access in the first cycle after core_rst_n rises ended with ERROR");
-    if (first_length != later_length) error($sformatf("access in the first cycle after core_rst_n rises took %0d edges, %0d expected", first_length, later_length));
+    // core_rst_n alone, with no ERROR window: accesses sampled at the first, second and third
+    // edge after the release are served alike
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      core_release_read(edge_number, first_length, failed);
+      if (failed) error($sformatf("access sampled at edge %0d after core_rst_n rises ended with ERROR", edge_number));
+      if (first_length != later_length)
+        error($sformatf("access sampled at edge %0d after core_rst_n rises took %0d edges, %0d expected", edge_number, first_length, later_length));
+    end
 
     // hresetn alone
     after_edge();
@@ -495,6 +524,7 @@ module cxl_llr_scan_tb;
     join
     if (failed) error("access in the first cycle after hresetn rises ended with ERROR");
     if (first_length != later_length) error($sformatf("access in the first cycle after hresetn rises took %0d edges, %0d expected", first_length, later_length));
+    write_cadence();
   endtask
 
   // Host stream of the reset trials: init flits of one exchange, one beat at every edge
@@ -565,12 +595,10 @@ module cxl_llr_scan_tb;
     after_edge();
     core_rst_n = 1'b0;
     rx_rst_n = 1'b0;
-    hresetn = 1'b0;
     host_first_edge = -1;
     edges(RESET_EDGES);
     #(PERIOD / 4);
     core_rst_n = 1'b1;
-    hresetn = 1'b1;
     model.registers_reset();
     origin = edge_count + 1;
     host_first_edge = origin + first_edge;
@@ -678,6 +706,7 @@ module cxl_llr_scan_tb;
     if (!ahb.aborted) error("read not aborted by hresetn");
     expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "after an hresetn pulse");
     expect_reg(REG_RETRY_LIMIT, 32'(model.stored_register(REG_RETRY_LIMIT)), 32'hFFFF_FFFF, "after an hresetn pulse");
+    write_cadence();
   endtask
 
   // Link traffic on scan_clk, and the shortest pulse of each reset in the middle of it
@@ -690,6 +719,7 @@ module cxl_llr_scan_tb;
     rx_rst_n = 1'b0;
     hresetn = 1'b0;
     use_partner = 1;
+    partner.start_cadence_check();
     partner.send_enable = 1;
     partner.hole_percent = 10;
     tl.latency_min = 10;
@@ -702,6 +732,7 @@ module cxl_llr_scan_tb;
     model.registers_reset();
     partner.reset_grace = 1;
     tl.reset_grace = 1;
+    write_cadence();
     wait_link_up(1000);
     expect_reg(REG_STATUS, 32'h5, 32'h707, "link up");
     reg_write(REG_RETRY_TIMEOUT, 32'd300);
@@ -745,6 +776,7 @@ module cxl_llr_scan_tb;
     hresetn = 1'b1;
     expect_reg(REG_CRC_ERRORS, 32'(partner.damaged_at_pins - base), 32'hFFFF_FFFF, "CRC_ERRORS after an hresetn pulse");
     expect_reg(REG_STATUS, 32'h800, 32'h800, "crc_error after an hresetn pulse");
+    write_cadence();
 
     // core_rst_n: the core outputs clear at the first edge in reset and tl_rsp_ready rises at
     // the first edge out of it
@@ -766,6 +798,7 @@ module cxl_llr_scan_tb;
     if (partner.init_entries == restarts) error("no init exchange after a core reset");
     expect_reg(REG_RETRY_LIMIT, 32'd4, 32'hFFFF_FFFF, "after a core reset");
     expect_reg(REG_STATUS, 32'h0, 32'h800, "crc_error after a core reset");
+    expect_reg(REG_TX_CADENCE, CADENCE, 32'hFFFF_FFFF, "TX_CADENCE after a core reset");
     traffic(50);
     edges(600);
     quiesce(3000);
