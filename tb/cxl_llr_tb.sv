@@ -1575,6 +1575,23 @@ module cxl_llr_tb;
     if (served && write && !failed) model.register_written(REG_EB_THRESHOLD, value);
   endtask
 
+  // An unmapped access in the first cycle after hresetn rises is held like any other and then
+  // ends with ERROR.
+  task automatic unmapped_after_ahb_reset();
+    logic [31:0] value;
+    bit failed;
+    #(0.001 * $urandom_range(3999));
+    set_ahb_reset(1'b0);
+    #(12.0 + 0.001 * $urandom_range(2000));
+    early_in_hclk_cycle();
+    set_ahb_reset(1'b1);
+    ahb.transfer(1'b0, 12'h030, 3'd2, 32'd0, value, failed);
+    if (ahb.aborted) error("unmapped read in the first cycle after AHB reset was aborted");
+    else if (!failed) error("unmapped read in the first cycle after AHB reset ended OKAY, ERROR expected");
+    check_stored_registers("after AHB reset and an unmapped read");
+    write_grade_cadence();
+  endtask
+
   // One damaged flit of a class, judged before we go on
   task automatic damage_one_flit(flit_class_t flit_class);
     int base;
@@ -1630,9 +1647,10 @@ module cxl_llr_tb;
     damage_one_flit(FLIT_PROTOCOL);
     expect_reg(REG_STATUS, 32'h800, 32'h800, "crc_error before the AHB resets");
     for (int phase = 0; phase < 8; phase++) begin
-      reset_during_write(0, phase, 1);
+      reset_during_write(0, phase, phase % 3 + 1);
       expect_reg(REG_STATUS, 32'h800, 32'h800, $sformatf("crc_error after an AHB reset at cycle %0d", phase));
     end
+    unmapped_after_ahb_reset();
     if (tl.link_down_count != restarts) error("AHB reset took the link down");
 
     // core_rst_n alone, at each cycle of a register write, with traffic. Each reset meets
