@@ -1023,3 +1023,24 @@ eco-edits-selftest: $(ECO_BUILD)/registers_metal.eco
 	  > $(ECO_EDITS_SELFTEST)/dropped.log 2>&1
 	grep -E 'equivalence of .*: exit [1-9]' $(ECO_EDITS_SELFTEST)/dropped.log
 	@echo "eco-edits-selftest: both bad inputs rejected"
+
+# Hand-written mutants of the transmit cadence, TX_CADENCE and the bridge's
+# decode, each applied to a copy of the present sources and run through the
+# bench runs that reach them at one core period. Every mutant must fail a run
+# or hang, and the copy without one must pass them all.
+RTL_MUTANTS_DIR := build/rtl_mutants
+RTL_MUTANT_SRC := $(RTL_MUTANTS_DIR)/src
+RTL_MUTANT_CASES ?= tests/cases/cadence_mutants.txt
+RTL_MUTANT_PERIOD ?= 0.8889
+RTL_MUTANT_RUNS := cxl_llr_tb:+test=registers cxl_llr_tb:+test=resets cxl_llr_tb:+test=crc cxl_llr_tb:+test=workload \
+  cxl_llr_scan_tb:+seed=1
+
+.PHONY: rtl-mutants
+rtl-mutants: $(CELL_MODELS)
+	rm -rf $(RTL_MUTANT_SRC)
+	mkdir -p $(RTL_MUTANT_SRC)
+	cp -r rtl model tb $(RTL_MUTANT_SRC)/
+	python3 scripts/eco_design.py design.json --prefix $(RTL_MUTANT_SRC) -o $(RTL_MUTANT_SRC)/design.json
+	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(RTL_MUTANT_CASES) \
+	  --work $(RTL_MUTANTS_DIR)/$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
+	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(RTL_MUTANT_RUNS))

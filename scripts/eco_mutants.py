@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-written mutants of the register change, each run against the patched bench."""
+"""Hand-written mutants of the RTL, each run against the bench of a copy of the sources."""
 import argparse
 import concurrent.futures
 import json
@@ -13,10 +13,10 @@ import tomllib
 WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--source", required=True, help="patched copy with its design.json")
+parser.add_argument("--source", required=True, help="copy of the sources with its design.json")
 parser.add_argument("--config", required=True, help="sign-off configuration, for its extra benches")
 parser.add_argument("--cases", required=True)
-parser.add_argument("--target", default="rtl/cxl_llr_registers.sv")
+parser.add_argument("--target", default="rtl/cxl_llr_registers.sv", help="file that a case naming none mutates")
 parser.add_argument("--work", required=True)
 parser.add_argument("--verilate", required=True, help="simulator command that takes Verilator's options")
 parser.add_argument("--cells", required=True, help="file list of the kit's cell models")
@@ -24,6 +24,7 @@ parser.add_argument("--macros", default="tb/macros", help="folder of the macro m
 parser.add_argument("--run", action="append", default=[], help="TOP:PLUSARGS of a run to use, in order")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=120)
+parser.add_argument("--period", type=float, help="core period of the runs, the first clock's by default")
 args = parser.parse_args()
 
 
@@ -32,7 +33,7 @@ def fail(text):
     sys.exit(1)
 
 
-# mutants: a name and a sed expression
+# mutants: a name, optionally the file to change, and a sed expression
 mutants = []
 if not os.path.isfile(args.cases):
     fail(f"no file {args.cases}")
@@ -42,12 +43,16 @@ with open(args.cases) as handle:
         if not line or line.startswith("#"):
             continue
         name, _, expression = line.partition(" ")
+        target = args.target
+        first, _, rest = expression.strip().partition(" ")
+        if first.endswith(".sv"):
+            target, expression = first, rest
         if not expression.strip():
             fail(f"{args.cases}:{number} has a name and no sed expression")
-        mutants.append((name, expression.strip()))
+        mutants.append((name, target, expression.strip()))
 if not mutants:
     fail(f"{args.cases} lists no mutant")
-if len({name for name, _ in mutants}) != len(mutants):
+if len({name for name, _, _ in mutants}) != len(mutants):
     fail(f"{args.cases} repeats a name")
 
 # benches of the patched copy
@@ -62,7 +67,7 @@ with open(args.config, "rb") as handle:
 benches = {design["bench"]["top"]: design["bench"]}
 for extra in config.get("extra_bench", []):
     benches[extra["top"]] = extra
-period = design["clocks"][0]["period_ns"]
+period = args.period if args.period else design["clocks"][0]["period_ns"]
 
 runs = []
 for spec in args.run:
@@ -76,7 +81,6 @@ if not runs:
     fail("no run given")
 if not os.path.isfile(args.cells):
     fail(f"no cell model list {args.cells}")
-tops = sorted({top for top, _ in runs})
 
 
 def relocate(path, root):
@@ -87,7 +91,7 @@ def relocate(path, root):
     return os.path.join(root, relative)
 
 
-def prepare(name, expression):
+def prepare(name, target_file, expression):
     root = os.path.join(args.work, name)
     shutil.rmtree(root, ignore_errors=True)
     os.makedirs(root)
@@ -95,7 +99,9 @@ def prepare(name, expression):
         shutil.copytree(os.path.join(args.source, folder), os.path.join(root, folder))
     if expression is None:
         return root, None
-    target = os.path.join(root, args.target)
+    target = os.path.join(root, target_file)
+    if not os.path.isfile(target):
+        return root, f"no file {target_file} in the copy"
     with open(target) as handle:
         before = handle.read()
     result = subprocess.run(["sed", "-e", expression, target], capture_output=True, text=True)
@@ -142,18 +148,20 @@ def run(root, binary, top, plusargs):
     return "fail" if failed else "pass"
 
 
-def judge(name, expression):
-    root, problem = prepare(name, expression)
+def judge(name, target_file, expression):
+    root, problem = prepare(name, target_file, expression)
     if problem:
         return name, "error", problem
+    # Each bench is built when its first run comes, so that a mutant caught early costs
+    # no build of the others.
     binaries = {}
-    for top in tops:
-        binaries[top] = build(root, top)
+    outcomes = []
+    for top, plusargs in runs:
+        if top not in binaries:
+            binaries[top] = build(root, top)
         if binaries[top] is None:
             # a mutant that does not build is no test of the bench
             return name, "error", f"build of {top} failed, see {root}/build_{top}.log"
-    outcomes = []
-    for top, plusargs in runs:
         outcome = run(root, binaries[top], top, plusargs)
         outcomes.append(f"{top} {plusargs}: {outcome}")
         if outcome != "pass" and expression is not None:
@@ -165,7 +173,7 @@ def judge(name, expression):
 
 
 os.makedirs(args.work, exist_ok=True)
-jobs = [("unmutated", None)] + mutants
+jobs = [("unmutated", None, None)] + mutants
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
     verdicts = list(pool.map(lambda job: judge(*job), jobs))
 
