@@ -159,6 +159,7 @@ module cxl_llr_partner
     realtime start;
     realtime done;
     bit cancelled;
+    // above the PHY's rate, as the bench has announced
     bit over_rate;
     bit from_reset;
     realtime quiet_after;
@@ -638,7 +639,10 @@ module cxl_llr_partner
     entry.over_rate = entry.beats * 1000 > entry.window * period_ps;
     entry.from_reset = 0;
     entry.quiet_after = 0.0;
-    if (entry.over_rate && !over_rate_allowed) error($sformatf("the bench writes %0d of %0d, above the PHY's rate", entry.beats, entry.window));
+    if (entry.over_rate && !over_rate_allowed) begin
+      error($sformatf("the bench writes %0d of %0d, above the PHY's rate", entry.beats, entry.window));
+      entry.over_rate = 0;
+    end
     cadence_log.push_back(entry);
     return cadence_log.size() - 1;
   endfunction

@@ -448,8 +448,9 @@ module cxl_llr_tb;
     base_damaged_at_pins = partner.damaged_at_pins;
   endtask
 
-  // Boot: hresetn, then core_rst_n, each at a random phase with rx_rst_n anywhere among
-  // them, then TX_CADENCE as soon as the bridge serves the core domain, then traffic.
+  // We release hresetn and then core_rst_n, each at a random phase and rx_rst_n anywhere
+  // among them, write TX_CADENCE as soon as the bridge serves the core domain, and only then
+  // start traffic.
   task automatic power_on();
     realtime ahb_release;
     realtime core_release;
