@@ -784,12 +784,12 @@ SPARE_TABLE := eco/spare_cells.csv
 
 .PHONY: spare-table spare-table-check spare-table-selftest
 spare-table: $(RESULTS)/6_final.def scripts/spare_table.py
-	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.2 (make spare-table)" \
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.3 (make spare-table)" \
 	  -o $(SPARE_TABLE)
 
 spare-table-check: $(RESULTS)/6_final.def scripts/spare_table.py
 	mkdir -p build/eco
-	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.2 (make spare-table)" \
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.3 (make spare-table)" \
 	  -o build/eco/spare_cells.csv
 	diff -q $(SPARE_TABLE) build/eco/spare_cells.csv
 	@echo "spare-table-check: $(SPARE_TABLE) matches the layout"
@@ -1042,3 +1042,102 @@ eco-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# 1.25 GHz grade
+
+# A trial layout of the grade for the speed grade survey: a synthesis of its
+# own and the flow variant trial800, both with core_clk at 800 ps, taken to
+# global routing. It is a measurement and never a release layout.
+GRADE_PERIOD := 800
+GRADE_VARIANT := trial$(GRADE_PERIOD)
+GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) SYNTH_DIR=build/synth_$(GRADE_PERIOD) \
+  CORE_CLK_PERIOD=$(GRADE_PERIOD)
+
+.PHONY: grade-trial grade-survey grade-activity grade-report grade-selftest
+
+grade-trial:
+	$(GRADE_FLOW) $(FLOW_DIR)/results/asap7/cxl_llr/$(GRADE_VARIANT)/5_1_grt.def
+
+grade-survey:
+	$(GRADE_FLOW) grade-activity grade-report
+
+# Setup endpoints by unit and path class, hold, the TX pin window, power and
+# utilization of a saved stage of FLOW_VARIANT at SS, FF and TT, with the
+# core_clk period that CORE_CLK_PERIOD gives the constraints. The endpoints
+# are the failing ones, or those under GRADE_SLACK_MAX ps. Power takes the
+# activity of the workload run on the stage's netlist at that period. Neither
+# target starts the flow, so the base layout is measured at either grade with
+# GRADE_STAGE=6_final.
+GRADE_STAGE ?= 5_1_grt
+GRADE_AT = $(or $(CORE_CLK_PERIOD),888.9)
+GRADE_ACTIVITY = build/grade/$(FLOW_VARIANT)_$(GRADE_AT)/activity
+GRADE_DIR = build/grade/$(FLOW_VARIANT)_$(GRADE_AT)$(if $(GRADE_SLACK_MAX),_under$(GRADE_SLACK_MAX))
+GRADE_NETLIST = $(RESULTS)/$(GRADE_STAGE).v
+GRADE_PARASITICS = $(if $(filter 5_1_grt,$(GRADE_STAGE)),global_routing,$(if $(filter 6_final,$(GRADE_STAGE)),extraction,placement))
+GRADE_PERIOD_NS = $(shell awk 'BEGIN { print $(GRADE_AT) / 1000 }')
+GRADE_BENCH_FILES := $(call MEASURE_DESIGN," ".join,["bench"]["files"])
+GRADE_SAIF = $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).saif
+GRADE_TABLE = python3 scripts/grade_table.py $(GRADE_DIR) --stage $(GRADE_STAGE)
+
+grade-activity: $(CELL_MODELS)
+	test -f $(GRADE_NETLIST) || { echo "grade-activity: no netlist $(GRADE_NETLIST)"; exit 1; }
+	mkdir -p $(GRADE_ACTIVITY)
+	$(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --trace-saif \
+	  --x-initial unique --x-assign unique -j $(TOOL_THREADS) --Mdir $(GRADE_ACTIVITY)/model \
+	  --top-module grade_activity_tb -f $(CELL_MODELS) $(MACRO_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
+	  $(GRADE_NETLIST) $(GRADE_BENCH_FILES) tests/grade_activity_tb.sv > $(GRADE_ACTIVITY)/model.log 2>&1 \
+	  || { tail -n 20 $(GRADE_ACTIVITY)/model.log; exit 1; }
+	$(GRADE_ACTIVITY)/model/Vgrade_activity_tb +test=workload +period_ns=$(GRADE_PERIOD_NS) +saif=$(GRADE_SAIF) \
+	  > $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log 2>&1 || { tail -n 20 $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log; exit 1; }
+	grep -x 'BENCH PASS' $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log && ! grep -q 'BENCH FAIL' $(GRADE_ACTIVITY)/workload_$(GRADE_STAGE).log
+
+grade-report:
+	mkdir -p $(GRADE_DIR)
+	for corner in slow fast typical; do \
+	  saif=$$([ $$corner = typical ] && [ -f $(GRADE_SAIF) ] && echo $(GRADE_SAIF) || true); \
+	  $(IN_FLOW) TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" GRADE_DIR=$(GRADE_DIR) \
+	    GRADE_SAIF=$$saif GRADE_SAIF_SCOPE=grade_activity_tb/bench/dut REPORT_STAGE=$(GRADE_STAGE) REPORT_MODE=func \
+	    REPORT_CORNER=$$corner REPORT_PARASITICS=$(GRADE_PARASITICS) REPORT_SDC=$(CURDIR)/$(FLOW_SDC) \
+	    $(ROUTER) scripts/grade_paths.tcl > $(GRADE_DIR)/$(GRADE_STAGE)_$$corner.log 2>&1 \
+	    || { tail -n 20 $(GRADE_DIR)/$(GRADE_STAGE)_$$corner.log; exit 1; }; \
+	done
+	test -f $(GRADE_SAIF) || echo "grade-report: no $(GRADE_SAIF) from make grade-activity, so no power"
+	CHECK_DB=$(RESULTS)/$(GRADE_STAGE).odb $(ROUTER) scripts/design_figures.tcl > $(GRADE_DIR)/figures_$(GRADE_STAGE).log 2>&1 || true
+	grep -E '^(PASS|FAIL)' $(GRADE_DIR)/figures_$(GRADE_STAGE).log
+	$(GRADE_TABLE) --run $(FLOW_VARIANT)-$(GRADE_AT)-$(GRADE_STAGE) > $(GRADE_DIR)/tables_$(GRADE_STAGE).rst
+	cat $(GRADE_DIR)/tables_$(GRADE_STAGE).rst
+
+# The tables must refuse an endpoint list shorter than its summary says, and
+# a missing one.
+grade-selftest:
+	mkdir -p $(GRADE_DIR)/selftest
+	sed 's/^setup_listed [0-9]*/setup_listed 999999/' $(GRADE_DIR)/summary_$(GRADE_STAGE)_slow.txt \
+	  > $(GRADE_DIR)/selftest/summary_$(GRADE_STAGE)_slow.txt
+	cp $(GRADE_DIR)/setup_$(GRADE_STAGE)_slow.tsv $(GRADE_DIR)/selftest/
+	! python3 scripts/grade_table.py $(GRADE_DIR)/selftest --stage $(GRADE_STAGE) --run selftest > $(GRADE_DIR)/selftest/short.log
+	grep -q '^FAIL grade_table: .* endpoints, the summary 999999' $(GRADE_DIR)/selftest/short.log
+	rm $(GRADE_DIR)/selftest/setup_$(GRADE_STAGE)_slow.tsv
+	! python3 scripts/grade_table.py $(GRADE_DIR)/selftest --stage $(GRADE_STAGE) --run selftest > $(GRADE_DIR)/selftest/missing.log
+	grep -q '^FAIL grade_table: no file' $(GRADE_DIR)/selftest/missing.log
+	@echo "grade-selftest: both bad inputs rejected"
+
+# Hand-written mutants of the transmit cadence, TX_CADENCE and the bridge's
+# decode, each applied to a copy of the present sources and run through the
+# bench runs that reach them at one core period. Every mutant must fail a run
+# or hang, and the copy without one must pass them all.
+RTL_MUTANTS_DIR := build/rtl_mutants
+RTL_MUTANT_SRC := $(RTL_MUTANTS_DIR)/src
+RTL_MUTANT_CASES ?= tests/cases/cadence_mutants.txt
+RTL_MUTANT_PERIOD ?= 0.8889
+RTL_MUTANT_RUNS := cxl_llr_tb:+test=registers cxl_llr_tb:+test=resets cxl_llr_tb:+test=crc cxl_llr_tb:+test=workload \
+  cxl_llr_scan_tb:+seed=1
+
+.PHONY: rtl-mutants
+rtl-mutants: $(CELL_MODELS)
+	rm -rf $(RTL_MUTANT_SRC)
+	mkdir -p $(RTL_MUTANT_SRC)
+	cp -r rtl model tb $(RTL_MUTANT_SRC)/
+	python3 scripts/eco_design.py design.json --prefix $(RTL_MUTANT_SRC) -o $(RTL_MUTANT_SRC)/design.json
+	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(RTL_MUTANT_CASES) \
+	  --work $(RTL_MUTANTS_DIR)/$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
+	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(RTL_MUTANT_RUNS))
