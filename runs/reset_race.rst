@@ -8,7 +8,7 @@ falls at the second rising hclk edge that sees both resets high. The registers
 run of the bench checks that a write started in the first hclk cycle after
 core_rst_n rises still ends with ERROR.
 
-On the patched release 1.2.1 sources (``make eco-source``, commit 3c9086f) this
+On the patched release 1.2.1 sources (``make eco-source`` at commit 3c9086f) this
 run passed in Verilator and failed in the team's simulator, built through its
 Verilator interface with the same options (``--binary --timing``, timescale
 1ns/1ps, ``+test=registers +period_ns=0.8889``). We ran both on a copy of the
@@ -56,7 +56,11 @@ on an edge for seeds 1 to 40 in either simulator, so that run passes in both.
 
 The fix belongs in the bench: every asynchronous input must change between
 clock edges. A scratch copy that waits for the falling hclk edge before both
-releases passed in both simulators. The bench in ``tb/`` is unchanged here.
+releases passed in both simulators. The release 1.3 bench now releases every
+reset clear of all clock edges, and ``make bench-both`` on it (merge 1ec6344)
+passed all 12 runs of the bench and both runs of the scan-mode bench in both
+simulators, at 0.8889 ns (``design.json``) and at 0.800 ns
+(``design_1250.json``).
 
 .. list-table::
    :header-rows: 1
