@@ -61,11 +61,23 @@ if not os.path.isfile(design_path):
     fail(f"no {design_path}, run make eco-source")
 with open(design_path) as handle:
     design = json.load(handle)
-with open(args.config, "rb") as handle:
-    config = tomllib.load(handle)
+
+
+def extra_benches(path):
+    # a configuration's own entries and those of the files it includes
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    found = list(config.get("extra_bench", []))
+    for name in included:
+        found += extra_benches(name)
+    return found
+
 
 benches = {design["bench"]["top"]: design["bench"]}
-for extra in config.get("extra_bench", []):
+for extra in extra_benches(args.config):
     benches[extra["top"]] = extra
 period = args.period if args.period else design["clocks"][0]["period_ns"]
 
