@@ -332,6 +332,8 @@ signoff: gds $(addprefix build/views/base/cxl_llr,.lef _SS.lib _FF.lib) $(SIGNOF
 	signoff run signoff/cxl_llr.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	$(MAKE) --no-print-directory bench-both || failed=1; \
+	$(MAKE) --no-print-directory bench-both BENCH_DESIGN=design_1250.json BENCH_CONFIG=signoff/cxl_llr_1250.toml || failed=1; \
 	test $$failed -eq 0
 
 # Our own checks of the routed layout, for what sign-off does not measure
