@@ -334,6 +334,7 @@ signoff: gds $(addprefix build/views/base/cxl_llr,.lef _SS.lib _FF.lib) $(SIGNOF
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	$(MAKE) --no-print-directory bench-both || failed=1; \
 	$(MAKE) --no-print-directory bench-both BENCH_DESIGN=design_1250.json BENCH_CONFIG=signoff/cxl_llr_1250.toml || failed=1; \
+	$(MAKE) --no-print-directory rtl-mutants || failed=1; \
 	test $$failed -eq 0
 
 # Our own checks of the routed layout, for what sign-off does not measure
