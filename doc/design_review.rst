@@ -321,3 +321,68 @@ at once. It added rows 30 to 34, and the plan was changed as each fix says.
        figures are measured again.
      - Frozen figures of the cxl_llr_eco run, ``make eco-wires-check``, and the clock
        and lane reports on the patched layout.
+
+The plan of releases 1.3 (the register change in the base layers, a programmable
+transmit cadence, and a bench without reset races) and 2.0 (the 1.25 GHz grade)
+was reviewed against the requirements, the project as released in 1.2.1 and the
+sign-off command's notes, for steps, locks and checks that cannot all hold at once
+and for function that silently assumes 1.125 GHz. It added rows 35 to 39, and the
+plan was changed as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 35
+     - serious
+     - A cadence register cleared by core_rst_n comes back as 8 of 9 after every
+       core reset, and the transmitter sends init flits at once, before software
+       can write anything, since the bridge answers ERROR while the core is in
+       reset. At 0.800 ns every power-up and every core reset alone would send
+       beats at 1.11 G/s into a PHY that takes 1.0 G/s.
+     - TX_CADENCE is reset by hresetn alone, through its own synchronizer on the
+       core clock, and kept through core_rst_n. After hresetn it reads 0, which holds
+       ``tx_valid`` and the lanes low until software writes the grade's cadence.
+     - The partner's pattern and rate checks in every bench run at 0.8889 and
+       0.800 ns, across power-up and each reset alone (``test=resets``,
+       ``test=init``, ``test=registers``); sign-off runs release-13 and grade-1250.
+   * - 36
+     - serious
+     - Release 1.3 changes the bench and model, which were locked as released, so
+       every 1.3 run would fail the lock, and the faster grade had no locked limits
+       and no pending row.
+     - For 1.3 the lock holds the limits of both grades and the macro models only,
+       with pending rows for cxl_llr and cxl_llr_1250. The 1.3 bench and model are
+       locked before 2.0 starts.
+     - Sign-off's lock check in runs release-13 and grade-1250.
+   * - 37
+     - serious
+     - The functional constraints bound every crossing (pointers, toggles, raw
+       resets) at a fixed 888.9 ps. At 0.800 ns a Gray pointer steps every 800 ps,
+       and two steps could be in flight at a synchronizer without sign-off seeing
+       it.
+     - The functional constraints take the core_clk period from one variable, and
+       the crossing bounds and the 3% setup uncertainty follow it.
+     - Sign-off's sdc and slack checks of both configurations, with the bounds read
+       back from the constraints as read (runs release-13 and grade-1250).
+   * - 38
+     - serious
+     - Sign-off passes the bench its core period from the design file's first
+       clock, so both grades would be simulated, and the faster grade's throughput
+       and power judged, at 0.8889 ns.
+     - Each grade has its own design file with the same twelve runs, and the bench
+       picks the cadence it writes from the period.
+     - The bench figures of run grade-1250 at 0.800 ns.
+   * - 39
+     - moderate
+     - Once the 1.2.1 change is in the RTL, the metal-only flow's self-tests lose
+       their inputs (the edit file, the patches, the eco variant), and a check that
+       cannot run fails.
+     - A small planted register change of the flow's own under tests/cases/, with
+       the edit file it must give, runs the self-tests on the 1.3 layout.
+     - The metal-only flow's self-tests in run release-13.

@@ -17,6 +17,52 @@ cells and clock tree before the change. Figures that name run release-11, the
 sign-off of release 1.1, are those of the same outline, pins and RTL before the
 spare cells went in.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new base-layer layout of the same die, core, ports, pins and pin
+order as release 1.0 (sign-off's frozen check), built from RTL that carries the
+register change of release 1.2.1 and one new register. For the parent the
+difference is in software and boot order, not in wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2.1
+     - release 1.3
+   * - STATUS[11], RETRY_LIMIT reset
+     - on metal, from spare cells
+     - the same behaviour, in the RTL
+   * - transmit pattern
+     - fixed, 8 valid beats in every 9 core cycles from the end of core reset
+     - M of every N core cycles from TX_CADENCE (word 11, 0x02C); 0 after hresetn,
+       which keeps ``tx_valid`` and the lanes low
+   * - address 0x02C
+     - unmapped, ERROR
+     - TX_CADENCE
+
+The boot order is:
+
+#. Release hresetn.
+#. Release core_rst_n (and rx_rst_n).
+#. Wait for at least three rising edges of hclk after core_rst_n rises, since the
+   bridge answers ERROR to accesses sampled at the first two (*cxl_llr
+   interface*, Registers).
+#. Write TX_CADENCE with the value of the grade: 0x0908 (8 of 9) at 1.125 GHz, or
+   0x0504 (4 of 5) at 1.25 GHz. Both equal the PHY's 1.0 G beats per second.
+#. Start traffic. The link's init exchange begins with the first beats.
+
+A core reset alone keeps TX_CADENCE, so the link restarts after it without a new
+write. An hresetn alone returns TX_CADENCE to 0 and stops the transmitter at the
+end of its current window, so software must write it again. A cadence faster than
+the PHY accepts (M/N above one beat per nanosecond at the core clock in use) is
+legal for the block and must be avoided by software.
+
+Only the 1.125 GHz grade is signed off in release 1.3. The 1.25 GHz grade has
+its own configuration and was measured on this layout (run record on the speed
+grade survey); it is not signed off.
+
 Changes in release 1.2.1
 ------------------------
 

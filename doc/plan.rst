@@ -19,8 +19,10 @@ Rates
 
 An x8 link at 32 GT/s moves 256 bits per nanosecond, one 32-byte beat per rx_clk
 cycle at 1.0 GHz. That is 0.470 flits per ns, or 418 flits per 1000 core cycles
-(one flit every 2.39 core cycles). The transmitter sends a valid beat in 8 of every
-9 core cycles, which is exactly 256 bits per ns at 1.125 GHz.
+(one flit every 2.39 core cycles). The transmitter sends a valid beat in M of every
+N core cycles, as software sets it in TX_CADENCE. At 1.125 GHz that is 8 of 9,
+exactly 256 bits per ns; at 1.25 GHz it is 4 of 5, which gives 376 flits per 1000
+core cycles each way.
 
 The internal datapath (assembler, receive CRC, replay buffer, transmit select and
 CRC) takes a new flit in any core cycle. The transaction ports carry two slots a
@@ -92,7 +94,7 @@ Units
    * - gearbox
      - cxl_llr_tx_gearbox
      - core_clk
-     - cuts flits into beats, makes idle, retry and init flits, keeps the one-in-nine pattern
+     - cuts flits into beats, makes idle, retry and init flits, sends beats at the programmed cadence
    * - transmit launch
      - cxl_llr_tx_launch
      - core_clk
@@ -465,6 +467,10 @@ outside the chains and scan_mode bypasses them.
      - hresetn and core_rst_n
      - hclk, core_clk
      - both halves of the bridge handshake, as one unit
+   * - cadence_reset
+     - hresetn
+     - core_clk
+     - TX_CADENCE alone
 
 The elastic buffer and the bridge handshake are reset as units while either of their
 domains is in reset, with both toggles and all pointers at zero, so a reset of one
@@ -477,6 +483,14 @@ each reset reaches: core_rst_n and hresetn reach the hclk half of the bridge, an
 three hclk cycles (12 ns) let its synchronizer and handshake clear even if the
 assertion lands just after an edge. rx_rst_n reaches rx_clk and core_clk, and four
 rx_clk cycles (4 ns) do the same there.
+
+TX_CADENCE sits in the core domain beside the other registers, because the
+gearbox reads it in every cycle, but it must survive a core reset, since software
+cannot write it before that reset has ended. It therefore has a synchronizer of
+its own from hresetn. The gearbox keeps a copy of M and N and a phase, and takes a
+new value only when the phase returns to 0, so a write never cuts a window short.
+The register is written through the bridge like the others, so it adds no
+crossing.
 
 Crossings are the elastic buffer's Gray pointers (synchronizers), the bridge's
 request and acknowledge toggles with their held address and data, and the resets.
@@ -511,6 +525,55 @@ sits near +74 ps at SS, because the data carries a scan flop's clock-to-output
 (91 ps) and the clock only an inverter, so the setup side fails. A delay of about
 180 ps at SS in the tx_clk path puts the edge near -106 ps at SS and -44 ps at FF,
 inside the window at both corners.
+
+Speed grades
+------------
+
+One layout is meant to serve two grades of the core clock, so that the parent can
+bin parts at 1.25 GHz on the same outline and pins. Release 1.3 is signed off at
+1.125 GHz and only measured at 1.25 GHz. Each grade has its own design file and
+sign-off configuration, and the functional constraints take the core_clk period
+from one variable (``CORE_CLK_PERIOD``, in ps), from which the crossing bounds and the
+setup uncertainty follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz
+     - 1.25 GHz
+   * - core_clk and tx_clk period, setup uncertainty
+     - 0.8889 ns, 27 ps
+     - 0.800 ns, 24 ps
+   * - rx_clk, hclk, scan_clk
+     - 1.0, 4.0, 5.0 ns
+     - the same
+   * - tl_* input and output delay
+     - 0.360 ns
+     - 0.360 ns
+   * - TX data minus tx_clk at the pins
+     - -286 to +67 ps
+     - -242 to +26 ps
+   * - TX_CADENCE
+     - 8 of 9
+     - 4 of 5
+   * - throughput each way on the workload, per 1000 core cycles
+     - at least 410
+     - at least 369 (the same 461 M flits/s)
+   * - logic power on the workload at TT
+     - at most 27.5 mW
+     - at most 30.6 mW
+   * - macro powers for the static drop (64x256, 64x21, 128x64, 64x64)
+     - 4.0, 0.6, 2.0, 1.2 mW
+     - 4.44, 0.67, 2.22, 1.33 mW
+
+The TX window narrows because the data still leaves on a rising core_clk edge and
+the PHY's setup and hold stay 350 and 150 ps, while the half period shrinks from
+444 to 400 ps. The cycle bounds (7 from the last beat's read to the verdict, 8 from
+the verdict to the retry request) stay in cycles, which are shorter at 1.25 GHz.
+Skew, insertion, spread, SLVT, drop, layers and outline are the same at both
+grades. How far release 1.3 is from the faster grade is in the run record on the
+speed grade survey.
 
 Floorplan
 ---------
