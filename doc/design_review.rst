@@ -386,3 +386,12 @@ plan was changed as each fix says.
      - A small planted register change of the flow's own under tests/cases/, with
        the edit file it must give, runs the self-tests on the 1.3 layout.
      - The metal-only flow's self-tests in run release-13.
+
+The same reading noted three minor points without a failing case. The worst setup
+path of release 1.2.1 (tl_rsp_data into the packer's response buffer, +67.1 ps at
+SS) would be about 19 ps short at 0.800 ns: the survey timed release 1.3 at that
+period (run grade-1250), where the worst path is in the receive CRC at +4.9 ps. A
+utilization of 51.0% leaves about 250 um2 for sizing and duplicated registers:
+release 1.3 is at 50.9% with the new logic (run release-13). TX_CADENCE at word 11
+moves the bridge's last mapped index: the bench's unmapped-address case is at
+0x030 and the hand-written mutants of the decode (last index 10 or 12) are caught.

@@ -8,14 +8,11 @@ The behaviour at the ports, and the rules that the transaction layer must keep,
 are specified in *cxl_llr interface* (Ports, Transaction-layer ports), and the
 budgets at the pins in *cxl_llr plan* (Pin budgets).
 
-Every figure names the run that gave it. Run release-121 is the sign-off of
-release 1.2.1 from a clean checkout of commit 43907ee, and the final DEF,
-netlist, GDS and the views in ``views/`` of its metal-only layout are what the
-parent receives. Run release-12 is the sign-off of release 1.2, whose base
-layers release 1.2.1 keeps, and figures that name it are those of the same
-cells and clock tree before the change. Figures that name run release-11, the
-sign-off of release 1.1, are those of the same outline, pins and RTL before the
-spare cells went in.
+Every figure names the run that gave it. Run release-13 is the sign-off of
+release 1.3 from a clean checkout of commit 49b7d19, and its final DEF,
+netlist, GDS and the views in ``views/`` are what the parent receives. Figures
+that name run release-121 or earlier are those of the earlier layouts, kept
+where the text compares the releases.
 
 Changes in release 1.3
 ----------------------
@@ -237,7 +234,7 @@ M8 straps cross below them at the same pitch (*Layout*, Power grid). The supply 
 0.7 V.
 
 The specification allows a static drop of 3% of the supply (21 mV) on each rail.
-Sign-off measured the block's own share of it on run release-11:
+Sign-off measured the block's own share of it on run release-13:
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +248,12 @@ Sign-off measured the block's own share of it on run release-11:
      - 15.6 mV (2.22%)
      - 74%
      - 5.4 mV
-     - release-11
+     - release-13
    * - VSS
      - 16.0 mV (2.29%)
      - 76%
      - 5.0 mV
-     - release-11
+     - release-13
 
 Both worst nodes lie at the replay buffer's 64x21 (98.8, 59.4 um). If the 3% is to
 hold from the parent's supply down to our cells, the parent's grid may lose no more
@@ -273,7 +270,7 @@ Keep-outs
 
 Signals are routed on M2 to M7 and clocks on M4 to M7, and M5 also carries thin
 supply straps. M8 and M9 hold the supply mesh. Sign-off found no wire on M1 and
-none above M7 (run release-11). The parent must not route over the block on M1 to
+none above M7 (run release-13). The parent must not route over the block on M1 to
 M7. On M8 and M9 it may use the gaps between our straps (4.2 um between
 neighbouring straps) for its own signals, as long as its supply still reaches
 every M9 strap as described above.
@@ -293,7 +290,7 @@ Clocks
      - 1.125 GHz
      - From the SoC PLL. The tl_* ports are timed with 0.360 ns of input and
        output delay against core_clk at our registers' mean arrival, which is
-       277.6 ps after the pin at SS and 167.8 ps at FF (run release-11, sign-off's
+       274.4 ps after the pin at SS and 171.6 ps at FF (run release-13, sign-off's
        clock check). The transaction layer's registers must see core_clk with the
        same insertion.
    * - rx_clk
@@ -301,14 +298,14 @@ Clocks
      - 1.0 GHz, asynchronous to core_clk
      - Forwarded by the PHY. The RX lanes and rx_valid must be stable from 450 ps
        before to 300 ps after each rising edge at our pins. rx_clk reaches the
-       capture registers 97.7 to 109.8 ps after its pin at SS and 56.3 to 67.2 ps
-       at FF (run release-11, lane report).
+       capture registers 97.4 to 107.0 ps after its pin at SS and 56.2 to 65.2 ps
+       at FF (run release-13, lane report).
    * - tx_clk
      - south 259
      - output, 1.125 GHz
      - Generated from core_clk, inverted and delayed by about 180 ps at SS. It
-       rises at its pin 535.3 ps after core_clk falls at its own pin at SS, and
-       288.5 ps after at FF (run release-11, lane report).
+       rises at its pin 557.2 ps after core_clk falls at its own pin at SS, and
+       309.3 ps after at FF (run release-13, lane report).
    * - hclk
      - north 87
      - 250 MHz, asynchronous
@@ -321,15 +318,15 @@ Clocks
 
 The PHY needs 350 ps of setup and 150 ps of hold against tx_clk at our pins. With
 the clock uncertainty this means that the data at the TX pins, minus tx_clk at
-its pin, must lie between -286 and +67 ps (*cxl_llr plan*, Pin budgets). The lanes
-measured -132.9 to -122.1 ps at SS and -55.5 to -49.0 ps at FF (run release-11,
-lane report), so the PHY must route tx_clk and the lanes matched from our pins to
+its pin, must lie between -286 and +67 ps (*cxl_llr plan*, Pin budgets), or
+between -242 and +26 ps at 1.25 GHz. The lanes measured -143.9 to -132.2 ps at SS
+and -63.9 to -56.5 ps at FF (run release-13, lane report), so the PHY must route tx_clk and the lanes matched from our pins to
 its own.
 
 ``make lane-report`` writes the per-lane tables of both directions at SS and FF
 from the final layout with its extracted parasitics, and they go to the PHY team
 with the layout. The run record *Per-lane skew of the signed layout* holds those
-of run release-11.
+of run release-13.
 
 Resets
 ------
@@ -348,7 +345,7 @@ Resets
    * - hresetn
      - north 88
      - 12 ns
-     - the AHB side and the handshake of the register bridge
+     - the AHB side and the handshake of the register bridge, and TX_CADENCE
    * - rx_rst_n
      - north 91
      - 4 ns
@@ -357,8 +354,10 @@ Resets
 Each reset is asserted asynchronously and released inside the block through its
 own synchronizer (*cxl_llr interface*, Resets). The transaction layer must be
 reset with core_rst_n, because the tracker forgets every outstanding read. The AHB
-master must drive IDLE while hresetn is asserted, and an access within three hclk
-cycles of the release of core_rst_n ends with ERROR.
+master must drive IDLE while hresetn is asserted, and an access sampled at the
+first or second rising hclk edge after core_rst_n rises ends with ERROR. After
+hresetn, TX_CADENCE must be written again before the transmitter sends (see the
+boot order above).
 
 Scan
 ----
@@ -367,13 +366,13 @@ scan_mode selects scan_clk at the roots of the core, receive and AHB clock trees
 and bypasses the reset synchronizers, whose flops stay outside the chains.
 scan_en shifts the chains and opens every clock gate. The RTL ties scan_out to 0
 and the chains are stitched in the layout, so test patterns must be made from the
-final netlist of run release-12.
+final netlist of run release-13.
 
 The chain lengths come from the chain report of the stitching step of run
-release-12 (``scripts/scan_chains.py`` reads it from the log of global placement).
+release-13 (``scripts/scan_chains.py`` reads it from the log of global placement).
 The scan flops shift through QN, so a chain of odd length delivers its data
 inverted at scan_out. The scan shift check ran every chain on the final netlist of
-run release-12 and found the lengths and polarities below.
+run release-13 and found the lengths and polarities below.
 
 .. list-table::
    :header-rows: 1
@@ -390,49 +389,34 @@ run release-12 and found the lengths and polarities below.
      - hclk
      - 62
      - true
-   * - 2 to 5
+   * - 2
      - core_clk
-     - 846, 846, 846, 854
+     - 848
      - true
-   * - 6
+   * - 3
      - core_clk
-     - 847
+     - 849
      - inverted
-   * - 7
+   * - 4, 5
      - core_clk
-     - 846
+     - 856, 850
      - true
-   * - 8
+   * - 6 to 15
      - core_clk
-     - 847
-     - inverted
-   * - 9 to 11
-     - core_clk
-     - 846 each
-     - true
-   * - 12
-     - core_clk
-     - 847
-     - inverted
-   * - 13, 14
-     - core_clk
-     - 846 each
-     - true
-   * - 15
-     - core_clk
-     - 847
+     - 849 each
      - inverted
 
-That is 12,203 scan flops, the 47 spare flops among them. Shift timing at 200 MHz
-was signed off on run release-12 with +1,930.4 ps of setup at SS and +5.1 ps of
+That is 12,240 scan flops, the 47 spare flops among them. Shift timing at 200 MHz
+was signed off on run release-13 with +1,822.8 ps of setup at SS and +4.8 ps of
 hold at FF.
 
 Power
 -----
 
-Sign-off's power check of run release-11 took the activity of the sustained
-workload (bench ``test=workload``, 418.4 received and 418.2 transmitted flits per
-1000 core cycles) in mode func at the typical corner.
+Sign-off's power check of run release-13 took the activity of the sustained
+workload (bench ``test=workload`` at 0.8889 ns and a cadence of 8 of 9, 418.2
+received and 418.2 transmitted flits per 1000 core cycles) in mode func at the
+typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -442,19 +426,19 @@ workload (bench ``test=workload``, 418.4 received and 418.2 transmitted flits pe
      - run
    * - macros
      - 55.2
-     - release-11
+     - release-13
    * - sequential cells
      - 11.1
-     - release-11
+     - release-13
    * - combinational cells
      - 8.1
-     - release-11
+     - release-13
    * - clock network
-     - 4.9
-     - release-11
+     - 4.8
+     - release-13
    * - total
      - 79.2
-     - release-11
+     - release-13
 
 The macros are the ASAP7 fake RAMs and register files, which have typical Liberty
 views only. Their 55.2 mW are 39.8 mW from those views and the 15.4 mW that the
@@ -462,15 +446,16 @@ specification gives them on top (4.0 mW for each 64x256, 0.6 mW for the 64x21,
 2.0 mW for the 128x64 and 1.2 mW for each 64x64). The total power and the static
 drop are therefore estimates. The same typical views stand in at SS and FF, so the
 timing of every path through a macro is an estimate too, and so are the macros'
-clock pin arrivals. The worst setup path at SS (+72.3 ps, run release-11) runs
-from tl_rsp_data into the packer's response buffer and touches no macro. The activity comes from a run without cell delays, so glitch power is
+clock pin arrivals. The worst setup path at SS (+90.8 ps, run release-13) runs
+from the flit assembler into the first stage of the receive CRC and touches no
+macro. The activity comes from a run without cell delays, so glitch power is
 left out.
 
 What was not checked
 --------------------
 
-* The DRC deck ran on 56 of the die's 276 windows in run release-11, and 29,683
-  markers in 12 rules that stock blocks break too were not judged. No further
+* The DRC deck ran on 56 of the die's 276 windows in run release-13, and 29,917
+  markers in 15 rules that stock blocks break too were not judged. No further
   draw was made on this layout, so 220 windows were not checked.
 * The macros are black boxes with their LEF pins only, in DRC and in LVS. ASAP7
   has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and

@@ -246,9 +246,11 @@ Retry latency
 A retry request has a fixed body, and only its acknowledge byte varies, so its CRC
 is a constant plus an 8-input XOR matrix. It therefore enters at the gearbox in
 place of an idle flit that has not started: schedule (1), gearbox (1), launch (1),
-and up to 3 cycles for the end of a flit already on the wire, 6 cycles in all
-against the budget of 8 from the verdict to the first beat. Idle and init flits are
-formed the same way.
+and up to 3 cycles for the end of a flit already on the wire, 6 cycles in all, or
+7 when a low cycle of the transmit cadence falls inside that wait, against the
+budget of 8 from the verdict to the first beat. The bench measured 6 at most with
+a cadence of 8 of 9 and 7 at most with 4 of 5 (runs release-13 and grade-1250).
+Idle and init flits are formed the same way.
 
 Replay round trip
 ^^^^^^^^^^^^^^^^^
@@ -810,6 +812,8 @@ eco/spare_cells.csv lists every spare with its cell and place, written from the
 final layout by scripts/spare_table.py (make spare-table).
 
 Release 1.2.1 made its register change from 16 spare gates and one spare flop
-of the register-file and replay clusters. The edit file ``eco/registers_metal.eco``
-names each spare, pin and net, and the release record of 1.2.1 lists the spares
-that are left.
+of the register-file and replay clusters, on the layout of release 1.2. Release
+1.3 takes that change into the RTL and places all 600 spares again on its own
+layout. The metal-only flow stays ready for the next change: its checks run on
+every release layout with a small planted register change
+(``tests/cases/eco_cadence.patch``) and the edit file it must give.

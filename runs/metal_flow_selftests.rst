@@ -16,6 +16,8 @@ the self-tests.
 The runs below were made on the branch merged with the 1.3 RTL (commit
 8f8ce7d), with the base layout rebuilt by ``make THREADS=4 gds`` after the merge
 (final netlist 56e00906865bc18d, DEF 22207401865d5aa5, as sha256 prefixes).
+The release layout of run release-13 has the same two hashes, and ``make
+eco-checks`` passed there too (6 of 6).
 
 Edits
 -----
@@ -54,9 +56,11 @@ takes an AOI22 and a NAND2 spare:
 
 That is 6 of the 600 spare cells. The expected file is
 ``tests/cases/eco_cadence.eco``. The cone finder now reads a spare table written
-from the layout in use (``build/eco/case/spare_cells.csv``), because the committed
-``eco/spare_cells.csv`` still follows the release 1.2 layout, and all 723 of its
-cells (600 spares and 123 tie cells) sit elsewhere in the 1.3 layout.
+from the layout in use (``build/eco/case/spare_cells.csv``), so that it follows
+whatever layout it runs on. While this change was made, the committed
+``eco/spare_cells.csv`` still followed the release 1.2 layout, whose 723 cells
+(600 spares and 123 tie cells) all sit elsewhere in the 1.3 layout; it has since
+been written again from the release 1.3 layout.
 
 The layout stage touched 22 nets: the 6 new nets, 4 tie nets that spare inputs
 left, 9 nets that gained a spare input as a load, and the old D nets of the three

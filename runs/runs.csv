@@ -55,3 +55,8 @@ signoff-8,sign-off (failed: rebuilt; Liberty views of release 1.1 committed),467
 release-12,sign-off passed (commit 562e85d; --release passed),46745,223.56 x 111.78,51.0,68.5,,,,0,5.1,4 / 4,0,release_1_2.rst
 eco-1,metal-only change on the layout of release 1.2 (sign-off of cxl_llr_eco failed: rebuilt and record; views and figures not yet committed),46745,223.56 x 111.78,51.0,67.1,,,,0,5.3,,0,release_1_2_1.rst
 release-121,sign-off passed for cxl_llr and cxl_llr_eco (commit 43907ee; --release passed on both),46745,223.56 x 111.78,51.0,67.1,,,,0,5.3,4 / 4,0,release_1_2_1.rst
+signoff-9,sign-off of the first layout of the 1.3 RTL (failed: electrical; rx_rst_n without a port buffer),46825,223.56 x 111.78,50.9,80.0,,,,0,2.9,,,release_1_3.rst
+signoff-10,sign-off (failed: record; figures of release 1.2 recorded),46825,223.56 x 111.78,50.9,90.8,,,,0,4.8,10 / 10,0,release_1_3.rst
+release-13,sign-off passed (commit 49b7d19; --release passed),46825,223.56 x 111.78,50.9,90.8,,,,0,4.8,10 / 10,0,release_1_3.rst
+grade-1250,sign-off of cxl_llr_1250 on the release 1.3 layout at 0.800 ns (failed: record only),46825,223.56 x 111.78,50.9,4.9,,,,0,4.8,10 / 10,0,speed_grade_survey.rst
+trial800,trial layout at 0.800 ns to global route (no detailed routing),,223.56 x 111.78,51.1,24.8 (global route estimate),,,,0,7.1 (global route estimate),,,speed_grade_survey.rst

@@ -61,7 +61,7 @@ Runs
      - layout
    * - grade-1250
      - ``signoff run signoff/cxl_llr_1250.toml --out build/signoff/grade_1250``
-     - base, release 1.3 (commit 9aa902e), built with ``make THREADS=4 gds`` and the views and placed files that sign-off reads
+     - base, release 1.3: first on a build of commit 9aa902e, then on the build of run release-13 (commit 49b7d19), whose final netlist and DEF are the same files (sha256 56e00906865bc18d and 22207401865d5aa5); both runs gave the figures below
    * - trial800
      - ``make THREADS=4 grade-trial``, then ``make FLOW_VARIANT=trial800 CORE_CLK_PERIOD=800 grade-activity grade-report`` (also with ``GRADE_SLACK_MAX=60``)
      - trial800 to global routing, built at commit 91fd5a8, whose RTL, flow and constraints are those of 9aa902e
@@ -92,8 +92,11 @@ Sign-off of release 1.3 at 1.25 GHz
 
 Every check of the grade passed on the release 1.3 layout (run grade-1250). The
 one failure is the record, since ``runs/signoff.csv`` has no row for
-cxl_llr_1250 yet. The margin is thin, though. The layout was built for
-0.8889 ns and meets 0.800 ns at SS by 4.9 ps.
+cxl_llr_1250 yet. We do not record it, because the grade is not released in
+1.3: ``tb/pending`` lists ``cxl_llr_1250:record`` as its one open item, so that
+with the pending list in place the verdict is SIGNOFF OPEN. The grade is closed
+in release 2.0. The margin is thin, though. The layout was built for 0.8889 ns
+and meets 0.800 ns at SS by 4.9 ps.
 
 .. list-table:: Release 1.3 base layout at 0.800 ns (run grade-1250)
    :header-rows: 1

@@ -58,7 +58,7 @@ if len({name for name, _, _ in mutants}) != len(mutants):
 # benches of the patched copy
 design_path = os.path.join(args.source, "design.json")
 if not os.path.isfile(design_path):
-    fail(f"no {design_path}, run make eco-source")
+    fail(f"no {design_path} in the copy of the sources")
 with open(design_path) as handle:
     design = json.load(handle)
 
