@@ -37,6 +37,17 @@ Verdicts
    eco_mutants: 33 of 33 mutants caught, the unmutated copy passes    (make rtl-mutants)
    SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels      (--release)
 
+The tag v1.3 stands on a documents commit after 49b7d19. ``signoff run
+signoff/cxl_llr.toml --release`` on the tree of 9a8615f, which differs from it
+only in documents, the recorded figures, ``tb/pending`` and one error message of
+the mutant script, gave SIGNOFF PASS again with the same build (32 passed). A
+first try of that run failed ``faults``: its copies of the project ran out of
+disk space under /var/tmp, with every fault ending as "No space left on device";
+after old build folders were removed it passed. ``signoff run
+signoff/cxl_llr_1250.toml`` on the same tree ended in SIGNOFF OPEN, the record of
+that grade being its one open item. CI's test command passed 7 of 7 on a clean
+clone of 9a8615f, in 11 minutes.
+
 ``frozen`` found no change in the ports, pin shapes, pin order and outline against
 the start cut from the final layout of release 1.0. ``rebuilt`` found the
 committed LEF and both Liberty views equal to those of the build (the LEF is byte
