@@ -6,6 +6,12 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include flow/period.mk
+
+# The build takes the flow's period whatever the environment or the command
+# line says. Sign-off runs without it, since each configuration sets its own.
+override export CORE_CLK_PERIOD := $(FLOW_PERIOD)
+SIGNOFF := env -u CORE_CLK_PERIOD signoff
 
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
@@ -48,7 +54,7 @@ all: place
 # one synthesis serves every variant
 SYNTH_STAMP := $(FLOW_DIR)/stamps/synth.hash
 $(SYNTH_STAMP): FORCE
-	@$(STAMP) $@ design.json $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl tools/tools.mk
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) design.json $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl tools/tools.mk
 
 $(SYNTH_DIR)/synth.done: $(SYNTH_STAMP)
 	rm -f $(SYNTH_NETLIST)
@@ -75,7 +81,7 @@ outline-estimate: $(SYNTH_DIR)/synth.done
 # stage before it, so a change starts the flow again where it matters.
 
 $(STAMPS)/1_synth.hash: $(SYNTH_DIR)/synth.done FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) flow/config.mk
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) flow/config.mk
 
 $(FLOW_VARS): $(STAMPS)/1_synth.hash $(OUTLINE)
 	$(FLOW) vars
@@ -87,31 +93,31 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.hash $(OUTLINE)
 	$(FLOW) do-1_synth
 
 $(STAMPS)/2_1_floorplan.hash: $(OUTLINE) FORCE
-	@$(STAMP) $@ $(OUTLINE) flow/keep_cells.tcl flow/scan_swap.tcl flow/pins.tcl flow/pins/south.txt flow/pins/north.txt
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) $(OUTLINE) flow/keep_cells.tcl flow/scan_swap.tcl flow/pins.tcl flow/pins/south.txt flow/pins/north.txt
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.hash $(RESULTS)/1_synth.odb
 	$(FLOW) do-2_1_floorplan
 
 $(STAMPS)/2_2_floorplan_macro.hash: FORCE
-	@$(STAMP) $@ flow/macros.tcl flow/port_registers.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/macros.tcl flow/port_registers.tcl
 
 $(RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/2_2_floorplan_macro.hash $(RESULTS)/2_1_floorplan.odb
 	$(FLOW) do-2_2_floorplan_macro
 
 $(STAMPS)/2_3_floorplan_tapcell.hash: FORCE
-	@$(STAMP) $@ flow/taps.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/taps.tcl
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/2_3_floorplan_tapcell.hash $(RESULTS)/2_2_floorplan_macro.odb
 	$(FLOW) do-2_3_floorplan_tapcell
 
 $(STAMPS)/2_4_floorplan_pdn.hash: FORCE
-	@$(STAMP) $@ flow/pdn.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/pdn.tcl
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/2_4_floorplan_pdn.hash $(RESULTS)/2_3_floorplan_tapcell.odb
 	$(FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(STAMPS)/3_1_place_gp_skip_io.hash: FORCE
-	@$(STAMP) $@ flow/scan_stitch.tcl flow/spares.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/scan_stitch.tcl flow/spares.tcl
 
 $(RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/3_1_place_gp_skip_io.hash $(RESULTS)/2_floorplan.odb
 	$(FLOW) do-3_1_place_gp_skip_io
@@ -120,7 +126,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
 	$(FLOW) do-3_2_place_iop do-3_3_place_gp
 
 $(STAMPS)/3_5_place_dp.hash: FORCE
-	@$(STAMP) $@ flow/legalize.tcl flow/port_registers.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/legalize.tcl flow/port_registers.tcl
 
 $(RESULTS)/3_place.odb: $(STAMPS)/3_5_place_dp.hash $(RESULTS)/3_3_place_gp.odb
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -143,26 +149,26 @@ place: $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(REPORTS)/3_place_tim
 # Clock tree, routing and the final layout
 
 $(STAMPS)/4_cts.hash: FORCE
-	@$(STAMP) $@ flow/clock_prepare.tcl flow/scan_reorder.tcl flow/clock_finish.tcl flow/modes.tcl flow/parasitics.tcl flow/port_registers.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/clock_prepare.tcl flow/scan_reorder.tcl flow/clock_finish.tcl flow/modes.tcl flow/parasitics.tcl flow/port_registers.tcl
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.hash $(RESULTS)/3_place.odb
 	$(FLOW) do-4_1_cts do-4_cts
 
 $(STAMPS)/5_1_grt.hash: FORCE
-	@$(STAMP) $@ flow/route_prepare.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/route_prepare.tcl
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash $(RESULTS)/4_cts.odb
 	$(FLOW) HOLD_DELAY_CELLS=1 do-5_1_grt
 
 $(STAMPS)/5_2_route.hash: FORCE
-	@$(STAMP) $@ flow/route_check.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/route_check.tcl
 
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_2_route.hash $(RESULTS)/5_1_grt.odb
 	$(FLOW) do-5_2_route do-5_3_fillcell
 
 # Repair on extracted wires, with incremental routing, before the final report
 $(STAMPS)/5_4_eco.hash: FORCE
-	@$(STAMP) $@ flow/eco.tcl $(ROUTED_REPAIR_SCRIPT) flow/modes.tcl flow/parasitics.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/eco.tcl $(ROUTED_REPAIR_SCRIPT) flow/modes.tcl flow/parasitics.tcl
 
 $(RESULTS)/5_route.odb: $(STAMPS)/5_4_eco.hash $(RESULTS)/5_3_fillcell.odb $(FLOW_VARS)
 	$(IN_FLOW) ROUTED_REPAIR_SCRIPT=$(CURDIR)/$(ROUTED_REPAIR_SCRIPT) $(ROUTER) flow/eco.tcl \
@@ -171,7 +177,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/5_4_eco.hash $(RESULTS)/5_3_fillcell.odb $(FLO
 	$(FLOW) do-5_route.sdc
 
 $(STAMPS)/6_final.hash: FORCE
-	@$(STAMP) $@ flow/final_prepare.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/final_prepare.tcl
 
 $(RESULTS)/6_final.def: $(STAMPS)/6_final.hash $(RESULTS)/5_route.odb
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -268,10 +274,10 @@ equiv-place: $(RESULTS)/3_place.def
 	tail -n 1 $(LOGS)/equiv_place.log
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/cxl_llr.toml --early $(RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/cxl_llr.toml --early $(RESULTS)/3_place.def
 
 bench:
-	signoff run signoff/cxl_llr.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	$(SIGNOFF) run signoff/cxl_llr.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Every run of the bench and of the configuration's extra benches, built and
 # run as sign-off does in Verilator and again in the team's simulator. Fails
@@ -327,9 +333,16 @@ model:
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS = $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(CELL_MODELS)
 
-signoff: gds $(addprefix build/views/base/cxl_llr,.lef _SS.lib _FF.lib) $(SIGNOFF_INPUTS)
+# Both grades are signed off on the one layout, each configuration at its
+# own core_clk period.
+SIGNOFF_CONFIGS := cxl_llr cxl_llr_1250
+
+signoff: gds views $(SIGNOFF_INPUTS)
 	@failed=0; \
-	signoff run signoff/cxl_llr.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory sdc-periods || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	$(MAKE) --no-print-directory bench-both || failed=1; \
@@ -337,14 +350,56 @@ signoff: gds $(addprefix build/views/base/cxl_llr,.lef _SS.lib _FF.lib) $(SIGNOF
 	$(MAKE) --no-print-directory rtl-mutants || failed=1; \
 	test $$failed -eq 0
 
-# Our own checks of the routed layout, for what sign-off does not measure
+# The final database's constraints carry the flow's period, and each grade's
+# sign-off run timed core_clk at the period of its design file's first clock,
+# at every corner. So do the hand-off constraints of each grade.
+SDC_PERIOD = python3 scripts/sdc_period.py
+SIGNOFF_DESIGNS := cxl_llr:design.json cxl_llr_1250:design_1250.json
+VIEWS_GRADES := 1125:design.json 1250:design_1250.json
+
+.PHONY: sdc-periods sdc-periods-selftest
+sdc-periods:
+	@failed=0; \
+	$(SDC_PERIOD) --sdc $(RESULTS)/6_final.sdc --unit ps --period $(FLOW_PERIOD) || failed=1; \
+	for entry in $(SIGNOFF_DESIGNS); do \
+	  for corner in SS TT FF; do \
+	    $(SDC_PERIOD) --sdc build/signoff/$${entry%%:*}/timing/func/$$corner/effective.sdc --unit ns \
+	      --design $${entry#*:} || failed=1; \
+	  done; \
+	done; \
+	for entry in $(VIEWS_GRADES); do \
+	  $(SDC_PERIOD) --sdc $(VIEWS)/cxl_llr_func_$${entry%%:*}.sdc --unit ps --design $${entry#*:} || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Each must refuse a final SDC at the other grade's period, a sign-off SDC
+# held to the other grade's design file, and an SDC without core_clk.
+SDC_SELFTEST := build/sdc_periods_selftest
+sdc-periods-selftest:
+	mkdir -p $(SDC_SELFTEST)
+	sed -E '/create_clock -name core_clk/s/-period [0-9.]+/-period 888.9000/' $(RESULTS)/6_final.sdc > $(SDC_SELFTEST)/final.sdc
+	! $(SDC_PERIOD) --sdc $(SDC_SELFTEST)/final.sdc --unit ps --period $(FLOW_PERIOD) > $(SDC_SELFTEST)/final.log
+	grep -q '^FAIL sdc_period: .* clocks core_clk at 888.9 ps, the flow.s period is 800.0 ps' $(SDC_SELFTEST)/final.log
+	! $(SDC_PERIOD) --sdc build/signoff/cxl_llr/timing/func/SS/effective.sdc --unit ns --design design_1250.json \
+	  > $(SDC_SELFTEST)/grade.log
+	grep -q '^FAIL sdc_period: .* clocks core_clk at 888.9 ps, the first clock of design_1250.json is 800.0 ps' $(SDC_SELFTEST)/grade.log
+	grep -v 'create_clock -name core_clk' $(RESULTS)/6_final.sdc > $(SDC_SELFTEST)/none.sdc
+	! $(SDC_PERIOD) --sdc $(SDC_SELFTEST)/none.sdc --unit ps --period $(FLOW_PERIOD) > $(SDC_SELFTEST)/none.log
+	grep -q '^FAIL sdc_period: .* creates no clock core_clk' $(SDC_SELFTEST)/none.log
+	@echo "sdc-periods-selftest: every bad input rejected"
+
+# Our own checks of the routed layout, for what sign-off does not measure.
+# The clock report reads the constraints, so it runs at the period of each
+# grade. The design figures, scan shift, unknown-output run and spare table
+# read no clock period, and one run serves both grades.
 FINAL_CHECKS = CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
   FIGURES_DB=$(RESULTS)/6_final.odb CHECK_NETLIST=$(RESULTS)/6_final.v
 
 own-checks: $(RESULTS)/6_final.def
 	@passed=0; failed=0; \
-	for check in clock-report design-figures scan-shift xcheck spare-table-check; do \
-	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECKS); then passed=$$((passed + 1)); \
+	for check in clock-report:888.9 clock-report:800 design-figures scan-shift xcheck spare-table-check; do \
+	  period=$${check#*:}; [ "$$period" = "$$check" ] && period=$(FLOW_PERIOD); \
+	  if $(MAKE) --no-print-directory $${check%%:*} $(FINAL_CHECKS) CHECK_PERIOD=$$period; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -367,14 +422,20 @@ MACRO_MODELS := $(wildcard tb/macros/*.sv)
 
 .PHONY: clock-report design-figures scan-shift xcheck
 
-# One session for each corner, and both run before the target fails
+# One session for each corner, and both run before the target fails. The
+# constraints take the core_clk period CHECK_PERIOD (ps), the flow's unless
+# told, and the reports go to a folder of that period.
+CHECK_PERIOD ?= $(FLOW_PERIOD)
+CLOCK_CHECKS = $(CHECKS)/clock_$(CHECK_PERIOD)
+
 clock-report: $(CLOCK_DB) $(FLOW_VARS)
-	mkdir -p $(CHECKS)
+	mkdir -p $(CLOCK_CHECKS)
 	failed=0; \
 	for corner in SS FF; do \
-	  ($(IN_FLOW) CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS) \
-	    $(ROUTER) scripts/clock_report.tcl) > $(CHECKS)/clock_$$corner.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|clock_report)' $(CHECKS)/clock_$$corner.log || tail -n 5 $(CHECKS)/clock_$$corner.log; \
+	  ($(IN_FLOW) CORE_CLK_PERIOD=$(CHECK_PERIOD) CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_CORNER=$$corner \
+	    CHECK_REPORTS=$(CLOCK_CHECKS) $(ROUTER) scripts/clock_report.tcl) > $(CLOCK_CHECKS)/clock_$$corner.log 2>&1 || failed=1; \
+	  echo "clock-report at $(CHECK_PERIOD) ps, $$corner:"; \
+	  grep -E '^(PASS|FAIL|clock_report)' $(CLOCK_CHECKS)/clock_$$corner.log || tail -n 5 $(CLOCK_CHECKS)/clock_$$corner.log; \
 	done; \
 	test $$failed -eq 0
 
@@ -522,7 +583,8 @@ VIEW_RESULTS = $(FLOW_DIR)/results/asap7/cxl_llr/$*
 VIEW_VARS = $(FLOW_DIR)/objects/asap7/cxl_llr/$*/vars.sh
 VIEWS_SESSION = source $(VIEW_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
   VIEWS_DB=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb VIEWS_DIR=$(CURDIR)/build/views/$*
-VIEWS_BUILT := $(addprefix $(VIEWS)/cxl_llr,.gds .lef .v _physical.v _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc _shift.sdc)
+VIEWS_BUILT := $(addprefix $(VIEWS)/cxl_llr,.gds .lef .v _physical.v _SS.lib _FF.lib _SS.spef _FF.spef \
+  _func_1125.sdc _shift_1125.sdc _func_1250.sdc _shift_1250.sdc)
 VIEWS_COMMITTED := views/cxl_llr.lef views/cxl_llr_SS.lib views/cxl_llr_FF.lib
 
 .PHONY: views views-commit views-check views-check-selftest
@@ -536,9 +598,6 @@ build/views/%/logs:
 
 build/views/%/cxl_llr.gds: $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.gds | build/views/%/logs
 	cp $< $@
-
-build/views/%/cxl_llr_func.sdc: $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.def | build/views/%/logs
-	cp $(VIEW_RESULTS)/6_final.sdc $@
 
 build/views/%/cxl_llr.lef build/views/%/cxl_llr.v build/views/%/cxl_llr_physical.v: \
     $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.def $(FLOW_DIR)/objects/asap7/cxl_llr/%/vars.sh \
@@ -563,11 +622,16 @@ build/views/%/cxl_llr_FF.lib build/views/%/cxl_llr_FF.spef: $(FLOW_DIR)/results/
     $(FLOW_DIR)/objects/asap7/cxl_llr/%/vars.sh build/views/%/cxl_llr_func_model.sdc flow/views_timing.tcl
 	$(call VIEWS_TIMING,FF)
 
-build/views/%/cxl_llr_shift.sdc: build/views/%/cxl_llr_SS.spef build/views/%/cxl_llr_FF.spef \
-    constraints/cxl_llr_shift.sdc flow/views_sdc.tcl
-	$(VIEWS_SESSION) VIEWS_MODE=shift VIEWS_MODE_SDC=$(CURDIR)/constraints/cxl_llr_shift.sdc \
-	  $(ROUTER) flow/views_sdc.tcl > build/views/$*/logs/sdc_shift.log 2>&1 \
-	  || { tail -n 5 build/views/$*/logs/sdc_shift.log; exit 1; }
+# The constraints of each grade as the final layout is timed, one file for
+# each mode: 1125 at a core_clk period of 888.9 ps, 1250 at 800 ps.
+define VIEWS_SDC_RULE
+build/views/%/cxl_llr_$(1)_$(2).sdc: build/views/%/cxl_llr_SS.spef build/views/%/cxl_llr_FF.spef \
+    constraints/cxl_llr_$(1).sdc flow/views_sdc.tcl
+	$$(VIEWS_SESSION) CORE_CLK_PERIOD=$(3) VIEWS_MODE=$(1) VIEWS_GRADE=$(2) \
+	  VIEWS_MODE_SDC=$$(CURDIR)/constraints/cxl_llr_$(1).sdc $$(ROUTER) flow/views_sdc.tcl \
+	  > build/views/$$*/logs/sdc_$(1)_$(2).log 2>&1 || { tail -n 5 build/views/$$*/logs/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,func shift,$(eval $(call VIEWS_SDC_RULE,$(mode),1125,888.9))$(eval $(call VIEWS_SDC_RULE,$(mode),1250,800)))
 
 views-commit: $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib
 	cp $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib views/
@@ -653,7 +717,7 @@ pin-table-selftest:
 # them. It reads the extracted parasitics of the final layout, because the
 # placement estimates that it falls back on (LANE_SPEF empty) are several
 # picoseconds off on a routed layout.
-LANES_DIR := build/lanes
+LANES_DIR = build/lanes/$(CHECK_PERIOD)
 LANE_DB ?= $(RESULTS)/6_final.odb
 LANE_SPEF ?= $(RESULTS)/6_final.spef
 
@@ -662,7 +726,7 @@ lane-report:
 	failed=0; \
 	for corner in SS FF; do \
 	  rm -f $(LANES_DIR)/clock_$${corner}_{rx,tx}_lanes.txt $(LANES_DIR)/{rx,tx}_lanes_$$corner.txt; \
-	  ($(IN_FLOW) CHECK_DB=$(LANE_DB) CHECK_SPEF=$(LANE_SPEF) CHECK_CORNER=$$corner CHECK_REPORTS=$(LANES_DIR) \
+	  ($(IN_FLOW) CORE_CLK_PERIOD=$(CHECK_PERIOD) CHECK_DB=$(LANE_DB) CHECK_SPEF=$(LANE_SPEF) CHECK_CORNER=$$corner CHECK_REPORTS=$(LANES_DIR) \
 	    $(ROUTER) scripts/clock_report.tcl) > $(LANES_DIR)/lanes_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(FAIL|clock_report)' $(LANES_DIR)/lanes_$$corner.log || tail -n 5 $(LANES_DIR)/lanes_$$corner.log; \
 	  for side in rx tx; do \
@@ -925,7 +989,7 @@ IN_ECO = test -f $(ECO_START_VARS) || { echo "eco: no $(ECO_START_VARS)"; exit 1
 .PHONY: eco-layout eco-wires-check
 
 $(FLOW_DIR)/stamps/$(ECO_VARIANT)/eco_layout.hash: FORCE
-	@$(STAMP) $@ $(ECO_EDITS) flow/eco_apply.tcl flow/eco_route.tcl flow/eco_finish.tcl $(HELD_ROUTE_SCRIPT) \
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) $(ECO_EDITS) flow/eco_apply.tcl flow/eco_route.tcl flow/eco_finish.tcl $(HELD_ROUTE_SCRIPT) \
 	  scripts/eco_def.py flow/final_prepare.tcl
 
 # Edits, held wiring, routing of the touched nets and the splice
@@ -1046,33 +1110,19 @@ eco-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# 1.25 GHz grade
+# Timing and power at the period of either grade
 
-# A trial layout of the grade for the speed grade survey: a synthesis of its
-# own and the flow variant trial800, both with core_clk at 800 ps, taken to
-# global routing. It is a measurement and never a release layout.
-GRADE_PERIOD := 800
-GRADE_VARIANT := trial$(GRADE_PERIOD)
-GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) SYNTH_DIR=build/synth_$(GRADE_PERIOD) \
-  CORE_CLK_PERIOD=$(GRADE_PERIOD)
-
-.PHONY: grade-trial grade-survey grade-activity grade-report grade-selftest
-
-grade-trial:
-	$(GRADE_FLOW) $(FLOW_DIR)/results/asap7/cxl_llr/$(GRADE_VARIANT)/5_1_grt.def
-
-grade-survey:
-	$(GRADE_FLOW) grade-activity grade-report
+.PHONY: grade-activity grade-report grade-selftest
 
 # Setup endpoints by unit and path class, hold, the TX pin window, power and
 # utilization of a saved stage of FLOW_VARIANT at SS, FF and TT, with the
-# core_clk period that CORE_CLK_PERIOD gives the constraints. The endpoints
+# core_clk period GRADE_AT (ps, the flow's period unless told). The endpoints
 # are the failing ones, or those under GRADE_SLACK_MAX ps. Power takes the
 # activity of the workload run on the stage's netlist at that period. Neither
 # target starts the flow, so the base layout is measured at either grade with
 # GRADE_STAGE=6_final.
 GRADE_STAGE ?= 5_1_grt
-GRADE_AT = $(or $(CORE_CLK_PERIOD),888.9)
+GRADE_AT ?= $(FLOW_PERIOD)
 GRADE_ACTIVITY = build/grade/$(FLOW_VARIANT)_$(GRADE_AT)/activity
 GRADE_DIR = build/grade/$(FLOW_VARIANT)_$(GRADE_AT)$(if $(GRADE_SLACK_MAX),_under$(GRADE_SLACK_MAX))
 GRADE_NETLIST = $(RESULTS)/$(GRADE_STAGE).v
@@ -1098,7 +1148,7 @@ grade-report:
 	mkdir -p $(GRADE_DIR)
 	for corner in slow fast typical; do \
 	  saif=$$([ $$corner = typical ] && [ -f $(GRADE_SAIF) ] && echo $(GRADE_SAIF) || true); \
-	  $(IN_FLOW) TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" GRADE_DIR=$(GRADE_DIR) \
+	  $(IN_FLOW) CORE_CLK_PERIOD=$(GRADE_AT) TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" GRADE_DIR=$(GRADE_DIR) \
 	    GRADE_SAIF=$$saif GRADE_SAIF_SCOPE=grade_activity_tb/bench/dut REPORT_STAGE=$(GRADE_STAGE) REPORT_MODE=func \
 	    REPORT_CORNER=$$corner REPORT_PARASITICS=$(GRADE_PARASITICS) REPORT_SDC=$(CURDIR)/$(FLOW_SDC) \
 	    $(ROUTER) scripts/grade_paths.tcl > $(GRADE_DIR)/$(GRADE_STAGE)_$$corner.log 2>&1 \

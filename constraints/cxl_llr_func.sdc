@@ -8,13 +8,14 @@ set_case_analysis 0 [get_ports scan_en]
 
 # clocks
 
-# The core_clk period of the grade, 888.9 ps unless CORE_CLK_PERIOD in the
-# environment gives another (800 for the 1.25 GHz grade). The setup
-# uncertainty of core_clk and tx_clk and the crossing bounds follow it.
-set core_period 888.9
-if {[info exists ::env(CORE_CLK_PERIOD)]} {
-    set core_period $::env(CORE_CLK_PERIOD)
+# The core_clk period of the grade comes from CORE_CLK_PERIOD in the
+# environment (888.9 or 800). There is no default, so that no run can time a
+# grade at the other's period. The setup uncertainty of core_clk and tx_clk
+# and the crossing bounds follow it.
+if {![info exists ::env(CORE_CLK_PERIOD)] || ![string is double -strict $::env(CORE_CLK_PERIOD)]} {
+    error "cxl_llr_func.sdc: CORE_CLK_PERIOD must give the core_clk period in ps"
 }
+set core_period $::env(CORE_CLK_PERIOD)
 set core_setup_uncertainty [expr {round(0.03 * $core_period)}]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

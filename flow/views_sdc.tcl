@@ -1,4 +1,4 @@
-# Constraints of one mode, as the final layout is timed
+# Constraints of one mode and grade, as the final layout is timed
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -13,4 +13,4 @@ read_spef -corner fast $views/cxl_llr_FF.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
-write_sdc -no_timestamp $views/cxl_llr_$::env(VIEWS_MODE).sdc
+write_sdc -no_timestamp $views/cxl_llr_$::env(VIEWS_MODE)_$::env(VIEWS_GRADE).sdc

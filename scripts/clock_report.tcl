@@ -304,6 +304,13 @@ if { [llength $port_registers] == 0 } {
   stop "no register has a path to or from the south strip ports"
 }
 
+# Our own budget around the register mean: 30 ps for core_clk, so that
+# sign-off's 5% of the 0.800 ns period (40 ps) keeps a margin, 40 ps for the
+# other clocks.
+proc port_budget { clock } {
+  return [expr { $clock eq "core_clk" ? 30.0 : 40.0 }]
+}
+
 set worst [dict create]
 set far {}
 foreach cell $port_registers {
@@ -317,14 +324,15 @@ foreach cell $port_registers {
     dict set worst $clock $offset
   }
   dict incr port_count $clock
-  if { abs($offset) > 40.0 } {
+  if { abs($offset) > [port_budget $clock] } {
     lappend far [format "  %-60s %-9s %+6.1f ps" [get_full_name $pin] $clock $offset]
   }
 }
 foreach clock [lsort [dict keys $worst]] {
   set offset [dict get $worst $clock]
-  report [expr { abs($offset) <= 40.0 }] "$clock port registers" \
-    [format "%d registers, farthest %+.1f ps from the mean, limit 40" [dict get $port_count $clock] $offset]
+  set budget [port_budget $clock]
+  report [expr { abs($offset) <= $budget }] "$clock port registers" \
+    [format "%d registers, farthest %+.1f ps from the mean, limit %.0f" [dict get $port_count $clock] $offset $budget]
 }
 foreach line [lrange $far 0 19] {
   puts $line

@@ -15,7 +15,9 @@ max = 27.5
 [[mode]]
 name = "func"
 sdc = ["constraints/cxl_llr_func.sdc"]
+vars = { CORE_CLK_PERIOD = "888.9" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cxl_llr_shift.sdc"]
+vars = { CORE_CLK_PERIOD = "888.9" }
