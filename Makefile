@@ -1085,7 +1085,7 @@ GRADE_TABLE = python3 scripts/grade_table.py $(GRADE_DIR) --stage $(GRADE_STAGE)
 grade-activity: $(CELL_MODELS)
 	test -f $(GRADE_NETLIST) || { echo "grade-activity: no netlist $(GRADE_NETLIST)"; exit 1; }
 	mkdir -p $(GRADE_ACTIVITY)
-	$(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --trace-saif \
+	$(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --trace-saif --trace-underscore \
 	  --x-initial unique --x-assign unique -j $(TOOL_THREADS) --Mdir $(GRADE_ACTIVITY)/model \
 	  --top-module grade_activity_tb -f $(CELL_MODELS) $(MACRO_MODELS) $(filter %_pkg.sv,$(RTL_FILES)) \
 	  $(GRADE_NETLIST) $(GRADE_BENCH_FILES) tests/grade_activity_tb.sv > $(GRADE_ACTIVITY)/model.log 2>&1 \

@@ -363,6 +363,11 @@ find the cause, so we compare the two layouts only by our own method and at the
 same stage. The trial takes 0.5 mW (1.5%) more, which would put it near 25.5 mW
 in sign-off against the goal of 30.6.
 
+The cause was later found in our SAIF, which left out every gate and net with a
+name from synthesis (``runs/power_methods.rst``). With it fixed, the routed base
+layout reads 25.4 mW (11.7, 8.5, 5.2) at 0.800 ns. The global-route figures
+above were not measured again.
+
 Causes and release 2.0
 ----------------------
 

@@ -186,6 +186,35 @@ foreach {name delay} {setup max hold min} {
 
 if { [info exists ::env(GRADE_SAIF)] && $::env(GRADE_SAIF) != "" } {
   read_saif -scope $::env(GRADE_SAIF_SCOPE) $::env(GRADE_SAIF)
+
+  # Pins the SAIF misses get activity propagated through their cones, which
+  # overstates XOR trees by far, so a power figure needs 95% of the pins
+  # annotated, as sign-off does.
+  set annotation_file $out_dir/activity_$tag.txt
+  report_activity_annotation > $annotation_file
+  set channel [open $annotation_file]
+  set pins 0
+  set unannotated ""
+  foreach line [split [read $channel] \n] {
+    if { [regexp {^(\w+)\s+(\d+)$} [string trim $line] -> source count] } {
+      incr pins $count
+      if { $source == "unannotated" } {
+        set unannotated $count
+      }
+    }
+  }
+  close $channel
+  if { $pins == 0 || $unannotated == "" } {
+    puts "FAIL grade_paths: no pin counts in $annotation_file"
+    exit 1
+  }
+  set annotated_pct [expr { 100.0 * ($pins - $unannotated) / $pins }]
+  puts $summary [format "activity_annotated_pct %.1f" $annotated_pct]
+  if { $annotated_pct < 95.0 } {
+    close $summary
+    puts [format "FAIL grade_paths: the SAIF annotates %.1f%% of %d pins, below 95%%" $annotated_pct $pins]
+    exit 1
+  }
   report_power -digits 6 > $out_dir/power_$tag.txt
 }
 close $summary
