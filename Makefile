@@ -342,7 +342,8 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory sdc-periods || failed=1; \
+	$(MAKE) --no-print-directory sdc-periods sdc-periods-selftest || failed=1; \
+	$(MAKE) --no-print-directory views-grades views-grades-selftest || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	$(MAKE) --no-print-directory bench-both || failed=1; \
@@ -584,7 +585,7 @@ VIEW_VARS = $(FLOW_DIR)/objects/asap7/cxl_llr/$*/vars.sh
 VIEWS_SESSION = source $(VIEW_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
   VIEWS_DB=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb VIEWS_DIR=$(CURDIR)/build/views/$*
 VIEWS_BUILT := $(addprefix $(VIEWS)/cxl_llr,.gds .lef .v _physical.v _SS.lib _FF.lib _SS.spef _FF.spef \
-  _func_1125.sdc _shift_1125.sdc _func_1250.sdc _shift_1250.sdc)
+  _func_1125.sdc _shift_1125.sdc _func_1250.sdc _shift_1250.sdc) $(addprefix $(VIEWS)/grade_1125/cxl_llr,_SS.lib _FF.lib)
 VIEWS_COMMITTED := views/cxl_llr.lef views/cxl_llr_SS.lib views/cxl_llr_FF.lib
 
 .PHONY: views views-commit views-check views-check-selftest
@@ -621,6 +622,40 @@ build/views/%/cxl_llr_SS.lib build/views/%/cxl_llr_SS.spef: $(FLOW_DIR)/results/
 build/views/%/cxl_llr_FF.lib build/views/%/cxl_llr_FF.spef: $(FLOW_DIR)/results/asap7/cxl_llr/%/6_final.def \
     $(FLOW_DIR)/objects/asap7/cxl_llr/%/vars.sh build/views/%/cxl_llr_func_model.sdc flow/views_timing.tcl
 	$(call VIEWS_TIMING,FF)
+
+# The timing models are written at the flow's period. Those written again at
+# the 1.125 GHz grade's period must have the same arcs, so that one model
+# serves both grades (make views-grades).
+build/views/%/grade_1125/cxl_llr_SS.lib: build/views/%/cxl_llr_SS.lib
+	mkdir -p $(@D)
+	$(VIEWS_SESSION)/grade_1125 CORE_CLK_PERIOD=888.9 VIEWS_CORNER=SS VIEWS_SDC=$(CURDIR)/build/views/$*/cxl_llr_func_model.sdc \
+	  $(ROUTER) flow/views_timing.tcl > build/views/$*/logs/timing_SS_1125.log 2>&1 \
+	  || { tail -n 5 build/views/$*/logs/timing_SS_1125.log; exit 1; }
+
+build/views/%/grade_1125/cxl_llr_FF.lib: build/views/%/cxl_llr_FF.lib
+	mkdir -p $(@D)
+	$(VIEWS_SESSION)/grade_1125 CORE_CLK_PERIOD=888.9 VIEWS_CORNER=FF VIEWS_SDC=$(CURDIR)/build/views/$*/cxl_llr_func_model.sdc \
+	  $(ROUTER) flow/views_timing.tcl > build/views/$*/logs/timing_FF_1125.log 2>&1 \
+	  || { tail -n 5 build/views/$*/logs/timing_FF_1125.log; exit 1; }
+
+.PHONY: views-grades views-grades-selftest
+views-grades: $(addprefix $(VIEWS)/grade_1125/cxl_llr,_SS.lib _FF.lib)
+	failed=0; \
+	for corner in SS FF; do \
+	  python3 scripts/compare_models.py $(VIEWS)/cxl_llr_$$corner.lib $(VIEWS)/grade_1125/cxl_llr_$$corner.lib \
+	    --period $(FLOW_PERIOD) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The comparison must refuse a model with one delay changed.
+views-grades-selftest: $(VIEWS)/grade_1125/cxl_llr_SS.lib
+	mkdir -p build/views_grades_selftest
+	line=$$(grep -n 'values("[0-9]' $(VIEWS)/grade_1125/cxl_llr_SS.lib | sed -n 100p | cut -d: -f1); \
+	  sed "$${line}s/values(\"/values(\"9/" $(VIEWS)/grade_1125/cxl_llr_SS.lib > build/views_grades_selftest/changed.lib
+	! python3 scripts/compare_models.py $(VIEWS)/cxl_llr_SS.lib build/views_grades_selftest/changed.lib \
+	  --period $(FLOW_PERIOD) > build/views_grades_selftest/changed.log
+	grep -q '^FAIL compare_models: line [0-9]* differs outside a minimum_period' build/views_grades_selftest/changed.log
+	@echo "views-grades-selftest: the changed model rejected"
 
 # The constraints of each grade as the final layout is timed, one file for
 # each mode: 1125 at a core_clk period of 888.9 ps, 1250 at 800 ps.
