@@ -334,13 +334,20 @@ SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS = $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(CELL_MODELS)
 
 # Both grades are signed off on the one layout, each configuration at its
-# own core_clk period.
+# own core_clk period. The two runs go side by side, each with its log under
+# build/, and both finish before the rest starts.
 SIGNOFF_CONFIGS := cxl_llr cxl_llr_1250
 
 signoff: gds views $(SIGNOFF_INPUTS)
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || failed=1; \
+	  $(SIGNOFF) run signoff/$$config.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1 & \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  wait -n || failed=1; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|error)' build/signoff_$$config.log || tail -n 5 build/signoff_$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory sdc-periods sdc-periods-selftest || failed=1; \
 	$(MAKE) --no-print-directory views-grades views-grades-selftest || failed=1; \

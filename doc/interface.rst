@@ -47,7 +47,7 @@ All ports are active high unless the name ends in ``_n``. Buses are little endia
    * - tx_valid
      - out
      - 1
-     - the lanes carry a beat; low in exactly one cycle of every nine
+     - the lanes carry a beat; high in M of every N core cycles, as TX_CADENCE sets
    * - tx_lane0 .. tx_lane7
      - out
      - 32 each
@@ -175,7 +175,7 @@ All ports are active high unless the name ends in ``_n``. Buses are little endia
    * - core_clk, core_rst_n
      - in
      - 1
-     - core clock (1.125 GHz) and its reset
+     - core clock (1.125 GHz or 1.25 GHz, by speed grade) and its reset
    * - rx_rst_n
      - in
      - 1
