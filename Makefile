@@ -57,6 +57,7 @@ $(SYNTH_STAMP): FORCE
 	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) design.json $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl tools/tools.mk
 
 $(SYNTH_DIR)/synth.done: $(SYNTH_STAMP)
+	@echo "synthesis for a core_clk and tx_clk period of $(CORE_CLK_PERIOD) ps"
 	rm -f $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(SYNTH_NETLIST)
 	touch $@

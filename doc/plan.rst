@@ -531,12 +531,16 @@ inside the window at both corners.
 Speed grades
 ------------
 
-One layout is meant to serve two grades of the core clock, so that the parent can
-bin parts at 1.25 GHz on the same outline and pins. Release 1.3 is signed off at
-1.125 GHz and only measured at 1.25 GHz. Each grade has its own design file and
-sign-off configuration, and the functional constraints take the core_clk period
-from one variable (``CORE_CLK_PERIOD``, in ps), from which the crossing bounds and the
-setup uncertainty follow.
+One layout serves two grades of the core clock, so that the parent can bin parts
+at 1.125 or 1.25 GHz on the same outline and pins. From release 2.0 the layout is
+built for the faster grade. The flow's period (``flow/period.mk``, 800 ps for
+core_clk and tx_clk) goes to synthesis, to every stage and to the views, and it is
+part of every stage's stamp, so a new period rebuilds from synthesis and no build
+takes another period from the environment. The functional constraints read the
+period from ``CORE_CLK_PERIOD`` (ps) and stop with an error when it is not set.
+Each sign-off configuration sets its own, 888.9 ps in ``signoff/cxl_llr.toml`` and
+800 ps in ``signoff/cxl_llr_1250.toml``, and the crossing bounds and the setup
+uncertainty follow it.
 
 .. list-table::
    :header-rows: 1
@@ -574,8 +578,17 @@ the PHY's setup and hold stay 350 and 150 ps, while the half period shrinks from
 444 to 400 ps. The cycle bounds (7 from the last beat's read to the verdict, 8 from
 the verdict to the retry request) stay in cycles, which are shorter at 1.25 GHz.
 Skew, insertion, spread, SLVT, drop, layers and outline are the same at both
-grades. How far release 1.3 is from the faster grade is in the run record on the
+grades. How far release 1.3 was from the faster grade is in the run record on the
 speed grade survey.
+
+A layout that meets 800 ps meets 888.9 ps with the longer period to spare, so
+``make signoff`` signs off the one build under both configurations. It also
+checks that the final database's constraints carry 800 ps and that each grade's
+sign-off timed core_clk at the period of its own design file (``make
+sdc-periods``). The hand-off views hold the functional and shift constraints of
+each grade and one timing model per corner. The model is written again at
+888.9 ps, and every arc comes out the same. Only the minimum period differs, by
+the setup uncertainty, and it is met at 800 ps (``make views-grades``).
 
 Floorplan
 ---------
