@@ -389,15 +389,15 @@ sdc-periods-selftest:
 	@echo "sdc-periods-selftest: every bad input rejected"
 
 # Our own checks of the routed layout, for what sign-off does not measure.
-# The clock report reads the constraints, so it runs at the period of each
-# grade. The design figures, scan shift, unknown-output run and spare table
-# read no clock period, and one run serves both grades.
+# The clock and settling reports read the constraints, so they run at the
+# period of each grade. The design figures, scan shift, unknown-output run
+# and spare table read no clock period, and one run serves both grades.
 FINAL_CHECKS = CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
   FIGURES_DB=$(RESULTS)/6_final.odb CHECK_NETLIST=$(RESULTS)/6_final.v
 
 own-checks: $(RESULTS)/6_final.def
 	@passed=0; failed=0; \
-	for check in clock-report:888.9 clock-report:800 design-figures scan-shift xcheck spare-table-check; do \
+	for check in clock-report:888.9 clock-report:800 settling-report:888.9 settling-report:800 design-figures scan-shift xcheck spare-table-check; do \
 	  period=$${check#*:}; [ "$$period" = "$$check" ] && period=$(FLOW_PERIOD); \
 	  if $(MAKE) --no-print-directory $${check%%:*} $(FINAL_CHECKS) CHECK_PERIOD=$$period; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
@@ -469,6 +469,51 @@ xcheck: $(RESULTS)/3_place.def $(CELL_MODELS)
 	  echo "xcheck $$run:"; grep '^xcheck:' $(CHECKS)/xcheck_$$run.log || tail -n 5 $(CHECKS)/xcheck_$$run.log; \
 	done; \
 	test $$failed -eq 0
+
+# Settling time left to each synchronizer's first stage before its second
+# stage samples it, from the final layout with our extraction at SS and FF,
+# with core_clk at CHECK_PERIOD. The list gives every synchronizer with its
+# clock and width, and the report fails where the netlist has not exactly
+# that many first stages, or a first stage has no setup path to its second.
+SETTLING_LIST ?= scripts/synchronizers.txt
+SETTLING_DIR ?= $(CHECKS)/settling_$(CHECK_PERIOD)
+SETTLING_SESSION = $(IN_FLOW) CORE_CLK_PERIOD=$(CHECK_PERIOD) REPORT_STAGE=6_final REPORT_MODE=func \
+  REPORT_PARASITICS=extraction REPORT_SDC=$(CURDIR)/$(FLOW_SDC) SETTLING_LIST=$(abspath $(SETTLING_LIST)) \
+  SETTLING_DIR=$(abspath $(SETTLING_DIR))
+
+.PHONY: settling-report settling-report-selftest
+
+settling-report:
+	test -f $(RESULTS)/6_final.odb || { echo "settling-report: no $(RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(SETTLING_DIR)
+	failed=0; \
+	for corner in slow fast; do \
+	  ($(SETTLING_SESSION) REPORT_CORNER=$$corner $(ROUTER) scripts/settling_time.tcl) \
+	    > $(SETTLING_DIR)/settling_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(FAIL|settling_time)' $(SETTLING_DIR)/settling_$$corner.log || tail -n 5 $(SETTLING_DIR)/settling_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+	@echo "settling-report: $(SETTLING_DIR)/settling_{SS,FF}.txt"
+
+# The report must refuse a list that names a synchronizer the netlist does
+# not have, and one that gives a synchronizer a bit more than it has.
+SETTLING_SELFTEST := $(CHECKS)/settling_selftest
+
+settling-report-selftest:
+	mkdir -p $(SETTLING_SELFTEST)
+	sed 's/^registers\.request_sync /registers.request_synchronizer /' $(SETTLING_LIST) > $(SETTLING_SELFTEST)/renamed.txt
+	sed -E 's/^(elastic_buffer\.write_pointer_sync +data +core_clk +)7$$/\18/' $(SETTLING_LIST) > $(SETTLING_SELFTEST)/wide.txt
+	! cmp -s $(SETTLING_LIST) $(SETTLING_SELFTEST)/renamed.txt
+	! cmp -s $(SETTLING_LIST) $(SETTLING_SELFTEST)/wide.txt
+	for case in renamed wide; do \
+	  if $(MAKE) --no-print-directory settling-report SETTLING_LIST=$(SETTLING_SELFTEST)/$$case.txt \
+	      SETTLING_DIR=$(SETTLING_SELFTEST)/$$case > $(SETTLING_SELFTEST)/$$case.log 2>&1; then \
+	    echo "settling-report-selftest: the $$case list passed"; exit 1; \
+	  fi; \
+	done
+	grep '^FAIL settling_time: registers.request_synchronizer: 0 first stages found, 1 expected' $(SETTLING_SELFTEST)/renamed.log
+	grep '^FAIL settling_time: elastic_buffer.write_pointer_sync: 7 first stages found, 8 expected' $(SETTLING_SELFTEST)/wide.log
+	@echo "settling-report-selftest: every bad input rejected"
 
 # Own checks for the fault entries of the sign-off configuration. Each own-*
 # target runs one check on plain paths, never as prerequisites, so it cannot
