@@ -781,6 +781,38 @@ lane-report:
 	test $$failed -eq 0
 	@echo "lane-report: $(LANES_DIR)/{rx,tx}_lanes_{SS,FF}.txt"
 
+# The committed lane tables of both grades, from the lane report at each
+# grade's core_clk period with the TX window of that grade (period:low:high,
+# ps). LANE_SOURCE names the layout in the file.
+LANE_TABLES := runs/lane_tables.rst
+LANE_WINDOWS := 888.9:-286:67 800:-242:26
+LANE_SOURCE ?= the final layout of the $(FLOW_VARIANT) variant
+LANE_TABLE = python3 scripts/lane_tables.py $(addprefix --window ,$(LANE_WINDOWS))
+
+.PHONY: lane-tables lane-tables-selftest
+
+lane-tables:
+	for window in $(LANE_WINDOWS); do \
+	  $(MAKE) --no-print-directory lane-report CHECK_PERIOD=$${window%%:*}; \
+	done
+	$(LANE_TABLE) --lanes build/lanes --source "$(LANE_SOURCE)" -o $(LANE_TABLES)
+
+# The tables must refuse a TX lane outside its window and a missing table.
+LANES_SELFTEST := build/lanes/selftest
+
+lane-tables-selftest:
+	rm -rf $(LANES_SELFTEST)
+	mkdir -p $(LANES_SELFTEST)
+	for window in $(LANE_WINDOWS); do cp -r build/lanes/$${window%%:*} $(LANES_SELFTEST)/; done
+	awk '$$1 == 3 && NF == 6 { $$4 = "40.0" } { print }' build/lanes/800/tx_lanes_SS.txt > $(LANES_SELFTEST)/800/tx_lanes_SS.txt
+	! $(LANE_TABLE) --lanes $(LANES_SELFTEST) --source selftest -o $(LANES_SELFTEST)/late.rst > $(LANES_SELFTEST)/late.log
+	grep -q '^FAIL lane_tables: TX lanes at SS with core_clk at 800 ps lie from .* to 40.0 ps, outside' $(LANES_SELFTEST)/late.log
+	rm $(LANES_SELFTEST)/888.9/rx_lanes_FF.txt
+	! $(LANE_TABLE) --lanes $(LANES_SELFTEST) --source selftest -o $(LANES_SELFTEST)/missing.rst > $(LANES_SELFTEST)/missing.log
+	grep -q '^FAIL lane_tables: no file .*888.9/rx_lanes_FF.txt' $(LANES_SELFTEST)/missing.log
+	test ! -e $(LANES_SELFTEST)/late.rst && test ! -e $(LANES_SELFTEST)/missing.rst
+	@echo "lane-tables-selftest: every bad input rejected"
+
 # Hold endpoints and hold buffers by class, and the hold slack that each
 # class loses between an estimate stage and the extracted layout, at FF in
 # both modes. It reads saved databases only and never starts the flow.
