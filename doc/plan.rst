@@ -500,6 +500,114 @@ The elastic buffer's data crosses inside its register files, which are written i
 rx_clk and read in core_clk only after the synchronized pointer says the entry is
 full.
 
+A first stage that samples its input as it changes can go metastable, and it has
+until the second stage's setup time at the next edge of the same clock to settle.
+That settling time is the period less the first stage's clock-to-output, the wire
+and gate to the second stage (the synchronous reset in the data synchronizers, an
+inverter in the reset synchronizers) and the second stage's setup, plus the skew
+between the two clock pins after the reconvergence credit. It is timed as the
+setup path between the two stages, with the derates of the constraints, so the
+window is that path's slack plus the setup uncertainty. ``make settling-report``
+measures it on the final layout with our extraction, at SS and FF, with core_clk
+at ``CHECK_PERIOD``, and fails if the netlist does not hold exactly the first
+stages that ``scripts/synchronizers.txt`` lists for each synchronizer.
+
+The table gives the worst bit of each synchronizer on the first 0.800 ns layout,
+built from the inputs of commit 1deeb8f. The layout is the same at both grades, so
+every core_clk window is 88.9 ps shorter at 1.25 GHz, and the rx_clk and hclk
+windows do not change. The shortest is that of the bridge's request toggle, 635.6
+ps at SS at 1.25 GHz, because synthesis put an inverter and an AND gate (49 ps at
+SS) between its stages, where the other synchronizers have one gate (18 to 28
+ps).
+
+.. list-table:: Settling time left to the first stage (ps), make settling-report on the first 0.800 ns layout
+   :header-rows: 1
+
+   * - synchronizer
+     - clock
+     - bits
+     - SS, 1.125 GHz
+     - SS, 1.25 GHz
+     - FF, 1.125 GHz
+     - FF, 1.25 GHz
+   * - elastic_buffer.write_pointer_sync
+     - core_clk
+     - 7
+     - 728.6
+     - 639.7
+     - 813.6
+     - 724.7
+   * - elastic_buffer.read_pointer_sync
+     - rx_clk
+     - 7
+     - 833.6
+     - 833.6
+     - 921.8
+     - 921.8
+   * - registers.request_sync
+     - core_clk
+     - 1
+     - 724.5
+     - 635.6
+     - 809.3
+     - 720.4
+   * - ahb_slave.acknowledge_sync
+     - hclk
+     - 1
+     - 3847.5
+     - 3847.5
+     - 3928.9
+     - 3928.9
+   * - core_reset_sync
+     - core_clk
+     - 1
+     - 758.3
+     - 669.4
+     - 829.6
+     - 740.7
+   * - rx_reset_sync
+     - rx_clk
+     - 1
+     - 861.2
+     - 861.2
+     - 938.6
+     - 938.6
+   * - rx_path_reset_sync
+     - core_clk
+     - 1
+     - 752.8
+     - 663.9
+     - 827.0
+     - 738.1
+   * - ahb_reset_sync
+     - hclk
+     - 1
+     - 3863.1
+     - 3863.1
+     - 3938.8
+     - 3938.8
+   * - bridge_hclk_reset_sync
+     - hclk
+     - 1
+     - 3864.6
+     - 3864.6
+     - 3939.5
+     - 3939.5
+   * - bridge_core_reset_sync
+     - core_clk
+     - 1
+     - 752.2
+     - 663.3
+     - 827.0
+     - 738.1
+   * - cadence_reset_sync
+     - core_clk
+     - 1
+     - 751.7
+     - 662.8
+     - 826.3
+     - 737.4
+
 Pin budgets
 -----------
 
