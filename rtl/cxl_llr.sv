@@ -274,6 +274,7 @@ module cxl_llr
   logic [7:0]  init_sent_ack;
   logic [7:0]  rx_expected;
   logic [7:0]  tx_next_seq;
+  logic        tx_next_seq_parity;
   logic [7:0]  tx_oldest_seq;
   logic        tx_new_commit;
   logic        tx_window_full;
@@ -319,6 +320,7 @@ module cxl_llr
     .init_sent_ack     (init_sent_ack),
     .rx_expected       (rx_expected),
     .tx_next_seq       (tx_next_seq),
+    .tx_next_seq_parity (tx_next_seq_parity),
     .tx_oldest_seq     (tx_oldest_seq),
     .tx_new_commit     (tx_new_commit),
     .tx_window_full    (tx_window_full),
@@ -468,12 +470,15 @@ module cxl_llr
   logic                 pack_valid;
   logic [383:0]         pack_slots;
   logic [5:0]           pack_formats;
+  logic [2:0]           pack_slot_parity;
+  logic                 pack_format_parity;
   logic                 pack_take;
   logic                 gear_credit;
   logic                 rb_write;
   logic                 rb_read;
   logic [5:0]           rb_entry;
   logic [MSG_BITS-1:0]  rb_write_message;
+  logic [3:0]           rb_write_parity;
   logic [MSG_BITS-1:0]  rb_read_message;
   logic                 cfg_inject_parity;
   logic                 inject_parity_done;
@@ -511,6 +516,8 @@ module cxl_llr
     .pack_valid        (pack_valid),
     .pack_slots        (pack_slots),
     .pack_formats      (pack_formats),
+    .pack_slot_parity  (pack_slot_parity),
+    .pack_format_parity (pack_format_parity),
     .pack_take         (pack_take),
     .protocol_error    (protocol_error)
   );
@@ -522,10 +529,13 @@ module cxl_llr
     .pack_valid       (pack_valid),
     .pack_slots       (pack_slots),
     .pack_formats     (pack_formats),
+    .pack_slot_parity (pack_slot_parity),
+    .pack_format_parity (pack_format_parity),
     .pack_take        (pack_take),
     .link_run         (link_run),
     .tx_flush         (tx_flush),
     .tx_next_seq      (tx_next_seq),
+    .tx_next_seq_parity (tx_next_seq_parity),
     .tx_window_full   (tx_window_full),
     .tx_new_commit    (tx_new_commit),
     .replay_active    (replay_active),
@@ -536,6 +546,7 @@ module cxl_llr
     .rb_read          (rb_read),
     .rb_entry         (rb_entry),
     .rb_write_message (rb_write_message),
+    .rb_write_parity  (rb_write_parity),
     .rb_read_message  (rb_read_message),
     .sel_valid        (sel_valid),
     .sel_message      (sel_message)
@@ -548,6 +559,7 @@ module cxl_llr
     .rb_read             (rb_read),
     .rb_entry            (rb_entry),
     .rb_write_message    (rb_write_message),
+    .rb_write_parity     (rb_write_parity),
     .rb_read_message     (rb_read_message),
     .cfg_inject_parity   (cfg_inject_parity),
     .inject_parity_done  (inject_parity_done),

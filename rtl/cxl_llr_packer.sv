@@ -6,7 +6,8 @@
 // the entry's tag and metadata, waits for its verdict, or is dropped with
 // its four data chunks. The slots that survive are packed three to a flit
 // in arrival order, and a flit is offered when it is full or when no slot
-// followed its last one.
+// followed its last one. Each offered slot carries its parity, formed as the
+// slot is loaded, so that the replay buffer writes it without an XOR tree.
 
 module cxl_llr_packer
   import cxl_llr_pkg::*;
@@ -44,6 +45,8 @@ module cxl_llr_packer
   output logic                 pack_valid,
   output logic [383:0]         pack_slots,      // slot 1 in [127:0]
   output logic [5:0]           pack_formats,    // slot 1 in [1:0]
+  output logic [2:0]           pack_slot_parity,  // slot 1 in [0]
+  output logic                 pack_format_parity,
   input  logic                 pack_take,
 
   // event: MemData to an entry that is not valid
@@ -389,7 +392,9 @@ module cxl_llr_packer
     end
   end
 
-  // offered slots, one gated clock per slot
+  // Offered slots, one gated clock per slot. The parity bits sit in the same
+  // banks as the slots they cover and load with them, so they stay right while
+  // a replay holds the offered flit and for flits offered back to back.
   logic pack_load;
 
   assign pack_load = close_full || close_idle;
@@ -398,6 +403,7 @@ module cxl_llr_packer
     logic                 slot_clock;
     logic [SLOT_BITS-1:0] data;
     logic [1:0]           format;
+    logic                 parity;
 
     cxl_llr_clock_gate gate (
       .clock       (core_clk),
@@ -409,10 +415,23 @@ module cxl_llr_packer
     always_ff @(posedge slot_clock) begin
       data <= line_slots[slot];
       format <= line_formats[slot];
+      parity <= ^line_slots[slot];
+    end
+
+    // formats of all three slots, in the header of the flit
+    if (slot == 0) begin : header
+      logic format_parity;
+
+      always_ff @(posedge slot_clock) begin
+        format_parity <= ^line_formats[2:0];
+      end
+
+      assign pack_format_parity = format_parity;
     end
 
     assign pack_slots[SLOT_BITS * slot +: SLOT_BITS] = data;
     assign pack_formats[2 * slot +: 2] = format;
+    assign pack_slot_parity[slot] = parity;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module cxl_llr_replay_buffer
   input  logic                rb_read,
   input  logic [5:0]          rb_entry,
   input  logic [MSG_BITS-1:0] rb_write_message,
+  input  logic [3:0]          rb_write_parity,   // parity of each slot of the message
   output logic [MSG_BITS-1:0] rb_read_message,
 
   // registers
@@ -59,7 +60,9 @@ module cxl_llr_replay_buffer
   logic [532:0]   write_word;
   logic [532:0]   read_word;
 
-  assign write_parity = parity_of(rb_write_message) ^ {inject, {SLOTS{1'b0}}};
+  // The slot parity arrives with the message from registers. Only the ID's
+  // parity, a constant, and the injected error are formed at the write.
+  assign write_parity = {(^rb_write_message[ID_BITS-1:0]) ^ inject, rb_write_parity};
   assign write_word = {write_parity, rb_write_message[ID_BITS-1:0], rb_write_message[MSG_BITS-1:ID_BITS]};
 
   cxl_llr_replay_ram ram (

@@ -50,6 +50,7 @@ module cxl_llr_seq_controller
   // sequence numbers
   output logic [7:0]  rx_expected,      // E
   output logic [7:0]  tx_next_seq,      // T
+  output logic        tx_next_seq_parity,  // parity of T, for the replay buffer
   output logic [7:0]  tx_oldest_seq,    // U
   input  logic        tx_new_commit,
   output logic        tx_window_full,
@@ -265,6 +266,7 @@ module cxl_llr_seq_controller
     if (core_reset || restart) begin
       rx_expected <= 8'd0;
       tx_next_seq <= 8'd0;
+      tx_next_seq_parity <= 1'b0;
       tx_oldest_seq <= 8'd0;
       replay_seq <= 8'd0;
       replay_active <= 1'b0;
@@ -277,6 +279,7 @@ module cxl_llr_seq_controller
         tx_oldest_seq <= crc_ack;
       end
       tx_next_seq <= next_seq_next;
+      tx_next_seq_parity <= ^next_seq_next;
       replay_seq <= replay_seq_next;
       replay_active <= replay_seq_next != next_seq_next;
       tx_window_full <= commit ? remaining == 8'd63 : remaining == 8'd64;

@@ -11,12 +11,15 @@ module cxl_llr_tx_select
   input  logic                pack_valid,
   input  logic [383:0]        pack_slots,
   input  logic [5:0]          pack_formats,
+  input  logic [2:0]          pack_slot_parity,
+  input  logic                pack_format_parity,
   output logic                pack_take,
 
   // sequence controller
   input  logic                link_run,
   input  logic                tx_flush,
   input  logic [7:0]          tx_next_seq,
+  input  logic                tx_next_seq_parity,
   input  logic                tx_window_full,
   output logic                tx_new_commit,
   input  logic                replay_active,
@@ -31,6 +34,7 @@ module cxl_llr_tx_select
   output logic                rb_read,
   output logic [5:0]          rb_entry,
   output logic [MSG_BITS-1:0] rb_write_message,
+  output logic [3:0]          rb_write_parity,   // header in [0], slot 1 in [1]
   input  logic [MSG_BITS-1:0] rb_read_message,
 
   // to the transmit CRC, ack field zero
@@ -92,6 +96,10 @@ module cxl_llr_tx_select
   assign rb_read = replay_issue;
   assign rb_entry = replay_issue ? replay_seq[5:0] : tx_next_seq[5:0];
   assign rb_write_message = {pack_slots, header, ID_PROTOCOL};
+
+  // Only new flits are written, so every slot's parity comes from registers.
+  // The header holds T and the formats, and nothing else that is not zero.
+  assign rb_write_parity = {pack_slot_parity, tx_next_seq_parity ^ pack_format_parity};
 
   // CRC register
   always_ff @(posedge core_clk) begin
