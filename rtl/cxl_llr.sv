@@ -266,6 +266,7 @@ module cxl_llr
   logic        verdict_good;
   logic [7:0]  verdict_seq;
   logic        link_run;
+  logic        link_run_next;
   logic        init_enter;
   logic [7:0]  exchange_number;
   logic [7:0]  partner_number;
@@ -312,6 +313,7 @@ module cxl_llr
     .verdict_good      (verdict_good),
     .verdict_seq       (verdict_seq),
     .link_run          (link_run),
+    .link_run_next     (link_run_next),
     .init_enter        (init_enter),
     .exchange_number   (exchange_number),
     .partner_number    (partner_number),
@@ -509,7 +511,7 @@ module cxl_llr
     .trk_record        (trk_record),
     .trk_free_valid    (trk_free_valid),
     .trk_free_index    (trk_free_index),
-    .link_run          (link_run),
+    .link_run_next     (link_run_next),
     .replay_active     (replay_active),
     .tx_window_full    (tx_window_full),
     .tx_flush          (tx_flush),

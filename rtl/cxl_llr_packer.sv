@@ -36,7 +36,7 @@ module cxl_llr_packer
   output logic [6:0]           trk_free_index,
 
   // sequence controller
-  input  logic                 link_run,
+  input  logic                 link_run_next,
   input  logic                 replay_active,
   input  logic                 tx_window_full,
   input  logic                 tx_flush,
@@ -71,6 +71,19 @@ module cxl_llr_packer
     end
     return slots;
   endfunction
+
+  // Our own copy of the sequence controller's link_run, from the same next
+  // state, so that tl_rsp_ready and the flushes start from a register here.
+  // Synthesis must keep it apart from the controller's register.
+  logic link_run;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      link_run <= 1'b0;
+    end else begin
+      link_run <= link_run_next;
+    end
+  end
 
   logic flush;
 

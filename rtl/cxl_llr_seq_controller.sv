@@ -40,6 +40,7 @@ module cxl_llr_seq_controller
 
   // link state
   output logic        link_run,
+  output logic        link_run_next,    // for the packer's own copy
   output logic        init_enter,       // one cycle, entering INIT from RUN
   output logic [7:0]  exchange_number,  // X
   output logic [7:0]  partner_number,   // Y
@@ -158,14 +159,24 @@ module cxl_llr_seq_controller
   assign enter_run = !link_run && (((confirmed || confirm) && (echo_sent || echo) && !partner_change)
                                    || (confirmed && good && (crc_protocol || is_idle)));
 
+  // The packer loads its copy of link_run from this same next state, so that
+  // its ready flop does not wait for our register across the block.
+  assign link_run_next = (link_run || enter_run) && !restart;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      link_run <= 1'b0;
+    end else begin
+      link_run <= link_run_next;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset || restart) begin
-      link_run <= 1'b0;
       init_flag <= restart;
       confirmed <= 1'b0;
       echo_sent <= 1'b0;
     end else if (enter_run) begin
-      link_run <= 1'b1;
       init_flag <= 1'b0;
       confirmed <= 1'b0;
       echo_sent <= 1'b0;
