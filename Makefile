@@ -1144,3 +1144,48 @@ rtl-mutants: $(CELL_MODELS)
 	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(RTL_MUTANT_CASES) \
 	  --work $(RTL_MUTANTS_DIR)/$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
 	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(RTL_MUTANT_RUNS))
+	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(PACKER_MUTANT_CASES) \
+	  --work $(RTL_MUTANTS_DIR)/packer_$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
+	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(PACKER_MUTANT_RUNS))
+
+# Release 2.0 packer changes: the parity registers of the 64x21 word and the
+# packer's copy of link_run. Their hand-written mutants run with rtl-mutants,
+# through the runs that replay flits, inject parity, reset and bring the link up.
+PACKER_MUTANT_CASES := tests/cases/packer_mutants.txt
+PACKER_MUTANT_RUNS := cxl_llr_tb:+test=crc cxl_llr_tb:+test=registers cxl_llr_tb:+test=resets cxl_llr_tb:+test=init \
+  cxl_llr_tb:+test=workload cxl_llr_tb:+test=backpressure
+
+# Sequential proof of the group of units that holds the old and the new state
+# (sequence controller, packer, transmit select, replay buffer) against the
+# units of release 1.3, with the macro pins as outputs, followed by the wrong
+# versions that it must refute. One PASS or FAIL line each.
+RTL_PROOF_DIR := build/proof
+
+.PHONY: rtl-proofs
+rtl-proofs:
+	mkdir -p $(RTL_PROOF_DIR)
+	python3 scripts/rtl_proof.py --work $(RTL_PROOF_DIR) --jobs 2 --wrong tests/proof/wrong_versions.txt \
+	  2>&1 | tee $(RTL_PROOF_DIR)/proof.log
+
+# The packer's copy of link_run must come out of synthesis as a flop of its
+# own beside the sequence controller's. The self-test renames the copy in a
+# copy of the netlist, as if synthesis had merged it, and must see the check fail.
+LINK_RUN_NETLIST ?= $(SYNTH_NETLIST)
+LINK_RUN_FLOP = '^\s+S?DFF\S*\s+\\$(1)\.link_run\$$'
+
+.PHONY: link-run-copy link-run-copy-selftest
+link-run-copy:
+	@test -s $(LINK_RUN_NETLIST) || { echo "FAIL link-run-copy: no netlist $(LINK_RUN_NETLIST)"; exit 1; }
+	@copies=$$(grep -cE $(call LINK_RUN_FLOP,packer) $(LINK_RUN_NETLIST) || true); \
+	original=$$(grep -cE $(call LINK_RUN_FLOP,seq_controller) $(LINK_RUN_NETLIST) || true); \
+	if [ "$$copies" = 1 ] && [ "$$original" = 1 ]; then \
+	  echo "PASS link-run-copy: packer.link_run and seq_controller.link_run are one flop each in $(LINK_RUN_NETLIST)"; \
+	else \
+	  echo "FAIL link-run-copy: $$copies flops packer.link_run and $$original seq_controller.link_run in $(LINK_RUN_NETLIST)"; exit 1; \
+	fi
+
+link-run-copy-selftest:
+	mkdir -p build/checks/link_run_copy
+	sed 's/\\packer\.link_run\$$/\\packer.merged_link_run$$/' $(SYNTH_NETLIST) > build/checks/link_run_copy/merged.v
+	! $(MAKE) --no-print-directory link-run-copy LINK_RUN_NETLIST=build/checks/link_run_copy/merged.v
+	@echo "link-run-copy-selftest: the netlist without the copy rejected"
