@@ -1167,6 +1167,31 @@ rtl-proofs:
 	python3 scripts/rtl_proof.py --work $(RTL_PROOF_DIR) --jobs 2 --wrong tests/proof/wrong_versions.txt \
 	  2>&1 | tee $(RTL_PROOF_DIR)/proof.log
 
+# Directed bench of the 64x21 parity, on the real block with the locked
+# bench's partner, transaction-layer model and register master: replays of
+# flits written in back-to-back cycles, and parity injection while a replay
+# holds an offered flit, at both core periods.
+PACKER_REPLAY_DIR := build/packer_replay
+PACKER_REPLAY_FILES := tb/cxl_llr_tb_pkg.sv model/cxl_llr_ref.sv tb/cxl_llr_partner.sv tb/cxl_llr_tl_model.sv \
+  tb/cxl_llr_ahb_master.sv tests/packer_replay_tb.sv
+
+.PHONY: packer-replay-bench
+packer-replay-bench: $(CELL_MODELS)
+	mkdir -p $(PACKER_REPLAY_DIR)
+	$(SIM_SIGNOFF) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --build-jobs $(TOOL_THREADS) \
+	  --Mdir $(PACKER_REPLAY_DIR)/obj --top-module packer_replay_tb -o sim -Irtl -Itb -Imodel -f $(CELL_MODELS) \
+	  tb/macros/*.sv $(RTL_FILES) $(PACKER_REPLAY_FILES) > $(PACKER_REPLAY_DIR)/build.log 2>&1
+	@failed=0; \
+	for period in 0.8889 0.800; do \
+	  $(PACKER_REPLAY_DIR)/obj/sim +verilator+seed+1 +period_ns=$$period > $(PACKER_REPLAY_DIR)/run_$$period.log 2>&1 || true; \
+	  grep '^bench:' $(PACKER_REPLAY_DIR)/run_$$period.log || true; \
+	  if [ "$$(grep -v '^- ' $(PACKER_REPLAY_DIR)/run_$$period.log | grep -v '^\s*$$' | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS packer-replay-bench at $$period ns"; \
+	  else echo "FAIL packer-replay-bench at $$period ns, see $(PACKER_REPLAY_DIR)/run_$$period.log"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # The packer's copy of link_run must come out of synthesis as a flop of its
 # own beside the sequence controller's. The self-test renames the copy in a
 # copy of the netlist, as if synthesis had merged it, and must see the check fail.
