@@ -240,6 +240,47 @@ A replay read takes one more cycle (the macro read) than a new flit. The select
 stage issues a flit only when the gearbox has a credit for it, so nothing between
 the select and the gearbox ever stalls.
 
+The packer keeps its own copy of link_run. It is loaded from the sequence
+controller's next state and cleared by core_reset like the controller's register,
+so it holds the same value in every cycle, and tl_rsp_ready and the packer's
+flushes start from a register beside them instead of one across the block.
+Synthesis keeps the two registers apart, and ``make link-run-copy`` counts both in
+the netlist.
+
+Replay buffer parity
+^^^^^^^^^^^^^^^^^^^^
+
+The replay buffer stores a flit's four message slots in the two 64x256 macros and
+its ID with five parity bits in the 64x21: one bit for each 128-bit slot (the
+header is slot 0) and one for the ID. Only new flits are written, and every new
+flit comes from the packer, so the slot parity is formed ahead of the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parity bit
+     - covers
+     - formed
+   * - 0
+     - header: ``T`` and the three slot formats
+     - XOR at the write of two registers: the parity of ``T``, which the sequence
+       controller loads beside ``T`` from its next value, and the parity of the
+       formats, loaded with the offered slots
+   * - 1 to 3
+     - slots 1 to 3
+     - registers loaded with the offered slots
+   * - 4
+     - the ID (a constant)
+     - at the write, where CONTROL bit 0 inverts it once
+
+The packer's parity registers sit in the gated banks of the offered slots and load
+with them (pack_load), so they describe the flit on offer in every cycle. That
+matters in two cases. A flit offered in the cycle after another has taken ``T``
+gets the parity of ``T + 1``, because the controller's register follows ``T``'s
+next value. A flit that waits while a replay runs keeps its parity, however the
+open slots behind it change. A replay read compares all five bits with the data
+read and reports a mismatch in STATUS.
+
 Retry latency
 ^^^^^^^^^^^^^
 
