@@ -42,8 +42,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The macros sit on even rows and the rows stop 1.08 um (four rows) short of
+# them, so a grid halo of 1.08 um ends exactly on the VSS rail below each
+# macro, and the builder then drops that rail's vias to the straps across the
+# macro's width. The bottom halo stops half a row short of that rail instead.
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
-  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+  -voltage_domains CORE -halo {1.08 0.945 1.08 1.08}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
