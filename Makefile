@@ -343,7 +343,7 @@ FINAL_CHECKS = CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spe
 
 own-checks: $(RESULTS)/6_final.def
 	@passed=0; failed=0; \
-	for check in clock-report design-figures scan-shift xcheck spare-table-check; do \
+	for check in clock-report design-figures scan-shift xcheck spare-table-check rail-vias; do \
 	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECKS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
 	done; \
@@ -1144,3 +1144,51 @@ rtl-mutants: $(CELL_MODELS)
 	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(RTL_MUTANT_CASES) \
 	  --work $(RTL_MUTANTS_DIR)/$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
 	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(RTL_MUTANT_RUNS))
+
+# Static drop with the flow's own solver, to set beside sign-off's ir check.
+# DROP_MODE flow takes the final report's inputs (default activity, the SS
+# supply); signoff takes the instance power of a sign-off run, the macro
+# power of the limits file and the typical supply; logic is the same with
+# the macros at zero. Sources are the M9 pins in every mode, as in sign-off.
+DROP_MODE ?= signoff
+DROP_RESULTS ?= $(RESULTS)
+DROP_NAME ?= $(FLOW_VARIANT)
+DROP_SIGNOFF ?= build/signoff/cxl_llr
+DROP_LIMITS ?= signoff/cxl_llr.limits.toml
+DROP_SUPPLY ?= 0.7
+DROP_OUT := build/drop/$(DROP_NAME)_$(DROP_MODE)
+
+.PHONY: drop rail-vias rail-vias-selftest
+drop:
+	test -f $(DROP_RESULTS)/6_final.odb -a -f $(DROP_RESULTS)/6_final.spef -a -f $(FLOW_VARS)
+	rm -rf $(DROP_OUT)
+	mkdir -p $(DROP_OUT)
+	$(if $(filter flow,$(DROP_MODE)),,python3 scripts/drop_power.py $(DROP_SIGNOFF)/power/instances.tsv $(DROP_LIMITS) \
+	  $(DROP_OUT)/power.tsv $(if $(filter logic,$(DROP_MODE)),--logic-only) | tee $(DROP_OUT)/power.txt)
+	($(IN_FLOW) volts=$(if $(filter flow,$(DROP_MODE)),$$VOLTAGE,$(DROP_SUPPLY)) && echo $$volts > $(DROP_OUT)/volts.txt && \
+	  RESULTS_DIR=$(DROP_RESULTS) DROP_FLOW_DIR=flow DROP_OUT=$(DROP_OUT) DROP_VOLTS=$$volts \
+	  DROP_POWER=$(if $(filter flow,$(DROP_MODE)),,$(DROP_OUT)/power.tsv) $(ROUTER) scripts/static_drop.tcl) \
+	  > $(DROP_OUT)/drop.log 2>&1 || { tail -n 5 $(DROP_OUT)/drop.log; exit 1; }
+	python3 scripts/drop_report.py $(DROP_OUT) --volts $$(cat $(DROP_OUT)/volts.txt) --title "$(DROP_NAME) $(DROP_MODE) "
+
+# Every M2 rail must reach a strap within two strap pitches (5.4 um apart per
+# net). A macro's grid halo that ends on a rail leaves that rail unfed.
+RAIL_DB ?= $(RESULTS)/6_final.odb
+RAIL_DIR := build/checks/rail_vias
+
+rail-vias:
+	mkdir -p $(RAIL_DIR)
+	RAIL_DB=$(RAIL_DB) RAIL_STRAP_PITCH=5.4 RAIL_REPORT=$(RAIL_DIR)/report.txt $(ROUTER) scripts/check_rail_vias.tcl \
+	  > $(RAIL_DIR)/check.log 2>&1 || { grep -E '^FAIL' $(RAIL_DIR)/check.log || tail -n 5 $(RAIL_DIR)/check.log; exit 1; }
+	grep -E '^(PASS|VDD|VSS)' $(RAIL_DIR)/check.log
+
+# The check must reject a layout whose rails lost vias and a missing layout
+RAIL_BAD_DB ?= build/flow/results/asap7/cxl_llr/r13/6_final.odb
+
+rail-vias-selftest:
+	test -f $(RAIL_BAD_DB)
+	mkdir -p $(RAIL_DIR)
+	! $(MAKE) --no-print-directory rail-vias RAIL_DB=$(RAIL_BAD_DB) > $(RAIL_DIR)_bad.log 2>&1
+	grep -q '^FAIL VSS rail y 65.880' $(RAIL_DIR)_bad.log
+	! $(MAKE) --no-print-directory rail-vias RAIL_DB=$(RAIL_DIR)/missing.odb > $(RAIL_DIR)_missing.log 2>&1
+	@echo "rail-vias-selftest: both bad inputs rejected"
