@@ -1156,6 +1156,7 @@ DROP_NAME ?= $(FLOW_VARIANT)
 DROP_SIGNOFF ?= build/signoff/cxl_llr
 DROP_LIMITS ?= signoff/cxl_llr.limits.toml
 DROP_SUPPLY ?= 0.7
+DROP_SCALE_MV ?= 20
 DROP_OUT := build/drop/$(DROP_NAME)_$(DROP_MODE)
 
 .PHONY: drop rail-vias rail-vias-selftest
@@ -1169,7 +1170,8 @@ drop:
 	  RESULTS_DIR=$(DROP_RESULTS) DROP_FLOW_DIR=flow DROP_OUT=$(DROP_OUT) DROP_VOLTS=$$volts \
 	  DROP_POWER=$(if $(filter flow,$(DROP_MODE)),,$(DROP_OUT)/power.tsv) $(ROUTER) scripts/static_drop.tcl) \
 	  > $(DROP_OUT)/drop.log 2>&1 || { tail -n 5 $(DROP_OUT)/drop.log; exit 1; }
-	python3 scripts/drop_report.py $(DROP_OUT) --volts $$(cat $(DROP_OUT)/volts.txt) --title "$(DROP_NAME) $(DROP_MODE) "
+	python3 scripts/drop_report.py $(DROP_OUT) --volts $$(cat $(DROP_OUT)/volts.txt) --full-scale-mv $(DROP_SCALE_MV) \
+	  --title "$(DROP_NAME) $(DROP_MODE) "
 
 # Every M2 rail must reach a strap within two strap pitches (5.4 um apart per
 # net). A macro's grid halo that ends on a rail leaves that rail unfed.
