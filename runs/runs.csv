@@ -60,3 +60,5 @@ signoff-10,sign-off (failed: record; figures of release 1.2 recorded),46825,223.
 release-13,sign-off passed (commit 49b7d19; --release passed),46825,223.56 x 111.78,50.9,90.8,,,,0,4.8,10 / 10,0,release_1_3.rst
 grade-1250,sign-off of cxl_llr_1250 on the release 1.3 layout at 0.800 ns (failed: record only),46825,223.56 x 111.78,50.9,4.9,,,,0,4.8,10 / 10,0,speed_grade_survey.rst
 trial800,trial layout at 0.800 ns to global route (no detailed routing),,223.56 x 111.78,51.1,24.8 (global route estimate),,,,0,7.1 (global route estimate),,,speed_grade_survey.rst
+drop-1,sign-off ir/frozen/grid/routing/drc/slack passed (macro grid halo of 0.945 um below the macros),46833,223.56 x 111.78,,38.9,,,,0,8.6,,0,static_drop.rst
+drop-ctl,layout to GDS with the release 1.3 grid at four threads (control for drop-1; no sign-off),46825,223.56 x 111.78,,82.4 (flow after routing),,,,0,,,,static_drop.rst
