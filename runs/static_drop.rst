@@ -270,8 +270,10 @@ build with the release 1.3 grid at the same four threads (run drop-ctl)
 reproduced release 1.3 exactly, with +82.4 ps after routing in the flow
 against +27.1 ps for drop-1. Global placement and resizing are identical in
 drop-1, but the legalizer placed 27,660 of the 47,812 instances differently,
-which suggests that it steers cells away from the new vias on the rails. We
-ran no second build, so the loss may be chance of that one legalization or
+which suggests that it steers cells away from the new vias on the rails. A
+second build with the top halo at 0.945 um as well changed the grid only above
+the 128x64, where there are no rows, and came out the same to the picosecond.
+So we have one sample, and the loss may be chance of that one legalization or
 a cost of the grid.
 
 Supply current
