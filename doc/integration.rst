@@ -271,7 +271,9 @@ speed grade:
      - 3.2 mV
      - static drop record
 
-All worst nodes lie at the replay buffer's 64x21 (98.8, 59.4 um). If the 3% is to
+The layout built at 800 ps with the release 2.0 grid gives the same figures
+at both grades (static drop record, run drop-2). All worst nodes lie at the replay
+buffer's 64x21 (98.8, 59.4 um). If the 3% is to
 hold from the parent's supply down to our cells, the parent's grid may lose no more
 than the rest at our straps.
 

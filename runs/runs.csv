@@ -62,3 +62,4 @@ grade-1250,sign-off of cxl_llr_1250 on the release 1.3 layout at 0.800 ns (faile
 trial800,trial layout at 0.800 ns to global route (no detailed routing),,223.56 x 111.78,51.1,24.8 (global route estimate),,,,0,7.1 (global route estimate),,,speed_grade_survey.rst
 drop-1,sign-off ir/frozen/grid/routing/drc/slack passed (macro grid halo of 0.945 um below the macros),46833,223.56 x 111.78,,38.9,,,,0,8.6,,0,static_drop.rst
 drop-ctl,layout to GDS with the release 1.3 grid at four threads (control for drop-1; no sign-off),46825,223.56 x 111.78,,82.4 (flow after routing),,,,0,,,,static_drop.rst
+drop-2,sign-off 1.25 GHz ir/frozen/grid/routing/slack and 1.125 GHz ir/slack passed (layout at 800 ps with the macro grid halo of 0.945 um below the macros),47444,223.56 x 111.78,,23.8 (1.25 GHz),,,,0,4.3,,,static_drop.rst

@@ -6,7 +6,8 @@ The integration notes of release 1.3 quoted the flow's own static drop as VSS
 figures come from the final report of run signoff-5 (SS, 0.63 V, 51.6 mW of
 the default activity), a layout that is no longer kept. We compared the two
 analyses on the release 1.3 layout (run release-13) and on a rebuild with
-a mended grid (run drop-1).
+a mended grid (run drop-1), and then on the layout built at 800 ps with the
+mended grid (run drop-2).
 
 The two analyses
 ----------------
@@ -276,6 +277,56 @@ the 128x64, where there are no rows, and came out the same to the picosecond.
 So we have one sample, and the loss may be chance of that one legalization or
 a cost of the grid.
 
+The layout built at 800 ps
+--------------------------
+
+Once the layout was built for the 1.25 GHz grade (``flow/period.mk``), we
+built it again with the mended grid (run drop-2, ``make THREADS=4 gds``, 2 min
+52 s). The first 0.800 ns layout, with the old grid, fails ``make rail-vias``
+on the same five rail pieces. Its sign-off run of the 1.25 GHz grade gives the
+figures before the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - first 0.800 ns layout VDD
+     - first 0.800 ns layout VSS
+     - drop-2 VDD
+     - drop-2 VSS
+   * - final report of the flow
+     - 11.0 mV (1.75%)
+     - 14.2 mV (2.26%)
+     - 11.0 mV (1.75%)
+     - 11.5 mV (1.82%)
+   * - flow's solver, sign-off's inputs at 1.25 GHz
+     - 27.5 mV (3.93%)
+     - 28.7 mV (4.11%)
+     - 27.5 mV (3.93%)
+     - 28.7 mV (4.10%)
+   * - flow's solver, logic alone at 1.25 GHz
+     - 9.3 mV
+     - 10.3 mV
+     - 9.2 mV
+     - 7.2 mV
+   * - sign-off ir, 1.25 GHz
+     - 17.2 mV (2.46%)
+     - 17.8 mV (2.54%)
+     - 17.2 mV (2.46%)
+     - 17.8 mV (2.54%)
+   * - sign-off ir, 1.125 GHz
+     - not run
+     - not run
+     - 15.6 mV (2.22%)
+     - 16.0 mV (2.29%)
+
+In drop-2, sign-off's frozen, grid, routing, ir and slack checks passed at
+1.25 GHz, and ir and slack at 1.125 GHz. Setup at SS is +23.8 ps at 1.25 GHz
+(+30.5 ps on the first 0.800 ns layout) and +102.6 ps at 1.125 GHz, and hold
+is +4.3 ps (+7.0 ps). The loss here is 6.7 ps, against 52 ps on drop-1. On
+both layouts the worst setup path runs from a replay RAM's read data into the
+replay parity check (the west 64x256 before, the 64x21 now). The block draws 85.0 and 79.3 mW at the two grades.
+
 Supply current
 --------------
 
@@ -308,11 +359,11 @@ What was not run
 
 * The signoff-5 layout was not rebuilt, so its 3.95% was not analysed again.
 * On drop-1, sign-off ran ir, frozen, grid, routing, drc and slack only, at
-  1.125 GHz. Its LVS, clocks, power, equivalence and the other checks, and
-  the DRC windows beyond the 56, were not run.
-* Whether the setup loss of drop-1 comes from the grid or from the
-  legalization's chance is open. The release 2.0 layout at 0.800 ns must be
-  timed with this grid.
+  1.125 GHz. On drop-2 it ran frozen, grid, routing, ir and slack at 1.25 GHz
+  and ir and slack at 1.125 GHz. The deck, LVS, clocks, power, equivalence,
+  the own checks and the other checks were not run on drop-2.
+* Whether the setup loss (52 ps on drop-1, 6.7 ps on drop-2) comes from the
+  grid or from the legalization's chance is open.
 * Current per strap and current density were not checked. ASAP7 has no
   current limits.
 * Dynamic drop was not analysed.
