@@ -259,13 +259,13 @@ The VSS drop of the logic falls by more than half and is now below VDD's:
 
 Sign-off's figure does not move, because its worst node is the 64x21 on both
 nets. The frozen check passed (ports, pins, pin order and outline unchanged),
-as did grid, routing (no router violation) and the deck on its 56 windows. The final report's VSS figure
-rose by 1 mV at the same XOR. The grid only gained metal there. The rebuild
-has 8 cells more than release 1.3 (46,833 placed), and its default activity
-comes to 42.1 mW against 41.6 mW.
+as did grid, routing (no router violation) and the deck on its 56 windows.
+The final report's VSS figure rose by 1 mV at the same XOR. The grid only
+gained metal there. The rebuild has 8 cells more than release 1.3 (46,833
+placed), and its default activity comes to 42.1 mW against 41.6 mW.
 
-Timing moved more than the grid would explain. Setup at SS fell from +90.8 ps
-(release-13) to +38.9 ps, and hold at FF is +8.6 ps. The worst path now runs
+Timing moved as well. Setup at SS fell from +90.8 ps (release-13) to
++38.9 ps, and hold at FF is +8.6 ps. The worst path now runs
 inside the tracker's logic at (185, 79) um, far from any macro edge. A control
 build with the release 1.3 grid at the same four threads (run drop-ctl)
 reproduced release 1.3 exactly, with +82.4 ps after routing in the flow
@@ -325,7 +325,8 @@ In drop-2, sign-off's frozen, grid, routing, ir and slack checks passed at
 (+30.5 ps on the first 0.800 ns layout) and +102.6 ps at 1.125 GHz, and hold
 is +4.3 ps (+7.0 ps). The loss here is 6.7 ps, against 52 ps on drop-1. On
 both layouts the worst setup path runs from a replay RAM's read data into the
-replay parity check (the west 64x256 before, the 64x21 now). The block draws 85.0 and 79.3 mW at the two grades.
+replay parity check (the west 64x256 before, the 64x21 now). The block draws
+85.0 and 79.3 mW at the two grades.
 
 Supply current
 --------------
