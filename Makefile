@@ -736,6 +736,30 @@ lane-report:
 	test $$failed -eq 0
 	@echo "lane-report: $(LANES_DIR)/{rx,tx}_lanes_{SS,FF}.txt"
 
+# Clock arrivals at the CRC first stages and the banks that launch into
+# them, and the trees of the synchronized resets with the worst paths
+# through them, of a saved stage in both modes at both corners. It reads
+# saved databases only, and PATHS_RESULTS may name a saved copy of a build.
+PATHS_STAGE ?= 5_1_grt
+PATHS_RESULTS ?= $(RESULTS)
+PATHS_DIR ?= build/clock_paths/$(FLOW_VARIANT)_$(PATHS_STAGE)
+PATHS_PARASITICS = $(if $(filter 4_cts,$(PATHS_STAGE)),placement,$(if $(filter 5_1_grt,$(PATHS_STAGE)),global_routing,extraction))
+
+.PHONY: clock-paths
+
+clock-paths:
+	mkdir -p $(PATHS_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(IN_FLOW) RESULTS_DIR=$(CURDIR)/$(PATHS_RESULTS) REPORT_STAGE=$(PATHS_STAGE) REPORT_PARASITICS=$(PATHS_PARASITICS) \
+	      REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/constraints/cxl_llr_$$mode.sdc \
+	      PATHS_DIR=$(CURDIR)/$(PATHS_DIR) $(ROUTER) scripts/clock_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { grep '^FAIL' $(PATHS_DIR)/$${mode}_$$corner.log || tail -n 5 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(PATHS_DIR)/{func,shift}_{slow,fast}.txt > $(PATHS_DIR)/clock_paths.txt
+	cat $(PATHS_DIR)/clock_paths.txt
+
 # Hold endpoints and hold buffers by class, and the hold slack that each
 # class loses between an estimate stage and the extracted layout, at FF in
 # both modes. It reads saved databases only and never starts the flow.
