@@ -126,7 +126,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
 	$(FLOW) do-3_2_place_iop do-3_3_place_gp
 
 $(STAMPS)/3_5_place_dp.hash: FORCE
-	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/legalize.tcl flow/port_registers.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/legalize.tcl flow/reset_trees.tcl flow/port_registers.tcl
 
 $(RESULTS)/3_place.odb: $(STAMPS)/3_5_place_dp.hash $(RESULTS)/3_3_place_gp.odb
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -88,3 +88,6 @@ foreach pattern {scan_enable_leaf_* scan_enable_trunk_*} {
     }
   }
 }
+
+# Synchronized reset trees
+source [file join [file dirname [info script]] reset_trees.tcl]
