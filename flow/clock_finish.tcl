@@ -130,6 +130,40 @@ dict for {inst_name iterms} $pins_by_macro {
 detailed_placement
 estimate_parasitics -placement
 
+# Useful skew at the CRC first stages
+
+# The first stage of either CRC takes an XOR tree of 11 cells from the
+# message or flit bank, and hands its sums on with 200 ps and more to spare.
+# One buffer ahead of its clock pins clocks it about 20 ps (SS) after its
+# launch bank. On the transmit side that is the CLK pin of the stage gate.
+# The receive stage has no gate, so each leaf net gets one buffer for the
+# stage registers it clocks. Hold from the banks into the stages is about
+# 25 ps at FF before the buffer, which leaves it about 12.
+set skew_buffers {}
+lappend skew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins tx_crc.stage_gate.gate/CLK] \
+  -buffer_name tx_crc_stage_skew -net_name tx_crc_stage_skew]
+
+set stage_pins [dict create]
+foreach cell [get_cells rx_crc.stage_*] {
+  if { [get_property $cell is_sequential] } {
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
+    dict lappend stage_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {leaf pins} $stage_pins {
+  set master [expr { [llength $pins] > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L" }]
+  lappend skew_buffers [insert_buffer -buffer_cell $master -load_pins $pins \
+    -buffer_name rx_crc_stage_skew -net_name rx_crc_stage_skew]
+}
+foreach buffer $skew_buffers {
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+puts "clocks: [llength $skew_buffers] buffers clock the CRC first stages late, one of them at the tx_crc stage gate"
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew -digits 1
 report_tns -digits 1
 report_wns -digits 1
