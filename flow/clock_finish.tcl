@@ -134,11 +134,11 @@ estimate_parasitics -placement
 
 # The first stage of either CRC takes an XOR tree of 11 cells from the
 # message or flit bank, and hands its sums on with 200 ps and more to spare.
-# One buffer ahead of its clock pins clocks it about 20 ps (SS) after its
-# launch bank. On the transmit side that is the CLK pin of the stage gate.
-# The receive stage has no gate, so each leaf net gets one buffer for the
-# stage registers it clocks. Hold from the banks into the stages is about
-# 25 ps at FF before the buffer, which leaves it about 12.
+# One buffer ahead of its clock pins clocks it about 30 ps (SS) after the
+# bank. On the transmit side that is the CLK pin of the stage gate. The
+# receive stage has no gate, so each leaf net gets one buffer for the stage
+# registers it clocks. The message is copied into the stage as it is, and
+# its hold at FF falls from about 25 ps to 14.
 set skew_buffers {}
 lappend skew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins tx_crc.stage_gate.gate/CLK] \
   -buffer_name tx_crc_stage_skew -net_name tx_crc_stage_skew]

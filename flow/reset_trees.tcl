@@ -1,18 +1,6 @@
 # Buffer trees of the synchronized resets
 
-# Each synchronized reset leaves its last stage through the scan bypass gate
-# and reaches hundreds of gates. Placement repair buffers such a net as a
-# chain of inverters and small buffers, up to seven deep behind core_reset,
-# whose slow edges set some of the closest paths of the block. Here the
-# repeaters behind the bypass gate are taken out and replaced by a tree of
-# two levels built by location: a leaf buffer for every cluster of nearby
-# loads and a branch buffer for every few leaves. Neither stage nor gate is
-# copied. The tree's nets are dont_touch, because timing repair otherwise
-# chains the buffers again for area, five deep by global routing; its cells
-# stay free for repair to size.
-
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # The flow sources this inside a procedure, so the settings that the
 # procedures below read are global.
@@ -124,6 +112,11 @@ proc reset_tree { root loads prefix inverted } {
   return "2 levels of $index branches and [llength $leaves] leaves"
 }
 
+# Placement repair buffers each reset as a chain of inverters and small
+# buffers behind the scan bypass gate, up to seven deep behind core_reset,
+# and their slow edges set some of the closest paths of the block. The
+# repeaters are taken out and a tree by location takes their place. Neither
+# the last stage nor its gate is copied.
 set ::reset_tree_nets {}
 foreach sync $reset_tree_syncs {
   set stage [$block findInst "$sync.stages\\\[1\\\]\$_DFF_PN1_"]
@@ -191,6 +184,8 @@ foreach sync $reset_tree_syncs {
   }
 }
 
+# Timing repair would chain the buffers again for area, five deep by global
+# routing, so the nets are kept. The cells stay free for repair to size.
 foreach net $::reset_tree_nets {
   $net setDoNotTouch 1
 }
