@@ -189,3 +189,4 @@ foreach sync $reset_tree_syncs {
 foreach net $::reset_tree_nets {
   $net setDoNotTouch 1
 }
+global_connect
