@@ -127,7 +127,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
 	$(FLOW) do-3_2_place_iop do-3_3_place_gp
 
 $(STAMPS)/3_5_place_dp.hash: FORCE
-	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/legalize.tcl flow/port_registers.tcl
+	@$(STAMP) $@ CORE_CLK_PERIOD=$(FLOW_PERIOD) flow/legalize.tcl flow/reset_trees.tcl flow/port_registers.tcl
 
 $(RESULTS)/3_place.odb: $(STAMPS)/3_5_place_dp.hash $(RESULTS)/3_3_place_gp.odb
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -855,6 +855,30 @@ lane-tables-selftest:
 	grep -q '^FAIL lane_tables: no file .*888.9/rx_lanes_FF.txt' $(LANES_SELFTEST)/missing.log
 	test ! -e $(LANES_SELFTEST)/late.rst && test ! -e $(LANES_SELFTEST)/missing.rst
 	@echo "lane-tables-selftest: every bad input rejected"
+
+# Clock arrivals at the CRC first stages and the banks that launch into
+# them, and the trees of the synchronized resets with the worst paths
+# through them, of a saved stage in both modes at both corners. It reads
+# saved databases only, and PATHS_RESULTS may name a saved copy of a build.
+PATHS_STAGE ?= 5_1_grt
+PATHS_RESULTS ?= $(RESULTS)
+PATHS_DIR ?= build/clock_paths/$(FLOW_VARIANT)_$(PATHS_STAGE)
+PATHS_PARASITICS = $(if $(filter 4_cts,$(PATHS_STAGE)),placement,$(if $(filter 5_1_grt,$(PATHS_STAGE)),global_routing,extraction))
+
+.PHONY: clock-paths
+
+clock-paths:
+	mkdir -p $(PATHS_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(IN_FLOW) RESULTS_DIR=$(CURDIR)/$(PATHS_RESULTS) REPORT_STAGE=$(PATHS_STAGE) REPORT_PARASITICS=$(PATHS_PARASITICS) \
+	      REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/constraints/cxl_llr_$$mode.sdc \
+	      PATHS_DIR=$(CURDIR)/$(PATHS_DIR) $(ROUTER) scripts/clock_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { grep '^FAIL' $(PATHS_DIR)/$${mode}_$$corner.log || tail -n 5 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(PATHS_DIR)/{func,shift}_{slow,fast}.txt > $(PATHS_DIR)/clock_paths.txt
+	cat $(PATHS_DIR)/clock_paths.txt
 
 # Hold endpoints and hold buffers by class, and the hold slack that each
 # class loses between an estimate stage and the extracted layout, at FF in
