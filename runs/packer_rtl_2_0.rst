@@ -97,7 +97,18 @@ Wrong versions
 must refute. These are one slot parity inverted, the format parity of slot 1
 alone, the parity of ``T`` from its present value (wrong for flits written back
 to back), the slot parity on the free clock (wrong while a replay holds the
-packer), the link_run copy a cycle late, and the copy without its reset.
+packer), the link_run copy a cycle late, and the copy without its reset. All six
+were refuted, and the whole of ``make rtl-proofs`` took 6 min 24 s:
+
+.. code-block:: text
+
+   PASS rtl_proof wrong version parity_inverted: refuted in 54 s, asserted in frame 7
+   PASS rtl_proof wrong version format_parity_of_slot_one: refuted in 54 s, asserted in frame 7
+   PASS rtl_proof wrong version sequence_parity_from_present: refuted in 76 s, asserted in frame 8
+   PASS rtl_proof wrong version parity_on_free_clock: refuted in 80 s, asserted in frame 8
+   PASS rtl_proof wrong version link_run_copy_late: refuted in 6 s, asserted in frame 2
+   PASS rtl_proof wrong version link_run_copy_without_reset: refuted in 4 s, asserted in frame 1
+   rtl_proof: 8 of 8 passed
 
 Mutants
 -------
@@ -105,7 +116,37 @@ Mutants
 ``tests/cases/packer_mutants.txt`` holds 12 hand-written mutants of the changed
 logic, and ``make rtl-mutants`` runs them after the cadence and bridge mutants,
 through the runs crc, registers, resets, init, workload and backpressure at
-0.8889 ns.
+0.8889 ns. The cadence and bridge mutants were all caught (33 of 33). Of the
+packer mutants the locked bench catches 7 of 12, so ``make rtl-mutants`` fails
+for now.
+
+.. list-table:: Packer mutants (make rtl-mutants, 0.8889 ns)
+   :header-rows: 1
+
+   * - mutant
+     - verdict
+     - note
+   * - slot_parity_inverted, parity_on_free_clock, header_parity_without_sequence, slot_parities_rotated, run_kept_through_restart
+     - caught by crc
+     -
+   * - format_parity_of_slot_one, injection_lost
+     - caught by registers
+     -
+   * - sequence_parity_from_present
+     - survived
+     - no locked run replays flits written back to back. The directed bench
+       catches it in its back-to-back rounds (STATUS reads 0x207), but
+       rtl-mutants does not run that bench yet.
+   * - sequence_parity_reset_high
+     - survived, a miss
+     - the register takes the parity of ``T``'s next value in every cycle after
+       the reset, and no write can come in that first cycle, so no output
+       changes
+   * - link_run_copy_late, link_run_copy_without_reset, link_run_copy_held_in_reset
+     - survived, misses for the bench
+     - they differ only in the cycle where the link state changes or a reset
+       starts, where no response is in the packer in any locked run. The
+       proof refutes the first two as wrong versions.
 
 Bench
 -----
