@@ -357,6 +357,8 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory bench-both || failed=1; \
 	$(MAKE) --no-print-directory bench-both BENCH_DESIGN=design_1250.json BENCH_CONFIG=signoff/cxl_llr_1250.toml || failed=1; \
 	$(MAKE) --no-print-directory rtl-mutants || failed=1; \
+	$(MAKE) --no-print-directory rtl-proofs || failed=1; \
+	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
 	test $$failed -eq 0
 
 # The final database's constraints carry the flow's period, and each grade's
@@ -1354,11 +1356,13 @@ PACKER_MUTANT_RUNS := cxl_llr_tb:+test=crc cxl_llr_tb:+test=registers cxl_llr_tb
 # units of release 1.3, with the macro pins as outputs, followed by the wrong
 # versions that it must refute. One PASS or FAIL line each.
 RTL_PROOF_DIR := build/proof
+# release 1.3 (tag v1.3), by commit, so that a clone without tags can run it
+RTL_PROOF_REFERENCE := 9f2a4b7
 
 .PHONY: rtl-proofs
 rtl-proofs:
 	mkdir -p $(RTL_PROOF_DIR)
-	python3 scripts/rtl_proof.py --work $(RTL_PROOF_DIR) --jobs 2 --wrong tests/proof/wrong_versions.txt \
+	python3 scripts/rtl_proof.py --work $(RTL_PROOF_DIR) --jobs 2 --tag $(RTL_PROOF_REFERENCE) --wrong tests/proof/wrong_versions.txt \
 	  2>&1 | tee $(RTL_PROOF_DIR)/proof.log
 
 # Directed bench of the 64x21 parity, on the real block with the locked
