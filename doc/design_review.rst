@@ -395,3 +395,91 @@ utilization of 51.0% leaves about 250 um2 for sizing and duplicated registers:
 release 1.3 is at 50.9% with the new logic (run release-13). TX_CADENCE at word 11
 moves the bridge's last mapped index: the bench's unmapped-address case is at
 0x030 and the hand-written mutants of the decode (last index 10 or 12) are caught.
+
+The section of the plan on 2.0 after the survey of release 1.3 was reviewed in the
+same way, for changes that the locked bench cannot see and for settings that a
+clean build could take from somewhere else. It added rows 40 to 45, and the plan
+was changed as each fix says. Run release-20 is the sign-off of release 2.0 from a
+clean checkout, under both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 40
+     - serious
+     - Copying the last stage of a reset synchronizer per unit lets each copy
+       resolve a metastable first stage on its own, so one unit can leave reset
+       a cycle before another. No bench models that, and a copied stage cannot
+       be shown safe.
+     - The fan-out of the synchronized resets is split by a buffered tree from
+       the one last stage, built after placement. No synchronizer stage is
+       copied.
+     - The locked bench's reset runs at both periods (make bench-both in run
+       release-20). The reset trees' fan-out and their timing in both modes in
+       the run record on the clock and reset trees of release 2.0. The plan's
+       section on clocks, resets and modes.
+   * - 41
+     - serious
+     - The implementation period lived only in the environment, the SDC had a
+       default of 888.9 ps and no stamp held the period, so a clean build could
+       take another period or reuse a netlist made at it, and one hand-off SDC
+       fitted one grade only.
+     - The period is a committed flow setting (800 ps), passed to synthesis,
+       every stage and the views, and part of every stage's stamp. Each sign-off
+       configuration sets its own period, and the functional SDC stops without
+       one. The views hold the constraints of each grade.
+     - The log of run release-20 names the period at synthesis, and make
+       sdc-periods reads 800 ps in the final database's SDC and each grade's
+       period in its sign-off SDC and hand-off SDC, with a self-test.
+   * - 42
+     - serious
+     - A slot-0 parity computed a cycle early from the slot fields stores wrong
+       parity for back-to-back flits, since the sequence number advances at the
+       edge that loads the next flit. A parity register enabled apart from its
+       slots covers values they never took while a replay holds the packer.
+     - Only the packer's own fields are computed a cycle early, in the slot
+       registers' gated banks with their enable. The sequence number's parity
+       comes from its next state, and the injected error stays at the write.
+     - The sequential proof of the packer group against release 1.3, with the
+       stored parity checked at every write (make rtl-proofs). The directed bench
+       of the 64x21 parity (make packer-replay-bench) passes the back-to-back
+       replays and fails three of its ten injection rounds, a bench timing fault
+       listed in the run record on the packer's RTL changes.
+   * - 43
+     - serious
+     - The flow's own static drop read VSS at 3.95% against sign-off's 2.3%,
+       unexplained, and the faster grade draws more current.
+     - Both analyses run with the same power, supply and sources. The cause is a
+       grid fault: a macro grid halo that ended on the VSS rail below every macro
+       left that rail without vias to the straps. The halo now stops short of
+       the rail, inside the frozen pins.
+     - The run record on the static drop (runs drop-1 and drop-2), make
+       rail-vias in our own checks, and sign-off's drop check at both grades in
+       run release-20.
+   * - 44
+     - moderate
+     - Precomputing the tracker's free entries from the valid bits and the takes
+       alone offers an entry freed by a response, a sweep or the late store a
+       cycle later than release 1.3 does.
+     - Used only if the other changes leave the margin short. They did not, so
+       the tracker is unchanged.
+     - Setup at SS at 1.25 GHz in run release-20, at least +25 ps without the
+       change.
+   * - 45
+     - serious
+     - An equivalence check that pairs registers one for one leaves the new and
+       moved state unmatched, so every proof of the RTL changes ends undecided.
+     - Each change is proven by a sequential proof (bounded steps and induction)
+       of the group of units that holds the old and the new state, against
+       release 1.3, from reset with scan_mode low and the macro pins as outputs.
+       The team's equivalence checker did not serve there, so open tools run it.
+     - make rtl-proofs in run release-20 (bounded check, induction and six
+       wrong versions refuted), and the hand-written mutants of make rtl-mutants,
+       of which the survivors are listed in the run record on the packer's RTL
+       changes.

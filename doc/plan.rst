@@ -521,6 +521,14 @@ side alone can never make a phantom transfer. While bridge_hclk_reset is asserte
 and ahb_reset is not, the AHB side answers every access with ERROR, which also ends
 an access that was waiting when core_rst_n arrived.
 
+Each synchronized reset leaves its synchronizer from one last stage, and that one
+flop drives every register it clears. For core_reset, rx_path_reset and rx_reset
+the layout splits that fan-out after placement into a buffered tree of two
+levels, with the loads clustered by place, about 20 to a leaf buffer and 8 leaves
+to a branch (``flow/reset_trees.tcl``). No synchronizer stage is copied, since
+copies could resolve a metastable first stage in different cycles, and every unit
+leaves reset at the same edge.
+
 The minimum reset lengths in the interface document come from the slowest clock
 each reset reaches: core_rst_n and hresetn reach the hclk half of the bridge, and
 three hclk cycles (12 ns) let its synchronizer and handshake clear even if the
