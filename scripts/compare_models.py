@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Compare the timing models of one layout written at the two grades' periods.
 
-Every arc must be the same. Only the minimum_period values of the clock pins
-may differ (the writer adds the period's setup uncertainty to them), and each
-must be met at the faster grade's period.
+Every arc must be the same, to the writer's rounding of 0.01 ps. Only the
+minimum_period values of the clock pins may differ more (the writer adds the
+period's setup uncertainty to them), and each must be met at the faster grade's
+period.
 """
 
 import argparse
@@ -14,6 +15,18 @@ import sys
 def fail(message):
     print(f"FAIL compare_models: {message}")
     sys.exit(1)
+
+
+NUMBER = re.compile(r"-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?")
+ROUNDING = 0.015
+
+
+def rounding_only(left, right):
+    """True where two lines differ only in numbers, each by the last digit."""
+    if NUMBER.sub("#", left) != NUMBER.sub("#", right):
+        return False
+    pairs = zip(NUMBER.findall(left), NUMBER.findall(right))
+    return all(abs(float(a) - float(b)) <= ROUNDING for a, b in pairs)
 
 
 def read(path):
@@ -41,6 +54,7 @@ def main():
     timing_type = None
     minimum_periods = []
     differing = 0
+    rounded = 0
     compared = 0
     # the first line is the writer's comment, which names the run
     for number, (left, right) in enumerate(zip(first[1:], second[1:]), start=2):
@@ -49,6 +63,9 @@ def main():
             timing_type = match.group(1)
         compared += 1
         if left == right:
+            continue
+        if rounding_only(left, right):
+            rounded += 1
             continue
         if timing_type == "minimum_period" and "values" in left and "values" in right:
             differing += 1
@@ -61,8 +78,8 @@ def main():
     if worst is not None and worst > args.period:
         fail(f"a minimum_period of {worst:.1f} ps exceeds {args.period:.1f} ps")
     note = f", minimum_period up to {worst:.1f} ps" if worst is not None else ", no minimum_period differs"
-    print(f"PASS compare_models: {compared} lines compared, {differing} differ, all in minimum_period{note}, "
-          f"within {args.period:.1f} ps")
+    print(f"PASS compare_models: {compared} lines compared, {rounded} differ by rounding alone, "
+          f"{differing} in minimum_period{note}, within {args.period:.1f} ps")
 
 
 if __name__ == "__main__":
