@@ -11,6 +11,7 @@ set ::reset_leaf_master BUFx6f_ASAP7_75t_L
 set ::reset_branch_master BUFx12f_ASAP7_75t_L
 set ::reset_leaf_inverter INVx6_ASAP7_75t_L
 set ::reset_branch_inverter INVx11_ASAP7_75t_L
+set ::reset_root_master BUFx16f_ASAP7_75t_L
 
 proc reset_output_net { inst } {
   foreach iterm [$inst getITerms] {
@@ -182,6 +183,17 @@ foreach sync $reset_tree_syncs {
     set shape [reset_tree $root $inverted_loads ${sync}_inverted_tree 1]
     puts "reset trees: $sync, [llength $inverted_loads] inverted loads on $shape"
   }
+
+  # The bypass gate is a small cell and the branches lie across the core, so
+  # one strong buffer beside the gate drives them.
+  set branch_pins {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend branch_pins $iterm
+    }
+  }
+  reset_buffer $::reset_root_master ${sync}_tree_root $root $branch_pins [$bypass getLocation]
+  puts "reset trees: $sync, [llength $branch_pins] branches behind one root buffer"
 }
 
 # Timing repair would chain the buffers again for area, five deep by global
