@@ -63,3 +63,11 @@ trial800,trial layout at 0.800 ns to global route (no detailed routing),,223.56 
 drop-1,sign-off ir/frozen/grid/routing/drc/slack passed (macro grid halo of 0.945 um below the macros),46833,223.56 x 111.78,,38.9,,,,0,8.6,,0,static_drop.rst
 drop-ctl,layout to GDS with the release 1.3 grid at four threads (control for drop-1; no sign-off),46825,223.56 x 111.78,,82.4 (flow after routing),,,,0,,,,static_drop.rst
 drop-2,sign-off 1.25 GHz ir/frozen/grid/routing/slack and 1.125 GHz ir/slack passed (layout at 800 ps with the macro grid halo of 0.945 um below the macros),47444,223.56 x 111.78,,23.8 (1.25 GHz),,,,0,4.3,,,static_drop.rst
+flow-800,final layout at 0.800 ns (commit 1deeb8f),47186,223.56 x 111.78,51.1,28.2 (flow extraction),377.5,499.7,100.6,0,7.2 (flow extraction),7 / 7,0,clock_and_resets_2_0.rst
+resets-1,final layout (reset trees left to repair),47168,223.56 x 111.78,,15.2 (flow extraction),421.1,485.9,96.3,0,6.9 (flow extraction),,0,clock_and_resets_2_0.rst
+skew-1,final layout (reset trees left to repair; CRC first stages clocked late),47102,223.56 x 111.78,,41.8 (flow extraction),408.7,500.2,95.6,0,6.5 (flow extraction),7 / 7,0,clock_and_resets_2_0.rst
+trees-1,final layout (reset trees kept; CRC first stages clocked late),47041,223.56 x 111.78,51.1,48.9 (flow extraction),404.3,531.4,98.4,0,4.0 (flow extraction),7 / 7,0,clock_and_resets_2_0.rst
+final-1,final layout (commit 672f518; reset trees kept; CRC first stages clocked late),47055,223.56 x 111.78,,26.4 (flow extraction),403.7,531.1,96.8,0,3.7 (flow extraction),18 / 19,0,clock_and_resets_2_0.rst
+final-2,final layout (commit c430999; three more registers clocked late),47041,223.56 x 111.78,51.1,44.8 (flow extraction),395.4,481.5,95.7,0,4.8 (flow extraction),5 / 5,0,clock_and_resets_2_0.rst
+t1250-final2,sign-off slice of cxl_llr_1250 (--only timing) on final-2,47041,223.56 x 111.78,51.1,52.1,,,,0,6.4,5 / 5,,clock_and_resets_2_0.rst
+t1125-final2,sign-off slice of cxl_llr (--only timing) on final-2,47041,223.56 x 111.78,51.1,138.0,,,,0,6.4,5 / 5,,clock_and_resets_2_0.rst
