@@ -502,3 +502,18 @@ the RTL, scan shift and the unknown-output run were not run on the new
 layout, the views were not written again, and the bench was not run. The
 placement seed was not varied, so each run's figures carry the noise shown
 above.
+
+In release 2.0
+--------------
+
+The release layout keeps the reset trees and the late clocks of the CRC first
+stages (commit 672f518), and leaves out the late clocks of the three single
+registers of final-2 (commit c430999), which came after the release's flow was
+frozen. Its whole sign-off then failed the electrical check on the root net of
+core_reset's tree: the scan bypass gate, an OAI22x1, drove the six branch cells
+across the core with 0.48 ns of slew at SS against 0.32 ns and 46.6 fF against
+46.1 fF. A BUFx16f beside the gate now drives the branches
+(``flow/reset_trees.tcl``). Sign-off's electrical and slack checks then passed
+at both grades, with +36.5 ps of setup at SS at 1.25 GHz, +98.8 ps at
+1.125 GHz and +4.2 ps of hold at FF (runs el1250-c and el1125-c, commit
+60cdc17). The release record gives the figures of the released layout.
