@@ -8,11 +8,55 @@ The behaviour at the ports, and the rules that the transaction layer must keep,
 are specified in *cxl_llr interface* (Ports, Transaction-layer ports), and the
 budgets at the pins in *cxl_llr plan* (Pin budgets).
 
-Every figure names the run that gave it. Run release-13 is the sign-off of
-release 1.3 from a clean checkout of commit 49b7d19, and its final DEF,
-netlist, GDS and the views in ``views/`` are what the parent receives. Figures
-that name run release-121 or earlier are those of the earlier layouts, kept
-where the text compares the releases.
+Every figure names the run that gave it. Run release-20 is the sign-off of
+release 2.0 from a clean checkout of commit 3f92444 under both configurations,
+and its final DEF, netlist, GDS and the views in ``views/`` are what the parent
+receives. Figures that name run release-13 or earlier are those of the earlier
+layouts, kept where the text compares the releases.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is one layout for two speed grades of the core clock. It is built for
+1.25 GHz and signed off at 1.125 GHz and at 1.25 GHz, on the die, core, ports, pins,
+pin order and LEF of release 1.0 (the LEF is byte for byte that of release 1.3).
+The parent bins parts at either clock without changing its own floorplan. The
+boot order of release 1.3 stands, with the TX_CADENCE value of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - core_clk and tx_clk
+     - 0.8889 ns
+     - 0.800 ns
+   * - sign-off configuration and design file
+     - ``signoff/cxl_llr.toml``, ``design.json``
+     - ``signoff/cxl_llr_1250.toml``, ``design_1250.json``
+   * - TX_CADENCE after reset
+     - 0x0908 (8 of 9)
+     - 0x0504 (4 of 5)
+   * - functional and shift constraints
+     - ``cxl_llr_func_1125.sdc``, ``cxl_llr_shift_1125.sdc``
+     - ``cxl_llr_func_1250.sdc``, ``cxl_llr_shift_1250.sdc``
+   * - timing models (SS, FF)
+     - ``views/cxl_llr_SS.lib``, ``views/cxl_llr_FF.lib``
+     - the same files
+   * - abstract
+     - ``views/cxl_llr.lef``
+     - the same file
+   * - power on the workload at TT, supply current per rail at 0.70 V
+     - 80.0 mW, 114 mA (run release-20)
+     - 85.8 mW, 123 mA (run release-20)
+
+``make views`` writes every file of the table into ``build/views/base``. The
+timing models serve both grades. Written again at 888.9 ps, every arc is the
+same to the writer's rounding and only the minimum period of core_clk differs,
+by the setup uncertainty
+(764.4 ps at SS in the committed model, 767.4 ps written at 888.9 ps, both met at
+800 ps), which ``make views-grades`` checks.
 
 Changes in release 1.3
 ----------------------
@@ -56,9 +100,7 @@ end of its current window, so software must write it again. A cadence faster tha
 the PHY accepts (M/N above one beat per nanosecond at the core clock in use) is
 legal for the block and must be avoided by software.
 
-Only the 1.125 GHz grade is signed off in release 1.3. The 1.25 GHz grade has
-its own configuration and was measured on this layout (run record on the speed
-grade survey); it is not signed off.
+Only the 1.125 GHz grade was signed off in release 1.3. Release 2.0 signs off both.
 
 Changes in release 1.2.1
 ------------------------
@@ -234,8 +276,8 @@ M8 straps cross below them at the same pitch (*Layout*, Power grid). The supply 
 0.7 V.
 
 The specification allows a static drop of 3% of the supply (21 mV) on each rail.
-Sign-off measured the block's own share of it on the release 1.3 layout, at each
-speed grade:
+Sign-off measured the block's own share of it on the release 2.0 layout, at each
+speed grade, with the macro powers of that grade:
 
 .. list-table::
    :header-rows: 1
@@ -251,31 +293,30 @@ speed grade:
      - 15.6 mV (2.22%)
      - 74%
      - 5.4 mV
-     - release-13
+     - release-20
    * - 1.125 GHz
      - VSS
      - 16.0 mV (2.29%)
      - 76%
      - 5.0 mV
-     - release-13
+     - release-20
    * - 1.25 GHz
      - VDD
      - 17.2 mV (2.46%)
      - 82%
      - 3.8 mV
-     - static drop record
+     - release-20
    * - 1.25 GHz
      - VSS
      - 17.8 mV (2.54%)
      - 85%
      - 3.2 mV
-     - static drop record
+     - release-20
 
-The layout built at 800 ps with the release 2.0 grid gives the same figures
-at both grades (static drop record, run drop-2). All worst nodes lie at the replay
-buffer's 64x21 (98.8, 59.4 um). If the 3% is to
-hold from the parent's supply down to our cells, the parent's grid may lose no more
-than the rest at our straps.
+The worst nodes lie at the replay buffer's 64x21 (98.8, 59.4 um), whose power
+sets the figure, so the mended VSS rails below the macros (run record on the
+static drop) do not move it. If the 3% is to hold from the parent's supply down
+to our cells, the parent's grid may lose no more than the rest at our straps.
 
 The parent must deliver the block's supply current on each rail:
 
@@ -287,18 +328,18 @@ The parent must deliver the block's supply current on each rail:
      - current per rail at 0.70 V
      - mean per M9 strap, VDD / VSS
    * - 1.125 GHz
-     - 79.2 mW
-     - 113 mA
-     - 5.7 / 5.4 mA
+     - 80.0 mW
+     - 114 mA
+     - 5.8 / 5.5 mA
    * - 1.25 GHz
-     - 84.9 mW
-     - 121 mA
-     - 6.1 / 5.8 mA
+     - 85.8 mW
+     - 123 mA
+     - 6.2 / 5.9 mA
 
 The straps over the macros carry more than the mean.
 
 The analysis is static and takes every M9 strap as an ideal source over its whole
-length, with the 79.2 mW of the sustained workload (see Power) placed on the cells
+length, with the power of the sustained workload at the grade (see Power) placed on the cells
 and macros. The parent must therefore feed every strap along its length. A
 connection at a few points, or only at the strap ends, was not analysed and will
 drop more.
@@ -308,7 +349,7 @@ Keep-outs
 
 Signals are routed on M2 to M7 and clocks on M4 to M7, and M5 also carries thin
 supply straps. M8 and M9 hold the supply mesh. Sign-off found no wire on M1 and
-none above M7 (run release-13). The parent must not route over the block on M1 to
+none above M7 (run release-20). The parent must not route over the block on M1 to
 M7. On M8 and M9 it may use the gaps between our straps (4.2 um between
 neighbouring straps) for its own signals, as long as its supply still reaches
 every M9 strap as described above.
@@ -325,10 +366,10 @@ Clocks
      - at the pins
    * - core_clk
      - north 89
-     - 1.125 GHz
+     - 1.125 GHz or 1.25 GHz, by grade
      - From the SoC PLL. The tl_* ports are timed with 0.360 ns of input and
        output delay against core_clk at our registers' mean arrival, which is
-       274.4 ps after the pin at SS and 171.6 ps at FF (run release-13, sign-off's
+       266.5 ps after the pin at SS and 163.5 ps at FF (run release-20, sign-off's
        clock check). The transaction layer's registers must see core_clk with the
        same insertion.
    * - rx_clk
@@ -336,14 +377,14 @@ Clocks
      - 1.0 GHz, asynchronous to core_clk
      - Forwarded by the PHY. The RX lanes and rx_valid must be stable from 450 ps
        before to 300 ps after each rising edge at our pins. rx_clk reaches the
-       capture registers 97.4 to 107.0 ps after its pin at SS and 56.2 to 65.2 ps
-       at FF (run release-13, lane report).
+       capture registers 98.3 to 109.4 ps after its pin at SS and 56.9 to 66.6 ps
+       at FF (lane tables of the release 2.0 layout).
    * - tx_clk
      - south 259
-     - output, 1.125 GHz
+     - output, at the core_clk frequency
      - Generated from core_clk, inverted and delayed by about 180 ps at SS. It
-       rises at its pin 557.2 ps after core_clk falls at its own pin at SS, and
-       309.3 ps after at FF (run release-13, lane report).
+       rises at its pin 537.5 ps after core_clk falls at its own pin at SS, and
+       290.1 ps after at FF (lane tables of the release 2.0 layout).
    * - hclk
      - north 87
      - 250 MHz, asynchronous
@@ -357,14 +398,14 @@ Clocks
 The PHY needs 350 ps of setup and 150 ps of hold against tx_clk at our pins. With
 the clock uncertainty this means that the data at the TX pins, minus tx_clk at
 its pin, must lie between -286 and +67 ps (*cxl_llr plan*, Pin budgets), or
-between -242 and +26 ps at 1.25 GHz. The lanes measured -143.9 to -132.2 ps at SS
-and -63.9 to -56.5 ps at FF (run release-13, lane report), so the PHY must route tx_clk and the lanes matched from our pins to
+between -242 and +26 ps at 1.25 GHz. The lanes measured -145.1 to -131.8 ps at SS
+and -60.7 to -52.6 ps at FF at either grade (lane tables of the release 2.0 layout), so the PHY must route tx_clk and the lanes matched from our pins to
 its own.
 
 ``make lane-report`` writes the per-lane tables of both directions at SS and FF
 from the final layout with its extracted parasitics, and they go to the PHY team
-with the layout. The run record *Per-lane skew of the signed layout* holds those
-of run release-13.
+with the layout. ``make lane-tables`` writes them at the period of each grade
+into ``runs/lane_tables.rst``, which holds those of the release 2.0 layout.
 
 Resets
 ------
@@ -404,13 +445,13 @@ scan_mode selects scan_clk at the roots of the core, receive and AHB clock trees
 and bypasses the reset synchronizers, whose flops stay outside the chains.
 scan_en shifts the chains and opens every clock gate. The RTL ties scan_out to 0
 and the chains are stitched in the layout, so test patterns must be made from the
-final netlist of run release-13.
+final netlist of run release-20.
 
 The chain lengths come from the chain report of the stitching step of run
-release-13 (``scripts/scan_chains.py`` reads it from the log of global placement).
+release-20 (``scripts/scan_chains.py`` reads it from the log of global placement).
 The scan flops shift through QN, so a chain of odd length delivers its data
 inverted at scan_out. The scan shift check ran every chain on the final netlist of
-run release-13 and found the lengths and polarities below.
+run release-20 and found the lengths and polarities below.
 
 .. list-table::
    :header-rows: 1
@@ -427,73 +468,72 @@ run release-13 and found the lengths and polarities below.
      - hclk
      - 62
      - true
-   * - 2
+   * - 2, 3
      - core_clk
-     - 848
-     - true
-   * - 3
-     - core_clk
-     - 849
+     - 849 each
      - inverted
-   * - 4, 5
+   * - 4, 7, 10, 13, 15
      - core_clk
-     - 856, 850
+     - 850 each
      - true
-   * - 6 to 15
+   * - 5
+     - core_clk
+     - 857
+     - inverted
+   * - 6, 8, 9, 11, 12, 14
      - core_clk
      - 849 each
      - inverted
 
-That is 12,240 scan flops, the 47 spare flops among them. Shift timing at 200 MHz
-was signed off on run release-13 with +1,822.8 ps of setup at SS and +4.8 ps of
+That is 12,246 scan flops, the 47 spare flops among them. Shift timing at 200 MHz
+was signed off on run release-20 with +1,869.3 ps of setup at SS and +4.2 ps of
 hold at FF.
 
 Power
 -----
 
-Sign-off's power check of run release-13 took the activity of the sustained
-workload (bench ``test=workload`` at 0.8889 ns and a cadence of 8 of 9, 418.2
-received and 418.2 transmitted flits per 1000 core cycles) in mode func at the
-typical corner.
+Sign-off's power check of run release-20 took the activity of the sustained
+workload (bench ``test=workload`` at the grade's period and cadence, 418.2 flits
+per 1000 core cycles each way at 1.125 GHz and 376.5 at 1.25 GHz) in mode func at
+the typical corner.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW)
-     - run
+     - 1.125 GHz (mW)
+     - 1.25 GHz (mW)
    * - macros
-     - 55.2
-     - release-13
+     - 55.3
+     - 60.0
    * - sequential cells
      - 11.1
-     - release-13
+     - 11.6
    * - combinational cells
-     - 8.1
-     - release-13
+     - 8.4
+     - 8.5
    * - clock network
-     - 4.8
-     - release-13
+     - 5.3
+     - 5.7
    * - total
-     - 79.2
-     - release-13
+     - 80.0
+     - 85.8
 
 The macros are the ASAP7 fake RAMs and register files, which have typical Liberty
-views only. Their 55.2 mW are 39.8 mW from those views and the 15.4 mW that the
-specification gives them on top (4.0 mW for each 64x256, 0.6 mW for the 64x21,
-2.0 mW for the 128x64 and 1.2 mW for each 64x64). The total power and the static
-drop are therefore estimates. The same typical views stand in at SS and FF, so the
-timing of every path through a macro is an estimate too, and so are the macros'
-clock pin arrivals. The worst setup path at SS (+90.8 ps, run release-13) runs
-from the flit assembler into the first stage of the receive CRC and touches no
-macro. The activity comes from a run without cell delays, so glitch power is
-left out.
+views only. Their power holds the figures of those views and what the
+specification gives them on top at each grade (4.0, 0.6, 2.0 and 1.2 mW for each
+64x256, 64x21, 128x64 and 64x64 at 1.125 GHz, scaled by 1.11 at 1.25 GHz). The
+total power and the static drop are therefore estimates. The same typical views
+stand in at SS and FF, so the timing of every path through a macro is an estimate
+too, and so are the macros' clock pin arrivals. The worst setup path at SS at
+1.25 GHz (+36.5 ps, run release-20) starts at the 64x256 read data. The activity
+comes from a run without cell delays, so glitch power is left out.
 
 What was not checked
 --------------------
 
-* The DRC deck ran on 56 of the die's 276 windows in run release-13, and 29,917
-  markers in 15 rules that stock blocks break too were not judged. No further
+* The DRC deck ran on 56 of the die's 276 windows in run release-20, and 29,302
+  markers in 14 rules that stock blocks break too were not judged. No further
   draw was made on this layout, so 220 windows were not checked.
 * The macros are black boxes with their LEF pins only, in DRC and in LVS. ASAP7
   has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and

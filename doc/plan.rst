@@ -561,15 +561,13 @@ measures it on the final layout with our extraction, at SS and FF, with core_clk
 at ``CHECK_PERIOD``, and fails if the netlist does not hold exactly the first
 stages that ``scripts/synchronizers.txt`` lists for each synchronizer.
 
-The table gives the worst bit of each synchronizer on the first 0.800 ns layout,
-built from the inputs of commit 1deeb8f. The layout is the same at both grades, so
-every core_clk window is 88.9 ps shorter at 1.25 GHz, and the rx_clk and hclk
-windows do not change. The shortest is that of the bridge's request toggle, 635.6
-ps at SS at 1.25 GHz, because synthesis put an inverter and an AND gate (49 ps at
-SS) between its stages, where the other synchronizers have one gate (18 to 28
-ps).
+The table gives the worst bit of each synchronizer on the release 2.0 layout
+(run release-20). The layout is the same at both grades, so every core_clk window
+is 88.9 ps shorter at 1.25 GHz, and the rx_clk and hclk windows do not change. The
+shortest is that of the elastic buffer's write pointer, 604.9 ps at SS at
+1.25 GHz.
 
-.. list-table:: Settling time left to the first stage (ps), make settling-report on the first 0.800 ns layout
+.. list-table:: Settling time left to the first stage (ps), make settling-report in run release-20
    :header-rows: 1
 
    * - synchronizer
@@ -582,80 +580,80 @@ ps).
    * - elastic_buffer.write_pointer_sync
      - core_clk
      - 7
-     - 728.6
-     - 639.7
-     - 813.6
-     - 724.7
+     - 693.8
+     - 604.9
+     - 793.2
+     - 704.3
    * - elastic_buffer.read_pointer_sync
      - rx_clk
      - 7
-     - 833.6
-     - 833.6
-     - 921.8
-     - 921.8
+     - 835.2
+     - 835.2
+     - 922.3
+     - 922.3
    * - registers.request_sync
      - core_clk
      - 1
-     - 724.5
-     - 635.6
-     - 809.3
-     - 720.4
+     - 727.3
+     - 638.4
+     - 812.0
+     - 723.1
    * - ahb_slave.acknowledge_sync
      - hclk
      - 1
-     - 3847.5
-     - 3847.5
-     - 3928.9
-     - 3928.9
+     - 3848.6
+     - 3848.6
+     - 3929.5
+     - 3929.5
    * - core_reset_sync
      - core_clk
      - 1
-     - 758.3
-     - 669.4
-     - 829.6
-     - 740.7
+     - 764.7
+     - 675.8
+     - 831.8
+     - 742.9
    * - rx_reset_sync
      - rx_clk
      - 1
-     - 861.2
-     - 861.2
-     - 938.6
-     - 938.6
+     - 863.0
+     - 863.0
+     - 939.2
+     - 939.2
    * - rx_path_reset_sync
      - core_clk
      - 1
-     - 752.8
-     - 663.9
-     - 827.0
-     - 738.1
+     - 755.8
+     - 666.9
+     - 828.6
+     - 739.7
    * - ahb_reset_sync
      - hclk
      - 1
-     - 3863.1
-     - 3863.1
-     - 3938.8
-     - 3938.8
+     - 3863.4
+     - 3863.4
+     - 3939.7
+     - 3939.7
    * - bridge_hclk_reset_sync
      - hclk
      - 1
-     - 3864.6
-     - 3864.6
-     - 3939.5
-     - 3939.5
+     - 3857.6
+     - 3857.6
+     - 3936.6
+     - 3936.6
    * - bridge_core_reset_sync
      - core_clk
      - 1
-     - 752.2
-     - 663.3
-     - 827.0
-     - 738.1
+     - 754.1
+     - 665.2
+     - 827.9
+     - 739.0
    * - cadence_reset_sync
      - core_clk
      - 1
-     - 751.7
-     - 662.8
-     - 826.3
-     - 737.4
+     - 755.0
+     - 666.1
+     - 828.3
+     - 739.4
 
 Pin budgets
 -----------
