@@ -18,6 +18,7 @@ PROOF = "tests/proof"
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", default="build/proof")
 parser.add_argument("--tag", default="v1.3", help="release whose units are the reference")
+parser.add_argument("--release", default="1.3", help="that release's number, which names its modules")
 parser.add_argument("--bmc-depth", type=int, default=12, help="cycles of the bounded check from reset")
 parser.add_argument("--induction-depth", type=int, default=2, help="cycles of the induction step")
 parser.add_argument("--wrong", help="cases file of wrong versions, each of which must be refuted")
@@ -25,7 +26,7 @@ parser.add_argument("--timeout", type=int, default=3600, help="seconds for each 
 parser.add_argument("--jobs", type=int, default=2)
 args = parser.parse_args()
 
-suffix = "_" + args.tag.lstrip("v").replace(".", "_")
+suffix = "_" + args.release.replace(".", "_")
 results = []
 
 
