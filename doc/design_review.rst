@@ -479,7 +479,7 @@ clean checkout, under both configurations.
        of the group of units that holds the old and the new state, against
        release 1.3, from reset with scan_mode low and the macro pins as outputs.
        The team's equivalence checker did not serve there, so open tools run it.
-     - make rtl-proofs in run release-20 (bounded check, induction and six
-       wrong versions refuted), and the hand-written mutants of make rtl-mutants,
+     - make rtl-proofs on the build of run release-20, run again after a fault
+       of our script (bounded check, induction and six wrong versions refuted), and the hand-written mutants of make rtl-mutants,
        of which the survivors are listed in the run record on the packer's RTL
        changes.

@@ -30,7 +30,7 @@ Proof against release 1.3
 -------------------------
 
 ``make rtl-proofs`` (``scripts/rtl_proof.py``) takes the release 1.3 units from
-git (tag v1.3) into ``build/proof``, renames them, and builds a miter of two
+git (commit 9f2a4b7, tag v1.3) into ``build/proof``, renames them, and builds a miter of two
 groups. Each group holds the sequence controller, packer, transmit select and
 replay buffer, the smallest set that contains both the old and the new state.
 The macros are cut out. Their input pins are compared, and both copies get the

@@ -36,7 +36,33 @@ Verdicts
 
 .. code-block:: text
 
-   VERDICTS
+   SIGNOFF PASS cxl_llr: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS cxl_llr_1250: 31 passed; not applicable: antenna, levels, record
+   sdc-periods: 9 of 9 PASS (final SDC, sign-off SDC of both grades at SS, TT, FF, hand-off SDC of both); self-test: every bad input rejected
+   PASS compare_models: 84210 lines compared, 0 differ by rounding alone, 2 in minimum_period, minimum_period up to 767.4 ps, within 800.0 ps
+   PASS compare_models: 81333 lines compared, 0 differ by rounding alone, 2 in minimum_period, minimum_period up to 524.8 ps, within 800.0 ps
+   own-checks: 9 passed, 0 failed    (clock report and settling time at 888.9 and 800 ps, design figures, scan shift, xcheck, spare table, rail vias)
+   eco-checks: 5 passed, 1 failed    (eco-equiv-selftest: the dropped connection undecided, exit 2)
+   bench_both: all 14 runs pass in verilator and poppy    (design.json, 0.8889 ns)
+   bench_both: all 14 runs pass in verilator and poppy    (design_1250.json, 0.800 ns)
+   eco_mutants: 33 of 33 mutants caught, the unmutated copy passes    (cadence and bridge)
+   FAIL eco_mutants: 5 of the 12 packer mutants survived    (listed below)
+   FAIL rtl_proof: yosys could not read the group cxl_llr_packer_group_9f2a4b7
+   PASS link-run-copy: packer.link_run and seq_controller.link_run are one flop each in build/synth/cxl_llr.v
+   link-run-copy-selftest: the netlist without the copy rejected
+   SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels      (--release)
+   SIGNOFF PASS cxl_llr_1250: 32 passed; not applicable: antenna, levels      (--release)
+
+Both configurations passed sign-off and ``--release`` on the one build. ``make
+signoff`` took 54 minutes and ended with exit 2, for three checks of our own.
+The sequential proof could not be read, because the Makefile gave the script
+the reference commit in place of the tag and the script named the reference
+modules after it (a fault of our script, mended in commit af26863). Run again on
+the same build after that commit, ``make rtl-proofs`` passed: RTL_PROOF_RERUN.
+Five packer mutants survive the locked bench, and the planted change's dropped
+connection ended undecided, both listed under What was not checked. The test
+command (``make test``, as CI runs it) passed 7 of 7 on a clean clone of commit
+7ecded3 in 8 minutes.
 
 Implementation changes
 ----------------------
@@ -199,4 +225,21 @@ guessed their activity from independent inputs (run record on power methods).
 What was not checked
 --------------------
 
-NOT_CHECKED
+* The deck ran on 56 of the die's 276 windows, with the default draw, and no
+  other draw was made. ASAP7 has no LVS deck and no antenna rules.
+* The planted change's dropped connection ended undecided (exit 2) within the
+  equivalence checker's 300 s budget in this run, where release 1.3 refuted it
+  (exit 1), so ``eco-equiv-selftest`` failed. The real edit file was proven
+  (exit 0). A second try on the same layout with a budget of 900 s also ended with exit 2. The checker reports 40 registers of the patched copy's synthesis without a partner, so it compared 30 points only in part; the cause was not traced further.
+* Five of the twelve hand-written mutants of the packer changes survive the
+  locked bench, so ``make rtl-mutants`` failed (listed in the README and in the
+  run record on the packer's RTL changes). The directed bench of the 64x21
+  parity, which kills one of them, fails three of its ten injection rounds and is
+  not part of ``make signoff``.
+* The hold-buffer target of release 1.1 is missed on count and area, and 15
+  gcell edges are over at global route (see above).
+* The late clocks of three more registers (commit c430999, +52.1 ps at SS at
+  1.25 GHz in its timing slice) came after the flow was frozen and are not in
+  the release.
+* ``poppy sim`` (four-state) is not part of ``make bench-both``.
+* No dynamic drop, no timing with the parent, no test patterns.
