@@ -1462,3 +1462,38 @@ rail-vias-selftest:
 	grep -q '^FAIL VSS rail y 65.880' $(RAIL_DIR)_bad.log
 	! $(MAKE) --no-print-directory rail-vias RAIL_DB=$(RAIL_DIR)/missing.odb > $(RAIL_DIR)_missing.log 2>&1
 	@echo "rail-vias-selftest: both bad inputs rejected"
+
+# Layout files of this build against those of another build of the same
+# layout (LAYOUT_REFERENCE, a build folder): the final DEF, netlist, SPEF of
+# every corner and abstract by checksum, and the GDS as a layout. The table
+# goes beside the build.
+LAYOUT_REFERENCE ?=
+LAYOUT_COMPARE_DIR := build/checks/layout_compare
+LAYOUT_COMPARE = $(PYTHON_EXE) scripts/layout_compare.py
+
+.PHONY: layout-compare layout-compare-selftest
+layout-compare:
+	@test -n "$(LAYOUT_REFERENCE)" || { echo "FAIL layout-compare: no LAYOUT_REFERENCE"; exit 1; }
+	mkdir -p $(LAYOUT_COMPARE_DIR)
+	$(LAYOUT_COMPARE) --build build --reference $(LAYOUT_REFERENCE) --reference-name "$(LAYOUT_REFERENCE)" \
+	  -o $(LAYOUT_COMPARE_DIR)/checksums.csv
+
+# The comparison must refuse a copy of this build with one name in the DEF
+# renamed and one shape of the GDS moved by 1 nm, and one without its netlist.
+LAYOUT_BAD := $(LAYOUT_COMPARE_DIR)/bad
+LAYOUT_FILES := flow/results/asap7/cxl_llr/base views/base signoff/cxl_llr/parasitics signoff/cxl_llr_1250/parasitics
+
+layout-compare-selftest:
+	rm -rf $(LAYOUT_BAD)
+	for folder in $(LAYOUT_FILES); do mkdir -p $(LAYOUT_BAD)/$$folder; cp build/$$folder/*.{def,v,spef,lef,gds} $(LAYOUT_BAD)/$$folder/ 2>/dev/null || true; done
+	sed -i '0,/^    - \(\S*\) /s//    - \1_renamed /' $(LAYOUT_BAD)/flow/results/asap7/cxl_llr/base/6_final.def
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	  shape = next(s for index in layout.layer_indexes() for s in top.shapes(index).each() if s.is_box() or s.is_polygon()); \
+	  shape.transform(db.Trans(1, 0)); layout.write(sys.argv[1])' $(LAYOUT_BAD)/flow/results/asap7/cxl_llr/base/6_final.gds
+	! $(LAYOUT_COMPARE) --build $(LAYOUT_BAD) --reference build > $(LAYOUT_BAD).log
+	grep -q '^FAIL layout_compare: final DEF differs' $(LAYOUT_BAD).log
+	grep -q '^FAIL layout_compare: GDS layouts differ in 2 places' $(LAYOUT_BAD).log
+	rm $(LAYOUT_BAD)/flow/results/asap7/cxl_llr/base/6_final.v
+	! $(LAYOUT_COMPARE) --build $(LAYOUT_BAD) --reference build > $(LAYOUT_BAD)_missing.log
+	grep -q '^FAIL layout_compare: final netlist: no file' $(LAYOUT_BAD)_missing.log
+	@echo "layout-compare-selftest: every bad input rejected"
