@@ -28,7 +28,7 @@ SIM_SIGNOFF    := verilator
 
 # the two simulators of make bench-both, as NAME=COMMAND, both with
 # Verilator's options
-BENCH_SIMULATORS := --simulator verilator='$(SIM_SIGNOFF)' --simulator poppy='$(SIM_VERILATE)'
+BENCH_SIMULATORS := --simulator verilator='$(SIM_SIGNOFF)' --simulator simulator='$(SIM_VERILATE)'
 
 # equivalence: $(EQUIV) NETLIST WORK_FOLDER
 EQUIV_TOOL     := eqcheck
