@@ -49,7 +49,7 @@ with ``-D variant=NAME`` where the layout is a variant.
      - commit 672f518: trees-1 with the new cells on the supply nets at once
      - t1250_final
    * - final-2
-     - commit c430999: final-1 with three more registers clocked late
+     - final-1 with three more registers clocked late (not kept)
      - t1250_final2, t1125_final2
 
 Clock tree at the CRC first stages
@@ -508,8 +508,8 @@ In release 2.0
 
 The release layout keeps the reset trees and the late clocks of the CRC first
 stages (commit 672f518), and leaves out the late clocks of the three single
-registers of final-2 (commit c430999), which came after the release's flow was
-frozen. Its whole sign-off then failed the electrical check on the root net of
+registers of final-2, which came after the release's flow was frozen. That
+change was not kept, and no commit of the repository holds it. Its whole sign-off then failed the electrical check on the root net of
 core_reset's tree: the scan bypass gate, an OAI22x1, drove the six branch cells
 across the core with 0.48 ns of slew at SS against 0.32 ns and 46.6 fF against
 46.1 fF. A BUFx16f beside the gate now drives the branches

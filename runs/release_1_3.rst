@@ -32,10 +32,13 @@ Verdicts
    SIGNOFF PASS cxl_llr: 31 passed; not applicable: antenna, levels, record
    own-checks: 5 passed, 0 failed     (clock report, design figures, scan shift, xcheck, spare table)
    eco-checks: 6 passed, 0 failed    (edits, equivalence, layout, and the three self-tests)
-   bench_both: all 14 runs pass in verilator and poppy    (design.json, 0.8889 ns)
-   bench_both: all 14 runs pass in verilator and poppy    (design_1250.json, 0.800 ns)
+   bench_both: all 14 runs pass in both simulators    (design.json, 0.8889 ns)
+   bench_both: all 14 runs pass in both simulators    (design_1250.json, 0.800 ns)
    eco_mutants: 33 of 33 mutants caught, the unmutated copy passes    (make rtl-mutants)
    SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels      (--release)
+
+The bench-both lines are those that the present script prints. As printed in
+this run they named the two simulators (tools/logs/bench_both.txt).
 
 The tag v1.3 stands on a documents commit after 49b7d19. ``signoff run
 signoff/cxl_llr.toml --release`` on the tree of 9a8615f, which differs from it

@@ -43,8 +43,8 @@ Verdicts
    PASS compare_models: 81333 lines compared, 0 differ by rounding alone, 2 in minimum_period, minimum_period up to 524.8 ps, within 800.0 ps
    own-checks: 9 passed, 0 failed    (clock report and settling time at 888.9 and 800 ps, design figures, scan shift, xcheck, spare table, rail vias)
    eco-checks: 5 passed, 1 failed    (eco-equiv-selftest: the dropped connection undecided, exit 2)
-   bench_both: all 14 runs pass in verilator and poppy    (design.json, 0.8889 ns)
-   bench_both: all 14 runs pass in verilator and poppy    (design_1250.json, 0.800 ns)
+   bench_both: all 14 runs pass in both simulators    (design.json, 0.8889 ns)
+   bench_both: all 14 runs pass in both simulators    (design_1250.json, 0.800 ns)
    eco_mutants: 33 of 33 mutants caught, the unmutated copy passes    (cadence and bridge)
    FAIL eco_mutants: 5 of the 12 packer mutants survived    (listed below)
    FAIL rtl_proof: yosys could not read the group cxl_llr_packer_group_9f2a4b7
@@ -52,6 +52,9 @@ Verdicts
    link-run-copy-selftest: the netlist without the copy rejected
    SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels      (--release)
    SIGNOFF PASS cxl_llr_1250: 32 passed; not applicable: antenna, levels      (--release)
+
+The bench-both lines are those that the present script prints. As printed in
+this run they named the two simulators (tools/logs/bench_both.txt).
 
 Both configurations passed sign-off and ``--release`` on the one build. ``make
 signoff`` took 54 minutes and ended with exit 2, for three checks of our own.
@@ -240,8 +243,9 @@ What was not checked
   not part of ``make signoff``.
 * The hold-buffer target of release 1.1 is missed on count and area, and 15
   gcell edges are over at global route (see above).
-* The late clocks of three more registers (commit c430999, +52.1 ps at SS at
-  1.25 GHz in its timing slice) came after the flow was frozen and are not in
-  the release.
-* ``poppy sim`` (four-state) is not part of ``make bench-both``.
+* The late clocks of three more registers (run final-2 of the run record on the
+  clock and reset trees, +52.1 ps at SS at 1.25 GHz in its timing slice) came
+  after the flow was frozen. That change was not kept and is not in the release.
+* The bench was not run in the simulator's four-state mode. The x-check covers
+  only the control outputs after reset.
 * No dynamic drop, no timing with the parent, no test patterns.

@@ -68,7 +68,7 @@ resets-1,final layout (reset trees left to repair),47168,223.56 x 111.78,,15.2 (
 skew-1,final layout (reset trees left to repair; CRC first stages clocked late),47102,223.56 x 111.78,,41.8 (flow extraction),408.7,500.2,95.6,0,6.5 (flow extraction),7 / 7,0,clock_and_resets_2_0.rst
 trees-1,final layout (reset trees kept; CRC first stages clocked late),47041,223.56 x 111.78,51.1,48.9 (flow extraction),404.3,531.4,98.4,0,4.0 (flow extraction),7 / 7,0,clock_and_resets_2_0.rst
 final-1,final layout (commit 672f518; reset trees kept; CRC first stages clocked late),47055,223.56 x 111.78,,26.4 (flow extraction),403.7,531.1,96.8,0,3.7 (flow extraction),18 / 19,0,clock_and_resets_2_0.rst
-final-2,final layout (commit c430999; three more registers clocked late),47041,223.56 x 111.78,51.1,44.8 (flow extraction),395.4,481.5,95.7,0,4.8 (flow extraction),5 / 5,0,clock_and_resets_2_0.rst
+final-2,final layout (three more registers clocked late; not kept),47041,223.56 x 111.78,51.1,44.8 (flow extraction),395.4,481.5,95.7,0,4.8 (flow extraction),5 / 5,0,clock_and_resets_2_0.rst
 t1250-final2,sign-off slice of cxl_llr_1250 (--only timing) on final-2,47041,223.56 x 111.78,51.1,52.1,,,,0,6.4,5 / 5,,clock_and_resets_2_0.rst
 t1125-final2,sign-off slice of cxl_llr (--only timing) on final-2,47041,223.56 x 111.78,51.1,138.0,,,,0,6.4,5 / 5,,clock_and_resets_2_0.rst
 signoff-11,sign-off of cxl_llr_1250 on the first layout built at 800 ps (commit f98235a; failed: faults, whose inputs were not built; record open),47186,223.56 x 111.78,51.1,30.5,,,,0,7.0,21 / 21,0,release_2_0.rst

@@ -222,4 +222,4 @@ if failing:
     print(f"FAIL bench_both: {runs(len(failing))} failed in at least one simulator: {'; '.join(failing)}")
 if differing or failing:
     sys.exit(1)
-print(f"bench_both: all {len(rows)} runs pass in {names[0]} and {names[1]}")
+print(f"bench_both: all {len(rows)} runs pass in both simulators")
