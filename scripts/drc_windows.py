@@ -22,7 +22,7 @@ def window_cell(path):
     layout.read(path)
     top = layout.top_cell()
     die = None
-    votes = collections.Counter()
+    boxes = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         box = top.dbbox_per_layer(index)
@@ -30,15 +30,19 @@ def window_cell(path):
             continue
         if (info.layer, info.datatype) == (235, 0):
             die = box
-        if (info.layer, info.datatype) in SKIPPED:
-            continue
-        votes[(box.center().x, box.center().y)] += 1
-    if die is None or not votes:
+        elif (info.layer, info.datatype) not in SKIPPED:
+            boxes.append(box)
+    if die is None or not boxes:
         sys.exit(f"drc_windows: no die outline or no shapes in {path}")
     width, height = die.width() / COLUMNS, die.height() / ROWS
-    cells = collections.Counter()
-    for (x, y), count in votes.items():
-        cells[(int(x // width), int(y // height))] += count
+
+    # A layer whose shapes fill the window is clipped to about one grid cell
+    # with the cells that cross its edge. Over a macro only the upper metals
+    # do, and a stray pin on a lower layer would pull the count elsewhere.
+    clipped = [box for box in boxes if 0.4 * width <= box.width() <= 1.3 * width
+               and 0.4 * height <= box.height() <= 1.3 * height]
+    cells = collections.Counter((int(box.center().x // width), int(box.center().y // height))
+                                for box in (clipped or boxes))
     (column, row), _ = cells.most_common(1)[0]
     return column, row
 
