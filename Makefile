@@ -1497,3 +1497,31 @@ layout-compare-selftest:
 	! $(LAYOUT_COMPARE) --build $(LAYOUT_BAD) --reference build > $(LAYOUT_BAD)_missing.log
 	grep -q '^FAIL layout_compare: final netlist: no file' $(LAYOUT_BAD)_missing.log
 	@echo "layout-compare-selftest: every bad input rejected"
+
+# Further draws of the sign-off deck on the final layout, each with its own
+# seed and folder, DRC_PARALLEL at a time, and the map of the windows that
+# the draws and the default one (DRC_DEFAULT, the drc folder of a whole run)
+# checked.
+DRC_SEEDS ?= 1 2 3
+DRC_PARALLEL ?= 3
+DRC_DRAWS_DIR := build/signoff/drc_draws
+DRC_DEFAULT ?= build/signoff/cxl_llr/drc
+
+.PHONY: drc-draws drc-windows drc-windows-selftest
+drc-draws:
+	mkdir -p $(DRC_DRAWS_DIR)
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
+	  '$(SIGNOFF) run signoff/cxl_llr.toml --only drc --seed SEED -j 1 --out $(DRC_DRAWS_DIR)/seed_SEED \
+	    > $(DRC_DRAWS_DIR)/seed_SEED.log 2>&1; tail -n 1 $(DRC_DRAWS_DIR)/seed_SEED.log | sed "s/^/seed SEED: /"'
+	$(MAKE) --no-print-directory drc-windows
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py default=$(DRC_DEFAULT) \
+	  $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DRAWS_DIR)/seed_$(seed)/drc) | tee $(DRC_DRAWS_DIR)/windows.txt
+
+# The map must refuse a draw folder without windows
+drc-windows-selftest:
+	mkdir -p $(DRC_DRAWS_DIR)/empty
+	! $(PYTHON_EXE) scripts/drc_windows.py empty=$(DRC_DRAWS_DIR)/empty > $(DRC_DRAWS_DIR)/empty.log 2>&1
+	grep -q '^FAIL drc_windows: no window GDS' $(DRC_DRAWS_DIR)/empty.log
+	@echo "drc-windows-selftest: a draw without windows rejected"

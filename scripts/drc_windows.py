@@ -33,7 +33,7 @@ def window_cell(path):
         elif (info.layer, info.datatype) not in SKIPPED:
             boxes.append(box)
     if die is None or not boxes:
-        sys.exit(f"drc_windows: no die outline or no shapes in {path}")
+        sys.exit(f"FAIL drc_windows: no die outline or no shapes in {path}")
     width, height = die.width() / COLUMNS, die.height() / ROWS
 
     # A layer whose shapes fill the window is clipped to about one grid cell
@@ -57,7 +57,7 @@ def main():
         name, folder = draw.split("=", 1)
         paths = glob.glob(os.path.join(folder, "window*.gds"))
         if not paths:
-            sys.exit(f"drc_windows: no window GDS in {folder}")
+            sys.exit(f"FAIL drc_windows: no window GDS in {folder}")
         for path in sorted(paths, key=lambda p: int(re.search(r"window(\d+)", p).group(1))):
             covered.setdefault(window_cell(path), []).append(name)
         cells = sorted(cell for cell, names in covered.items() if name in names)
