@@ -26,6 +26,10 @@ SIM_VERILATE   := poppy verilate
 # an hclk edge, runs/reset_race.rst) resolves the other way in poppy verilate.
 SIM_SIGNOFF    := verilator
 
+# four states, every variable unknown at the start, for make xstate-bench.
+# One thread a run, since the script runs several side by side.
+SIM_FOUR_STATE := poppy sim --threads 1 --build-threads 1
+
 # the two simulators of make bench-both, as NAME=COMMAND, both with
 # Verilator's options
 BENCH_SIMULATORS := --simulator verilator='$(SIM_SIGNOFF)' --simulator poppy='$(SIM_VERILATE)'
