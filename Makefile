@@ -314,6 +314,53 @@ bench-both-selftest: $(CELL_MODELS)
 	grep -q '^FAIL bench_both: 2 runs failed .*test=no_such_test' $(BENCH_BOTH_SELFTEST)/check.log
 	@echo "bench-both-selftest: the split run and the missing test rejected"
 
+# Every run of the bench and of the configuration's extra benches in four
+# states, each register unknown at the start but the exchange number, which
+# tests/xstate_tb.sv starts from the seed. Each grade's runs take its own
+# design file. Fails where a run fails in either simulation, the verdicts
+# differ from the two-state runs built as sign-off builds them, or an output
+# of the block is unknown out of reset.
+XSTATE_WRAPPER := tests/xstate_tb.sv
+XSTATE_DIR := build/xstate
+XSTATE_GRADES := design.json:signoff/cxl_llr.toml design_1250.json:signoff/cxl_llr_1250.toml
+XSTATE_BENCH = python3 scripts/xstate_bench.py --cells $(CELL_MODELS) --two-state '$(SIM_SIGNOFF)' \
+  --four-state '$(SIM_FOUR_STATE)' --jobs $(BENCH_JOBS)
+
+.PHONY: xstate-bench xstate-bench-selftest
+xstate-bench: $(CELL_MODELS)
+	@failed=0; \
+	for grade in $(XSTATE_GRADES); do \
+	  config=$${grade#*:}; \
+	  $(XSTATE_BENCH) --design $${grade%%:*} --config $$config --wrapper $(XSTATE_WRAPPER) \
+	    --work $(XSTATE_DIR)/$$(basename $$config .toml) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The init run alone, once with the wrapper's force of the exchange number
+# taken out, which must fail in four states only, and once with an unknown
+# planted on tl_link_up (tests/cases/xstate_planted_x.sv), which the output
+# watch must name.
+XSTATE_SELFTEST := $(XSTATE_DIR)/selftest
+
+xstate-bench-selftest: $(CELL_MODELS)
+	rm -rf $(XSTATE_SELFTEST)
+	mkdir -p $(XSTATE_SELFTEST)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = ["+test=init"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' design.json $(XSTATE_SELFTEST)/design.json
+	sed 's#^design = .*#design = "$(XSTATE_SELFTEST)/design.json"#' signoff/cxl_llr.toml > $(XSTATE_SELFTEST)/config.toml
+	grep -v -e '^ *force ' -e '^ *release ' $(XSTATE_WRAPPER) > $(XSTATE_SELFTEST)/no_start.sv
+	! $(XSTATE_BENCH) --design $(XSTATE_SELFTEST)/design.json --config $(XSTATE_SELFTEST)/config.toml --bench cxl_llr_tb \
+	  --wrapper $(XSTATE_SELFTEST)/no_start.sv --work $(XSTATE_SELFTEST)/no_start > $(XSTATE_SELFTEST)/no_start.log 2>&1
+	cat $(XSTATE_SELFTEST)/no_start.log
+	grep -q '^FAIL xstate_bench: verdicts differ in 1 run: cxl_llr_tb test=init$$' $(XSTATE_SELFTEST)/no_start.log
+	! $(XSTATE_BENCH) --design $(XSTATE_SELFTEST)/design.json --config $(XSTATE_SELFTEST)/config.toml --bench cxl_llr_tb \
+	  --wrapper $(XSTATE_WRAPPER) --wrapper tests/cases/xstate_planted_x.sv --work $(XSTATE_SELFTEST)/planted \
+	  > $(XSTATE_SELFTEST)/planted.log 2>&1
+	cat $(XSTATE_SELFTEST)/planted.log
+	grep -q '^FAIL xstate_bench: outputs unknown in 1 run: cxl_llr_tb test=init$$' $(XSTATE_SELFTEST)/planted.log
+	grep -q 'four-state: tl_link_up unknown in ' $(XSTATE_SELFTEST)/planted.log
+	@echo "xstate-bench-selftest: the unknown exchange number and the planted unknown rejected"
+
 # Everything that CI runs
 TEST_STEPS := bench place check-place equiv-place early check-floorplan check-floorplan-selftest
 
