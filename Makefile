@@ -1231,13 +1231,16 @@ eco-edits-selftest: $(ECO_BUILD)/edits.eco
 
 # The dropped connection is the hold term of TX_CADENCE beats[3], so the
 # register clears in the first cycle after reset and the transmitter stops,
-# which the lanes show within a few cycles. Only a counterexample (exit 1)
-# passes: a proof that ends without an answer (exit 2) proves nothing about
-# the check.
-eco-equiv-selftest: $(ECO_CASE_SRC)/design.json $(ECO_CASE_SYNTH_DIR)/cxl_llr.v
+# which the lanes show within a few cycles. We find it by its net, the
+# register's own output, because the order of the terms follows the patched
+# synthesis. A lost write term shows only after a bus write, which the proof
+# does not reach within its budget. Only a counterexample (exit 1) passes: a
+# proof that ends without an answer (exit 2) proves nothing about the check.
+eco-equiv-selftest: $(ECO_CASE_SRC)/design.json $(ECO_CASE_SYNTH_DIR)/cxl_llr.v scripts/eco_drop.py
+	$(ECO_LAYOUT_FILES)
 	mkdir -p $(ECO_EDITS_SELFTEST)
-	awk '/^# registers\.cfg_tx_beats\[3\]:/ { found = 1 } found && /^connect / && !done { done = 1; next } { print }' \
-	  $(ECO_EXPECTED) > $(ECO_EDITS_SELFTEST)/dropped.eco
+	python3 scripts/eco_drop.py --edits $(ECO_EXPECTED) --netlist $(ECO_LAYOUT)/6_final.v $(addprefix --lib ,$(ECO_LIBS)) \
+	  --register 'registers.cfg_tx_beats[3]' -o $(ECO_EDITS_SELFTEST)/dropped.eco
 	! cmp -s $(ECO_EXPECTED) $(ECO_EDITS_SELFTEST)/dropped.eco
 	! $(MAKE) --no-print-directory eco-equiv ECO_EDITS=$(ECO_EDITS_SELFTEST)/dropped.eco \
 	  ECO_PROOF_DIR=$(ECO_EDITS_SELFTEST)/dropped > $(ECO_EDITS_SELFTEST)/dropped.log 2>&1
