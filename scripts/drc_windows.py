@@ -5,6 +5,7 @@ die, with halos. Run with a Python that has the klayout module."""
 import argparse
 import collections
 import glob
+import json
 import os
 import re
 import sys
@@ -61,7 +62,14 @@ def main():
         for path in sorted(paths, key=lambda p: int(re.search(r"window(\d+)", p).group(1))):
             covered.setdefault(window_cell(path), []).append(name)
         cells = sorted(cell for cell, names in covered.items() if name in names)
-        print(f"{name}: {len(paths)} windows, {len(cells)} distinct:",
+        report = os.path.join(folder, os.pardir, "report.json")
+        if not os.path.isfile(report):
+            sys.exit(f"FAIL drc_windows: no report.json beside {folder}")
+        check = json.load(open(report))["checks"]["drc"]
+        figures = {key: value["value"] for key, value in check["figures"].items()}
+        print(f"{name}: {check['status']}, {figures['drc_violations']} violations, "
+              f"{figures['drc_stock_markers']} stock markers, {check['seconds']:.0f} s; "
+              f"{len(paths)} windows, {len(cells)} distinct:",
               " ".join(f"{column},{row}" for column, row in cells))
 
     missing = [(column, row) for row in range(ROWS) for column in range(COLUMNS) if (column, row) not in covered]
