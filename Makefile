@@ -910,6 +910,30 @@ hold-classes:
 	$(HOLD_SESSION) HOLD_STEP=tables $(HOLD_SCRIPT) > $(HOLD_DIR)/tables.log 2>&1 || { tail -n 5 $(HOLD_DIR)/tables.log; exit 1; }
 	cat $(HOLD_DIR)/hold_classes.txt
 
+# Hold paths from the tl_* inputs by port group: their cones up to the
+# first registers, the hold buffers in them, and each path's clock terms
+# with and without the derates. TRACE_VIEW is extracted (the SPEF beside
+# TRACE_DB), estimate (global routes, FF alone) or flow (global routes,
+# both corners and modes, as the repair there sees them). TRACE_STEP=cones
+# reads the netlist alone, so that it also serves a synthesized database.
+
+TRACE_DIR ?= build/hold_trace
+TRACE_DB ?= $(RESULTS)/6_final.odb
+TRACE_VIEW ?= extracted
+TRACE_STEP ?= timing
+TRACE_TAG ?= $(basename $(notdir $(TRACE_DB)))_$(TRACE_VIEW)
+TRACE_LOG = $(TRACE_DIR)/$(TRACE_TAG).log
+
+.PHONY: hold-trace
+
+hold-trace:
+	mkdir -p $(TRACE_DIR)
+	$(IN_FLOW) TRACE_DIR=$(TRACE_DIR) TRACE_DB=$(TRACE_DB) TRACE_VIEW=$(TRACE_VIEW) TRACE_STEP=$(TRACE_STEP) \
+	  TRACE_TAG=$(TRACE_TAG) $(ROUTER) scripts/hold_trace.tcl > $(TRACE_LOG) 2>&1 \
+	  || { grep '^FAIL' $(TRACE_LOG) || tail -n 5 $(TRACE_LOG); exit 1; }
+	grep '^hold_trace:' $(TRACE_LOG)
+	cat $(TRACE_DIR)/cones_$(TRACE_TAG).txt $(if $(filter timing,$(TRACE_STEP)),$(TRACE_DIR)/groups_$(TRACE_TAG).txt)
+
 # Power and area measurements of a build: clock gates and the duty of every
 # enable on the workload run, power by unit and cell class, and the repair
 # and hold buffers by the net they serve. They read the netlists and the
