@@ -259,6 +259,7 @@ proc path_terms { ports pin } {
   set blocks [lrange [split [string map [list "Startpoint:" \u0001Startpoint:] $text] \u0001] 1 end]
   foreach block $blocks {
     set terms [block_terms $block $pin]
+    dict set terms report $block
     if { $worst == {} || [dict get $terms slack] < [dict get $worst slack] } {
       set worst $terms
     }
@@ -384,6 +385,22 @@ if { [llength $timed] == 0 } {
   stop "no D pin behind a tl_* input has a hold check"
 }
 set endpoints $timed
+# Worst path of each group as reported
+set worst_paths [dict create]
+foreach entry $endpoints {
+  lassign $entry group pin
+  set terms [dict get $derated $pin]
+  if { ![dict exists $worst_paths $group] || [dict get $terms slack] < [dict get $worst_paths $group slack] } {
+    dict set worst_paths $group $terms
+  }
+}
+set reports [open [file join $output_dir paths_$tag.txt] w]
+foreach group [lsort [dict keys $worst_paths]] {
+  puts $reports "Worst hold path of $group"
+  puts $reports [dict get $worst_paths $group report]
+}
+close $reports
+
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set nominal [dict create]
