@@ -76,3 +76,8 @@ el1250-c and el1125-c,sign-off slices electrical and slack of both grades (commi
 release-20a,first release run of 2.0 (commit 61ba8ad; stopped after sign-off's electrical check failed on the reset tree's root net),,223.56 x 111.78,,,,,,,,,,release_2_0.rst
 release-20-1125,sign-off passed for cxl_llr at 1.125 GHz (commit 3f92444; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,15 / 16,0,release_2_0.rst
 release-20-1250,sign-off passed for cxl_llr_1250 at 1.25 GHz on the same build (commit 3f92444; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,15 / 16,0,release_2_0.rst
+hold-trace-1,hold buffers by class on the release 2.0 layout (analysis only),,,,,,,,,22.5 (tl_* at FF),,,hold_buffers_2_0.rst
+hold-trace-2,hold buffers by class on the release 1.3 layout (analysis only),,,,,,,,,5.5 (tl_* at FF),,,hold_buffers_2_0.rst
+hold-trace-3,tl_* hold paths of both releases after extraction (analysis only),,,,,,,,,25.0 / 7.1 (tl_* at FF),,,hold_buffers_2_0.rst
+hold-trace-4,tl_* hold paths of both releases on the global routes (analysis only),,,,,,,,,,,,hold_buffers_2_0.rst
+hold-trace-5,tl_* cones after synthesis and each repair stage (analysis only),,,,,,,,,,,,hold_buffers_2_0.rst
