@@ -485,8 +485,10 @@ transaction-layer inputs (+308 on flow-800, +223 on final-2), while the
 macro inputs and the other D pins went down on flow-800. The
 capture registers there are clocked as they were (the packer's response
 buffer 5.6 ps before the core_clk mean at FF in 1.3, 3.6 ps in flow-800), so
-the extra padding sits on the data side, where synthesis at 0.800 ns made
-the input cones faster. We did not trace it further. The late clocks of
+we took the extra padding for the data side of faster input cones. A later
+trace found the cones unchanged and the cause in the clock arrival of the
+other registers (run record on the hold buffers at the transaction-layer
+inputs). The late clocks of
 final-2 put hold buffers on about 60 more D and scan pins of the CRC stages,
 and the macro inputs took 117 more than in flow-800, which we did not trace
 either. No timing was given up for the hold buffers.

@@ -209,8 +209,11 @@ Size, clocks and power
 
 The hold buffers rose by 100, nearly all at the tl_* inputs of the packer's
 response buffer (740 against 396), whose capture clocks are as in release 1.3.
-Synthesis at 800 ps made the input cones faster, and the padding sits on the
-data side. We did not trace it further. The gcell edges over rose from 10 to 15,
+We first took the padding for the data side of faster input cones. The trace
+of release 2.0.1 found the cones unchanged: the rest of the core_clk tree
+came earlier while the response buffer kept its clock, which moved the mean
+arrival that the input budget counts from (run record on the hold buffers at
+the transaction-layer inputs). The gcell edges over rose from 10 to 15,
 each with free tracks, with the reset-tree, skew and hold buffers added. Runs of
 the same flow at 800 ps gave 5 to 10, so the count moves with each new global
 route. Both stay listed, as in release 1.3.
