@@ -1378,7 +1378,7 @@ packer-replay-bench: $(CELL_MODELS)
 	mkdir -p $(PACKER_REPLAY_DIR)
 	$(SIM_SIGNOFF) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --build-jobs $(TOOL_THREADS) \
-	  --Mdir $(PACKER_REPLAY_DIR)/obj --top-module packer_replay_tb -o sim -Irtl -Itb -Imodel -f $(CELL_MODELS) \
+	  --Mdir $(PACKER_REPLAY_DIR)/obj --top-module packer_replay_tb -o sim -Irtl -Itb -Imodel -Itests -f $(CELL_MODELS) \
 	  tb/macros/*.sv $(RTL_FILES) $(PACKER_REPLAY_FILES) > $(PACKER_REPLAY_DIR)/build.log 2>&1
 	@failed=0; \
 	for period in 0.8889 0.800; do \

@@ -5,278 +5,14 @@ module packer_replay_tb;
   import cxl_llr_tb_pkg::*;
   import cxl_llr_ref::*;
 
-  // clocks and resets
-  logic core_clk = 1'b0;
-  logic rx_clk = 1'b0;
-  logic hclk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic rx_rst_n = 1'b0;
-  logic hresetn = 1'b0;
-
-  // PHY
-  logic rx_valid;
-  lanes_t rx_lanes;
-  logic tx_clk;
-  logic tx_valid;
-  lanes_t tx_lanes;
-
-  // transaction layer
-  logic tl_req_valid;
-  logic tl_req_ready;
-  logic [255:0] tl_req_data;
-  logic [1:0] tl_req_slot_valid;
-  logic [1:0] tl_req_slot_kind;
-  logic [13:0] tl_req_slot_index;
-  logic [7:0] tl_req_seq;
-  logic tl_req_last;
-  logic tl_verdict_valid;
-  logic tl_verdict_good;
-  logic [7:0] tl_verdict_seq;
-  logic tl_rsp_valid;
-  logic tl_rsp_ready;
-  logic [255:0] tl_rsp_data;
-  logic [1:0] tl_rsp_slot_valid;
-  logic [1:0] tl_rsp_slot_kind;
-  logic [6:0] tl_rsp_index;
-  logic tl_link_up;
-
-  // registers and test
-  logic ahb_hsel;
-  logic ahb_hwrite;
-  logic ahb_hready;
-  logic [11:0] ahb_haddr;
-  logic [1:0] ahb_htrans;
-  logic [2:0] ahb_hsize;
-  logic [31:0] ahb_hwdata;
-  logic [31:0] ahb_hrdata;
-  logic ahb_hreadyout;
-  logic ahb_hresp;
-  logic scan_clk = 1'b0;
-  logic scan_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-
-  cxl_llr dut (
-    .rx_clk            (rx_clk),
-    .rx_valid          (rx_valid),
-    .rx_lane0          (rx_lanes[0]),
-    .rx_lane1          (rx_lanes[1]),
-    .rx_lane2          (rx_lanes[2]),
-    .rx_lane3          (rx_lanes[3]),
-    .rx_lane4          (rx_lanes[4]),
-    .rx_lane5          (rx_lanes[5]),
-    .rx_lane6          (rx_lanes[6]),
-    .rx_lane7          (rx_lanes[7]),
-    .tx_clk            (tx_clk),
-    .tx_valid          (tx_valid),
-    .tx_lane0          (tx_lanes[0]),
-    .tx_lane1          (tx_lanes[1]),
-    .tx_lane2          (tx_lanes[2]),
-    .tx_lane3          (tx_lanes[3]),
-    .tx_lane4          (tx_lanes[4]),
-    .tx_lane5          (tx_lanes[5]),
-    .tx_lane6          (tx_lanes[6]),
-    .tx_lane7          (tx_lanes[7]),
-    .tl_req_valid      (tl_req_valid),
-    .tl_req_ready      (tl_req_ready),
-    .tl_req_data       (tl_req_data),
-    .tl_req_slot_valid (tl_req_slot_valid),
-    .tl_req_slot_kind  (tl_req_slot_kind),
-    .tl_req_slot_index (tl_req_slot_index),
-    .tl_req_seq        (tl_req_seq),
-    .tl_req_last       (tl_req_last),
-    .tl_verdict_valid  (tl_verdict_valid),
-    .tl_verdict_good   (tl_verdict_good),
-    .tl_verdict_seq    (tl_verdict_seq),
-    .tl_rsp_valid      (tl_rsp_valid),
-    .tl_rsp_ready      (tl_rsp_ready),
-    .tl_rsp_data       (tl_rsp_data),
-    .tl_rsp_slot_valid (tl_rsp_slot_valid),
-    .tl_rsp_slot_kind  (tl_rsp_slot_kind),
-    .tl_rsp_index      (tl_rsp_index),
-    .tl_link_up        (tl_link_up),
-    .hclk              (hclk),
-    .hresetn           (hresetn),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hready        (ahb_hready),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hsize         (ahb_hsize),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .rx_rst_n          (rx_rst_n),
-    .scan_clk          (scan_clk),
-    .scan_mode         (scan_mode),
-    .scan_en           (scan_en),
-    .scan_in           (scan_in),
-    .scan_out          (scan_out)
-  );
-
-  cxl_llr_partner partner (
-    .rx_clk        (rx_clk),
-    .core_clk      (core_clk),
-    .core_in_reset (!core_rst_n),
-    .block_link_up (tl_link_up),
-    .rx_valid      (rx_valid),
-    .rx_lanes      (rx_lanes),
-    .tx_valid      (tx_valid),
-    .tx_lanes      (tx_lanes)
-  );
-
-  cxl_llr_tl_model tl (
-    .core_clk          (core_clk),
-    .core_in_reset     (!core_rst_n),
-    .tl_req_valid      (tl_req_valid),
-    .tl_req_ready      (tl_req_ready),
-    .tl_req_data       (tl_req_data),
-    .tl_req_slot_valid (tl_req_slot_valid),
-    .tl_req_slot_kind  (tl_req_slot_kind),
-    .tl_req_slot_index (tl_req_slot_index),
-    .tl_req_seq        (tl_req_seq),
-    .tl_req_last       (tl_req_last),
-    .tl_verdict_valid  (tl_verdict_valid),
-    .tl_verdict_good   (tl_verdict_good),
-    .tl_verdict_seq    (tl_verdict_seq),
-    .tl_rsp_valid      (tl_rsp_valid),
-    .tl_rsp_ready      (tl_rsp_ready),
-    .tl_rsp_data       (tl_rsp_data),
-    .tl_rsp_slot_valid (tl_rsp_slot_valid),
-    .tl_rsp_slot_kind  (tl_rsp_slot_kind),
-    .tl_rsp_index      (tl_rsp_index),
-    .tl_link_up        (tl_link_up)
-  );
-
-  cxl_llr_ahb_master ahb (
-    .hclk          (hclk),
-    .hresetn       (hresetn),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hready    (ahb_hready),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hrdata    (ahb_hrdata),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp)
-  );
-
-  link_reference model;
-  real core_period = 0.8889;
-  int bench_errors = 0;
-
-  function void error(string text);
-    bench_errors++;
-    if (bench_errors <= 20) $display("BENCH ERROR %0.3f ns: %s", $realtime, text);
-  endfunction
-
-  task automatic cycles(int count);
-    repeat (count) @(posedge core_clk);
-  endtask
-
-  // Every asynchronous input changes between clock edges, as in the locked bench.
-  task automatic between_edges();
-    @(negedge core_clk);
-    #0.05;
-  endtask
-
-  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
-    bit failed;
-    ahb.transfer(1'b0, address, 3'd2, 32'd0, value, failed);
-    if (failed) error($sformatf("read of %h ended with ERROR", address));
-  endtask
-
-  task automatic reg_write(logic [11:0] address, logic [31:0] value);
-    logic [31:0] read_back;
-    bit failed;
-    int entry;
-    entry = address == REG_TX_CADENCE ? partner.cadence_write_start(value) : -1;
-    ahb.transfer(1'b1, address, 3'd2, value, read_back, failed);
-    partner.cadence_write_end(entry, failed || ahb.aborted);
-    if (failed) error($sformatf("write of %h ended with ERROR", address));
-    else model.register_written(address, value);
-  endtask
-
-  task automatic expect_reg(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
-    logic [31:0] value;
-    reg_read(address, value);
-    if ((value & mask) !== (expected & mask)) error($sformatf("%s: register %h reads %h, %h expected (mask %h)", what, address, value, expected, mask));
-  endtask
-
-  task automatic wait_retry(int base, string what);
-    int waited;
-    for (waited = 0; waited < 600 && partner.retries_sent == base; waited++) cycles(1);
-    if (waited >= 600) error({what, ": no retry request from the host"});
-  endtask
-
-  task automatic drain(string what);
-    int waited;
-    partner.request_budget = 0;
-    for (waited = 0; waited < 8000; waited += 16) begin
-      cycles(16);
-      if (partner.pending_slots.size() == 0 && !partner.replaying && partner.oldest == partner.next_seq && !partner.discarding
-          && model.outstanding() == 0 && tl.answers.size() == 0 && tl.out_slots.size() == 0 && !tl.offered
-          && model.slots_owed() == 0 && partner.expected == partner.highest_next) break;
-    end
-    if (waited >= 8000) error({what, ": traffic did not drain"});
-    cycles(64);
-  endtask
+  `include "directed_harness.svh"
 
   initial begin
     logic [7:0] next_flit;
     int base;
     int injections;
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8889;
-    model = new();
-    partner.model = model;
-    partner.period_ps = int'(core_period * 1000.0);
-    partner.first_exchange(8'h5B);
-    tl.model = model;
-    fork
-      forever begin
-        #(core_period / 2.0);
-        core_clk = !core_clk;
-      end
-      forever begin
-        #0.5;
-        rx_clk = !rx_clk;
-      end
-      begin
-        #1.3;
-        forever begin
-          #2.0;
-          hclk = !hclk;
-        end
-      end
-      begin
-        #200000.0;
-        error("watchdog");
-        $display("BENCH FAIL");
-        $finish;
-      end
-    join_none
-
-    partner.send_enable = 1;
-    #30.0;
-    between_edges();
-    rx_rst_n = 1'b1;
-    hresetn = 1'b1;
-    #20.0;
-    between_edges();
-    core_rst_n = 1'b1;
-    repeat (2) @(posedge hclk);
-    reg_write(REG_TX_CADENCE, {16'd0, model.phy_cadence(partner.period_ps)});
-    partner.reset_grace = 2;
-    tl.reset_grace = 2;
-    for (int waited = 0; waited < 3000 && !(tl_link_up === 1'b1 && partner.in_run); waited++) cycles(1);
-    if (!(tl_link_up === 1'b1 && partner.in_run)) error("link did not come up");
-    expect_reg(REG_STATUS, 32'h5, 32'hFFFF_FFFF, "status in RUN");
+    int reads;
+    bring_up();
 
     // Back-to-back replays. With acknowledges held the window fills while the
     // packer stacks up responses, so the first flits after the release leave in
@@ -309,17 +45,28 @@ module packer_replay_tb;
     drain("back-to-back replays");
     expect_reg(REG_STATUS, 32'h5, 32'h707, "after the back-to-back replays");
 
-    // Parity injection armed while a replay holds an offered flit. The CONTROL
-    // write starts at a different point of the replay in each round. The host
-    // then damages the injected flit, whose number the monitor gives, so that
-    // the next replay reads the injected entry back.
+    // Parity injection armed while a replay holds an offered flit. The host
+    // freezes its acknowledges until the window holds 40 flits and then damages
+    // one, so its retry request names the frozen number and the replay is long.
+    // The CONTROL write starts a different number of replay reads into the
+    // replay in each round, and lands while the replay still holds the flit.
+    // The host then damages the injected flit, whose number the monitor gives,
+    // so that the next replay reads the injected entry back.
     partner.request_budget = -1;
     for (int round = 0; round < 10; round++) begin
       cycles(200);
+      partner.frozen_ack = partner.expected;
+      partner.freeze_ack = 1;
+      for (int waited = 0; waited < 2000 && 8'(partner.highest_next - partner.frozen_ack) < 8'd40; waited++) cycles(1);
+      if (8'(partner.highest_next - partner.frozen_ack) < 8'd40) error($sformatf("window did not fill, round %0d", round));
       base = partner.retries_sent;
       partner.receive_inject[FLIT_PROTOCOL] = 1;
       wait_retry(base, "replay before the injection");
-      cycles(4 * round);
+      partner.freeze_ack = 0;
+      for (int waited = 0; waited < 400 && !dut.cases.holding; waited++) @(negedge core_clk);
+      if (!dut.cases.holding) error($sformatf("no replay held an offered flit, round %0d", round));
+      reads = dut.cases.reads;
+      for (int waited = 0; waited < 400 && dut.cases.reads < reads + 2 * round; waited++) @(negedge core_clk);
       injections = dut.cases.injections;
       reg_write(REG_CONTROL, 32'h1);
       for (int waited = 0; waited < 400 && dut.cases.injections == injections; waited++) @(negedge core_clk);
@@ -328,6 +75,7 @@ module packer_replay_tb;
       cycles(400);
       partner.receive_inject[FLIT_PROTOCOL] = 0;
       partner.receive_inject_seq = -1;
+      if (dut.cases.held_injections != round + 1) error($sformatf("the injection of round %0d was not armed while a replay held the packer", round));
       expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, $sformatf("CONTROL after use, round %0d", round));
       expect_reg(REG_STATUS, 32'h205, 32'h705, $sformatf("parity error of the injected flit, round %0d", round));
       reg_write(REG_STATUS, 32'h200);
@@ -360,7 +108,8 @@ module packer_replay_cases (
   input logic       cfg_inject_parity,
   input logic       inject,
   input logic [7:0] next_seq,
-  input logic       parity_error
+  input logic       parity_error,
+  output logic      holding
 );
   logic [63:0] written_after_write = '0;
   logic        wrote_last = 1'b0;
@@ -371,6 +120,8 @@ module packer_replay_cases (
   int          held_injections = 0;
   int          parity_errors = 0;
   logic [7:0]  injected_seq = '0;
+
+  assign holding = replay_active && pack_valid;
 
   always @(posedge clock) begin
     if (rb_write) written_after_write[rb_entry] <= wrote_last;
@@ -393,4 +144,5 @@ endmodule
 bind cxl_llr packer_replay_cases cases (
   .clock (core_root_clock), .rb_write (rb_write), .rb_read (rb_read), .rb_entry (rb_entry),
   .replay_active (replay_active), .pack_valid (pack_valid), .cfg_inject_parity (cfg_inject_parity),
-  .inject (replay_buffer.inject), .next_seq (tx_next_seq), .parity_error (replay_parity_error));
+  .inject (replay_buffer.inject), .next_seq (tx_next_seq), .parity_error (replay_parity_error),
+  .holding ());
