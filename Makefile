@@ -1340,16 +1340,30 @@ rtl-mutants: $(CELL_MODELS)
 	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(RTL_MUTANT_CASES) \
 	  --work $(RTL_MUTANTS_DIR)/$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
 	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(RTL_MUTANT_RUNS))
+	mkdir -p $(PACKER_MUTANT_PROOF)
+	@failed=0; \
+	python3 scripts/mutant_proof.py --cases $(PACKER_MUTANT_CASES) --list $(PACKER_EQUIVALENT) --work $(PACKER_MUTANT_PROOF) \
+	  --jobs $(TOOL_THREADS) > $(PACKER_MUTANT_PROOF)/proof.log 2>&1 || failed=1; \
+	cat $(PACKER_MUTANT_PROOF)/proof.log; \
 	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(PACKER_MUTANT_CASES) \
 	  --work $(RTL_MUTANTS_DIR)/packer_$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
-	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(PACKER_MUTANT_RUNS))
+	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(PACKER_MUTANT_RUNS)) \
+	  $(addprefix --directed ,$(call DIRECTED_BENCHES,$(RTL_MUTANT_SRC)/)) \
+	  --equivalent $(PACKER_EQUIVALENT) --proofs $(PACKER_MUTANT_PROOF)/proof.log || failed=1; \
+	test $$failed -eq 0
 
 # Release 2.0 packer changes: the parity registers of the 64x21 word and the
 # packer's copy of link_run. Their hand-written mutants run with rtl-mutants,
-# through the runs that replay flits, inject parity, reset and bring the link up.
+# through the locked runs that replay flits, inject parity, reset and bring the
+# link up, and through the directed benches. A mutant that no run can catch is
+# listed in tests/proof/equivalent_mutants.txt with the registers it changes,
+# and the sequential proof of the same make run must show it equal to this
+# release at every output. The list also holds a mutant the proof must refute.
 PACKER_MUTANT_CASES := tests/cases/packer_mutants.txt
 PACKER_MUTANT_RUNS := cxl_llr_tb:+test=crc cxl_llr_tb:+test=registers cxl_llr_tb:+test=resets cxl_llr_tb:+test=init \
-  cxl_llr_tb:+test=workload cxl_llr_tb:+test=backpressure
+  cxl_llr_tb:+test=workload cxl_llr_tb:+test=backpressure packer_replay_tb: packer_link_tb:
+PACKER_EQUIVALENT := tests/proof/equivalent_mutants.txt
+PACKER_MUTANT_PROOF := $(RTL_MUTANTS_DIR)/proof
 
 # Sequential proof of the group of units that holds the old and the new state
 # (sequence controller, packer, transmit select, replay buffer) against the
@@ -1365,30 +1379,32 @@ rtl-proofs:
 	python3 scripts/rtl_proof.py --work $(RTL_PROOF_DIR) --jobs 2 --tag $(RTL_PROOF_REFERENCE) --wrong tests/proof/wrong_versions.txt \
 	  2>&1 | tee $(RTL_PROOF_DIR)/proof.log
 
-# Directed bench of the 64x21 parity, on the real block with the locked
-# bench's partner, transaction-layer model and register master: replays of
-# flits written in back-to-back cycles, and parity injection while a replay
-# holds an offered flit, at both core periods.
-PACKER_REPLAY_DIR := build/packer_replay
-PACKER_REPLAY_FILES := tb/cxl_llr_tb_pkg.sv model/cxl_llr_ref.sv tb/cxl_llr_partner.sv tb/cxl_llr_tl_model.sv \
-  tb/cxl_llr_ahb_master.sv tests/packer_replay_tb.sv
+# Directed benches on the real block with the locked bench's partner,
+# transaction-layer model and register master. packer_replay_tb replays flits
+# written in back-to-back cycles and injects parity errors while a replay holds
+# an offered flit. packer_link_tb holds responses in the packer while the link
+# goes down and up and while core_reset starts. $(call DIRECTED_BENCHES,PREFIX)
+# takes the locked bench files from PREFIX, for the mutants' copies.
+DIRECTED_HARNESS = $(1)tb/cxl_llr_tb_pkg.sv,$(1)model/cxl_llr_ref.sv,$(1)tb/cxl_llr_partner.sv,$(1)tb/cxl_llr_tl_model.sv,$(1)tb/cxl_llr_ahb_master.sv
+DIRECTED_BENCHES = packer_replay_tb=$(call DIRECTED_HARNESS,$(1)),tests/packer_replay_tb.sv \
+  packer_link_tb=$(call DIRECTED_HARNESS,$(1)),tests/packer_link_tb.sv
+DIRECTED_PERIODS := 0.8889 0.800
+DIRECTED_DIR := build/directed
+DIRECTED = python3 scripts/directed_benches.py --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) --build-jobs $(TOOL_THREADS) \
+  $(addprefix --period ,$(DIRECTED_PERIODS))
 
-.PHONY: packer-replay-bench
+# every directed bench at both periods in both simulators, for make signoff
+.PHONY: directed-benches packer-replay-bench
+directed-benches: $(CELL_MODELS)
+	mkdir -p $(DIRECTED_DIR)
+	@$(DIRECTED) $(BENCH_SIMULATORS) $(addprefix --bench ,$(call DIRECTED_BENCHES,)) --work $(DIRECTED_DIR) \
+	  > $(DIRECTED_DIR)/check.log 2>&1; status=$$?; cat $(DIRECTED_DIR)/check.log; exit $$status
+
+# the parity bench alone, in sign-off's simulator
 packer-replay-bench: $(CELL_MODELS)
-	mkdir -p $(PACKER_REPLAY_DIR)
-	$(SIM_SIGNOFF) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --build-jobs $(TOOL_THREADS) \
-	  --Mdir $(PACKER_REPLAY_DIR)/obj --top-module packer_replay_tb -o sim -Irtl -Itb -Imodel -Itests -f $(CELL_MODELS) \
-	  tb/macros/*.sv $(RTL_FILES) $(PACKER_REPLAY_FILES) > $(PACKER_REPLAY_DIR)/build.log 2>&1
-	@failed=0; \
-	for period in 0.8889 0.800; do \
-	  $(PACKER_REPLAY_DIR)/obj/sim +verilator+seed+1 +period_ns=$$period > $(PACKER_REPLAY_DIR)/run_$$period.log 2>&1 || true; \
-	  grep '^bench:' $(PACKER_REPLAY_DIR)/run_$$period.log || true; \
-	  if [ "$$(grep -v '^- ' $(PACKER_REPLAY_DIR)/run_$$period.log | grep -v '^\s*$$' | tail -n 1)" = "BENCH PASS" ]; then \
-	    echo "PASS packer-replay-bench at $$period ns"; \
-	  else echo "FAIL packer-replay-bench at $$period ns, see $(PACKER_REPLAY_DIR)/run_$$period.log"; failed=1; fi; \
-	done; \
-	test $$failed -eq 0
+	mkdir -p build/packer_replay
+	@$(DIRECTED) --simulator signoff='$(SIM_SIGNOFF)' --bench $(word 1,$(call DIRECTED_BENCHES,)) --work build/packer_replay \
+	  > build/packer_replay/check.log 2>&1; status=$$?; cat build/packer_replay/check.log; exit $$status
 
 # The packer's copy of link_run must come out of synthesis as a flop of its
 # own beside the sequence controller's. The self-test renames the copy in a

@@ -21,7 +21,10 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--verilate", required=True, help="simulator command that takes Verilator's options")
 parser.add_argument("--cells", required=True, help="file list of the kit's cell models")
 parser.add_argument("--macros", default="tb/macros", help="folder of the macro models in the copy")
+parser.add_argument("--directed", action="append", default=[], help="TOP=FILE,FILE... of a directed bench, run as TOP:")
 parser.add_argument("--run", action="append", default=[], help="TOP:PLUSARGS of a run to use, in order")
+parser.add_argument("--equivalent", help="list of mutants to be proven equivalent: name, outcome, registers")
+parser.add_argument("--proofs", help="log of the proof of those mutants in this run")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=120)
 parser.add_argument("--period", type=float, help="core period of the runs, the first clock's by default")
@@ -79,7 +82,36 @@ def extra_benches(path):
 benches = {design["bench"]["top"]: design["bench"]}
 for extra in extra_benches(args.config):
     benches[extra["top"]] = extra
+for spec in args.directed:
+    top, _, files = spec.partition("=")
+    if not top or not files:
+        fail(f"directed bench {spec} is not TOP=FILES")
+    benches[top] = {"top": top, "files": files.split(","), "plusargs": [""]}
 period = args.period if args.period else design["clocks"][0]["period_ns"]
+
+# Mutants that no run can catch must be proven equal to the unmutated copy at
+# every output, by the proof whose log this run was given.
+equivalent = {}
+if args.equivalent:
+    if not args.proofs:
+        fail("mutants listed as equivalent, and no proof log")
+    if not os.path.isfile(args.equivalent):
+        fail(f"no file {args.equivalent}")
+    proven = set()
+    if os.path.isfile(args.proofs):
+        with open(args.proofs) as handle:
+            for line in handle:
+                words = line.split()
+                if line.startswith("PASS mutant_proof ") and len(words) > 3 and words[3] == "equivalent":
+                    proven.add(words[2].rstrip(":"))
+    with open(args.equivalent) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and not words[0].startswith("#") and words[1] == "equivalent":
+                equivalent[words[0]] = words[0] in proven
+    unknown = sorted(set(equivalent) - {name for name, _, _ in mutants})
+    if unknown:
+        fail(f"{args.equivalent} names mutants that {args.cases} does not have: {', '.join(unknown)}")
 
 runs = []
 for spec in args.run:
@@ -136,7 +168,10 @@ def build(root, top):
     command = shlex.split(args.verilate) + ["--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps")] + WARNINGS
     command += ["--x-initial", "unique", "--x-assign", "unique", "--build-jobs", "1", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
     command += ["--Mdir", objects, "--top-module", top, "-o", "sim"]
-    command += ["-I" + os.path.join(root, folder) for folder in ("rtl", "model", "tb")] + files
+    command += ["-I" + os.path.join(root, folder) for folder in ("rtl", "model", "tb")]
+    # a directed bench outside the copy finds its includes beside it
+    command += sorted({"-I" + (os.path.dirname(path) or ".") for path in bench["files"] if not path.startswith(args.source)})
+    command += files
     with open(os.path.join(root, f"build_{top}.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     return os.path.join(objects, "sim") if result.returncode == 0 else None
@@ -181,6 +216,10 @@ def judge(name, target_file, expression):
     if expression is None:
         failing = [text for text in outcomes if not text.endswith("pass")]
         return name, ("pass" if not failing else "fail"), "; ".join(failing) or f"{len(outcomes)} runs pass"
+    if name in equivalent:
+        if equivalent[name]:
+            return name, "equivalent", f"all {len(outcomes)} runs pass, proven equivalent in {args.proofs}"
+        return name, "survived", f"all {len(outcomes)} runs pass, listed as equivalent and not proven in {args.proofs}"
     return name, "survived", f"all {len(outcomes)} runs pass"
 
 
@@ -201,10 +240,15 @@ baseline = verdicts[0]
 if baseline[1] != "pass":
     problems.append(f"the unmutated copy does not pass ({baseline[2]})")
 for name, verdict, detail in verdicts[1:]:
-    if verdict != "caught":
+    if verdict == "caught" and name in equivalent:
+        problems.append(f"mutant {name} is listed as equivalent and was caught: {detail}")
+    elif verdict not in ("caught", "equivalent"):
         problems.append(f"mutant {name} {verdict}: {detail}")
 if problems:
     for problem in problems:
         print(f"FAIL eco_mutants: {problem}")
     sys.exit(1)
-print(f"eco_mutants: {len(mutants)} of {len(mutants)} mutants caught, the unmutated copy passes")
+caught = sum(verdict == "caught" for _, verdict, _ in verdicts[1:])
+proven_count = sum(verdict == "equivalent" for _, verdict, _ in verdicts[1:])
+print(f"eco_mutants: {caught} of {len(mutants)} mutants caught" + (f", {proven_count} proven equivalent" if proven_count else "")
+      + ", the unmutated copy passes")
