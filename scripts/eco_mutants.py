@@ -223,14 +223,21 @@ def judge(name, target_file, expression):
     return name, "survived", f"all {len(outcomes)} runs pass"
 
 
+def judge_and_clean(name, target_file, expression):
+    # Each copy's builds take about 200 MB, so they go once judged. The logs stay.
+    verdict = judge(name, target_file, expression)
+    shutil.rmtree(os.path.join(args.work, name, "obj"), ignore_errors=True)
+    return verdict
+
+
 os.makedirs(args.work, exist_ok=True)
 jobs = [("unmutated", None, None)] + mutants
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-    verdicts = list(pool.map(lambda job: judge(*job), jobs))
+    verdicts = list(pool.map(lambda job: judge_and_clean(*job), jobs))
 
 width = max(len(name) for name, _, _ in verdicts)
-table = [f"{'mutant'.ljust(width)}  verdict   detail"]
-table += [f"{name.ljust(width)}  {verdict.ljust(8)}  {detail}" for name, verdict, detail in verdicts]
+table = [f"{'mutant'.ljust(width)}  verdict     detail"]
+table += [f"{name.ljust(width)}  {verdict.ljust(10)}  {detail}" for name, verdict, detail in verdicts]
 with open(os.path.join(args.work, "table.txt"), "w") as handle:
     handle.write("\n".join(table) + "\n")
 print("\n".join(table))
