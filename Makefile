@@ -405,6 +405,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory bench-both BENCH_DESIGN=design_1250.json BENCH_CONFIG=signoff/cxl_llr_1250.toml || failed=1; \
 	$(MAKE) --no-print-directory xstate-bench xstate-bench-selftest || failed=1; \
 	$(MAKE) --no-print-directory rtl-mutants || failed=1; \
+	$(MAKE) --no-print-directory directed-benches || failed=1; \
 	$(MAKE) --no-print-directory rtl-proofs || failed=1; \
 	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
 	test $$failed -eq 0
