@@ -135,16 +135,16 @@ too, since the bench and the proof would then disagree.
 
 .. code-block:: text
 
-   PASS mutant_proof link_run_copy_without_reset: equivalent at every output from reset, 66 registers paired, induction of depth 3, 42 s
-   PASS mutant_proof link_run_copy_held_in_reset: equivalent at every output from reset, 66 registers paired, induction of depth 3, 41 s
-   PASS mutant_proof sequence_parity_reset_high: equivalent at every output from reset, 69 registers paired, induction of depth 3, 62 s
-   PASS mutant_proof link_run_copy_late: refuted in 14 s, asserted in frame 3
+   PASS mutant_proof link_run_copy_without_reset: equivalent at every output from reset, 66 registers paired, induction of depth 3, 34 s
+   PASS mutant_proof link_run_copy_held_in_reset: equivalent at every output from reset, 66 registers paired, induction of depth 3, 32 s
+   PASS mutant_proof sequence_parity_reset_high: equivalent at every output from reset, 69 registers paired, induction of depth 3, 54 s
+   PASS mutant_proof link_run_copy_late: refuted in 13 s, asserted in frame 3
    mutant_proof: 4 of 4 passed
 
 Mutant run
 ----------
 
-``make rtl-mutants TOOL_THREADS=3`` took 28 min 12 s. The cadence and bridge
+``make rtl-mutants TOOL_THREADS=3`` took 26 min 56 s on commit d33143c. The cadence and bridge
 mutants were caught as before (33 of 33). The packer mutants ran through the six
 locked runs (crc, registers, resets, init, workload, backpressure) and then the
 two directed benches, all at 0.8889 ns, and the unmutated copy passed all eight.
@@ -177,13 +177,13 @@ two directed benches, all at 0.8889 ns, and the unmutated copy passed all eight.
      - caught by packer_link_tb (tl_rsp_ready low in the second INIT cycle)
    * - link_run_copy_without_reset
      - survived
-     - equivalent, mutant_proof (induction of depth 3, 42 s)
+     - equivalent, mutant_proof (induction of depth 3, 34 s)
    * - link_run_copy_held_in_reset
      - survived
-     - equivalent, mutant_proof (induction of depth 3, 41 s)
+     - equivalent, mutant_proof (induction of depth 3, 32 s)
    * - sequence_parity_reset_high
      - survived
-     - equivalent, mutant_proof (induction of depth 3, 62 s)
+     - equivalent, mutant_proof (induction of depth 3, 54 s)
 
 Checks seen to fail
 -------------------
@@ -242,7 +242,8 @@ Not checked
 * The equivalence proofs pair the registers that a reset cycle leaves unknown
   and assume them equal at cycle 1, as ``make rtl-proofs`` does. They cover the
   packer group with free inputs, not the whole block.
-* ``make rtl-mutants`` keeps every mutant's build folder, about 13 GB for the
-  46 copies, and filled the disk of this machine once. We deleted them by
-  hand.
+* A first full run of ``make rtl-mutants`` (28 min 12 s, the same verdicts)
+  kept every copy's build folder, about 13 GB for the 46 copies, and with our
+  trial builds filled the disk. The runner now removes each copy's builds once
+  it is judged, and the run above left 71 MB.
 * ``make signoff`` was not run. The directed benches are not yet part of it.
