@@ -448,9 +448,10 @@ clean checkout, under both configurations.
        comes from its next state, and the injected error stays at the write.
      - The sequential proof of the packer group against release 1.3, with the
        stored parity checked at every write (make rtl-proofs). The directed bench
-       of the 64x21 parity (make packer-replay-bench) passes the back-to-back
-       replays and fails three of its ten injection rounds, a bench timing fault
-       listed in the run record on the packer's RTL changes.
+       of the 64x21 parity passes the back-to-back replays and all ten of its
+       injection rounds at both periods in both simulators (make
+       directed-benches in run release-201; three rounds failed in release 2.0
+       for a fault of the bench's timing).
    * - 43
      - serious
      - The flow's own static drop read VSS at 3.95% against sign-off's 2.3%,
@@ -480,6 +481,9 @@ clean checkout, under both configurations.
        release 1.3, from reset with scan_mode low and the macro pins as outputs.
        The team's equivalence checker did not serve there, so open tools run it.
      - make rtl-proofs on the build of run release-20, run again after a fault
-       of our script (bounded check, induction and six wrong versions refuted), and the hand-written mutants of make rtl-mutants,
-       of which the survivors are listed in the run record on the packer's RTL
-       changes.
+       of our script (bounded check, induction and six wrong versions
+       refuted), and again in run release-201. The hand-written mutants of make
+       rtl-mutants in run release-201: 9 of the 12 packer mutants caught by the
+       locked and directed benches, and 3 proven equal to the release at every
+       output by a sequential proof in the same run (run record on the packer
+       mutants of release 2.0.1).

@@ -11,7 +11,10 @@ budgets at the pins in *cxl_llr plan* (Pin budgets).
 Every figure names the run that gave it. Run release-20 is the sign-off of
 release 2.0 from a clean checkout of commit 3f92444 under both configurations,
 and its final DEF, netlist, GDS and the views in ``views/`` are what the parent
-receives. Figures that name run release-13 or earlier are those of the earlier
+receives. Release 2.0.1 changes only the verification: its run, release-201,
+rebuilt the same layout (DEF, netlist, SPEF and LEF equal by checksum, the GDS
+the same layout) and gave the same sign-off figures, so the figures of run
+release-20 stand for both. Figures that name run release-13 or earlier are those of the earlier
 layouts, kept where the text compares the releases.
 
 Changes in release 2.0
@@ -532,9 +535,12 @@ comes from a run without cell delays, so glitch power is left out.
 What was not checked
 --------------------
 
-* The DRC deck ran on 56 of the die's 276 windows in run release-20, and 29,302
-  markers in 14 rules that stock blocks break too were not judged. No further
-  draw was made on this layout, so 220 windows were not checked.
+* The DRC deck checks 56 of the die's 276 windows in each draw. On this layout
+  30 draws (the default one of run release-20 and 29 with ``--seed``) checked
+  227 windows without a violation, and 49 were never drawn, most of them over
+  the macros or on the die's edge (run record on the deck windows of the release
+  2.0 layout). The markers in 15 rules that stock blocks break too, about 29,000
+  a draw, were not judged.
 * The macros are black boxes with their LEF pins only, in DRC and in LVS. ASAP7
   has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and
   no device was extracted.

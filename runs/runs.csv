@@ -71,7 +71,7 @@ final-1,final layout (commit 672f518; reset trees kept; CRC first stages clocked
 final-2,final layout (three more registers clocked late; not kept),47041,223.56 x 111.78,51.1,44.8 (flow extraction),395.4,481.5,95.7,0,4.8 (flow extraction),5 / 5,0,clock_and_resets_2_0.rst
 t1250-final2,sign-off slice of cxl_llr_1250 (--only timing) on final-2,47041,223.56 x 111.78,51.1,52.1,,,,0,6.4,5 / 5,,clock_and_resets_2_0.rst
 t1125-final2,sign-off slice of cxl_llr (--only timing) on final-2,47041,223.56 x 111.78,51.1,138.0,,,,0,6.4,5 / 5,,clock_and_resets_2_0.rst
-signoff-11,sign-off of cxl_llr_1250 on the first layout built at 800 ps (commit f98235a; failed: faults, whose inputs were not built; record open),47186,223.56 x 111.78,51.1,30.5,,,,0,7.0,21 / 21,0,release_2_0.rst
+signoff-11,sign-off of cxl_llr_1250 on the first layout built at 800 ps (commit f98235a; failed: faults as its inputs were not built; record open),47186,223.56 x 111.78,51.1,30.5,,,,0,7.0,21 / 21,0,release_2_0.rst
 el1250-c and el1125-c,sign-off slices electrical and slack of both grades (commit 60cdc17),47193,223.56 x 111.78,51.3,36.5 (1.25 GHz); 98.8 (1.125 GHz),,,,0,4.2,15 / 16,,clock_and_resets_2_0.rst
 release-20a,first release run of 2.0 (commit 61ba8ad; stopped after sign-off's electrical check failed on the reset tree's root net),,223.56 x 111.78,,,,,,,,,,release_2_0.rst
 release-20-1125,sign-off passed for cxl_llr at 1.125 GHz (commit 3f92444; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,15 / 16,0,release_2_0.rst
@@ -81,3 +81,8 @@ hold-trace-2,hold buffers by class on the release 1.3 layout (analysis only),,,,
 hold-trace-3,tl_* hold paths of both releases after extraction (analysis only),,,,,,,,,25.0 / 7.1 (tl_* at FF),,,hold_buffers_2_0.rst
 hold-trace-4,tl_* hold paths of both releases on the global routes (analysis only),,,,,,,,,,,,hold_buffers_2_0.rst
 hold-trace-5,tl_* cones after synthesis and each repair stage (analysis only),,,,,,,,,,,,hold_buffers_2_0.rst
+v20-rebuild,clean rebuild of tag v2.0 (commit cd59468): layout with its views and sign-off extraction,47193,223.56 x 111.78,,,,,,,,,,release_2_0_1.rst
+drc-draws-20,30 further draws of the sign-off deck on the release 2.0 layout (seeds 1 to 30),,223.56 x 111.78,,,,,,,,,0,drc_windows_2_0.rst
+release-201a,first release run of 2.0.1 (commit 1877103; stopped after the 1.25 GHz sign-off was ended for want of memory),,223.56 x 111.78,,,,,,,,,,release_2_0_1.rst
+release-201-1125,sign-off passed for cxl_llr at 1.125 GHz (commit 1877103; the layout of v2.0; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,15 / 16,0,release_2_0_1.rst
+release-201-1250,sign-off passed for cxl_llr_1250 at 1.25 GHz on the same build (commit 1877103; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,15 / 16,0,release_2_0_1.rst
