@@ -536,8 +536,8 @@ What was not checked
 --------------------
 
 * The DRC deck checks 56 of the die's 276 windows in each draw. On this layout
-  30 draws (the default one of run release-20 and 29 with ``--seed``) checked
-  227 windows without a violation, and 49 were never drawn, most of them over
+  31 draws (the default one of run release-20 and 30 with ``--seed``) checked
+  228 windows without a violation, and 48 were never drawn, most of them over
   the macros or on the die's edge (run record on the deck windows of the release
   2.0 layout). The markers in 15 rules that stock blocks break too, about 29,000
   a draw, were not judged.

@@ -206,45 +206,51 @@ draw's verdict, markers and time from its report.
      - 30,017
      - 56 (56)
      - 3,188
+   * - seed 30
+     - pass
+     - 0
+     - 29,454
+     - 56 (56)
+     - 2,198
 
 Every draw passed with no violation of a judged rule. The markers in the 14
 rules that stock blocks break too are not judged by sign-off, and we did not
 judge them either. So no marker is a finding of this record.
 
-Together the 30 draws checked 227 of the 276 windows. The map counts the draws
+Together the 31 draws checked 228 of the 276 windows. The map counts the draws
 that checked each window (9 for nine or more), with north up and column 0 at
 the west edge.
 
 .. code-block:: text
 
    11 00001101397200420666500
-   10 00000001385100000899920
-    9 33693021763400004999710
-    8 49998110599210177899720
-    7 39798111999100298999960
-    6 89996999978939599969960
-    5 99999987997899769999990
-    4 08549932179999698989960
+   10 00000001395100000899920
+    9 33794021863400004999810
+    8 49998110599210277899720
+    7 39898111999100298999960
+    6 89996999978939599979960
+    5 99999987997999869999990
+    4 09559932179999698989960
     3 02149472079999699796900
-    2 02149430149999998669900
-    1 01131346115979697999510
-    0 32641645886532762651312
+    2 02249431149999998679900
+    1 01141346225989697999510
+    0 32641655897632862651312
 
 What was not checked
 --------------------
 
-After the default draw and 29 seeded draws, 49 windows were never checked
+After the default draw and 30 seeded draws, 48 windows were never checked
 (column,row):
 
 * 23 lie for more than half over a macro, where only the pin access and the
   straps above are ours: the elastic buffers' RAMs (0,2 0,3 8,3 0,4); the tracker (22,4 22,5 22,6); the two replay RAMs (12,7 13,7 7,8 13,8 5,9 12,9 13,9 14,9 5,10 6,10 12,10 13,10 14,10 6,11 12,11 13,11).
 * 16 lie on the die's edge, in the first or last row or column, with the
   pins or beside the tracker: 0,1 22,1 22,2 22,3 22,7 22,8 22,9 0,10 22,10 0,11 1,11 2,11 3,11 16,11 21,11 22,11.
-* 10 lie inside the core with no macro over half of them: 7,2 21,2 21,3 15,9 1,10 2,10 3,10 4,10 15,10 16,10.
+* 9 lie inside the core with no macro over half of them: 21,2 21,3 15,9 1,10 2,10 3,10 4,10 15,10 16,10.
 
 The draws fall unevenly. Windows in the middle rows were drawn nine times or
 more, while the east column was drawn only in its southmost window. Closing the gap needs a run of the whole deck on the whole die,
-which sign-off does not offer, or far more draws. Seed 30 was still running when this record was written.
+which sign-off does not offer, or far more draws.
 
 * The markers of the rules that stock blocks break too are counted, not read
   one by one. Summed over all the draws (a window checked twice counts twice)

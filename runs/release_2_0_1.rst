@@ -69,8 +69,9 @@ are link_run_copy_late and link_run_copy_without_reset, which that proof
 refutes on its assertion that the packer's link_run equals the sequence
 controller's, a register and not an output. The mutant proof below asserts
 only the outputs and the macro pins, and finds link_run_copy_without_reset
-equal there. The test command (``make test``, as CI runs it) passed 7 of 7 on a
-clean clone of commit 4aa75a1 in 11 minutes.
+equal there. The test command (``make test``, as CI runs it) passed 7 of 7 on
+clean clones of commit 4aa75a1 (11 minutes) and of the documents commit
+a1d3d4f (7 minutes).
 
 Packer mutants
 --------------
@@ -147,13 +148,13 @@ the exchange number stops the link at init, which the self-test shows.
 Deck windows
 ------------
 
-The default draw of the deck and 29 draws with ``--seed``, each with its own
+The default draw of the deck and 30 draws with ``--seed``, each with its own
 output folder, ran on the release 2.0 layout, which the release run rebuilt
-byte for byte. Every draw passed with no violation. Together they checked
-227 of the 276 windows. The 49 windows never drawn are listed in the run
+(equal by checksum, the GDS the same layout). Every draw passed with no violation. Together they checked
+228 of the 276 windows. The 48 windows never drawn are listed in the run
 record on the deck windows of the release 2.0 layout, with the map of how often
 each window was drawn: 23 lie for more than half over a macro, 16 on the die's
-edge and 10 inside the core. The markers in the rules that stock blocks also
+edge and 9 inside the core. The markers in the rules that stock blocks also
 break (about 29,000 a draw) are not judged by sign-off and are counted there
 by rule.
 
@@ -224,7 +225,7 @@ The README says which of our checks failed in run release-20.
 What was not checked
 --------------------
 
-* The deck checked 227 of the 276 windows in 30 draws, and 49 were never
+* The deck checked 228 of the 276 windows in 31 draws, and 48 were never
   drawn (run record on the deck windows). ASAP7 has no LVS deck and no antenna rules.
 * The hold-buffer target of release 1.1 is missed on count and area (1,948
   buffers, 126.1 um2), and 15 gcell edges are over at global route, as in
