@@ -1120,6 +1120,25 @@ $(ECO_CASE_SYNTH_DIR)/cxl_llr.v: $(ECO_CASE_SRC)/design.json $(FLOW_SDC) $(SYNTH
 	mkdir -p $(ECO_CASE_SYNTH_DIR)
 	$(SYNTH) > $(ECO_CASE_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_CASE_SYNTH_DIR)/synth.log; exit 1; }
 
+# Release 2.0.2 fixes the response port's INIT to RUN boundary in metal on
+# the base layout. Its RTL change is a patch applied to a copy of the
+# sources, so that rtl/ keeps the design of the base layout and make still
+# rebuilds it. Both design files of the copy point at the patched RTL; the
+# bench and model stay those of the trunk.
+ECO202_PATCH := eco/response_boundary_rtl.patch
+ECO202_SRC := build/eco202/src
+
+.PHONY: eco202-source
+eco202-source: $(ECO202_SRC)/design.json
+
+$(ECO202_SRC)/design.json: design.json design_1250.json $(RTL_FILES) $(ECO202_PATCH) scripts/eco_design.py
+	rm -rf $(ECO202_SRC)
+	mkdir -p $(ECO202_SRC)
+	cp -r rtl $(ECO202_SRC)/
+	patch -d $(ECO202_SRC) -p1 -F 0 --no-backup-if-mismatch < $(ECO202_PATCH)
+	python3 scripts/eco_design.py design_1250.json --prefix $(ECO202_SRC) -o $(ECO202_SRC)/design_1250.json
+	python3 scripts/eco_design.py design.json --prefix $(ECO202_SRC) -o $@
+
 # The edits of the planted change on the base layout: the cells of the cones
 # that differ between the base synthesis and that of the patched copy,
 # mapped onto the spare gate types and placed on the nearest free spares.
