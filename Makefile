@@ -1501,6 +1501,34 @@ packer-replay-bench: $(CELL_MODELS)
 	@$(DIRECTED) --simulator signoff='$(SIM_SIGNOFF)' --bench $(word 1,$(call DIRECTED_BENCHES,)) --work build/packer_replay \
 	  > build/packer_replay/check.log 2>&1; status=$$?; cat build/packer_replay/check.log; exit $$status
 
+# Response beats and the other link-state ports at the boundaries of the link
+# state, run on the patched copy of release 2.0.2. rsp_boundary_tb offers
+# beats in the last three INIT cycles and the first three RUN cycles, and on
+# the RTL of release 2.0 it must show the defect that the patch fixes: a
+# pass-through header taken in one of the last INIT cycles reaches the host.
+# The defect check passes only when every run ends with BENCH FAIL after
+# that line. BOUNDARY_DESIGN and BOUNDARY_DEFECT_DESIGN pick other sources.
+BOUNDARY_DIR := build/boundary
+BOUNDARY_DESIGN ?= $(ECO202_SRC)/design.json
+BOUNDARY_DEFECT_DESIGN ?= design.json
+BOUNDARY_CASE = rsp_boundary_tb=$(call DIRECTED_HARNESS,),tests/rsp_boundary_tb.sv
+BOUNDARY_BENCHES = $(BOUNDARY_CASE)
+BOUNDARY_RUNS =
+BOUNDARY_DEFECT_LINE := pass-through slot [0-9a-f]+ taken in cycle [0-9]+ \(boundary [0-9]+, position -[123]\) reached the host
+
+.PHONY: boundary-benches boundary-defect
+boundary-benches: $(CELL_MODELS) eco202-source
+	mkdir -p $(BOUNDARY_DIR)/benches
+	@status=0; $(DIRECTED) $(BENCH_SIMULATORS) --design $(BOUNDARY_DESIGN) $(addprefix --bench ,$(BOUNDARY_BENCHES)) \
+	  $(addprefix --plusargs ,$(BOUNDARY_RUNS)) --work $(BOUNDARY_DIR)/benches > $(BOUNDARY_DIR)/benches/check.log 2>&1 || status=$$?; \
+	cat $(BOUNDARY_DIR)/benches/check.log; exit $$status
+
+boundary-defect: $(CELL_MODELS)
+	mkdir -p $(BOUNDARY_DIR)/defect
+	@status=0; $(DIRECTED) $(BENCH_SIMULATORS) --design $(BOUNDARY_DEFECT_DESIGN) --bench $(BOUNDARY_CASE) \
+	  --expect-fail '$(BOUNDARY_DEFECT_LINE)' --work $(BOUNDARY_DIR)/defect > $(BOUNDARY_DIR)/defect/check.log 2>&1 || status=$$?; \
+	cat $(BOUNDARY_DIR)/defect/check.log; exit $$status
+
 # The packer's copy of link_run must come out of synthesis as a flop of its
 # own beside the sequence controller's. The self-test renames the copy in a
 # copy of the netlist, as if synthesis had merged it, and must see the check fail.

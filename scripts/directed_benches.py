@@ -1,18 +1,26 @@
 #!/usr/bin/env python3
-"""Directed benches of the block, each built in every simulator and run at every period."""
+"""Directed benches of the block, each built in every simulator and run at every period.
+
+With --expect-fail a run passes only when it shows a known defect."""
 import argparse
 import concurrent.futures
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
+import time
 
 WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", default="design.json", help="design file, for the RTL files")
 parser.add_argument("--bench", action="append", default=[], help="TOP=FILE,FILE... of a directed bench")
+parser.add_argument("--plusargs", action="append", default=[],
+                    help="TOP=ARGS, one run of that bench with these plusargs; a bench without any has one run without")
+parser.add_argument("--expect-fail", metavar="REGEX",
+                    help="every run must end with BENCH FAIL after a line that matches REGEX, as when a known defect is present")
 parser.add_argument("--simulator", action="append", default=[], help="NAME=COMMAND, a simulator that takes Verilator's options")
 parser.add_argument("--period", action="append", default=[], help="core period in ns")
 parser.add_argument("--cells", required=True, help="file list of the kit's cell models")
@@ -44,6 +52,15 @@ for spec in args.simulator:
     simulators.append((name, shlex.split(command)))
 if not benches or not simulators or not args.period:
     fail("no bench, simulator or period given")
+runs = {top: [] for top, _ in benches}
+for spec in args.plusargs:
+    top, _, plusargs = spec.partition("=")
+    if top not in runs or not plusargs.strip():
+        fail(f"plusargs {spec} name no bench or no argument")
+    runs[top].append(plusargs.split())
+for top in runs:
+    runs[top] = runs[top] or [[]]
+expected = re.compile(args.expect_fail) if args.expect_fail else None
 
 if not os.path.isfile(args.design):
     fail(f"no design file {args.design}")
@@ -76,38 +93,56 @@ def build(simulator, top, files):
     return binary, None
 
 
-def run(simulator, top, period, binary, problem):
+def run_name(plusargs):
+    return ",".join(arg.lstrip("+") for arg in plusargs)
+
+
+def run(simulator, top, plusargs, period, binary, problem):
     if binary is None:
-        return "FAIL", problem, ""
-    log_path = os.path.join(args.work, simulator[0], top, f"run_{period}.log")
+        return "FAIL", problem, "", 0.0
+    suffix = f"_{run_name(plusargs)}" if plusargs else ""
+    log_path = os.path.join(args.work, simulator[0], top, f"run_{period}{suffix}.log")
+    start = time.monotonic()
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run([binary, "+verilator+seed+1", f"+period_ns={period}"], stdout=log,
+            result = subprocess.run([binary, "+verilator+seed+1"] + plusargs + [f"+period_ns={period}"], stdout=log,
                                     stderr=subprocess.STDOUT, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        return "FAIL", f"no end after {args.timeout} s", ""
+        return "FAIL", f"no end after {args.timeout} s", "", time.monotonic() - start
+    seconds = time.monotonic() - start
     with open(log_path, errors="replace") as log:
         # the simulator's own report behind $finish starts with "- "
         lines = [line.rstrip() for line in log if line.strip() and not line.startswith("- ")]
-    summary = next((line for line in lines if line.startswith("bench:")), "")
+    summary = next((line for line in reversed(lines) if line.startswith("bench:")), "")
     first_error = next((line for line in lines if line.startswith(("BENCH ERROR", "%Error", "%Fatal"))), "")
+    if expected:
+        # A run that crashed, hung or stopped early has not shown the defect.
+        seen = [line for line in lines if expected.search(line)]
+        crashed = any(line.startswith(("%Error", "%Fatal")) for line in lines)
+        if result.returncode != 0 or crashed or not lines or lines[-1] != "BENCH FAIL" or not seen:
+            return "FAIL", f"defect not seen (exit {result.returncode}, last line {lines[-1] if lines else 'none'}, " \
+                           f"{len(seen)} expected lines)", summary, seconds
+        return "PASS", f"{len(seen)} expected lines, first: {seen[0]}", summary, seconds
     if result.returncode != 0 or not lines or lines[-1] != "BENCH PASS" or first_error:
-        return "FAIL", first_error or f"exit {result.returncode}, last line {lines[-1] if lines else 'none'}", summary
-    return "PASS", log_path, summary
+        return "FAIL", first_error or f"exit {result.returncode}, last line {lines[-1] if lines else 'none'}", summary, seconds
+    return "PASS", log_path, summary, seconds
 
 
 os.makedirs(args.work, exist_ok=True)
 pairs = [(simulator, top, files) for simulator in simulators for top, files in benches]
 built = [build(*pair) for pair in pairs]
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-    jobs = [(simulator, top, period, *binary) for (simulator, top, _), binary in zip(pairs, built) for period in args.period]
+    jobs = [(simulator, top, plusargs, period, *binary) for (simulator, top, _), binary in zip(pairs, built)
+            for plusargs in runs[top] for period in args.period]
     results = list(pool.map(lambda job: run(*job), jobs))
 
 failed = 0
-for (simulator, top, period, _, _), (verdict, detail, summary) in zip(jobs, results):
+for (simulator, top, plusargs, period, _, _), (verdict, detail, summary, seconds) in zip(jobs, results):
+    name = f"{top} {' '.join(plusargs)}".rstrip()
     if summary:
-        print(f"{top} {simulator[0]} {period} ns {summary}")
-    print(f"{verdict} directed_benches {top} in {simulator[0]} at {period} ns" + (f": {detail}" if verdict == "FAIL" else ""))
+        print(f"{name} {simulator[0]} {period} ns {summary}")
+    shown = verdict == "FAIL" or expected is not None
+    print(f"{verdict} directed_benches {name} in {simulator[0]} at {period} ns ({seconds:.1f} s)" + (f": {detail}" if shown else ""))
     failed += verdict == "FAIL"
 print(f"directed_benches: {len(results) - failed} of {len(results)} runs passed")
 sys.exit(1 if failed else 0)
