@@ -1503,8 +1503,10 @@ packer-replay-bench: $(CELL_MODELS)
 
 # Response beats and the other link-state ports at the boundaries of the link
 # state, run on the patched copy of release 2.0.2. rsp_boundary_tb offers
-# beats in the last three INIT cycles and the first three RUN cycles, and on
-# the RTL of release 2.0 it must show the defect that the patch fixes: a
+# beats in the last three INIT cycles and the first three RUN cycles.
+# link_sweep_tb takes the three cycles on each side of every change of link
+# state, one run for each change in BOUNDARY_CHANGES. On the RTL of release
+# 2.0 rsp_boundary_tb must show the defect that the patch fixes: a
 # pass-through header taken in one of the last INIT cycles reaches the host.
 # The defect check passes only when every run ends with BENCH FAIL after
 # that line. BOUNDARY_DESIGN and BOUNDARY_DEFECT_DESIGN pick other sources.
@@ -1512,8 +1514,10 @@ BOUNDARY_DIR := build/boundary
 BOUNDARY_DESIGN ?= $(ECO202_SRC)/design.json
 BOUNDARY_DEFECT_DESIGN ?= design.json
 BOUNDARY_CASE = rsp_boundary_tb=$(call DIRECTED_HARNESS,),tests/rsp_boundary_tb.sv
-BOUNDARY_BENCHES = $(BOUNDARY_CASE)
-BOUNDARY_RUNS =
+BOUNDARY_SWEEP = link_sweep_tb=$(call DIRECTED_HARNESS,),tests/link_sweep_tb.sv
+BOUNDARY_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP)
+BOUNDARY_CHANGES := to_run_echo to_run_arrival to_init reset_start reset_end
+BOUNDARY_RUNS = $(foreach change,$(BOUNDARY_CHANGES),link_sweep_tb=+change=$(change))
 BOUNDARY_DEFECT_LINE := pass-through slot [0-9a-f]+ taken in cycle [0-9]+ \(boundary [0-9]+, position -[123]\) reached the host
 
 .PHONY: boundary-benches boundary-defect

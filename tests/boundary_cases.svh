@@ -7,13 +7,17 @@
   localparam int MISSING = 2;
   localparam int ACCEPTED = 3;
   localparam int KINDS = 4;
+  localparam int MIXED = -1;
   localparam int SPAN = 3;
 
   string kind_names[KINDS] = '{"pass-through", "cancelled-entry MemData", "missing-entry MemData", "accepted MemData"};
 
-  // cases met, by kind and by position from -SPAN to SPAN - 1
+  // cases met, by kind and by position from -SPAN to SPAN - 1, and the
+  // positions each kind must meet
   int covered[KINDS][2 * SPAN];
   bit wanted[KINDS];
+  int need_first[KINDS] = '{-SPAN, -SPAN, -SPAN, -SPAN};
+  int need_last[KINDS] = '{SPAN - 1, SPAN - 1, SPAN - 1, SPAN - 1};
 
   // core cycle count, stepped at each rising edge
   longint cycle = 0;
@@ -22,8 +26,13 @@
 
   // The boundary is the first cycle of the new state. boundary_state() says
   // whether a cycle is in it, and the monitor marks the first such cycle
-  // once a round is armed.
+  // once a round is armed. A cycle is in core reset when core_rst_n is low
+  // at the rising edge that starts it, since the pin moves between edges.
   typedef enum int {TO_RUN, TO_INIT, RESET_START, RESET_END} change_t;
+
+  logic pin_at_edge = 1'b0;
+
+  always @(posedge core_clk) pin_at_edge = core_rst_n;
 
   change_t change = TO_RUN;
   bit armed = 0;
@@ -33,9 +42,9 @@
   function automatic bit boundary_state();
     case (change)
       TO_RUN: return tl_link_up === 1'b1;
-      TO_INIT: return tl_link_up === 1'b0 && core_rst_n === 1'b1;
-      RESET_START: return core_rst_n === 1'b0;
-      default: return core_rst_n === 1'b1;
+      TO_INIT: return tl_link_up === 1'b0 && pin_at_edge === 1'b1;
+      RESET_START: return pin_at_edge === 1'b0;
+      default: return pin_at_edge === 1'b1;
     endcase
   endfunction
 
@@ -48,6 +57,7 @@
   int line_kind[$];
 
   bit feeding = 0;
+  int feed_from = -1000;
   int feed_kind = PASS;
   int feed_phase = 0;
   int lines_fed[KINDS];
@@ -162,13 +172,40 @@
     return -100;
   endfunction
 
-  // Where the next line starts. Before the boundary is seen its position is
-  // only predicted, and lines start every third beat from the phase. After it
-  // a line starts where its kind still lacks a case.
-  function automatic bit line_here(int position);
-    if (feed_kind == PASS) return 0;
-    if (boundary < 0) return position >= -3 * SPAN && (position + 3 * SPAN - feed_phase) % 3 == 0;
-    return position >= 0 && position < SPAN && covered[feed_kind][position + SPAN] == 0;
+  function automatic bit in_stock(int kind);
+    return kind == MISSING || held_read(kind) >= 0;
+  endfunction
+
+  // Kind of the next line, or PASS for a beat of two pass-through headers.
+  // Before the boundary is seen its position is only predicted, and lines
+  // start every third beat from the phase. After it a line starts where a
+  // kind still lacks a case. Mixed lines follow each other without a
+  // prediction, their kinds in turn.
+  int mixed_turn = 0;
+
+  function automatic int line_kind_at(int position);
+    if (feed_kind == PASS) return PASS;
+    if (boundary >= 0) begin
+      if (position < 0 || position >= SPAN) return PASS;
+      for (int kind = CANCELLED; kind < KINDS; kind++)
+        if ((feed_kind == MIXED ? wanted[kind] : kind == feed_kind) && covered[kind][position + SPAN] == 0 && needed(kind, position)
+            && in_stock(kind)) return kind;
+      return PASS;
+    end
+    if (feed_kind == MIXED && predicted < 0) begin
+      for (int turn = 0; turn < KINDS; turn++) begin
+        mixed_turn = mixed_turn % (KINDS - 1) + 1;
+        if (wanted[mixed_turn] && in_stock(mixed_turn)) return mixed_turn;
+      end
+      return PASS;
+    end
+    if (position < -3 * SPAN || (position + 3 * SPAN - feed_phase) % 3 != 0) return PASS;
+    if (feed_kind != MIXED) return feed_kind;
+    for (int turn = 0; turn < KINDS; turn++) begin
+      mixed_turn = mixed_turn % (KINDS - 1) + 1;
+      if (wanted[mixed_turn] && in_stock(mixed_turn)) return mixed_turn;
+    end
+    return PASS;
   endfunction
 
   // One beat each cycle, queued before the transaction layer offers at the
@@ -177,13 +214,23 @@
     forever begin
       @(posedge core_clk);
       #0.05;
+      if (core_rst_n !== 1'b1) begin
+        line_slots.delete();
+        line_header.delete();
+        line_index.delete();
+        line_read.delete();
+        line_invalid.delete();
+        line_kind.delete();
+        continue;
+      end
       if (!feeding || tl.offered || tl.out_slots.size() != 0) continue;
+      if (boundary < 0 && feed_from > -1000 && (predicted < 0 || position_of(cycle) < feed_from)) continue;
       if (line_slots.size() == 0) begin
-        int position;
+        int kind;
         bit sure_drop;
-        position = position_of(cycle);
-        sure_drop = tl_link_up === 1'b0 && tl_rsp_ready === 1'b1 && core_rst_n === 1'b1 && change != RESET_END;
-        if (!(line_here(position) && add_line(feed_kind))) add_pass(sure_drop);
+        kind = line_kind_at(position_of(cycle));
+        sure_drop = tl_link_up === 1'b0 && tl_rsp_ready === 1'b1;
+        if (!(kind != PASS && add_line(kind))) add_pass(sure_drop);
       end
       for (int slot = 0; slot < 2; slot++) begin
         tl.out_slots.push_back(line_slots.pop_front());
@@ -218,7 +265,7 @@
         ready_cycles_checked++;
         if (tl_rsp_ready !== 1'b1) error($sformatf("tl_rsp_ready %b in cycle %0d, after a cycle outside RUN", tl_rsp_ready, cycle));
       end
-      if (tl_rsp_valid === 1'b1 && tl_rsp_ready === 1'b1) note_take();
+      if (tl_rsp_valid === 1'b1 && tl_rsp_ready === 1'b1 && core_rst_n === 1'b1) note_take();
       link_before = tl_link_up;
     end
   end
@@ -314,7 +361,7 @@
       armed = 0;
       return;
     end
-    while (cycle < boundary + SPAN || line_slots.size() != 0) cycles(1);
+    while (cycle < boundary + SPAN || (line_slots.size() != 0 && core_rst_n === 1'b1)) cycles(1);
     feeding = 0;
     armed = 0;
     cycles(2);
@@ -341,16 +388,20 @@
     missing_taken = 0;
   endtask
 
+  function automatic bit needed(int kind, int position);
+    return position >= need_first[kind] && position <= need_last[kind];
+  endfunction
+
   function automatic int cases_missing(int kind);
     int count;
     count = 0;
-    for (int position = 0; position < 2 * SPAN; position++) if (covered[kind][position] == 0) count++;
+    for (int position = 0; position < 2 * SPAN; position++) if (covered[kind][position] == 0 && needed(kind, position - SPAN)) count++;
     return count;
   endfunction
 
   // first position before the boundary that a kind still lacks, as a phase
   function automatic int phase_missing(int kind);
-    for (int position = 0; position < SPAN; position++) if (covered[kind][position] == 0) return position;
+    for (int position = 0; position < SPAN; position++) if (covered[kind][position] == 0 && needed(kind, position - SPAN)) return position;
     return 0;
   endfunction
 
@@ -360,7 +411,8 @@
       if (!wanted[kind]) continue;
       line = "";
       for (int position = 0; position < 2 * SPAN; position++) line = {line, $sformatf(" %0d", covered[kind][position])};
-      $display("bench: %s, %s beats taken at positions -%0d to %0d:%s", what, kind_names[kind], SPAN, SPAN - 1, line);
+      $display("bench: %s, %s beats taken at positions -%0d to %0d:%s (required %0d to %0d)", what, kind_names[kind], SPAN, SPAN - 1, line,
+               need_first[kind], need_last[kind]);
       if (cases_missing(kind) != 0) error($sformatf("%s: %0d positions without a %s beat", what, cases_missing(kind), kind_names[kind]));
     end
   endfunction

@@ -6,8 +6,8 @@ module rsp_boundary_tb;
   import cxl_llr_tb_pkg::*;
   import cxl_llr_ref::*;
 
-  `include "directed_harness.svh"
-  `include "boundary_cases.svh"
+  `include "tests/directed_harness.svh"
+  `include "tests/boundary_cases.svh"
 
   // Reads that the transaction layer holds, for the cancelled entries of the
   // next INIT. The host restart cancels them all.
