@@ -446,6 +446,18 @@ On entering INIT (after reset or from RUN) the block:
 * cancels every live tracker entry (see below), and
 * while not in RUN, accepts and drops every response beat on ``tl_rsp``.
 
+The fate of a response beat is set by ``tl_link_up`` as it is held during the
+cycle in which the beat is taken, before the clock edge that ends that cycle. For
+example, a completion taken in the last cycle with ``tl_link_up`` at 0 is dropped,
+although the link is in RUN by the time its slot would be packed, and one taken in
+the first cycle with ``tl_link_up`` at 1 is sent. A MemData header taken outside
+RUN is still looked up in the tracker, so that a cancelled entry is freed and a
+missing one sets the protocol-error bit, and it is dropped with its four data
+chunks. A slot taken in RUN and still in the block when ``tl_link_up`` falls is
+dropped too. The layout of release 2.0 without the metal change of release 2.0.2
+judged a beat by the link state two or three cycles after its take (see *cxl_llr
+integration notes*, Changes in release 2.0.2).
+
 When ``tl_link_up`` falls, the transaction layer must drop every request it holds
 that is not committed, whatever verdicts it has seen, because the block drops the
 request beats it has not yet offered.
