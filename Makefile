@@ -1505,7 +1505,10 @@ packer-replay-bench: $(CELL_MODELS)
 # state, run on the patched copy of release 2.0.2. rsp_boundary_tb offers
 # beats in the last three INIT cycles and the first three RUN cycles.
 # link_sweep_tb takes the three cycles on each side of every change of link
-# state, one run for each change in BOUNDARY_CHANGES. On the RTL of release
+# state, two runs for each change in BOUNDARY_CHANGES: one with response
+# beats, and one (+part=link) with the host's damaged flits, retry requests
+# and acks and with reads offered on tl_req. A ~ in a run stands for the
+# space between its plusargs. On the RTL of release
 # 2.0 rsp_boundary_tb must show the defect that the patch fixes: a
 # pass-through header taken in one of the last INIT cycles reaches the host.
 # The defect check passes only when every run ends with BENCH FAIL after
@@ -1517,14 +1520,14 @@ BOUNDARY_CASE = rsp_boundary_tb=$(call DIRECTED_HARNESS,),tests/rsp_boundary_tb.
 BOUNDARY_SWEEP = link_sweep_tb=$(call DIRECTED_HARNESS,),tests/link_sweep_tb.sv
 BOUNDARY_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP)
 BOUNDARY_CHANGES := to_run_echo to_run_arrival to_init reset_start reset_end
-BOUNDARY_RUNS = $(foreach change,$(BOUNDARY_CHANGES),link_sweep_tb=+change=$(change))
+BOUNDARY_RUNS = $(foreach change,$(BOUNDARY_CHANGES),link_sweep_tb=+change=$(change) link_sweep_tb=+change=$(change)~+part=link)
 BOUNDARY_DEFECT_LINE := pass-through slot [0-9a-f]+ taken in cycle [0-9]+ \(boundary [0-9]+, position -[123]\) reached the host
 
 .PHONY: boundary-benches boundary-defect
 boundary-benches: $(CELL_MODELS) eco202-source
 	mkdir -p $(BOUNDARY_DIR)/benches
 	@status=0; $(DIRECTED) $(BENCH_SIMULATORS) --design $(BOUNDARY_DESIGN) $(addprefix --bench ,$(BOUNDARY_BENCHES)) \
-	  $(addprefix --plusargs ,$(BOUNDARY_RUNS)) --work $(BOUNDARY_DIR)/benches > $(BOUNDARY_DIR)/benches/check.log 2>&1 || status=$$?; \
+	  $(foreach run,$(BOUNDARY_RUNS),--plusargs '$(subst ~, ,$(run))') --work $(BOUNDARY_DIR)/benches > $(BOUNDARY_DIR)/benches/check.log 2>&1 || status=$$?; \
 	cat $(BOUNDARY_DIR)/benches/check.log; exit $$status
 
 boundary-defect: $(CELL_MODELS)

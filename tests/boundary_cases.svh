@@ -73,9 +73,12 @@
   take_t takes[$];
   bit missing_taken = 0;
 
-  // slots that the model drops, by content, with the cycle they were taken in
+  // slots that the model drops, by content, with the cycle they were taken in,
+  // and slots kept by content, since a replayed read is answered with the
+  // same slots as its cancelled first delivery
   longint dropped_cycle[slot_t];
   string dropped_kind[slot_t];
+  int kept_count[slot_t];
 
   function automatic slot_t credit_header();
     slot_t header;
@@ -291,7 +294,8 @@
       if (!take.link_up || tl.offered_invalid[slot] || (tl.offered_read_id[slot] >= 0 && model.read_state[tl.offered_read_id[slot]] == READ_CANCELLED)) begin
         dropped_cycle[host_key(content, tl.offered_header[slot])] = cycle;
         dropped_kind[host_key(content, tl.offered_header[slot])] = kind >= 0 ? kind_names[kind] : "data chunk";
-      end
+      end else if (kept_count.exists(host_key(content, tl.offered_header[slot]))) kept_count[host_key(content, tl.offered_header[slot])]++;
+      else kept_count[host_key(content, tl.offered_header[slot])] = 1;
     end
     takes.push_back(take);
   endfunction
@@ -331,6 +335,10 @@
       slot_t key;
       if (slot_format(flit, slot) == FORMAT_EMPTY) continue;
       key = host_key(flit_slot(flit, slot), slot_format(flit, slot) == FORMAT_HEADER);
+      if (kept_count.exists(key)) begin
+        if (--kept_count[key] == 0) kept_count.delete(key);
+        continue;
+      end
       if (dropped_cycle.exists(key)) begin
         dropped_seen++;
         error($sformatf("%s slot %h taken in cycle %0d (boundary %0d, position %0d) reached the host, the model drops it",

@@ -1,6 +1,8 @@
 // Directed bench of every port that depends on the link state, at each change
 // of state, at the ports only. +change= picks the change: to_run_echo,
-// to_run_arrival, to_init, reset_start or reset_end.
+// to_run_arrival, to_init, reset_start or reset_end. +part=link places the
+// host's damaged flits, retry requests and acks, and reads on tl_req, at
+// the change instead of response beats.
 
 module link_sweep_tb;
   import cxl_llr_tb_pkg::*;
@@ -8,6 +10,7 @@ module link_sweep_tb;
 
   `include "tests/directed_harness.svh"
   `include "tests/boundary_cases.svh"
+  `include "tests/link_events.svh"
 
   // How each item is checked, all at the ports:
   //   tl_rsp, tl_rsp_ready     as in rsp_boundary_tb: beats fed in the three cycles on each
@@ -137,6 +140,7 @@ module link_sweep_tb;
       while (rx_bytes.size() >= 68) begin
         flit_t flit;
         for (int index = 0; index < 68; index++) flit[8 * index +: 8] = rx_bytes.pop_front();
+        log_host_flit(flit);
         if (crc_good(flit) && (classify(flit) == FLIT_IDLE || classify(flit) == FLIT_PROTOCOL) && first_host_run_flit < 0)
           first_host_run_flit = cycle;
 
@@ -427,21 +431,335 @@ module link_sweep_tb;
     report_events(what);
   endtask
 
+  // Host events and reads at each change. A round arms the monitor without
+  // response beats.
+  task automatic arm_round(change_t kind_of_change);
+    change = kind_of_change;
+    boundary = -1;
+    takes.delete();
+    armed = 1;
+  endtask
+
+  task automatic close_round(string what, int limit);
+    for (int waited = 0; waited < limit && boundary < 0; waited++) cycles(1);
+    if (boundary < 0) error({what, ": the change of state was not seen"});
+    else while (cycle < boundary + 4 * SPAN) cycles(1);
+    armed = 0;
+  endtask
+
+  // After a round: the tracker and the sequence state agree with the host,
+  // every read answered in between.
+  task automatic settle_numbers(string what);
+    logic [31:0] state;
+    settle(what);
+    trim_cancelled(0);
+    check_round({what, ", cancelled reads answered"});
+    reg_read(REG_SEQ_STATE, state);
+    if (state[7:0] !== partner.next_seq || state[15:8] !== partner.highest_next || state[23:16] !== state[15:8])
+      error($sformatf("%s: SEQ_STATE %h, E %0d, T %0d and oldest %0d expected", what, state, partner.next_seq, partner.highest_next,
+                      partner.highest_next));
+  endtask
+
+  function automatic void need_events(int kind, int first, int last);
+    for (int position = first; position <= last; position++) event_needed[kind][position + SPAN] = 1;
+  endfunction
+
+  // The kind and position that a round aims at, the least covered first
+  function automatic void event_plan(int round, output int kind, output int position);
+    int least;
+    least = 1 << 30;
+    kind = DAMAGED;
+    position = 0;
+    for (int step = 0; step < EVENT_KINDS * 2 * SPAN; step++) begin
+      int candidate;
+      int place;
+      candidate = (step + round) % EVENT_KINDS;
+      place = (step / EVENT_KINDS + round) % (2 * SPAN);
+      if (event_needed[candidate][place] && event_covered[candidate][place] < least) begin
+        least = event_covered[candidate][place];
+        kind = candidate;
+        position = place - SPAN;
+      end
+    end
+  endfunction
+
+  // INIT to RUN. By echo the host is still in INIT for twelve flits after
+  // the boundary, so it sends init flits only, which are ignored before it
+  // and failures after it. By arrival the host's first RUN flit is damaged or a
+  // retry request, which the block ignores in INIT, and its second the same,
+  // judged in RUN. Either way the host flit that brings the link up lies at
+  // position 0, and positions 1 and -1 cannot be reached, because flits
+  // follow each other at least two cycles apart. No ack frees anything here: in INIT none is
+  // applied, and in the first RUN cycles no protocol flit of ours exists.
+  task automatic events_to_run(bit by_echo);
+    int round;
+    int kind;
+    int position;
+    int init_length;
+    int delay;
+    longint fall;
+    logic [15:0] cadence;
+    string what;
+    what = by_echo ? "INIT to RUN by echo" : "INIT to RUN by arrival";
+    need_events(DAMAGED, -SPAN, -2);
+    need_events(DAMAGED, 2, 2);
+    if (!by_echo) begin
+      need_events(HOST_RETRY, -SPAN, -2);
+      need_events(HOST_RETRY, 2, 2);
+    end
+    partner.run_delay_flits = by_echo ? 12 : 0;
+    cadence = model.phy_cadence(partner.period_ps);
+    init_length = -1;
+    for (round = 0; round < 6 || (!events_covered() && round < 30); round++) begin
+      event_plan(round, kind, position);
+      if (!by_echo) reg_write(REG_TX_CADENCE, 32'h0000_1801);
+      partner.restart_request = 1;
+      wait_link(1'b0, 2000, what);
+      fall = cycle;
+      clear_logs();
+      arm_round(TO_RUN);
+      // By echo the link comes up on the host's first init flit that
+      // echoes our exchange, sent once the host has taken our init flit. The
+      // flit just before it or just after it is damaged, in turn.
+      if (by_echo) begin
+        while (!partner.got_init && boundary < 0) @(negedge rx_clk);
+        if (round % 2 == 1) next_host_flit();
+        partner.inject_damage = DAMAGE_CRC;
+        partner.inject_count[FLIT_INIT] = 1;
+      end else begin
+        while (!partner.in_run && boundary < 0) cycles(1);
+        host_event(kind == HOST_RETRY ? HOST_RETRY : DAMAGED);
+        next_host_flit();
+        host_event(kind == HOST_RETRY ? HOST_RETRY : DAMAGED);
+      end
+      close_round($sformatf("%s, round %0d", what, round), 6000);
+      partner.inject_count[FLIT_INIT] = 0;
+      if (boundary >= 0) begin
+        init_length = int'(boundary - fall);
+        delay = by_echo ? pin_delay : int'(boundary - run_flit_arrival);
+      end
+      if (!by_echo) reg_write(REG_TX_CADENCE, {16'd0, cadence});
+      wait_link(1'b1, 4000, what);
+      settle_numbers($sformatf("%s, round %0d", what, round));
+
+      // At one beat in 24 cycles a flit of ours lasts about 51 cycles, so
+      // the retry request waits for up to two of them.
+      if (boundary >= 0) begin
+        judge_host_events($sformatf("%s, round %0d", what, round), delay, by_echo ? 14 : 110);
+        foreach (verdict_log[number])
+          if (verdict_log[number].cycle < boundary) error($sformatf("%s: verdict for flit %0d in cycle %0d, in INIT", what, verdict_log[number].seq,
+                                                                    verdict_log[number].cycle));
+      end
+    end
+    $display("bench: %s, %0d rounds", what, round);
+    report_host_events(what);
+  endtask
+
+  // RUN to INIT by the host's new exchange. The host flit just before its
+  // init flit is damaged, a retry request that replays held flits, an ack
+  // that frees them, or carries reads, and the host's second init flit is
+  // damaged too. After the first init flit the host is in INIT and sends
+  // only init flits, whose ack is never applied, so retry requests and acks
+  // cannot follow the boundary. Then rounds in RUN damage a flit with reads,
+  // with tl_req_ready low for a while, so that reads are first offered in
+  // the cycles before a bad verdict that cancels them.
+  task automatic events_to_init();
+    int round;
+    int kind;
+    int position;
+    int replays_before;
+    logic [31:0] replays;
+    string what;
+    string name;
+    what = "RUN to INIT";
+    need_events(DAMAGED, -SPAN, -2);
+    need_events(DAMAGED, 2, 2);
+    need_events(HOST_RETRY, -SPAN, -2);
+    need_events(HOST_ACK, -SPAN, -2);
+    offer_needed[BEFORE_FALL] = 1;
+    tl.latency_min = 300;
+    tl.latency_max = 300;
+    for (round = 0; round < 8 || ((!events_covered() || offers_missing(BEFORE_FALL) != 0) && round < 30); round++) begin
+      name = $sformatf("%s, round %0d", what, round);
+      event_plan(round, kind, position);
+      if (round % 4 == 3 || (events_missing(DAMAGED) + events_missing(HOST_RETRY) + events_missing(HOST_ACK) == 0)) kind = -1;
+      if (kind == HOST_RETRY || kind == HOST_ACK) hold_acks(3);
+      reg_write(REG_REPLAYS, 32'd0);
+
+      // The host's flits end on a 1 ns grid and two or three beats apart,
+      // so a few flits more or less move them against the core clock.
+      repeat (round % 7) next_host_flit();
+      clear_logs();
+      arm_round(TO_INIT);
+      if (kind < 0) begin
+        int sent;
+        sent = partner.protocol_sent;
+        partner.all_reads = 1;
+        partner.flit_slot_limit = 1 + round % 3;
+        partner.request_budget = 1 + round % 3;
+        while (partner.protocol_sent == sent) @(negedge rx_clk);
+        partner.request_budget = 0;
+      end else host_event(kind);
+      partner.restart_request = 1;
+
+      // tl_req_ready low in the cycle of the first offer moves the second
+      // beat one cycle later. A longer stall would carry a beat offered in
+      // RUN across the fall, which the transaction-layer model takes as a
+      // new read.
+      if (kind < 0 && round % 2 == 1) fork
+        begin
+          for (int waited = 0; waited < 100 && tl_req_valid !== 1'b1; waited++) begin
+            @(posedge core_clk);
+            #0.05;
+          end
+          tl.ready_low_cycles = 1;
+        end
+      join_none
+      partner.freeze_ack = 0;
+      if (kind == DAMAGED) begin
+        next_host_flit();
+        partner.inject_count[FLIT_INIT] = 1;
+      end
+      close_round(name, 2000);
+      partner.all_reads = 0;
+      partner.flit_slot_limit = 3;
+      if (boundary >= 0) begin
+        judge_host_events(name, int'(boundary - exchange_arrival), 0);
+        judge_offers(name, boundary);
+      end
+
+      // A retry request judged in RUN starts a replay before the change.
+      reg_read(REG_REPLAYS, replays);
+      replays_before = 0;
+      foreach (host_log[number])
+        if (host_log[number].good && host_log[number].flit_class == FLIT_RETRY && host_log[number].cycle < exchange_arrival) replays_before++;
+      if (kind == HOST_RETRY && replays[15:0] != 16'(replays_before))
+        error($sformatf("%s: %0d replays started, %0d retry requests of the host judged in RUN", name, replays[15:0], replays_before));
+      wait_link(1'b1, 4000, what);
+      settle_numbers(name);
+    end
+    $display("bench: %s, %0d rounds", what, round);
+
+    offer_needed[BEFORE_FALL] = 0;
+    offer_needed[BEFORE_BAD] = 1;
+    for (round = 0; round < 4 || (offers_missing(BEFORE_BAD) != 0 && round < 20); round++) begin
+      name = $sformatf("bad verdict, round %0d", round);
+      clear_logs();
+      partner.all_reads = 1;
+      partner.inject_with_read = 1;
+      partner.inject_damage = DAMAGE_CRC;
+      partner.request_budget = 6;
+
+      // The first or the second flit of reads is damaged. A stall from the
+      // first offer lets the bad verdict of the second wait behind the first
+      // flit's beats.
+      if (round % 2 == 1) begin
+        int sent;
+        sent = partner.protocol_sent;
+        while (partner.protocol_sent == sent) @(negedge rx_clk);
+      end
+      partner.inject_count[FLIT_PROTOCOL] = 1;
+      for (int waited = 0; waited < 400 && tl_req_valid !== 1'b1; waited++) begin
+        @(posedge core_clk);
+        #0.05;
+      end
+      tl.ready_low_cycles = round % 2 == 0 ? 0 : 2 + round % 7;
+      for (int waited = 0; waited < 2000 && (partner.inject_count[FLIT_PROTOCOL] != 0 || partner.request_budget != 0); waited++) cycles(1);
+      cycles(150);
+      judge_offers(name, -1);
+      partner.all_reads = 0;
+      partner.inject_with_read = 0;
+      settle_numbers(name);
+    end
+    offer_needed[BEFORE_FALL] = 1;
+    $display("bench: bad verdict, %0d rounds", round);
+    report_host_events(what);
+  endtask
+
+  // The start or the end of core_reset, placed from the host flit's arrival
+  // so that it lies at the position aimed at. Before the start the flits are
+  // judged in RUN, and in core reset and the INIT after it nothing may
+  // follow them: no verdict and no flit of ours but init flits.
+  task automatic events_reset(bit at_start);
+    int round;
+    int kind;
+    int position;
+    longint arrival;
+    longint at;
+    string what;
+    string name;
+    what = at_start ? "start of core_reset" : "end of core_reset";
+    for (int number = 0; number < EVENT_KINDS; number++) need_events(number, -SPAN, SPAN - 1);
+    partner.restart_request = 1;
+    wait_link(1'b0, 2000, what);
+    wait_link(1'b1, 4000, what);
+    for (round = 0; round < 18 || (!events_covered() && round < 30); round++) begin
+      name = $sformatf("%s, round %0d", what, round);
+      event_plan(round, kind, position);
+      if (kind == HOST_ACK) hold_acks(3);
+      if (!at_start) begin
+        reset_edge(1'b0, cycle + 2);
+        #14.0;
+      end
+      clear_logs();
+      host_event(kind);
+      arrival_of(kind, 0, arrival);
+      at = arrival + pin_delay - position - 1;
+      if (at <= cycle) error($sformatf("%s: position %0d can no longer be placed", name, position));
+      arm_round(at_start ? RESET_START : RESET_END);
+      reset_edge(at_start ? 1'b0 : 1'b1, at);
+      close_round(name, 100);
+      partner.freeze_ack = 0;
+      if (boundary >= 0) begin
+        judge_host_events(name, pin_delay, 0);
+        foreach (verdict_log[number])
+          if (verdict_log[number].cycle >= boundary) error($sformatf("%s: verdict for flit %0d in cycle %0d, at position %0d", name,
+                                                                     verdict_log[number].seq, verdict_log[number].cycle,
+                                                                     int'(verdict_log[number].cycle - boundary)));
+      end
+      if (at_start) begin
+        #14.0;
+        reset_edge(1'b1, cycle + 1);
+      end
+      model.registers_reset();
+      wait_link(1'b1, 4000, what);
+      settle_numbers(name);
+    end
+    $display("bench: %s, %0d rounds, %0d cycles from the pins to a change of state", what, round, pin_delay);
+    report_host_events(what);
+  endtask
+
   initial begin
     string name;
+    string part;
     watchdog_ns = 200000.0;
     if (!$value$plusargs("change=%s", name)) name = "to_init";
+    if (!$value$plusargs("part=%s", part)) part = "response";
     bring_up();
     partner.all_reads = 0;
-    tl.hold_answers = 1;
-    case (name)
-      "to_run_echo": sweep_to_run(1);
-      "to_run_arrival": sweep_to_run(0);
-      "to_init": sweep_to_init();
-      "reset_start": sweep_reset(1);
-      "reset_end": sweep_reset(0);
-      default: error($sformatf("unknown change %s", name));
-    endcase
+    tl.hold_answers = part != "link";
+    if (part == "link") begin
+      partner.restart_request = 1;
+      wait_link(1'b0, 2000, "calibration");
+      wait_link(1'b1, 4000, "calibration");
+      case (name)
+        "to_run_echo": events_to_run(1);
+        "to_run_arrival": events_to_run(0);
+        "to_init": events_to_init();
+        "reset_start": events_reset(1);
+        "reset_end": events_reset(0);
+        default: error($sformatf("unknown change %s", name));
+      endcase
+    end else if (part == "response") begin
+      case (name)
+        "to_run_echo": sweep_to_run(1);
+        "to_run_arrival": sweep_to_run(0);
+        "to_init": sweep_to_init();
+        "reset_start": sweep_reset(1);
+        "reset_end": sweep_reset(0);
+        default: error($sformatf("unknown change %s", name));
+      endcase
+    end else error($sformatf("unknown part %s", part));
 
     tl.hold_answers = 0;
     drain("at the end");
