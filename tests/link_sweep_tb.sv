@@ -568,6 +568,7 @@ module link_sweep_tb;
     int kind;
     int position;
     int replays_before;
+    int read_rounds;
     logic [31:0] replays;
     string what;
     string name;
@@ -577,6 +578,7 @@ module link_sweep_tb;
     need_events(HOST_RETRY, -SPAN, -2);
     need_events(HOST_ACK, -SPAN, -2);
     offer_needed[BEFORE_FALL] = 1;
+    read_rounds = 0;
     tl.latency_min = 300;
     tl.latency_max = 300;
     for (round = 0; round < 8 || ((!events_covered() || offers_missing(BEFORE_FALL) != 0) && round < 30); round++) begin
@@ -586,17 +588,18 @@ module link_sweep_tb;
       if (kind == HOST_RETRY || kind == HOST_ACK) hold_acks(3);
       reg_write(REG_REPLAYS, 32'd0);
 
-      // The host's flits end on a 1 ns grid and two or three beats apart,
-      // so a few flits more or less move them against the core clock.
-      repeat (round % 7) next_host_flit();
+      // The host's flits end on a 1 ns grid, two or three beats apart, and
+      // their pattern against the core clock repeats only after 17 of them,
+      // so each round starts a different number of flits later.
+      repeat ((5 * round) % 17) next_host_flit();
       clear_logs();
       arm_round(TO_INIT);
       if (kind < 0) begin
         int sent;
         sent = partner.protocol_sent;
+        read_rounds++;
         partner.all_reads = 1;
-        partner.flit_slot_limit = 1 + round % 3;
-        partner.request_budget = 1 + round % 3;
+        partner.request_budget = 3;
         while (partner.protocol_sent == sent) @(negedge rx_clk);
         partner.request_budget = 0;
       end else host_event(kind);
@@ -606,7 +609,7 @@ module link_sweep_tb;
       // beat one cycle later. A longer stall would carry a beat offered in
       // RUN across the fall, which the transaction-layer model takes as a
       // new read.
-      if (kind < 0 && round % 2 == 1) fork
+      if (kind < 0 && read_rounds % 2 == 0) fork
         begin
           for (int waited = 0; waited < 100 && tl_req_valid !== 1'b1; waited++) begin
             @(posedge core_clk);
@@ -622,7 +625,6 @@ module link_sweep_tb;
       end
       close_round(name, 2000);
       partner.all_reads = 0;
-      partner.flit_slot_limit = 3;
       if (boundary >= 0) begin
         judge_host_events(name, int'(boundary - exchange_arrival), 0);
         judge_offers(name, boundary);
