@@ -1139,18 +1139,56 @@ $(ECO202_SRC)/design.json: design.json design_1250.json $(RTL_FILES) $(ECO202_PA
 	python3 scripts/eco_design.py design_1250.json --prefix $(ECO202_SRC) -o $(ECO202_SRC)/design_1250.json
 	python3 scripts/eco_design.py design.json --prefix $(ECO202_SRC) -o $@
 
-# The edits of the planted change on the base layout: the cells of the cones
-# that differ between the base synthesis and that of the patched copy,
-# mapped onto the spare gate types and placed on the nearest free spares.
-# eco-edits fails where the expected file is not the one that the present
-# inputs give. These targets read the layout as it stands and never start
-# the flow.
+# the patched copy synthesized with the script and settings of the base
+ECO202_SYNTH_DIR := build/eco202/synth
 
+.PHONY: eco202-synth
+eco202-synth: $(ECO202_SYNTH_DIR)/cxl_llr.v
+
+$(ECO202_SYNTH_DIR)/cxl_llr.v: SYNTH_DESIGN = $(ECO202_SRC)/design.json
+$(ECO202_SYNTH_DIR)/cxl_llr.v: SYNTH_DIR = $(ECO202_SYNTH_DIR)
+$(ECO202_SYNTH_DIR)/cxl_llr.v: $(ECO202_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl
+	mkdir -p $(ECO202_SYNTH_DIR)
+	$(SYNTH) > $(ECO202_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO202_SYNTH_DIR)/synth.log; exit 1; }
+
+# The edits of a change on the base layout: the cells of the cones that
+# differ between the base synthesis and that of the patched copy, mapped onto
+# the spare gate types and placed on the nearest free spares. eco-edits fails
+# where the expected file is not the one that the present inputs give. These
+# targets read the layout as it stands and never start the flow.
+#
+# ECO_CHANGE picks the change: cadence, the planted one, or eco202, the fix
+# of release 2.0.2 with its own variant. The fix takes spares of the packer's
+# clusters, and those of the sequence controller's where the packer's run
+# short of a type. The eco202-* targets are the eco-* targets of the fix.
+ECO_CHANGE ?= cadence
+
+ifeq ($(ECO_CHANGE),cadence)
+ECO_SRC := $(ECO_CASE_SRC)
+ECO_SYNTH_DIR := $(ECO_CASE_SYNTH_DIR)
 ECO_EXPECTED := tests/cases/eco_cadence.eco
+ECO_BUILD := build/eco/case
+ECO_VARIANT := eco
+ECO_CLUSTERS :=
+else ifeq ($(ECO_CHANGE),eco202)
+ECO_SRC := $(ECO202_SRC)
+ECO_SYNTH_DIR := $(ECO202_SYNTH_DIR)
+ECO_EXPECTED := eco/response_boundary_metal.eco
+ECO_BUILD := build/eco202
+ECO_VARIANT := eco202
+ECO_CLUSTERS := spare_packer spare_sequence
+else
+$(error ECO_CHANGE is cadence or eco202, not '$(ECO_CHANGE)')
+endif
+
+ECO202_STEPS := eco202-edits eco202-netlist eco202-equiv eco202-layout eco202-wires-check
+.PHONY: $(ECO202_STEPS)
+$(ECO202_STEPS): eco202-%:
+	$(MAKE) --no-print-directory eco-$* ECO_CHANGE=eco202
+
 ECO_EDITS ?= $(ECO_EXPECTED)
 ECO_START_DIR := $(FLOW_DIR)/results/asap7/cxl_llr/base
 ECO_LAYOUT ?= $(ECO_START_DIR)
-ECO_BUILD := build/eco/case
 ECO_SPARES := $(ECO_BUILD)/spare_cells.csv
 ECO_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBS := $(foreach family,AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RVT_TT_nldm_211120.lib.gz \
@@ -1170,11 +1208,12 @@ $(ECO_SPARES): scripts/spare_table.py FORCE
 	mkdir -p $(ECO_BUILD)
 	python3 scripts/spare_table.py $(ECO_LAYOUT)/6_final.def --source "the layout in $(ECO_LAYOUT) (make eco-edits)" -o $@
 
-$(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_CASE_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES) scripts/eco_cones.py scripts/netlist.py FORCE
+$(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES) scripts/eco_cones.py scripts/netlist.py FORCE
 	$(ECO_LAYOUT_FILES)
-	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_CASE_SYNTH_DIR)/cxl_llr.v \
+	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/cxl_llr.v \
 	  --layout $(ECO_LAYOUT)/6_final.v --def $(ECO_LAYOUT)/6_final.def --spares $(ECO_SPARES) \
-	  $(addprefix --lib ,$(ECO_LIBS)) -o $@
+	  $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --cluster ,$(ECO_CLUSTERS)) \
+	  $(if $(filter eco202,$(ECO_CHANGE)),--command 'make eco202-edits') -o $@
 
 eco-edits: $(ECO_BUILD)/edits.eco
 	diff -u $(ECO_EDITS) $< > $(ECO_BUILD)/edits.diff \
@@ -1195,12 +1234,12 @@ eco-netlist: $(ECO_EDITS) scripts/eco_apply.py
 	mkdir -p $(ECO_BUILD)
 	$(ECO_APPLY) --edits $(ECO_EDITS) -o $(ECO_NETLIST)
 
-eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_CASE_SRC)/design.json $(ECO_CASE_SYNTH_DIR)/cxl_llr.v
+eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/cxl_llr.v
 	$(ECO_LAYOUT_FILES)
 	mkdir -p $(ECO_PROOF_DIR)
 	$(ECO_APPLY) --edits $(ECO_EDITS) --register-names -o $(ECO_PROOF_DIR)/cxl_llr_metal.v
 	EQ_BUDGET_S=$(ECO_EQUIV_BUDGET) $(EQUIV) $(ECO_PROOF_DIR)/cxl_llr_metal.v $(ECO_PROOF_DIR)/equiv \
-	  $(ECO_CASE_SRC)/design.json $(ECO_CASE_SYNTH_DIR)/stages > $(ECO_PROOF_DIR)/equiv.log 2>&1 \
+	  $(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/stages > $(ECO_PROOF_DIR)/equiv.log 2>&1 \
 	  || { tail -n 8 $(ECO_PROOF_DIR)/equiv.log; exit 1; }
 	tail -n 1 $(ECO_PROOF_DIR)/equiv.log
 
@@ -1211,7 +1250,6 @@ eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_CASE_SRC)/design.json $(ECO_C
 # the names of the DEF. The stage reads the start's flow settings and never
 # starts the base variant's flow.
 
-ECO_VARIANT := eco
 ECO_START := $(ECO_START_DIR)/6_final.odb
 ECO_START_VARS := $(FLOW_DIR)/objects/asap7/cxl_llr/base/vars.sh
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/cxl_llr/$(ECO_VARIANT)

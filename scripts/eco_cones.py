@@ -890,6 +890,9 @@ def main():
     parser.add_argument("--words", type=int, default=8, help="64-bit words of random values")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--root", default=".", help="paths in the header are given relative to it")
+    parser.add_argument("--cluster", action="append", default=[],
+                        help="spare cluster prefix, in order of preference (default: every cluster)")
+    parser.add_argument("--command", default="make eco-edits", help="the command named in the first line")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     try:
@@ -1037,6 +1040,8 @@ def run(args):
 
     # spares: free ones of each type, with their pins in the order of the type
     free = check_spares(spares, layout, functions, needed, release, release_values)
+    if args.cluster:
+        free = preferred_spares(free, needed, args.cluster)
     for kind, count in needed.items():
         if len(free[kind]) < count:
             raise EcoError(f"{count} {kind} needed, {len(free[kind])} free spare{'s' if len(free[kind]) != 1 else ''} of that type")
@@ -1158,6 +1163,19 @@ def check_spares(spares, layout, functions, needed, release, release_values):
         spare["instance"] = instance
         free[kind].append(spare)
     return free
+
+
+def preferred_spares(free, needed, prefixes):
+    """For each type, the free spares of the first clusters in the list that have
+    enough of it; a later prefix is added only where the earlier ones run short."""
+    chosen = defaultdict(list)
+    for kind, count in needed.items():
+        for prefix in prefixes:
+            chosen[kind] += [spare for spare in free[kind] if spare["cluster"].startswith(prefix + "_")]
+            if len(chosen[kind]) >= count:
+                break
+        print(f"spare {kind}: {len(chosen[kind])} free in {', '.join(sorted({s['cluster'] for s in chosen[kind]}))}")
+    return chosen
 
 
 def pin_order(cell, cell_functions, kind):
@@ -1320,7 +1338,7 @@ def write_edits(args, plan, targets, new_set, gates):
             return path
 
     lines = [
-        "# Metal-only edits onto spare cells, written by scripts/eco_cones.py (make eco-edits); do not edit.",
+        f"# Metal-only edits onto spare cells, written by scripts/eco_cones.py ({args.command}); do not edit.",
         f"# release netlist {shown(args.release)} {file_digest(args.release)}",
         f"# patched netlist {shown(args.patched)} {file_digest(args.patched)}",
         f"# layout {shown(args.layout)} {file_digest(args.layout)}, {shown(args.def_path)} {file_digest(args.def_path)}",
@@ -1336,8 +1354,9 @@ def write_edits(args, plan, targets, new_set, gates):
         return plan.leaf_net(signal[1], signal[2], point)[0]
 
     # names of the new nets, by cone and order
+    # registers that share a D take the name of the first
     for key, signal in plan.output_signals.items():
-        if signal[0] == "gate":
+        if signal[0] == "gate" and signal[1].net is None:
             signal[1].net = f"eco_{net_label(key)}_d"
     counters = Counter()
     for gate in gates:
