@@ -1158,9 +1158,18 @@ $(ECO202_SYNTH_DIR)/cxl_llr.v: $(ECO202_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCR
 # targets read the layout as it stands and never start the flow.
 #
 # ECO_CHANGE picks the change: cadence, the planted one, or eco202, the fix
-# of release 2.0.2 with its own variant. The fix takes spares of the packer's
-# clusters, and those of the sequence controller's where the packer's run
-# short of a type. The eco202-* targets are the eco-* targets of the fix.
+# of release 2.0.2 with its own variant. The eco202-* targets are the eco-*
+# targets of the fix.
+#
+# The fix rebuilds the slot-valid D pins of the response buffer, whose paths
+# start at tl_rsp and carry hold buffers. On the packer's nearest spares
+# (spare_packer_2, 50 um west of the registers) setup at SS and 0.800 ns was
+# -390 ps, so the fix takes the request port's two clusters beside the
+# buffer, spare_request_2 first. The cone is also rebuilt from the tl_rsp
+# nets that follow the input buffers, not from the padded decode behind the
+# hold buffers (HB*), and the gates that drive a D are placed first (weight
+# 4). Setup is then near +8 ps at 0.800 ns and hold near +15 ps at FF, by the
+# flow's extraction (make eco-pin-timing ECO_CHANGE=eco202).
 ECO_CHANGE ?= cadence
 
 ifeq ($(ECO_CHANGE),cadence)
@@ -1170,13 +1179,17 @@ ECO_EXPECTED := tests/cases/eco_cadence.eco
 ECO_BUILD := build/eco/case
 ECO_VARIANT := eco
 ECO_CLUSTERS :=
+ECO_SKIP_DRIVERS :=
+ECO_D_WEIGHT :=
 else ifeq ($(ECO_CHANGE),eco202)
 ECO_SRC := $(ECO202_SRC)
 ECO_SYNTH_DIR := $(ECO202_SYNTH_DIR)
 ECO_EXPECTED := eco/response_boundary_metal.eco
 ECO_BUILD := build/eco202
 ECO_VARIANT := eco202
-ECO_CLUSTERS := spare_packer spare_sequence
+ECO_CLUSTERS := spare_request_2 spare_request_1
+ECO_SKIP_DRIVERS := HB*
+ECO_D_WEIGHT := 4
 else
 $(error ECO_CHANGE is cadence or eco202, not '$(ECO_CHANGE)')
 endif
@@ -1212,7 +1225,7 @@ $(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES
 	$(ECO_LAYOUT_FILES)
 	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/cxl_llr.v \
 	  --layout $(ECO_LAYOUT)/6_final.v --def $(ECO_LAYOUT)/6_final.def --spares $(ECO_SPARES) \
-	  $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --cluster ,$(ECO_CLUSTERS)) \
+	  $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --cluster ,$(ECO_CLUSTERS)) $(foreach pattern,$(ECO_SKIP_DRIVERS),--skip-driver '$(pattern)') $(if $(ECO_D_WEIGHT),--d-weight $(ECO_D_WEIGHT)) \
 	  $(if $(filter eco202,$(ECO_CHANGE)),--command 'make eco202-edits') -o $@
 
 eco-edits: $(ECO_BUILD)/edits.eco
@@ -1309,6 +1322,28 @@ $(ECO_VARS): $(ECO_START_VARS) $(ECO_RESULTS)/6_final.def
 
 eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_VARS)
 	$(MAKE) --no-print-directory eco-wires-check
+
+# Setup at SS and hold at FF at the D pins that the edit file reconnects, at
+# the period of either grade, with the flow's extraction. ECO_TIMING_VARIANT
+# base gives the same pins before the edit.
+ECO_TIMING_VARIANT ?= $(ECO_VARIANT)
+ECO_TIMING_DIR = $(ECO_BUILD)/timing/$(ECO_TIMING_VARIANT)
+ECO_TIMING_VARS = $(FLOW_DIR)/objects/asap7/cxl_llr/$(ECO_TIMING_VARIANT)/vars.sh
+
+.PHONY: eco-pin-timing
+eco-pin-timing: $(ECO_EDITS) scripts/eco_pin_timing.tcl
+	test -f $(ECO_TIMING_VARS) || { echo "eco-pin-timing: no $(ECO_TIMING_VARS)"; exit 1; }
+	for period in 800 888.9; do \
+	  mkdir -p $(ECO_TIMING_DIR)/$$period; \
+	  for check in setup:slow hold:fast; do \
+	    (source $(ECO_TIMING_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && CORE_CLK_PERIOD=$$period \
+	      ECO_EDITS=$(CURDIR)/$(ECO_EDITS) ECO_CHECK=$${check%%:*} ECO_TIMING_DIR=$(CURDIR)/$(ECO_TIMING_DIR)/$$period \
+	      REPORT_STAGE=6_final REPORT_MODE=func REPORT_CORNER=$${check#*:} REPORT_PARASITICS=extraction \
+	      REPORT_SDC=$(CURDIR)/$(FLOW_SDC) $(ROUTER) scripts/eco_pin_timing.tcl) \
+	      > $(ECO_TIMING_DIR)/$$period/$${check%%:*}.log 2>&1 || { tail -n 5 $(ECO_TIMING_DIR)/$$period/$${check%%:*}.log; exit 1; }; \
+	    cat $(ECO_TIMING_DIR)/$$period/6_final_$${check#*:}_$${check%%:*}.txt; \
+	  done; \
+	done
 
 # Every net outside the touched list keeps its wiring and connections, and
 # the cells, ports and supply nets stay as they were.

@@ -9,6 +9,7 @@ import random
 import re
 import sys
 from collections import Counter, defaultdict
+from fnmatch import fnmatch
 from itertools import permutations
 from pathlib import Path
 
@@ -263,10 +264,11 @@ def find_changes(release, patched, release_values, patched_values):
 
 
 class Cones:
-    def __init__(self, release, patched, release_values, patched_values, mask):
+    def __init__(self, release, patched, release_values, patched_values, mask, usable=None):
         self.patched = patched
         self.values = patched_values
         self.mask = mask
+        self.usable = usable
         self.release_signals = defaultdict(list)
         for net, signature in release_values.items():
             if net.startswith("1'b") or net not in release.driver:
@@ -277,7 +279,9 @@ class Cones:
 
     def matched(self, net):
         key, _ = canonical(self.values[net], self.mask)
-        return key == 0 or key in self.release_signals
+        if key == 0:
+            return True
+        return key in self.release_signals and (self.usable is None or self.usable(key))
 
     def collect(self, net, new_registers):
         """Cells of the patched netlist that drive unmatched nets, back to matched nets
@@ -677,11 +681,30 @@ class Realizer:
         return self.made[identity]
 
 
+# An AOI22 or OAI22 whose two terms share an input is a three-input gate:
+# !(a b + a d) is OAI21(b, d, a), and !((a + b)(a + d)) is AOI21(b, d, a).
+FACTORED = {"AOI22": "OAI21", "OAI22": "AOI21"}
+
+
+def factor(gate):
+    a, b, c, d = (signal_identity(signal) for signal in gate.inputs)
+    for shared, first, second in ((a == c, 1, 3), (a == d, 1, 2), (b == c, 0, 3), (b == d, 0, 2)):
+        if shared:
+            common = gate.inputs[0] if first == 1 else gate.inputs[1]
+            gate.kind = FACTORED[gate.kind]
+            gate.inputs = [gate.inputs[first], gate.inputs[second], common]
+            return
+
+
 def cleanup(gates, outputs):
-    """Peephole: an inverter of an inverter is its input; identical gates merge."""
+    """Peephole: an inverter of an inverter is its input; identical gates merge;
+    a four-input gate with a shared input loses it."""
     changed = True
     while changed:
         changed = False
+        for gate in gates:
+            if gate.kind in FACTORED:
+                factor(gate)
         replace = {}
         for gate in gates:
             if gate.kind == "INV" and gate.inputs[0][0] == "gate" and gate.inputs[0][1].kind == "INV":
@@ -795,7 +818,7 @@ def read_spares(path):
 
 
 class Layout:
-    def __init__(self, design, functions, positions, pin_positions):
+    def __init__(self, design, functions, positions, pin_positions, skip_drivers=()):
         self.design = design
         self.functions = functions
         self.positions = positions
@@ -808,6 +831,44 @@ class Layout:
                 tree = functions[instance.cell.name][pin].tree
                 if tree[0] == "const":
                     self.tie_nets.add(net)
+        # Nets that a cone taps only where the signal has no other net: the
+        # outputs of the named cell types, and then the ports' own nets too.
+        self.skip_drivers = list(skip_drivers)
+        self.skipped = set()
+        for net, driver in design.driver.items():
+            if skip_drivers and (driver[0] == "port" or self.skipped_cell(driver[0])):
+                self.skipped.add(net)
+        self.padding = {}
+
+    def skipped_cell(self, instance):
+        return any(fnmatch(instance.cell.name, pattern) for pattern in self.skip_drivers)
+
+    def padded(self, net):
+        """Whether a skipped cell drives the net or lies in its logic fan-in, back to
+        registers and ports."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.padding:
+                stack.pop()
+                continue
+            driver = self.design.driver.get(current)
+            if driver is None or driver[0] == "port" or driver[0].cell.kind != "logic":
+                self.padding[current] = False
+                stack.pop()
+                continue
+            if self.skipped_cell(driver[0]):
+                self.padding[current] = True
+                stack.pop()
+                continue
+            inputs = [source for _, source in self.design.input_nets(driver[0])]
+            waiting = [source for source in inputs if source not in self.padding]
+            if waiting:
+                stack += waiting
+                continue
+            self.padding[current] = any(self.padding[source] for source in inputs)
+            stack.pop()
+        return self.padding[net]
 
     def position(self, owner):
         if isinstance(owner, str):
@@ -893,6 +954,11 @@ def main():
     parser.add_argument("--cluster", action="append", default=[],
                         help="spare cluster prefix, in order of preference (default: every cluster)")
     parser.add_argument("--command", default="make eco-edits", help="the command named in the first line")
+    parser.add_argument("--d-weight", type=float, default=1.0,
+                        help="weight of the wire of each new net that ends on a register's D, against the others")
+    parser.add_argument("--skip-driver", action="append", default=[],
+                        help="cell type pattern (hold buffers, say) whose output nets are tapped only where the "
+                             "signal has no other net; port nets are then skipped as well")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     try:
@@ -910,7 +976,8 @@ def run(args):
     patched = read_netlist(args.patched, cells)
     layout_design = read_netlist(args.layout, cells)
     positions, pin_positions = read_def_positions(args.def_path)
-    layout = Layout(layout_design, functions, positions, pin_positions)
+    layout = Layout(layout_design, functions, positions, pin_positions, args.skip_driver)
+    sys.setrecursionlimit(100000)
     spares = read_spares(args.spares)
 
     # changed logic
@@ -929,6 +996,29 @@ def run(args):
         if instance.cell.kind != "register" or (pin != "D" and key not in new_registers):
             raise EcoError(f"{key}/{pin} changes; only the D side of registers is edited")
     cones = Cones(release, patched, release_values, patched_values, mask)
+
+    # signals of the layout for every leaf
+    release_candidates = {}
+
+    def layout_candidates(key):
+        if key not in release_candidates:
+            found = {}
+            for net, polarity in sorted(cones.release_signals.get(key, ())):
+                layout_net = layout_net_of(release, layout_design, net)
+                if layout_net is None:
+                    continue
+                for equivalent, sense in layout.equivalents(layout_net, polarity).items():
+                    if equivalent not in layout.tie_nets:
+                        found.setdefault(equivalent, sense)
+            release_candidates[key] = found
+        return release_candidates[key]
+
+    # With hold buffers named, a signal is taken from the layout only where a
+    # net carries it that no such buffer precedes, so that the new logic does
+    # not start behind the padding of other paths.
+    if args.skip_driver:
+        cones.usable = lambda key: any(not layout.padded(net) for net in layout_candidates(key))
+
     new_set = set(new_registers)
     targets = []
     for key, pin, instance, net in changed:
@@ -986,22 +1076,6 @@ def run(args):
     for key, instance, net, gates in targets:
         outputs[key] = literal_of(net)
 
-    # signals of the layout for every leaf
-    release_candidates = {}
-
-    def layout_candidates(key):
-        if key not in release_candidates:
-            found = {}
-            for net, polarity in sorted(cones.release_signals.get(key, ())):
-                layout_net = layout_net_of(release, layout_design, net)
-                if layout_net is None:
-                    continue
-                for equivalent, sense in layout.equivalents(layout_net, polarity).items():
-                    if equivalent not in layout.tie_nets:
-                        found.setdefault(equivalent, sense)
-            release_candidates[key] = found
-        return release_candidates[key]
-
     for leaf in leaves.values():
         if leaf.kind == "release" and not layout_candidates(leaf.key):
             raise EcoError(f"signal of patched net {leaf.name} has no driver left in the layout")
@@ -1015,7 +1089,7 @@ def run(args):
             cuts[node] = (entry[1], 0)
         elif entry[0] in ("and", "xor"):
             key, polarity = canonical(node_values[node], mask)
-            if key and layout_candidates(key):
+            if key and layout_candidates(key) and (cones.usable is None or cones.usable(key)):
                 leaf = leaves.setdefault(("release", key), Leaf("release", key, f"graph node {node}"))
                 cuts[node] = (leaf, polarity)
 
@@ -1061,9 +1135,10 @@ def run(args):
         fitting = [spare for spare in free[FLOP_TYPE] if spare["clock"] == flop_clocks[key]]
         if not fitting:
             raise EcoError(f"no free spare flop is clocked as {key}")
-    plan = Placement(gates, output_signals, flops, registers, free, layout, release_candidates, flop_clocks)
+    plan = Placement(gates, output_signals, flops, registers, free, layout, release_candidates, flop_clocks, args.d_weight)
     plan.assign()
-    print(f"wire estimate {plan.total():.1f} um (half-perimeters of new nets and distances to reused nets)")
+    weighted = f", D nets weighted {args.d_weight:g}" if args.d_weight != 1 else ""
+    print(f"wire estimate {plan.total():.1f} um (half-perimeters of new nets and distances to reused nets{weighted})")
 
     write_edits(args, plan, targets, new_set, gates)
 
@@ -1171,7 +1246,8 @@ def preferred_spares(free, needed, prefixes):
     chosen = defaultdict(list)
     for kind, count in needed.items():
         for prefix in prefixes:
-            chosen[kind] += [spare for spare in free[kind] if spare["cluster"].startswith(prefix + "_")]
+            chosen[kind] += [spare for spare in free[kind]
+                             if spare["cluster"] == prefix or spare["cluster"].startswith(prefix + "_")]
             if len(chosen[kind]) >= count:
                 break
         print(f"spare {kind}: {len(chosen[kind])} free in {', '.join(sorted({s['cluster'] for s in chosen[kind]}))}")
@@ -1201,7 +1277,9 @@ class Placement:
     """Spares for the gates and new flops, nearest to the pins they connect, by a greedy
     start and exchanges while the wire estimate falls."""
 
-    def __init__(self, gates, output_signals, flops, registers, free, layout, release_candidates, flop_clocks):
+    def __init__(self, gates, output_signals, flops, registers, free, layout, release_candidates, flop_clocks,
+                 d_weight=1.0):
+        self.d_weight = d_weight
         self.flop_clocks = flop_clocks
         self.gates = gates
         self.output_signals = output_signals
@@ -1239,11 +1317,12 @@ class Placement:
             if not points:
                 continue
             reach = min(distance(point, other) for other in points)
-            if best is None or (reach, net) < best[::-1]:
-                best = (net, reach)
+            rank = (net in self.layout.skipped, reach, net)
+            if best is None or rank < best[0]:
+                best = (rank, net, reach)
         if best is None:
             raise EcoError(f"no layout net carries {leaf.name} at polarity {polarity}")
-        return best
+        return best[1:]
 
     def total(self):
         cost = 0.0
@@ -1261,8 +1340,10 @@ class Placement:
                 cost += self.leaf_net(signal[1], signal[2], point)[1]
             else:
                 loads[id(signal[1])].append(point)
+        drives_d = {id(signal[1]) for signal in self.output_signals.values() if signal[0] == "gate"}
         for gate in self.gates:
-            cost += span([self.choice[id(gate)]["position"]] + loads[id(gate)])
+            weight = self.d_weight if id(gate) in drives_d else 1
+            cost += weight * span([self.choice[id(gate)]["position"]] + loads[id(gate)])
         return cost
 
     def anchor(self):
