@@ -1,4 +1,4 @@
-include = ["signoff/cxl_llr.limits.toml", "signoff/cxl_llr_implementation.toml"]
+include = ["signoff/cxl_llr.limits.toml", "signoff/cxl_llr_implementation.toml", "signoff/cxl_llr_base_layout.toml"]
 design = "design.json"
 
 # the layout's flow variant, as in make FLOW_VARIANT=...

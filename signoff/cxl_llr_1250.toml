@@ -1,4 +1,4 @@
-include = ["signoff/cxl_llr_1250.limits.toml", "signoff/cxl_llr_implementation.toml"]
+include = ["signoff/cxl_llr_1250.limits.toml", "signoff/cxl_llr_implementation.toml", "signoff/cxl_llr_base_layout.toml"]
 # design.json with core_clk at 0.800 ns, so that the bench, throughput and power run at that period
 design = "design_1250.json"
 
