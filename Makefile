@@ -1070,12 +1070,12 @@ SPARE_TABLE := eco/spare_cells.csv
 
 .PHONY: spare-table spare-table-check spare-table-selftest
 spare-table: $(RESULTS)/6_final.def scripts/spare_table.py
-	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.3 (make spare-table)" \
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 2.0 (make spare-table)" \
 	  -o $(SPARE_TABLE)
 
 spare-table-check: $(RESULTS)/6_final.def scripts/spare_table.py
 	mkdir -p build/eco
-	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.3 (make spare-table)" \
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 2.0 (make spare-table)" \
 	  -o build/eco/spare_cells.csv
 	diff -q $(SPARE_TABLE) build/eco/spare_cells.csv
 	@echo "spare-table-check: $(SPARE_TABLE) matches the layout"
