@@ -86,3 +86,5 @@ drc-draws-20,30 further draws of the sign-off deck on the release 2.0 layout (se
 release-201a,first release run of 2.0.1 (commit 1877103; stopped after the 1.25 GHz sign-off was ended for want of memory),,223.56 x 111.78,,,,,,,,,,release_2_0_1.rst
 release-201-1125,sign-off passed for cxl_llr at 1.125 GHz (commit 1877103; the layout of v2.0; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,15 / 16,0,release_2_0_1.rst
 release-201-1250,sign-off passed for cxl_llr_1250 at 1.25 GHz on the same build (commit 1877103; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,15 / 16,0,release_2_0_1.rst
+eco202-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on variant eco202 (commit c4a8abd; 16 spare gates on the 2.0 layout),47193,223.56 x 111.78,51.3,12.3,,,,0,4.2,,0,eco_response_boundary_2_0_2.rst
+eco202-1125,sign-off passed for cxl_llr_eco202 at 1.125 GHz on the same build (commit ff228b2),47193,223.56 x 111.78,51.3,98.2,,,,0,4.2,,0,eco_response_boundary_2_0_2.rst

@@ -53,3 +53,39 @@ cxl_llr_eco,setup_slack_ns,0.067092
 cxl_llr_eco,synth_cells,38667
 cxl_llr_eco,timed_endpoints,51835
 cxl_llr_eco,wire_length_um,493493
+cxl_llr_eco202,bench_ack_latency_cycles,14.7
+cxl_llr_eco202,bench_retry_latency_cycles,6
+cxl_llr_eco202,bench_rx_flits_per_kcycle,418.2
+cxl_llr_eco202,bench_tx_flits_per_kcycle,418.2
+cxl_llr_eco202,cell_area_um2,8328.72
+cxl_llr_eco202,core_area_um2,24989.5
+cxl_llr_eco202,die_area_um2,26456.9
+cxl_llr_eco202,excepted_endpoints,404
+cxl_llr_eco202,exceptions,14
+cxl_llr_eco202,hold_slack_ns,0.004214
+cxl_llr_eco202,logic_power_mw,24.766
+cxl_llr_eco202,max_delays_ns,0.8889
+cxl_llr_eco202,period_ns,0.8889
+cxl_llr_eco202,power_mw,80.0224
+cxl_llr_eco202,setup_slack_ns,0.098243
+cxl_llr_eco202,synth_cells,39212
+cxl_llr_eco202,timed_endpoints,52013
+cxl_llr_eco202,wire_length_um,509024
+cxl_llr_eco202_1250,bench_ack_latency_cycles,15.2
+cxl_llr_eco202_1250,bench_retry_latency_cycles,7
+cxl_llr_eco202_1250,bench_rx_flits_per_kcycle,376.5
+cxl_llr_eco202_1250,bench_tx_flits_per_kcycle,376.5
+cxl_llr_eco202_1250,cell_area_um2,8328.72
+cxl_llr_eco202_1250,core_area_um2,24989.5
+cxl_llr_eco202_1250,die_area_um2,26456.9
+cxl_llr_eco202_1250,excepted_endpoints,404
+cxl_llr_eco202_1250,exceptions,14
+cxl_llr_eco202_1250,hold_slack_ns,0.004214
+cxl_llr_eco202_1250,logic_power_mw,25.7976
+cxl_llr_eco202_1250,max_delays_ns,0.8
+cxl_llr_eco202_1250,period_ns,0.8
+cxl_llr_eco202_1250,power_mw,85.7848
+cxl_llr_eco202_1250,setup_slack_ns,0.012343
+cxl_llr_eco202_1250,synth_cells,39212
+cxl_llr_eco202_1250,timed_endpoints,52013
+cxl_llr_eco202_1250,wire_length_um,509024
