@@ -1070,12 +1070,12 @@ SPARE_TABLE := eco/spare_cells.csv
 
 .PHONY: spare-table spare-table-check spare-table-selftest
 spare-table: $(RESULTS)/6_final.def scripts/spare_table.py
-	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.3 (make spare-table)" \
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 2.0 (make spare-table)" \
 	  -o $(SPARE_TABLE)
 
 spare-table-check: $(RESULTS)/6_final.def scripts/spare_table.py
 	mkdir -p build/eco
-	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 1.3 (make spare-table)" \
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 2.0 (make spare-table)" \
 	  -o build/eco/spare_cells.csv
 	diff -q $(SPARE_TABLE) build/eco/spare_cells.csv
 	@echo "spare-table-check: $(SPARE_TABLE) matches the layout"
@@ -1139,18 +1139,69 @@ $(ECO202_SRC)/design.json: design.json design_1250.json $(RTL_FILES) $(ECO202_PA
 	python3 scripts/eco_design.py design_1250.json --prefix $(ECO202_SRC) -o $(ECO202_SRC)/design_1250.json
 	python3 scripts/eco_design.py design.json --prefix $(ECO202_SRC) -o $@
 
-# The edits of the planted change on the base layout: the cells of the cones
-# that differ between the base synthesis and that of the patched copy,
-# mapped onto the spare gate types and placed on the nearest free spares.
-# eco-edits fails where the expected file is not the one that the present
-# inputs give. These targets read the layout as it stands and never start
-# the flow.
+# the patched copy synthesized with the script and settings of the base
+ECO202_SYNTH_DIR := build/eco202/synth
 
+.PHONY: eco202-synth
+eco202-synth: $(ECO202_SYNTH_DIR)/cxl_llr.v
+
+$(ECO202_SYNTH_DIR)/cxl_llr.v: SYNTH_DESIGN = $(ECO202_SRC)/design.json
+$(ECO202_SYNTH_DIR)/cxl_llr.v: SYNTH_DIR = $(ECO202_SYNTH_DIR)
+$(ECO202_SYNTH_DIR)/cxl_llr.v: $(ECO202_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl
+	mkdir -p $(ECO202_SYNTH_DIR)
+	$(SYNTH) > $(ECO202_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO202_SYNTH_DIR)/synth.log; exit 1; }
+
+# The edits of a change on the base layout: the cells of the cones that
+# differ between the base synthesis and that of the patched copy, mapped onto
+# the spare gate types and placed on the nearest free spares. eco-edits fails
+# where the expected file is not the one that the present inputs give. These
+# targets read the layout as it stands and never start the flow.
+#
+# ECO_CHANGE picks the change: cadence, the planted one, or eco202, the fix
+# of release 2.0.2 with its own variant. The eco202-* targets are the eco-*
+# targets of the fix.
+#
+# The fix rebuilds the slot-valid D pins of the response buffer, whose paths
+# start at tl_rsp and carry hold buffers. On the packer's nearest spares
+# (spare_packer_2, 50 um west of the registers) setup at SS and 0.800 ns was
+# -390 ps, so the fix takes the request port's two clusters beside the
+# buffer, spare_request_2 first. The cone is also rebuilt from the tl_rsp
+# nets that follow the input buffers, not from the padded decode behind the
+# hold buffers (HB*), and the gates that drive a D are placed first (weight
+# 4). Setup is then near +8 ps at 0.800 ns and hold near +15 ps at FF, by the
+# flow's extraction (make eco-pin-timing ECO_CHANGE=eco202).
+ECO_CHANGE ?= cadence
+
+ifeq ($(ECO_CHANGE),cadence)
+ECO_SRC := $(ECO_CASE_SRC)
+ECO_SYNTH_DIR := $(ECO_CASE_SYNTH_DIR)
 ECO_EXPECTED := tests/cases/eco_cadence.eco
+ECO_BUILD := build/eco/case
+ECO_VARIANT := eco
+ECO_CLUSTERS :=
+ECO_SKIP_DRIVERS :=
+ECO_D_WEIGHT :=
+else ifeq ($(ECO_CHANGE),eco202)
+ECO_SRC := $(ECO202_SRC)
+ECO_SYNTH_DIR := $(ECO202_SYNTH_DIR)
+ECO_EXPECTED := eco/response_boundary_metal.eco
+ECO_BUILD := build/eco202
+ECO_VARIANT := eco202
+ECO_CLUSTERS := spare_request_2 spare_request_1
+ECO_SKIP_DRIVERS := HB*
+ECO_D_WEIGHT := 4
+else
+$(error ECO_CHANGE is cadence or eco202, not '$(ECO_CHANGE)')
+endif
+
+ECO202_STEPS := eco202-edits eco202-netlist eco202-equiv eco202-layout eco202-wires-check
+.PHONY: $(ECO202_STEPS)
+$(ECO202_STEPS): eco202-%:
+	$(MAKE) --no-print-directory eco-$* ECO_CHANGE=eco202
+
 ECO_EDITS ?= $(ECO_EXPECTED)
 ECO_START_DIR := $(FLOW_DIR)/results/asap7/cxl_llr/base
 ECO_LAYOUT ?= $(ECO_START_DIR)
-ECO_BUILD := build/eco/case
 ECO_SPARES := $(ECO_BUILD)/spare_cells.csv
 ECO_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBS := $(foreach family,AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RVT_TT_nldm_211120.lib.gz \
@@ -1170,11 +1221,12 @@ $(ECO_SPARES): scripts/spare_table.py FORCE
 	mkdir -p $(ECO_BUILD)
 	python3 scripts/spare_table.py $(ECO_LAYOUT)/6_final.def --source "the layout in $(ECO_LAYOUT) (make eco-edits)" -o $@
 
-$(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_CASE_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES) scripts/eco_cones.py scripts/netlist.py FORCE
+$(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES) scripts/eco_cones.py scripts/netlist.py FORCE
 	$(ECO_LAYOUT_FILES)
-	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_CASE_SYNTH_DIR)/cxl_llr.v \
+	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/cxl_llr.v \
 	  --layout $(ECO_LAYOUT)/6_final.v --def $(ECO_LAYOUT)/6_final.def --spares $(ECO_SPARES) \
-	  $(addprefix --lib ,$(ECO_LIBS)) -o $@
+	  $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --cluster ,$(ECO_CLUSTERS)) $(foreach pattern,$(ECO_SKIP_DRIVERS),--skip-driver '$(pattern)') $(if $(ECO_D_WEIGHT),--d-weight $(ECO_D_WEIGHT)) \
+	  $(if $(filter eco202,$(ECO_CHANGE)),--command 'make eco202-edits') -o $@
 
 eco-edits: $(ECO_BUILD)/edits.eco
 	diff -u $(ECO_EDITS) $< > $(ECO_BUILD)/edits.diff \
@@ -1195,12 +1247,12 @@ eco-netlist: $(ECO_EDITS) scripts/eco_apply.py
 	mkdir -p $(ECO_BUILD)
 	$(ECO_APPLY) --edits $(ECO_EDITS) -o $(ECO_NETLIST)
 
-eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_CASE_SRC)/design.json $(ECO_CASE_SYNTH_DIR)/cxl_llr.v
+eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/cxl_llr.v
 	$(ECO_LAYOUT_FILES)
 	mkdir -p $(ECO_PROOF_DIR)
 	$(ECO_APPLY) --edits $(ECO_EDITS) --register-names -o $(ECO_PROOF_DIR)/cxl_llr_metal.v
 	EQ_BUDGET_S=$(ECO_EQUIV_BUDGET) $(EQUIV) $(ECO_PROOF_DIR)/cxl_llr_metal.v $(ECO_PROOF_DIR)/equiv \
-	  $(ECO_CASE_SRC)/design.json $(ECO_CASE_SYNTH_DIR)/stages > $(ECO_PROOF_DIR)/equiv.log 2>&1 \
+	  $(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/stages > $(ECO_PROOF_DIR)/equiv.log 2>&1 \
 	  || { tail -n 8 $(ECO_PROOF_DIR)/equiv.log; exit 1; }
 	tail -n 1 $(ECO_PROOF_DIR)/equiv.log
 
@@ -1211,7 +1263,6 @@ eco-equiv: $(ECO_EDITS) scripts/eco_apply.py $(ECO_CASE_SRC)/design.json $(ECO_C
 # the names of the DEF. The stage reads the start's flow settings and never
 # starts the base variant's flow.
 
-ECO_VARIANT := eco
 ECO_START := $(ECO_START_DIR)/6_final.odb
 ECO_START_VARS := $(FLOW_DIR)/objects/asap7/cxl_llr/base/vars.sh
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/cxl_llr/$(ECO_VARIANT)
@@ -1271,6 +1322,28 @@ $(ECO_VARS): $(ECO_START_VARS) $(ECO_RESULTS)/6_final.def
 
 eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_VARS)
 	$(MAKE) --no-print-directory eco-wires-check
+
+# Setup at SS and hold at FF at the D pins that the edit file reconnects, at
+# the period of either grade, with the flow's extraction. ECO_TIMING_VARIANT
+# base gives the same pins before the edit.
+ECO_TIMING_VARIANT ?= $(ECO_VARIANT)
+ECO_TIMING_DIR = $(ECO_BUILD)/timing/$(ECO_TIMING_VARIANT)
+ECO_TIMING_VARS = $(FLOW_DIR)/objects/asap7/cxl_llr/$(ECO_TIMING_VARIANT)/vars.sh
+
+.PHONY: eco-pin-timing
+eco-pin-timing: $(ECO_EDITS) scripts/eco_pin_timing.tcl
+	test -f $(ECO_TIMING_VARS) || { echo "eco-pin-timing: no $(ECO_TIMING_VARS)"; exit 1; }
+	for period in 800 888.9; do \
+	  mkdir -p $(ECO_TIMING_DIR)/$$period; \
+	  for check in setup:slow hold:fast; do \
+	    (source $(ECO_TIMING_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && CORE_CLK_PERIOD=$$period \
+	      ECO_EDITS=$(CURDIR)/$(ECO_EDITS) ECO_CHECK=$${check%%:*} ECO_TIMING_DIR=$(CURDIR)/$(ECO_TIMING_DIR)/$$period \
+	      REPORT_STAGE=6_final REPORT_MODE=func REPORT_CORNER=$${check#*:} REPORT_PARASITICS=extraction \
+	      REPORT_SDC=$(CURDIR)/$(FLOW_SDC) $(ROUTER) scripts/eco_pin_timing.tcl) \
+	      > $(ECO_TIMING_DIR)/$$period/$${check%%:*}.log 2>&1 || { tail -n 5 $(ECO_TIMING_DIR)/$$period/$${check%%:*}.log; exit 1; }; \
+	    cat $(ECO_TIMING_DIR)/$$period/6_final_$${check#*:}_$${check%%:*}.txt; \
+	  done; \
+	done
 
 # Every net outside the touched list keeps its wiring and connections, and
 # the cells, ports and supply nets stay as they were.
