@@ -381,31 +381,49 @@ model:
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS = $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(CELL_MODELS)
 
-# Both grades are signed off on the one layout, each configuration at its
-# own core_clk period. The two runs go side by side, each with its log under
-# build/, and both finish before the rest starts.
+# Both grades are signed off on the one base layout, each configuration at its
+# own core_clk period, and so is the metal-only change of release 2.0.2 on
+# its own variant. The two runs of a layout go side by side, each with its log
+# under build/, and the second layout's pair starts when the first has ended,
+# because four runs at once do not fit in memory. The rest follows.
 SIGNOFF_CONFIGS := cxl_llr cxl_llr_1250
+ECO202_CONFIGS := cxl_llr_eco202 cxl_llr_eco202_1250
+ECO202_GRADES := $(ECO202_SRC)/design.json:signoff/cxl_llr_eco202.toml $(ECO202_SRC)/design_1250.json:signoff/cxl_llr_eco202_1250.toml
 
 signoff: gds views $(SIGNOFF_INPUTS)
 	@failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1 & \
+	$(MAKE) --no-print-directory eco202-source eco202-synth eco202-layout || failed=1; \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=eco202 || failed=1; \
+	for pair in "$(SIGNOFF_CONFIGS)" "$(ECO202_CONFIGS)"; do \
+	  for config in $$pair; do \
+	    case $$config in *eco202*) define= ;; *) define="-D variant=$(FLOW_VARIANT)" ;; esac; \
+	    $(SIGNOFF) run signoff/$$config.toml $$define $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1 & \
+	  done; \
+	  for config in $$pair; do \
+	    wait -n || failed=1; \
+	  done; \
 	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  wait -n || failed=1; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS) $(ECO202_CONFIGS); do \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|error)' build/signoff_$$config.log || tail -n 5 build/signoff_$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory sdc-periods sdc-periods-selftest || failed=1; \
+	$(MAKE) --no-print-directory sdc-periods VIEWS_VARIANT=eco202 || failed=1; \
 	$(MAKE) --no-print-directory views-grades views-grades-selftest || failed=1; \
+	$(MAKE) --no-print-directory views-grades VIEWS_VARIANT=eco202 || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory flat-timing flat-timing-selftest || failed=1; \
+	$(MAKE) --no-print-directory own-checks-eco202 || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	$(MAKE) --no-print-directory bench-both || failed=1; \
 	$(MAKE) --no-print-directory bench-both BENCH_DESIGN=design_1250.json BENCH_CONFIG=signoff/cxl_llr_1250.toml || failed=1; \
-	$(MAKE) --no-print-directory xstate-bench xstate-bench-selftest || failed=1; \
+	for grade in $(ECO202_GRADES); do \
+	  $(MAKE) --no-print-directory bench-both BENCH_DESIGN=$${grade%%:*} BENCH_CONFIG=$${grade#*:} || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory xstate-bench XSTATE_GRADES="$(XSTATE_GRADES) $(ECO202_GRADES)" || failed=1; \
+	$(MAKE) --no-print-directory xstate-bench-selftest || failed=1; \
 	$(MAKE) --no-print-directory rtl-mutants || failed=1; \
 	$(MAKE) --no-print-directory directed-benches || failed=1; \
+	$(MAKE) --no-print-directory boundary-benches boundary-defect || failed=1; \
 	$(MAKE) --no-print-directory rtl-proofs || failed=1; \
 	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
 	test $$failed -eq 0
@@ -414,7 +432,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 # sign-off run timed core_clk at the period of its design file's first clock,
 # at every corner. So do the hand-off constraints of each grade.
 SDC_PERIOD = python3 scripts/sdc_period.py
-SIGNOFF_DESIGNS := cxl_llr:design.json cxl_llr_1250:design_1250.json
+SIGNOFF_DESIGNS := cxl_llr:design.json cxl_llr_1250:design_1250.json cxl_llr_eco202:design.json cxl_llr_eco202_1250:design_1250.json
 VIEWS_GRADES := 1125:design.json 1250:design_1250.json
 
 .PHONY: sdc-periods sdc-periods-selftest
@@ -467,6 +485,78 @@ own-checks: $(RESULTS)/6_final.def
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
+
+# Our own checks of the metal-only change's layout (variant eco202) at both
+# grades. Its scan chains and placement are those of the base layers, so the
+# shift run takes the base variant's chain report with the edited netlist,
+# and the unknown-output run compares it with the patched RTL. The lane
+# tables of both directions are written beside the build.
+ECO202_FINAL := $(FLOW_DIR)/results/asap7/cxl_llr/eco202
+ECO202_RTL_FILES = $(addprefix $(ECO202_SRC)/,$(RTL_FILES))
+ECO202_CHECKS = CHECKS=build/checks/eco202 CELL_MODELS=$(CELL_MODELS)
+ECO202_LANES := build/lanes/eco202
+
+.PHONY: own-checks-eco202 lane-tables-eco202
+
+own-checks-eco202: $(CELL_MODELS) eco202-source
+	@passed=0; failed=0; \
+	check() { if $(MAKE) --no-print-directory "$$@" $(ECO202_CHECKS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks-eco202: $$1 failed"; fi; }; \
+	for period in 888.9 800; do \
+	  check clock-report FLOW_VARIANT=eco202 CLOCK_DB=$(ECO202_FINAL)/6_final.odb CLOCK_SPEF=$(ECO202_FINAL)/6_final.spef \
+	    CHECK_PERIOD=$$period; \
+	  check settling-report FLOW_VARIANT=eco202 CHECK_PERIOD=$$period; \
+	done; \
+	check design-figures FLOW_VARIANT=eco202 FIGURES_DB=$(ECO202_FINAL)/6_final.odb; \
+	check scan-shift CHECK_NETLIST=$(ECO202_FINAL)/6_final.v; \
+	check xcheck CHECK_NETLIST=$(ECO202_FINAL)/6_final.v RTL_FILES="$(ECO202_RTL_FILES)"; \
+	check flat-timing FLOW_VARIANT=eco202; \
+	check lane-tables-eco202; \
+	check eco202-edits; \
+	check eco202-equiv; \
+	check eco202-wires-check; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+lane-tables-eco202:
+	for window in $(LANE_WINDOWS); do \
+	  $(MAKE) --no-print-directory lane-report FLOW_VARIANT=eco202 LANE_DB=$(ECO202_FINAL)/6_final.odb \
+	    LANE_SPEF=$(ECO202_FINAL)/6_final.spef CHECK_PERIOD=$${window%%:*} LANES_DIR=$(ECO202_LANES)/$${window%%:*} || exit 1; \
+	done
+	$(LANE_TABLE) --lanes $(ECO202_LANES) --source "the final layout of the eco202 variant" -o $(ECO202_LANES)/lane_tables.rst
+
+# Flat timing of the final layout of FLOW_VARIANT at the period of each grade,
+# with our own extraction at SS, FF and TT (the grade report). It fails on a
+# negative setup or hold slack and on a TX pin outside its window.
+FLAT_PERIODS := 888.9 800
+FLAT_TIMING = python3 scripts/flat_timing.py
+
+.PHONY: flat-timing flat-timing-selftest
+
+flat-timing:
+	mkdir -p build/grade
+	@failed=0; \
+	for period in $(FLAT_PERIODS); do \
+	  $(MAKE) --no-print-directory grade-report GRADE_STAGE=6_final GRADE_AT=$$period \
+	    > build/grade/flat_timing_$(FLOW_VARIANT)_$$period.log 2>&1 \
+	    || { tail -n 5 build/grade/flat_timing_$(FLOW_VARIANT)_$$period.log; failed=1; }; \
+	done; \
+	$(FLAT_TIMING) $(foreach period,$(FLAT_PERIODS),build/grade/$(FLOW_VARIANT)_$(period)) || failed=1; \
+	test $$failed -eq 0
+
+# The verdict must refuse a negative hold slack and a missing corner.
+FLAT_SELFTEST := build/grade/flat_selftest
+
+flat-timing-selftest:
+	rm -rf $(FLAT_SELFTEST)
+	mkdir -p $(FLAT_SELFTEST)
+	cp build/grade/$(FLOW_VARIANT)_800/summary_6_final_*.txt $(FLAT_SELFTEST)/
+	sed -i 's/^hold_wns .*/hold_wns -0.4/' $(FLAT_SELFTEST)/summary_6_final_fast.txt
+	rm $(FLAT_SELFTEST)/summary_6_final_typical.txt
+	! $(FLAT_TIMING) $(FLAT_SELFTEST) > $(FLAT_SELFTEST).log
+	grep -q '^FAIL flat_timing: fast at 800.0 ps: hold_wns -0.4 ps' $(FLAT_SELFTEST).log
+	grep -q '^FAIL flat_timing: no file .*summary_6_final_typical.txt' $(FLAT_SELFTEST).log
+	@echo "flat-timing-selftest: both bad inputs rejected"
 
 FORCE:
 
@@ -772,8 +862,16 @@ build/views/%/cxl_llr_$(1)_$(2).sdc: build/views/%/cxl_llr_SS.spef build/views/%
 endef
 $(foreach mode,func shift,$(eval $(call VIEWS_SDC_RULE,$(mode),1125,888.9))$(eval $(call VIEWS_SDC_RULE,$(mode),1250,800)))
 
+# The base layout's views go to views/, the timing models of a metal-only
+# variant to views/VARIANT/, since its abstract is that of the base.
 views-commit: $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib
+ifeq ($(VIEWS_VARIANT),base)
 	cp $(VIEWS)/cxl_llr.lef $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib views/
+else
+	cmp views/cxl_llr.lef $(VIEWS)/cxl_llr.lef
+	mkdir -p views/$(VIEWS_VARIANT)
+	cp $(VIEWS)/cxl_llr_SS.lib $(VIEWS)/cxl_llr_FF.lib views/$(VIEWS_VARIANT)/
+endif
 
 # Read-back of the committed views, one fresh session for each corner, against
 # the ports of the final netlist

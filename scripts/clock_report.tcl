@@ -199,12 +199,24 @@ proc is_clock_gate { cell } {
   return [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]
 }
 
+# A metal-only change can leave a buffer that drives nothing, which the
+# fanout search also returns as an endpoint. Such a cell has no clock pin and
+# is counted apart.
+set dead_ends {}
+
 proc registers_from { ports } {
+  global dead_ends
   set cells {}
   foreach cell [get_fanout -from $ports -endpoints_only -only_cells] {
-    if { [get_full_name $cell] != "" && ![is_macro $cell] && ![is_clock_gate $cell] } {
-      lappend cells $cell
+    if { [get_full_name $cell] == "" || [is_macro $cell] || [is_clock_gate $cell] } {
+      continue
     }
+    if { [llength [get_pins -of_objects $cell -filter "is_clock"]] == 0
+         && [llength [get_pins -of_objects $cell -filter "direction == output"]] > 0 } {
+      lappend dead_ends [get_full_name $cell]
+      continue
+    }
+    lappend cells $cell
   }
   return $cells
 }
@@ -300,6 +312,10 @@ foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
   }
 }
 set port_registers [by_name $port_registers]
+set dead_ends [lsort -unique $dead_ends]
+if { [llength $dead_ends] > 0 } {
+  puts "clock_report: [llength $dead_ends] cells behind the ports drive nothing and are no port registers: [join $dead_ends {, }]"
+}
 if { [llength $port_registers] == 0 } {
   stop "no register has a path to or from the south strip ports"
 }

@@ -5,34 +5,56 @@ synth = "build/eco202/synth/cxl_llr.v"
 def = "build/flow/results/asap7/cxl_llr/$variant/6_final.def"
 gds = "build/flow/results/asap7/cxl_llr/$variant/6_final.gds"
 
-# The abstract of the change must be that of release 2.0 byte for byte. Its
-# timing models differ from the committed ones of the base layout, because
-# the new wires change the slews and loads of nearby ports, so only the LEF
-# is held here.
+# The abstract of the change is that of release 2.0 byte for byte. Its
+# timing models are its own (views/eco202), since the new wires change the
+# loads and slews at some ports.
 [[rebuilt]]
 committed = "views/cxl_llr.lef"
 built = "build/views/$variant/cxl_llr.lef"
 
-# Benches that only the fixed response port passes belong in this file,
-# because cxl_llr_implementation.toml also serves the release 2.0 layout.
+[[rebuilt]]
+committed = "views/eco202/cxl_llr_*.lib"
+built = "build/views/$variant/cxl_llr_*.lib"
 
-# Each of our own checks must reject a bad input. They run on the base
-# variant, whose placement, clock tree and scan chains the frozen check
-# holds in the change.
+# Benches that only the fixed response port passes, kept out of
+# cxl_llr_implementation.toml because that also serves the release 2.0
+# layout: the response beats at the INIT to RUN boundary, and the sweep of
+# every change of link state, one run for the responses and one for the
+# host's flits, acks and retries at each change
+[[extra_bench]]
+top = "rsp_boundary_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/rsp_boundary_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "link_sweep_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/link_sweep_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+change=to_run_echo", "+change=to_run_echo +part=link", "+change=to_run_arrival",
+            "+change=to_run_arrival +part=link", "+change=to_init", "+change=to_init +part=link",
+            "+change=reset_start", "+change=reset_start +part=link", "+change=reset_end", "+change=reset_end +part=link"]
+
+# Each of our own checks must reject a bad input. The clock report, design
+# figures, scan shift and unknown-output run read the edited layout (variant
+# eco202). The chain report and the floorplan check read the base variant's
+# placement, which the frozen check holds in the change.
 [[fault]]
 name = "clock_report_before_clock_tree"
-build = "make --no-print-directory fault-before-clock-tree"
-command = "make --no-print-directory THREADS=4 own-clock"
+build = "make --no-print-directory FLOW_VARIANT=eco202 FAULT_PLACED_DB=build/flow/results/asap7/cxl_llr/base/3_place.odb fault-before-clock-tree"
+command = "make --no-print-directory THREADS=4 FLOW_VARIANT=eco202 own-clock"
 says = "FAIL clock_report: no clock tree"
-needs = ["build/flow/results/asap7/cxl_llr/base/3_place.odb", "build/flow/results/asap7/cxl_llr/base/6_final.odb",
-         "build/flow/results/asap7/cxl_llr/base/6_final.spef", "build/flow/objects/asap7/cxl_llr/base/vars.sh"]
+needs = ["build/flow/results/asap7/cxl_llr/base/3_place.odb", "build/flow/results/asap7/cxl_llr/eco202/6_final.odb",
+         "build/flow/results/asap7/cxl_llr/eco202/6_final.spef", "build/flow/objects/asap7/cxl_llr/eco202/vars.sh"]
 
 [[fault]]
 name = "design_figures_all_slvt"
-build = "make --no-print-directory THREADS=4 fault-slvt"
-command = "make --no-print-directory THREADS=4 own-figures"
+build = "make --no-print-directory THREADS=4 FLOW_VARIANT=eco202 OWN_FIGURES_DB=build/flow/results/asap7/cxl_llr/eco202/6_final.odb fault-slvt"
+command = "make --no-print-directory THREADS=4 FLOW_VARIANT=eco202 OWN_FIGURES_DB=build/flow/results/asap7/cxl_llr/eco202/6_final.odb own-figures"
 says = "FAIL SLVT share"
-needs = ["build/flow/results/asap7/cxl_llr/base/3_place.odb"]
+needs = ["build/flow/results/asap7/cxl_llr/eco202/6_final.odb"]
 
 [[fault]]
 name = "scan_chains_garbled_report"
@@ -43,18 +65,18 @@ needs = ["build/flow/logs/asap7/cxl_llr/base/3_1_place_gp_skip_io.log"]
 
 [[fault]]
 name = "scan_shift_cut_chain"
-build = "make --no-print-directory fault-cut-chain"
-command = "make --no-print-directory own-scan-shift"
+build = "make --no-print-directory FLOW_VARIANT=eco202 OWN_NETLIST=build/flow/results/asap7/cxl_llr/eco202/6_final.v fault-cut-chain"
+command = "make --no-print-directory FLOW_VARIANT=eco202 OWN_NETLIST=build/flow/results/asap7/cxl_llr/eco202/6_final.v CHAIN_LOG=build/flow/logs/asap7/cxl_llr/base/3_1_place_gp_skip_io.log own-scan-shift"
 says = "chains failed"
-needs = ["build/flow/results/asap7/cxl_llr/base/3_place.v", "build/flow/logs/asap7/cxl_llr/base/3_1_place_gp_skip_io.log",
+needs = ["build/flow/results/asap7/cxl_llr/eco202/6_final.v", "build/flow/logs/asap7/cxl_llr/base/3_1_place_gp_skip_io.log",
          "build/checks/models/*"]
 
 [[fault]]
 name = "xcheck_floating_link_up"
-build = "make --no-print-directory fault-floating-link-up"
-command = "make --no-print-directory own-xcheck"
+build = "make --no-print-directory FLOW_VARIANT=eco202 OWN_NETLIST=build/flow/results/asap7/cxl_llr/eco202/6_final.v fault-floating-link-up"
+command = "make --no-print-directory FLOW_VARIANT=eco202 OWN_NETLIST=build/flow/results/asap7/cxl_llr/eco202/6_final.v own-xcheck"
 says = "tl_link_up unknown"
-needs = ["build/flow/results/asap7/cxl_llr/base/3_place.v", "build/checks/models/*"]
+needs = ["build/flow/results/asap7/cxl_llr/eco202/6_final.v", "build/checks/models/*"]
 
 [[fault]]
 name = "floorplan_rotated_tracker"
