@@ -1474,6 +1474,24 @@ rtl-proofs:
 	python3 scripts/rtl_proof.py --work $(RTL_PROOF_DIR) --jobs 2 --tag $(RTL_PROOF_REFERENCE) --wrong tests/proof/wrong_versions.txt \
 	  2>&1 | tee $(RTL_PROOF_DIR)/proof.log
 
+# Sequential proof of the response-boundary fix: the packer group of the
+# patched copy against that of rtl/ at every output and macro pin, while the
+# transaction layer offers no beat with tl_link_up low. The self-test drops
+# that assumption and the register pairs, and must be refuted at an output
+# with a beat taken outside RUN in its trace.
+BOUNDARY_PROOF_DIR := build/boundary_proof
+BOUNDARY_PROOF = python3 scripts/boundary_proof.py --patched $(ECO202_SRC)/rtl --work $(BOUNDARY_PROOF_DIR) --jobs 2
+
+.PHONY: boundary-proof boundary-proof-selftest
+boundary-proof: $(ECO202_SRC)/design.json
+	mkdir -p $(BOUNDARY_PROOF_DIR)
+	@$(BOUNDARY_PROOF) > $(BOUNDARY_PROOF_DIR)/proof.log 2>&1; status=$$?; cat $(BOUNDARY_PROOF_DIR)/proof.log; exit $$status
+
+boundary-proof-selftest: $(ECO202_SRC)/design.json
+	mkdir -p $(BOUNDARY_PROOF_DIR)
+	@$(BOUNDARY_PROOF) --without-assumption > $(BOUNDARY_PROOF_DIR)/selftest.log 2>&1; status=$$?; \
+	cat $(BOUNDARY_PROOF_DIR)/selftest.log; exit $$status
+
 # Directed benches on the real block with the locked bench's partner,
 # transaction-layer model and register master. packer_replay_tb replays flits
 # written in back-to-back cycles and injects parity errors while a replay holds

@@ -1,4 +1,4 @@
-// A mutant of the group against the group of this release, from reset, scan_en low
+// A mutant or a patched copy of the group against the group of a release, from reset, scan_en low
 
 module mutant_proof
   import cxl_llr_pkg::*;
@@ -130,8 +130,16 @@ module mutant_proof
     reset_before <= {reset_before[0], core_reset};
   end
 
+  // a beat taken while tl_link_up is low, for the trace of a refuted proof
+  (* keep *) logic taken_outside_run;
+
+  assign taken_outside_run = tl_rsp_valid && release_out.tl_rsp_ready && !release_out.link_run;
+
   always_comb begin
     assume (!scan_en);
+`ifdef RSP_IN_RUN_ONLY
+    assume (!tl_rsp_valid || release_out.link_run);
+`endif
     if (cycle == 2'd0) begin
       assume (core_reset);
     end else begin
