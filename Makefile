@@ -1416,35 +1416,47 @@ grade-selftest:
 	@echo "grade-selftest: both bad inputs rejected"
 
 # Hand-written mutants of the transmit cadence, TX_CADENCE and the bridge's
-# decode, each applied to a copy of the present sources and run through the
-# bench runs that reach them at one core period. Every mutant must fail a run
-# or hang, and the copy without one must pass them all.
+# decode, each applied to a copy of the sources of release 2.0.2 (the patched
+# RTL, with the trunk's bench and model) and run through the bench runs that
+# reach them at one core period. Every mutant must fail a run or hang, and
+# the copy without one must pass them all. RTL_MUTANT_RTL=rtl takes the RTL
+# of release 2.0 instead.
 RTL_MUTANTS_DIR := build/rtl_mutants
 RTL_MUTANT_SRC := $(RTL_MUTANTS_DIR)/src
+RTL_MUTANT_RTL ?= $(ECO202_SRC)/rtl
 RTL_MUTANT_CASES ?= tests/cases/cadence_mutants.txt
 RTL_MUTANT_PERIOD ?= 0.8889
 RTL_MUTANT_RUNS := cxl_llr_tb:+test=registers cxl_llr_tb:+test=resets cxl_llr_tb:+test=crc cxl_llr_tb:+test=workload \
   cxl_llr_scan_tb:+seed=1
 
 .PHONY: rtl-mutants
-rtl-mutants: $(CELL_MODELS)
+rtl-mutants: $(CELL_MODELS) $(ECO202_SRC)/design.json
 	rm -rf $(RTL_MUTANT_SRC)
 	mkdir -p $(RTL_MUTANT_SRC)
-	cp -r rtl model tb $(RTL_MUTANT_SRC)/
+	cp -r $(RTL_MUTANT_RTL) model tb $(RTL_MUTANT_SRC)/
 	python3 scripts/eco_design.py design.json --prefix $(RTL_MUTANT_SRC) -o $(RTL_MUTANT_SRC)/design.json
 	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(RTL_MUTANT_CASES) \
 	  --work $(RTL_MUTANTS_DIR)/$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
 	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(RTL_MUTANT_RUNS))
 	mkdir -p $(PACKER_MUTANT_PROOF)
 	@failed=0; \
-	python3 scripts/mutant_proof.py --cases $(PACKER_MUTANT_CASES) --list $(PACKER_EQUIVALENT) --work $(PACKER_MUTANT_PROOF) \
-	  --jobs $(TOOL_THREADS) > $(PACKER_MUTANT_PROOF)/proof.log 2>&1 || failed=1; \
+	python3 scripts/mutant_proof.py --release $(RTL_MUTANT_SRC)/rtl --cases $(PACKER_MUTANT_CASES) --list $(PACKER_EQUIVALENT) \
+	  --work $(PACKER_MUTANT_PROOF) --jobs $(TOOL_THREADS) > $(PACKER_MUTANT_PROOF)/proof.log 2>&1 || failed=1; \
 	cat $(PACKER_MUTANT_PROOF)/proof.log; \
 	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(PACKER_MUTANT_CASES) \
 	  --work $(RTL_MUTANTS_DIR)/packer_$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
 	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(PACKER_MUTANT_RUNS)) \
 	  $(addprefix --directed ,$(call DIRECTED_BENCHES,$(RTL_MUTANT_SRC)/)) \
 	  --equivalent $(PACKER_EQUIVALENT) --proofs $(PACKER_MUTANT_PROOF)/proof.log || failed=1; \
+	mkdir -p $(BOUNDARY_MUTANT_PROOF); \
+	python3 scripts/mutant_proof.py --release $(RTL_MUTANT_SRC)/rtl --cases $(BOUNDARY_MUTANT_CASES) --list $(BOUNDARY_EQUIVALENT) \
+	  --work $(BOUNDARY_MUTANT_PROOF) --jobs $(TOOL_THREADS) > $(BOUNDARY_MUTANT_PROOF)/proof.log 2>&1 || failed=1; \
+	cat $(BOUNDARY_MUTANT_PROOF)/proof.log; \
+	python3 scripts/eco_mutants.py --source $(RTL_MUTANT_SRC) --config signoff/cxl_llr.toml --cases $(BOUNDARY_MUTANT_CASES) \
+	  --work $(RTL_MUTANTS_DIR)/boundary_$(RTL_MUTANT_PERIOD) --verilate "$(SIM_SIGNOFF)" --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
+	  --period $(RTL_MUTANT_PERIOD) $(addprefix --run ,$(BOUNDARY_MUTANT_RUNS)) \
+	  $(addprefix --directed ,$(call BOUNDARY_MUTANT_BENCHES,$(RTL_MUTANT_SRC)/)) \
+	  --equivalent $(BOUNDARY_EQUIVALENT) --proofs $(BOUNDARY_MUTANT_PROOF)/proof.log || failed=1; \
 	test $$failed -eq 0
 
 # Release 2.0 packer changes: the parity registers of the 64x21 word and the
@@ -1459,6 +1471,21 @@ PACKER_MUTANT_RUNS := cxl_llr_tb:+test=crc cxl_llr_tb:+test=registers cxl_llr_tb
   cxl_llr_tb:+test=workload cxl_llr_tb:+test=backpressure packer_replay_tb: packer_link_tb:
 PACKER_EQUIVALENT := tests/proof/equivalent_mutants.txt
 PACKER_MUTANT_PROOF := $(RTL_MUTANTS_DIR)/proof
+
+# Release 2.0.2 mutants: each term of the response-boundary fix removed,
+# inverted or taken a cycle late, and the two flush rules of release 2.0.1
+# each removed, all on the patched copy. The response bench comes first, so
+# that it is the run that catches a mutant of the fix. The cases file, the
+# runs and the benches can be given on the command line.
+BOUNDARY_MUTANT_CASES ?= tests/cases/boundary_mutants.txt
+BOUNDARY_MUTANT_RUNS ?= rsp_boundary_tb: link_fall_inject_tb: packer_link_tb: \
+  $(foreach change,$(BOUNDARY_CHANGES),link_sweep_tb:+change=$(change)) \
+  cxl_llr_tb:+test=init cxl_llr_tb:+test=resets cxl_llr_tb:+test=workload
+BOUNDARY_MUTANT_BENCHES ?= $(call DIRECTED_BENCHES,$(1)) \
+  rsp_boundary_tb=$(call DIRECTED_HARNESS,$(1)),tests/rsp_boundary_tb.sv \
+  link_sweep_tb=$(call DIRECTED_HARNESS,$(1)),tests/link_sweep_tb.sv
+BOUNDARY_EQUIVALENT ?= tests/proof/boundary_equivalent.txt
+BOUNDARY_MUTANT_PROOF := $(RTL_MUTANTS_DIR)/boundary_proof
 
 # Sequential proof of the group of units that holds the old and the new state
 # (sequence controller, packer, transmit select, replay buffer) against the
@@ -1496,11 +1523,14 @@ boundary-proof-selftest: $(ECO202_SRC)/design.json
 # transaction-layer model and register master. packer_replay_tb replays flits
 # written in back-to-back cycles and injects parity errors while a replay holds
 # an offered flit. packer_link_tb holds responses in the packer while the link
-# goes down and up and while core_reset starts. $(call DIRECTED_BENCHES,PREFIX)
+# goes down and up and while core_reset starts. link_fall_inject_tb restarts
+# the link behind a full window with a parity injection armed, which must land
+# on the first flit of the next RUN. $(call DIRECTED_BENCHES,PREFIX)
 # takes the locked bench files from PREFIX, for the mutants' copies.
 DIRECTED_HARNESS = $(1)tb/cxl_llr_tb_pkg.sv,$(1)model/cxl_llr_ref.sv,$(1)tb/cxl_llr_partner.sv,$(1)tb/cxl_llr_tl_model.sv,$(1)tb/cxl_llr_ahb_master.sv
 DIRECTED_BENCHES = packer_replay_tb=$(call DIRECTED_HARNESS,$(1)),tests/packer_replay_tb.sv \
-  packer_link_tb=$(call DIRECTED_HARNESS,$(1)),tests/packer_link_tb.sv
+  packer_link_tb=$(call DIRECTED_HARNESS,$(1)),tests/packer_link_tb.sv \
+  link_fall_inject_tb=$(call DIRECTED_HARNESS,$(1)),tests/link_fall_inject_tb.sv
 DIRECTED_PERIODS := 0.8889 0.800
 DIRECTED_DIR := build/directed
 DIRECTED = python3 scripts/directed_benches.py --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) --build-jobs $(TOOL_THREADS) \

@@ -86,7 +86,8 @@ for spec in args.directed:
     top, _, files = spec.partition("=")
     if not top or not files:
         fail(f"directed bench {spec} is not TOP=FILES")
-    benches[top] = {"top": top, "files": files.split(","), "plusargs": [""]}
+    # a directed bench takes whatever plusargs its runs give
+    benches[top] = {"top": top, "files": files.split(","), "plusargs": None}
 period = args.period if args.period else design["clocks"][0]["period_ns"]
 
 # Mutants that no run can catch must be proven equal to the unmutated copy at
@@ -118,7 +119,7 @@ for spec in args.run:
     top, _, plusargs = spec.partition(":")
     if top not in benches:
         fail(f"no bench {top} in the design or its configuration")
-    if plusargs not in benches[top]["plusargs"]:
+    if benches[top]["plusargs"] is not None and plusargs not in benches[top]["plusargs"]:
         fail(f"{top} has no run {plusargs}")
     runs.append((top, plusargs))
 if not runs:

@@ -6,7 +6,7 @@ module link_fall_inject_tb;
   import cxl_llr_tb_pkg::*;
   import cxl_llr_ref::*;
 
-  `include "directed_harness.svh"
+  `include "tests/directed_harness.svh"
 
   task automatic wait_link_down(string what);
     int waited;
