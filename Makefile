@@ -1478,7 +1478,7 @@ PACKER_MUTANT_PROOF := $(RTL_MUTANTS_DIR)/proof
 # that it is the run that catches a mutant of the fix. The cases file, the
 # runs and the benches can be given on the command line.
 BOUNDARY_MUTANT_CASES ?= tests/cases/boundary_mutants.txt
-BOUNDARY_MUTANT_RUNS ?= rsp_boundary_tb: link_fall_inject_tb: packer_link_tb: \
+BOUNDARY_MUTANT_RUNS ?= rsp_boundary_tb: init_lines_tb: link_fall_inject_tb: packer_link_tb: \
   $(foreach change,$(BOUNDARY_CHANGES),link_sweep_tb:+change=$(change)) \
   cxl_llr_tb:+test=init cxl_llr_tb:+test=resets cxl_llr_tb:+test=workload
 BOUNDARY_MUTANT_BENCHES ?= $(call DIRECTED_BENCHES,$(1)) \
@@ -1525,12 +1525,15 @@ boundary-proof-selftest: $(ECO202_SRC)/design.json
 # an offered flit. packer_link_tb holds responses in the packer while the link
 # goes down and up and while core_reset starts. link_fall_inject_tb restarts
 # the link behind a full window with a parity injection armed, which must land
-# on the first flit of the next RUN. $(call DIRECTED_BENCHES,PREFIX)
+# on the first flit of the next RUN. init_lines_tb has every answer to the
+# reads that a restart cancels taken inside INIT and the next reads answered
+# in RUN. $(call DIRECTED_BENCHES,PREFIX)
 # takes the locked bench files from PREFIX, for the mutants' copies.
 DIRECTED_HARNESS = $(1)tb/cxl_llr_tb_pkg.sv,$(1)model/cxl_llr_ref.sv,$(1)tb/cxl_llr_partner.sv,$(1)tb/cxl_llr_tl_model.sv,$(1)tb/cxl_llr_ahb_master.sv
 DIRECTED_BENCHES = packer_replay_tb=$(call DIRECTED_HARNESS,$(1)),tests/packer_replay_tb.sv \
   packer_link_tb=$(call DIRECTED_HARNESS,$(1)),tests/packer_link_tb.sv \
-  link_fall_inject_tb=$(call DIRECTED_HARNESS,$(1)),tests/link_fall_inject_tb.sv
+  link_fall_inject_tb=$(call DIRECTED_HARNESS,$(1)),tests/link_fall_inject_tb.sv \
+  init_lines_tb=$(call DIRECTED_HARNESS,$(1)),tests/init_lines_tb.sv
 DIRECTED_PERIODS := 0.8889 0.800
 DIRECTED_DIR := build/directed
 DIRECTED = python3 scripts/directed_benches.py --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) --build-jobs $(TOOL_THREADS) \
