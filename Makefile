@@ -425,6 +425,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory directed-benches || failed=1; \
 	$(MAKE) --no-print-directory boundary-benches boundary-defect || failed=1; \
 	$(MAKE) --no-print-directory rtl-proofs || failed=1; \
+	$(MAKE) --no-print-directory boundary-proof boundary-proof-selftest || failed=1; \
 	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
 	test $$failed -eq 0
 
@@ -1729,9 +1730,9 @@ packer-replay-bench: $(CELL_MODELS)
 # link_sweep_tb takes the three cycles on each side of every change of link
 # state, two runs for each change in BOUNDARY_CHANGES: one with response
 # beats, and one (+part=link) with the host's damaged flits, retry requests
-# and acks and with reads offered on tl_req. A ~ in a run stands for the
-# space between its plusargs. On the RTL of release
-# 2.0 rsp_boundary_tb must show the defect that the patch fixes: a
+# and acks and with reads offered on tl_req. The other directed benches run
+# on the patched copy too. A ~ in a run stands for the space between its
+# plusargs. On the RTL of release 2.0 rsp_boundary_tb must show the defect that the patch fixes: a
 # pass-through header taken in one of the last INIT cycles reaches the host.
 # The defect check passes only when every run ends with BENCH FAIL after
 # that line. BOUNDARY_DESIGN and BOUNDARY_DEFECT_DESIGN pick other sources.
@@ -1740,7 +1741,7 @@ BOUNDARY_DESIGN ?= $(ECO202_SRC)/design.json
 BOUNDARY_DEFECT_DESIGN ?= design.json
 BOUNDARY_CASE = rsp_boundary_tb=$(call DIRECTED_HARNESS,),tests/rsp_boundary_tb.sv
 BOUNDARY_SWEEP = link_sweep_tb=$(call DIRECTED_HARNESS,),tests/link_sweep_tb.sv
-BOUNDARY_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP)
+BOUNDARY_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP) $(call DIRECTED_BENCHES,)
 BOUNDARY_CHANGES := to_run_echo to_run_arrival to_init reset_start reset_end
 BOUNDARY_RUNS = $(foreach change,$(BOUNDARY_CHANGES),link_sweep_tb=+change=$(change) link_sweep_tb=+change=$(change)~+part=link)
 BOUNDARY_DEFECT_LINE := pass-through slot [0-9a-f]+ taken in cycle [0-9]+ \(boundary [0-9]+, position -[123]\) reached the host

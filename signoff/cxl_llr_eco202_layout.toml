@@ -16,15 +16,23 @@ built = "build/views/$variant/cxl_llr.lef"
 committed = "views/eco202/cxl_llr_*.lib"
 built = "build/views/$variant/cxl_llr_*.lib"
 
-# Benches that only the fixed response port passes, kept out of
-# cxl_llr_implementation.toml because that also serves the release 2.0
-# layout: the response beats at the INIT to RUN boundary, and the sweep of
-# every change of link state, one run for the responses and one for the
-# host's flits, acks and retries at each change
+# Benches of the response-port fix, kept out of cxl_llr_implementation.toml
+# because that also serves the release 2.0 layout. Only the fixed port passes
+# the response beats at the INIT to RUN boundary and the sweep of every change
+# of link state (one run for the responses and one for the host's flits, acks
+# and retries at each change). Every cancelled line answered inside INIT shows
+# a fix that lets a data chunk through in place of its header.
 [[extra_bench]]
 top = "rsp_boundary_tb"
 files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
          "tb/cxl_llr_ahb_master.sv", "tests/rsp_boundary_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "init_lines_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/init_lines_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
