@@ -64,6 +64,7 @@
   } offer_t;
 
   host_flit_t host_log[$];
+  int damaged_judged = 0;
   block_flit_t block_log[$];
   verdict_t verdict_log[$];
   offer_t offer_log[$];
@@ -205,15 +206,32 @@
     return int'(arrival + delay - boundary);
   endfunction
 
+  // A damaged protocol flit never gets a good verdict. The first verdict
+  // for its number after it reached the pins is its own.
+  function automatic void judge_damaged(string what);
+    foreach (host_log[number]) begin
+      host_flit_t item;
+      item = host_log[number];
+      if (item.good || item.flit_class != FLIT_PROTOCOL) continue;
+      damaged_judged++;
+      foreach (verdict_log[index]) begin
+        if (verdict_log[index].cycle <= item.cycle || verdict_log[index].seq != item.seq) continue;
+        if (verdict_log[index].good) error($sformatf("%s: damaged flit %0d at the pins in cycle %0d judged good in cycle %0d", what, item.seq, item.cycle,
+                                                    verdict_log[index].cycle));
+        break;
+      end
+    end
+  endfunction
+
   // What each host flit near the boundary was, and what followed it. Retry
-  // requests of the block come from damaged flits judged in RUN. A damaged
-  // protocol flit never gets a good verdict.
+  // requests of the block come from damaged flits judged in RUN.
   function automatic void judge_host_events(string what, int delay, int retry_window);
     bit to_run;
     longint first_damage_run;
     longint first_retry;
     to_run = retry_window > 0;
     first_damage_run = -1;
+    judge_damaged(what);
     foreach (host_log[number]) begin
       host_flit_t item;
       int position;
@@ -225,14 +243,6 @@
         if (item.frees) event_covered[HOST_ACK][position + SPAN]++;
         $display("bench: %s, host flit of class %0d%s%s at position %0d", what, item.flit_class, item.good ? "" : ", damaged",
                  item.frees ? $sformatf(", ack %0d", item.ack) : "", position);
-      end
-      if (!item.good && item.flit_class == FLIT_PROTOCOL) begin
-        foreach (verdict_log[index]) begin
-          if (verdict_log[index].cycle <= item.cycle || verdict_log[index].seq != item.seq) continue;
-          if (verdict_log[index].good) error($sformatf("%s: damaged flit %0d at the pins in cycle %0d judged good in cycle %0d", what, item.seq, item.cycle,
-                                                      verdict_log[index].cycle));
-          break;
-        end
       end
       if (to_run && !item.good && position >= 0 && position < 40 && first_damage_run < 0) first_damage_run = item.cycle + delay;
     end

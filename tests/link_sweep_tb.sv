@@ -669,12 +669,14 @@ module link_sweep_tb;
       for (int waited = 0; waited < 2000 && (partner.inject_count[FLIT_PROTOCOL] != 0 || partner.request_budget != 0); waited++) cycles(1);
       cycles(150);
       judge_offers(name, -1);
+      judge_damaged(name);
       partner.all_reads = 0;
       partner.inject_with_read = 0;
       settle_numbers(name);
     end
     offer_needed[BEFORE_FALL] = 1;
-    $display("bench: bad verdict, %0d rounds", round);
+    $display("bench: bad verdict, %0d rounds, %0d damaged protocol flits judged", round, damaged_judged);
+    if (damaged_judged == 0) error("bad verdict: no damaged protocol flit reached the pins");
     report_host_events(what);
   endtask
 
