@@ -1536,6 +1536,23 @@ boundary-defect: $(CELL_MODELS)
 	  --expect-fail '$(BOUNDARY_DEFECT_LINE)' --work $(BOUNDARY_DIR)/defect > $(BOUNDARY_DIR)/defect/check.log 2>&1 || status=$$?; \
 	cat $(BOUNDARY_DIR)/defect/check.log; exit $$status
 
+# Each check of the boundary benches must fail on a bad input of its own
+# (tests/cases/boundary_selftest.toml): a one-line mutant of the patched copy,
+# in the one run that reaches the check, in sign-off's simulator at one
+# period. A case passes when its run ends with BENCH FAIL after the check's
+# own error line, and every run that the cases use must pass unmutated.
+BOUNDARY_SELFTEST_CASES := tests/cases/boundary_selftest.toml
+BOUNDARY_SELFTEST_PERIOD := 0.8889
+
+.PHONY: boundary-benches-selftest
+boundary-benches-selftest: $(CELL_MODELS) eco202-source
+	rm -rf $(BOUNDARY_DIR)/selftest
+	mkdir -p $(BOUNDARY_DIR)/selftest
+	@status=0; python3 scripts/bench_selftest.py --cases $(BOUNDARY_SELFTEST_CASES) --source $(ECO202_SRC) \
+	  $(addprefix --bench ,$(BOUNDARY_BENCHES)) --simulator '$(SIM_SIGNOFF)' --period $(BOUNDARY_SELFTEST_PERIOD) \
+	  --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) --work $(BOUNDARY_DIR)/selftest > $(BOUNDARY_DIR)/selftest/check.log 2>&1 || status=$$?; \
+	cat $(BOUNDARY_DIR)/selftest/check.log; exit $$status
+
 # The packer's copy of link_run must come out of synthesis as a flop of its
 # own beside the sequence controller's. The self-test renames the copy in a
 # copy of the netlist, as if synthesis had merged it, and must see the check fail.
