@@ -423,7 +423,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory xstate-bench-selftest || failed=1; \
 	$(MAKE) --no-print-directory rtl-mutants || failed=1; \
 	$(MAKE) --no-print-directory directed-benches || failed=1; \
-	$(MAKE) --no-print-directory boundary-benches boundary-defect || failed=1; \
+	$(MAKE) --no-print-directory boundary-benches boundary-defect boundary-benches-selftest || failed=1; \
 	$(MAKE) --no-print-directory rtl-proofs || failed=1; \
 	$(MAKE) --no-print-directory boundary-proof boundary-proof-selftest || failed=1; \
 	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
