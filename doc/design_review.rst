@@ -487,3 +487,123 @@ clean checkout, under both configurations.
        locked and directed benches, and 3 proven equal to the release at every
        output by a sequential proof in the same run (run record on the packer
        mutants of release 2.0.1).
+
+The response port's boundary and its metal-only fix
+---------------------------------------------------
+
+Reading the packer for the mutants of release 2.0.1 showed that a response beat
+taken in the last cycles of INIT is judged in RUN (row 46). The plan's section on
+release 2.0.2, which fixes it on the metal layers of release 2.0, was reviewed by
+one reader against the requirements, the plan, the packer and sequence-controller
+RTL, the interface, the reference model, the spare table and the metal-only flow,
+for ways in which the fix, or making it from spare cells, breaks something at the
+state and reset boundaries or against the budgets. That gave rows 47 to 49, and
+the plan was changed as each fix says. The work itself added rows 50 to 54. Run
+release-202 is the sign-off of release 2.0.2 from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 46
+     - serious
+     - The packer of release 2.0 decides a beat's fate at its look-up stage,
+       from its copy of link_run two or three cycles after the take. A
+       completion taken in one of the last INIT cycles is therefore sent in the
+       new RUN, although the host has restarted and the transaction layer was
+       told to drop what it held.
+     - Release 2.0.2, on metal: while the packer's link_run is 0, the
+       slot-valid bit of every header slot that is not a MemData is cleared as
+       the beat is written into the port buffer. The interface states the rule
+       in cycles (*cxl_llr interface*, Link state). The base layout keeps the
+       defect and lists it.
+     - rsp_boundary_tb fails on the RTL of 2.0 in every run (make
+       boundary-defect) and passes on the patched RTL (make boundary-benches)
+       and on the edited netlist (extra bench of cxl_llr_eco202 and
+       cxl_llr_eco202_1250).
+   * - 47
+     - serious
+     - A first plan added a taken-in-RUN bit to each port-buffer entry and to
+       the look-up stage. Those banks run on gated clocks, while every spare
+       flop sits on an ungated core_clk leaf, so the metal-only flow would find
+       no spare clocked the same way.
+     - No new state: the link state at the take acts on D pins that release
+       2.0 already has.
+     - make eco202-edits maps every cone onto spare gates, with no flop.
+   * - 48
+     - serious
+     - Acting through keep would change the look-up gate's enable and 131 D
+       pins of the pack stage, about 262 gates against the 72 spare gates of
+       the packer's clusters.
+     - Only the slot-valid bits of the port buffer change (four D pins). keep,
+       pop, the clock-gate enables and the slot bank stay as in 2.0. A MemData
+       taken outside RUN is still looked up, so a cancelled entry is freed and
+       a missing one sets the protocol-error bit.
+     - rsp_boundary_tb and the sweep on the patched RTL and the edited netlist.
+       The edit file has 16 gates (row 50).
+   * - 49
+     - moderate
+     - A change at pack_stage_valid's next state would sit on the packer's
+       tightest cone at 1.25 GHz.
+     - The change is made at the port buffer's inputs, and the setup of the
+       edited pins is read at SS at 0.800 ns before the edit is fixed.
+     - make eco-pin-timing (run record on the response-port fix in metal) and
+       sign-off of cxl_llr_eco202_1250.
+   * - 50
+     - serious
+     - On the packer's spare clusters, about 50 um from the port buffer, the
+       edited pins read -391 ps of setup at SS at 0.800 ns. The new wires also
+       loaded the hold buffers and input buffers of tl_rsp, so an untouched
+       path (the MemData bit of slot 1) fell to +12.3 ps at sign-off.
+     - The gates come from the request port's clusters beside the buffer, the
+       opcode decode is built again from the tl_rsp inputs ahead of their hold
+       buffers, and the gates that take those inputs sit nearest to them, so
+       that only link_run travels.
+     - make eco-pin-timing on every edited pin and every tapped net, and
+       setup at SS at 1.25 GHz in run release-202.
+   * - 51
+     - moderate
+     - The sweep of every change of link state (INIT to RUN both ways, RUN to
+       INIT by a new exchange, the start and end of core_reset) found no other
+       defect. Some positions cannot occur: no ack is applied in INIT, no
+       response beat is taken in the first cycles after core_reset while the
+       reset synchronizer holds tl_rsp_ready low, and a read cannot be offered
+       one cycle before its flit's bad verdict. A request beat offered before
+       the link falls and taken after it can get a good verdict for a flit
+       whose later beat was dropped, which the interface allows (the
+       transaction layer drops every uncommitted request when tl_link_up
+       falls) but the locked transaction-layer model cannot follow.
+     - No change. The bench avoids the last case and says so.
+     - link_sweep_tb, ten runs at both periods in both simulators, on the RTL
+       of 2.0 (only the INIT to RUN response runs fail, with row 46) and on the
+       patched RTL.
+   * - 52
+     - moderate
+     - A fix without its slot-kind term leaves a stale chunk count after the
+       last line taken in INIT and drops the chunks of the first line in RUN.
+       rsp_boundary_tb and packer_link_tb missed it, because the next MemData
+       in every round was another cancelled one.
+     - init_lines_tb has every cancelled line answered inside INIT, so that the
+       first MemData in RUN is an accepted one.
+     - make rtl-mutants on the patched copy: the five mutants of the fix
+       caught, the !flush term of tx_new_commit caught by link_fall_inject_tb,
+       the !link_run term of the packer's flush proven equal at every output.
+   * - 53
+     - minor
+     - A mutant that sets the protocol-error bit only for a MemData looked up
+       in RUN passes rsp_boundary_tb, since each of its rounds also takes a
+       missing-entry MemData in RUN.
+     - Listed. The sweep's to_init and reset_end response runs catch it.
+     - make boundary-benches-selftest.
+   * - 54
+     - minor
+     - The metal change leaves the last hold buffers of the old slot-valid
+       inputs driving nothing, and our clock report stopped on them as port
+       registers without a clock pin.
+     - The report lists such cells apart and goes on.
+     - make own-checks-eco202.

@@ -272,7 +272,7 @@ module link_sweep_tb;
     init_length = -1;
     echo_rounds = 0;
     arrival_rounds = 0;
-    for (round = 0; more_rounds(round, 10, 20); round++) begin
+    for (round = 0; more_rounds(round, 10, 60); round++) begin
       round_plan(round, kind, phase);
       if (held_count(CANCELLED) < 6) stock_reads(6);
       traffic_on(round % 2);
@@ -330,7 +330,7 @@ module link_sweep_tb;
     partner.restart_request = 1;
     wait_link(1'b0, 2000, what);
     wait_link(1'b1, 4000, what);
-    for (round = 0; more_rounds(round, 13, 40); round++) begin
+    for (round = 0; more_rounds(round, 13, 80); round++) begin
       round_plan(round, kind, phase);
       trim_cancelled(8);
       if (held_count(ACCEPTED) < 4) stock_reads(4);
@@ -378,7 +378,7 @@ module link_sweep_tb;
     wanted[CANCELLED] = at_start;
     wanted[ACCEPTED] = at_start;
     for (int kind = 0; kind < KINDS; kind++) need_last[kind] = -2;
-    for (round = 0; more_rounds(round, at_start ? 10 : 3, at_start ? 18 : 3); round++) begin
+    for (round = 0; more_rounds(round, at_start ? 10 : 3, at_start ? 48 : 3); round++) begin
       round_plan(round, kind, phase);
       if (at_start) begin
         stock_reads(3);
@@ -510,7 +510,7 @@ module link_sweep_tb;
     partner.run_delay_flits = by_echo ? 12 : 0;
     cadence = model.phy_cadence(partner.period_ps);
     init_length = -1;
-    for (round = 0; round < 6 || (!events_covered() && round < 30); round++) begin
+    for (round = 0; round < 6 || (!events_covered() && round < 60); round++) begin
       event_plan(round, kind, position);
       if (!by_echo) reg_write(REG_TX_CADENCE, 32'h0000_1801);
       partner.restart_request = 1;
@@ -581,7 +581,7 @@ module link_sweep_tb;
     read_rounds = 0;
     tl.latency_min = 300;
     tl.latency_max = 300;
-    for (round = 0; round < 8 || ((!events_covered() || offers_missing(BEFORE_FALL) != 0) && round < 30); round++) begin
+    for (round = 0; round < 8 || ((!events_covered() || offers_missing(BEFORE_FALL) != 0) && round < 60); round++) begin
       name = $sformatf("%s, round %0d", what, round);
       event_plan(round, kind, position);
       if (round % 4 == 3 || (events_missing(DAMAGED) + events_missing(HOST_RETRY) + events_missing(HOST_ACK) == 0)) kind = -1;
@@ -644,7 +644,7 @@ module link_sweep_tb;
 
     offer_needed[BEFORE_FALL] = 0;
     offer_needed[BEFORE_BAD] = 1;
-    for (round = 0; round < 4 || (offers_missing(BEFORE_BAD) != 0 && round < 20); round++) begin
+    for (round = 0; round < 4 || (offers_missing(BEFORE_BAD) != 0 && round < 40); round++) begin
       name = $sformatf("bad verdict, round %0d", round);
       clear_logs();
       partner.all_reads = 1;
@@ -697,7 +697,7 @@ module link_sweep_tb;
     partner.restart_request = 1;
     wait_link(1'b0, 2000, what);
     wait_link(1'b1, 4000, what);
-    for (round = 0; round < 18 || (!events_covered() && round < 30); round++) begin
+    for (round = 0; round < 18 || (!events_covered() && round < 60); round++) begin
       name = $sformatf("%s, round %0d", what, round);
       event_plan(round, kind, position);
       if (kind == HOST_ACK) hold_acks(3);
@@ -736,7 +736,7 @@ module link_sweep_tb;
   initial begin
     string name;
     string part;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 600000.0;
     if (!$value$plusargs("change=%s", name)) name = "to_init";
     if (!$value$plusargs("part=%s", part)) part = "response";
     bring_up();
