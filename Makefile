@@ -1168,8 +1168,20 @@ $(ECO202_SYNTH_DIR)/cxl_llr.v: $(ECO202_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCR
 # buffer, spare_request_2 first. The cone is also rebuilt from the tl_rsp
 # nets that follow the input buffers, not from the padded decode behind the
 # hold buffers (HB*), and the gates that drive a D are placed first (weight
-# 4). Setup is then near +8 ps at 0.800 ns and hold near +15 ps at FF, by the
-# flow's extraction (make eco-pin-timing ECO_CHANGE=eco202).
+# 4). That gave about +8 ps at 0.800 ns, and the long taps to
+# spare_request_1 slowed the MemData bits that share the input buffers.
+#
+# The cone finder therefore reads the arrival of every net of the base layout
+# at SS and FF (ECO_ARRIVALS). It rebuilds each slot-valid D with its latest
+# input at the last gate and link_run deepest, maps it for the earliest D,
+# lets a spare OAI22 or AOI22 take an OAI21 with two inputs joined, and
+# weights the wires of the tl_rsp signals (they arrive after 600 ps) four
+# times and those of link_run a quarter, so that every gate stays in
+# spare_request_2. A signal with a net of 100 ps slack or more is tapped
+# there only: link_run is then taken after its second inverter, because the
+# long wire to the cluster on the first slowed tl_rsp_ready to +29 ps. Where
+# the earliest arrival at a new D, without wires, falls short of what hold
+# allows at FF, a spare hold buffer goes on the earliest input of its gate.
 ECO_CHANGE ?= cadence
 
 ifeq ($(ECO_CHANGE),cadence)
@@ -1181,6 +1193,8 @@ ECO_VARIANT := eco
 ECO_CLUSTERS :=
 ECO_SKIP_DRIVERS :=
 ECO_D_WEIGHT :=
+ECO_ARRIVALS :=
+ECO_CONE_OPTIONS :=
 else ifeq ($(ECO_CHANGE),eco202)
 ECO_SRC := $(ECO202_SRC)
 ECO_SYNTH_DIR := $(ECO202_SYNTH_DIR)
@@ -1190,6 +1204,9 @@ ECO_VARIANT := eco202
 ECO_CLUSTERS := spare_request_2 spare_request_1
 ECO_SKIP_DRIVERS := HB*
 ECO_D_WEIGHT := 4
+ECO_ARRIVALS := $(ECO_BUILD)/arrivals_setup.tsv $(ECO_BUILD)/arrivals_hold.tsv
+ECO_CONE_OPTIONS := --arrivals $(ECO_BUILD)/arrivals_setup.tsv --hold-arrivals $(ECO_BUILD)/arrivals_hold.tsv \
+  --restructure --late-after 600 --late-weight 4 --early-weight 0.25 --tap-slack 100 --join-inputs
 else
 $(error ECO_CHANGE is cadence or eco202, not '$(ECO_CHANGE)')
 endif
@@ -1221,11 +1238,27 @@ $(ECO_SPARES): scripts/spare_table.py FORCE
 	mkdir -p $(ECO_BUILD)
 	python3 scripts/spare_table.py $(ECO_LAYOUT)/6_final.def --source "the layout in $(ECO_LAYOUT) (make eco-edits)" -o $@
 
-$(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES) scripts/eco_cones.py scripts/netlist.py FORCE
+# Arrivals of every net of the layout at 0.800 ns, by the flow's extraction:
+# the latest and the setup slack at SS, the earliest at FF with the hold
+# requirement of each D
+ECO_ARRIVAL_CORNER = $(if $(filter setup,$*),slow,fast)
+
+$(ECO_BUILD)/arrivals_%.tsv: scripts/eco_arrivals.tcl $(FLOW_SDC) FORCE
+	$(ECO_LAYOUT_FILES)
+	test -f $(ECO_START_VARS) || { echo "eco: no $(ECO_START_VARS)"; exit 1; }
+	mkdir -p $(ECO_BUILD)
+	(source $(ECO_START_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts RESULTS_DIR=$(CURDIR)/$(ECO_LAYOUT) && \
+	  CORE_CLK_PERIOD=800 ECO_CHECK=$* ECO_ARRIVALS=$(CURDIR)/$@ REPORT_STAGE=6_final REPORT_MODE=func \
+	  REPORT_CORNER=$(ECO_ARRIVAL_CORNER) REPORT_PARASITICS=extraction REPORT_SDC=$(CURDIR)/$(FLOW_SDC) \
+	  $(ROUTER) scripts/eco_arrivals.tcl) > $(ECO_BUILD)/arrivals_$*.log 2>&1 || { tail -n 5 $(ECO_BUILD)/arrivals_$*.log; exit 1; }
+	grep '^eco_arrivals' $(ECO_BUILD)/arrivals_$*.log
+
+$(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES) $(ECO_ARRIVALS) scripts/eco_cones.py scripts/netlist.py FORCE
 	$(ECO_LAYOUT_FILES)
 	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/cxl_llr.v \
 	  --layout $(ECO_LAYOUT)/6_final.v --def $(ECO_LAYOUT)/6_final.def --spares $(ECO_SPARES) \
 	  $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --cluster ,$(ECO_CLUSTERS)) $(foreach pattern,$(ECO_SKIP_DRIVERS),--skip-driver '$(pattern)') $(if $(ECO_D_WEIGHT),--d-weight $(ECO_D_WEIGHT)) \
+	  $(ECO_CONE_OPTIONS) \
 	  $(if $(filter eco202,$(ECO_CHANGE)),--command 'make eco202-edits') -o $@
 
 eco-edits: $(ECO_BUILD)/edits.eco

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import hashlib
+import heapq
 import os
 import random
 import re
@@ -520,21 +521,39 @@ SPARE_FUNCTIONS = {
     "OAI22": (["a", "b", "c", "d"], "!((a + b) * (c + d))"),
     "XOR2": (["a", "b"], "a ^ b"),
     "XNOR2": (["a", "b"], "!(a ^ b)"),
+    "HB1": (["a"], "a"),
 }
 GATE_TYPES = list(SPARE_FUNCTIONS)
 FLOP_TYPE = "SDFH"
+
+
+# Delay of each spare type at SS with a light load (ps), for the timing-driven
+# choices; only their order and rough size matter.
+GATE_DELAYS = {"INV": 15, "BUF": 25, "NAND2": 20, "NOR2": 25, "AOI21": 30, "OAI21": 30,
+               "AOI22": 35, "OAI22": 35, "XOR2": 40, "XNOR2": 40, "HB1": 40}
+
+# The same at FF, on the short side, for the hold estimate that leaves out wires
+FAST_DELAYS = {"INV": 8, "BUF": 10, "NAND2": 6, "NOR2": 6, "AOI21": 8, "OAI21": 10,
+               "AOI22": 6, "OAI22": 8, "XOR2": 10, "XNOR2": 10, "HB1": 20}
+
+# Covers whose arrival lies within this much of the earliest count as equal,
+# and the smallest of them is taken.
+ARRIVAL_TOLERANCE = 3.0
 
 
 class Mapper:
     """Tree covering of the graph by the spare types, for both polarities of every
     node; nodes with several loads are covered once and shared. A node in cuts is
     taken from the layout: cuts[node] is its leaf and the polarity of the node
-    against the leaf, and available(leaf) the polarities the layout has."""
+    against the leaf, and available(leaf) the polarities the layout has. With
+    leaf_arrival (ps of a leaf), the cover with the earliest output is chosen and
+    the gate count breaks ties; without it, the cover with fewest gates."""
 
-    def __init__(self, graph, outputs, cuts, available):
+    def __init__(self, graph, outputs, cuts, available, leaf_arrival=None):
         self.graph = graph
         self.cuts = cuts
         self.available = available
+        self.leaf_arrival = leaf_arrival
         self.fanout = Counter()
         order = []
         seen = set()
@@ -584,8 +603,32 @@ class Mapper:
             return 0 if polarity == self.shared_polarity[node] else 1
         return self.best[node][polarity][0]
 
+    def arrival(self, node, polarity):
+        if self.leaf_arrival is None:
+            return 0.0
+        if node in self.cuts:
+            leaf, offset = self.cuts[node]
+            start = self.leaf_arrival(leaf)
+            return start if polarity ^ offset in self.available(leaf) else start + GATE_DELAYS["INV"]
+        if self.fanout[node] > 1:
+            shared = self.best[node][self.shared_polarity[node]][3]
+            return shared if polarity == self.shared_polarity[node] else shared + GATE_DELAYS["INV"]
+        return self.best[node][polarity][3]
+
     def _literal_cost(self, literal):
         return self.cost(literal >> 1, literal & 1)
+
+    def _literal_arrival(self, literal):
+        return self.arrival(literal >> 1, literal & 1)
+
+    def _pick(self, choices, inverted=None):
+        """choices are (gates, kind, inputs, arrival); the inverter of the other
+        polarity is taken only where it beats them all."""
+        pool = choices + ([inverted] if inverted else [])
+        if self.leaf_arrival is not None:
+            earliest = min(choice[3] for choice in pool)
+            pool = [choice for choice in pool if choice[3] <= earliest + ARRIVAL_TOLERANCE]
+        return min(pool, key=lambda choice: (choice[0], choice[3], choice is inverted, GATE_TYPES.index(choice[1])))
 
     def _cover(self, node):
         entry = self.graph.nodes[node]
@@ -622,18 +665,23 @@ class Mapper:
                         inputs = [(x & ~1) | flip_x, (y & ~1) | flip_y]
                         parity = base ^ polarity ^ flip_x ^ flip_y
                         options[polarity].append(("XOR2" if parity == 0 else "XNOR2", inputs))
+        direct = {}
+        for polarity in (0, 1):
+            # a four-input gate with a shared input becomes a three-input one (factor)
+            direct[polarity] = [(1 + sum(self._literal_cost(literal) for literal in inputs), kind, inputs,
+                                 GATE_DELAYS[FACTORED[kind] if kind in FACTORED and len(set(inputs)) < 4 else kind]
+                                 + max(self._literal_arrival(literal) for literal in inputs))
+                                for kind, inputs in options[polarity]]
+        plain = {polarity: self._pick(direct[polarity]) for polarity in (0, 1)}
         best = {}
         for polarity in (0, 1):
-            choices = [(1 + sum(self._literal_cost(literal) for literal in inputs), kind, inputs)
-                       for kind, inputs in options[polarity]]
-            best[polarity] = min(choices, key=lambda choice: (choice[0], GATE_TYPES.index(choice[1])))
-        for polarity in (0, 1):
-            through_inverter = best[1 - polarity][0] + 1
-            if through_inverter < best[polarity][0]:
-                best[polarity] = (through_inverter, "INV", [2 * node + 1 - polarity])
+            other = plain[1 - polarity]
+            through_inverter = (other[0] + 1, "INV", [2 * node + 1 - polarity], other[3] + GATE_DELAYS["INV"])
+            best[polarity] = self._pick(direct[polarity], through_inverter)
         self.best[node] = best
         if self.fanout[node] > 1:
-            self.shared_polarity[node] = 0 if best[0][0] <= best[1][0] else 1
+            rank = (lambda choice: (choice[3], choice[0])) if self.leaf_arrival else (lambda choice: choice[0])
+            self.shared_polarity[node] = 0 if rank(best[0]) <= rank(best[1]) else 1
 
 
 class Gate:
@@ -643,6 +691,7 @@ class Gate:
         self.cone = cone
         self.net = None
         self.spare = None
+        self.arrival = None
 
 
 class Realizer:
@@ -665,7 +714,7 @@ class Realizer:
         if self.mapper.fanout[node] > 1 and polarity != self.mapper.shared_polarity[node]:
             inner = self.signal(node, 1 - polarity, cone)
             return self._gate("INV", [inner], (node, polarity), cone)
-        _, kind, inputs = self.mapper.best[node][polarity]
+        _, kind, inputs, _ = self.mapper.best[node][polarity]
         if kind == "INV":
             inner = self.signal(node, 1 - polarity, cone)
             return self._gate("INV", [inner], (node, polarity), cone)
@@ -679,6 +728,180 @@ class Realizer:
         self.gates.append(gate)
         self.made[identity] = ("gate", gate)
         return self.made[identity]
+
+
+# Timing-driven rebuild of small cones
+
+RESTRUCTURE_LEAVES = 12
+
+
+class Restructure:
+    """A cone of few leaves rebuilt from its truth table, latest input last. The
+    latest input x splits the function: where it is unate, f = f(x off) | (x & g)
+    with g the cube of fewest literals that fits (late literals are dropped
+    first), else a multiplexer. Among inputs that arrive within one gate of the
+    latest, the split that leaves a cube and the smallest rest wins. A cube is
+    built as a tree that joins its earliest literals first."""
+
+    def __init__(self, graph, leaf_nodes, arrivals):
+        self.graph = graph
+        self.leaf_nodes = leaf_nodes
+        self.arrivals = arrivals
+        self.count = len(leaf_nodes)
+        width = 1 << self.count
+        self.full = (1 << width) - 1
+        self.columns = []
+        for index in range(self.count):
+            column = 0
+            for row in range(width):
+                if row >> index & 1:
+                    column |= 1 << row
+            self.columns.append(column)
+        self.made = {}
+
+    def cofactor(self, table, index, value):
+        step = 1 << index
+        if value:
+            half = table & self.columns[index]
+            return half | half >> step
+        half = table & ~self.columns[index] & self.full
+        return half | half << step
+
+    def support(self, table):
+        return [index for index in range(self.count)
+                if self.cofactor(table, index, 0) != self.cofactor(table, index, 1)]
+
+    def cube_of(self, literals):
+        table = self.full
+        for index, value in literals:
+            table &= self.columns[index] if value else ~self.columns[index] & self.full
+        return table
+
+    def enclosing(self, table):
+        """Literals of the smallest cube that contains the table."""
+        literals = []
+        for index in range(self.count):
+            if table & ~self.columns[index] & self.full == 0:
+                literals.append((index, 1))
+            elif table & self.columns[index] == 0:
+                literals.append((index, 0))
+        return literals
+
+    def cube(self, table):
+        """The literals of the table if it is one cube, else None."""
+        if table == 0:
+            return None
+        literals = self.enclosing(table)
+        return literals if self.cube_of(literals) == table else None
+
+    def fit_cube(self, low, high):
+        """Cube c with low <= c <= high and as few literals as possible, or None."""
+        literals = self.enclosing(low)
+        if low == 0 or self.cube_of(literals) & ~high:
+            return None
+        for literal in sorted(literals, key=lambda item: (-self.arrivals[item[0]], item)):
+            trial = [other for other in literals if other != literal]
+            if not self.cube_of(trial) & ~high:
+                literals = trial
+        return literals
+
+    def conjunction(self, literals):
+        """Literal of a cube, earliest literals joined first."""
+        heap = [(self.arrivals[index], order, 2 * self.leaf_nodes[index] ^ (0 if value else 1))
+                for order, (index, value) in enumerate(sorted(literals))]
+        heapq.heapify(heap)
+        order = len(heap)
+        while len(heap) > 1:
+            first = heapq.heappop(heap)
+            second = heapq.heappop(heap)
+            order += 1
+            joined = self.graph.conjunction(first[2], second[2])
+            heapq.heappush(heap, (max(first[0], second[0]) + GATE_DELAYS["NAND2"], order, joined))
+        return heap[0][2]
+
+    def disjunction(self, a, b):
+        return self.graph.conjunction(a ^ 1, b ^ 1) ^ 1
+
+    def build(self, table):
+        if table in self.made:
+            return self.made[table]
+        if table == 0 or table == self.full:
+            return 0 if table == 0 else 1
+        literals = self.cube(table)
+        if literals is not None:
+            result = self.conjunction(literals)
+        elif self.cube(~table & self.full) is not None:
+            result = self.conjunction(self.cube(~table & self.full)) ^ 1
+        else:
+            result = self.split(table)
+        self.made[table] = result
+        return result
+
+    def split(self, table):
+        support = self.support(table)
+        latest = max(self.arrivals[index] for index in support)
+        options = []
+        for index in support:
+            if self.arrivals[index] < latest - GATE_DELAYS["NAND2"]:
+                continue
+            off = self.cofactor(table, index, 0)
+            on = self.cofactor(table, index, 1)
+            if not on & ~off:
+                base, low, high, value = on, off & ~on, off, 0
+            elif not off & ~on:
+                base, low, high, value = off, on & ~off, on, 1
+            else:
+                options.append(((2, len(self.support(table)), -self.arrivals[index], index), index, None))
+                continue
+            literals = self.fit_cube(low, high)
+            if literals is not None:
+                rest = self.cube_of(literals)
+            else:
+                rest = min((high, low), key=lambda choice: len(self.support(choice)))
+            rank = (0 if literals is not None else 1, len(self.support(base)), -self.arrivals[index], index)
+            options.append((rank, index, (base, rest, value)))
+        _, index, unate = min(options, key=lambda option: option[0])
+        leaf = 2 * self.leaf_nodes[index]
+        if unate is None:
+            on = self.graph.conjunction(leaf, self.build(self.cofactor(table, index, 1)))
+            off = self.graph.conjunction(leaf ^ 1, self.build(self.cofactor(table, index, 0)))
+            return self.disjunction(on, off)
+        base, rest, value = unate
+        term = self.graph.conjunction(leaf ^ (1 - value), self.build(rest))
+        return self.disjunction(self.build(base), term)
+
+
+def restructure(graph, literal, leaf_arrival):
+    """The literal rebuilt by Restructure, or unchanged where its cone has too many
+    leaves or an exclusive-or."""
+    leaf_nodes = []
+    seen = set()
+    stack = [literal >> 1]
+    while stack:
+        node = stack.pop()
+        if node in seen:
+            continue
+        seen.add(node)
+        entry = graph.nodes[node]
+        if entry[0] == "leaf":
+            leaf_nodes.append(node)
+        elif entry[0] == "and":
+            stack += [item >> 1 for item in entry[1:]]
+        elif entry[0] == "xor":
+            return literal
+    if not leaf_nodes or len(leaf_nodes) > RESTRUCTURE_LEAVES:
+        return literal
+    leaf_nodes.sort()
+    arrivals = [leaf_arrival(graph.nodes[node][1]) for node in leaf_nodes]
+    rebuild = Restructure(graph, leaf_nodes, arrivals)
+    column_of = {node: rebuild.columns[index] for index, node in enumerate(leaf_nodes)}
+    values = graph.simulate(lambda leaf: column_of.get(graph.leaf_nodes[(leaf.kind, leaf.key)], 0), rebuild.full)
+    table = values[literal >> 1] ^ (rebuild.full if literal & 1 else 0)
+    result = rebuild.build(table)
+    values = graph.simulate(lambda leaf: column_of.get(graph.leaf_nodes[(leaf.kind, leaf.key)], 0), rebuild.full)
+    if values[result >> 1] ^ (rebuild.full if result & 1 else 0) != table:
+        raise EcoError("the rebuilt cone differs from the patched one")
+    return result
 
 
 # An AOI22 or OAI22 whose two terms share an input is a three-input gate:
@@ -737,6 +960,37 @@ def cleanup(gates, outputs):
             changed = True
             gates[:] = kept
     return gates
+
+
+def pad_for_hold(gates, outputs, required, leaf_earliest, margin):
+    """Spare hold buffers where the earliest arrival at a new D, by the fast gate
+    delays and the earliest arrival of each tap, comes less than margin after
+    what hold allows: on the input of the D's own gate that arrives first,
+    until none is early."""
+
+    def earliest(signal, memo):
+        if signal[0] == "leaf":
+            return leaf_earliest(signal[1])
+        gate = signal[1]
+        if id(gate) not in memo:
+            memo[id(gate)] = FAST_DELAYS[gate.kind] + min(earliest(inner, memo) for inner in gate.inputs)
+        return memo[id(gate)]
+
+    for key in sorted(required):
+        while True:
+            memo = {}
+            signal = outputs[key]
+            slack = earliest(signal, memo) - required[key]
+            if slack >= margin:
+                break
+            if signal[0] == "leaf":
+                raise EcoError(f"{key}: D is a tapped net, with no gate to pad")
+            gate = signal[1]
+            index = min(range(len(gate.inputs)), key=lambda index: earliest(gate.inputs[index], memo))
+            print(f"  {key}: hold estimate {slack:.0f} ps, a hold buffer on input {index + 1} of its {gate.kind}")
+            buffer = Gate("HB1", [gate.inputs[index]], gate.cone)
+            gates.insert(gates.index(gate), buffer)
+            gate.inputs[index] = ("gate", buffer)
 
 
 def signal_identity(signal):
@@ -926,6 +1180,46 @@ def span(points):
     return max(xs) - min(xs) + max(ys) - min(ys)
 
 
+def read_hold_arrivals(path):
+    """Earliest arrival of each net and the hold requirement of each D pin (ps)."""
+    earliest = {}
+    allowed = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if words[0] == "required":
+                    allowed[words[1]] = float(words[2])
+                else:
+                    earliest[words[0]] = float(words[1])
+            except (IndexError, ValueError):
+                raise EcoError(f"{path}:{number}: not 'NET PS' or 'required PIN PS'")
+    if not earliest or not allowed:
+        raise EcoError(f"{path} gives no arrival or no requirement")
+    return earliest, allowed
+
+
+def read_arrivals(path):
+    """Arrival and setup slack (ps) of each net, from lines 'NET ARRIVAL SLACK'."""
+    arrivals = {}
+    slacks = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                arrivals[words[0]] = float(words[1])
+                slacks[words[0]] = float(words[2])
+            except (IndexError, ValueError):
+                raise EcoError(f"{path}:{number}: not 'NET ARRIVAL SLACK'")
+    if not arrivals:
+        raise EcoError(f"{path} gives no arrival")
+    return arrivals, slacks
+
+
 def file_digest(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -959,8 +1253,29 @@ def main():
     parser.add_argument("--skip-driver", action="append", default=[],
                         help="cell type pattern (hold buffers, say) whose output nets are tapped only where the "
                              "signal has no other net; port nets are then skipped as well")
+    parser.add_argument("--arrivals", help="arrival and setup slack in ps of each layout net ('NET ARRIVAL SLACK' lines); with it the "
+                                               "mapping takes the earliest cover of every node")
+    parser.add_argument("--restructure", action="store_true",
+                        help="rebuild each cone of few leaves from its truth table, latest input last (needs --arrivals)")
+    parser.add_argument("--late-after", type=float, default=None,
+                        help="a signal that arrives later than this (ps) is late, any other early (needs --arrivals)")
+    parser.add_argument("--late-weight", type=float, default=1.0, help="weight of the wire of a late signal")
+    parser.add_argument("--early-weight", type=float, default=1.0, help="weight of the wire of an early signal")
+    parser.add_argument("--tap-slack", type=float, default=None,
+                        help="a signal is tapped only from nets with at least this setup slack (ps), where it has "
+                             "such a net besides those of --skip-driver (needs --arrivals)")
+    parser.add_argument("--hold-arrivals",
+                        help="earliest arrival at FF of each layout net ('NET PS') and the latest arrival that hold "
+                             "allows at each register's D ('required PIN PS'); a new D that the estimate, without "
+                             "wires, finds early gets a spare hold buffer (HB1) on its earliest input")
+    parser.add_argument("--hold-margin", type=float, default=0.0, help="hold margin (ps) of that estimate")
+    parser.add_argument("--join-inputs", action="store_true",
+                        help="let a larger spare take a gate with two of its inputs joined (OAI21 on OAI22 or AOI22, "
+                             "NOR2 on AOI21 and so on) where the gate's own type is short")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+    if (args.restructure or args.late_after is not None or args.tap_slack is not None) and not args.arrivals:
+        parser.error("--restructure, --late-after and --tap-slack need --arrivals")
     try:
         run(args)
     except (EcoError, netlist_reader.MeasureError, OSError) as error:
@@ -997,6 +1312,8 @@ def run(args):
             raise EcoError(f"{key}/{pin} changes; only the D side of registers is edited")
     cones = Cones(release, patched, release_values, patched_values, mask)
 
+    arrivals, slacks = read_arrivals(args.arrivals) if args.arrivals else (None, None)
+
     # signals of the layout for every leaf
     release_candidates = {}
 
@@ -1010,6 +1327,13 @@ def run(args):
                 for equivalent, sense in layout.equivalents(layout_net, polarity).items():
                     if equivalent not in layout.tie_nets:
                         found.setdefault(equivalent, sense)
+            # A new load on a net slows the paths that already run through it,
+            # so a signal with a net of ample slack is tapped there alone.
+            if args.tap_slack is not None:
+                ample = {net: sense for net, sense in found.items()
+                         if net not in layout.skipped and slacks.get(net, float("-inf")) >= args.tap_slack}
+                if ample:
+                    found = ample
             release_candidates[key] = found
         return release_candidates[key]
 
@@ -1080,6 +1404,25 @@ def run(args):
         if leaf.kind == "release" and not layout_candidates(leaf.key):
             raise EcoError(f"signal of patched net {leaf.name} has no driver left in the layout")
 
+    # arrival of a signal: its earliest layout net among those a tap may use
+    signal_arrivals = {}
+
+    def leaf_arrival(leaf):
+        if leaf.kind == "flop":
+            return 0.0
+        if leaf.key not in signal_arrivals:
+            candidates = layout_candidates(leaf.key)
+            tapped = [net for net in candidates if net not in layout.skipped] or list(candidates)
+            known = [arrivals[net] for net in tapped if net in arrivals]
+            if not known:
+                raise EcoError(f"{args.arrivals} gives no arrival for the nets of {leaf.name} ({', '.join(sorted(tapped)[:3])})")
+            signal_arrivals[leaf.key] = min(known)
+        return signal_arrivals[leaf.key]
+
+    if args.restructure:
+        for key in outputs:
+            outputs[key] = restructure(graph, outputs[key], leaf_arrival)
+
     # Cells of a cone may split into pieces that the release already has; those are
     # taken from the layout too.
     cuts = {}
@@ -1098,7 +1441,7 @@ def run(args):
             return {0}
         return set(release_candidates[leaf.key].values())
 
-    mapper = Mapper(graph, list(outputs.values()), cuts, available)
+    mapper = Mapper(graph, list(outputs.values()), cuts, available, leaf_arrival if arrivals else None)
     realizer = Realizer(mapper)
     output_signals = {}
     for key, instance, net, gates in targets:
@@ -1107,6 +1450,40 @@ def run(args):
             raise EcoError(f"{key}: the new D is a constant")
         output_signals[key] = realizer.signal(literal >> 1, literal & 1, key)
     gates = cleanup(realizer.gates, output_signals)
+    if args.hold_arrivals:
+        earliest, allowed = read_hold_arrivals(args.hold_arrivals)
+
+        def leaf_earliest(leaf):
+            if leaf.kind == "flop":
+                return float("inf")
+            candidates = release_candidates[leaf.key]
+            tapped = [net for net in candidates if net not in layout.skipped] or list(candidates)
+            known = [earliest[net] for net in tapped if net in earliest]
+            if not known:
+                raise EcoError(f"{args.hold_arrivals} gives no arrival for the nets of {leaf.name}")
+            return min(known)
+
+        required = {}
+        for key in output_signals:
+            if key in new_set:
+                continue
+            pin = layout_register(release, layout_design, key).name + "/D"
+            if pin not in allowed:
+                raise EcoError(f"{args.hold_arrivals} gives no hold requirement at {pin}")
+            required[key] = allowed[pin]
+        pad_for_hold(gates, output_signals, required, leaf_earliest, args.hold_margin)
+    if arrivals:
+        def gate_arrival(gate):
+            if gate.arrival is None:
+                gate.arrival = GATE_DELAYS[gate.kind] + max(
+                    leaf_arrival(signal[1]) if signal[0] == "leaf" else gate_arrival(signal[1]) for signal in gate.inputs)
+            return gate.arrival
+
+        for gate in gates:
+            gate_arrival(gate)
+        for key, signal in output_signals.items():
+            if signal[0] == "gate":
+                print(f"  {key}: D after {signal[1].arrival:.0f} ps by the gate model")
     needed = Counter(gate.kind for gate in gates)
     flops = [key for key in new_registers]
     needed[FLOP_TYPE] += len(flops)
@@ -1114,11 +1491,16 @@ def run(args):
 
     # spares: free ones of each type, with their pins in the order of the type
     free = check_spares(spares, layout, functions, needed, release, release_values)
+    if args.join_inputs:
+        join_inputs(free, needed, spares, layout, functions, release, release_values)
     if args.cluster:
         free = preferred_spares(free, needed, args.cluster)
     for kind, count in needed.items():
         if len(free[kind]) < count:
             raise EcoError(f"{count} {kind} needed, {len(free[kind])} free spare{'s' if len(free[kind]) != 1 else ''} of that type")
+    short = matched_count(free, needed)
+    if short:
+        raise EcoError("too few distinct spares for " + ", ".join(f"{count} {kind}" for kind, count in sorted(short.items())))
 
     # the layout registers whose D changes
     registers = {}
@@ -1135,9 +1517,18 @@ def run(args):
         fitting = [spare for spare in free[FLOP_TYPE] if spare["clock"] == flop_clocks[key]]
         if not fitting:
             raise EcoError(f"no free spare flop is clocked as {key}")
-    plan = Placement(gates, output_signals, flops, registers, free, layout, release_candidates, flop_clocks, args.d_weight)
+    weights = None
+    if args.late_after is not None:
+        def weights(signal):
+            late = (leaf_arrival(signal[1]) if signal[0] == "leaf" else signal[1].arrival) > args.late_after
+            return args.late_weight if late else args.early_weight
+    plan = Placement(gates, output_signals, flops, registers, free, layout, release_candidates, flop_clocks, args.d_weight,
+                     weights)
     plan.assign()
     weighted = f", D nets weighted {args.d_weight:g}" if args.d_weight != 1 else ""
+    if weights:
+        weighted += (f", late signals (after {args.late_after:g} ps) {args.late_weight:g},"
+                     f" early ones {args.early_weight:g}")
     print(f"wire estimate {plan.total():.1f} um (half-perimeters of new nets and distances to reused nets{weighted})")
 
     write_edits(args, plan, targets, new_set, gates)
@@ -1240,16 +1631,102 @@ def check_spares(spares, layout, functions, needed, release, release_values):
     return free
 
 
+# A gate on a larger spare with inputs joined: for each type, the host types and
+# which host arguments each of its own arguments drives.
+JOINED = {
+    "INV": [("NAND2", {"a": ["a", "b"]}), ("NOR2", {"a": ["a", "b"]})],
+    "NAND2": [("OAI21", {"a": ["a", "b"], "b": ["c"]})],
+    "NOR2": [("AOI21", {"a": ["a", "b"], "b": ["c"]})],
+    "OAI21": [("OAI22", {"a": ["a"], "b": ["b"], "c": ["c", "d"]}), ("AOI22", {"a": ["b"], "b": ["d"], "c": ["a", "c"]})],
+    "AOI21": [("AOI22", {"a": ["a"], "b": ["b"], "c": ["c", "d"]}), ("OAI22", {"a": ["b"], "b": ["d"], "c": ["a", "c"]})],
+}
+
+
+# cost of a gate on a larger spare, as um of wire of its output net
+JOIN_PENALTY = 5.0
+
+
+def check_joined():
+    for kind, hosts in JOINED.items():
+        arguments, text = SPARE_FUNCTIONS[kind]
+        wanted = Function(text).truth_table(arguments)
+        for host, drives in hosts:
+            host_arguments, host_text = SPARE_FUNCTIONS[host]
+            source = {argument: own for own, targets in drives.items() for argument in targets}
+            if sorted(source) != sorted(host_arguments):
+                raise EcoError(f"{kind} on {host}: every input of {host} must be driven")
+            joined = Function(host_text)
+            width = 1 << len(arguments)
+            table = 0
+            for row in range(width):
+                value = {argument: row >> arguments.index(source[argument]) & 1 for argument in host_arguments}
+                if joined.evaluate(1, *[value[name] for name in joined.inputs]):
+                    table |= 1 << row
+            if table != wanted:
+                raise EcoError(f"{kind} on {host} with joined inputs is not {kind}")
+
+
+def join_inputs(free, needed, spares, layout, functions, release, release_values):
+    """Adds to free[kind], where the type runs short, the free spares of its host
+    types, each as an entry whose pins name every host pin of an argument."""
+    check_joined()
+    hosts = {host for kind in needed for host, _ in JOINED.get(kind, ())}
+    extra = check_spares(spares, layout, functions, Counter({host: 1 for host in hosts if host not in needed}),
+                         release, release_values)
+    for kind, count in needed.items():
+        for host, drives in JOINED.get(kind, ()):
+            for spare in free.get(host, []) + extra.get(host, []):
+                entry = dict(spare)
+                entry["type"] = kind
+                entry["host"] = host
+                entry["pins"] = {argument: [spare["pins"][target] for target in targets]
+                                 for argument, targets in drives.items()}
+                entry["pins"]["out"] = spare["pins"]["out"]
+                free[kind].append(entry)
+
+
+def matched_count(chosen, needed):
+    """Gates that can take distinct spares at once, by augmenting paths; a spare
+    with joined inputs is listed under several types but takes one gate."""
+    holder = {}
+
+    def place(slot, visited):
+        for spare in chosen[slot[0]]:
+            name = spare["name"]
+            if name in visited:
+                continue
+            visited.add(name)
+            if name not in holder or place(holder[name], visited):
+                holder[name] = slot
+                return True
+        return False
+
+    short = Counter()
+    for kind, count in needed.items():
+        for number in range(count):
+            if not place((kind, number), set()):
+                short[kind] += 1
+    return short
+
+
 def preferred_spares(free, needed, prefixes):
     """For each type, the free spares of the first clusters in the list that have
     enough of it; a later prefix is added only where the earlier ones run short."""
-    chosen = defaultdict(list)
-    for kind, count in needed.items():
-        for prefix in prefixes:
-            chosen[kind] += [spare for spare in free[kind]
-                             if spare["cluster"] == prefix or spare["cluster"].startswith(prefix + "_")]
-            if len(chosen[kind]) >= count:
-                break
+
+    def within(kind, depth):
+        return [spare for spare in free[kind] if any(spare["cluster"] == prefix or spare["cluster"].startswith(prefix + "_")
+                                                     for prefix in prefixes[:depth])]
+
+    depth = {kind: 1 for kind in needed}
+    while True:
+        chosen = defaultdict(list, {kind: within(kind, depth[kind]) for kind in needed})
+        short = matched_count(chosen, needed)
+        growing = [kind for kind in sorted(short) if depth[kind] < len(prefixes)]
+        if not short or not growing:
+            break
+        for kind in growing:
+            depth[kind] += 1
+    for kind in needed:
         print(f"spare {kind}: {len(chosen[kind])} free in {', '.join(sorted({s['cluster'] for s in chosen[kind]}))}")
     return chosen
 
@@ -1278,8 +1755,9 @@ class Placement:
     start and exchanges while the wire estimate falls."""
 
     def __init__(self, gates, output_signals, flops, registers, free, layout, release_candidates, flop_clocks,
-                 d_weight=1.0):
+                 d_weight=1.0, weights=None):
         self.d_weight = d_weight
+        self.weights = weights or (lambda signal: 1.0)
         self.flop_clocks = flop_clocks
         self.gates = gates
         self.output_signals = output_signals
@@ -1331,7 +1809,7 @@ class Placement:
             point = self.choice[id(gate)]["position"]
             for signal in gate.inputs:
                 if signal[0] == "leaf":
-                    cost += self.leaf_net(signal[1], signal[2], point)[1]
+                    cost += self.weights(signal) * self.leaf_net(signal[1], signal[2], point)[1]
                 else:
                     loads[id(signal[1])].append(point)
         for key, signal in self.output_signals.items():
@@ -1342,8 +1820,12 @@ class Placement:
                 loads[id(signal[1])].append(point)
         drives_d = {id(signal[1]) for signal in self.output_signals.values() if signal[0] == "gate"}
         for gate in self.gates:
-            weight = self.d_weight if id(gate) in drives_d else 1
+            weight = self.d_weight if id(gate) in drives_d else self.weights(("gate", gate))
             cost += weight * span([self.choice[id(gate)]["position"]] + loads[id(gate)])
+            # A larger spare with joined inputs is slower and loads its inputs
+            # more, so the gates that drive a D take the plain ones first.
+            if "host" in self.choice[id(gate)]:
+                cost += (self.d_weight * weight if id(gate) in drives_d else weight) * JOIN_PENALTY
         return cost
 
     def anchor(self):
@@ -1358,17 +1840,41 @@ class Placement:
             raise EcoError("no placed pin to anchor the cones")
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    def assign(self):
-        centre = self.anchor()
+    def start(self, items, centre):
+        """Each item on the free spare nearest the centre, in the order given."""
         taken = set()
-        for kind, thing in self.items:
-            options = [spare for spare in self.fitting((kind, thing)) if spare["name"] not in taken]
+        for item in items:
+            options = [spare for spare in self.fitting(item) if spare["name"] not in taken]
+            if not options:
+                return False
             spare = min(options, key=lambda s: (distance(s["position"], centre), s["name"]))
             taken.add(spare["name"])
-            if kind == "flop":
-                self.flop_choice[thing] = spare
-            else:
-                self.choice[id(thing)] = spare
+            self._set(item, spare)
+        return True
+
+    def assign(self):
+        centre = self.anchor()
+        # Spares with joined inputs serve several types, and nearest first can
+        # then run short, so the start is a matching with the nearest spares tried first.
+        if not self.start(self.items, centre):
+            held = {}
+
+            def place(index, visited):
+                options = sorted(self.fitting(self.items[index]), key=lambda s: (distance(s["position"], centre), s["name"]))
+                for spare in options:
+                    if spare["name"] in visited:
+                        continue
+                    visited.add(spare["name"])
+                    if spare["name"] not in held or place(held[spare["name"]][0], visited):
+                        held[spare["name"]] = (index, spare)
+                        return True
+                return False
+
+            for index in range(len(self.items)):
+                if not place(index, set()):
+                    raise EcoError("no start: too few distinct spares")
+            for index, spare in held.values():
+                self._set(self.items[index], spare)
         cost = self.total()
         for _ in range(100):
             improved = False
@@ -1425,6 +1931,12 @@ def write_edits(args, plan, targets, new_set, gates):
         f"# layout {shown(args.layout)} {file_digest(args.layout)}, {shown(args.def_path)} {file_digest(args.def_path)}",
         f"# spare table {shown(args.spares)} {file_digest(args.spares)}",
         f"# random simulation: {args.words} words, seed {args.seed}",
+    ]
+    if args.arrivals:
+        lines.append(f"# arrivals {shown(args.arrivals)} {file_digest(args.arrivals)}")
+    if args.hold_arrivals:
+        lines.append(f"# hold arrivals {shown(args.hold_arrivals)} {file_digest(args.hold_arrivals)}")
+    lines += [
         "# (sha256 prefixes)",
     ]
     layout_names = {}
@@ -1462,10 +1974,13 @@ def write_edits(args, plan, targets, new_set, gates):
         for gate in mine:
             spare = plan.choice[id(gate)]
             inputs = [net_of(signal, point_of[id(gate)]) for signal in gate.inputs]
-            lines.append(f"# {gate.net} = {gate.kind}({', '.join(inputs)}): {spare['name']} ({spare['cell']}, cluster {spare['cluster']})")
+            joined = f", inputs joined" if "host" in spare else ""
+            lines.append(f"# {gate.net} = {gate.kind}({', '.join(inputs)}): {spare['name']} ({spare['cell']}, cluster {spare['cluster']}{joined})")
             arguments = SPARE_FUNCTIONS[gate.kind][0]
             for argument, net_name in zip(arguments, inputs):
-                lines.append(f"connect {spare['name']} {spare['pins'][argument]} {net_name}")
+                pins = spare["pins"][argument]
+                for pin in pins if isinstance(pins, list) else [pins]:
+                    lines.append(f"connect {spare['name']} {pin} {net_name}")
             lines.append(f"connect {spare['name']} {spare['pins']['out']} {gate.net}")
         signal = plan.output_signals[key]
         if flop is not None:
