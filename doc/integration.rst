@@ -17,6 +17,58 @@ the same layout) and gave the same sign-off figures, so the figures of run
 release-20 stand for both. Figures that name run release-13 or earlier are those of the earlier
 layouts, kept where the text compares the releases.
 
+Changes in release 2.0.2
+------------------------
+
+Release 2.0.2 corrects the response port at the INIT to RUN boundary on the
+metal layers of release 2.0, from its spare cells. The cells, their places, the
+clock tree, the ports, the pins and the LEF abstract are those of release 2.0
+(the LEF byte for byte), so the parent's floorplan and power grid do not change.
+
+At the pins, only the fate of a response beat taken in the last cycles of INIT
+changes. The block now decides it from ``tl_link_up`` as held in the cycle of the
+take (*cxl_llr interface*, Link state). In release 2.0 a beat taken in one of the
+last two or three cycles of INIT was judged by the link state at the packer's
+look-up stage, so a message that needs no tracker look-up (a completion, say) was
+sent in the new RUN, after the host had restarted its link layer. A completion
+of a write committed just before the link fell can reach the port in INIT, so the
+case can occur in operation. Beats taken in RUN, and MemData headers taken
+anywhere, are handled as in release 2.0.
+
+The change touches Metal1 to Metal7 and their vias, and no base layer. The
+views that serve each grade are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - sign-off configuration and design file
+     - ``signoff/cxl_llr_eco202.toml``, ``design.json`` of the patched copy
+     - ``signoff/cxl_llr_eco202_1250.toml``, ``design_1250.json`` of the patched
+       copy
+   * - layout, netlist and parasitics
+     - ``build/views/eco202``: ``cxl_llr.gds``, ``cxl_llr.v``,
+       ``cxl_llr_physical.v``, ``cxl_llr_SS.spef``, ``cxl_llr_FF.spef``
+     - the same files
+   * - functional and shift constraints
+     - ``cxl_llr_func_1125.sdc``, ``cxl_llr_shift_1125.sdc`` in
+       ``build/views/eco202``
+     - ``cxl_llr_func_1250.sdc``, ``cxl_llr_shift_1250.sdc`` in
+       ``build/views/eco202``
+   * - timing models (SS, FF)
+     - ``views/eco202/cxl_llr_SS.lib``, ``views/eco202/cxl_llr_FF.lib``
+     - the same files
+   * - abstract
+     - ``views/cxl_llr.lef``
+     - the same file
+
+``make signoff`` builds the views of both layouts. The timing models of release
+2.0 in ``views/`` stay with the base layout, because the new wires load some of
+the tl_rsp inputs and change their arcs slightly. The TX_CADENCE values and the
+boot order of release 2.0 stand.
+
 Changes in release 2.0
 ----------------------
 
