@@ -388,7 +388,7 @@ SIGNOFF_INPUTS = $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(CELL_MODEL
 # because four runs at once do not fit in memory. The rest follows.
 SIGNOFF_CONFIGS := cxl_llr cxl_llr_1250
 ECO202_CONFIGS := cxl_llr_eco202 cxl_llr_eco202_1250
-ECO202_GRADES := $(ECO202_SRC)/design.json:signoff/cxl_llr_eco202.toml $(ECO202_SRC)/design_1250.json:signoff/cxl_llr_eco202_1250.toml
+ECO202_GRADES = $(ECO202_SRC)/design.json:signoff/cxl_llr_eco202.toml $(ECO202_SRC)/design_1250.json:signoff/cxl_llr_eco202_1250.toml
 
 signoff: gds views $(SIGNOFF_INPUTS)
 	@failed=0; \
