@@ -88,3 +88,6 @@ release-201-1125,sign-off passed for cxl_llr at 1.125 GHz (commit 1877103; the l
 release-201-1250,sign-off passed for cxl_llr_1250 at 1.25 GHz on the same build (commit 1877103; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,15 / 16,0,release_2_0_1.rst
 eco202-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on variant eco202 (commit c4a8abd; 16 spare gates on the 2.0 layout),47193,223.56 x 111.78,51.3,12.3,,,,0,4.2,,0,eco_response_boundary_2_0_2.rst
 eco202-1125,sign-off passed for cxl_llr_eco202 at 1.125 GHz on the same build (commit ff228b2),47193,223.56 x 111.78,51.3,98.2,,,,0,4.2,,0,eco_response_boundary_2_0_2.rst
+eco202-5-pins,fifth response-port edit routed as variant eco202 (commit 6fa4e5a; 15 spare gates in spare_request_2; make eco-pin-timing at 0.800 ns by the flow's extraction),47193,223.56 x 111.78,51.3,38.6 (SS; worst tapped path; D pins +65.4 to +96.2),,,,,15.3,,0,eco_response_boundary_2_0_2.rst
+eco202-5-timing,sign-off --only timing for cxl_llr_eco202_1250 on the fifth edit (commit 6fa4e5a),47193,223.56 x 111.78,51.3,36.5 (SS; response port +40.0),,,,0,4.2,,,eco_response_boundary_2_0_2.rst
+eco202-5-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on the fifth edit (commit 6fa4e5a),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,,0,eco_response_boundary_2_0_2.rst

@@ -81,11 +81,11 @@ cxl_llr_eco202_1250,die_area_um2,26456.9
 cxl_llr_eco202_1250,excepted_endpoints,404
 cxl_llr_eco202_1250,exceptions,14
 cxl_llr_eco202_1250,hold_slack_ns,0.004214
-cxl_llr_eco202_1250,logic_power_mw,25.7976
+cxl_llr_eco202_1250,logic_power_mw,25.7949
 cxl_llr_eco202_1250,max_delays_ns,0.8
 cxl_llr_eco202_1250,period_ns,0.8
-cxl_llr_eco202_1250,power_mw,85.7848
-cxl_llr_eco202_1250,setup_slack_ns,0.012343
+cxl_llr_eco202_1250,power_mw,85.7822
+cxl_llr_eco202_1250,setup_slack_ns,0.03648
 cxl_llr_eco202_1250,synth_cells,39212
 cxl_llr_eco202_1250,timed_endpoints,52013
-cxl_llr_eco202_1250,wire_length_um,509024
+cxl_llr_eco202_1250,wire_length_um,508860
