@@ -1799,6 +1799,10 @@ boundary-defect: $(CELL_MODELS)
 # own error line, and every run that the cases use must pass unmutated.
 BOUNDARY_SELFTEST_CASES := tests/cases/boundary_selftest.toml
 BOUNDARY_SELFTEST_PERIOD := 0.8889
+# A mutant that judges every flit good keeps the sweep's event rounds going to
+# their limit before the bad-verdict rounds reach the check, about two
+# minutes on a loaded machine.
+BOUNDARY_SELFTEST_TIMEOUT := 600
 
 .PHONY: boundary-benches-selftest
 boundary-benches-selftest: $(CELL_MODELS) eco202-source
@@ -1806,8 +1810,33 @@ boundary-benches-selftest: $(CELL_MODELS) eco202-source
 	mkdir -p $(BOUNDARY_DIR)/selftest
 	@status=0; python3 scripts/bench_selftest.py --cases $(BOUNDARY_SELFTEST_CASES) --source $(ECO202_SRC) \
 	  $(addprefix --bench ,$(BOUNDARY_BENCHES)) --simulator '$(SIM_SIGNOFF)' --period $(BOUNDARY_SELFTEST_PERIOD) \
-	  --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) --work $(BOUNDARY_DIR)/selftest > $(BOUNDARY_DIR)/selftest/check.log 2>&1 || status=$$?; \
+	  --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) --timeout $(BOUNDARY_SELFTEST_TIMEOUT) \
+	  --work $(BOUNDARY_DIR)/selftest > $(BOUNDARY_DIR)/selftest/check.log 2>&1 || status=$$?; \
 	cat $(BOUNDARY_DIR)/selftest/check.log; exit $$status
+
+# The same benches on the final netlists, in sign-off's simulator at both
+# periods: the edited layout of release 2.0.2 must pass the boundary case,
+# init_lines_tb and the sweep, and the layout of release 2.0 must show the
+# defect in the boundary case. The netlists take the kit's cell models and
+# the package of the RTL.
+BOUNDARY_NETLIST_DIR := build/boundary/netlists
+BOUNDARY_NETLIST_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP) init_lines_tb=$(call DIRECTED_HARNESS,),tests/init_lines_tb.sv
+BOUNDARY_NETLIST_DESIGN = python3 -c 'import json, sys; json.dump({"files": sys.argv[2:]}, open(sys.argv[1], "w"))'
+
+.PHONY: boundary-netlists
+boundary-netlists: $(CELL_MODELS)
+	mkdir -p $(BOUNDARY_NETLIST_DIR)
+	$(BOUNDARY_NETLIST_DESIGN) $(BOUNDARY_NETLIST_DIR)/eco202.json $(filter %_pkg.sv,$(RTL_FILES)) $(ECO202_FINAL)/6_final.v
+	$(BOUNDARY_NETLIST_DESIGN) $(BOUNDARY_NETLIST_DIR)/base.json $(filter %_pkg.sv,$(RTL_FILES)) $(RESULTS)/6_final.v
+	@status=0; \
+	$(DIRECTED) --simulator verilator='$(SIM_SIGNOFF)' --design $(BOUNDARY_NETLIST_DIR)/eco202.json \
+	  $(addprefix --bench ,$(BOUNDARY_NETLIST_BENCHES)) $(foreach run,$(BOUNDARY_RUNS),--plusargs '$(subst ~, ,$(run))') \
+	  --work $(BOUNDARY_NETLIST_DIR)/eco202 > $(BOUNDARY_NETLIST_DIR)/eco202.log 2>&1 || status=1; \
+	cat $(BOUNDARY_NETLIST_DIR)/eco202.log; \
+	$(DIRECTED) --simulator verilator='$(SIM_SIGNOFF)' --design $(BOUNDARY_NETLIST_DIR)/base.json --bench $(BOUNDARY_CASE) \
+	  --expect-fail '$(BOUNDARY_DEFECT_LINE)' --work $(BOUNDARY_NETLIST_DIR)/base > $(BOUNDARY_NETLIST_DIR)/base.log 2>&1 || status=1; \
+	cat $(BOUNDARY_NETLIST_DIR)/base.log; \
+	exit $$status
 
 # The packer's copy of link_run must come out of synthesis as a flop of its
 # own beside the sequence controller's. The self-test renames the copy in a
