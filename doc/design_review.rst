@@ -523,9 +523,10 @@ release-202 is the sign-off of release 2.0.2 from a clean checkout.
        in cycles (*cxl_llr interface*, Link state). The base layout keeps the
        defect and lists it.
      - rsp_boundary_tb fails on the RTL of 2.0 in every run (make
-       boundary-defect) and passes on the patched RTL (make boundary-benches)
-       and on the edited netlist (extra bench of cxl_llr_eco202 and
-       cxl_llr_eco202_1250).
+       boundary-defect) and passes on the patched RTL (make boundary-benches,
+       and as an extra bench of cxl_llr_eco202 and cxl_llr_eco202_1250). The
+       edited netlist is proven equal to the patched RTL; the bench's own
+       gate-level run (make boundary-netlists) fails and is listed.
    * - 47
      - serious
      - A first plan added a taken-in-RUN bit to each port-buffer entry and to
@@ -544,8 +545,8 @@ release-202 is the sign-off of release 2.0.2 from a clean checkout.
        pop, the clock-gate enables and the slot bank stay as in 2.0. A MemData
        taken outside RUN is still looked up, so a cancelled entry is freed and
        a missing one sets the protocol-error bit.
-     - rsp_boundary_tb and the sweep on the patched RTL and the edited netlist.
-       The edit file has 16 gates (row 50).
+     - rsp_boundary_tb and the sweep on the patched RTL, and the proof of the
+       edited netlist against it. The edit file takes 14 spare cells (row 50).
    * - 49
      - moderate
      - A change at pack_stage_valid's next state would sit on the packer's

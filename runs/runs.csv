@@ -91,3 +91,8 @@ eco202-1125,sign-off passed for cxl_llr_eco202 at 1.125 GHz on the same build (c
 eco202-5-pins,fifth response-port edit routed as variant eco202 (commit 6fa4e5a; 15 spare gates in spare_request_2; make eco-pin-timing at 0.800 ns by the flow's extraction),47193,223.56 x 111.78,51.3,38.6 (SS; worst tapped path; D pins +65.4 to +96.2),,,,,15.3,,0,eco_response_boundary_2_0_2.rst
 eco202-5-timing,sign-off --only timing for cxl_llr_eco202_1250 on the fifth edit (commit 6fa4e5a),47193,223.56 x 111.78,51.3,36.5 (SS; response port +40.0),,,,0,4.2,,,eco_response_boundary_2_0_2.rst
 eco202-5-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on the fifth edit (commit 6fa4e5a),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,,0,eco_response_boundary_2_0_2.rst
+release-202a,first release run of 2.0.2 (commit da0575f; all four sign-off runs passed; stopped after bench-both and the four-state runs of the change found an empty design path),,223.56 x 111.78,,,,,,,,,,release_2_0_2.rst
+release-202-1125,sign-off passed for cxl_llr at 1.125 GHz (commit b8bf811; the layout of v2.0; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,15 / 16,0,release_2_0_2.rst
+release-202-1250,sign-off passed for cxl_llr_1250 at 1.25 GHz on the same build (commit b8bf811; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,15 / 16,0,release_2_0_2.rst
+release-202-eco202-1125,sign-off passed for cxl_llr_eco202 at 1.125 GHz on variant eco202 of the same build (commit b8bf811; 14 spare cells; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,,0,release_2_0_2.rst
+release-202-eco202-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on variant eco202 of the same build (commit b8bf811; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,,0,release_2_0_2.rst

@@ -63,14 +63,14 @@ cxl_llr_eco202,die_area_um2,26456.9
 cxl_llr_eco202,excepted_endpoints,404
 cxl_llr_eco202,exceptions,14
 cxl_llr_eco202,hold_slack_ns,0.004214
-cxl_llr_eco202,logic_power_mw,24.766
+cxl_llr_eco202,logic_power_mw,24.7634
 cxl_llr_eco202,max_delays_ns,0.8889
 cxl_llr_eco202,period_ns,0.8889
-cxl_llr_eco202,power_mw,80.0224
-cxl_llr_eco202,setup_slack_ns,0.098243
+cxl_llr_eco202,power_mw,80.0198
+cxl_llr_eco202,setup_slack_ns,0.098832
 cxl_llr_eco202,synth_cells,39212
 cxl_llr_eco202,timed_endpoints,52013
-cxl_llr_eco202,wire_length_um,509024
+cxl_llr_eco202,wire_length_um,508860
 cxl_llr_eco202_1250,bench_ack_latency_cycles,15.2
 cxl_llr_eco202_1250,bench_retry_latency_cycles,7
 cxl_llr_eco202_1250,bench_rx_flits_per_kcycle,376.5
