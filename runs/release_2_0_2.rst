@@ -213,7 +213,8 @@ What failed or was not checked
   the patched RTL. Sign-off proved the same netlist equal to the patched RTL at
   every output and register, and its gate-level runs of the locked bench passed
   from four starts, so the directed harness at gate level is suspected. It was
-  not diagnosed. Sign-off runs the boundary benches as extra benches of the
+  not diagnosed. On the final netlist of the release 2.0 layout the boundary
+  case showed the defect in both of its runs, at both periods. Sign-off runs the boundary benches as extra benches of the
   patched RTL (coverage and mutants), not on a netlist.
 * The change's configurations do not include the scan-mode bench among their
   extra benches (24 runs in ``make bench-both`` against 14 for the base); our scan
