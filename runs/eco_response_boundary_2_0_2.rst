@@ -222,49 +222,49 @@ of the fifth layout, ``--only timing`` at 1.25 GHz
    * - verdict
      - PASS
      - PASS, 31 passed
-     - @V1125@
+     - PASS, 31 passed (run release-202)
      - PASS
      - PASS, 31 passed
      - PASS, 31 passed
    * - setup slack at SS (ps)
      - 122.4
      - 98.2
-     - @SS1125@
+     - 122.4
      - 36.5
      - 12.3
      - 36.5
    * - setup slack at TT and FF (ps)
      - 119.2, 98.8
      - not kept
-     - @TTFF1125@
+     - 119.2, 98.8
      - 77.7, 57.4
      - not kept
      - 77.7, 57.4
    * - hold slack at FF (ps)
      - 4.2
      - 4.2
-     - @H1125@
+     - 4.2
      - 4.2
      - 4.2
      - 4.2
    * - logic power (mW, goal 27.5 / 30.6)
      - 24.75
      - 24.77
-     - @P1125@
+     - 24.76
      - 25.79
      - 25.80
      - 25.79
    * - rx and tx flits per 1000 cycles (goal 410 / 369)
      - 418.2
      - 418.2
-     - @F1125@
+     - 418.2
      - 376.5
      - 376.5
      - 376.5
    * - wire length (um)
      - 508,504
      - 509,024
-     - @W1125@
+     - 508,860
      - 508,504
      - 509,024
      - 508,860
