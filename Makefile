@@ -314,6 +314,24 @@ bench-both-selftest: $(CELL_MODELS)
 	grep -q '^FAIL bench_both: 2 runs failed .*test=no_such_test' $(BENCH_BOTH_SELFTEST)/check.log
 	@echo "bench-both-selftest: the split run and the missing test rejected"
 
+# The bench scripts read a configuration's includes as sign-off does: the
+# extra benches of every included file add up. A configuration that includes
+# two files with a bench each and has one of its own must list all three in
+# both scripts, with their runs.
+CONFIG_INCLUDE := tests/cases/config_include
+
+.PHONY: config-include-check
+config-include-check: $(CELL_MODELS)
+	mkdir -p build/config_include
+	python3 scripts/bench_both.py --list --design design.json --config $(CONFIG_INCLUDE)/top.toml --cells $(CELL_MODELS) \
+	  --simulator a=a --simulator b=b --work build/config_include > build/config_include/bench_both.txt
+	python3 scripts/xstate_bench.py --list --design design.json --config $(CONFIG_INCLUDE)/top.toml --cells $(CELL_MODELS) \
+	  --two-state a --four-state b --wrapper $(XSTATE_WRAPPER) --work build/config_include > build/config_include/xstate_bench.txt
+	printf '%s\n' 'cxl_llr_tb: 12 runs' 'first_tb: 2 runs' 'second_tb: 1 runs' 'own_tb: 1 runs' > build/config_include/expected.txt
+	diff build/config_include/expected.txt build/config_include/bench_both.txt
+	diff build/config_include/expected.txt build/config_include/xstate_bench.txt
+	@echo "config-include-check: both bench scripts list the benches of both included files and the configuration's own"
+
 # Every run of the bench and of the configuration's extra benches in four
 # states, each register unknown at the start but the exchange number, which
 # tests/xstate_tb.sv starts from the seed. Each grade's runs take its own
@@ -362,7 +380,7 @@ xstate-bench-selftest: $(CELL_MODELS)
 	@echo "xstate-bench-selftest: the unknown exchange number and the planted unknown rejected"
 
 # Everything that CI runs
-TEST_STEPS := bench place check-place equiv-place early check-floorplan check-floorplan-selftest
+TEST_STEPS := bench config-include-check place check-place equiv-place early check-floorplan check-floorplan-selftest
 
 test:
 	@passed=0; failed=0; \
@@ -414,6 +432,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory flat-timing flat-timing-selftest || failed=1; \
 	$(MAKE) --no-print-directory own-checks-eco202 || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	$(MAKE) --no-print-directory config-include-check || failed=1; \
 	$(MAKE) --no-print-directory bench-both || failed=1; \
 	$(MAKE) --no-print-directory bench-both BENCH_DESIGN=design_1250.json BENCH_CONFIG=signoff/cxl_llr_1250.toml || failed=1; \
 	for grade in $(ECO202_GRADES); do \

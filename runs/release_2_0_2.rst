@@ -216,9 +216,16 @@ What failed or was not checked
   not diagnosed. On the final netlist of the release 2.0 layout the boundary
   case showed the defect in both of its runs, at both periods. Sign-off runs the boundary benches as extra benches of the
   patched RTL (coverage and mutants), not on a netlist.
-* The change's configurations do not include the scan-mode bench among their
-  extra benches (24 runs in ``make bench-both`` against 14 for the base); our scan
-  shift run checks the edited netlist's chains.
+* In run release-202 our bench scripts (``make bench-both`` and the four-state
+  runs) left out the scan-mode bench of the change's configurations, 24 runs
+  where sign-off's configuration holds 26: their reader of the configuration
+  let the second included file's extra benches replace the first's, where
+  sign-off adds them up (its mutant and coverage runs of cxl_llr_eco202 built
+  cxl_llr_scan_tb). The reader now adds them up, and ``make
+  config-include-check`` holds both scripts to a configuration with two
+  included files; it failed on the old reading. On the build of this change
+  both scan-mode runs passed at both grades in both simulators and in four
+  states.
 * The hand-written mutants run at 0.8889 ns in Verilator only. The proofs cover
   the packer group with free inputs.
 * The sweep cannot place the cases that the specification rules out, and does

@@ -10,7 +10,9 @@ import subprocess
 import sys
 import threading
 import time
-import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import config_toml  # noqa: E402
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--design", required=True)
@@ -20,6 +22,7 @@ parser.add_argument("--two-state", required=True, metavar="COMMAND", help="build
 parser.add_argument("--four-state", required=True, metavar="COMMAND", help="compiles and runs at once, four-state")
 parser.add_argument("--wrapper", action="append", default=[], metavar="FILE", help="compiled into the four-state runs only")
 parser.add_argument("--work", required=True)
+parser.add_argument("--list", action="store_true", help="print each bench and its runs, and run nothing")
 parser.add_argument("--bench", action="append", default=[], metavar="TOP", help="only these benches")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--build-jobs", type=int, default=2, help="two-state builds at a time")
@@ -34,24 +37,11 @@ def fail(text):
     sys.exit(1)
 
 
-def load_toml(path, seen=()):
-    if not os.path.isfile(path):
-        fail(f"no file {path}")
-    if path in seen:
-        fail(f"{path} includes itself")
-    with open(path, "rb") as handle:
-        data = tomllib.load(handle)
-    included = data.pop("include", [])
-    merged = {}
-    for name in [included] if isinstance(included, str) else included:
-        for key, value in load_toml(name, seen + (path,)).items():
-            merged[key] = value
-    for key, value in data.items():
-        if isinstance(value, list) and isinstance(merged.get(key), list):
-            merged[key] = merged[key] + value
-        else:
-            merged[key] = value
-    return merged
+def load_toml(path):
+    try:
+        return config_toml.load_toml(path)
+    except config_toml.ConfigError as error:
+        fail(str(error))
 
 
 def defines_of(entry):
@@ -91,6 +81,10 @@ if args.bench:
 for bench in benches:
     if not bench.get("plusargs"):
         fail(f"bench {bench['top']} lists no run")
+if args.list:
+    for bench in benches:
+        print(f"{bench['top']}: {len(bench['plusargs'])} runs")
+    sys.exit(0)
 if not args.wrapper:
     fail("no wrapper for the four-state runs")
 
