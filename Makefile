@@ -401,9 +401,10 @@ SIGNOFF_INPUTS = $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(CELL_MODEL
 
 # Both grades are signed off on the one base layout, each configuration at its
 # own core_clk period, and so is the metal-only change of release 2.0.2 on
-# its own variant. The two runs of a layout go side by side, each with its log
-# under build/, and the second layout's pair starts when the first has ended,
-# because four runs at once do not fit in memory. The rest follows.
+# its own variant. The four runs go one after another, each with its log under
+# build/: two side by side came near the machine's memory, and in run
+# release-202b such a pair, with other work beside it, held the routing check
+# of both runs past its time-out. The rest follows.
 SIGNOFF_CONFIGS := cxl_llr cxl_llr_1250
 ECO202_CONFIGS := cxl_llr_eco202 cxl_llr_eco202_1250
 ECO202_GRADES = $(ECO202_SRC)/design.json:signoff/cxl_llr_eco202.toml $(ECO202_SRC)/design_1250.json:signoff/cxl_llr_eco202_1250.toml
@@ -412,14 +413,9 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	@failed=0; \
 	$(MAKE) --no-print-directory eco202-source eco202-synth eco202-layout || failed=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=eco202 || failed=1; \
-	for pair in "$(SIGNOFF_CONFIGS)" "$(ECO202_CONFIGS)"; do \
-	  for config in $$pair; do \
-	    case $$config in *eco202*) define= ;; *) define="-D variant=$(FLOW_VARIANT)" ;; esac; \
-	    $(SIGNOFF) run signoff/$$config.toml $$define $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1 & \
-	  done; \
-	  for config in $$pair; do \
-	    wait -n || failed=1; \
-	  done; \
+	for config in $(SIGNOFF_CONFIGS) $(ECO202_CONFIGS); do \
+	  case $$config in *eco202*) define= ;; *) define="-D variant=$(FLOW_VARIANT)" ;; esac; \
+	  $(SIGNOFF) run signoff/$$config.toml $$define $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1 || failed=1; \
 	done; \
 	for config in $(SIGNOFF_CONFIGS) $(ECO202_CONFIGS); do \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|error)' build/signoff_$$config.log || tail -n 5 build/signoff_$$config.log; \
