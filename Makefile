@@ -380,7 +380,7 @@ xstate-bench-selftest: $(CELL_MODELS)
 	@echo "xstate-bench-selftest: the unknown exchange number and the planted unknown rejected"
 
 # Everything that CI runs
-TEST_STEPS := bench config-include-check place check-place equiv-place early check-floorplan check-floorplan-selftest
+TEST_STEPS := bench config-include-check gate-sim-check gate-sim-check-selftest place check-place equiv-place early check-floorplan check-floorplan-selftest
 
 test:
 	@passed=0; failed=0; \
@@ -1833,26 +1833,53 @@ boundary-benches-selftest: $(CELL_MODELS) eco202-source
 	  --work $(BOUNDARY_DIR)/selftest > $(BOUNDARY_DIR)/selftest/check.log 2>&1 || status=$$?; \
 	cat $(BOUNDARY_DIR)/selftest/check.log; exit $$status
 
-# The same benches on the final netlists, in sign-off's simulator at both
-# periods: the edited layout of release 2.0.2 must pass the boundary case,
-# init_lines_tb and the sweep, and the layout of release 2.0 must show the
-# defect in the boundary case. The netlists take the kit's cell models and
-# the package of the RTL.
+# A gate-level run needs a simulator that takes the kit's flop models as
+# flops: tests/gate_sim_tb.sv shifts a value through six of them, on clocks
+# behind buffers and a clock gate, and each must move one stage an edge. The
+# self-test puts a flop with a blocking assignment in one stage, which lets the
+# value run ahead and must fail. GATE_SIM_SIMULATOR takes Verilator's options.
+GATE_SIM_SIMULATOR ?= $(SIM_VERILATE)
+GATE_SIM_DIR := build/gate_sim
+GATE_SIM = $(GATE_SIM_SIMULATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --top-module gate_sim_tb -f $(CELL_MODELS) tests/gate_sim_tb.sv
+GATE_SIM_RUN = rm -rf $(GATE_SIM_DIR)/$(1) && mkdir -p $(GATE_SIM_DIR)/$(1) && \
+  { $(GATE_SIM) $(2) --Mdir $(GATE_SIM_DIR)/$(1)/model > $(GATE_SIM_DIR)/$(1)/build.log 2>&1 \
+    || { tail -n 20 $(GATE_SIM_DIR)/$(1)/build.log; echo "FAIL $(1): no model built"; exit 1; }; } && \
+  { $(GATE_SIM_DIR)/$(1)/model/Vgate_sim_tb > $(GATE_SIM_DIR)/$(1)/run.log 2>&1; cat $(GATE_SIM_DIR)/$(1)/run.log; }
+
+.PHONY: gate-sim-check gate-sim-check-selftest
+gate-sim-check: $(CELL_MODELS)
+	@$(call GATE_SIM_RUN,check,)
+	@grep -q '^GATE SIM PASS' $(GATE_SIM_DIR)/check/run.log && ! grep -q 'GATE SIM FAIL' $(GATE_SIM_DIR)/check/run.log \
+	  || { echo "FAIL gate-sim-check: the simulator does not take the kit's flop models as flops"; exit 1; }
+
+gate-sim-check-selftest: $(CELL_MODELS)
+	@$(call GATE_SIM_RUN,selftest,+define+RACING_STAGE)
+	@grep -q '^GATE SIM FAIL' $(GATE_SIM_DIR)/selftest/run.log && ! grep -q 'GATE SIM PASS' $(GATE_SIM_DIR)/selftest/run.log \
+	  || { echo "FAIL gate-sim-check-selftest: the racing stage was not seen"; exit 1; }
+	@echo "gate-sim-check-selftest: the racing stage rejected"
+
+# The same benches on the final netlists, at both periods: the edited layout
+# of release 2.0.2 must pass the boundary case, init_lines_tb and the sweep,
+# and the layout of release 2.0 must show the defect in the boundary case. The
+# netlists take the kit's cell models and the package of the RTL. They run in
+# the simulator of our gate-level runs, which make gate-sim-check holds to the
+# kit's flop models; sign-off's simulator fails that check.
 BOUNDARY_NETLIST_DIR := build/boundary/netlists
 BOUNDARY_NETLIST_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP) init_lines_tb=$(call DIRECTED_HARNESS,),tests/init_lines_tb.sv
 BOUNDARY_NETLIST_DESIGN = python3 -c 'import json, sys; json.dump({"files": sys.argv[2:]}, open(sys.argv[1], "w"))'
 
 .PHONY: boundary-netlists
-boundary-netlists: $(CELL_MODELS)
+boundary-netlists: $(CELL_MODELS) gate-sim-check
 	mkdir -p $(BOUNDARY_NETLIST_DIR)
 	$(BOUNDARY_NETLIST_DESIGN) $(BOUNDARY_NETLIST_DIR)/eco202.json $(filter %_pkg.sv,$(RTL_FILES)) $(ECO202_FINAL)/6_final.v
 	$(BOUNDARY_NETLIST_DESIGN) $(BOUNDARY_NETLIST_DIR)/base.json $(filter %_pkg.sv,$(RTL_FILES)) $(RESULTS)/6_final.v
 	@status=0; \
-	$(DIRECTED) --simulator verilator='$(SIM_SIGNOFF)' --design $(BOUNDARY_NETLIST_DIR)/eco202.json \
+	$(DIRECTED) --simulator simulator='$(GATE_SIM_SIMULATOR)' --design $(BOUNDARY_NETLIST_DIR)/eco202.json \
 	  $(addprefix --bench ,$(BOUNDARY_NETLIST_BENCHES)) $(foreach run,$(BOUNDARY_RUNS),--plusargs '$(subst ~, ,$(run))') \
 	  --work $(BOUNDARY_NETLIST_DIR)/eco202 > $(BOUNDARY_NETLIST_DIR)/eco202.log 2>&1 || status=1; \
 	cat $(BOUNDARY_NETLIST_DIR)/eco202.log; \
-	$(DIRECTED) --simulator verilator='$(SIM_SIGNOFF)' --design $(BOUNDARY_NETLIST_DIR)/base.json --bench $(BOUNDARY_CASE) \
+	$(DIRECTED) --simulator simulator='$(GATE_SIM_SIMULATOR)' --design $(BOUNDARY_NETLIST_DIR)/base.json --bench $(BOUNDARY_CASE) \
 	  --expect-fail '$(BOUNDARY_DEFECT_LINE)' --work $(BOUNDARY_NETLIST_DIR)/base > $(BOUNDARY_NETLIST_DIR)/base.log 2>&1 || status=1; \
 	cat $(BOUNDARY_NETLIST_DIR)/base.log; \
 	exit $$status
