@@ -493,13 +493,14 @@ The response port's boundary and its metal-only fix
 
 Reading the packer for the mutants of release 2.0.1 showed that a response beat
 taken in the last cycles of INIT is judged in RUN (row 46). The plan's section on
-release 2.0.2, which fixes it on the metal layers of release 2.0, was reviewed by
-one reader against the requirements, the plan, the packer and sequence-controller
+release 2.0.2, which fixes it on the metal layers of release 2.0, was reviewed
+against the requirements, the plan, the packer and sequence-controller
 RTL, the interface, the reference model, the spare table and the metal-only flow,
 for ways in which the fix, or making it from spare cells, breaks something at the
 state and reset boundaries or against the budgets. That gave rows 47 to 49, and
-the plan was changed as each fix says. The work itself added rows 50 to 54. Run
-release-202 is the sign-off of release 2.0.2 from a clean checkout.
+the plan was changed as each fix says. The work itself added rows 50 to 54, and
+the release runs rows 55 to 57. Run release-202c is the sign-off of release
+2.0.2 from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +567,7 @@ release-202 is the sign-off of release 2.0.2 from a clean checkout.
        buffers, and the gates that take those inputs sit nearest to them, so
        that only link_run travels.
      - make eco-pin-timing on every edited pin and every tapped net, and
-       setup at SS at 1.25 GHz in run release-202.
+       setup at SS at 1.25 GHz in runs release-202 and release-202c.
    * - 51
      - moderate
      - The sweep of every change of link state (INIT to RUN both ways, RUN to
@@ -608,3 +609,40 @@ release-202 is the sign-off of release 2.0.2 from a clean checkout.
        registers without a clock pin.
      - The report lists such cells apart and goes on.
      - make own-checks-eco202.
+   * - 55
+     - moderate
+     - Our bench scripts read a configuration's included files so that the
+       second file's extra benches replaced the first's, where sign-off adds
+       them up. make bench-both and the four-state runs of the change's
+       configurations left out the scan-mode bench (24 runs of 26) in run
+       release-202.
+     - The bench scripts share one reader that adds up the tables of arrays
+       of every included file.
+     - make config-include-check (a configuration with two included files,
+       in make test and make signoff; it failed on the old reading); both
+       scan-mode runs pass at both grades in both simulators and in four
+       states.
+   * - 56
+     - moderate
+     - Sign-off's simulator updates the kit's flop models at the clock edge
+       at once, so at gate level a value runs through several flops in one
+       edge. make boundary-netlists, built with it, failed 15 of 24 runs on
+       the edited netlist with flits of bad CRC, which was taken for a
+       fault of the harness.
+     - Gate-level runs of our own take the team's simulator, and
+       tests/gate_sim_tb.sv holds the simulator to six kit flops on buffered
+       and gated clocks.
+     - make gate-sim-check and its self-test (a racing stage rejected), in
+       make test; make boundary-netlists 24 of 24 on the edited netlist, the
+       defect seen on the release 2.0 netlist (run gate-202).
+   * - 57
+     - moderate
+     - Two sign-off runs side by side came near the machine's 47 GB. In run
+       release-202b, with other work beside them, one process was ended by
+       the kernel and the routing check of both base configurations stopped
+       at its time-out, so both failed.
+     - make signoff runs the four sign-off runs one after another, and the
+       release runs of --release one at a time.
+     - Run release-202c: each sign-off run took 12 to 14 minutes alone, the
+       four 52 minutes, and the --release runs 14 to 17 minutes each beside
+       the rest of make signoff.

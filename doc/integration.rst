@@ -21,9 +21,8 @@ Changes in release 2.0.2
 ------------------------
 
 Release 2.0.2 corrects the response port at the INIT to RUN boundary on the
-metal layers of release 2.0, from its spare cells. Its layout passed sign-off at
-both grades in run release-202, but the release is not yet tagged (see the
-README); until then release 2.0.1 is what the parent receives. The cells, their places, the
+metal layers of release 2.0, from its spare cells. Its layout was signed off at
+both grades in run release-202c (tag v2.0.2). The cells, their places, the
 clock tree, the ports, the pins and the LEF abstract are those of release 2.0
 (the LEF byte for byte), so the parent's floorplan and power grid do not change.
 

@@ -15,48 +15,45 @@ constraints, flow scripts and settings of release 2.0 are unchanged, so ``make``
 still builds the 2.0 layout, which ``signoff/cxl_llr.toml`` and
 ``signoff/cxl_llr_1250.toml`` sign off again.
 
-The sign-off, run release-202, was made from a clean checkout of commit b8bf811
+The sign-off, run release-202c, was made from a clean checkout of commit c49cd38
 with build/ a link to an empty folder, the flow at its pinned eight threads and
 six threads for our own checks::
 
-    git clone ... cxl_llr && cd cxl_llr && git checkout b8bf811
+    git clone ... cxl_llr && cd cxl_llr && git checkout c49cd38
     ln -s /var/cache/.../rel202/build build
     make THREADS=8 TOOL_THREADS=6 signoff SIGNOFF_ARGS=--record
     signoff run signoff/NAME.toml --release --out build/signoff/release_NAME    (each of the four)
     make layout-compare LAYOUT_REFERENCE=/var/cache/.../rel201/build
 
-The ``--release`` runs started when the four sign-off runs of ``make signoff``
-had ended: one beside its last checks of our own, and two at a time after it, so
-that no more than two sign-off runs shared the memory. The reference of
-``make layout-compare`` is the build of run release-201.
+``make signoff`` ran its four sign-off runs one after another. The ``--release``
+runs started when the last of them had ended, one at a time, beside the rest of
+``make signoff`` and after it. The reference of ``make layout-compare`` is the
+build of run release-201.
 
-A first try, run release-202a on commit da0575f, gave SIGNOFF PASS for all four
-configurations and passed our own checks of both layouts, but the bench runs in
-both simulators and the four-state runs of the change's configurations found an
-empty design path: the Makefile defined their grade list with an immediate
-assignment ahead of the patched copy's folder. It was stopped, the list made
-recursive (commit b8bf811), and the run made again from a clean checkout. Two
-earlier sign-off runs of the change by hand were ended by the kernel for want of
-memory while other sign-off runs shared the machine; nothing of them is used.
+The tag v2.0.2 stands on the commit of this record. The commits between c49cd38
+and it add ``make gate-sim-check`` to ``make test``, move ``make
+boundary-netlists`` (not part of ``make signoff``) to the team's simulator and
+change documents; ``make signoff`` is as it ran.
 
 Verdicts
 --------
 
 .. code-block:: text
 
-   SIGNOFF PASS cxl_llr: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS cxl_llr_1250: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS cxl_llr_eco202: 31 passed; not applicable: antenna, levels, record
-   SIGNOFF PASS cxl_llr_eco202_1250: 31 passed; not applicable: antenna, levels, record
-   sdc-periods: 27 of 27 PASS (and the views of eco202); self-test: every bad input rejected
+   SIGNOFF PASS cxl_llr: 31 passed; not applicable: antenna, levels, record                (12 min)
+   SIGNOFF PASS cxl_llr_1250: 31 passed; not applicable: antenna, levels, record           (13 min)
+   SIGNOFF PASS cxl_llr_eco202: 31 passed; not applicable: antenna, levels, record         (14 min)
+   SIGNOFF PASS cxl_llr_eco202_1250: 31 passed; not applicable: antenna, levels, record    (14 min)
+   sdc-periods: 15 of 15 PASS, and 15 of 15 with the views of eco202; self-test: every bad input rejected
    views-grades: PASS for both layouts; self-test: the changed model rejected
    own-checks: 9 passed, 0 failed                     (release 2.0 layout)
    flat_timing: 6 of 6 PASS; self-test: both bad inputs rejected
    own-checks-eco202: 12 passed, 0 failed             (edited layout, both grades)
    eco-checks: 6 passed, 0 failed
+   config-include-check: both bench scripts list the benches of both included files and the configuration's own
    bench_both: all 14 runs pass in both simulators    (cxl_llr, cxl_llr_1250)
-   bench_both: all 24 runs pass in both simulators    (cxl_llr_eco202, cxl_llr_eco202_1250)
-   xstate_bench: all 14 / 14 / 24 / 24 runs pass in two and four states, no output unknown
+   bench_both: all 26 runs pass in both simulators    (cxl_llr_eco202, cxl_llr_eco202_1250)
+   xstate_bench: all 14 / 14 / 26 / 26 runs pass in two and four states, no output unknown
    xstate-bench-selftest: the unknown exchange number and the planted unknown rejected
    eco_mutants: 33 of 33 mutants caught, the unmutated copy passes
    eco_mutants: 9 of 12 mutants caught, 3 proven equivalent, the unmutated copy passes
@@ -64,29 +61,55 @@ Verdicts
    directed_benches: 16 of 16 runs passed             (release 2.0 RTL)
    directed_benches: 60 of 60 runs passed             (patched RTL: boundary case, sweep, four directed benches)
    directed_benches: 4 of 4 runs passed               (boundary case on the 2.0 RTL, defect seen in every run)
-   bench_selftest: 10 of 11 cases failed with their own line, 6 of 6 control runs passed   FAILED
+   bench_selftest: 11 of 11 cases failed with their own line, 6 of 6 control runs passed, 277 s
    rtl_proof: 8 of 8 passed
-   boundary_proof: bounded check of 12 cycles PASS in 221 s, induction of depth 3 PASS in 59 s
-   boundary_proof_selftest: refuted without the assumption in 22 s, in frame 7
+   boundary_proof: bounded check of 12 cycles PASS in 179 s, induction of depth 3 PASS in 39 s
+   boundary_proof_selftest: refuted without the assumption in 16 s, in frame 7
    PASS link-run-copy; self-test: the netlist without the copy rejected
-   make signoff: exit 2, 144 minutes
-   SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels                (--release, 19 min)
-   SIGNOFF PASS cxl_llr_1250: 32 passed; not applicable: antenna, levels           (--release, 20 min)
-   SIGNOFF PASS cxl_llr_eco202: 32 passed; not applicable: antenna, levels         (--release, 19 min)
-   SIGNOFF PASS cxl_llr_eco202_1250: 32 passed; not applicable: antenna, levels    (--release, 19 min)
+   make signoff: exit 0, 132 minutes
+   SIGNOFF PASS cxl_llr: 32 passed; not applicable: antenna, levels                (--release, 17 min)
+   SIGNOFF PASS cxl_llr_1250: 32 passed; not applicable: antenna, levels           (--release, 17 min)
+   SIGNOFF PASS cxl_llr_eco202: 32 passed; not applicable: antenna, levels         (--release, 16 min)
+   SIGNOFF PASS cxl_llr_eco202_1250: 32 passed; not applicable: antenna, levels    (--release, 14 min)
    layout_compare: 13 of 13 equal                      (against the build of run release-201)
 
-``make signoff`` ended with exit 2 for one failing check of our own. The case
-of the boundary benches' self-test that makes every verdict good gave no
-verdict line within its 120 s budget: the mutant keeps the sweep's event rounds
-going up to their limit, which was raised from 30 to 60 after a four-state run
-missed a position, before the bad-verdict rounds reach the check, and the machine
-was running a ``--release`` run beside it. The budget is now 600 s (commit
-after b8bf811), and ``make boundary-benches-selftest`` then passed 11 of 11 on a
-build of this checkout, the case in 197 s. Because the release run did not end
-with exit 0, release 2.0.2 is not tagged; a clean release run of the fixed
-commit is the next step. Every sign-off verdict, figure and layout file above
-stands for that run to repeat.
+Every sign-off figure of run release-202c equals that of run release-202 to its
+last digit, but the time of the RTL runs; the tables below give them.
+
+Earlier runs
+------------
+
+Three release runs of 2.0.2 came before, each from a clean checkout with build/
+empty:
+
+* release-202a (commit da0575f) gave SIGNOFF PASS for all four configurations
+  and passed our own checks of both layouts, but the bench runs in both
+  simulators and the four-state runs of the change's configurations found an
+  empty design path: the Makefile defined their grade list with an immediate
+  assignment ahead of the patched copy's folder. It was stopped and the list
+  made recursive (commit b8bf811).
+* release-202 (commit b8bf811) gave SIGNOFF PASS for all four configurations,
+  ``--release`` passed for all four (32 each, 19 to 20 minutes each) and ``make
+  layout-compare`` found 13 of 13 files equal, but ``make signoff`` ended with
+  exit 2 after 144 minutes: the case of the boundary benches' self-test that
+  makes every verdict good gave no line within its 120 s budget (10 of 11
+  cases). The mutant keeps the sweep's event rounds going up to their limit,
+  which had been raised from 30 to 60, before the bad-verdict rounds reach the
+  check, and a ``--release`` run shared the machine. The budget is now 600 s
+  (commit 32888db). In the same run our bench scripts left out the scan-mode
+  bench of the change's configurations (design review, row 55; commit dbdcc97).
+* release-202b (commit dbdcc97) ran the sign-off runs of each layout side by
+  side, as ``make signoff`` then did, while a gate-level build and small
+  simulations of ours shared the machine. The kernel ended one router process
+  for want of memory, and the routing check of both base configurations stopped
+  at its time-out of 30 minutes on a part of the die that took 2 minutes in run
+  release-201, so both ended SIGNOFF FAIL (routing). The run was stopped, and
+  ``make signoff`` now runs the four sign-off runs one after another (commit
+  c49cd38, design review, row 57). Nothing of it is used.
+
+Two earlier sign-off runs of the change by hand were ended by the kernel for
+want of memory while other sign-off runs shared the machine; nothing of them is
+used either.
 
 The change
 ----------
@@ -112,7 +135,7 @@ travels. Before the edit was fixed its pins were read at SS at 0.800 ns
 +38.6 ps on every path through a tapped net. Hold at FF reads +15.3 to +22.4 ps
 at the edited pins.
 
-.. list-table:: Sign-off figures of run release-202 (ps, mW)
+.. list-table:: Sign-off figures of run release-202c, equal to those of run release-202 (ps, mW)
    :header-rows: 1
 
    * - figure
@@ -199,33 +222,41 @@ link_fall_inject_tb, and the ``!link_run`` term of the packer's flush is proven
 equal at every output (record on the proof and mutants of the response-boundary
 fix).
 
+Gate-level runs (run gate-202)
+------------------------------
+
+``make boundary-netlists`` on a build whose final netlists equal those of run
+release-202c by checksum (base ``f97e139f...``, eco202 ``80d623e1...``), in the
+team's simulator, after ``make gate-sim-check`` passed, in 1 min 46 s::
+
+   PASS directed_benches rsp_boundary_tb in simulator at 0.8889 ns (2.2 s)
+   PASS directed_benches link_sweep_tb +change=to_run_arrival in simulator at 0.800 ns (10.7 s)
+   PASS directed_benches init_lines_tb in simulator at 0.800 ns (5.6 s)
+   directed_benches: 24 of 24 runs passed
+   PASS directed_benches rsp_boundary_tb in simulator at 0.8889 ns (2.7 s): 13 expected lines, first: BENCH ERROR 220.220 ns: pass-through slot e98e8fcb57388cc2aa01816843c96589 taken in cycle 237 (boundary 239, position -2)
+   directed_benches: 2 of 2 runs passed
+
+The second part is the release 2.0 netlist, where the boundary case must fail
+with the defect's line at both periods.
+
 What failed or was not checked
 ------------------------------
 
-* Run release-202 itself: ``make signoff`` ended with exit 2 for the self-test
-  time-out above, so the release is not tagged.
-* Release-202a, above, for a fault of the Makefile.
-* After the release run, ``make boundary-netlists`` ran the boundary case, the
-  sweep and init_lines_tb on the edited layout's final netlist (equal by
-  checksum to that of run release-202) with the kit's cell models, at both
-  periods in Verilator. 9 of 24 runs passed; the others stopped early on a flit
-  with a bad CRC or a request beat without a valid slot, in benches that pass on
-  the patched RTL. Sign-off proved the same netlist equal to the patched RTL at
-  every output and register, and its gate-level runs of the locked bench passed
-  from four starts, so the directed harness at gate level is suspected. It was
-  not diagnosed. On the final netlist of the release 2.0 layout the boundary
-  case showed the defect in both of its runs, at both periods. Sign-off runs the boundary benches as extra benches of the
-  patched RTL (coverage and mutants), not on a netlist.
-* In run release-202 our bench scripts (``make bench-both`` and the four-state
-  runs) left out the scan-mode bench of the change's configurations, 24 runs
-  where sign-off's configuration holds 26: their reader of the configuration
-  let the second included file's extra benches replace the first's, where
-  sign-off adds them up (its mutant and coverage runs of cxl_llr_eco202 built
-  cxl_llr_scan_tb). The reader now adds them up, and ``make
-  config-include-check`` holds both scripts to a configuration with two
-  included files; it failed on the old reading. On the build of this change
-  both scan-mode runs passed at both grades in both simulators and in four
-  states.
+* Runs release-202a, release-202 and release-202b, above.
+* ``make boundary-netlists`` (not part of ``make signoff``) runs the boundary
+  case, the sweep and init_lines_tb on the final netlists. Built with sign-off's
+  simulator after run release-202 it passed 9 of 24 runs on the edited netlist,
+  the others stopping early on a flit with a bad CRC or a request beat without a
+  valid slot. The cause was the simulator: it updates the kit's flop models at
+  the clock edge at once, so a value ran through several flops in one edge
+  (design review, row 56; ``tools/README.rst``). Run gate-202, in the team's
+  simulator on a build whose final netlists equal those of run release-202c by
+  checksum, passed 24 of 24 runs on the edited netlist in under two minutes,
+  and the boundary case showed the defect on the release 2.0 netlist at both
+  periods. ``make gate-sim-check`` now holds the gate-level simulator to the
+  kit's flops, with a self-test, in ``make test``. Sign-off runs the boundary
+  benches as extra benches of the patched RTL (coverage and mutants), not on a
+  netlist.
 * The hand-written mutants run at 0.8889 ns in Verilator only. The proofs cover
   the packer group with free inputs.
 * The sweep cannot place the cases that the specification rules out, and does

@@ -92,7 +92,13 @@ eco202-5-pins,fifth response-port edit routed as variant eco202 (commit 6fa4e5a;
 eco202-5-timing,sign-off --only timing for cxl_llr_eco202_1250 on the fifth edit (commit 6fa4e5a),47193,223.56 x 111.78,51.3,36.5 (SS; response port +40.0),,,,0,4.2,,,eco_response_boundary_2_0_2.rst
 eco202-5-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on the fifth edit (commit 6fa4e5a),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,,0,eco_response_boundary_2_0_2.rst
 release-202a,first release run of 2.0.2 (commit da0575f; all four sign-off runs passed; stopped after bench-both and the four-state runs of the change found an empty design path),,223.56 x 111.78,,,,,,,,,,release_2_0_2.rst
-release-202-1125,sign-off passed for cxl_llr at 1.125 GHz (commit b8bf811; the layout of v2.0; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,15 / 16,0,release_2_0_2.rst
+release-202-1125,sign-off passed for cxl_llr at 1.125 GHz (commit b8bf811; the layout of v2.0; --release passed; make signoff exit 2 for a self-test time-out),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,15 / 16,0,release_2_0_2.rst
 release-202-1250,sign-off passed for cxl_llr_1250 at 1.25 GHz on the same build (commit b8bf811; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,15 / 16,0,release_2_0_2.rst
 release-202-eco202-1125,sign-off passed for cxl_llr_eco202 at 1.125 GHz on variant eco202 of the same build (commit b8bf811; 14 spare cells; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,,0,release_2_0_2.rst
 release-202-eco202-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on variant eco202 of the same build (commit b8bf811; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,,0,release_2_0_2.rst
+release-202b,release run of 2.0.2 (commit dbdcc97; stopped: the routing check of cxl_llr and cxl_llr_1250 ran past its time-out with the two runs side by side near the memory's limit),,223.56 x 111.78,,,,,,,,,,release_2_0_2.rst
+release-202c-1125,sign-off passed for cxl_llr at 1.125 GHz (commit c49cd38; the layout of v2.0; make signoff exit 0; --release passed),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,15 / 16,0,release_2_0_2.rst
+release-202c-1250,sign-off passed for cxl_llr_1250 at 1.25 GHz on the same build (commit c49cd38; --release passed),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,15 / 16,0,release_2_0_2.rst
+release-202c-eco202-1125,sign-off passed for cxl_llr_eco202 at 1.125 GHz on variant eco202 of the same build (commit c49cd38; 14 spare cells; --release passed; tag v2.0.2),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,,0,release_2_0_2.rst
+release-202c-eco202-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on variant eco202 of the same build (commit c49cd38; --release passed; tag v2.0.2),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,,0,release_2_0_2.rst
+gate-202,boundary case; sweep and init_lines_tb on the final netlists in the team's simulator (netlists equal to those of release-202c; 24 of 24 runs on the edited netlist; defect seen on the 2.0 netlist),,,,,,,,,,,,release_2_0_2.rst
