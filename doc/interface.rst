@@ -243,7 +243,9 @@ transmitter is stopped: ``tx_valid`` and the lanes stay low, no flit, retry requ
 or init flit leaves, and the register is looked at again in every cycle, so a
 write of a legal value starts the pattern (a low cycle first, as always) within a
 few core cycles of the write reaching the core domain. The link layer's timers
-keep running while the transmitter is stopped.
+keep running while the transmitter is stopped. The retry timer restarts only when a
+request leaves, so while the transmitter is stopped at most one repeat waits,
+counted as one attempt.
 
 After core_rst_n the pattern starts with P = 0 in the first core cycle out of
 reset. TX_CADENCE itself is reset by hresetn alone and keeps its value through
@@ -408,8 +410,9 @@ The init exchange works as follows. Each end has an 8-bit exchange number ``X``
 that it advances every time it enters INIT, after a reset included; the register
 has no reset, so an exchange never reuses the number of the one before. In INIT the
 block sends init flits with seq = ``X``. Once it has received a good init flit, it
-keeps the partner's number from it as ``Y`` and sends its init flits with the flag
-set and ack = ``Y``; before that, the flag is clear and ack is 0. An init flit with
+keeps the partner's number from the latest good init flit as ``Y`` and sends its
+init flits with the flag set and ack = ``Y``; before that, the flag is clear and ack
+is 0. An init flit with
 the flag set and ack equal to our ``X`` confirms the exchange: the partner has seen
 this exchange, not an older one. The block enters RUN when the exchange is confirmed
 and an init flit with the flag set and ack equal to the current ``Y`` has started on
@@ -472,12 +475,17 @@ ahead of ``E`` still reads as newer. The receiver keeps the expected number
 ``(E - s) mod 256`` lies in 1 to 128, and newer if ``(s - E) mod 256`` lies in 1 to
 127.
 
-Every transmitted flit carries ``E`` in its ack field, so an acknowledge is
-cumulative. The ack field of every flit with a good CRC that is not malformed is
-applied in RUN, whatever else happens to that flit (an out-of-order flit, a
-refused flit, a flit received while discarding): the transmitter frees every
-replay entry older than the ack. An ack that names a number outside the range from
-the oldest unacknowledged number to the next transmit number is ignored.
+Acknowledges are cumulative. Every idle flit, retry request and protocol flit
+carries ``E`` in its ack field as it stood when the flit was formed: an idle flit or
+retry request at the gearbox, a protocol flit at its CRC stage. A protocol flit
+that waits behind others, or while the transmitter is stopped, can therefore carry
+a lower ack than a flit sent before it. The partner ignores such an ack, since it
+is older than ``U``. The ack field of every flit with a good CRC that is not
+malformed is applied in RUN, whatever else happens to that flit (an out-of-order
+flit, a refused flit, a flit received while discarding): the transmitter frees
+every replay entry older than the ack. An ack that names a number outside the
+range from the oldest unacknowledged number ``U`` to the next transmit number
+``T`` is ignored.
 
 Receiving
 ^^^^^^^^^
@@ -518,14 +526,16 @@ In RUN the other cases are:
        flit or retry request in this RUN (repeats that arrive before the answer
        has started share it), ignored after that
 
-A presented flit that is not accepted gets a bad verdict. On a failure the receiver
-enters the discard state if it is not already in it, and in that case sends one
-retry request whose ack field is ``E``. While discarding, further failures send
-nothing. A retry timer, restarted by each retry request, sends the request again
-when it expires while the receiver is still discarding. Each such repeat counts one
-attempt; when the count reaches RETRY_LIMIT the link-error bit is set (the block
-keeps retrying). The count is cleared when the receiver leaves the discard state,
-and a failure caused by a refusal clears it too.
+A presented flit that is not accepted gets a bad verdict. On a failure the
+receiver enters the discard state if it is not already in it, and in that case
+sends one retry request whose ack field is ``E`` as the request is formed. A
+failure while a retry request is still waiting to leave shares that request. While
+discarding, further failures send nothing. A retry timer, restarted by each retry
+request, sends the request again when it expires while the receiver is still
+discarding. Each such repeat counts one attempt; when the count reaches
+RETRY_LIMIT the link-error bit is set (the block keeps retrying). The count is
+cleared when the receiver leaves the discard state, and a failure caused by a
+refusal clears it too.
 
 The slot unpacker forwards requests before the verdict. It keeps a next-arrival
 number ``A``, equal to ``E`` whenever no presented flit is waiting for its verdict.
@@ -554,7 +564,8 @@ unacknowledged; the packer waits when the buffer is full. When a retry request
 with ack ``R`` is received in RUN, the transmitter frees the entries older than
 ``R`` and sends again, in order, every flit from ``R`` to ``T - 1``, each with the
 current ack and a new CRC. New flits wait until the replay has been sent. A retry
-request received during a replay restarts it from its own ack. Idle flits fill
+request received during a replay restarts it from its own ack. A retry request
+whose ack lies outside the range from ``U`` to ``T`` is ignored. Idle flits fill
 every flit time that has nothing else to send. An idle carries the number that
 follows the last protocol flit put on the wire (a replayed one included), so it
 never names a flit that is still on its way.
@@ -662,8 +673,10 @@ or any access while the core domain is in reset, ends with a two-cycle ERROR
 response and has no effect. The core domain counts as in reset until the release
 of core_rst_n has passed the bridge's synchronizer. Counting the rising edges of
 hclk after core_rst_n rises from 1, an access whose address phase is sampled at
-edge 1 or 2 ends with ERROR, and one sampled at edge 3 or later is served. Writes
-to read-only bits are ignored.
+edge 1 or 2 ends with ERROR, and one sampled at edge 3 or later is served. An
+access in progress when core_rst_n is asserted also ends with ERROR. A TX_CADENCE
+write among them may already have taken effect, so software writes TX_CADENCE
+again after such an ERROR. Writes to read-only bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +747,8 @@ to read-only bits are ignored.
      - [15:0]
      - RO, write clears
      - 0
-     - flits with a bad CRC or malformed, saturating
+     - flits judged while aligned, in INIT and in RUN, with a bad CRC or
+       malformed, saturating. Flits cut while hunting are not counted
    * - 0x020
      - RETRIES_SENT
      - [15:0]
@@ -746,7 +760,7 @@ to read-only bits are ignored.
      - [15:0]
      - RO, write clears
      - 0
-     - replays started, saturating
+     - retry requests received in RUN whose ack is not ``T``, saturating
    * - 0x028
      - SEQ_STATE
      - [7:0] E, [15:8] T, [23:16] oldest unacknowledged
@@ -764,7 +778,8 @@ to read-only bits are ignored.
        unmapped and the cadence was fixed at 8 of 9
 
 An error in the same cycle as a write of 1 to its sticky bit leaves the bit set,
-so no error is lost to a clear.
+so no error is lost to a clear. An event in the cycle of a write that clears its
+counter is counted after the clear.
 
 A replay read whose parity does not match sets replay_parity_error; the flit is
 still sent, with a new CRC, so the error is left to the register reader.
@@ -792,9 +807,10 @@ The transaction layer is reset with core_rst_n.
        with ERROR until the reset has ended
    * - hresetn
      - the AHB side and the handshake of the register bridge are cleared; an access
-       in progress is dropped; TX_CADENCE returns to 0, so the transmitter stops at
-       the next start of its pattern until software writes the cadence again; the
-       other registers keep their values
+       in progress is dropped, although a write whose data phase had begun may still
+       take effect; TX_CADENCE returns to 0, so the transmitter stops at the next
+       start of its pattern until software writes the cadence again; the other
+       registers keep their values
 
 The first cycle after a reset ends is the cycle that begins at the first rising
 edge of the domain's clock after the reset pin rises, and the rules below count
@@ -804,9 +820,10 @@ be counted from the next edge.
 
 While a domain is in reset, no port behind it accepts or offers a transfer:
 ``tl_req_valid``, ``tl_verdict_valid``, ``tl_rsp_ready``, ``tl_link_up``,
-``tx_valid`` and the lanes are 0 while core_rst_n is asserted, and ``ahb_hreadyout``
-is 1 with OKAY from the first hclk edge of an hresetn assertion while the master
-drives IDLE, as AHB-Lite requires of a master in reset. An access in the first
+``tx_valid`` and the lanes are 0 from the first core_clk edge after core_rst_n
+falls until it is released, and ``ahb_hreadyout`` is 1 with OKAY from the first
+hclk edge of an hresetn assertion while the master drives IDLE, as AHB-Lite
+requires of a master in reset. An access in the first
 cycle after hresetn rises is held until the block's own release and then served.
 An access in the first cycle after core_rst_n or rx_rst_n rises is served as the
 rules above say: after core_rst_n, accesses sampled at the first and second hclk

@@ -177,8 +177,11 @@ Alignment
 The assembler does not know where flits start after a reset of the receive path. It
 cuts a trial flit at some 4-byte position and waits for its CRC. On a failure it
 moves the next start 4 bytes further, so it reaches the true boundary within 17
-trials (a flit holds 17 four-byte words), about 40 ns at line rate. Two good flits
-in a row lock it, and eight failures in a row while locked start the hunt again.
+trials (a flit holds 17 four-byte words). Each trial waits for its CRC result
+before the next cut, about five core cycles, so the hunt takes at most about 85
+core cycles. Two good flits in a row lock it, and eight failures in a row while
+locked start the hunt again with the eighth failure's CRC result. The flit after it
+may already have been cut at the old position, and is then judged as usual.
 Flits cut while hunting are marked unaligned: they are never presented and count
 as failures, which gives the one retry request that a receive-path reset costs.
 
