@@ -2,7 +2,8 @@
 
 module cxl_llr_tx_clock #(
   // HB3xp67 adds about 60 ps per stage to a rising edge at SS, and three
-  // stages give about 185 ps. The count is set again after the clock tree.
+  // stages give about 185 ps. The layout marks the line dont_touch and
+  // keeps it as synthesis builds it; no script changes the count.
   parameter int STAGES = 3
 ) (
   input  logic core_clock,
