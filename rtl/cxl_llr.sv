@@ -268,6 +268,7 @@ module cxl_llr
   logic        link_run;
   logic        link_run_next;
   logic        init_enter;
+  logic        verdicts_owed;
   logic [7:0]  exchange_number;
   logic [7:0]  partner_number;
   logic        init_flag;
@@ -320,6 +321,7 @@ module cxl_llr
     .init_flag         (init_flag),
     .init_flag_sent    (init_flag_sent),
     .init_sent_ack     (init_sent_ack),
+    .verdicts_owed     (verdicts_owed),
     .rx_expected       (rx_expected),
     .tx_next_seq       (tx_next_seq),
     .tx_next_seq_parity (tx_next_seq_parity),
@@ -422,6 +424,7 @@ module cxl_llr
     .verdict_good      (verdict_good),
     .verdict_seq       (verdict_seq),
     .init_enter        (init_enter),
+    .verdicts_owed     (verdicts_owed),
     .deliver_valid     (deliver_valid),
     .deliver_index     (deliver_index),
     .tl_req_valid      (tl_req_valid),

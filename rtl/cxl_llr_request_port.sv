@@ -6,7 +6,10 @@
 // verdict marks its flit's queued beats as judged, and a bad one drops every beat
 // not yet judged, which is the failing flit and everything presented after it. A
 // beat counts as delivered for the tracker once it is offered, because valid may
-// not fall again before the transfer.
+// not fall again before the transfer. On init_enter we drop the queued beats but
+// keep the offered one until it transfers. Every verdict still owed for the old
+// RUN then goes out bad, one a cycle and without waiting for beats, and
+// verdicts_owed holds the controller in INIT until the last one has gone.
 module cxl_llr_request_port (
   input  logic         core_clk,
   input  logic         core_reset,
@@ -28,6 +31,7 @@ module cxl_llr_request_port (
   input  logic         verdict_good,
   input  logic [7:0]   verdict_seq,
   input  logic         init_enter,
+  output logic         verdicts_owed,
 
   // reads offered at the port, to the tracker
   output logic [1:0]   deliver_valid,
@@ -184,14 +188,16 @@ module cxl_llr_request_port (
       beat_tail <= 3'd0;
       beat_count <= 4'd0;
     end else begin
-      beat_head <= beat_head + 3'(from_queue);
       if (init_enter) begin
-        beat_tail <= beat_head;
+        beat_head <= 3'd0;
+        beat_tail <= 3'd0;
         beat_count <= 4'd0;
       end else if (bad_verdict) begin
+        beat_head <= beat_head + 3'(from_queue);
         beat_tail <= beat_head + judged_count[2:0];
         beat_count <= judged_count - 4'(from_queue);
       end else begin
+        beat_head <= beat_head + 3'(from_queue);
         beat_tail <= beat_tail + 3'(store_first) + 3'(store_second);
         beat_count <= beat_count + 4'(store_first) + 4'(store_second) - 4'(from_queue);
       end
@@ -252,6 +258,7 @@ module cxl_llr_request_port (
   logic [1:0]   offered_read;
   logic [2:0]   offered_tag;
   logic         offered_new;
+  logic         offered_old;
   logic         queue_occupied;
   logic [255:0] next_data;
   logic         side_clock;
@@ -263,6 +270,17 @@ module cxl_llr_request_port (
     end else begin
       tl_req_valid <= load || (tl_req_valid && !tl_req_ready);
       offered_new <= load;
+    end
+  end
+
+  // A beat left on the port at init_enter stays until it transfers, but its
+  // tag may come round again in the next RUN, so it no longer holds back a
+  // verdict.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      offered_old <= 1'b0;
+    end else begin
+      offered_old <= (init_enter || offered_old) && tl_req_valid && !tl_req_ready;
     end
   end
 
@@ -325,6 +343,7 @@ module cxl_llr_request_port (
   // A beat that transfers in this cycle no longer holds its verdict back, since
   // the verdict reaches the port one cycle later. tl_req_ready comes last here
   // because it arrives late.
+  logic old_run;
   logic queue_pending;
   logic port_pending;
   logic verdict_release;
@@ -338,23 +357,47 @@ module cxl_llr_request_port (
     end
   end
 
-  assign port_pending = tl_req_valid && offered_tag == release_tag;
-  assign verdict_release = verdict_count != 4'd0 && !queue_pending && !(port_pending && !tl_req_ready);
+  assign old_run = init_enter || verdicts_owed;
+  assign port_pending = tl_req_valid && !init_enter && !offered_old && offered_tag == release_tag;
+  assign verdict_release = verdict_count != 4'd0 && !(queue_pending && !old_run) && !(port_pending && !tl_req_ready);
   assign verdicts_waiting = verdict_count + 4'(verdict_valid);
   assign flits_waiting = flit_count + 4'(push_flit);
 
+  // old RUN flush
+  // Every flit presented before init_enter is still counted in flit_count, and
+  // none is presented after it until the controller is back in RUN, so the
+  // flag clears once that count has run down. The tags restart from zero then,
+  // as after a reset.
+  logic flush_done;
+
+  assign flush_done = verdicts_owed && flit_count == 4'd0;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      verdicts_owed <= 1'b0;
+    end else begin
+      verdicts_owed <= init_enter || (verdicts_owed && flit_count != 4'd0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || flush_done) begin
       push_tag <= 3'd0;
       verdict_tag <= 3'd0;
       release_tag <= 3'd0;
-      verdict_count <= 4'd0;
-      flit_count <= 4'd0;
-      tl_verdict_valid <= 1'b0;
     end else begin
       push_tag <= push_tag + 3'(push_flit);
       verdict_tag <= verdict_tag + 3'(verdict_valid);
       release_tag <= release_tag + 3'(verdict_release);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      verdict_count <= 4'd0;
+      flit_count <= 4'd0;
+      tl_verdict_valid <= 1'b0;
+    end else begin
       verdict_count <= verdict_release ? verdicts_waiting - 4'd1 : verdicts_waiting;
       flit_count <= verdict_release ? flits_waiting - 4'd1 : flits_waiting;
       tl_verdict_valid <= verdict_release;
@@ -380,7 +423,7 @@ module cxl_llr_request_port (
 
   always_ff @(posedge core_clk) begin
     if (verdict_release) begin
-      tl_verdict_good <= verdict_queue_good[release_tag];
+      tl_verdict_good <= verdict_queue_good[release_tag] && !old_run;
       tl_verdict_seq <= verdict_queue_seq[release_tag];
     end
   end

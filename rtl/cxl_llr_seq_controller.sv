@@ -47,6 +47,7 @@ module cxl_llr_seq_controller
   output logic        init_flag,
   input  logic        init_flag_sent,
   input  logic [7:0]  init_sent_ack,
+  input  logic        verdicts_owed,    // request port, old RUN verdicts not yet out
 
   // sequence numbers
   output logic [7:0]  rx_expected,      // E
@@ -156,8 +157,14 @@ module cxl_llr_seq_controller
 
   // An echo only counts for the partner number it carried, so a change of
   // that number in the same cycle cancels it and we wait for the next one.
-  assign enter_run = !link_run && (((confirmed || confirm) && (echo_sent || echo) && !partner_change)
-                                   || (confirmed && good && (crc_protocol || is_idle)));
+  // RUN is held off in the init_enter cycle and while the request port still
+  // owes verdicts of the last RUN (its flag follows init_enter a cycle later),
+  // because those verdicts carry the old numbers. A confirmation or echo seen
+  // while held is kept in confirmed and echo_sent, and the idle or protocol
+  // flit of a held entry is dropped like any other in INIT.
+  assign enter_run = !link_run && !init_enter && !verdicts_owed
+                     && (((confirmed || confirm) && (echo_sent || echo) && !partner_change)
+                         || (confirmed && good && (crc_protocol || is_idle)));
 
   // The packer loads its copy of link_run from this same next state, so that
   // its ready flop does not wait for our register across the block.
