@@ -24,6 +24,7 @@ module mutant_proof
   input  logic                 init_flag_sent,
   input  logic [7:0]           init_sent_ack,
   input  logic                 retry_sent,
+  input  logic                 verdicts_owed,
   input  logic                 tl_rsp_valid,
   input  logic [BEAT_BITS-1:0] tl_rsp_data,
   input  logic [1:0]           tl_rsp_slot_valid,
@@ -80,7 +81,7 @@ module mutant_proof
     .core_clk, .scan_en, .core_reset, .crc_valid, .crc_good, .crc_malformed, .crc_aligned, \
     .crc_protocol, .crc_seq, .crc_ack, .crc_kind, .crc_init_flag, .up_valid, .up_presented, \
     .up_refused, .up_line_error, .cfg_retry_timeout, .cfg_retry_limit, .init_flag_sent, \
-    .init_sent_ack, .retry_sent, .tl_rsp_valid, .tl_rsp_data, .tl_rsp_slot_valid, \
+    .init_sent_ack, .retry_sent, .verdicts_owed, .tl_rsp_valid, .tl_rsp_data, .tl_rsp_slot_valid, \
     .tl_rsp_slot_kind, .tl_rsp_index, .trk_entry_valid, .trk_entry_spec, .trk_entry_cancel, \
     .trk_entry_stored, .trk_record, .gear_credit, .cfg_inject_parity, \
     .verdict_valid (out.verdict_valid), .verdict_good (out.verdict_good), \
