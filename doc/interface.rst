@@ -408,19 +408,23 @@ RUN only.
 
 The init exchange works as follows. Each end has an 8-bit exchange number ``X``
 that it advances every time it enters INIT, after a reset included; the register
-has no reset, so an exchange never reuses the number of the one before. In INIT the
-block sends init flits with seq = ``X``. Once it has received a good init flit, it
-keeps the partner's number from the latest good init flit as ``Y`` and sends its
-init flits with the flag set and ack = ``Y``; before that, the flag is clear and ack
-is 0. An init flit with
-the flag set and ack equal to our ``X`` confirms the exchange: the partner has seen
-this exchange, not an older one. The block enters RUN when the exchange is confirmed
-and an init flit with the flag set and ack equal to the current ``Y`` has started on
-the wire, or when the exchange is confirmed and a good idle or protocol flit
-arrives (the partner is already in RUN, which it reaches only after seeing our
-echo). That idle or protocol flit is dropped, not judged. In INIT every other flit
-(bad CRC, malformed, retry request, idle or protocol flit before confirmation) is
-ignored, and no ack is applied.
+has no reset, so an exchange never reuses the number of the one before. In INIT
+the block sends init flits with seq = ``X``. Once it has received a good init
+flit, it keeps the partner's number from the latest good init flit as ``Y`` and
+sends its init flits with the flag set and ack = ``Y``; before that, the flag is
+clear and ack is 0. An init flit with the flag set and ack equal to our ``X``
+confirms the exchange: the partner has seen this exchange, not an older one. The
+block enters RUN when the exchange is confirmed and an init flit with the flag set
+and ack equal to the current ``Y`` has started on the wire, or when the exchange
+is confirmed and a good idle or protocol flit arrives (the partner is already in
+RUN, which it reaches only after seeing our echo). That idle or protocol flit is
+dropped, not judged. The block does not enter RUN before the last verdict of the
+previous RUN has appeared on ``tl_verdict`` (see Requests), and an entry that
+falls due earlier waits: a confirmation or echo seen meanwhile is kept, and an
+idle or protocol flit that would have started RUN is dropped like any other flit
+in INIT, so the next one starts it. In INIT every other flit (bad CRC, malformed,
+retry request, idle or protocol flit before confirmation) is ignored, and no ack
+is applied.
 
 In RUN, a good init flit whose seq differs from ``Y`` means that the partner has
 started a new exchange: the block enters INIT, takes that seq as ``Y`` and answers
@@ -445,7 +449,8 @@ On entering INIT (after reset or from RUN) the block:
 
 * frees every replay entry,
 * drops every request beat that has not been offered, and gives a bad verdict
-  to every flit that was presented and not yet judged,
+  to every flit presented in the old RUN whose verdict has not yet appeared (see
+  Requests),
 * cancels every live tracker entry (see below), and
 * while not in RUN, accepts and drops every response beat on ``tl_rsp``.
 
@@ -462,8 +467,9 @@ judged a beat by the link state two or three cycles after its take (see *cxl_llr
 integration notes*, Changes in release 2.0.2).
 
 When ``tl_link_up`` falls, the transaction layer must drop every request it holds
-that is not committed, whatever verdicts it has seen, because the block drops the
-request beats it has not yet offered.
+that is not committed, because the block drops the request beats it has not yet
+offered. A verdict shown in the first cycle with ``tl_link_up`` at 0 was given in
+RUN after every beat of its flit had transferred, and it counts.
 
 Sequence numbers and acknowledges
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -604,6 +610,18 @@ so a failure drops only the beats of failed flits that have not yet been offered
 A read counts as delivered from the cycle its beat is first offered. Such a beat
 can transfer after its flit's bad verdict; the transaction layer then drops its
 writes and still answers its reads, whose responses the block drops.
+
+When the link enters INIT, every verdict of the old RUN that has not yet appeared
+is bad, good or not as judged. With F the first cycle in which ``tl_link_up`` is 0,
+these verdicts appear in order, at most one a cycle, in cycles F + 1 to F + 8, and
+they wait for no request beat. None appears after ``tl_link_up`` has risen again,
+so every verdict seen while ``tl_link_up`` is 1 belongs to the present RUN.
+
+A beat offered before ``tl_link_up`` falls stays on the port unchanged until it
+transfers, which can be after ``tl_link_up`` has risen again. It keeps its old
+``tl_req_seq``, and no other beat is offered before it. It belongs to the old RUN:
+its flit's verdict is bad and can appear before the transfer, so the transaction
+layer drops its writes and answers its reads, whose responses the block drops.
 
 Responses
 ^^^^^^^^^
