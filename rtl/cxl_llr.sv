@@ -219,6 +219,7 @@ module cxl_llr
   logic [7:0]           crc_ack;
   logic [1:0]           crc_kind;
   logic                 crc_init_flag;
+  logic                 line_error;
 
   cxl_llr_flit_assembler flit_assembler (
     .core_clk         (core_root_clock),
@@ -235,6 +236,8 @@ module cxl_llr
     .flit_aligned     (flit_aligned),
     .crc_valid        (crc_valid),
     .crc_good         (crc_good),
+    .crc_malformed    (crc_malformed),
+    .line_error       (line_error),
     .aligned          (aligned)
   );
 
@@ -290,6 +293,8 @@ module cxl_llr
   logic        link_error;
   logic        crc_error;
   logic        replay_started;
+
+  assign line_error = up_valid && up_line_error;
 
   cxl_llr_seq_controller seq_controller (
     .core_clk          (core_root_clock),

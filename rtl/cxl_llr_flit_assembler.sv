@@ -32,6 +32,8 @@ module cxl_llr_flit_assembler
   // CRC result of the flit cut two cycles earlier (cycle 4)
   input  logic                 crc_valid,
   input  logic                 crc_good,
+  input  logic                 crc_malformed,
+  input  logic                 line_error,
 
   // status
   output logic                 aligned
@@ -173,12 +175,17 @@ module cxl_llr_flit_assembler
   logic       counted_flit;
   logic       counted_stage;
   logic       counted_result;
+  logic       intact;
   logic       result_good;
   logic       result_bad;
   logic       drop;
 
-  assign result_good = crc_valid && counted_result && crc_good;
-  assign result_bad = crc_valid && counted_result && !crc_good;
+  // Malformed flits and line errors fail as a bad CRC does. A cut of repeated
+  // flits 4k bytes late can still pass the CRC, and only the format check
+  // rejects it.
+  assign intact = crc_good && !crc_malformed && !line_error;
+  assign result_good = crc_valid && counted_result && intact;
+  assign result_bad = crc_valid && counted_result && !intact;
   assign drop = result_bad && (!aligned || fail_count == 3'd7);
 
   always_ff @(posedge core_clk) begin
