@@ -219,7 +219,10 @@ module cxl_llr
   logic [7:0]           crc_ack;
   logic [1:0]           crc_kind;
   logic                 crc_init_flag;
+  logic                 crc_repeat;
   logic                 line_error;
+  logic [7:0]           exchange_number;
+  logic [7:0]           partner_number;
 
   cxl_llr_flit_assembler flit_assembler (
     .core_clk         (core_root_clock),
@@ -242,20 +245,23 @@ module cxl_llr
   );
 
   cxl_llr_rx_crc rx_crc (
-    .core_clk      (core_root_clock),
-    .core_reset    (core_reset),
-    .flit_valid    (flit_valid),
-    .flit_data     (flit_data),
-    .flit_aligned  (flit_aligned),
-    .crc_valid     (crc_valid),
-    .crc_good      (crc_good),
-    .crc_malformed (crc_malformed),
-    .crc_aligned   (crc_aligned),
-    .crc_protocol  (crc_protocol),
-    .crc_seq       (crc_seq),
-    .crc_ack       (crc_ack),
-    .crc_kind      (crc_kind),
-    .crc_init_flag (crc_init_flag)
+    .core_clk        (core_root_clock),
+    .core_reset      (core_reset),
+    .flit_valid      (flit_valid),
+    .flit_data       (flit_data),
+    .flit_aligned    (flit_aligned),
+    .exchange_number (exchange_number),
+    .partner_number  (partner_number),
+    .crc_valid       (crc_valid),
+    .crc_good        (crc_good),
+    .crc_malformed   (crc_malformed),
+    .crc_aligned     (crc_aligned),
+    .crc_protocol    (crc_protocol),
+    .crc_seq         (crc_seq),
+    .crc_ack         (crc_ack),
+    .crc_kind        (crc_kind),
+    .crc_init_flag   (crc_init_flag),
+    .crc_repeat      (crc_repeat)
   );
 
   // sequence controller
@@ -271,8 +277,6 @@ module cxl_llr
   logic        link_run;
   logic        link_run_next;
   logic        init_enter;
-  logic [7:0]  exchange_number;
-  logic [7:0]  partner_number;
   logic        init_flag;
   logic        init_flag_sent;
   logic [7:0]  init_sent_ack;
@@ -308,6 +312,7 @@ module cxl_llr
     .crc_ack           (crc_ack),
     .crc_kind          (crc_kind),
     .crc_init_flag     (crc_init_flag),
+    .crc_repeat        (crc_repeat),
     .up_valid          (up_valid),
     .up_presented      (up_presented),
     .up_refused        (up_refused),

@@ -11,6 +11,10 @@ module cxl_llr_rx_crc
   input  logic [FLIT_BITS-1:0] flit_data,
   input  logic                 flit_aligned,
 
+  // link state, for the repeat check
+  input  logic [7:0]           exchange_number,
+  input  logic [7:0]           partner_number,
+
   // result (cycle 4)
   output logic                 crc_valid,
   output logic                 crc_good,
@@ -20,7 +24,8 @@ module cxl_llr_rx_crc
   output logic [7:0]           crc_seq,
   output logic [7:0]           crc_ack,
   output logic [1:0]           crc_kind,
-  output logic                 crc_init_flag
+  output logic                 crc_init_flag,
+  output logic                 crc_repeat
 );
 
   localparam int HALF_BITS = MSG_BITS / 2;
@@ -122,6 +127,14 @@ module cxl_llr_rx_crc
     crc_ack <= stage_ack;
     crc_kind <= stage_kind;
     crc_init_flag <= stage_init_flag;
+  end
+
+  // init flit of the finished exchange
+  // We compare with X and Y a cycle early, to keep the compare off the
+  // controller's loop. Flits are at least two cycles apart, so the flit judged
+  // before this one has already updated X and Y.
+  always_ff @(posedge core_clk) begin
+    crc_repeat <= stage_seq == partner_number && stage_init_flag && stage_ack == exchange_number;
   end
 
 endmodule

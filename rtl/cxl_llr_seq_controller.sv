@@ -22,6 +22,7 @@ module cxl_llr_seq_controller
   input  logic [7:0]  crc_ack,
   input  logic [1:0]  crc_kind,
   input  logic        crc_init_flag,
+  input  logic        crc_repeat,       // seq Y, flag set, ack X
 
   // unpacker (cycle 4)
   input  logic        up_valid,
@@ -120,8 +121,10 @@ module cxl_llr_seq_controller
   assign accept = link_run && good && crc_protocol && seq_equal && presented;
   assign refusal = link_run && good && crc_protocol && seq_equal && !presented && up_valid && up_refused;
   assign idle_match = link_run && good && is_idle && seq_equal;
-  assign restart = link_run && good && is_init && crc_seq != partner_number;
-  assign repeated = link_run && good && is_init && crc_seq == partner_number;
+  // A flag-0 init, or one acknowledging another exchange of ours, can only
+  // come from a new exchange, even with the seq of the finished one.
+  assign restart = link_run && good && is_init && !crc_repeat;
+  assign repeated = link_run && good && is_init && crc_repeat;
   assign heard = link_run && good && !is_init;
   assign failure = link_run && (bad
                                 || (good && crc_protocol && !seq_older && !accept)
