@@ -47,6 +47,11 @@ module cxl_llr_registers (
 
   localparam logic [31:0] BLOCK_ID = 32'h434C_4C52;
 
+  // The elastic buffer's fill count lags the true fill by a few beats, and
+  // above 58 a long stall overflows its 64 entries. We apply at most 52 and
+  // still read back the value written.
+  localparam logic [5:0] EB_THRESHOLD_LIMIT = 6'd52;
+
   // word index of each register
   localparam logic [3:0] INDEX_ID = 4'd0;
   localparam logic [3:0] INDEX_CONTROL = 4'd1;
@@ -85,11 +90,14 @@ module cxl_llr_registers (
   end
 
   // control and configuration
+  logic [5:0] eb_threshold;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       cfg_inject_parity <= 1'b0;
       cfg_retry_timeout <= 16'd512;
       cfg_retry_limit <= 4'd4;
+      eb_threshold <= 6'd40;
       cfg_eb_threshold <= 6'd40;
     end else begin
       // The report of use wins over a write in the same cycle. The replay
@@ -107,7 +115,8 @@ module cxl_llr_registers (
         cfg_retry_limit <= access_write_data[3:0];
       end
       if (write_strobe && access_index == INDEX_EB_THRESHOLD) begin
-        cfg_eb_threshold <= access_write_data[5:0];
+        eb_threshold <= access_write_data[5:0];
+        cfg_eb_threshold <= access_write_data[5:0] > EB_THRESHOLD_LIMIT ? EB_THRESHOLD_LIMIT : access_write_data[5:0];
       end
     end
   end
@@ -193,7 +202,7 @@ module cxl_llr_registers (
       INDEX_STATUS: read_value = {20'd0, crc_error_seen, protocol_error_seen, parity_error_seen, link_error_seen, 5'd0, aligned, discarding, link_run};
       INDEX_RETRY_TIMEOUT: read_value = {16'd0, cfg_retry_timeout};
       INDEX_RETRY_LIMIT: read_value = {28'd0, cfg_retry_limit};
-      INDEX_EB_THRESHOLD: read_value = {26'd0, cfg_eb_threshold};
+      INDEX_EB_THRESHOLD: read_value = {26'd0, eb_threshold};
       INDEX_TRACKER_COUNT: read_value = {24'd0, tracker_count};
       INDEX_CRC_ERRORS: read_value = {16'd0, crc_errors};
       INDEX_RETRIES_SENT: read_value = {16'd0, retries};
