@@ -8,7 +8,7 @@ RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --pack-state off
 CFLAGS := -O2 -mcx16
 
 # Each run is a model and the constants it overrides.
-checks := link link_two_corruptions reset reset_corruption pipeline
+checks := link link_two_corruptions reset reset_corruption power_loss pipeline
 
 link.model := retry_link.m
 link.set :=
@@ -23,12 +23,15 @@ reset.set := MAX_RESETS=1 MAX_CORRUPTIONS=0
 reset_corruption.model := retry_link.m
 reset_corruption.set := MAX_RESETS=1 WINDOW=2
 
+power_loss.model := retry_link.m
+power_loss.set := MAX_RESETS=1 MAX_CORRUPTIONS=0 POWER_LOSS=true
+
 pipeline.model := rx_pipeline.m
 pipeline.set :=
 
 # These must fail with the message given.
 counterexamples := idle_next_number idle_wire_number reset_without_numbers reset_drain_without_numbers \
-	exchange_reused lost_echo small_modulus verdict_queue
+	exchange_reused lost_echo repeat_by_seq small_modulus verdict_queue
 
 idle_next_number.model := retry_link.m
 idle_next_number.set := IDLE_SEQ_FROM_WIRE=false IDLE_OLDER_IGNORED=false
@@ -53,6 +56,10 @@ exchange_reused.expect := acknowledge frees a flit that was never delivered
 lost_echo.model := retry_link.m
 lost_echo.set := ANSWER_REPEATED_INIT=false
 lost_echo.expect := liveness property
+
+repeat_by_seq.model := retry_link.m
+repeat_by_seq.set := MAX_RESETS=1 MAX_CORRUPTIONS=0 POWER_LOSS=true REPEAT_NEEDS_FLAG_AND_ACK=false
+repeat_by_seq.expect := message of an old session delivered
 
 small_modulus.model := retry_link.m
 small_modulus.set := SEQ_MOD=4 WINDOW=2 MAX_CORRUPTIONS=2

@@ -15,18 +15,21 @@
 -- start (its own reset, or the partner's new number seen in RUN), so no end ever
 -- uses a number twice and a modulus of 2 behaves exactly as 256 does. Both ends
 -- start from the same number, which loses nothing because a number is only ever
--- compared with numbers of the same end.
+-- compared with numbers of the same end. A power loss (POWER_LOSS) takes the
+-- place of the reset and may pick either number, so it covers a restart with
+-- the number of the previous exchange as well as with a new one.
 --
 -- Left out: refusals and the next-arrival number A (the pipeline model covers
 -- them), malformed flits (they behave as bad CRC), corruptions that still pass
--- the CRC, rx-path resets and alignment, what INIT entry does to the tracker and
--- the request beats, and every timing figure. The bounds are small: a window of 3
--- in a sequence space of 8 (2 with a reset and a corruption together), two flits
--- in flight each way, one retry attempt before the link error, and one reset of
--- either end. Two resets, or a reset of both ends, are not checked. Liveness means
--- that the link can settle from every state, not that it must. The retry timer
--- is a nondeterministic timeout that can only expire once the round trip of its
--- last retry request is over (our request has been taken or lost, the partner's
+-- the CRC, rx-path resets and alignment, what INIT entry does to the tracker
+-- and the request beats, and every timing figure. The bounds are small: a
+-- window of 3 in a sequence space of 8 (2 with a reset and a corruption
+-- together), two flits in flight each way, one retry attempt before the link
+-- error, and one reset of either end. Two resets, a reset of both ends, or a
+-- power loss together with a corruption are not checked. Liveness means that
+-- the link can settle from every state, not that it must. The retry timer is a
+-- nondeterministic timeout that can only expire once the round trip of its last
+-- retry request is over (our request has been taken or lost, the partner's
 -- answer has arrived and its replay has finished), because RETRY_TIMEOUT (at
 -- least 64 cycles) is longer than the round trip of a window this small.
 
@@ -48,6 +51,20 @@ const
   -- False restores the first init rule, where any init with the flag set
   -- confirmed the exchange and only a clear flag started a new one in RUN.
   EXCHANGE_NUMBERS: true;
+
+  -- In RUN, an init repeats the finished exchange only if its seq is the
+  -- partner's number, its flag is set and its ack is our number. False
+  -- restores the first rule, where the seq alone marked a repeat. A partner
+  -- that restarted with the number of its previous exchange was then ignored
+  -- for good, or answered with our flag set before its first idle had
+  -- arrived, which confirmed its new exchange while ours ran on.
+  REPEAT_NEEDS_FLAG_AND_ACK: true;
+
+  -- The reset may be a power loss, after which the exchange number comes up
+  -- with any value, that of the previous exchange included. The end stays off
+  -- until its own flits have arrived and the partner has answered them, and
+  -- every flit sent to it meanwhile is lost.
+  POWER_LOSS: false;
 
   -- In RUN, answer an init of the finished exchange with one init flit in place
   -- of an idle, until the partner's first idle, protocol flit or retry request
@@ -432,7 +449,10 @@ begin
         applyAck(i, flit.ack);
         startReplay(i, flit.ack);
       case INIT:
-        if EXCHANGE_NUMBERS & flit.seq != e.partner then
+        if EXCHANGE_NUMBERS & REPEAT_NEEDS_FLAG_AND_ACK
+           & !(flit.seq = e.partner & flit.flag & flit.ack = e.exchange) then
+          enterInitFromRun(i, flit.seq);
+        elsif EXCHANGE_NUMBERS & flit.seq != e.partner then
           enterInitFromRun(i, flit.seq);
         elsif !EXCHANGE_NUMBERS & !flit.flag then
           enterInitFromRun(i, flit.seq);
@@ -630,6 +650,22 @@ ruleset i: EndId do
           undefine channel[j];
           channel[j].count := 0;
         end;
+      end;
+    end;
+  end;
+
+  ruleset number: Exchange do
+    ruleset j: EndId do
+      rule "power loss"
+        POWER_LOSS & j != i & resets < MAX_RESETS & channel[i].count = 0
+        & !(ends[j].link = LINK_RUN & ends[j].answerInit)
+      ==>
+      begin
+        resets := resets + 1;
+        coreReset(i);
+        ends[i].exchange := number;
+        undefine channel[j];
+        channel[j].count := 0;
       end;
     end;
   end;
