@@ -219,6 +219,10 @@ module cxl_llr
   logic [7:0]           crc_ack;
   logic [1:0]           crc_kind;
   logic                 crc_init_flag;
+  logic                 crc_repeat;
+  logic                 line_error;
+  logic [7:0]           exchange_number;
+  logic [7:0]           partner_number;
 
   cxl_llr_flit_assembler flit_assembler (
     .core_clk         (core_root_clock),
@@ -235,24 +239,29 @@ module cxl_llr
     .flit_aligned     (flit_aligned),
     .crc_valid        (crc_valid),
     .crc_good         (crc_good),
+    .crc_malformed    (crc_malformed),
+    .line_error       (line_error),
     .aligned          (aligned)
   );
 
   cxl_llr_rx_crc rx_crc (
-    .core_clk      (core_root_clock),
-    .core_reset    (core_reset),
-    .flit_valid    (flit_valid),
-    .flit_data     (flit_data),
-    .flit_aligned  (flit_aligned),
-    .crc_valid     (crc_valid),
-    .crc_good      (crc_good),
-    .crc_malformed (crc_malformed),
-    .crc_aligned   (crc_aligned),
-    .crc_protocol  (crc_protocol),
-    .crc_seq       (crc_seq),
-    .crc_ack       (crc_ack),
-    .crc_kind      (crc_kind),
-    .crc_init_flag (crc_init_flag)
+    .core_clk        (core_root_clock),
+    .core_reset      (core_reset),
+    .flit_valid      (flit_valid),
+    .flit_data       (flit_data),
+    .flit_aligned    (flit_aligned),
+    .exchange_number (exchange_number),
+    .partner_number  (partner_number),
+    .crc_valid       (crc_valid),
+    .crc_good        (crc_good),
+    .crc_malformed   (crc_malformed),
+    .crc_aligned     (crc_aligned),
+    .crc_protocol    (crc_protocol),
+    .crc_seq         (crc_seq),
+    .crc_ack         (crc_ack),
+    .crc_kind        (crc_kind),
+    .crc_init_flag   (crc_init_flag),
+    .crc_repeat      (crc_repeat)
   );
 
   // sequence controller
@@ -269,8 +278,6 @@ module cxl_llr
   logic        link_run_next;
   logic        init_enter;
   logic        verdicts_owed;
-  logic [7:0]  exchange_number;
-  logic [7:0]  partner_number;
   logic        init_flag;
   logic        init_flag_sent;
   logic [7:0]  init_sent_ack;
@@ -292,6 +299,8 @@ module cxl_llr
   logic        crc_error;
   logic        replay_started;
 
+  assign line_error = up_valid && up_line_error;
+
   cxl_llr_seq_controller seq_controller (
     .core_clk          (core_root_clock),
     .core_reset        (core_reset),
@@ -304,6 +313,7 @@ module cxl_llr
     .crc_ack           (crc_ack),
     .crc_kind          (crc_kind),
     .crc_init_flag     (crc_init_flag),
+    .crc_repeat        (crc_repeat),
     .up_valid          (up_valid),
     .up_presented      (up_presented),
     .up_refused        (up_refused),
