@@ -222,6 +222,7 @@ module align_malformed_tb;
   task automatic run_hunt();
     string start;
     int offset;
+    int steps;
     int false_at;
     int base;
     int waited;
@@ -230,6 +231,7 @@ module align_malformed_tb;
 
     if (!$value$plusargs("start=%s", start)) start = "power";
     if (!$value$plusargs("offset=%d", offset)) offset = 4;
+    if (!$value$plusargs("sweep=%d", steps)) steps = 17;
     if (offset % 4 != 0 || offset < 0 || offset >= 68) begin
       error($sformatf("offset %0d is not a 4-byte position in a flit", offset));
       return;
@@ -306,7 +308,7 @@ module align_malformed_tb;
     // held off because the partner, still in INIT, never answers our retry
     // requests.
     reg_write(REG_RETRY_TIMEOUT, 32'hFFFF);
-    for (int step = 0; step < 17; step++) begin
+    for (int step = 0; step < steps; step++) begin
       int next;
       next = (offset + 4 * (step + 1)) % 68;
       hold_rx();
@@ -320,8 +322,9 @@ module align_malformed_tb;
       if (!status[2]) error($sformatf("not aligned %0d cycles after rx_rst_n rose in cycle %0d (first beat at offset %0d): STATUS %h",
                                       limit_cycles(), released, next, status));
       check_quiet($sformatf("hunt from offset %0d", next), released, next);
+      if (link_falls != 0) error($sformatf("the link fell %0d times around the rx reset of cycle %0d, last in cycle %0d", link_falls, released, last_fall));
+      link_falls = 0;
     end
-    if (link_falls != 0) error($sformatf("the link fell %0d times during the rx resets, last in cycle %0d", link_falls, last_fall));
 
     // the partner enters RUN and traffic runs
     reg_write(REG_RETRY_TIMEOUT, 32'd512);
@@ -336,8 +339,8 @@ module align_malformed_tb;
     expect_reg(REG_STATUS, 32'h5, 32'hF07, $sformatf("status at the end, cycle %0d", cycle));
     expect_reg(REG_TRACKER_COUNT, 32'd0, 32'hFF, $sformatf("tracker count at the end, cycle %0d", cycle));
     if (link_falls != 0) error($sformatf("the link fell %0d times, last in cycle %0d", link_falls, last_fall));
-    $display("bench: 18 hunts over the init flit %0d/%0d, %0d good verdicts after them, %0d slots matched",
-             PARTNER_NUMBER, BLOCK_NUMBER, good_verdicts - base, model.slots_matched);
+    $display("bench: %0d hunts over the init flit %0d/%0d, %0d good verdicts after them, %0d slots matched",
+             steps + 1, PARTNER_NUMBER, BLOCK_NUMBER, good_verdicts - base, model.slots_matched);
   endtask
 
   // failures in a row while locked, then flit E
@@ -433,16 +436,20 @@ module align_malformed_tb;
     outcome_t malformed;
     outcome_t control;
     int round;
+    string nine;
+    if (!$value$plusargs("nine=%s", nine)) nine = "both";
     bring_up();
     link_falls = 0;
     traffic(20, "before the rounds");
     round = 0;
     for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
       failure_round(0, 9, round++, bad_crc);
-      failure_round(1, 9, round++, malformed);
-      if (malformed.presented != bad_crc.presented)
-        error($sformatf("flit E %s after nine malformed flits and %s after nine idle flits with a bad CRC, cycle %0d",
-                        pick(malformed.presented, "presented", "lost"), pick(bad_crc.presented, "presented", "lost"), cycle));
+      if (nine != "crc") begin
+        failure_round(1, 9, round++, malformed);
+        if (malformed.presented != bad_crc.presented)
+          error($sformatf("flit E %s after nine malformed flits and %s after nine idle flits with a bad CRC, cycle %0d",
+                          pick(malformed.presented, "presented", "lost"), pick(bad_crc.presented, "presented", "lost"), cycle));
+      end
       failure_round(1, 7, round++, control);
       failure_round(0, 7, round++, control);
     end
