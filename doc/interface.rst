@@ -408,33 +408,40 @@ RUN only.
 
 The init exchange works as follows. Each end has an 8-bit exchange number ``X``
 that it advances every time it enters INIT, after a reset included; the register
-has no reset, so an exchange never reuses the number of the one before. In INIT
-the block sends init flits with seq = ``X``. Once it has received a good init
-flit, it keeps the partner's number from the latest good init flit as ``Y`` and
-sends its init flits with the flag set and ack = ``Y``; before that, the flag is
-clear and ack is 0. An init flit with the flag set and ack equal to our ``X``
-confirms the exchange: the partner has seen this exchange, not an older one. The
-block enters RUN when the exchange is confirmed and an init flit with the flag set
-and ack equal to the current ``Y`` has started on the wire, or when the exchange
-is confirmed and a good idle or protocol flit arrives (the partner is already in
-RUN, which it reaches only after seeing our echo). That idle or protocol flit is
-dropped, not judged. The block does not enter RUN before the last verdict of the
-previous RUN has appeared on ``tl_verdict`` (see Requests), and an entry that
-falls due earlier waits: a confirmation or echo seen meanwhile is kept, and an
-idle or protocol flit that would have started RUN is dropped like any other flit
-in INIT, so the next one starts it. In INIT every other flit (bad CRC, malformed,
-retry request, idle or protocol flit before confirmation) is ignored, and no ack
-is applied.
+has no reset, so an exchange after a core reset never reuses the number of the one
+before. After a power loss it comes up with any value, that of the previous
+exchange included. In INIT the block sends init flits with seq = ``X``. Once it
+has received a good init flit, it keeps the partner's number from the latest good
+init flit as ``Y`` and sends its init flits with the flag set and ack = ``Y``;
+before that, the flag is clear and ack is 0. An init flit with the flag set and
+ack equal to our ``X`` confirms the exchange: the partner has seen this exchange,
+not an older one. The block enters RUN when the exchange is confirmed and an init
+flit with the flag set and ack equal to the current ``Y`` has started on the wire,
+or when the exchange is confirmed and a good idle or protocol flit arrives (the
+partner is already in RUN, which it reaches only after seeing our echo). That idle
+or protocol flit is dropped, not judged. The block does not enter RUN before the
+last verdict of the previous RUN has appeared on ``tl_verdict`` (see Requests),
+and an entry that falls due earlier waits: a confirmation or echo seen meanwhile
+is kept, and an idle or protocol flit that would have started RUN is dropped like
+any other flit in INIT, so the next one starts it. In INIT every other flit (bad
+CRC, malformed, retry request, idle or protocol flit before confirmation) is
+ignored, and no ack is applied.
 
-In RUN, a good init flit whose seq differs from ``Y`` means that the partner has
-started a new exchange: the block enters INIT, takes that seq as ``Y`` and answers
-with the flag set. A good init flit whose seq equals ``Y`` repeats the exchange that
-has finished. Until the first good idle, protocol flit or retry request from the
-partner has arrived in this RUN, the block answers each such repeat with one init
-flit (seq ``X``, flag set, ack ``Y``) in place of its next idle flit, because the
-partner may still be in INIT after losing our echo; after that first flit, repeats
-are ignored. Without the answer, one corrupted echo leaves the partner in INIT for
-good, since it must ignore our idle flits until it is confirmed.
+In RUN, a good init flit whose seq equals ``Y``, with the flag set and ack equal to
+``X``, repeats the exchange that has finished. Until the first good idle, protocol
+flit or retry request from the partner has arrived in this RUN, the block answers
+each such repeat with one init flit (seq ``X``, flag set, ack ``Y``) in place of
+its next idle flit, because the partner may still be in INIT after losing our
+echo; after that first flit, repeats are ignored. Without the answer, one
+corrupted echo leaves the partner in INIT for good, since it must ignore our idle
+flits until it is confirmed.
+
+Every other good init flit in RUN means that the partner has started a new
+exchange: the block enters INIT, takes that seq as ``Y`` and answers with the flag
+set. A partner sends the flag-0 init flits of an exchange before any flit that can
+confirm it, so a flag-0 init flit that arrives in RUN belongs to a new exchange,
+even when its seq equals ``Y``. That happens when the partner loses power and its
+number comes up equal to that of its previous exchange.
 
 The ack of an init flit is never applied. On entering RUN both ends number from 0: the next transmit number, the expected number and the
 oldest unacknowledged number are all 0, and the discard state and any pending retry
@@ -525,12 +532,12 @@ In RUN the other cases are:
      - failure
    * - retry request
      - ack applied; replay from the ack (below)
-   * - init, seq not equal to ``Y``
-     - enter INIT (the partner has started a new exchange)
-   * - init, seq equal to ``Y``
+   * - init, seq equal to ``Y``, flag set and ack equal to ``X``
      - answered with one init flit until the partner's first good idle, protocol
        flit or retry request in this RUN (repeats that arrive before the answer
        has started share it), ignored after that
+   * - any other init
+     - enter INIT (the partner has started a new exchange)
 
 A presented flit that is not accepted gets a bad verdict. On a failure the
 receiver enters the discard state if it is not already in it, and in that case
@@ -557,9 +564,11 @@ is refused.
 
 Requests can be taken unless the flit holds a MemRd and the tracker has no free
 entry for it, or the request path is stalled (below) and the elastic buffer is
-above its fill threshold. Below the threshold a stalled request path simply stops
-the reading of the elastic buffer, so a short stall of ``tl_req_ready`` costs no
-retry.
+above its fill threshold, EB_THRESHOLD or 52, whichever is lower. Below the
+threshold a stalled request path simply stops the reading of the elastic buffer,
+so a short stall of ``tl_req_ready`` costs no retry. The limit of 52 keeps the
+buffer from overflowing, so a stall of any length loses no beat received intact
+(*cxl_llr plan*, Receive pipeline).
 
 Transmitting and replay
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -753,7 +762,8 @@ again after such an ERROR. Writes to read-only bits are ignored.
      - [5:0]
      - RW
      - 40
-     - elastic-buffer fill above which a stalled flit is refused
+     - elastic-buffer fill above which a stalled flit is refused; values above 52
+       act as 52 and read back as written
    * - 0x018
      - TRACKER_COUNT
      - [7:0]

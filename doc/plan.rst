@@ -167,9 +167,21 @@ bound behind a stalled transaction layer.
 
 The assembler reads the elastic buffer while the unpacker reports room for the
 flits in flight plus one more, or while the buffer holds more than EB_THRESHOLD
-entries. A flit that reaches the unpacker without room is refused. The room counts
-two request beats and three write-queue records for every flit between cycle 0 and
-cycle 3.
+entries (at most 52). A flit that reaches the unpacker without room is refused. The
+room counts two request beats and three write-queue records for every flit between
+cycle 0 and cycle 3.
+
+The limit of 52 comes from the lag of the fill count. The count sees a read at
+once, but a write only after the write pointer's two synchronizer flops, the fill
+register and one more cycle when the first flop resolves late. Those four core
+cycles (3.56 ns at 1.125 GHz, 3.2 ns at 1.25 GHz) hold at most four beats, so a
+stalled assembler that stops reading at a count of T can leave T + 4 beats in the
+buffer. The write side sees reads through its own two flops, up to 3 ns late, and
+can count T + 7. It drops a beat that finds 64, so T must stay at or below 56. A
+sweep of the pointer logic over every clock phase gives T + 5 as the exact worst
+case and 58 as the last safe value, and we apply at most 52. Without the limit,
+EB_THRESHOLD of 60 to 63 let a long stall overflow the buffer and break flits that
+had arrived intact.
 
 Alignment
 ^^^^^^^^^
@@ -181,7 +193,12 @@ trials (a flit holds 17 four-byte words). Each trial waits for its CRC result
 before the next cut, about five core cycles, so the hunt takes at most about 85
 core cycles. Two good flits in a row lock it, and eight failures in a row while
 locked start the hunt again with the eighth failure's CRC result. The flit after it
-may already have been cut at the old position, and is then judged as usual.
+may already have been cut at the old position, and is then judged as usual. A
+malformed flit is a failure here, as it is in the verdict, even with a good CRC.
+That matters for repeated flits: a cut of a stream of identical init or idle flits
+made 4k bytes late can pass the CRC (16 of the 65,536 seq and ack pairs of an init
+flit do, for example seq 161 and ack 134 at 40 bytes), and only its missing
+protocol ID rejects it.
 Flits cut while hunting are marked unaligned: they are never presented and count
 as failures, which gives the one retry request that a receive-path reset costs.
 
@@ -356,9 +373,14 @@ unless stated, and active high.
    * - crc_valid, crc_good, crc_malformed
      - receive CRC (cycle 4)
      - CRC result and format checks of the flit that was at cycle 2 two cycles before
+   * - crc_repeat
+     - receive CRC (cycle 4)
+     - the flit is an init flit with seq ``Y``, the flag set and ack ``X``, compared in
+       cycle 3
    * - up_valid, up_presented, up_refused, up_line_error
      - unpacker (cycle 4)
-     - presentation result of the same flit, aligned with crc_valid
+     - presentation result of the same flit, aligned with crc_valid; crc_malformed
+       and the line error also reach the assembler's hunt
 
 .. list-table:: Sequence controller to receive units
    :header-rows: 1
