@@ -7,7 +7,7 @@ module verdict_fall_tb;
   `include "tests/directed_harness.svh"
 
   // old verdicts due within this many cycles of the fall
-  localparam int VERDICT_BOUND = 24;
+  localparam int VERDICT_BOUND = 8;
 
   longint cycle = 0;
 
@@ -277,10 +277,21 @@ module verdict_fall_tb;
     end
   endfunction
 
+  // A verdict in the cycle of the fall was given in RUN, and it counts as a
+  // RUN verdict when every beat of its flit has transferred.
+  function automatic bit given_in_run(logic [7:0] seq, bit good);
+    judge_new_verdict(seq, good);
+    if (reasons.size() != 0 || (good && held && held_seq == seq)) return 0;
+    old_next = int'(seq) + 1;
+    old_first = old_next;
+    fall_owed = old_limit - old_next;
+    return 1;
+  endfunction
+
   function automatic void watch_verdict(logic [7:0] seq, bit good);
     if (tl_link_up !== 1'b1) begin
       if (falls == 0) fault(VERDICT_UNKNOWN, $sformatf("verdict for flit %0d in cycle %0d, before the link first came up", seq, cycle));
-      else old_verdict(seq, good);
+      else if (!(cycle == fall_cycle && given_in_run(seq, good))) old_verdict(seq, good);
       return;
     end
     judge_new_verdict(seq, good);
@@ -513,6 +524,7 @@ module verdict_fall_tb;
     host_flits_arrive(base, 3, what);
     third = arrival[flit_key(exchange, 8'(exchange_flits[exchange] - 1))];
     wait_link(1'b0, what);
+    cycles(1);
     position = int'(fall_cycle - third);
     owed_seen[fall_owed > 3 ? 3 : fall_owed]++;
     if (fall_bare > 0) bare_seen++;
@@ -540,8 +552,8 @@ module verdict_fall_tb;
       line = {line, $sformatf(" %0d", sweep_seen.exists(position) ? sweep_seen[position] : 0)};
     $display("bench: sweep, falls at +%0d to +%0d from the third flit's arrival:%s", sweep_first(), sweep_first() + SWEEP_SPAN - 1, line);
     if (sweep_missing() != 0) fault(CASE_MISSED, $sformatf("sweep: %0d positions of the fall never met", sweep_missing()));
-    for (int stall = 1; stall <= STALL_LIMIT; stall++) begin
-      sweep_round(round, 0, stall);
+    for (int stall = 1; stall <= STALL_LIMIT + 7; stall++) begin
+      sweep_round(round, 0, stall > STALL_LIMIT ? stall - STALL_LIMIT : stall);
       round++;
     end
     $display("bench: sweep, rounds with 0, 1, 2 and 3 flits owed at the fall: %0d %0d %0d %0d, with a flit owed and none of its beats offered: %0d",
