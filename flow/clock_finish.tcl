@@ -130,7 +130,7 @@ dict for {inst_name iterms} $pins_by_macro {
 detailed_placement
 estimate_parasitics -placement
 
-# Useful skew at the CRC first stages
+# Useful skew at the CRC first stages and the replay parity check
 
 # The first stage of either CRC takes an XOR tree of 11 cells from the
 # message or flit bank, and hands its sums on with 200 ps and more to spare.
@@ -155,12 +155,25 @@ dict for {leaf pins} $stage_pins {
   lappend skew_buffers [insert_buffer -buffer_cell $master -load_pins $pins \
     -buffer_name rx_crc_stage_skew -net_name rx_crc_stage_skew]
 }
+
+# The replay parity check takes the 64x21's read data through an XOR tree of
+# ten levels into one sticky flop, the worst setup path at 800 ps (+23 ps at
+# SS in sign-off). The flop's own output has hundreds of ps to spare and the
+# 64x21's clock-to-output keeps its hold far from the limit, so one buffer
+# clocks it about 30 ps late as well.
+set parity_pins [get_pins -of_objects [get_cells replay_buffer.replay_parity_error*] -filter "is_clock"]
+if { [llength $parity_pins] != 1 } {
+  error "clocks: [llength $parity_pins] clock pins of replay_buffer.replay_parity_error, one expected"
+}
+lappend skew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $parity_pins \
+  -buffer_name replay_parity_skew -net_name replay_parity_skew]
+
 foreach buffer $skew_buffers {
   set inst [$block findInst [get_full_name $buffer]]
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
-puts "clocks: [llength $skew_buffers] buffers clock the CRC first stages late, one of them at the tx_crc stage gate"
+puts "clocks: [llength $skew_buffers] buffers clock the CRC first stages and the replay parity flop late, one of them at the tx_crc stage gate"
 detailed_placement
 estimate_parasitics -placement
 
