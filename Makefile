@@ -280,6 +280,29 @@ early: $(RESULTS)/3_place.def
 bench:
 	$(SIGNOFF) run signoff/cxl_llr.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
+# Sign-off's coverage and mutant checks stop while a run of the bench fails,
+# and the locked bench's overflow run fails since release 2.0.3 (tb/pending).
+# This target runs both checks on a copy of the configuration whose design
+# file leaves out that one run, under a name of its own, so that coverage and
+# the mutants are still measured on every other run and extra bench.
+COVERAGE_MUTANTS_DIR := build/coverage_mutants
+COVERAGE_MUTANTS_DROP := +test=overflow
+
+.PHONY: coverage-mutants
+coverage-mutants:
+	rm -rf $(COVERAGE_MUTANTS_DIR)
+	mkdir -p $(COVERAGE_MUTANTS_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	  kept = [run for run in bench["plusargs"] if run != sys.argv[2]]; \
+	  assert len(kept) == len(bench["plusargs"]) - 1, "no run " + sys.argv[2]; bench["plusargs"] = kept; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json '$(COVERAGE_MUTANTS_DROP)' $(COVERAGE_MUTANTS_DIR)/design.json
+	{ echo 'name = "cxl_llr_without_overflow"'; \
+	  sed 's#^design = .*#design = "$(COVERAGE_MUTANTS_DIR)/design.json"#' signoff/cxl_llr.toml; } > $(COVERAGE_MUTANTS_DIR)/config.toml
+	grep -q '^design = "$(COVERAGE_MUTANTS_DIR)/design.json"' $(COVERAGE_MUTANTS_DIR)/config.toml
+	$(SIGNOFF) run $(COVERAGE_MUTANTS_DIR)/config.toml --only design,coverage,mutants --out $(COVERAGE_MUTANTS_DIR)/signoff \
+	  > $(COVERAGE_MUTANTS_DIR)/signoff.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF|[[:space:]]+(fail|error|note))' $(COVERAGE_MUTANTS_DIR)/signoff.log; exit $$status
+
 # Every run of the bench and of the configuration's extra benches, built and
 # run as sign-off does in Verilator and again in the team's simulator. Fails
 # where a run fails in either or the two verdicts differ.
@@ -380,7 +403,7 @@ xstate-bench-selftest: $(CELL_MODELS)
 	@echo "xstate-bench-selftest: the unknown exchange number and the planted unknown rejected"
 
 # Everything that CI runs
-TEST_STEPS := bench config-include-check gate-sim-check gate-sim-check-selftest place check-place equiv-place early check-floorplan check-floorplan-selftest
+TEST_STEPS := bench coverage-mutants receive-benches config-include-check gate-sim-check gate-sim-check-selftest place check-place equiv-place early check-floorplan check-floorplan-selftest
 
 test:
 	@passed=0; failed=0; \
@@ -399,48 +422,34 @@ model:
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS = $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(CELL_MODELS)
 
-# Both grades are signed off on the one base layout, each configuration at its
-# own core_clk period, and so is the metal-only change of release 2.0.2 on
-# its own variant. The four runs go one after another, each with its log under
+# Both grades are signed off on the one layout, each configuration at its own
+# core_clk period. The two runs go one after another, each with its log under
 # build/: two side by side came near the machine's memory, and in run
 # release-202b such a pair, with other work beside it, held the routing check
 # of both runs past its time-out. The rest follows.
 SIGNOFF_CONFIGS := cxl_llr cxl_llr_1250
-ECO202_CONFIGS := cxl_llr_eco202 cxl_llr_eco202_1250
-ECO202_GRADES = $(ECO202_SRC)/design.json:signoff/cxl_llr_eco202.toml $(ECO202_SRC)/design_1250.json:signoff/cxl_llr_eco202_1250.toml
 
 signoff: gds views $(SIGNOFF_INPUTS)
 	@failed=0; \
-	$(MAKE) --no-print-directory eco202-source eco202-synth eco202-layout || failed=1; \
-	$(MAKE) --no-print-directory views VIEWS_VARIANT=eco202 || failed=1; \
-	for config in $(SIGNOFF_CONFIGS) $(ECO202_CONFIGS); do \
-	  case $$config in *eco202*) define= ;; *) define="-D variant=$(FLOW_VARIANT)" ;; esac; \
-	  $(SIGNOFF) run signoff/$$config.toml $$define $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1 || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1 || failed=1; \
 	done; \
-	for config in $(SIGNOFF_CONFIGS) $(ECO202_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|error)' build/signoff_$$config.log || tail -n 5 build/signoff_$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory sdc-periods sdc-periods-selftest || failed=1; \
-	$(MAKE) --no-print-directory sdc-periods VIEWS_VARIANT=eco202 || failed=1; \
 	$(MAKE) --no-print-directory views-grades views-grades-selftest || failed=1; \
-	$(MAKE) --no-print-directory views-grades VIEWS_VARIANT=eco202 || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	$(MAKE) --no-print-directory flat-timing flat-timing-selftest || failed=1; \
-	$(MAKE) --no-print-directory own-checks-eco202 || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	$(MAKE) --no-print-directory config-include-check || failed=1; \
 	$(MAKE) --no-print-directory bench-both || failed=1; \
 	$(MAKE) --no-print-directory bench-both BENCH_DESIGN=design_1250.json BENCH_CONFIG=signoff/cxl_llr_1250.toml || failed=1; \
-	for grade in $(ECO202_GRADES); do \
-	  $(MAKE) --no-print-directory bench-both BENCH_DESIGN=$${grade%%:*} BENCH_CONFIG=$${grade#*:} || failed=1; \
-	done; \
-	$(MAKE) --no-print-directory xstate-bench XSTATE_GRADES="$(XSTATE_GRADES) $(ECO202_GRADES)" || failed=1; \
-	$(MAKE) --no-print-directory xstate-bench-selftest || failed=1; \
+	$(MAKE) --no-print-directory xstate-bench xstate-bench-selftest || failed=1; \
 	$(MAKE) --no-print-directory rtl-mutants || failed=1; \
 	$(MAKE) --no-print-directory directed-benches || failed=1; \
 	$(MAKE) --no-print-directory boundary-benches boundary-defect boundary-benches-selftest || failed=1; \
-	$(MAKE) --no-print-directory rtl-proofs || failed=1; \
-	$(MAKE) --no-print-directory boundary-proof boundary-proof-selftest || failed=1; \
+	$(MAKE) --no-print-directory receive-benches receive-defects receive-benches-selftest || failed=1; \
 	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
 	test $$failed -eq 0
 
@@ -448,7 +457,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 # sign-off run timed core_clk at the period of its design file's first clock,
 # at every corner. So do the hand-off constraints of each grade.
 SDC_PERIOD = python3 scripts/sdc_period.py
-SIGNOFF_DESIGNS := cxl_llr:design.json cxl_llr_1250:design_1250.json cxl_llr_eco202:design.json cxl_llr_eco202_1250:design_1250.json
+SIGNOFF_DESIGNS := cxl_llr:design.json cxl_llr_1250:design_1250.json
 VIEWS_GRADES := 1125:design.json 1250:design_1250.json
 
 .PHONY: sdc-periods sdc-periods-selftest
@@ -501,45 +510,6 @@ own-checks: $(RESULTS)/6_final.def
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
-
-# Our own checks of the metal-only change's layout (variant eco202) at both
-# grades. Its scan chains and placement are those of the base layers, so the
-# shift run takes the base variant's chain report with the edited netlist,
-# and the unknown-output run compares it with the patched RTL. The lane
-# tables of both directions are written beside the build.
-ECO202_FINAL := $(FLOW_DIR)/results/asap7/cxl_llr/eco202
-ECO202_RTL_FILES = $(addprefix $(ECO202_SRC)/,$(RTL_FILES))
-ECO202_CHECKS = CHECKS=build/checks/eco202 CELL_MODELS=$(CELL_MODELS)
-ECO202_LANES := build/lanes/eco202
-
-.PHONY: own-checks-eco202 lane-tables-eco202
-
-own-checks-eco202: $(CELL_MODELS) eco202-source
-	@passed=0; failed=0; \
-	check() { if $(MAKE) --no-print-directory "$$@" $(ECO202_CHECKS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "own-checks-eco202: $$1 failed"; fi; }; \
-	for period in 888.9 800; do \
-	  check clock-report FLOW_VARIANT=eco202 CLOCK_DB=$(ECO202_FINAL)/6_final.odb CLOCK_SPEF=$(ECO202_FINAL)/6_final.spef \
-	    CHECK_PERIOD=$$period; \
-	  check settling-report FLOW_VARIANT=eco202 CHECK_PERIOD=$$period; \
-	done; \
-	check design-figures FLOW_VARIANT=eco202 FIGURES_DB=$(ECO202_FINAL)/6_final.odb; \
-	check scan-shift CHECK_NETLIST=$(ECO202_FINAL)/6_final.v; \
-	check xcheck CHECK_NETLIST=$(ECO202_FINAL)/6_final.v RTL_FILES="$(ECO202_RTL_FILES)"; \
-	check flat-timing FLOW_VARIANT=eco202; \
-	check lane-tables-eco202; \
-	check eco202-edits; \
-	check eco202-equiv; \
-	check eco202-wires-check; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-lane-tables-eco202:
-	for window in $(LANE_WINDOWS); do \
-	  $(MAKE) --no-print-directory lane-report FLOW_VARIANT=eco202 LANE_DB=$(ECO202_FINAL)/6_final.odb \
-	    LANE_SPEF=$(ECO202_FINAL)/6_final.spef CHECK_PERIOD=$${window%%:*} LANES_DIR=$(ECO202_LANES)/$${window%%:*} || exit 1; \
-	done
-	$(LANE_TABLE) --lanes $(ECO202_LANES) --source "the final layout of the eco202 variant" -o $(ECO202_LANES)/lane_tables.rst
 
 # Flat timing of the final layout of FLOW_VARIANT at the period of each grade,
 # with our own extraction at SS, FF and TT (the grade report). It fails on a
@@ -1184,12 +1154,12 @@ SPARE_TABLE := eco/spare_cells.csv
 
 .PHONY: spare-table spare-table-check spare-table-selftest
 spare-table: $(RESULTS)/6_final.def scripts/spare_table.py
-	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 2.0 (make spare-table)" \
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 2.0.3 (make spare-table)" \
 	  -o $(SPARE_TABLE)
 
 spare-table-check: $(RESULTS)/6_final.def scripts/spare_table.py
 	mkdir -p build/eco
-	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 2.0 (make spare-table)" \
+	python3 scripts/spare_table.py $(RESULTS)/6_final.def --source "the final layout of release 2.0.3 (make spare-table)" \
 	  -o build/eco/spare_cells.csv
 	diff -q $(SPARE_TABLE) build/eco/spare_cells.csv
 	@echo "spare-table-check: $(SPARE_TABLE) matches the layout"
@@ -1234,71 +1204,33 @@ $(ECO_CASE_SYNTH_DIR)/cxl_llr.v: $(ECO_CASE_SRC)/design.json $(FLOW_SDC) $(SYNTH
 	mkdir -p $(ECO_CASE_SYNTH_DIR)
 	$(SYNTH) > $(ECO_CASE_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_CASE_SYNTH_DIR)/synth.log; exit 1; }
 
-# Release 2.0.2 fixes the response port's INIT to RUN boundary in metal on
-# the base layout. Its RTL change is a patch applied to a copy of the
-# sources, so that rtl/ keeps the design of the base layout and make still
-# rebuilds it. Both design files of the copy point at the patched RTL; the
-# bench and model stay those of the trunk.
-ECO202_PATCH := eco/response_boundary_rtl.patch
-ECO202_SRC := build/eco202/src
+# The RTL of earlier releases, taken from the commits that hold it, for the
+# checks that a test fails there: release 2.0 (the tree of tag v2.0.2) and
+# release 2.0.2 (that RTL with eco/response_boundary_rtl.patch applied, which
+# the edited layout of release 2.0.2 was built from). Both design files of
+# each copy point at its RTL; the bench and model stay those of the trunk. A
+# clone without tags can build them, since they are named by commit.
+RELEASE_SRC := build/releases
+RELEASE_COMMIT_2.0 := 1a03a2e
+RELEASE_COMMIT_2.0.2 := 64cdb86
+REL20_SRC := $(RELEASE_SRC)/2.0
+REL202_SRC := $(RELEASE_SRC)/2.0.2
 
-.PHONY: eco202-source
-eco202-source: $(ECO202_SRC)/design.json
-
-$(ECO202_SRC)/design.json: design.json design_1250.json $(RTL_FILES) $(ECO202_PATCH) scripts/eco_design.py
-	rm -rf $(ECO202_SRC)
-	mkdir -p $(ECO202_SRC)
-	cp -r rtl $(ECO202_SRC)/
-	patch -d $(ECO202_SRC) -p1 -F 0 --no-backup-if-mismatch < $(ECO202_PATCH)
-	python3 scripts/eco_design.py design_1250.json --prefix $(ECO202_SRC) -o $(ECO202_SRC)/design_1250.json
-	python3 scripts/eco_design.py design.json --prefix $(ECO202_SRC) -o $@
-
-# the patched copy synthesized with the script and settings of the base
-ECO202_SYNTH_DIR := build/eco202/synth
-
-.PHONY: eco202-synth
-eco202-synth: $(ECO202_SYNTH_DIR)/cxl_llr.v
-
-$(ECO202_SYNTH_DIR)/cxl_llr.v: SYNTH_DESIGN = $(ECO202_SRC)/design.json
-$(ECO202_SYNTH_DIR)/cxl_llr.v: SYNTH_DIR = $(ECO202_SYNTH_DIR)
-$(ECO202_SYNTH_DIR)/cxl_llr.v: $(ECO202_SRC)/design.json $(FLOW_SDC) $(SYNTH_SCRIPT) tools/libraries.tcl
-	mkdir -p $(ECO202_SYNTH_DIR)
-	$(SYNTH) > $(ECO202_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO202_SYNTH_DIR)/synth.log; exit 1; }
+$(RELEASE_SRC)/%/design.json: design.json design_1250.json scripts/eco_design.py
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "no commit for release $*"; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASE_COMMIT_$*) rtl | tar -x -C $(@D)
+	python3 scripts/eco_design.py design_1250.json --prefix $(@D) -o $(@D)/design_1250.json
+	python3 scripts/eco_design.py design.json --prefix $(@D) -o $@
 
 # The edits of a change on the base layout: the cells of the cones that
 # differ between the base synthesis and that of the patched copy, mapped onto
 # the spare gate types and placed on the nearest free spares. eco-edits fails
 # where the expected file is not the one that the present inputs give. These
-# targets read the layout as it stands and never start the flow.
-#
-# ECO_CHANGE picks the change: cadence, the planted one, or eco202, the fix
-# of release 2.0.2 with its own variant. The eco202-* targets are the eco-*
-# targets of the fix.
-#
-# The fix rebuilds the slot-valid D pins of the response buffer, whose paths
-# start at tl_rsp and carry hold buffers. On the packer's nearest spares
-# (spare_packer_2, 50 um west of the registers) setup at SS and 0.800 ns was
-# -390 ps, so the fix takes the request port's two clusters beside the
-# buffer, spare_request_2 first. The cone is also rebuilt from the tl_rsp
-# nets that follow the input buffers, not from the padded decode behind the
-# hold buffers (HB*), and the gates that drive a D are placed first (weight
-# 4). That gave about +8 ps at 0.800 ns, and the long taps to
-# spare_request_1 slowed the MemData bits that share the input buffers.
-#
-# The cone finder therefore reads the arrival of every net of the base layout
-# at SS and FF (ECO_ARRIVALS). It rebuilds each slot-valid D with its latest
-# input at the last gate and link_run deepest, maps it for the earliest D,
-# lets a spare OAI22 or AOI22 take an OAI21 with two inputs joined, and
-# weights the wires of the tl_rsp signals (they arrive after 600 ps) four
-# times and those of link_run a quarter, so that every gate stays in
-# spare_request_2. A signal with a net of 100 ps slack or more is tapped
-# there only: link_run is then taken after its second inverter, because the
-# long wire to the cluster on the first slowed tl_rsp_ready to +29 ps. Where
-# the earliest arrival at a new D, without wires, falls short of what hold
-# allows at FF, a spare hold buffer goes on the earliest input of its gate.
-ECO_CHANGE ?= cadence
-
-ifeq ($(ECO_CHANGE),cadence)
+# targets read the layout as it stands and never start the flow. The cone
+# finder's options for arrivals and restructuring served the metal-only fix
+# of release 2.0.2; the planted change needs none.
 ECO_SRC := $(ECO_CASE_SRC)
 ECO_SYNTH_DIR := $(ECO_CASE_SYNTH_DIR)
 ECO_EXPECTED := tests/cases/eco_cadence.eco
@@ -1309,26 +1241,6 @@ ECO_SKIP_DRIVERS :=
 ECO_D_WEIGHT :=
 ECO_ARRIVALS :=
 ECO_CONE_OPTIONS :=
-else ifeq ($(ECO_CHANGE),eco202)
-ECO_SRC := $(ECO202_SRC)
-ECO_SYNTH_DIR := $(ECO202_SYNTH_DIR)
-ECO_EXPECTED := eco/response_boundary_metal.eco
-ECO_BUILD := build/eco202
-ECO_VARIANT := eco202
-ECO_CLUSTERS := spare_request_2 spare_request_1
-ECO_SKIP_DRIVERS := HB*
-ECO_D_WEIGHT := 4
-ECO_ARRIVALS := $(ECO_BUILD)/arrivals_setup.tsv $(ECO_BUILD)/arrivals_hold.tsv
-ECO_CONE_OPTIONS := --arrivals $(ECO_BUILD)/arrivals_setup.tsv --hold-arrivals $(ECO_BUILD)/arrivals_hold.tsv \
-  --restructure --late-after 600 --late-weight 4 --early-weight 0.25 --tap-slack 100 --join-inputs
-else
-$(error ECO_CHANGE is cadence or eco202, not '$(ECO_CHANGE)')
-endif
-
-ECO202_STEPS := eco202-edits eco202-netlist eco202-equiv eco202-layout eco202-wires-check
-.PHONY: $(ECO202_STEPS)
-$(ECO202_STEPS): eco202-%:
-	$(MAKE) --no-print-directory eco-$* ECO_CHANGE=eco202
 
 ECO_EDITS ?= $(ECO_EXPECTED)
 ECO_START_DIR := $(FLOW_DIR)/results/asap7/cxl_llr/base
@@ -1372,8 +1284,7 @@ $(ECO_BUILD)/edits.eco: $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/cxl_llr.v $(ECO_SPARES
 	python3 scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_DIR)/cxl_llr.v \
 	  --layout $(ECO_LAYOUT)/6_final.v --def $(ECO_LAYOUT)/6_final.def --spares $(ECO_SPARES) \
 	  $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --cluster ,$(ECO_CLUSTERS)) $(foreach pattern,$(ECO_SKIP_DRIVERS),--skip-driver '$(pattern)') $(if $(ECO_D_WEIGHT),--d-weight $(ECO_D_WEIGHT)) \
-	  $(ECO_CONE_OPTIONS) \
-	  $(if $(filter eco202,$(ECO_CHANGE)),--command 'make eco202-edits') -o $@
+	  $(ECO_CONE_OPTIONS) -o $@
 
 eco-edits: $(ECO_BUILD)/edits.eco
 	diff -u $(ECO_EDITS) $< > $(ECO_BUILD)/edits.diff \
@@ -1636,21 +1547,20 @@ grade-selftest:
 	@echo "grade-selftest: both bad inputs rejected"
 
 # Hand-written mutants of the transmit cadence, TX_CADENCE and the bridge's
-# decode, each applied to a copy of the sources of release 2.0.2 (the patched
-# RTL, with the trunk's bench and model) and run through the bench runs that
-# reach them at one core period. Every mutant must fail a run or hang, and
-# the copy without one must pass them all. RTL_MUTANT_RTL=rtl takes the RTL
-# of release 2.0 instead.
+# decode, each applied to a copy of the sources and run through the bench
+# runs that reach them at one core period. Every mutant must fail a run or
+# hang, and the copy without one must pass them all. RTL_MUTANT_RTL takes
+# another RTL folder.
 RTL_MUTANTS_DIR := build/rtl_mutants
 RTL_MUTANT_SRC := $(RTL_MUTANTS_DIR)/src
-RTL_MUTANT_RTL ?= $(ECO202_SRC)/rtl
+RTL_MUTANT_RTL ?= rtl
 RTL_MUTANT_CASES ?= tests/cases/cadence_mutants.txt
 RTL_MUTANT_PERIOD ?= 0.8889
 RTL_MUTANT_RUNS := cxl_llr_tb:+test=registers cxl_llr_tb:+test=resets cxl_llr_tb:+test=crc cxl_llr_tb:+test=workload \
   cxl_llr_scan_tb:+seed=1
 
 .PHONY: rtl-mutants
-rtl-mutants: $(CELL_MODELS) $(ECO202_SRC)/design.json
+rtl-mutants: $(CELL_MODELS)
 	rm -rf $(RTL_MUTANT_SRC)
 	mkdir -p $(RTL_MUTANT_SRC)
 	cp -r $(RTL_MUTANT_RTL) model tb $(RTL_MUTANT_SRC)/
@@ -1694,7 +1604,7 @@ PACKER_MUTANT_PROOF := $(RTL_MUTANTS_DIR)/proof
 
 # Release 2.0.2 mutants: each term of the response-boundary fix removed,
 # inverted or taken a cycle late, and the two flush rules of release 2.0.1
-# each removed, all on the patched copy. The response bench comes first, so
+# each removed. The response bench comes first, so
 # that it is the run that catches a mutant of the fix. The cases file, the
 # runs and the benches can be given on the command line.
 BOUNDARY_MUTANT_CASES ?= tests/cases/boundary_mutants.txt
@@ -1707,37 +1617,15 @@ BOUNDARY_MUTANT_BENCHES ?= $(call DIRECTED_BENCHES,$(1)) \
 BOUNDARY_EQUIVALENT ?= tests/proof/boundary_equivalent.txt
 BOUNDARY_MUTANT_PROOF := $(RTL_MUTANTS_DIR)/boundary_proof
 
-# Sequential proof of the group of units that holds the old and the new state
-# (sequence controller, packer, transmit select, replay buffer) against the
-# units of release 1.3, with the macro pins as outputs, followed by the wrong
-# versions that it must refute. One PASS or FAIL line each.
-RTL_PROOF_DIR := build/proof
-# release 1.3 (tag v1.3), by commit, so that a clone without tags can run it
-RTL_PROOF_REFERENCE := 9f2a4b7
-
-.PHONY: rtl-proofs
-rtl-proofs:
-	mkdir -p $(RTL_PROOF_DIR)
-	python3 scripts/rtl_proof.py --work $(RTL_PROOF_DIR) --jobs 2 --tag $(RTL_PROOF_REFERENCE) --wrong tests/proof/wrong_versions.txt \
-	  2>&1 | tee $(RTL_PROOF_DIR)/proof.log
-
-# Sequential proof of the response-boundary fix: the packer group of the
-# patched copy against that of rtl/ at every output and macro pin, while the
-# transaction layer offers no beat with tl_link_up low. The self-test drops
-# that assumption and the register pairs, and must be refuted at an output
-# with a beat taken outside RUN in its trace.
-BOUNDARY_PROOF_DIR := build/boundary_proof
-BOUNDARY_PROOF = python3 scripts/boundary_proof.py --patched $(ECO202_SRC)/rtl --work $(BOUNDARY_PROOF_DIR) --jobs 2
-
-.PHONY: boundary-proof boundary-proof-selftest
-boundary-proof: $(ECO202_SRC)/design.json
-	mkdir -p $(BOUNDARY_PROOF_DIR)
-	@$(BOUNDARY_PROOF) > $(BOUNDARY_PROOF_DIR)/proof.log 2>&1; status=$$?; cat $(BOUNDARY_PROOF_DIR)/proof.log; exit $$status
-
-boundary-proof-selftest: $(ECO202_SRC)/design.json
-	mkdir -p $(BOUNDARY_PROOF_DIR)
-	@$(BOUNDARY_PROOF) --without-assumption > $(BOUNDARY_PROOF_DIR)/selftest.log 2>&1; status=$$?; \
-	cat $(BOUNDARY_PROOF_DIR)/selftest.log; exit $$status
+# The sequential proofs of release 2.0's packer group against release 1.3
+# (make rtl-proofs) and of the response-boundary fix against release 2.0
+# (make boundary-proof) hold the sequence controller in the group. Its RUN
+# hold and restart rule changed in release 2.0.3, so both proofs run at
+# commit 1a03a2e (tag v2.0.2), where they passed; scripts/rtl_proof.py,
+# scripts/boundary_proof.py and tests/proof/packer_proof.sv stay for that.
+# The packer's file is that of release 2.0.2, and the mutant proofs of
+# make rtl-mutants take the group of this release, with the request port's
+# flag as a free input.
 
 # Directed benches on the real block with the locked bench's partner,
 # transaction-layer model and register master. packer_replay_tb replays flits
@@ -1773,42 +1661,43 @@ packer-replay-bench: $(CELL_MODELS)
 	  > build/packer_replay/check.log 2>&1; status=$$?; cat build/packer_replay/check.log; exit $$status
 
 # Response beats and the other link-state ports at the boundaries of the link
-# state, run on the patched copy of release 2.0.2. rsp_boundary_tb offers
-# beats in the last three INIT cycles and the first three RUN cycles.
-# link_sweep_tb takes the three cycles on each side of every change of link
-# state, two runs for each change in BOUNDARY_CHANGES: one with response
-# beats, and one (+part=link) with the host's damaged flits, retry requests
-# and acks and with reads offered on tl_req. The other directed benches run
-# on the patched copy too. A ~ in a run stands for the space between its
-# plusargs. On the RTL of release 2.0 rsp_boundary_tb must show the defect that the patch fixes: a
-# pass-through header taken in one of the last INIT cycles reaches the host.
-# The defect check passes only when every run ends with BENCH FAIL after
-# that line. BOUNDARY_DESIGN and BOUNDARY_DEFECT_DESIGN pick other sources.
+# state, at both periods in both simulators. rsp_boundary_tb offers beats in
+# the last three INIT cycles and the first three RUN cycles. link_sweep_tb
+# takes the three cycles on each side of every change of link state, two runs
+# for each change in BOUNDARY_CHANGES: one with response beats, and one
+# (+part=link) with the host's damaged flits, retry requests and acks and
+# with reads offered on tl_req. A ~ in a run stands for the space between its
+# plusargs. On the RTL of release 2.0, whose layout judged a response beat by
+# the link state two or three cycles after its take, rsp_boundary_tb must
+# show that defect: a pass-through header taken in one of the last INIT
+# cycles reaches the host. The defect check passes only when every run ends
+# with BENCH FAIL after that line. BOUNDARY_DESIGN and BOUNDARY_DEFECT_DESIGN
+# pick other sources.
 BOUNDARY_DIR := build/boundary
-BOUNDARY_DESIGN ?= $(ECO202_SRC)/design.json
-BOUNDARY_DEFECT_DESIGN ?= design.json
+BOUNDARY_DESIGN ?= design.json
+BOUNDARY_DEFECT_DESIGN ?= $(REL20_SRC)/design.json
 BOUNDARY_CASE = rsp_boundary_tb=$(call DIRECTED_HARNESS,),tests/rsp_boundary_tb.sv
 BOUNDARY_SWEEP = link_sweep_tb=$(call DIRECTED_HARNESS,),tests/link_sweep_tb.sv
-BOUNDARY_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP) $(call DIRECTED_BENCHES,)
+BOUNDARY_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP)
 BOUNDARY_CHANGES := to_run_echo to_run_arrival to_init reset_start reset_end
 BOUNDARY_RUNS = $(foreach change,$(BOUNDARY_CHANGES),link_sweep_tb=+change=$(change) link_sweep_tb=+change=$(change)~+part=link)
 BOUNDARY_DEFECT_LINE := pass-through slot [0-9a-f]+ taken in cycle [0-9]+ \(boundary [0-9]+, position -[123]\) reached the host
 
 .PHONY: boundary-benches boundary-defect
-boundary-benches: $(CELL_MODELS) eco202-source
+boundary-benches: $(CELL_MODELS)
 	mkdir -p $(BOUNDARY_DIR)/benches
 	@status=0; $(DIRECTED) $(BENCH_SIMULATORS) --design $(BOUNDARY_DESIGN) $(addprefix --bench ,$(BOUNDARY_BENCHES)) \
 	  $(foreach run,$(BOUNDARY_RUNS),--plusargs '$(subst ~, ,$(run))') --work $(BOUNDARY_DIR)/benches > $(BOUNDARY_DIR)/benches/check.log 2>&1 || status=$$?; \
 	cat $(BOUNDARY_DIR)/benches/check.log; exit $$status
 
-boundary-defect: $(CELL_MODELS)
+boundary-defect: $(CELL_MODELS) $(REL20_SRC)/design.json
 	mkdir -p $(BOUNDARY_DIR)/defect
 	@status=0; $(DIRECTED) $(BENCH_SIMULATORS) --design $(BOUNDARY_DEFECT_DESIGN) --bench $(BOUNDARY_CASE) \
 	  --expect-fail '$(BOUNDARY_DEFECT_LINE)' --work $(BOUNDARY_DIR)/defect > $(BOUNDARY_DIR)/defect/check.log 2>&1 || status=$$?; \
 	cat $(BOUNDARY_DIR)/defect/check.log; exit $$status
 
 # Each check of the boundary benches must fail on a bad input of its own
-# (tests/cases/boundary_selftest.toml): a one-line mutant of the patched copy,
+# (tests/cases/boundary_selftest.toml): a one-line mutant of the RTL,
 # in the one run that reaches the check, in sign-off's simulator at one
 # period. A case passes when its run ends with BENCH FAIL after the check's
 # own error line, and every run that the cases use must pass unmutated.
@@ -1820,14 +1709,88 @@ BOUNDARY_SELFTEST_PERIOD := 0.8889
 BOUNDARY_SELFTEST_TIMEOUT := 600
 
 .PHONY: boundary-benches-selftest
-boundary-benches-selftest: $(CELL_MODELS) eco202-source
+boundary-benches-selftest: $(CELL_MODELS)
 	rm -rf $(BOUNDARY_DIR)/selftest
 	mkdir -p $(BOUNDARY_DIR)/selftest
-	@status=0; python3 scripts/bench_selftest.py --cases $(BOUNDARY_SELFTEST_CASES) --source $(ECO202_SRC) \
+	@status=0; python3 scripts/bench_selftest.py --cases $(BOUNDARY_SELFTEST_CASES) --source . \
 	  $(addprefix --bench ,$(BOUNDARY_BENCHES)) --simulator '$(SIM_SIGNOFF)' --period $(BOUNDARY_SELFTEST_PERIOD) \
 	  --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) --timeout $(BOUNDARY_SELFTEST_TIMEOUT) \
 	  --work $(BOUNDARY_DIR)/selftest > $(BOUNDARY_DIR)/selftest/check.log 2>&1 || status=$$?; \
 	cat $(BOUNDARY_DIR)/selftest/check.log; exit $$status
+
+# Benches of the receive side and the verdict port, one for each defect of
+# release 2.0.2 that release 2.0.3 mends, at both periods in both
+# simulators. verdict_fall_tb takes the link down with verdicts owed and a
+# beat waiting at the port, align_malformed_tb runs the alignment hunt and
+# the count of failures while locked with malformed flits of a good CRC,
+# partner_restart_tb restarts the partner in RUN with every kind of init
+# flit, and eb_threshold_tb stalls the request path under line-rate traffic
+# at every threshold near the top of EB_THRESHOLD. On the RTL of release
+# 2.0.2 every run of each bench must end with BENCH FAIL after the line that
+# shows its defect (make receive-defects). A ~ in a run stands for the space
+# between its plusargs.
+RECEIVE_DIR := build/receive
+RECEIVE_BENCH = $(1)=$(call DIRECTED_HARNESS,),tests/$(1).sv
+RECEIVE_BENCH_NAMES := verdict_fall_tb align_malformed_tb partner_restart_tb eb_threshold_tb
+RECEIVE_RUNS_verdict_fall_tb := +case=stall +case=sweep +case=meet +case=full
+RECEIVE_RUNS_align_malformed_tb := +case=hunt~+start=power~+offset=4 +case=hunt~+start=power~+offset=52 \
+  +case=hunt~+start=core~+offset=4 +case=hunt~+start=core~+offset=52 +case=locked
+RECEIVE_RUNS_partner_restart_tb := +case=restart_after +case=restart_before +case=wrong_ack_after +case=wrong_ack_before \
+  +case=controls
+RECEIVE_RUNS_eb_threshold_tb := +thresholds=63 +thresholds=62 +thresholds=61 +thresholds=60 +thresholds=58,48,40,20,0
+
+# The runs that show each defect on the RTL of release 2.0.2, and the line
+# that shows it. The control runs of the last two benches pass there.
+RECEIVE_DEFECT_RUNS_verdict_fall_tb = $(RECEIVE_RUNS_verdict_fall_tb)
+RECEIVE_DEFECT_RUNS_align_malformed_tb = $(RECEIVE_RUNS_align_malformed_tb)
+RECEIVE_DEFECT_RUNS_partner_restart_tb = $(filter-out +case=controls,$(RECEIVE_RUNS_partner_restart_tb))
+RECEIVE_DEFECT_RUNS_eb_threshold_tb = $(filter-out +thresholds=58%,$(RECEIVE_RUNS_eb_threshold_tb))
+RECEIVE_DEFECT_verdict_fall_tb := good verdict for flit [0-9]+ of the old RUN in cycle [0-9]+
+RECEIVE_DEFECT_align_malformed_tb := no new hunt:
+RECEIVE_DEFECT_partner_restart_tb := tl_link_up still 1 in cycle [0-9]+, [0-9]+ cycles after the init flit of a new exchange
+RECEIVE_DEFECT_eb_threshold_tb := CRC_ERRORS reads [1-9][0-9]* with no flit damaged on the link
+RECEIVE_PLUSARGS = $(foreach run,$(RECEIVE_RUNS_$(1)),--plusargs '$(1)=$(subst ~, ,$(run))')
+RECEIVE_DEFECT_PLUSARGS = $(foreach run,$(RECEIVE_DEFECT_RUNS_$(1)),--plusargs '$(1)=$(subst ~, ,$(run))')
+
+.PHONY: receive-benches receive-defects
+receive-benches: $(CELL_MODELS)
+	mkdir -p $(RECEIVE_DIR)/benches
+	@status=0; $(DIRECTED) $(BENCH_SIMULATORS) $(foreach bench,$(RECEIVE_BENCH_NAMES),--bench $(call RECEIVE_BENCH,$(bench))) \
+	  $(foreach bench,$(RECEIVE_BENCH_NAMES),$(call RECEIVE_PLUSARGS,$(bench))) \
+	  --work $(RECEIVE_DIR)/benches > $(RECEIVE_DIR)/benches/check.log 2>&1 || status=$$?; \
+	cat $(RECEIVE_DIR)/benches/check.log; exit $$status
+
+receive-defects: $(CELL_MODELS) $(REL202_SRC)/design.json
+	mkdir -p $(RECEIVE_DIR)/defects
+	@status=0; \
+	$(foreach bench,$(RECEIVE_BENCH_NAMES),\
+	  $(DIRECTED) $(BENCH_SIMULATORS) --design $(REL202_SRC)/design.json --bench $(call RECEIVE_BENCH,$(bench)) \
+	    $(call RECEIVE_DEFECT_PLUSARGS,$(bench)) --expect-fail '$(RECEIVE_DEFECT_$(bench))' \
+	    --work $(RECEIVE_DIR)/defects/$(bench) > $(RECEIVE_DIR)/defects/$(bench).log 2>&1 || status=1; \
+	  cat $(RECEIVE_DIR)/defects/$(bench).log;) \
+	exit $$status
+
+# Each check of these benches that the RTL of release 2.0.2 does not already
+# trip must fail on a one-line mutant of its own (tests/cases/*_selftest.toml
+# of each bench), in sign-off's simulator at one period, as for the boundary
+# benches.
+RECEIVE_SELFTEST_CASES = $(wildcard $(foreach bench,$(RECEIVE_BENCH_NAMES),tests/cases/$(bench:_tb=)_selftest.toml))
+
+.PHONY: receive-benches-selftest
+receive-benches-selftest: $(CELL_MODELS)
+	rm -rf $(RECEIVE_DIR)/selftest
+	mkdir -p $(RECEIVE_DIR)/selftest
+	@status=0; \
+	for cases in $(RECEIVE_SELFTEST_CASES); do \
+	  name=$$(basename $$cases .toml); \
+	  python3 scripts/bench_selftest.py --cases $$cases --source . \
+	    $(foreach bench,$(RECEIVE_BENCH_NAMES),--bench $(call RECEIVE_BENCH,$(bench))) --simulator '$(SIM_SIGNOFF)' \
+	    --period $(BOUNDARY_SELFTEST_PERIOD) --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) --timeout $(BOUNDARY_SELFTEST_TIMEOUT) \
+	    --work $(RECEIVE_DIR)/selftest/$$name > $(RECEIVE_DIR)/selftest/$$name.log 2>&1 || status=1; \
+	  cat $(RECEIVE_DIR)/selftest/$$name.log; \
+	done; \
+	test -n "$(RECEIVE_SELFTEST_CASES)" || { echo "FAIL receive-benches-selftest: no cases file"; status=1; }; \
+	exit $$status
 
 # A gate-level run needs a simulator that takes the kit's flop models as
 # flops: tests/gate_sim_tb.sv shifts a value through six of them, on clocks
@@ -1855,12 +1818,11 @@ gate-sim-check-selftest: $(CELL_MODELS)
 	  || { echo "FAIL gate-sim-check-selftest: the racing stage was not seen"; exit 1; }
 	@echo "gate-sim-check-selftest: the racing stage rejected"
 
-# The same benches on the final netlists, at both periods: the edited layout
-# of release 2.0.2 must pass the boundary case, init_lines_tb and the sweep,
-# and the layout of release 2.0 must show the defect in the boundary case. The
-# netlists take the kit's cell models and the package of the RTL. They run in
-# the simulator of our gate-level runs, which make gate-sim-check holds to the
-# kit's flop models; sign-off's simulator fails that check.
+# The same benches on the final netlist, at both periods: the boundary case,
+# init_lines_tb and the sweep must pass. The netlist takes the kit's cell
+# models and the package of the RTL. It runs in the simulator of our
+# gate-level runs, which make gate-sim-check holds to the kit's flop models;
+# sign-off's simulator fails that check.
 BOUNDARY_NETLIST_DIR := build/boundary/netlists
 BOUNDARY_NETLIST_BENCHES = $(BOUNDARY_CASE) $(BOUNDARY_SWEEP) init_lines_tb=$(call DIRECTED_HARNESS,),tests/init_lines_tb.sv
 BOUNDARY_NETLIST_DESIGN = python3 -c 'import json, sys; json.dump({"files": sys.argv[2:]}, open(sys.argv[1], "w"))'
@@ -1868,16 +1830,12 @@ BOUNDARY_NETLIST_DESIGN = python3 -c 'import json, sys; json.dump({"files": sys.
 .PHONY: boundary-netlists
 boundary-netlists: $(CELL_MODELS) gate-sim-check
 	mkdir -p $(BOUNDARY_NETLIST_DIR)
-	$(BOUNDARY_NETLIST_DESIGN) $(BOUNDARY_NETLIST_DIR)/eco202.json $(filter %_pkg.sv,$(RTL_FILES)) $(ECO202_FINAL)/6_final.v
-	$(BOUNDARY_NETLIST_DESIGN) $(BOUNDARY_NETLIST_DIR)/base.json $(filter %_pkg.sv,$(RTL_FILES)) $(RESULTS)/6_final.v
+	$(BOUNDARY_NETLIST_DESIGN) $(BOUNDARY_NETLIST_DIR)/final.json $(filter %_pkg.sv,$(RTL_FILES)) $(RESULTS)/6_final.v
 	@status=0; \
-	$(DIRECTED) --simulator simulator='$(GATE_SIM_SIMULATOR)' --design $(BOUNDARY_NETLIST_DIR)/eco202.json \
+	$(DIRECTED) --simulator simulator='$(GATE_SIM_SIMULATOR)' --design $(BOUNDARY_NETLIST_DIR)/final.json \
 	  $(addprefix --bench ,$(BOUNDARY_NETLIST_BENCHES)) $(foreach run,$(BOUNDARY_RUNS),--plusargs '$(subst ~, ,$(run))') \
-	  --work $(BOUNDARY_NETLIST_DIR)/eco202 > $(BOUNDARY_NETLIST_DIR)/eco202.log 2>&1 || status=1; \
-	cat $(BOUNDARY_NETLIST_DIR)/eco202.log; \
-	$(DIRECTED) --simulator simulator='$(GATE_SIM_SIMULATOR)' --design $(BOUNDARY_NETLIST_DIR)/base.json --bench $(BOUNDARY_CASE) \
-	  --expect-fail '$(BOUNDARY_DEFECT_LINE)' --work $(BOUNDARY_NETLIST_DIR)/base > $(BOUNDARY_NETLIST_DIR)/base.log 2>&1 || status=1; \
-	cat $(BOUNDARY_NETLIST_DIR)/base.log; \
+	  --work $(BOUNDARY_NETLIST_DIR)/final > $(BOUNDARY_NETLIST_DIR)/final.log 2>&1 || status=1; \
+	cat $(BOUNDARY_NETLIST_DIR)/final.log; \
 	exit $$status
 
 # The packer's copy of link_run must come out of synthesis as a flop of its

@@ -24,6 +24,32 @@ files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv"
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
 
+# Response beats at the INIT to RUN boundary, the sweep of every change of
+# link state (one run for the responses and one for the host's flits, acks
+# and retries at each change), and the cancelled lines answered inside INIT
+[[extra_bench]]
+top = "rsp_boundary_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/rsp_boundary_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "init_lines_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/init_lines_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "link_sweep_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/link_sweep_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+change=to_run_echo", "+change=to_run_echo +part=link", "+change=to_run_arrival",
+            "+change=to_run_arrival +part=link", "+change=to_init", "+change=to_init +part=link",
+            "+change=reset_start", "+change=reset_start +part=link", "+change=reset_end", "+change=reset_end +part=link"]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["elastic_buffer.write_gray", "elastic_buffer.read_gray"]
@@ -92,3 +118,33 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# A partner that restarts in RUN with every kind of init flit, and long
+# stalls of the request path at the top values of EB_THRESHOLD.
+# tests/align_malformed_tb.sv is not listed: it sets the exchange number,
+# which has no reset, by a force on the RTL's hierarchy, and sign-off's mutant
+# runs read the RTL flattened, where that path does not exist. make test and
+# make signoff run it (make receive-benches).
+[[extra_bench]]
+top = "partner_restart_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/partner_restart_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=restart_after", "+case=restart_before", "+case=wrong_ack_after", "+case=wrong_ack_before", "+case=controls"]
+
+[[extra_bench]]
+top = "eb_threshold_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/eb_threshold_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+thresholds=63", "+thresholds=62", "+thresholds=61", "+thresholds=60", "+thresholds=58,48,40,20,0"]
+
+# The verdict port across a fall of the link: verdicts owed at the fall, a
+# beat waiting at the port across the fall and the next rise, and new traffic
+# right after the rise
+[[extra_bench]]
+top = "verdict_fall_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/verdict_fall_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=stall", "+case=sweep", "+case=meet", "+case=full"]
