@@ -310,11 +310,15 @@ BENCH_DESIGN ?= design.json
 BENCH_CONFIG ?= signoff/cxl_llr.toml
 BENCH_JOBS ?= 4
 BENCH_BOTH_DIR = build/bench_both/$(basename $(notdir $(BENCH_CONFIG)))
+# The locked bench's overflow run is open (tb/pending): it must fail alike in
+# both simulators and in two and four states, and is reported apart.
+BENCH_OPEN := cxl_llr_tb~test=overflow
+BENCH_OPEN_ARGS = $(foreach run,$(BENCH_OPEN),--open '$(subst ~, ,$(run))')
 BENCH_BOTH = python3 scripts/bench_both.py --cells $(CELL_MODELS) $(BENCH_SIMULATORS) --jobs $(BENCH_JOBS)
 
 .PHONY: bench-both bench-both-selftest
 bench-both: $(CELL_MODELS)
-	$(BENCH_BOTH) --design $(BENCH_DESIGN) --config $(BENCH_CONFIG) --work $(BENCH_BOTH_DIR)
+	$(BENCH_BOTH) $(BENCH_OPEN_ARGS) --design $(BENCH_DESIGN) --config $(BENCH_CONFIG) --work $(BENCH_BOTH_DIR)
 
 # The check must name a run that one simulator fails and the other passes (the
 # first run, with tests/cases/bench_both_split.sv bound into the bench), and a
@@ -335,7 +339,14 @@ bench-both-selftest: $(CELL_MODELS)
 	cat $(BENCH_BOTH_SELFTEST)/check.log
 	grep -q '^FAIL bench_both: verdicts differ in 1 run: ' $(BENCH_BOTH_SELFTEST)/check.log
 	grep -q '^FAIL bench_both: 2 runs failed .*test=no_such_test' $(BENCH_BOTH_SELFTEST)/check.log
-	@echo "bench-both-selftest: the split run and the missing test rejected"
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = ["+test=init"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(BENCH_DESIGN) $(BENCH_BOTH_SELFTEST)/open.json
+	sed 's#^design = .*#design = "$(BENCH_BOTH_SELFTEST)/open.json"#' $(BENCH_CONFIG) > $(BENCH_BOTH_SELFTEST)/open.toml
+	! $(BENCH_BOTH) --design $(BENCH_BOTH_SELFTEST)/open.json --config $(BENCH_BOTH_SELFTEST)/open.toml \
+	  --bench cxl_llr_tb --open 'cxl_llr_tb test=init' --work $(BENCH_BOTH_SELFTEST)/open > $(BENCH_BOTH_SELFTEST)/open.log 2>&1
+	cat $(BENCH_BOTH_SELFTEST)/open.log
+	grep -q '^FAIL bench_both: 1 run listed as open pass in both simulators: cxl_llr_tb test=init$$' $(BENCH_BOTH_SELFTEST)/open.log
+	@echo "bench-both-selftest: the split run, the missing test and a passing open run rejected"
 
 # The bench scripts read a configuration's includes as sign-off does: the
 # extra benches of every included file add up. A configuration that includes
@@ -372,7 +383,7 @@ xstate-bench: $(CELL_MODELS)
 	@failed=0; \
 	for grade in $(XSTATE_GRADES); do \
 	  config=$${grade#*:}; \
-	  $(XSTATE_BENCH) --design $${grade%%:*} --config $$config --wrapper $(XSTATE_WRAPPER) \
+	  $(XSTATE_BENCH) $(BENCH_OPEN_ARGS) --design $${grade%%:*} --config $$config --wrapper $(XSTATE_WRAPPER) \
 	    --work $(XSTATE_DIR)/$$(basename $$config .toml) || failed=1; \
 	done; \
 	test $$failed -eq 0
@@ -400,7 +411,11 @@ xstate-bench-selftest: $(CELL_MODELS)
 	cat $(XSTATE_SELFTEST)/planted.log
 	grep -q '^FAIL xstate_bench: outputs unknown in 1 run: cxl_llr_tb test=init$$' $(XSTATE_SELFTEST)/planted.log
 	grep -q 'four-state: tl_link_up unknown in ' $(XSTATE_SELFTEST)/planted.log
-	@echo "xstate-bench-selftest: the unknown exchange number and the planted unknown rejected"
+	! $(XSTATE_BENCH) --design $(XSTATE_SELFTEST)/design.json --config $(XSTATE_SELFTEST)/config.toml --bench cxl_llr_tb \
+	  --wrapper $(XSTATE_WRAPPER) --open 'cxl_llr_tb test=init' --work $(XSTATE_SELFTEST)/open > $(XSTATE_SELFTEST)/open.log 2>&1
+	cat $(XSTATE_SELFTEST)/open.log
+	grep -q '^FAIL xstate_bench: 1 run listed as open pass in two and four states: cxl_llr_tb test=init$$' $(XSTATE_SELFTEST)/open.log
+	@echo "xstate-bench-selftest: the unknown exchange number, the planted unknown and a passing open run rejected"
 
 # Everything that CI runs
 TEST_STEPS := bench coverage-mutants receive-benches config-include-check gate-sim-check gate-sim-check-selftest place check-place equiv-place early check-floorplan check-floorplan-selftest
@@ -443,7 +458,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory flat-timing flat-timing-selftest || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	$(MAKE) --no-print-directory config-include-check || failed=1; \
-	$(MAKE) --no-print-directory bench-both || failed=1; \
+	$(MAKE) --no-print-directory bench-both bench-both-selftest || failed=1; \
 	$(MAKE) --no-print-directory bench-both BENCH_DESIGN=design_1250.json BENCH_CONFIG=signoff/cxl_llr_1250.toml || failed=1; \
 	$(MAKE) --no-print-directory xstate-bench xstate-bench-selftest || failed=1; \
 	$(MAKE) --no-print-directory rtl-mutants || failed=1; \

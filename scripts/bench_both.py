@@ -23,6 +23,8 @@ parser.add_argument("--bench", action="append", default=[], metavar="TOP", help=
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--build-jobs", type=int, default=2, help="builds at a time")
 parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
+parser.add_argument("--open", action="append", default=[], metavar="RUN",
+                    help="a run listed as open, such as 'cxl_llr_tb test=overflow': it must fail alike in both simulators")
 args = parser.parse_args()
 
 
@@ -178,6 +180,8 @@ names = [simulator[0] for simulator in simulators]
 rows = []
 failing = []
 differing = []
+open_failing = []
+open_passing = []
 for bench in benches:
     for plusargs in bench["plusargs"]:
         label = f"{bench['top']} {run_name(plusargs)}"
@@ -186,9 +190,13 @@ for bench in benches:
         if pair[0][0] != pair[1][0]:
             differing.append(label)
             remark = "differ"
-        if any(verdict == "FAIL" for verdict, _ in pair):
+        if label in args.open and not remark:
+            remark = "open"
+            (open_failing if pair[0][0] == "FAIL" else open_passing).append(label)
+        elif any(verdict == "FAIL" for verdict, _ in pair):
             failing.append(label)
         rows.append((label, pair, remark))
+missing_open = [label for label in args.open if label not in [row[0] for row in rows]]
 
 width = max(len(label) for label, _, _ in rows)
 lines = []
@@ -214,6 +222,14 @@ if differing:
     print(f"FAIL bench_both: verdicts differ in {runs(len(differing))}: {'; '.join(differing)}")
 if failing:
     print(f"FAIL bench_both: {runs(len(failing))} failed in at least one simulator: {'; '.join(failing)}")
-if differing or failing:
+if open_passing:
+    print(f"FAIL bench_both: {runs(len(open_passing))} listed as open pass in both simulators: {'; '.join(open_passing)}")
+if missing_open:
+    print(f"FAIL bench_both: no run {'; '.join(missing_open)}, which is listed as open")
+if differing or failing or open_passing or missing_open:
     sys.exit(1)
-print(f"bench_both: all {len(rows)} runs pass in both simulators")
+if open_failing:
+    print(f"bench_both: {runs(len(rows) - len(open_failing))} pass in both simulators, "
+          f"and {runs(len(open_failing))} listed as open fail in both: {'; '.join(open_failing)}")
+else:
+    print(f"bench_both: all {len(rows)} runs pass in both simulators")

@@ -27,6 +27,8 @@ parser.add_argument("--bench", action="append", default=[], metavar="TOP", help=
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--build-jobs", type=int, default=2, help="two-state builds at a time")
 parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
+parser.add_argument("--open", action="append", default=[], metavar="RUN",
+                    help="a run listed as open, such as 'cxl_llr_tb test=overflow': it must fail alike in two and four states")
 args = parser.parse_args()
 
 started = time.monotonic()
@@ -220,13 +222,18 @@ rows = []
 failing = []
 differing = []
 unknown_runs = []
+open_failing = []
+open_passing = []
 for (bench, plusargs), two, four in zip(jobs, two_state, four_state):
     label = f"{bench['top']} {run_name(plusargs)}"
     remarks = []
     if two[0] != four[0]:
         differing.append(label)
         remarks.append("differ")
-    if two[0] == "FAIL" or four[0] == "FAIL":
+    if label in args.open and not remarks:
+        remarks.append("open")
+        (open_failing if two[0] == "FAIL" else open_passing).append(label)
+    elif two[0] == "FAIL" or four[0] == "FAIL":
         failing.append(label)
     if four[2]:
         unknown_runs.append(label)
@@ -262,6 +269,15 @@ if failing:
     print(f"FAIL xstate_bench: {runs(len(failing))} failed in two or four states: {'; '.join(failing)}")
 if unknown_runs:
     print(f"FAIL xstate_bench: outputs unknown in {runs(len(unknown_runs))}: {'; '.join(unknown_runs)}")
-if differing or failing or unknown_runs:
+missing_open = [label for label in args.open if label not in [row[0] for row in rows]]
+if open_passing:
+    print(f"FAIL xstate_bench: {runs(len(open_passing))} listed as open pass in two and four states: {'; '.join(open_passing)}")
+if missing_open:
+    print(f"FAIL xstate_bench: no run {'; '.join(missing_open)}, which is listed as open")
+if differing or failing or unknown_runs or open_passing or missing_open:
     sys.exit(1)
-print(f"xstate_bench: all {len(rows)} runs pass in two and four states, no output unknown")
+if open_failing:
+    print(f"xstate_bench: {runs(len(rows) - len(open_failing))} pass in two and four states, no output unknown, "
+          f"and {runs(len(open_failing))} listed as open fail in both: {'; '.join(open_failing)}")
+else:
+    print(f"xstate_bench: all {len(rows)} runs pass in two and four states, no output unknown")
