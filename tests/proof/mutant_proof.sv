@@ -15,6 +15,7 @@ module mutant_proof
   input  logic [7:0]           crc_ack,
   input  logic [1:0]           crc_kind,
   input  logic                 crc_init_flag,
+  input  logic                 crc_repeat,
   input  logic                 up_valid,
   input  logic                 up_presented,
   input  logic                 up_refused,
@@ -79,7 +80,7 @@ module mutant_proof
 
 `define GROUP_PORTS(out) \
     .core_clk, .scan_en, .core_reset, .crc_valid, .crc_good, .crc_malformed, .crc_aligned, \
-    .crc_protocol, .crc_seq, .crc_ack, .crc_kind, .crc_init_flag, .up_valid, .up_presented, \
+    .crc_protocol, .crc_seq, .crc_ack, .crc_kind, .crc_init_flag, .crc_repeat, .up_valid, .up_presented, \
     .up_refused, .up_line_error, .cfg_retry_timeout, .cfg_retry_limit, .init_flag_sent, \
     .init_sent_ack, .retry_sent, .verdicts_owed, .tl_rsp_valid, .tl_rsp_data, .tl_rsp_slot_valid, \
     .tl_rsp_slot_kind, .tl_rsp_index, .trk_entry_valid, .trk_entry_spec, .trk_entry_cancel, \
