@@ -465,6 +465,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory directed-benches || failed=1; \
 	$(MAKE) --no-print-directory boundary-benches boundary-defect boundary-benches-selftest || failed=1; \
 	$(MAKE) --no-print-directory receive-benches receive-defects receive-benches-selftest || failed=1; \
+	$(MAKE) --no-print-directory coverage-mutants || failed=1; \
 	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
 	test $$failed -eq 0
 
