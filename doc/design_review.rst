@@ -646,3 +646,99 @@ the release runs rows 55 to 57. Run release-202c is the sign-off of release
      - Run release-202c: each sign-off run took 12 to 14 minutes alone, the
        four 52 minutes, and the --release runs 14 to 17 minutes each beside
        the rest of make signoff.
+
+Four receive-side defects of release 2.0.2
+------------------------------------------
+
+Four defects of the released design were reported, each with its input cycle
+by cycle and its cause. Release 2.0.3 mends each in the RTL and lays the block
+out again from the repaired RTL, with the response-port fix of release 2.0.2
+now in the RTL as well. Each defect has a bench of its own that fails on the RTL
+of release 2.0.2 and passes on the mended one (rows 58 to 61). The work added
+rows 62 and 63.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 58
+     - serious
+     - On an INIT entry the request port emptied its beat queue but kept the
+       old RUN's verdict queue, tags and flit count, and released each stored
+       verdict once no beat of its flit was left. A flit whose beats were
+       dropped at the entry got a good verdict after the fall, and, with a beat
+       waiting at the port, after the next rise, where its number named a flit
+       of the new RUN.
+     - From the entry every verdict of the old RUN that has not appeared is
+       bad and waits for no beat; all appear in cycles F + 1 to F + 8 after
+       the fall, and the sequence controller holds the RUN entry until the
+       last is out. The beat held at the port stays offered and belongs to the
+       old RUN (*cxl_llr interface*, Requests).
+     - tests/verdict_fall_tb.sv (stall, sweep, meet, full): 16 of 16 runs
+       fail on release 2.0.2 with a good verdict of the old RUN, and pass on
+       2.0.3; its self-test (9 mutants).
+   * - 59
+     - serious
+     - The assembler's hunt took the CRC result alone, so a malformed flit with
+       a good CRC locked it. For 16 of the 65,536 pairs of exchange numbers a
+       copy of the partner's repeated init flit cut 4k bytes late passes the
+       CRC-16 (161/134 at 40 bytes), the hunt locked there, every flit was
+       malformed and the link never came up. Nine malformed flits in RUN did
+       not start a new hunt.
+     - The hunt and the count of failures while locked take the flit's whole
+       judgement: good CRC, not malformed, no line error.
+     - tests/align_malformed_tb.sv: the hunt at every 4-byte phase after
+       power-up and after a core reset, and nine malformed against nine
+       bad-CRC flits in RUN; all runs fail on release 2.0.2 (no new hunt) and
+       pass on 2.0.3; its self-test (16 mutants).
+   * - 60
+     - serious
+     - In RUN an init flit repeated the finished exchange whenever its seq
+       equalled Y. A partner that lost power and came up with the number of
+       its previous exchange (one restart in 256) sent flag-0 init flits with
+       that seq, which the block ignored as repeats, and the link stayed down
+       until the block was reset.
+     - A repeat must have seq Y, the flag set and ack X; every other good init
+       flit in RUN starts a new exchange. The compare is registered a cycle
+       early in the receive CRC. The message model has the new rule, a power
+       loss that may reuse the number, and the old rule as a counterexample.
+     - tests/partner_restart_tb.sv: four restart cases fail on release 2.0.2
+       (tl_link_up still 1) and pass on 2.0.3, the controls pass on both; its
+       self-test (11 mutants). make model: power_loss passes, repeat_by_seq
+       fails as expected.
+   * - 61
+     - moderate
+     - The fill count that the assembler compares with EB_THRESHOLD runs
+       about four beats behind the true fill, and the write side drops a beat
+       that finds 64 entries. With EB_THRESHOLD of 60 to 63 a long stall of
+       the request path overflowed the buffer and broke flits that had arrived
+       intact (8 to 41 CRC errors a stall).
+     - The threshold that the assembler applies stops at 52; the register
+       reads back what was written. The plan derives the limit from the lag.
+     - tests/eb_threshold_tb.sv: thresholds 63 to 60 fail on release 2.0.2
+       (CRC_ERRORS counts) and pass on 2.0.3, lower values pass on both; its
+       self-test (3 mutants).
+   * - 62
+     - moderate
+     - The locked bench's overflow run writes EB_THRESHOLD 63 and expects a
+       stalled buffer to keep 64 beats and drop the rest, which row 61 rules
+       out. It fails on 2.0.3, and sign-off's coverage and mutant checks stop
+       while a run of the bench fails.
+     - Listed as open in tb/pending. make coverage-mutants runs sign-off's
+       coverage and mutant checks with that one run left out. The locked run
+       has to change with the rule.
+     - make bench (the run fails with the refused flit's retry request, open
+       row), make coverage-mutants.
+   * - 63
+     - minor
+     - The first layout of the repaired RTL timed the 64x21's read through the
+       parity XOR tree into replay_parity_error at +23.3 ps at SS at 1.25 GHz,
+       short of the grade's 25 ps; the RTL changes did not touch that path.
+     - One buffer clocks the parity flop about 30 ps late, as the CRC first
+       stages are; its own output has hundreds of ps to spare.
+     - Sign-off slack at both grades (worst path then in the tracker).

@@ -8,14 +8,73 @@ The behaviour at the ports, and the rules that the transaction layer must keep,
 are specified in *cxl_llr interface* (Ports, Transaction-layer ports), and the
 budgets at the pins in *cxl_llr plan* (Pin budgets).
 
-Every figure names the run that gave it. Run release-20 is the sign-off of
-release 2.0 from a clean checkout of commit 3f92444 under both configurations,
-and its final DEF, netlist, GDS and the views in ``views/`` are what the parent
-receives. Release 2.0.1 changes only the verification: its run, release-201,
-rebuilt the same layout (DEF, netlist, SPEF and LEF equal by checksum, the GDS
-the same layout) and gave the same sign-off figures, so the figures of run
-release-20 stand for both. Figures that name run release-13 or earlier are those of the earlier
-layouts, kept where the text compares the releases.
+Every figure names the run that gave it. Run release-203 judged release 2.0.3
+from a clean checkout of commit 2b4e1f2 under both configurations, and its final
+DEF, netlist, GDS and the views in ``views/`` are what the parent receives. The
+figures of its layout that the parent works with are in Changes in release 2.0.3.
+Figures that name run release-20 (release 2.0, whose layout releases 2.0.1 and
+2.0.2 kept) or earlier runs are those of the earlier layouts, kept where the text
+explains a design choice or compares the releases.
+
+Changes in release 2.0.3
+------------------------
+
+Release 2.0.3 is a new layout of the repaired RTL, on the die, core, ports,
+pins, pin order and LEF of release 1.0 (the LEF is byte for byte that of
+release 2.0), built for 1.25 GHz and judged at both grades in run release-203.
+The response-port fix of release 2.0.2 is now in the RTL. The timing models in
+``views/`` and the files in ``build/views/base`` are those of the new layout, and
+the TX_CADENCE values and the boot order of release 2.0 stand.
+
+At the pins:
+
+* After ``tl_link_up`` falls, every verdict of the old RUN that has not yet
+  appeared is bad, and all of them appear within eight cycles. ``tl_link_up``
+  rises again only after the last (*cxl_llr interface*, Requests). A request
+  beat that was offered when the link fell stays offered until it transfers,
+  possibly in the next RUN, and belongs to the old RUN: the transaction layer
+  drops its writes and answers its reads.
+* In RUN, an init flit with the flag clear, or with an ack other than the block's
+  exchange number, starts a new exchange even when its seq equals ``Y``. A
+  partner whose exchange number comes up after a power loss equal to that of its
+  previous exchange therefore gets the link back.
+* EB_THRESHOLD values above 52 act as 52 and read back as written. Software that
+  wrote 60 to 63 to put off refusals now sees them from a fill of 52, and a stall
+  of any length loses no beat received intact.
+* A malformed flit fails the alignment hunt and counts towards the eight
+  failures in a row while locked, as a flit with a bad CRC does.
+
+Release 2.0.3 is not signed off: one run of the locked bench expects the
+elastic buffer to overflow at EB_THRESHOLD 63, which the third item rules out
+(README, Status).
+
+The figures of the new layout that the parent works with (run release-203; the
+sections below give those of release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - core_clk insertion, SS / FF
+     - 313.7 / 190.0 ps
+     - the same layout
+   * - core_clk port registers from their mean, SS / FF
+     - +8.3 / +7.1 ps
+     - the same layout
+   * - rx_clk insertion, SS / FF
+     - 117.4 / 70.8 ps
+     - the same layout
+   * - TX data minus tx_clk at the pins, SS / FF
+     - -141.8 to -131.0 / -60.9 to -53.8 ps (window -286 to +67 ps)
+     - the same (window -242 to +26 ps)
+   * - static drop VDD / VSS, with the grade's macro powers
+     - 2.22% / 2.29%
+     - 2.46% / 2.54%
+   * - power on the workload at TT, in the macros
+     - 79.8 mW, 55.2 mW
+     - 85.5 mW, 60.0 mW
 
 Changes in release 2.0.2
 ------------------------
@@ -65,10 +124,9 @@ views that serve each grade are:
      - ``views/cxl_llr.lef``
      - the same file
 
-``make signoff`` builds the views of both layouts. The timing models of release
-2.0 in ``views/`` stay with the base layout, because the new wires load some of
-the tl_rsp inputs and change their arcs slightly. The TX_CADENCE values and the
-boot order of release 2.0 stand.
+At tag v2.0.2, ``make signoff`` builds the views of both layouts, and the timing
+models of the edited layout are in ``views/eco202``; release 2.0.3 replaces that
+layout. The TX_CADENCE values and the boot order of release 2.0 stand.
 
 Changes in release 2.0
 ----------------------

@@ -469,9 +469,7 @@ the first cycle with ``tl_link_up`` at 1 is sent. A MemData header taken outside
 RUN is still looked up in the tracker, so that a cancelled entry is freed and a
 missing one sets the protocol-error bit, and it is dropped with its four data
 chunks. A slot taken in RUN and still in the block when ``tl_link_up`` falls is
-dropped too. The layout of release 2.0 without the metal change of release 2.0.2
-judged a beat by the link state two or three cycles after its take (see *cxl_llr
-integration notes*, Changes in release 2.0.2).
+dropped too.
 
 When ``tl_link_up`` falls, the transaction layer must drop every request it holds
 that is not committed, because the block drops the request beats it has not yet

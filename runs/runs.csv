@@ -102,3 +102,10 @@ release-202c-1250,sign-off passed for cxl_llr_1250 at 1.25 GHz on the same build
 release-202c-eco202-1125,sign-off passed for cxl_llr_eco202 at 1.125 GHz on variant eco202 of the same build (commit c49cd38; 14 spare cells; --release passed; tag v2.0.2),47193,223.56 x 111.78,51.3,122.4 (SS; 98.8 at FF at the TX pins),,,,0,4.2,,0,release_2_0_2.rst
 release-202c-eco202-1250,sign-off passed for cxl_llr_eco202_1250 at 1.25 GHz on variant eco202 of the same build (commit c49cd38; --release passed; tag v2.0.2),47193,223.56 x 111.78,51.3,36.5,,,,0,4.2,,0,release_2_0_2.rst
 gate-202,boundary case; sweep and init_lines_tb on the final netlists in the team's simulator (netlists equal to those of release-202c; 24 of 24 runs on the edited netlist; defect seen on the 2.0 netlist),,,,,,,,,,,,release_2_0_2.rst
+trial-1,layout of the tree of tag v2.0.2 with the response-port patch; sign-off timing at 1.25 GHz only,47032,223.56 x 111.78,,29.4 (SS; flow 26.8),,,,0,,,,layout_2_0_3.rst
+trial-2,layout with the request port's flush and RUN hold (commit 0207338); sign-off timing at 1.25 GHz only,,223.56 x 111.78,,39.6 (SS; flow 35.5),,,,0,,,,layout_2_0_3.rst
+trial-3,layout of the repaired RTL (commit 619b137); sign-off timing at 1.25 GHz only,,223.56 x 111.78,,23.3 (SS; flow 22.8; replay parity path),,,,0,,,,layout_2_0_3.rst
+trial-4,trial-3 with the replay parity flop clocked late (the change of commit 0b58b9b); sign-off timing at 1.25 GHz only,47369,223.56 x 111.78,51.3,44.8 (SS; flow 36.9),,,,0,,,,layout_2_0_3.rst
+release-203-1125,sign-off of cxl_llr at 1.125 GHz (commit 2b4e1f2; SIGNOFF OPEN on the locked overflow run; --release fails on it),47369,223.56 x 111.78,51.3,130.7 (SS; 101.3 at FF),,,,0,6.2,14 / 14,0,release_2_0_3.rst
+release-203-1250,sign-off of cxl_llr_1250 at 1.25 GHz on the same build (commit 2b4e1f2; SIGNOFF OPEN on the same run),47369,223.56 x 111.78,51.3,44.8,,,,0,6.2,14 / 14,0,release_2_0_3.rst
+gate-203,boundary case; sweep and init_lines_tb on the final netlist in the team's simulator (netlist equal to that of release-203; 24 of 24 runs),,,,,,,,,,,,release_2_0_3.rst
