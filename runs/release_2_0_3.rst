@@ -135,9 +135,11 @@ What was not run
 * The sequential proofs against releases 1.3 and 2.0 (``make rtl-proofs``,
   ``make boundary-proof``) hold the sequence controller, which changed; they
   passed at commit 1a03a2e and were not run here.
-* The further draws of the sign-off deck (release 2.0 checked 228 of 276
-  windows with 30 seeds) were not repeated on this layout; only sign-off's
-  default draw ran, without a violation.
+* Of the further draws of the sign-off deck (release 2.0 checked 228 of 276
+  windows with 30 seeds), one ran on this layout (run drc-203, ``make drc-draws
+  DRC_SEEDS=1`` on our working build, equal to the release build by checksum):
+  no violation, 27 minutes on one thread, and with the default draw 96 of the
+  276 windows checked.
 * No dynamic drop, no timing with the parent, no test patterns. The
   receive-side benches were not run on the netlists, and the hand-written
   mutants ran at 0.8889 ns in Verilator only.
