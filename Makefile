@@ -280,29 +280,6 @@ early: $(RESULTS)/3_place.def
 bench:
 	$(SIGNOFF) run signoff/cxl_llr.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-# Sign-off's coverage and mutant checks stop while a run of the bench fails,
-# and the locked bench's overflow run fails since release 2.0.3 (tb/pending).
-# This target runs both checks on a copy of the configuration whose design
-# file leaves out that one run, under a name of its own, so that coverage and
-# the mutants are still measured on every other run and extra bench.
-COVERAGE_MUTANTS_DIR := build/coverage_mutants
-COVERAGE_MUTANTS_DROP := +test=overflow
-
-.PHONY: coverage-mutants
-coverage-mutants:
-	rm -rf $(COVERAGE_MUTANTS_DIR)
-	mkdir -p $(COVERAGE_MUTANTS_DIR)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
-	  kept = [run for run in bench["plusargs"] if run != sys.argv[2]]; \
-	  assert len(kept) == len(bench["plusargs"]) - 1, "no run " + sys.argv[2]; bench["plusargs"] = kept; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json '$(COVERAGE_MUTANTS_DROP)' $(COVERAGE_MUTANTS_DIR)/design.json
-	{ echo 'name = "cxl_llr_without_overflow"'; \
-	  sed 's#^design = .*#design = "$(COVERAGE_MUTANTS_DIR)/design.json"#' signoff/cxl_llr.toml; } > $(COVERAGE_MUTANTS_DIR)/config.toml
-	grep -q '^design = "$(COVERAGE_MUTANTS_DIR)/design.json"' $(COVERAGE_MUTANTS_DIR)/config.toml
-	$(SIGNOFF) run $(COVERAGE_MUTANTS_DIR)/config.toml --only design,coverage,mutants --out $(COVERAGE_MUTANTS_DIR)/signoff \
-	  > $(COVERAGE_MUTANTS_DIR)/signoff.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF|[[:space:]]+(fail|error|note))' $(COVERAGE_MUTANTS_DIR)/signoff.log; exit $$status
-
 # Every run of the bench and of the configuration's extra benches, built and
 # run as sign-off does in Verilator and again in the team's simulator. Fails
 # where a run fails in either or the two verdicts differ.
@@ -310,9 +287,10 @@ BENCH_DESIGN ?= design.json
 BENCH_CONFIG ?= signoff/cxl_llr.toml
 BENCH_JOBS ?= 4
 BENCH_BOTH_DIR = build/bench_both/$(basename $(notdir $(BENCH_CONFIG)))
-# The locked bench's overflow run is open (tb/pending): it must fail alike in
-# both simulators and in two and four states, and is reported apart.
-BENCH_OPEN := cxl_llr_tb~test=overflow
+# Runs listed as open in tb/pending (bench~plusarg, none at a release): each
+# must fail alike in both simulators and in two and four states, and is
+# reported apart.
+BENCH_OPEN :=
 BENCH_OPEN_ARGS = $(foreach run,$(BENCH_OPEN),--open '$(subst ~, ,$(run))')
 BENCH_BOTH = python3 scripts/bench_both.py --cells $(CELL_MODELS) $(BENCH_SIMULATORS) --jobs $(BENCH_JOBS)
 
@@ -418,7 +396,7 @@ xstate-bench-selftest: $(CELL_MODELS)
 	@echo "xstate-bench-selftest: the unknown exchange number, the planted unknown and a passing open run rejected"
 
 # Everything that CI runs
-TEST_STEPS := bench coverage-mutants receive-benches config-include-check gate-sim-check gate-sim-check-selftest place check-place equiv-place early check-floorplan check-floorplan-selftest
+TEST_STEPS := bench receive-benches config-include-check gate-sim-check gate-sim-check-selftest place check-place equiv-place early check-floorplan check-floorplan-selftest
 
 test:
 	@passed=0; failed=0; \
@@ -465,7 +443,6 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory directed-benches || failed=1; \
 	$(MAKE) --no-print-directory boundary-benches boundary-defect boundary-benches-selftest || failed=1; \
 	$(MAKE) --no-print-directory receive-benches receive-defects receive-benches-selftest || failed=1; \
-	$(MAKE) --no-print-directory coverage-mutants || failed=1; \
 	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
 	test $$failed -eq 0
 

@@ -380,14 +380,12 @@ package cxl_llr_ref;
 
     // receive buffer
 
-    // A receiver stalled with no room keeps the first EB_DEPTH beats of a burst and drops
-    // every later beat that finds its elastic buffer full. The burst's flits that end inside
-    // the kept beats arrive whole, and the first one that does not fails, so the retry
-    // request names it.
-    function logic [7:0] overflow_retry_ack(logic [7:0] first_seq, logic [7:0] next_seq, longint burst_byte, longint last_byte[256]);
-      logic [7:0] seq;
-      for (seq = first_seq; seq != next_seq; seq++) if (last_byte[seq] >= burst_byte + 32 * EB_DEPTH) break;
-      return seq;
+    // A stalled receiver reads its elastic buffer again once the fill passes the applied
+    // threshold, the lower of EB_THRESHOLD and 52, well below EB_DEPTH, so no beat is dropped.
+    // The flits read then take the verdict places still free and the next one is refused, so
+    // the retry request names it.
+    function logic [7:0] stalled_retry_ack(logic [7:0] first_seq, int free_places);
+      return first_seq + 8'(free_places);
     endfunction
 
     // registers

@@ -24,7 +24,7 @@ parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--build-jobs", type=int, default=2, help="builds at a time")
 parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
 parser.add_argument("--open", action="append", default=[], metavar="RUN",
-                    help="a run listed as open, such as 'cxl_llr_tb test=overflow': it must fail alike in both simulators")
+                    help="a run listed as open, such as 'cxl_llr_tb test=init': it must fail alike in both simulators")
 args = parser.parse_args()
 
 

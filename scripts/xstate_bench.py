@@ -28,7 +28,7 @@ parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--build-jobs", type=int, default=2, help="two-state builds at a time")
 parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
 parser.add_argument("--open", action="append", default=[], metavar="RUN",
-                    help="a run listed as open, such as 'cxl_llr_tb test=overflow': it must fail alike in two and four states")
+                    help="a run listed as open, such as 'cxl_llr_tb test=init': it must fail alike in two and four states")
 args = parser.parse_args()
 
 started = time.monotonic()

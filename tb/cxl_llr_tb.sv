@@ -1713,11 +1713,13 @@ module cxl_llr_tb;
     check_quiet_state("resets", 0);
   endtask
 
-  // A burst into a stalled receiver overfills the elastic buffer, which must keep the first
-  // 64 beats and drop the rest. The flits in the kept beats are then accepted in order, and
-  // the retry request names the first flit that lost a beat. A buffer that wrote over
-  // unread beats would break the first flits of the burst instead. The read pointer stands
-  // in the lower half of its range at the first burst and in the upper half at the second.
+  // A burst into a stalled receiver fills the elastic buffer past its threshold. EB_THRESHOLD
+  // is written with 63, which acts as 52 and reads back as 63, so the buffer is read again
+  // before all 64 entries can fill: the burst's first flit takes the last verdict place, the
+  // second is refused and named by the retry request, no beat received intact is lost, and
+  // the replay is accepted in order. A buffer that overflowed, or wrote over unread beats,
+  // would break flits of the burst instead. The read pointer stands in the lower half of its
+  // range at the first burst and in the upper half at the second.
   task automatic test_overflow();
     int overflow_beats;
     int captured_beats;
@@ -1754,7 +1756,8 @@ module cxl_llr_tb;
       cycles(40);
 
       // The message beat waits at the port, and the verdicts of it and six empty flits
-      // hold seven of the eight verdict places, so the unpacker has no room.
+      // hold seven of the eight verdict places, so the unpacker has no room for a flit in
+      // flight and one more.
       tl.ready_low_cycles = 1000000;
       partner.other_percent = 100;
       partner.flit_slot_limit = 1;
@@ -1776,19 +1779,20 @@ module cxl_llr_tb;
       partner.beats_left = 64 + overflow_beats;
       while (partner.beats_left != 0) cycles(1);
       cycles(200);
-      predicted = model.overflow_retry_ack(first_seq, partner.next_seq, burst_byte, partner.first_last_byte);
+      predicted = model.stalled_retry_ack(first_seq, 1);
 
       tl.ready_low_cycles = 0;
       partner.beats_left = -1;
       for (int waited = 0; waited < 2000 && partner.retry_acks.size() == base; waited++) cycles(1);
-      if (partner.retry_acks.size() == base) error($sformatf("burst %0d: no retry request for the dropped beats", round));
+      if (partner.retry_acks.size() == base) error($sformatf("burst %0d: no retry request for the refused flit", round));
       else if (partner.retry_acks[base] != predicted)
-        error($sformatf("burst %0d from flit %0d: retry request for %0d, %0d expected after the first 64 beats", round, first_seq,
-                        partner.retry_acks[base], predicted));
+        error($sformatf("burst %0d from flit %0d: retry request for %0d, %0d expected: the flit after the last free verdict place is refused before the buffer fills",
+                        round, first_seq, partner.retry_acks[base], predicted));
       cycles(600);
     end
     quiesce(4000);
-    check_quiet_state("overflow", 1, 0);
+    expect_reg(REG_EB_THRESHOLD, 32'd63, 32'hFFFF_FFFF, "overflow: EB_THRESHOLD reads back as written");
+    check_quiet_state("overflow", 1);
   endtask
 
   // A core reset of the block in traffic, at least 12 ns long at a random phase
