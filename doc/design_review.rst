@@ -254,9 +254,11 @@ protocol models are those of ``make model``.
        write side overwrite unread beats went unseen.
      - None in the specification, which drops a beat that finds the buffer full.
        The reference model now predicts which flit of an overfilling burst fails.
-     - ``test=overflow``: 67 beats into a stalled receiver with EB_THRESHOLD at 63,
-       and the retry request names the first flit past the 64 kept beats. It
-       passes, and fails with the overwriting buffer.
+     - ``test=overflow`` as first written: 67 beats into a stalled receiver with
+       EB_THRESHOLD at 63, and the retry request named the first flit past the 64
+       kept beats. It passed, and failed with the overwriting buffer. The limit of
+       row 61 keeps the buffer from filling, and the run now checks that limit
+       (row 62).
 
 Spare cells and the metal-only change
 -------------------------------------
@@ -725,15 +727,19 @@ rows 62 and 63.
        self-test (3 mutants).
    * - 62
      - moderate
-     - The locked bench's overflow run writes EB_THRESHOLD 63 and expects a
+     - The locked bench's overflow run wrote EB_THRESHOLD 63 and expected a
        stalled buffer to keep 64 beats and drop the rest, which row 61 rules
-       out. It fails on 2.0.3, and sign-off's coverage and mutant checks stop
+       out. It failed on 2.0.3, and sign-off's coverage and mutant checks stop
        while a run of the bench fails.
-     - Listed as open in tb/pending. make coverage-mutants runs sign-off's
-       coverage and mutant checks with that one run left out. The locked run
-       has to change with the rule.
-     - make bench (the run fails with the refused flit's retry request, open
-       row), make coverage-mutants.
+     - The locked run now follows the rule: once the fill passes 52 the
+       buffer is read again, the burst's first flit takes the last free
+       verdict place, the second is refused and named by the retry request, no
+       beat is lost, and EB_THRESHOLD reads back 63 (reference model:
+       stalled_retry_ack).
+     - make bench and sign-off at both grades (run release-204: the run
+       passes, coverage and mutants measured in full). On the RTL of release
+       2.0.2 it fails in 4 of 4 runs, both periods in both simulators, with a
+       retry request for a later flit (run ovf-204).
    * - 63
      - minor
      - The first layout of the repaired RTL timed the 64x21's read through the

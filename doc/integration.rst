@@ -8,13 +8,20 @@ The behaviour at the ports, and the rules that the transaction layer must keep,
 are specified in *cxl_llr interface* (Ports, Transaction-layer ports), and the
 budgets at the pins in *cxl_llr plan* (Pin budgets).
 
-Every figure names the run that gave it. Run release-203 judged release 2.0.3
-from a clean checkout of commit 2b4e1f2 under both configurations, and its final
-DEF, netlist, GDS and the views in ``views/`` are what the parent receives. The
-figures of its layout that the parent works with are in Changes in release 2.0.3.
-Figures that name run release-20 (release 2.0, whose layout releases 2.0.1 and
-2.0.2 kept) or earlier runs are those of the earlier layouts, kept where the text
-explains a design choice or compares the releases.
+Every figure names the run that gave it. Run release-204 signed off release 2.0.4
+from a clean checkout of commit 0a4c0b1 under both configurations, and its final
+DEF, netlist, GDS and the views in ``views/`` are what the parent receives. Its
+layout is that of release 2.0.3, equal by checksum to that of run release-203.
+The figures of this layout that the parent works with are in Changes in release
+2.0.3. Figures that name run release-20 (release 2.0, whose
+layout releases 2.0.1 and 2.0.2 kept) or earlier runs are those of the earlier
+layouts, kept where the text explains a design choice or compares the releases.
+
+Changes in release 2.0.4
+------------------------
+
+None at the pins or in the layout: release 2.0.4 signs off the RTL and layout of
+release 2.0.3 at both grades.
 
 Changes in release 2.0.3
 ------------------------
@@ -44,11 +51,7 @@ At the pins:
 * A malformed flit fails the alignment hunt and counts towards the eight
   failures in a row while locked, as a flit with a bad CRC does.
 
-Release 2.0.3 is not signed off: one run of the locked bench expects the
-elastic buffer to overflow at EB_THRESHOLD 63, which the third item rules out
-(README, Status).
-
-The figures of the new layout that the parent works with (run release-203; the
+The figures of the new layout that the parent works with (run release-204; the
 sections below give those of release 2.0):
 
 .. list-table::

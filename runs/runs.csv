@@ -110,3 +110,6 @@ release-203-1125,sign-off of cxl_llr at 1.125 GHz (commit 2b4e1f2; SIGNOFF OPEN 
 release-203-1250,sign-off of cxl_llr_1250 at 1.25 GHz on the same build (commit 2b4e1f2; SIGNOFF OPEN on the same run),47369,223.56 x 111.78,51.3,44.8,,,,0,6.2,14 / 14,0,release_2_0_3.rst
 gate-203,boundary case; sweep and init_lines_tb on the final netlist in the team's simulator (netlist equal to that of release-203; 24 of 24 runs),,,,,,,,,,,,release_2_0_3.rst
 drc-draws-203,one further draw of the sign-off deck on the release 2.0.3 layout (seed 1; 96 of 276 windows with the default draw),,223.56 x 111.78,,,,,,,,,0,release_2_0_3.rst
+ovf-204,the locked bench's overflow run on the RTL of release 2.0.2 (4 of 4 fail with the refused flit's line) and of release 2.0.3 (4 of 4 pass); both periods; both simulators,,,,,,,,,,,,release_2_0_4.rst
+release-204-1125,sign-off of cxl_llr at 1.125 GHz (commit 0a4c0b1; SIGNOFF PASS; --release PASS),47369,223.56 x 111.78,51.3,130.7 (SS; 101.3 at FF),,,,0,6.2,14 / 14,0,release_2_0_4.rst
+release-204-1250,sign-off of cxl_llr_1250 at 1.25 GHz on the same build (commit 0a4c0b1; SIGNOFF PASS; --release PASS),47369,223.56 x 111.78,51.3,44.8,,,,0,6.2,14 / 14,0,release_2_0_4.rst
