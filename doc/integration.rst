@@ -13,7 +13,7 @@ from a clean checkout of commit 0a4c0b1 under both configurations, and its final
 DEF, netlist, GDS and the views in ``views/`` are what the parent receives. Its
 layout is that of release 2.0.3, equal by checksum to that of run release-203.
 The figures of this layout that the parent works with are in Changes in release
-2.0.3. Figures that name run release-20 (release 2.0, whose
+2.0.3, Clocks and Scan. Figures that name run release-20 (release 2.0, whose
 layout releases 2.0.1 and 2.0.2 kept) or earlier runs are those of the earlier
 layouts, kept where the text explains a design choice or compares the releases.
 
@@ -51,8 +51,9 @@ At the pins:
 * A malformed flit fails the alignment hunt and counts towards the eight
   failures in a row while locked, as a flit with a bad CRC does.
 
-The figures of the new layout that the parent works with (run release-204; the
-sections below give those of release 2.0):
+The figures of the new layout that the parent works with (run release-204; of
+the sections below, Clocks and Scan give this layout's figures too, while Supply
+and static drop, Keep-outs and Power give those of release 2.0):
 
 .. list-table::
    :header-rows: 1
@@ -486,22 +487,22 @@ Clocks
      - 1.125 GHz or 1.25 GHz, by grade
      - From the SoC PLL. The tl_* ports are timed with 0.360 ns of input and
        output delay against core_clk at our registers' mean arrival, which is
-       266.5 ps after the pin at SS and 163.5 ps at FF (run release-20, sign-off's
-       clock check). The transaction layer's registers must see core_clk with the
-       same insertion.
+       252.5 ps after the pin at SS, 189.8 ps at TT and 155.3 ps at FF over the
+       1,142 port registers (run release-204, sign-off's clock check). The
+       transaction layer's registers must see core_clk with the same insertion.
    * - rx_clk
      - south 257
      - 1.0 GHz, asynchronous to core_clk
      - Forwarded by the PHY. The RX lanes and rx_valid must be stable from 450 ps
        before to 300 ps after each rising edge at our pins. rx_clk reaches the
-       capture registers 98.3 to 109.4 ps after its pin at SS and 56.9 to 66.6 ps
-       at FF (lane tables of the release 2.0 layout).
+       capture registers 97.3 to 106.7 ps after its pin at SS and 55.9 to 64.8 ps
+       at FF (lane tables of the delivered layout).
    * - tx_clk
      - south 259
      - output, at the core_clk frequency
      - Generated from core_clk, inverted and delayed by about 180 ps at SS. It
-       rises at its pin 537.5 ps after core_clk falls at its own pin at SS, and
-       290.1 ps after at FF (lane tables of the release 2.0 layout).
+       rises at its pin 517.2 ps after core_clk falls at its own pin at SS, and
+       283.1 ps after at FF (lane tables of the delivered layout).
    * - hclk
      - north 87
      - 250 MHz, asynchronous
@@ -515,14 +516,16 @@ Clocks
 The PHY needs 350 ps of setup and 150 ps of hold against tx_clk at our pins. With
 the clock uncertainty this means that the data at the TX pins, minus tx_clk at
 its pin, must lie between -286 and +67 ps (*cxl_llr plan*, Pin budgets), or
-between -242 and +26 ps at 1.25 GHz. The lanes measured -145.1 to -131.8 ps at SS
-and -60.7 to -52.6 ps at FF at either grade (lane tables of the release 2.0 layout), so the PHY must route tx_clk and the lanes matched from our pins to
-its own.
+between -242 and +26 ps at 1.25 GHz. The lanes measured -141.8 to -131.0 ps at SS
+and -60.9 to -53.8 ps at FF at either grade (lane tables of the delivered
+layout), so the PHY must route tx_clk and the lanes matched from our pins to its
+own.
 
 ``make lane-report`` writes the per-lane tables of both directions at SS and FF
 from the final layout with its extracted parasitics, and they go to the PHY team
 with the layout. ``make lane-tables`` writes them at the period of each grade
-into ``runs/lane_tables.rst``, which holds those of the release 2.0 layout.
+into ``runs/lane_tables.rst``, which holds those of the delivered layout, the
+layout of release 2.0.3.
 
 Resets
 ------
@@ -562,13 +565,13 @@ scan_mode selects scan_clk at the roots of the core, receive and AHB clock trees
 and bypasses the reset synchronizers, whose flops stay outside the chains.
 scan_en shifts the chains and opens every clock gate. The RTL ties scan_out to 0
 and the chains are stitched in the layout, so test patterns must be made from the
-final netlist of run release-20.
+final netlist of run release-204, the netlist of the delivered layout.
 
 The chain lengths come from the chain report of the stitching step of run
-release-20 (``scripts/scan_chains.py`` reads it from the log of global placement).
+release-204 (``scripts/scan_chains.py`` reads it from the log of global placement).
 The scan flops shift through QN, so a chain of odd length delivers its data
 inverted at scan_out. The scan shift check ran every chain on the final netlist of
-run release-20 and found the lengths and polarities below.
+run release-204 and found the lengths and polarities below.
 
 .. list-table::
    :header-rows: 1
@@ -585,25 +588,21 @@ run release-20 and found the lengths and polarities below.
      - hclk
      - 62
      - true
-   * - 2, 3
-     - core_clk
-     - 849 each
-     - inverted
-   * - 4, 7, 10, 13, 15
+   * - 2, 3, 6 to 15
      - core_clk
      - 850 each
      - true
-   * - 5
+   * - 4
      - core_clk
      - 857
      - inverted
-   * - 6, 8, 9, 11, 12, 14
+   * - 5
      - core_clk
-     - 849 each
+     - 851
      - inverted
 
-That is 12,246 scan flops, the 47 spare flops among them. Shift timing at 200 MHz
-was signed off on run release-20 with +1,869.3 ps of setup at SS and +4.2 ps of
+That is 12,255 scan flops, the 47 spare flops among them. Shift timing at 200 MHz
+was signed off on run release-204 with +1,905.4 ps of setup at SS and +6.2 ps of
 hold at FF.
 
 Power
