@@ -23,9 +23,11 @@ with ``SIGNOFF_ARGS="--record --release"`` was refused by the sign-off command,
 which takes the two options only in separate runs (``SIGNOFF ERROR``), and was
 stopped; the run above started again from a new clean checkout.
 
-The tag v2.0.4 stands on the commit of this record. The commits between 0a4c0b1
-and it change documents only (this record, the README, the design review, the
-integration notes and ``runs/runs.csv``); ``make signoff`` is as it ran.
+The tag v2.0.4 stands on the last commit of the release's documents. The commits
+between 0a4c0b1 and it change documents only (this record, the README, the design
+review, the integration notes and ``runs/runs.csv``); ``make signoff`` is as it
+ran. CI (``.ci/run`` on a clean clone, empty HOME) passed on 0a4c0b1 and again on
+the documents: 11 passed, 0 failed, in about 10 minutes each.
 
 Verdicts
 --------
@@ -119,8 +121,6 @@ Other runs
   receive-defects`` takes it) 4 of 4 runs fail as they must, each with the line
   of the refused flit, for example "burst 0 from flit 176: retry request for 206,
   177 expected" (Verilator, 0.8889 ns). On the RTL of this release 4 of 4 pass.
-* CI: ``.ci/run`` on a clean clone of commit 0a4c0b1 with an empty HOME: 11
-  passed, 0 failed, 9 min 42 s.
 
 What was not run
 ----------------
