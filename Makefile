@@ -396,7 +396,7 @@ xstate-bench-selftest: $(CELL_MODELS)
 	@echo "xstate-bench-selftest: the unknown exchange number, the planted unknown and a passing open run rejected"
 
 # Everything that CI runs
-TEST_STEPS := bench receive-benches config-include-check gate-sim-check gate-sim-check-selftest place check-place equiv-place early check-floorplan check-floorplan-selftest
+TEST_STEPS := bench receive-benches line-benches line-benches-selftest config-include-check gate-sim-check gate-sim-check-selftest place check-place equiv-place early check-floorplan check-floorplan-selftest
 
 test:
 	@passed=0; failed=0; \
@@ -443,6 +443,7 @@ signoff: gds views $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory directed-benches || failed=1; \
 	$(MAKE) --no-print-directory boundary-benches boundary-defect boundary-benches-selftest || failed=1; \
 	$(MAKE) --no-print-directory receive-benches receive-defects receive-benches-selftest || failed=1; \
+	$(MAKE) --no-print-directory line-benches line-benches-selftest || failed=1; \
 	$(MAKE) --no-print-directory link-run-copy link-run-copy-selftest || failed=1; \
 	test $$failed -eq 0
 
@@ -1784,6 +1785,33 @@ receive-benches-selftest: $(CELL_MODELS)
 	done; \
 	test -n "$(RECEIVE_SELFTEST_CASES)" || { echo "FAIL receive-benches-selftest: no cases file"; status=1; }; \
 	exit $$status
+
+# The line rule over every message opcode (tests/line_opcode_tb.sv), at both
+# periods in both simulators: the host's pass-through headers of every opcode
+# in every slot, each followed by a header, must all be accepted, and a data
+# chunk after a header of any opcode but MemWr and MemData must fail its
+# flit. Each check of the bench fails on a one-line mutant of its own
+# (tests/cases/line_opcode_selftest.toml), in sign-off's simulator at one
+# period, as for the boundary benches.
+LINE_DIR := build/line
+LINE_BENCH = line_opcode_tb=$(call DIRECTED_HARNESS,),tests/line_opcode_tb.sv
+LINE_RUNS := +case=headers +case=chunks
+LINE_SELFTEST_CASES := tests/cases/line_opcode_selftest.toml
+
+.PHONY: line-benches line-benches-selftest
+line-benches: $(CELL_MODELS)
+	mkdir -p $(LINE_DIR)/benches
+	@status=0; $(DIRECTED) $(BENCH_SIMULATORS) --bench $(LINE_BENCH) $(foreach run,$(LINE_RUNS),--plusargs 'line_opcode_tb=$(run)') \
+	  --work $(LINE_DIR)/benches > $(LINE_DIR)/benches/check.log 2>&1 || status=$$?; \
+	cat $(LINE_DIR)/benches/check.log; exit $$status
+
+line-benches-selftest: $(CELL_MODELS)
+	rm -rf $(LINE_DIR)/selftest
+	mkdir -p $(LINE_DIR)/selftest
+	@status=0; python3 scripts/bench_selftest.py --cases $(LINE_SELFTEST_CASES) --source . --bench $(LINE_BENCH) \
+	  --simulator '$(SIM_SIGNOFF)' --period $(BOUNDARY_SELFTEST_PERIOD) --cells $(CELL_MODELS) --jobs $(TOOL_THREADS) \
+	  --timeout $(BOUNDARY_SELFTEST_TIMEOUT) --work $(LINE_DIR)/selftest > $(LINE_DIR)/selftest/check.log 2>&1 || status=$$?; \
+	cat $(LINE_DIR)/selftest/check.log; exit $$status
 
 # A gate-level run needs a simulator that takes the kit's flop models as
 # flops: tests/gate_sim_tb.sv shifts a value through six of them, on clocks

@@ -139,6 +139,16 @@ files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv"
 timescale = "1ns/1ps"
 plusargs = ["+thresholds=63", "+thresholds=62", "+thresholds=61", "+thresholds=60", "+thresholds=58,48,40,20,0"]
 
+# The line rule over every message opcode: pass-through headers of every
+# opcode in every slot, each followed by a header, and a data chunk after a
+# header of every opcode that opens no line
+[[extra_bench]]
+top = "line_opcode_tb"
+files = ["tb/cxl_llr_tb_pkg.sv", "model/cxl_llr_ref.sv", "tb/cxl_llr_partner.sv", "tb/cxl_llr_tl_model.sv",
+         "tb/cxl_llr_ahb_master.sv", "tests/line_opcode_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=headers", "+case=chunks"]
+
 # The verdict port across a fall of the link: verdicts owed at the fall, a
 # beat waiting at the port across the fall and the next rise, and new traffic
 # right after the rise
