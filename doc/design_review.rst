@@ -748,3 +748,39 @@ rows 62 and 63.
      - One buffer clocks the parity flop about 30 ps late, as the CRC first
        stages are; its own output has hundreds of ps to spare.
      - Sign-off slack at both grades (worst path then in the tracker).
+
+A one-line fault of the line rule
+---------------------------------
+
+A one-line fault of the slot unpacker was reported that passed every test of
+CI: the header compare that opens a line read three bits of the opcode for
+MemWr, so any header whose opcode ends in 3'b010 opened a line. Release 2.0.5
+adds the test that shows it at the ports and changes no RTL (row 64).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 64
+     - moderate
+     - The host in the locked bench sends MemRd, MemWr and one pass-through
+       opcode (14), so no test sent a header of opcode 10. With the fault, a
+       header of opcode 10 opens a line: a header after it makes a good flit
+       malformed, and a data chunk after it is taken into a line where the
+       specification (*cxl_llr interface*, Messages) has the flit fail.
+     - None in the RTL, which follows the specification. A directed bench,
+       tests/line_opcode_tb.sv, sends every pass-through opcode in every slot
+       followed by a header, and a data chunk after a header of every opcode
+       that opens no line, in every slot, and checks the verdicts, CRC_ERRORS,
+       RETRIES_SENT and STATUS at the ports.
+     - make line-benches (both periods, both simulators) in make test and make
+       signoff, and sign-off's bench, coverage and mutant checks as an extra
+       bench; the fault is the first two cases of make line-benches-selftest,
+       and both runs fail on it (run release-205: 30 bad verdicts in
+       +case=headers, and in +case=chunks the flit with a chunk after opcode
+       10 judged good).

@@ -8,14 +8,25 @@ The behaviour at the ports, and the rules that the transaction layer must keep,
 are specified in *cxl_llr interface* (Ports, Transaction-layer ports), and the
 budgets at the pins in *cxl_llr plan* (Pin budgets).
 
-Every figure names the run that gave it. Run release-204 signed off release 2.0.4
-from a clean checkout of commit 0a4c0b1 under both configurations, and its final
+Every figure names the run that gave it. Run release-205 signed off release 2.0.5
+from a clean checkout of commit 476407f under both configurations, and its final
 DEF, netlist, GDS and the views in ``views/`` are what the parent receives. Its
-layout is that of release 2.0.3, equal by checksum to that of run release-203.
+layout is that of release 2.0.3 and 2.0.4: equal by checksum to a new build of
+tag v2.0.4 (run layout-205).
 The figures of this layout that the parent works with are in Changes in release
 2.0.3, Clocks and Scan. Figures that name run release-20 (release 2.0, whose
 layout releases 2.0.1 and 2.0.2 kept) or earlier runs are those of the earlier
 layouts, kept where the text explains a design choice or compares the releases.
+
+Changes in release 2.0.5
+------------------------
+
+None at the pins or in the layout: release 2.0.5 signs off the RTL and layout of
+release 2.0.3 at both grades and adds a bench of the line rule over every
+message opcode. The block follows the line rule of *cxl_llr interface*
+(Messages) for every opcode that the parent's host may send: a header of
+MemWr (2) or MemData (8) opens a line of four data chunks, any other header
+opens none, and a data chunk with no line open fails its flit.
 
 Changes in release 2.0.4
 ------------------------

@@ -113,3 +113,6 @@ drc-draws-203,one further draw of the sign-off deck on the release 2.0.3 layout 
 ovf-204,the locked bench's overflow run on the RTL of release 2.0.2 (4 of 4 fail with the refused flit's line) and of release 2.0.3 (4 of 4 pass); both periods; both simulators,,,,,,,,,,,,release_2_0_4.rst
 release-204-1125,sign-off of cxl_llr at 1.125 GHz (commit 0a4c0b1; SIGNOFF PASS; --release PASS),47369,223.56 x 111.78,51.3,130.7 (SS; 101.3 at FF),,,,0,6.2,14 / 14,0,release_2_0_4.rst
 release-204-1250,sign-off of cxl_llr_1250 at 1.25 GHz on the same build (commit 0a4c0b1; SIGNOFF PASS; --release PASS),47369,223.56 x 111.78,51.3,44.8,,,,0,6.2,14 / 14,0,release_2_0_4.rst
+layout-205,build of tag v2.0.4 with sign-off parasitics of both grades; the build of run release-205 equal to it (13 of 13 files by checksum; GDS the same layout),,,,,,,,,,,,release_2_0_5.rst
+release-205-1125,sign-off of cxl_llr at 1.125 GHz (commit 476407f; SIGNOFF PASS; --release PASS; line-rule bench 8 of 8 runs and 11 of 11 self-test cases),47369,223.56 x 111.78,51.3,130.7 (SS; 101.3 at FF),,,,0,6.2,14 / 14,0,release_2_0_5.rst
+release-205-1250,sign-off of cxl_llr_1250 at 1.25 GHz on the same build (commit 476407f; SIGNOFF PASS; --release PASS),47369,223.56 x 111.78,51.3,44.8,,,,0,6.2,14 / 14,0,release_2_0_5.rst
