@@ -31,7 +31,10 @@ signoff`` took 134 minutes, against 91 in run release-204.
 The tag v2.0.5 stands on the last commit of the release's documents. The commits
 between 476407f and it change documents only (this record, the README, the design
 review, the integration notes and ``runs/runs.csv``); ``make signoff`` is as it
-ran.
+ran. CI (``.ci/run`` on a clean clone, empty HOME) passed on the first commit of
+the documents, 3a57430, which holds all of 476407f: 13 passed, 0 failed, in 17
+minutes 28 seconds (``make test`` now runs the line-rule bench and its
+self-test as well).
 
 Verdicts
 --------
